@@ -1,0 +1,389 @@
+=====================================
+Wroxham-RXC Ports and Registers
+=====================================
+
+.. sectnum::
+
+Wroxham-RXC classifies the headers of one 50GbE port. Each header arrives on a
+256-bit AXI4-Stream, a 48-byte window at a per-packet offset is scanned against
+the DFA of the packet's rule group, and one 64-bit result per packet leaves on a
+second AXI4-Stream in arrival order. Tables and counters are reached over
+AHB-Lite. This document gives everything that is visible at the ports, so that
+a testbench can be written from it alone.
+
+``ENGINES`` is the number of DFA engines (6 to 10). Figures that depend on it
+are given at the built value of 8.
+
+Ports
+=====
+
+All ports are listed below. Every signal is active high unless its name ends
+in ``_n``.
+
+==================== ===== ====== ========= =========================================
+Port                 Dir   Width  Clock     Function
+==================== ===== ====== ========= =========================================
+core_clk             in    1                Core clock, 800 MHz
+core_rst_n           in    1                Core domain reset, asynchronous assertion
+hclk                 in    1                Register port clock, 400 MHz
+hrst_n               in    1                Register port reset, asynchronous assertion
+s_axis_tdata         in    256    core_clk  Header bytes, byte 0 in bits 7:0
+s_axis_tkeep         in    32     core_clk  Valid bytes of the last beat
+s_axis_tvalid        in    1      core_clk  Beat valid
+s_axis_tready        out   1      core_clk  Beat accepted when high with tvalid
+s_axis_tlast         in    1      core_clk  Last beat of the header
+s_axis_tuser         in    23     core_clk  Sideband, sampled on the first beat
+m_axis_tdata         out   64     core_clk  Result word
+m_axis_tvalid        out   1      core_clk  Result valid
+m_axis_tready        in    1      core_clk  Result accepted when high with tvalid
+ahb_hsel             in    1      hclk      Slave select
+ahb_haddr            in    16     hclk      Byte address
+ahb_htrans           in    2      hclk      Transfer type
+ahb_hwrite           in    1      hclk      Write when high
+ahb_hsize            in    3      hclk      Transfer size, only 3'b010 is legal
+ahb_hwdata           in    32     hclk      Write data
+ahb_hready           in    1      hclk      Bus ready, qualifies the address phase
+ahb_hreadyout        out   1      hclk      Slave ready
+ahb_hrdata           out   32     hclk      Read data
+ahb_hresp            out   1      hclk      0 OKAY, 1 ERROR
+scan_en              in    1      both      Scan shift enable
+scan_mode            in    1      both      Scan test mode, 0 in normal operation
+scan_in              in    16     both      Scan chain inputs
+scan_out             out   16     both      Scan chain outputs
+==================== ===== ====== ========= =========================================
+
+``scan_mode`` and ``scan_en`` must be 0 in normal operation. Leaving scan mode
+takes a reset of both domains.
+
+Header Input
+============
+
+Beats
+-----
+
+A header is one or more beats, the last one marked by ``s_axis_tlast``. A beat
+is transferred on a rising ``core_clk`` edge at which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. The first beat after reset, and the first beat
+after a beat with ``s_axis_tlast`` set, starts a header.
+
+Header byte ``i`` is byte ``i mod 32`` of beat ``i / 32``, where byte ``j`` of a
+beat is ``s_axis_tdata[8j+7:8j]``. Every beat but the last is full, and
+``s_axis_tkeep`` is read only on the last beat, where it must be contiguous from
+byte 0. The header length is
+
+``L = min(128, 32 x (beats - 1) + popcount(s_axis_tkeep of the last beat))``
+
+Beats after the fourth, up to and including the one with ``s_axis_tlast``, are
+accepted and dropped, and each one increments ``DROPPED_BEATS``. Only the first
+128 bytes are scanned, and ``L`` is then 128.
+
+Sideband
+--------
+
+``s_axis_tuser`` is sampled on the first beat of each header and ignored on
+later beats. Its fields are as follows.
+
+======== ============ ============================================
+Bits     Field        Meaning
+======== ============ ============================================
+11:0     tag          Returned unchanged in the result
+15:12    group        Rule group, 0 to 15
+22:16    offset       First header byte of the window, 0 to 127
+======== ============ ============================================
+
+Flow control
+------------
+
+``s_axis_tready`` is low while ``core_rst_n`` is low, while no engine is
+enabled in ``CONTROL``, and whenever the block has no room for another beat.
+It can fall at any point of a header. Window bytes are scanned as they arrive,
+so gaps between the beats of a header only delay its result.
+
+Window and Scan
+===============
+
+Window
+------
+
+The window of a header with offset ``o`` is the 48 bytes ``o`` to ``o + 47``.
+Window byte ``i`` is header byte ``o + i`` if ``o + i < L``, and 0x00 otherwise.
+The short-header status bit is set when ``o + 48 > L``.
+
+An offset above 80 is an offset error. Such a header is not scanned. Its result
+has the offset-error bit set, the short-header and cut-chain bits clear, a
+match count of 0, a first match ID of 0 and the no-match action of its group.
+Each one increments ``OFFSET_ERRORS``.
+
+State entries
+-------------
+
+Each engine holds 512 state entries of 64 bits. State ``s`` lives in bank
+``s[8]`` at word ``s[7:0]``. States 0 to 15 are the roots of groups 0 to 15.
+States 256 to 271 are mirrors of the roots, which the block writes whenever a
+root is written. The entry layout is as follows.
+
+======== ================ ====================================================
+Bits     Field            Meaning
+======== ================ ====================================================
+7:0      label0           Byte of the first labeled transition
+16:8     next0            Next state on ``label0``
+24:17    label1           Byte of the second labeled transition
+33:25    next1            Next state on ``label1``
+35:34    count            Number of labeled transitions, 0 to 2 (3 reads as 2)
+44:36    default          Default pointer
+45       terminal         An unmatched byte is consumed here
+46       accept           Entering this state is a match
+55:47    match_id         Match ID, 0 to 495
+63:56    reserved         Written as 0, ignored
+======== ================ ====================================================
+
+Scan procedure
+--------------
+
+Every engine holds the tables of all 16 groups, and the scan of a window does
+not depend on which engine runs it. The scan starts at state ``g``, the root of
+the header's group, with ``hops = 0``, ``matches = 0`` and ``first = 0``. Each
+window byte ``b`` is then processed in order, with ``e`` the entry of the
+current state ``s``:
+
+1. If ``count >= 1`` and ``b == label0``, the byte is consumed and the next
+   state is ``next0``.
+2. Otherwise, if ``count == 2`` and ``b == label1``, the byte is consumed and
+   the next state is ``next1``.
+3. Otherwise, if ``terminal`` is set, the byte is consumed and the next state
+   is ``default``.
+4. Otherwise, if ``hops < 2``, the byte is not consumed. The state becomes
+   ``default``, ``hops`` is incremented, and the same byte is processed again
+   from step 1 at the new state. This is a default hop.
+5. Otherwise (a third entry without a label match that is not terminal), the
+   byte is consumed, the next state is ``default``, and the cut-chain status
+   bit is set.
+
+When a byte is consumed, ``hops`` returns to 0, and the entry of the next state
+is examined. If its ``accept`` bit is set, ``matches`` is incremented, and if
+this is the first such state of the window, ``first`` takes its ``match_id``.
+A state reached by a default hop is never counted, nor is the root before the
+first byte.
+
+A legal chain of two default hops that ends on a terminal entry sets no status
+bit.
+
+Results
+=======
+
+Result word
+-----------
+
+One result leaves for every header, in the order in which the headers' first
+beats were accepted. Its fields are as follows.
+
+======== ================ ====================================================
+Bits     Field            Meaning
+======== ================ ====================================================
+63:52    tag              ``s_axis_tuser[11:0]`` of the header
+51:46    count            ``matches``, 0 to 48
+45:37    first            ``first``, 0 when the count is 0
+36       offset_error     The offset was above 80
+35       short_header     The window ran past the header's last valid byte
+34       cut_chain        A byte needed a third read that found no label
+33:0     action           Action table entry ``first`` if the count is above
+                          0, else entry ``496 + group``
+======== ================ ====================================================
+
+Transfer
+--------
+
+A result is transferred on a rising ``core_clk`` edge at which
+``m_axis_tvalid`` and ``m_axis_tready`` are both high. While ``m_axis_tvalid``
+is high and ``m_axis_tready`` is low, ``m_axis_tdata`` holds its value.
+``m_axis_tvalid`` is low while ``core_rst_n`` is low.
+
+Performance
+-----------
+
+With 8 engines enabled, four-beat headers sent back to back, no default hops
+and ``m_axis_tready`` held high, the block accepts a header every 6 cycles and
+returns a result every 6 cycles (48 / ``ENGINES`` in general), measured as the
+mean interval between results after the first 16.
+
+For an isolated header with a free engine, no default hops and
+``m_axis_tready`` high, ``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles
+after the edge at which the header's last beat is accepted. Each default hop
+adds one cycle to its window's scan.
+
+Register Port
+=============
+
+Protocol
+--------
+
+The port is an AHB-Lite slave. A transfer starts in a cycle in which
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are high.
+IDLE and BUSY transfers complete with OKAY and no wait state. Only 32-bit word
+transfers are legal. A transfer with ``ahb_hsize`` other than 3'b010 or with
+``ahb_haddr[1:0]`` other than 0 ends with an ERROR response and has no effect.
+
+Registers complete with no wait state. Accesses to the counters and the tables
+are carried out in the core domain, and ``ahb_hreadyout`` is held low until
+they complete. An ERROR response takes two cycles, with ``ahb_hresp`` high in
+both and ``ahb_hreadyout`` low in the first. ``ahb_hrdata`` is valid in the last
+cycle of a read with OKAY and is 0 otherwise.
+
+Address map
+-----------
+
+The 64 KB address space is divided as follows. Addresses that fall in no region
+below, and unused words of the register region, read as 0 and ignore writes,
+with OKAY.
+
+============================= ========================================== =========
+Address                       Region                                     Domain
+============================= ========================================== =========
+0x0000 to 0x000B              Identification, control and status         hclk
+0x0010 to 0x0023              Counters                                   core_clk
+0x1000 to 0x1FFF              Action table                               core_clk
+0x4000 + 0x1000k, 4 KB        Table of engine k, for k below ``ENGINES`` core_clk
+============================= ========================================== =========
+
+Registers
+---------
+
+The registers are listed below. Every counter is 32 bits wide, counts every
+event, wraps at 2^32, is cleared by a core reset and ignores writes.
+
+======= =============== ==== ========== ==============================================
+Offset  Name            Type Reset      Contents
+======= =============== ==== ========== ==============================================
+0x0000  ID              RO   0x52580108 31:16 0x5258, 15:8 version 1, 7:0 ``ENGINES``
+0x0004  CONTROL         RW   0          Bit k enables engine k, for k < ``ENGINES``
+0x0008  STATUS          RO   0          Bit k: engine k drained. Bit 31: CORE_READY
+0x0010  HEADERS         RO   0          Headers whose last beat was accepted
+0x0014  RESULTS         RO   0          Results transferred on ``m_axis``
+0x0018  DROPPED_BEATS   RO   0          Beats after the fourth of a header
+0x001C  OFFSET_ERRORS   RO   0          Headers with an offset above 80
+0x0020  CUT_CHAINS      RO   0          Results with the cut-chain bit set
+======= =============== ==== ========== ==============================================
+
+Bits of ``CONTROL`` and ``STATUS`` at ``ENGINES`` and above read as 0. A
+counter read returns the count before any event in the cycle in which the read
+is carried out.
+
+``STATUS`` bit k is engine k's drained flag, synchronized into hclk. The core
+domain reports engine k as drained when its enable, as seen in the core domain,
+is 0, it holds no window and no result of it is pending. After either reset the
+flags read as 0 until they have been synchronized again, which takes at most
+four hclk cycles.
+
+``CORE_READY`` is cleared as soon as ``core_rst_n`` is asserted and by an hclk
+reset. It is set two to four hclk cycles after both domains are out of reset.
+While it is clear, every access to the counters or the tables ends with an
+ERROR response, including one that is waiting for the core domain when
+``core_rst_n`` is asserted. A counter or table access in the first hclk cycle
+after either reset therefore ends with ERROR.
+
+Tables
+------
+
+Every table entry occupies two words: the low word at ``base + 8 x entry`` and
+the high word at ``base + 8 x entry + 4``, with ``entry`` in ``haddr[11:3]``.
+A read returns the addressed half of the stored entry. A write to a low word is
+held in one 32-bit holding register, which is shared by all tables and cleared
+by a core reset. A write to a high word commits the held low word and the
+written high word to the addressed entry. Each entry must therefore be written
+as its low word followed by its high word, with no other table write between.
+
+An action table entry holds 34 bits: bits 31:0 in the low word and bits 33:32
+in bits 1:0 of the high word. Bits 31:2 of the high word are ignored on a write
+and read as 0. Entries 0 to 495 are the actions of match IDs 0 to 495, and entry
+``496 + g`` is the no-match action of group ``g``.
+
+An engine table entry is laid out as in the state-entry table above. A
+committed write to root entry ``g`` (0 to 15) also writes its mirror, entry
+``256 + g``. A write to either word of entries 256 to 271 ends with an ERROR
+response and changes nothing, while reads of them return the mirror.
+
+Access to engine k's table, read or write, either word, is allowed only while
+bit k of ``CONTROL`` is 0 and the core domain reports engine k as drained at the
+moment the access is carried out. Any other engine-table access ends with an
+ERROR response and has no effect, and a refused low-word write leaves the
+holding register unchanged.
+
+Action-table accesses always complete with OKAY while ``CORE_READY`` is set.
+They are carried out in a cycle in which the result path does not read the
+action table.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock. At power-up both resets are asserted together. Each must be held low
+for at least four cycles of both clocks. Table contents are kept through either
+reset, and the tables hold no defined values after power-up until they are
+written.
+
+Core reset alone
+----------------
+
+While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+They fall as soon as ``core_rst_n`` is asserted and rise no earlier than the
+first ``core_clk`` cycle after its release. Every header in flight, including
+one whose first beats were accepted, is dropped without a result, and the
+first beat accepted after the release starts a new header. The counters and
+the holding register are cleared. ``CONTROL`` keeps its value, so traffic
+resumes without software. ``CORE_READY`` and the drained flags behave as given
+under Registers.
+
+Register port reset alone
+-------------------------
+
+While ``hrst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is 0,
+``ahb_hrdata`` is 0 and no transfer is accepted. ``CONTROL`` is cleared, so
+every engine is disabled. Windows already handed to an engine are scanned and
+their results leave in order, after which ``s_axis_tready`` stays low until an
+engine is enabled again. A core-domain access that was in flight completes in
+the core domain, a write landing in full, but its response is discarded. No
+new core-domain access starts until the core domain has finished the previous
+one.
+
+Concurrent Requests
+===================
+
+The outcome wherever two requests can meet on one address or resource is
+listed below.
+
+================================== ==================================================
+Case                               Outcome
+================================== ==================================================
+Engine-table access while the      ERROR, with no effect. The dispatcher never gives
+engine is enabled or not drained   a window to an engine that is not enabled.
+Action-table write and a result    The write waits for a cycle with no action read.
+lookup                             A result sees the old entry if its action read
+                                   came first and the new one otherwise, never a mix
+Counter read and an increment in   The read returns the count before the increment
+the same cycle
+Counter or table access while      ERROR
+``CORE_READY`` is clear
+Access in the first hclk cycle     Registers: normal. Counters and tables: ERROR
+after either reset
+CONTROL write enabling engine k    An engine-table access to k that follows ends with
+                                   ERROR, since ``CONTROL`` bit k is 1
+Two results ready in one cycle     They leave in arrival order
+================================== ==================================================
+
+Rule Update
+===========
+
+The action table is shared by all engines, while engine tables are rewritten
+one engine at a time, so a new rule set must not change the meaning of a match
+ID that a running engine can still return. A new rule set is loaded as follows:
+
+1. The new set takes its match IDs from the half of 0 to 495 that the running
+   set does not use (0 to 247 or 248 to 495).
+2. Its actions are written into those action entries. Running engines never
+   return these IDs, so traffic is unaffected. The no-match entries 496 to 511
+   are shared and must stay unchanged, or be changed last.
+3. For each engine in turn: clear its bit in ``CONTROL``, poll ``STATUS`` until
+   its drained flag is 1, write all its entries, and set its bit again.
+
+While the update runs, each result carries the action of the rule set held by
+the engine that scanned its window.
