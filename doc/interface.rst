@@ -94,8 +94,9 @@ Bits     Field        Meaning
 Flow control
 ------------
 
-``s_axis_tready`` is low while ``core_rst_n`` is low, while no engine is
-enabled in ``CONTROL``, and whenever the block has no room for another beat.
+``s_axis_tready`` is low while ``core_rst_n`` is low, from at most eight
+``core_clk`` cycles after ``CONTROL`` has no engine enabled until an engine is
+enabled again, and whenever the block has no room for another beat.
 It can fall at any point of a header. Window bytes are scanned as they arrive,
 so gaps between the beats of a header only delay its result.
 
@@ -204,7 +205,8 @@ Performance
 With 8 engines enabled, four-beat headers sent back to back, no default hops
 and ``m_axis_tready`` held high, the block accepts a header every 6 cycles and
 returns a result every 6 cycles (48 / ``ENGINES`` in general), measured as the
-mean interval between results after the first 16.
+mean interval between results after the first 2 x ``ENGINES`` results (16 at 8
+engines).
 
 For an isolated header with a free engine, no default hops and
 ``m_axis_tready`` high, ``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles
@@ -261,7 +263,7 @@ Offset  Name            Type Reset      Contents
 0x0014  RESULTS         RO   0          Results transferred on ``m_axis``
 0x0018  DROPPED_BEATS   RO   0          Beats after the fourth of a header
 0x001C  OFFSET_ERRORS   RO   0          Headers with an offset above 80
-0x0020  CUT_CHAINS      RO   0          Results with the cut-chain bit set
+0x0020  CUT_CHAINS      RO   0          Results transferred with the cut-chain bit set
 ======= =============== ==== ========== ==============================================
 
 Bits of ``CONTROL`` and ``STATUS`` at ``ENGINES`` and above read as 0. A
@@ -271,8 +273,8 @@ is carried out.
 ``STATUS`` bit k is engine k's drained flag, synchronized into hclk. The core
 domain reports engine k as drained when its enable, as seen in the core domain,
 is 0, it holds no window and no result of it is pending. After either reset the
-flags read as 0 until they have been synchronized again, which takes at most
-four hclk cycles.
+flags read as 0 until they have been synchronized again, at most eight hclk
+cycles after both resets have been released.
 
 ``CORE_READY`` is cleared as soon as ``core_rst_n`` is asserted and by an hclk
 reset. It is set two to four hclk cycles after both domains are out of reset.
@@ -363,6 +365,9 @@ Counter read and an increment in   The read returns the count before the increme
 the same cycle
 Counter or table access while      ERROR
 ``CORE_READY`` is clear
+Table write waiting for the core   ERROR. The entry holds its old or its new value,
+domain when ``core_rst_n`` is      a root and its mirror alike, and must be written
+asserted                           again after the reset
 Access in the first hclk cycle     Registers: normal. Counters and tables: ERROR
 after either reset
 CONTROL write enabling engine k    An engine-table access to k that follows ends with
@@ -385,5 +390,7 @@ ID that a running engine can still return. A new rule set is loaded as follows:
 3. For each engine in turn: clear its bit in ``CONTROL``, poll ``STATUS`` until
    its drained flag is 1, write all its entries, and set its bit again.
 
-While the update runs, each result carries the action of the rule set held by
-the engine that scanned its window.
+While the update runs, every result is computed wholly with the old rule set or
+wholly with the new one. A header whose result leaves before the first engine
+is disabled uses the old set, and one whose first beat is accepted after the
+last engine is enabled again uses the new set.

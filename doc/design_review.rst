@@ -1,0 +1,174 @@
+=========================
+Wroxham-RXC Design Review
+=========================
+
+.. sectnum::
+
+Findings
+========
+
+Before design work began, the plan was checked against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Every fault that could be shown with a failing case
+was fixed in the plan, and the specification ("Wroxham-RXC Design
+Specification") and "Wroxham-RXC Ports and Registers" carry the fixes. A
+serious finding breaks a function, a reset or a sign-off limit. A moderate one
+breaks a corner case or a margin, and a minor one breaks a measurement.
+
+The findings, their fixes and the runs that cover them are listed below. Test
+names refer to the runs of the top-level testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - DR-01
+     - Software clears engine 3's enable and writes its table at once. The
+       core sees the cleared enable about 2.5 ns later and can still dispatch
+       a window to engine 3, and its idle flag reaches hclk later still, so the
+       write lands near byte 4 of that window.
+     - serious
+     - An engine is drained only when its synchronized enable is 0, both
+       credits are home and no result is pending. The check is made in the
+       core domain when the access executes, and the drained flags read as not
+       drained after either reset.
+     - ``test=drain``, which disables an engine under full traffic and writes
+       its table in the next cycle, expecting ERROR until it is drained and a
+       correct result for every header
+   * - DR-02
+     - An idle engine's gate is closed when chunk 0 is broadcast, so its
+       capture registers and banks get no edge and the window, its credit and
+       its slot are lost. At the other end the gate closes before the final
+       accept read and the result transfer of an isolated header.
+     - serious
+     - The gate is enabled by the dispatcher's registered select, one cycle
+       ahead of capture, and by a held window, a pending result, a table
+       access or reset.
+     - ``test=latency`` (an isolated header after idle) and ``test=workload``
+       (back-to-back windows on every engine)
+   * - DR-03
+     - Engine flops reset synchronously, since no ASAP7 scan flop has an
+       asynchronous reset, but their gates are shut while idle. From a random
+       start an engine keeps a stale result-valid through reset and retires a
+       random result, and a registered ``s_axis_tready`` accepts one beat after
+       ``core_rst_n`` falls.
+     - serious
+     - Clock gates are held open while their domain is in reset.
+       ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the core reset
+       synchronizer's output.
+     - The four-state reset simulation (no control output unknown after
+       reset), the gate-level testbench runs from random starts (sign-off
+       check ``gatesim``), and ``test=resets`` (no beat accepted while
+       ``core_rst_n`` is low)
+   * - DR-04
+     - A counter read is waiting for the core domain when ``core_rst_n`` is
+       held low for 80 ns. ``ahb_hreadyout`` stays low for about 32 hclk
+       cycles, and the read then ends with OKAY and a cleared count instead of
+       ERROR.
+     - serious
+     - A core-ready flag in hclk is cleared at once by ``core_rst_n`` and set
+       two hclk cycles after the core domain reports its release. While it is
+       clear, every access that needs the core domain ends with ERROR. The
+       bridge raises a request only while the acknowledge is low.
+     - ``test=resets``, with a core reset alone in mid-traffic during an AHB
+       access, and an access in the first cycle after each reset
+   * - DR-05
+     - With one 0.544 um M7 strap per net every 12 um, fed at the north and
+       south edges, the 18 macros alone at 3 mW drop 29 to 32 mV at the macro
+       row, against 21 mV.
+     - serious
+     - Each net's strap is two 0.544 um wires every 12 um, 23.5% of the M7
+       tracks, for an estimated 16 to 18 mV on M7 with about 36 mW of logic.
+     - An IR-drop estimate on the first placed floorplan with estimated power,
+       the sign-off check ``ir``, and the project's track-share check
+   * - DR-06
+     - ``scan_en`` is set by case analysis in both modes. The sign-off check
+       ``constrained`` fails an input that is constant in every mode, and with
+       the gates' test enable held at 1 the timer passes no clock through
+       them, so the engines' registers are untimed in ``shift``.
+     - serious
+     - ``shift`` holds only ``scan_mode`` at 1, and ``scan_en`` is free and
+       timed.
+     - ``signoff run`` in both modes (checks ``constrained`` and ``slack``)
+       and ``signoff run --early`` in CI
+   * - DR-07
+     - In ``shift`` every gate is open and shift data reaches the macros' chip
+       enable, write enable and address, so the tables are overwritten, and an
+       unknown address fills a platform SRAM model with X.
+     - moderate
+     - The SRAM wrappers hold chip enable and write enable low while
+       ``scan_mode`` is 1. Leaving scan mode takes both resets.
+     - The scan shift simulation through every chain, which fails if a macro
+       enable rises during shift
+   * - DR-08
+     - A 70-byte header at offset 40 ends with a beat of 6 valid bytes. Window
+       bytes 70 to 87 take whatever the parser drives, and the short-header
+       bit stays clear.
+     - moderate
+     - ``s_axis_tkeep`` is added. Bytes past the last valid byte are scanned
+       as 0x00 and set the short-header bit.
+     - ``test=lengths``, over header lengths 1 to 128 bytes and offsets 0 to
+       80 and beyond, against the reference model
+   * - DR-09
+     - With rules "abc" and "bcd" and the input "abx", byte "x" is read at
+       three states, the last a terminal root that the compiler allows, yet the
+       cut-chain bit is set.
+     - moderate
+     - The bit is set only when a third read finds no label in an entry that
+       is not terminal.
+     - ``test=hops``, with legal two-hop chains and a deliberately malformed
+       three-hop chain
+   * - DR-10
+     - A two-beat header at offset 16 has a gap before its second beat. The
+       engine reaches window byte 16, the first byte of the second beat, before
+       it arrives and compares stale buffer bytes.
+     - moderate
+     - Each window buffer keeps a valid bit per chunk, and the byte advance
+       waits for it.
+     - ``test=stalls``, with random ``s_axis_tvalid`` gaps inside headers
+   * - DR-11
+     - Engines are rewritten one at a time but share the action table. If match
+       ID 7 means DROP in the old rule set and FORWARD in the new one, headers
+       on engines not yet rewritten get the new action.
+     - moderate
+     - "Wroxham-RXC Ports and Registers" (Rule Update) gives the procedure. A
+       new set takes its match IDs from the unused half of 0 to 495, its
+       actions are written first, and the engines are then rolled over one by
+       one.
+     - ``test=rollover``, which replaces the rule set engine by engine under
+       traffic and checks that every result comes wholly from one of the two
+       sets
+   * - DR-12
+     - An outline of 408 x 91 um holds 7,321 um2 of cells at 52%, but the scan
+       flops alone are about 3,500 um2, the SRAM inputs need hold buffers, and
+       cell area grows 8 to 24% from the scan netlist to routing, giving 54 to
+       57%.
+     - moderate
+     - The first outline is 432 x 96 um, which allows 16% growth, and the
+       outline is re-derived from the measured routed area at RTL freeze.
+     - The project's utilization check on every placed and routed database
+   * - DR-13
+     - At 10 engines with 8 um channels the engines alone are 414 um wide,
+       more than a 408 um die.
+     - moderate
+     - ``ENGINES`` is chosen nearest 50,000 cells among the counts whose row
+       fits the outline that 52% and 4.5:1 give. At 10 engines the outline is
+       about 480 x 107 um.
+     - The sizing record of the first synthesis in runs/, and the floorplan
+       check in CI
+   * - DR-14
+     - Measured from the first beat to the last result over 1,000 headers, the
+       throughput figure is 6.054 cycles, over the 6.0 target, although the
+       steady state is 6 exactly.
+     - minor
+     - The figure is the mean interval between results after the first
+       2 x ``ENGINES`` results. A test covers the back-to-back hand-over, in
+       which the next root is read in the cycle of the last byte.
+     - ``test=workload``, which prints ``FIGURE cycles_per_packet`` for the
+       sign-off goal

@@ -1,0 +1,592 @@
+================================
+Wroxham-RXC Design Specification
+================================
+
+.. sectnum::
+
+Design
+======
+
+Wroxham-RXC classifies the packet headers of one 50GbE port. It takes the
+first 128 bytes of each packet from the header parser, cuts a 48-byte window at
+a per-packet offset, scans it against the DFA of the packet's rule group in one
+of ``ENGINES`` parallel engines, and returns a 64-bit result per packet, in
+arrival order, to the traffic manager. Tables and counters are reached over
+AHB-Lite. The block is one flat sign-off level (``rxc``) in ASAP7, built for
+800 MHz at the slow corner on a metal stack trimmed to M7. Everything seen at
+the ports is specified in "Wroxham-RXC Ports and Registers". This document
+gives the design behind them, its sizes and its budgets. No implementation run
+exists yet, so every figure below is a derivation or an estimate from the kit's
+data, with its arithmetic.
+
+Block Diagram
+=============
+
+The units, in the order in which data passes through them, are listed below.
+
+========================= =======================================================
+Unit                      Function
+========================= =======================================================
+Ingress                   Registered skid buffer on ``s_axis``, beat count,
+                          capture of the sideband and the header length
+Window aligner            Two-beat buffer and a 64-byte to 16-byte byte rotator,
+                          which emits the window as three 16-byte chunks
+Dispatcher                Two credits per engine, a count of free reorder slots,
+                          round-robin choice among enabled engines with a credit,
+                          chunk broadcast with engine select and slot number,
+                          drained flags
+DFA engine (``ENGINES``)  Current and next window buffers with a valid bit per
+                          chunk, the state loop over two banks, match counting,
+                          result transfer, one clock gate
+Reorder buffer            32 slots, allocated at dispatch in arrival order,
+                          retired in order
+Action lookup             Action read for the head result, two-entry output
+                          buffer on ``m_axis``
+AHB slave and bridge      AHB-Lite protocol, ``CONTROL`` and ``STATUS``, four-phase
+                          request and acknowledge into the core domain for
+                          counters and tables
+Reset synchronizers       One per domain, at the west end
+========================= =======================================================
+
+Data Flow and DFA Engine
+========================
+
+Data flow
+---------
+
+A header enters the ingress skid buffer, and its sideband and length are
+captured. The aligner rotates the window out of its two-beat buffer and emits
+chunk 0, 1 and 2 as soon as the bytes of each are present. An offset above 80
+bypasses the engines and takes only a reorder slot. For any other header the
+dispatcher picks an engine, allocates the next reorder slot and broadcasts each
+chunk with the engine's select and the slot number. The broadcast is registered
+at the dispatcher and again in each engine. The engine scans the window and
+writes its count, first match ID and status into its slot. The head slot
+retires when it is complete, the action lookup reads the action for its first
+match ID or for its group's no-match entry, and the result leaves through the
+output buffer.
+
+State loop
+----------
+
+An engine consumes one window byte a cycle on a labeled transition. Each cycle
+the state entry arrives from the bank that holds the current state, its two
+labels are compared with the byte, and the next state (``next0``, ``next1`` or
+``default``) is selected and sent to the bank address inputs. The loop
+runs from the bank's clock through the bank read, the bank select, the byte
+compares, the next-pointer select and the address mux back to the bank. It
+cannot be pipelined, because the next address depends on the entry just read,
+so it is the path that sets the engine's layout (section Timing).
+
+Banks and mirrored roots
+------------------------
+
+Each engine holds 512 entries in two 256x64 banks, state ``s`` in bank
+``s[8]``, and the two banks are addressed separately. The entry layout and the
+scan rules are those of "Wroxham-RXC Ports and Registers" (State entries and
+Scan procedure). The entry is a compact encoding with at most two labeled
+transitions and a default pointer, after the compact DFA storage of the
+NetFPGA DFA-RegEx project ("DFA", sections Introduction and Workflow). A full
+transition table, as in the table-based DFA of "RE-HASE: Regular-Expressions
+Hardware Synthesis Engine" (section 1), would need 512 x 256 next states of
+9 bits, 1,179,648 bits per engine, against the 32,768 bits of the two banks.
+
+The root of group ``g`` is entry ``g`` in bank 0 and is mirrored at entry
+``256 + g`` in bank 1. A root write updates both.
+
+Overlap of the last read and the next root
+------------------------------------------
+
+After the last byte of a window the engine still needs the entry of the state
+it entered, for its accept field. In the cycle that consumes the last byte,
+the bank that holds the final state is addressed for that entry, and the other
+bank is addressed with the next window's root from its own copy. In the
+following cycle the final accept field is counted while the next window's
+first byte is processed, so an engine is busy for 48 cycles a window without
+default hops.
+
+Chunk valid bits
+----------------
+
+Each window buffer keeps a valid bit per 16-byte chunk. The byte advance waits
+while the chunk that holds the next byte is not yet valid, so a header whose
+beats arrive with gaps is scanned in full and only its result is delayed.
+
+Default hops
+------------
+
+A byte with no labeled match in a non-terminal entry is not consumed. The
+engine moves to the default pointer and retries the byte in the next cycle,
+so each hop costs one cycle. The rule compiler bounds a chain to two hops. A
+third read that finds no label in a non-terminal entry is treated as terminal
+and sets the cut-chain status bit, which bounds a byte to three cycles even
+with a corrupt table.
+
+Sizing
+======
+
+Engine count
+------------
+
+``ENGINES`` may be 6 to 10 and is planned at 8. Each engine adds two 256x64
+banks, and the action table adds two 256x34 macros, so the block holds
+2 x ``ENGINES`` + 2 macros (18 at 8 engines). After the first synthesis,
+``ENGINES`` is set to the value whose cell count comes nearest 50,000 among
+the values whose macro row fits the outline of section Floorplan.
+
+Throughput
+----------
+
+With the overlap above, an engine takes one window every 48 cycles, and
+``ENGINES`` engines in rotation take one every 48 / ``ENGINES`` cycles. At
+8 engines this is 6 cycles, or 800 MHz / 6 = 133.3 Mpps.
+
+The port's worst case is back-to-back minimum frames. A 64-byte frame with its
+8-byte preamble and 12-byte gap occupies 84 bytes (672 bits) of line time, so
+50 Gb/s carries 50 x 10^9 / 672 = 74.4 Mpps, one packet every
+800 / 74.4 = 10.75 cycles. The ingress takes a four-beat header in 4 cycles,
+so the input limits the rate only above 200 Mpps.
+
+The figures for each engine count are as follows.
+
+======= ========== ================ ============ ================================
+Engines Macros     Cycles a packet  Mpps         Default hops a window at 74.4 Mpps
+======= ========== ================ ============ ================================
+6       14         8.0              100.0        16
+7       16         6.86             116.7        27
+8       18         6.0              133.3        38
+9       20         5.33             150.0        48
+10      22         4.8              166.7        59
+======= ========== ================ ============ ================================
+
+The last column is the mean number of default hops a window can take while
+the block still keeps up with the port (``ENGINES`` x 10.75 - 48 cycles). Five
+engines would be the least that meets the port rate without hops.
+
+Latency
+-------
+
+The budget from the edge that accepts a header's last beat to the rise of
+``m_axis_tvalid``, with a free engine and no default hops, is as follows. The
+worst case is a window that lies wholly in the last beat, since any earlier
+byte lets the scan start sooner.
+
+============================================ ======
+Stage                                        Cycles
+============================================ ======
+Ingress register                             1
+Aligner, two stages, to the first chunk      2
+Dispatch and broadcast register              1
+Window capture in the engine and root read   2
+48 bytes and the final accept read           49
+Result transfer into the reorder buffer      2
+Retirement, action read and output register  3
+Total                                        60
+Limit                                        64
+============================================ ======
+
+Each default hop adds one cycle. A reorder slot is held from dispatch to
+retirement, about 55 cycles, so at one header every 6 cycles about 10 slots are
+in use. The 32 slots cover the 2 x ``ENGINES`` windows that the engines can
+hold at 10 engines, with room for results held back by ``m_axis_tready``.
+
+Memories
+========
+
+The macros are the ASAP7 platform SRAMs, instantiated only through the wrappers
+``rxc_sram_256x64`` and ``rxc_sram_256x34``. Their Liberty has one typical view
+(``tt_1.0_25.0``, 0.70 V, 25 C), so every timing figure that rests on them is
+an estimate. Read data is held only for the cycle after a read with chip enable
+set. While ``scan_mode`` is 1, the wrappers hold chip enable and write enable
+low.
+
+The macros are listed below, with their figures from the kit's LEF and
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Clock to output, setup (TT)
+   * - Engine banks 0 and 1
+     - fakeram_256x64
+     - 2 x ``ENGINES`` (16)
+     - 256 x 64
+     - 16.72 x 42.0
+     - 218 ps, 50 ps
+   * - Action table, entries 0 to 255 and 256 to 511
+     - fakeram7_256x34
+     - 2
+     - 256 x 34
+     - 8.93 x 42.0
+     - 218 ps, 50 ps
+
+At 8 engines the macros cover 16 x 702.24 + 2 x 375.06 = 11,986 um2. Both
+macros have their signal and supply pins on M4, the signal pins on the west
+edge, and obstructions on M1 to M4 over their whole area.
+
+Clocks, Resets and Modes
+========================
+
+Clocks and modes
+----------------
+
+Two asynchronous clocks enter on the west edge. The block is timed in two
+modes. In ``func``, case analysis holds ``scan_mode`` and ``scan_en`` at 0. In
+``shift``, it holds only ``scan_mode`` at 1, and ``scan_en`` stays free and
+timed, so that shift paths, capture paths and the clock gates' test enables
+are all checked. Setup is checked at SS (0.63 V, 100 C) and hold at SS and
+FF (0.77 V, 0 C), with maximum and minimum RC and 5% OCV.
+
+The clocks are defined as follows.
+
+========== =========================== ================ =========== ===========
+Clock      ``func``                    ``shift``        Setup       Hold
+                                                        uncertainty uncertainty
+========== =========================== ================ =========== ===========
+core_clk   1.25 ns (800 MHz)           10 ns (100 MHz)  35 ps       10 ps
+hclk       2.5 ns (400 MHz)            10 ns (100 MHz)  75 ps       10 ps
+========== =========================== ================ =========== ===========
+
+Port budgets
+------------
+
+Port budgets are external delays, set against the mean clock arrival at the
+port registers. They are given by interface and mode below.
+
+===================== ========== ========== ======== ========== =======================
+Interface             Ports      Clock      Mode     Input and  Remaining inside
+                                                     output     the block
+===================== ========== ========== ======== ========== =======================
+Header input          s_axis_*   core_clk   func     450 ps     800 ps
+Result output         m_axis_*   core_clk   func     500 ps     750 ps
+Register port         ahb_*      hclk       func     1,100 ps   1,400 ps
+Every port            \*         either     shift    5 ns       5 ns
+===================== ========== ========== ======== ========== =======================
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded with
+5 fF, in both modes.
+
+Resets
+------
+
+``core_rst_n`` and ``hrst_n`` are each asserted asynchronously and released
+through a two-flop synchronizer in their own domain. The registers behind a
+synchronizer reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Every clock gate is therefore held open while its domain is
+in reset, so that a gated engine sees the reset edge. ``s_axis_tready`` and
+``m_axis_tvalid`` are gated by the core synchronizer's output, which falls as
+soon as ``core_rst_n`` is asserted, so no beat is accepted and no result is
+offered while the core domain is in reset.
+
+``CONTROL`` lives in the hclk domain. The counters, the dispatcher, the engines
+and the reorder buffer live in the core domain. The core-ready flag is an hclk
+register, cleared asynchronously by ``core_rst_n`` and set two hclk cycles
+after the core domain reports its release. What a reset of one domain alone
+does at the ports is specified in "Wroxham-RXC Ports and Registers" (Resets).
+
+Clock-Domain Crossings
+======================
+
+Every signal that crosses between core_clk and hclk, and every asynchronous
+input, is listed below. Each crossing is constrained with ``set_max_delay`` of
+one period of the destination clock, and its hold check is removed. The
+maximum delay keeps the wire and logic delay of held data shorter than the
+time its qualifier takes through a synchronizer, and hold has no meaning on a
+path that a synchronizer or a qualifier already protects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 44 16
+
+   * - Crossing
+     - Direction
+     - Synchronizer
+     - Max delay
+   * - Bridge request
+     - hclk to core
+     - Two flops
+     - 1.25 ns
+   * - Bridge acknowledge
+     - core to hclk
+     - Two flops
+     - 2.5 ns
+   * - Request address, write data and direction
+     - hclk to core
+     - None. Held from before the request rises until the acknowledge, and
+       read only after the synchronized request
+     - 1.25 ns
+   * - Read data and response
+     - core to hclk
+     - None. Held until the request falls, and read only after the
+       synchronized acknowledge
+     - 2.5 ns
+   * - Engine enables
+     - hclk to core
+     - Two flops per bit
+     - 1.25 ns
+   * - Drained flags
+     - core to hclk
+     - Two flops per bit
+     - 2.5 ns
+   * - Core-ready
+     - core to hclk
+     - Two flops, cleared asynchronously by ``core_rst_n``
+     - 2.5 ns
+   * - ``core_rst_n``
+     - port to core
+     - Reset synchronizer
+     - 1.25 ns
+   * - ``hrst_n``
+     - port to hclk
+     - Reset synchronizer
+     - 2.5 ns
+
+The engine enables and the drained flags are synchronized bit by bit. This is
+safe because each bit belongs to one engine and no decision combines two bits
+of the same crossing. The bridge raises a new request only while the
+synchronized acknowledge is low, so a handshake cut short by an hclk reset
+is completed before a new one starts.
+
+Clock Gating
+============
+
+Each engine has one integrated clock gate on core_clk, which clocks its window
+buffers, its state registers and its two banks. The gate is enabled by any of
+the following:
+
+- the dispatcher's registered select for the engine, one cycle ahead of the
+  first capture
+- a window held in either window buffer
+- a result not yet transferred to the reorder buffer
+- a table access to the engine
+- the core domain in reset
+
+The select term opens the gate one edge before chunk 0 must be captured, and
+the result term keeps it open through the final accept read and the transfer.
+The gate's test enable is ``scan_en``. The rest of the block runs ungated.
+
+Test
+====
+
+Scan uses 16 chains. Chains 0 to 14 hold the core_clk flops and are balanced
+within 10% of each other, and chain 15 holds the hclk flops, so no chain mixes
+clocks. At about 9,600 scan flops (section Floorplan) chains 0 to 14 hold about
+630 flops each, about 6.3 us of shift at 100 MHz. Both clocks shift at 10 ns.
+
+In ``scan_mode``, the following holds:
+
+- every engine's clock gate is opened by ``scan_en`` through its test enable
+- the reset synchronizers are bypassed, so each domain's reset comes from its
+  port, and their own flops, which have asynchronous resets, stay off the
+  chains
+- no chain ends on the first stage of a synchronizer
+- the SRAM wrappers hold chip enable and write enable low, so shifting never
+  writes a table or reads an unknown address
+
+Shifting leaves arbitrary values in ``CONTROL`` and the engines, so leaving scan
+mode takes a reset of both domains.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a 4.5:1 strip between the parser on the north edge and the traffic
+manager on the south edge. Utilization is standard cells plus macros over the
+core area, on the routed database without fill and decap, and the target is
+52%. The die width is a multiple of 12 um, so that the chip's M7 strap pattern
+continues across abutting instances.
+
+The cell area of the scan netlist at 8 engines is estimated as follows:
+
+- about 9,600 scan flops (two 48-byte window buffers per engine are most of
+  them) at 0.3645 um2 (``SDFHx1_ASAP7_75t_L``, 1.35 x 0.27 um), about
+  3,500 um2
+- about 40,400 other cells at a mean of about 0.095 um2, about 3,820 um2
+- total about 7,320 um2, of which each engine is about 560 um2
+
+Without growth, (7,320 + 11,986) / 0.52 = 37,127 um2 would give about
+408 x 91 um. Cell area grows from the scan netlist to the routed database by
+buffering, repair and the hold buffers at the SRAM inputs (50 ps hold in the
+macros' Liberty). The first outline is therefore 432 x 96 um (36 x 12 um wide,
+exactly 4.5:1). With a 2 um core margin on each side the core is
+428 x 92 = 39,376 um2, which at 52% holds 20,476 um2, that is 8,490 um2 of
+cells beside the macros, 16% above the estimate. The outline is re-derived
+from the measured routed area at RTL freeze.
+
+The core height is shared as follows: the south band about 20 um, the macro
+row 42 um, and the north band about 29 um, leaving about 1 um for the row's
+halos.
+
+Regions
+-------
+
+The macros form one row along the strip, with a band of logic north and south
+of it. The regions are as follows.
+
+============================ ======================================================
+Region                       Contents
+============================ ======================================================
+North band, about 29 um      Ingress, aligner and dispatcher at the centre under
+                             the ``s_axis`` pins. The chunk broadcast runs east and
+                             west on M4 and M6. Each engine's window buffers sit
+                             above its banks
+Macro row, 42 um             From west to east: AHB slave, bridge and reset
+                             synchronizers, engines 0 to 3, the action pair at the
+                             centre, engines 4 to ``ENGINES`` - 1
+South band, about 20 um      Result collection towards the centre, reorder buffer
+                             and action lookup above the ``m_axis`` pins
+============================ ======================================================
+
+Each engine is bank 0 in orientation MY (pins east), an 8 um channel that
+holds the state loop, and bank 1 in R0 (pins west), so both banks face the
+loop. Neighbouring engines abut on their pinless sides. The action pair faces
+a channel of its own in the same way, taken as 8 um below. Macros are not
+rotated. At 8 engines the broadcast crosses at most about 200 um from the
+centre to the outermost engine.
+
+Fit rule
+--------
+
+The row needs ``ENGINES`` x (2 x 16.72 + channel) for the engines, plus
+2 x 8.93 + 8 um for the action pair and its channel. The rest of the core width
+holds the west-end logic and the halos. The table gives the outline that the
+area rule above (16% growth, 52%, 4.5:1, width a multiple of 12 um) yields for
+each engine count, with 8 um channels.
+
+======= ========== ========== ============ ========== ==========================
+Engines Cells      Macros     Outline (um) Row (um)   Core width left (um)
+        (um2)      (um2)
+======= ========== ========== ============ ========== ==========================
+6       6,200      9,177      396 x 88     274.5      117.5
+7       6,760      10,581     420 x 93     315.9      100.1
+8       7,320      11,986     432 x 96     357.4      70.6
+9       7,870      13,390     456 x 101    398.8      53.2
+10      8,430      14,795     480 x 107    440.3      35.7 (55.7 with 6 um
+                                                      channels)
+======= ========== ========== ============ ========== ==========================
+
+Note that 10 engines do not fit the 8-engine outline, since their row of
+440.3 um exceeds the 428 um core. The engine count and the outline are
+therefore chosen together. At 6 to 9 engines the remainder is split between
+the west end and the east end of the row.
+
+Pins and layers
+---------------
+
+The pins are placed as follows:
+
+- north edge, on M5: the header input (``s_axis_*``, 314 pins), centred over
+  the aligner
+- south edge, on M5: the result output (``m_axis_*``, 66 pins), centred over
+  the action lookup
+- west edge, on M4: clocks and resets, AHB-Lite and scan (128 pins)
+- east edge: no pins
+
+Signals route on M2 to M7. M1 to M4 are blocked over the macros, so the
+broadcast stays in the north band and never crosses the row on M6 alone.
+
+Power Grid
+==========
+
+Structure
+---------
+
+The grid uses M1 rails along the standard-cell rows, horizontal M6 straps and
+vertical M7 straps. On M7 each net (VDD and VSS) has a group of two 0.544 um
+wires every 12 um. The M7 straps join the M1 rails through stacked vias where
+they cross them, and the macros' M4 supply pins are joined to the M6 straps by
+M5 stripes over each macro. The supplies are fed at the north and south ends of
+the M7 straps, so nearly all of the current crosses half the die height on M7.
+M6 and M7 straps take at most 25% of the tracks on each layer.
+
+M7 track share
+--------------
+
+The kit's technology LEF gives M7 a pitch of 0.064 um, a minimum width of
+0.032 um, and a spacing of 0.072 um next to any wire wider than 0.033 um. A
+0.544 um strap therefore blocks every track whose centre lies within
+0.272 + 0.072 + 0.016 = 0.360 um of the strap's centre, which is 11 tracks
+(the strap's own and 5 on either side, since 5 x 0.064 = 0.320 um). A 12 um
+pitch holds 12 / 0.064 = 187.5 tracks, and its four wires block 44 of them,
+23.5%, against the 25% limit. The project's track-share check measures the
+figure on the routed database.
+
+Static IR drop
+--------------
+
+The limit is 3% of 0.70 V, 21 mV, on each rail. The drop is estimated from the
+following figures:
+
+- 18 macros at 3 mW (the limit's figure at full read rate), 54 mW, and about
+  36 mW of logic (estimate), 90 mW in all, or 128.6 mA per rail at 0.70 V
+- 432 / 12 = 36 strap groups per net, each carrying 3.57 mA (2.14 mA for the
+  macros and 1.43 mA for the logic)
+- M7 at about 0.4 ohm a square (the kit's 12.5 ohm/um at 0.032 um), so two
+  0.544 um wires give 0.4 / 1.088 = 0.368 ohm/um, 35.3 ohm over the 96 um
+  height
+
+A strap fed at both ends with its load spread evenly drops
+I x R / 8 = 3.57 mA x 35.3 ohm / 8 = 15.8 mV at its middle. The load is
+not even, because the macros draw their current in the 42 um row, 27 um from
+each edge, and the logic sits mostly in the bands. Half the macro current then
+crosses 27 um plus half the row, (2.14 / 2) mA x 0.368 ohm/um x 37.5 um =
+14.8 mV, and half the logic current crosses half of a band of about 24.5 um,
+(1.43 / 2) mA x 0.368 x 12.25 = 3.2 mV, about 18 mV in all. Either way the M7
+drop is within 21 mV, with 3 to 5 mV left for M6, the vias and the rails. A
+single 0.544 um wire per net doubles these figures to 32 to 36 mV, which is why
+each net has two.
+
+The margin depends on where the logic draws its current. Logic in the engines'
+channels draws it in the row, and logic spread evenly over the whole height
+would raise the M7 figure to about 21 mV. The drop is therefore estimated on
+the first placed floorplan from the estimated power, before routing, and
+checked by sign-off on the routed database.
+
+Timing
+======
+
+State-loop budget
+-----------------
+
+The state loop is the design's one fixed single-cycle path. Its budget at SS is
+as follows.
+
+=============================================== ==========
+Item                                            ps
+=============================================== ==========
+Period                                          1,250
+Setup uncertainty                               -35
+Bank clock to output (218 ps in Liberty, +10%)  -240
+Bank address setup (50 ps in Liberty, +10%)     -55
+Left for logic and wires in the loop            about 920
+=============================================== ==========
+
+The macros' Liberty is typical-only and gives one value for every slew and
+load, so the 10% derate stands in for the slow corner and every figure in this
+table is an estimate. About 900 ps is planned for the logic and the short
+wires of the 8 um channel, so logic depth, not the loop, sets the other
+critical paths. The broadcast is registered at the dispatcher and again in
+each engine, and each of its two stages crosses at most about 200 um.
+
+Threshold voltage
+-----------------
+
+LVT is the default. SLVT is used only where repair needs it, on at most 25% of
+the cells.
+
+Metal Stack Trim
+================
+
+The product drops M8 and M9. The stack-trim setup script derives the stack from
+the installed kit at build time, by removing M8, M9, V7 and V8 from the
+technology LEF, the routing-layer settings and the RC tables, and writes a
+record of what it removed. It only removes, so the kit's decks still apply.
+Signals and supplies stay at or below M7, and the final GDS must hold no
+shape on M8, M9, V7 or V8, which the project's layer-absence check confirms.
