@@ -1,0 +1,377 @@
+# ==============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ==============================================================================
+
+read_db $::env(FLOW_ODB)
+if {[info exists ::env(FLOW_EDITS)] && $::env(FLOW_EDITS) ne ""} {
+  source $::env(FLOW_EDITS)
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set failures 0
+proc rxc_result {name ok figure} {
+  upvar failures failures
+  puts [format "%-4s  %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $figure]
+  if {!$ok} {
+    incr failures
+  }
+}
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ---- flow settings -----------------------------------------------------------
+# Plain 'export NAME = value' lines of the flow's settings file.
+set settings [dict create]
+set handle [open $::env(FLOW_CONFIG)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*(?:override\s+)?export\s+([A-Z_0-9]+)\s*:?=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $handle
+proc setting {key} {
+  upvar settings settings
+  return [expr {[dict exists $settings $key] ? [dict get $settings $key] : "(unset)"}]
+}
+
+# ---- outline -----------------------------------------------------------------
+set width  [um [$die dx]]
+set height [um [$die dy]]
+rxc_result "die width multiple of 12 um" [expr {[$die dx] % (12 * $dbu) == 0}] \
+  [format "%.3f um" $width]
+rxc_result "aspect ratio 4.5:1" [expr {abs($width / $height - 4.5) < 0.01}] \
+  [format "%.3f x %.3f um, %.3f" $width $height [expr {$width / $height}]]
+
+# ---- utilization -------------------------------------------------------------
+# Standard cells, taps and macros over the core, without fill and decap.
+set cell_area  0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set target      [setting RXC_UTILIZATION]
+rxc_result "utilization at most $target%" [expr {$utilization <= $target}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $utilization $cell_area $macro_area $core_area]
+
+# ---- macros ------------------------------------------------------------------
+set bank_pattern   {g_engine\\?\[([0-9]+)\\?\][./]u_engine[./]u_bank([01])[./]u_macro$}
+set action_pattern {u_lookup[./]u_action([01])[./]u_macro$}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set expected   [dict create]
+set bad_orient {}
+set bad_grid   {}
+set row_bases  {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp $bank_pattern $name -> engine half]} {
+    set want [expr {$half == 0 ? "MY" : "R0"}]
+  } elseif {[regexp $action_pattern $name]} {
+    set want R0
+  } else {
+    set want "none"
+  }
+  if {[$inst getOrient] ne $want} {
+    lappend bad_orient "$name [$inst getOrient] (want $want)"
+  }
+  set box [$inst getBBox]
+  if {![$inst isFixed] || ([$box yMin] - [$core yMin]) % $row_height != 0 || \
+      [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    lappend bad_grid $name
+  }
+  lappend row_bases [$box yMin]
+}
+rxc_result "macro orientation" [expr {[llength $bad_orient] == 0}] \
+  [expr {[llength $bad_orient] ? [join $bad_orient "; "] : "[llength $macros] macros: bank 0 MY, bank 1 R0, action R0"}]
+rxc_result "macros fixed, on rows, in core" [expr {[llength $bad_grid] == 0}] \
+  [expr {[llength $bad_grid] ? [join $bad_grid ", "] : "all"}]
+rxc_result "macros in one row" [expr {[llength [lsort -unique $row_bases]] == 1}] \
+  "base [join [lmap y [lsort -unique $row_bases] {format %.2f [um $y]}] {, }] um"
+
+# ---- keep-outs ---------------------------------------------------------------
+set halo_x [expr {round([lindex [setting MACRO_ROWS_HALO_X] 0] * $dbu)}]
+set halo_y [expr {round([lindex [setting MACRO_ROWS_HALO_Y] 0] * $dbu)}]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x && \
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+rxc_result "no cell in a macro halo" [expr {[llength $intruders] == 0}] \
+  [expr {[llength $intruders] ? "[llength $intruders] cells, such as [lindex $intruders 0]" : "halo [um $halo_x] um"}]
+
+set open_macros {}
+foreach macro $macros {
+  set box    [$macro getBBox]
+  set closed {}
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    set layer [[$shape getTechLayer] getName]
+    if {$layer in {M1 M2 M3 M4} && [$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] && \
+        [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin] && \
+        [$shape dx] * [$shape dy] > 0.9 * [$box dx] * [$box dy]} {
+      lappend closed $layer
+    }
+  }
+  if {[llength [lsort -unique $closed]] != 4} {
+    lappend open_macros [$macro getName]
+  }
+}
+rxc_result "M1 to M4 closed over macros" [expr {[llength $open_macros] == 0}] \
+  [expr {[llength $open_macros] ? [join $open_macros ", "] : "[llength $macros] macros"}]
+
+# ---- pins --------------------------------------------------------------------
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set misplaced {}
+array set span {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob -- $name {
+    s_axis_* {set want_edge north; set want_layer M5}
+    m_axis_* {set want_edge south; set want_layer M5}
+    default  {set want_edge west;  set want_layer M4}
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box yMax] == [$die yMax]} {
+        set edge north
+      } elseif {[$box yMin] == [$die yMin]} {
+        set edge south
+      } elseif {[$box xMin] == [$die xMin]} {
+        set edge west
+      } else {
+        set edge east
+      }
+      if {$edge ne $want_edge || $layer ne $want_layer} {
+        lappend misplaced "$name on $edge $layer"
+      }
+      if {$edge in {north south}} {
+        lappend span($edge) [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      }
+    }
+  }
+}
+rxc_result "pin edges and layers" [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? "[llength $misplaced] pins, such as [lindex $misplaced 0]" : "north and south M5, west M4, east none"}]
+foreach edge {north south} {
+  if {![info exists span($edge)]} {
+    rxc_result "$edge pins centred" 0 "no pins"
+    continue
+  }
+  set low  [tcl::mathfunc::min {*}$span($edge)]
+  set high [tcl::mathfunc::max {*}$span($edge)]
+  set offset [um [expr {($low + $high) / 2.0 - $centre}]]
+  rxc_result "$edge pins centred" [expr {abs($offset) < 10.0}] \
+    [format "%.1f to %.1f um, %.1f um off centre" [um $low] [um $high] $offset]
+}
+
+# ---- routing layers ----------------------------------------------------------
+set extra {}
+foreach layer {M8 M9 V7 V8} {
+  if {[$tech findLayer $layer] ne "NULL"} {
+    lappend extra $layer
+  }
+}
+rxc_result "no M8, M9, V7, V8 in the stack" [expr {[llength $extra] == 0}] \
+  [expr {[llength $extra] ? [join $extra ", "] : "top layer [[$tech findRoutingLayer [$tech getRoutingLayerCount]] getName]"}]
+rxc_result "signal layers M2 to M7" \
+  [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
+  "[setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
+rxc_result "pin layers" [expr {[setting IO_PLACER_H] eq "M4" && [setting IO_PLACER_V] eq "M5"}] \
+  "horizontal [setting IO_PLACER_H], vertical [setting IO_PLACER_V], [setting PLACE_PINS_ARGS]"
+
+# ---- grid track share ------------------------------------------------------
+# The share is the track length that straps take, with their spacing, over
+# all track length of the layer. Via landings and short pieces do not count.
+foreach {layer_name vertical} {M6 0 M7 1} {
+  set layer   [$tech findLayer $layer_name]
+  set pitch   [$layer getPitch]
+  set spacing [$layer getSpacing]
+  set across  [expr {$vertical ? [$die dx] : [$die dy]}]
+  set along   [expr {$vertical ? [$die dy] : [$die dx]}]
+  set taken   0.0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set long [expr {$vertical ? [$box dy] : [$box dx]}]
+        set wide [expr {$vertical ? [$box dx] : [$box dy]}]
+        if {$long < 5 * $dbu} {
+          continue
+        }
+        set tracks [expr {($wide + 2 * $spacing) / double($pitch)}]
+        set taken  [expr {$taken + $tracks * $long}]
+      }
+    }
+  }
+  set share [expr {100.0 * $taken / (($across / double($pitch)) * $along)}]
+  rxc_result "$layer_name grid under 25% of tracks" [expr {$share < 25.0}] [format "%.1f%%" $share]
+}
+
+# ---- scan chains -------------------------------------------------------------
+proc rxc_clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Buffers and inverter pairs from repair and port buffering may sit between
+# two chain stages; an odd number of inverters is a fault.
+proc rxc_same_signal {net expect} {
+  set inversions 0
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {$net eq $expect} {
+      return [expr {$inversions % 2 == 0}]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB[0-9]|INV|CKINV)} $master -> kind]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+        incr inversions [expr {$kind in {INV CKINV}}]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+set chain_count [setting RXC_SCAN_CHAINS]
+set chain_of [dict create]
+array set length {}
+array set clocks {}
+set order_faults {}
+set handle [open $::env(FLOW_CHAINS)]
+set previous_chain -1
+foreach line [split [read $handle] \n] {
+  if {[string match {#*} $line] || [string trim $line] eq ""} {
+    continue
+  }
+  # Names keep their escapes, so the line is split, not read as a list.
+  lassign [split $line " "] chain position clock name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend order_faults "$name missing"
+    continue
+  }
+  dict set chain_of $name $chain
+  incr length($chain)
+  set root [rxc_clock_root [[$inst findITerm CLK] getNet]]
+  set clocks($chain,$root) 1
+  set si [[$inst findITerm SI] getNet]
+  if {$chain != $previous_chain} {
+    if {$previous_chain >= 0} {
+      set out [[$block findBTerm "scan_out\[$previous_chain\]"] getNet]
+      if {![rxc_same_signal $out $expect]} {
+        lappend order_faults "scan_out\[$previous_chain\]"
+      }
+    }
+    set expect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
+  if {![rxc_same_signal $si $expect]} {
+    lappend order_faults "$name SI"
+  }
+  if {[[$inst findITerm SE] getNet] eq "NULL"} {
+    lappend order_faults "$name SE open"
+  }
+  set expect [[$inst findITerm QN] getNet]
+  set previous_chain $chain
+}
+close $handle
+if {$previous_chain >= 0} {
+  set out [[$block findBTerm "scan_out\[$previous_chain\]"] getNet]
+  if {![rxc_same_signal $out $expect]} {
+    lappend order_faults "scan_out\[$previous_chain\]"
+  }
+}
+
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getName]]} {
+    incr unchained
+  }
+}
+set core_lengths {}
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+  lappend core_lengths [expr {[info exists length($chain)] ? $length($chain) : 0}]
+}
+set mixed {}
+foreach key [array names clocks] {
+  lassign [split $key ,] chain root
+  set want [expr {$chain == $chain_count - 1 ? "hclk" : "core_clk"}]
+  if {$root ne $want} {
+    lappend mixed "chain $chain has $root"
+  }
+}
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest  [tcl::mathfunc::max {*}$core_lengths]
+rxc_result "$chain_count scan chains" \
+  [expr {[llength [array names length]] == $chain_count && $chain_count == 16 && $unchained == 0}] \
+  "[llength [array names length]] chains, [dict size $chain_of] flops, $unchained scan flops off the chains"
+rxc_result "chains clock-pure" [expr {[llength $mixed] == 0}] \
+  [expr {[llength $mixed] ? [join $mixed ", "] : "0 to [expr {$chain_count - 2}] core_clk, [expr {$chain_count - 1}] hclk"}]
+rxc_result "core chains within 10%" [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] \
+  "$shortest to $longest flops, hclk chain [expr {[info exists length([expr {$chain_count - 1}])] ? $length([expr {$chain_count - 1}]) : 0}]"
+rxc_result "chains stitched in order" [expr {[llength $order_faults] == 0}] \
+  [expr {[llength $order_faults] ? "[llength $order_faults] faults, such as [lindex $order_faults 0]" : "SI, SE and scan_in joined"}]
+
+# ---- verdict -----------------------------------------------------------------
+if {$failures > 0} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,102 @@
+# ==============================================================================
+# config.mk : layout flow settings for rxc
+# ==============================================================================
+
+RXC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RXC_FLOW := $(RXC_ROOT)/flow
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+export DESIGN_NAME         = rxc
+export DESIGN_NICKNAME     = rxc
+export PLATFORM            = asap7
+export PLATFORM_DIR        = $(RXC_ROOT)/build/platform/asap7_m7
+export SYNTH_NETLIST_FILES = $(RXC_ROOT)/build/synth/rxc.v
+export SDC_FILE            = $(RXC_ROOT)/constraints/rxc.sdc
+export RXC_SDC_FILE        = $(SDC_FILE)
+
+# LVT first, so flops, ties and clock buffers are LVT; SLVT only by repair.
+export ASAP7_USE_VT        = LVT SLVT
+export CORNER              = WC
+
+RXC_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                 $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+RXC_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+export ADDITIONAL_LEFS     = $(RXC_MACRO_LEFS)
+export ADDITIONAL_LIBS     = $(RXC_MACRO_LIBS)
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(RXC_MACRO_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(RXC_MACRO_LIBS)
+
+# The kit bars SDF* and ICG*, which scan and the engines' clock gates need.
+# DFFHQx4 has Q only and no scan twin. Set with override, because the kit's
+# own file assigns this list after this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# ------------------------------------------------------------------------------
+# Run control
+# ------------------------------------------------------------------------------
+export OR_SEED             = 1
+export SKIP_REPORT_METRICS = 0
+export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# 4.5:1 strip, width a multiple of the 12 um M7 strap pitch
+export RXC_DIE_WIDTH       = 432
+export RXC_DIE_HEIGHT      = 96
+export DIE_AREA            = 0 0 $(RXC_DIE_WIDTH) $(RXC_DIE_HEIGHT)
+export CORE_AREA           = 1.08 1.08 430.92 94.77
+export RXC_UTILIZATION     = 52
+
+# The kit's file assigns MAKE_TRACKS too.
+override export MAKE_TRACKS = $(RXC_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(RXC_FLOW)/scan_swap.tcl
+export RXC_SCAN_CHAINS     = 16
+
+# ------------------------------------------------------------------------------
+# Macros, taps and power grid
+# ------------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL = $(RXC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export RXC_ENGINE_CHANNEL  = 8.0
+export RXC_ACTION_CHANNEL  = 6.0
+
+export TAPCELL_TCL         = $(RXC_FLOW)/tapcell.tcl
+export RXC_TAP_DISTANCE    = 25
+
+# M7 pairs every 12 um: VDD wires centred at 3.0 and 3.8 um, VSS at 9.0 and
+# 9.8 um, counted from the die's west edge.
+export PDN_TCL             = $(RXC_FLOW)/pdn.tcl
+export RXC_M7_PITCH        = 12.0
+export RXC_M7_VDD_X        = 3.0
+export RXC_M7_VSS_X        = 9.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXC_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(RXC_FLOW)/pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PLACE_PINS_ARGS     = -exclude right:* -min_distance 4 -min_distance_in_tracks
+
+# Port buffers in LVT; the smallest usable buffer would be SLVT.
+export BUFFER_PORTS_ARGS   = -buffer_cell BUFx4_ASAP7_75t_L
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(RXC_FLOW)/report_place.tcl
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

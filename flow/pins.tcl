@@ -1,0 +1,36 @@
+# ==============================================================================
+# pins.tcl : ports by edge, centred over their logic
+# ==============================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+
+# North and south pins sit four M5 tracks apart (PLACE_PINS_ARGS), centred
+# over the aligner and over the reorder buffer and action lookup, which both
+# lie at the centre. Each region holds just its pins, so they fill it.
+set spacing [expr {4 * 0.048}]
+
+proc rxc_ports {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+foreach {edge pattern} {top s_axis_* bottom m_axis_*} {
+  set names [rxc_ports $pattern]
+  set span  [expr {([llength $names] + 2) * $spacing}]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge \
+    [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]]
+}
+
+set west {}
+foreach pattern {ahb_* scan_* core_clk core_rst_n hclk hrst_n} {
+  set west [concat $west [rxc_ports $pattern]]
+}
+set_io_pin_constraint -pin_names $west -region left:*
