@@ -197,7 +197,9 @@ Transfer
 A result is transferred on a rising ``core_clk`` edge at which
 ``m_axis_tvalid`` and ``m_axis_tready`` are both high. While ``m_axis_tvalid``
 is high and ``m_axis_tready`` is low, ``m_axis_tdata`` holds its value.
-``m_axis_tvalid`` is low while ``core_rst_n`` is low.
+``m_axis_tvalid`` is low while ``core_rst_n`` is low. A result can leave
+before the last beat of its header is accepted, when the beats after the window
+are delayed.
 
 Performance
 -----------
@@ -262,7 +264,7 @@ Offset  Name            Type Reset      Contents
 0x0010  HEADERS         RO   0          Headers whose last beat was accepted
 0x0014  RESULTS         RO   0          Results transferred on ``m_axis``
 0x0018  DROPPED_BEATS   RO   0          Beats after the fourth of a header
-0x001C  OFFSET_ERRORS   RO   0          Headers with an offset above 80
+0x001C  OFFSET_ERRORS   RO   0          Headers with an offset above 80, counted at the last beat
 0x0020  CUT_CHAINS      RO   0          Results transferred with the cut-chain bit set
 ======= =============== ==== ========== ==============================================
 
@@ -317,8 +319,12 @@ action table.
 Resets
 ======
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock. At power-up both resets are asserted together. Each must be held low
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer, so the logic of its domain leaves reset on the second rising edge
+of its own clock after the reset input rises. Until that edge the domain
+behaves as while the reset is low, and no AHB-Lite transfer or header beat is
+accepted. The first cycle after a reset is the cycle that begins with that
+edge. At power-up both resets are asserted together. Each must be held low
 for at least four cycles of both clocks. Table contents are kept through either
 reset, and the tables hold no defined values after power-up until they are
 written.
@@ -342,7 +348,9 @@ While ``hrst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is 0,
 ``ahb_hrdata`` is 0 and no transfer is accepted. ``CONTROL`` is cleared, so
 every engine is disabled. Windows already handed to an engine are scanned and
 their results leave in order, after which ``s_axis_tready`` stays low until an
-engine is enabled again. A core-domain access that was in flight completes in
+engine is enabled again. A window whose bytes have not all arrived waits, with
+``s_axis_tready`` low, until an engine is enabled again, and its result then
+leaves in order. A core-domain access that was in flight completes in
 the core domain, a write landing in full, but its response is discarded. No
 new core-domain access starts until the core domain has finished the previous
 one.

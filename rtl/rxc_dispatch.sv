@@ -1,0 +1,173 @@
+// ==============================================================================
+// rxc_dispatch.sv : credit dispatcher and chunk broadcast
+// ==============================================================================
+
+module rxc_dispatch #(
+  parameter int ENGINES = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic [ENGINES-1:0] engine_enable,
+  input  logic [ENGINES-1:0] table_busy,
+  input  logic [ENGINES-1:0] credit_return,
+  input  logic [ENGINES-1:0] result_pending,
+  input  logic               retire,
+
+  input  logic               chunk_valid,
+  output logic               chunk_ready,
+  input  logic [1:0]         chunk_index,
+  input  logic [127:0]       chunk_data,
+  input  logic               chunk_short,
+  input  logic [3:0]         chunk_group,
+  input  logic [11:0]        chunk_tag,
+  input  logic               chunk_offset_error,
+
+  output logic [ENGINES-1:0] bc_select,
+  output logic [1:0]         bc_chunk,
+  output logic [127:0]       bc_data,
+  output logic               bc_short,
+  output logic [4:0]         bc_slot,
+  output logic [3:0]         bc_group,
+
+  output logic               alloc_valid,
+  output logic [11:0]        alloc_tag,
+  output logic               alloc_offset_error,
+
+  output logic [ENGINES-1:0] drained
+);
+
+  // ---------------------------------------------------------------------------
+  // Credits and slots
+  // ---------------------------------------------------------------------------
+  logic [1:0]         credit [ENGINES];
+  logic [ENGINES-1:0] available;
+  logic [5:0]         slots_used;
+  logic [4:0]         tail;
+  logic               slot_free;
+
+  always_comb begin
+    for (int k = 0; k < ENGINES; k++) begin
+      available[k] = engine_enable[k] & (credit[k] != 2'd0) & ~table_busy[k];
+    end
+  end
+
+  assign slot_free = ~slots_used[5];
+
+  // ---------------------------------------------------------------------------
+  // Round-robin pick
+  // ---------------------------------------------------------------------------
+  logic [ENGINES-1:0] last_pick;
+  logic [ENGINES-1:0] above_last;
+  logic [ENGINES-1:0] candidates;
+  logic [ENGINES-1:0] pick;
+  logic               found;
+
+  always_comb begin
+    for (int k = 0; k < ENGINES; k++) begin
+      above_last[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        above_last[k] = above_last[k] | last_pick[j];
+      end
+    end
+    candidates = ((available & above_last) != '0) ? (available & above_last) : available;
+    pick  = '0;
+    found = 1'b0;
+    for (int k = 0; k < ENGINES; k++) begin
+      if (candidates[k] && !found) begin
+        pick[k] = 1'b1;
+        found   = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acceptance
+  // ---------------------------------------------------------------------------
+  logic               first_chunk;
+  logic               fire;
+  logic               allocate;
+  logic [ENGINES-1:0] target;
+
+  assign first_chunk = chunk_offset_error | (chunk_index == 2'd0);
+
+  always_comb begin
+    if (chunk_offset_error) begin
+      chunk_ready = slot_free;
+    end else if (chunk_index == 2'd0) begin
+      chunk_ready = slot_free & (available != '0);
+    end else begin
+      chunk_ready = 1'b1;
+    end
+  end
+
+  assign fire     = chunk_valid & chunk_ready;
+  assign allocate = fire & first_chunk;
+
+  always_comb begin
+    if (!fire || chunk_offset_error) begin
+      target = '0;
+    end else if (chunk_index == 2'd0) begin
+      target = pick;
+    end else begin
+      target = last_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_pick   <= '0;
+      slots_used  <= 6'd0;
+      tail        <= 5'd0;
+      bc_select   <= '0;
+      alloc_valid <= 1'b0;
+      for (int k = 0; k < ENGINES; k++) begin
+        credit[k] <= 2'd2;
+      end
+    end else begin
+      bc_select   <= target;
+      alloc_valid <= allocate;
+      if (allocate) begin
+        tail <= tail + 5'd1;
+      end
+      slots_used <= slots_used + {5'd0, allocate} - {5'd0, retire};
+      if (fire && !chunk_offset_error && chunk_index == 2'd0) begin
+        last_pick <= pick;
+      end
+      for (int k = 0; k < ENGINES; k++) begin
+        credit[k] <= credit[k] - {1'b0, target[k] & (chunk_index == 2'd0)} + {1'b0, credit_return[k]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Broadcast registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      bc_chunk <= chunk_index;
+      bc_data  <= chunk_data;
+      bc_short <= chunk_short;
+    end
+    if (allocate) begin
+      bc_slot            <= tail;
+      bc_group           <= chunk_group;
+      alloc_tag          <= chunk_tag;
+      alloc_offset_error <= chunk_offset_error;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drained flags
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= '0;
+    end else begin
+      for (int k = 0; k < ENGINES; k++) begin
+        drained[k] <= ~engine_enable[k] & (credit[k] == 2'd2) & ~result_pending[k];
+      end
+    end
+  end
+
+endmodule
