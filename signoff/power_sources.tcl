@@ -1,0 +1,33 @@
+#!/usr/bin/env tclsh
+# ==============================================================================
+# power_sources.tcl : supply feed points for the IR-drop check
+# ==============================================================================
+#
+# Usage: tclsh signoff/power_sources.tcl > sources.txt
+#
+# Prints the sources.VDD and sources.VSS lines of [power] in signoff/rxc.toml.
+# Each M7 strap wire is fed at its north and south ends, where it meets the
+# die edge. The figures follow flow/pdn.tcl and the outline in flow/config.mk.
+
+set die_width   432.0
+set die_height  96.0
+set strap_pitch 12.0
+set pair_pitch  0.80
+set first_x     {VDD 3.0 VSS 9.0}
+
+# Points sit half a micron inside the edge, on the wire's centre line.
+set edge_inset  0.5
+
+foreach {net x0} $first_x {
+  puts "sources.$net = \["
+  for {set x $x0} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    set points {}
+    foreach wire_x [list $x [expr {$x + $pair_pitch}]] {
+      foreach y [list $edge_inset [expr {$die_height - $edge_inset}]] {
+        lappend points [format {["M7", %.3f, %.3f]} $wire_x $y]
+      }
+    }
+    puts "  [join $points {, }],"
+  }
+  puts "\]"
+}
