@@ -42,6 +42,7 @@ module rxc #(
   // Resets
   // ---------------------------------------------------------------------------
   logic core_rst_sync_n;
+  logic port_rst_sync_n;
   logic hclk_rst_sync_n;
 
   rxc_reset_sync u_core_reset_sync (
@@ -49,6 +50,17 @@ module rxc #(
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_sync_n)
+  );
+
+  // Own copy for the s_axis_tready and m_axis_tvalid gates, placed by the
+  // ports, to keep them off the core reset tree. Either copy may release a
+  // cycle later than the other, which the ports cannot show, because their
+  // registers are held by the core reset until then.
+  rxc_reset_sync u_port_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (port_rst_sync_n)
   );
 
   rxc_reset_sync u_hclk_reset_sync (
@@ -92,6 +104,7 @@ module rxc #(
   rxc_ingress u_ingress (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .port_rst_n         (port_rst_sync_n),
     .any_enable         (any_enable),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tkeep       (s_axis_tkeep),
@@ -286,6 +299,7 @@ module rxc #(
   rxc_lookup u_lookup (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .port_rst_n       (port_rst_sync_n),
     .scan_mode        (scan_mode),
     .head_valid       (head_valid),
     .head_retire      (retire),

@@ -45,6 +45,7 @@ module rxc_dispatch #(
   logic [5:0]         slots_used;
   logic [4:0]         tail;
   logic               slot_free;
+  logic               retired;
 
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
@@ -118,6 +119,7 @@ module rxc_dispatch #(
     if (!rst_n) begin
       last_pick   <= '0;
       slots_used  <= 6'd0;
+      retired     <= 1'b0;
       tail        <= 5'd0;
       bc_select   <= '0;
       alloc_valid <= 1'b0;
@@ -130,7 +132,10 @@ module rxc_dispatch #(
       if (allocate) begin
         tail <= tail + 5'd1;
       end
-      slots_used <= slots_used + {5'd0, allocate} - {5'd0, retire};
+      // A slot returns a cycle after its retire, which keeps the reorder
+      // buffer's head lookup out of this count.
+      retired    <= retire;
+      slots_used <= slots_used + {5'd0, allocate} - {5'd0, retired};
       if (fire && !chunk_offset_error && chunk_index == 2'd0) begin
         last_pick <= pick;
       end

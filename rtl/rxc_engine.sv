@@ -71,6 +71,16 @@ module rxc_engine (
   logic         write_buffer;
   logic         scan_buffer;
   logic         release_window;
+  logic [2:0]   chunk_write  [2];
+
+  // Chunk index 3 never comes with a select and writes nothing
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 3; c++) begin
+        chunk_write[b][c] = bc_select & (write_buffer == b[0]) & (bc_chunk == 2'(c));
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -78,21 +88,30 @@ module rxc_engine (
       window_valid[1] <= 3'd0;
       write_buffer    <= 1'b0;
     end else begin
-      if (release_window) begin
-        window_valid[~scan_buffer] <= 3'd0;
-      end
-      if (bc_select) begin
-        window_valid[write_buffer][bc_chunk] <= 1'b1;
-        if (bc_chunk == 2'd2) begin
-          write_buffer <= ~write_buffer;
+      for (int b = 0; b < 2; b++) begin
+        for (int c = 0; c < 3; c++) begin
+          if (chunk_write[b][c]) begin
+            window_valid[b][c] <= 1'b1;
+          end else if (release_window && scan_buffer != b[0]) begin
+            window_valid[b][c] <= 1'b0;
+          end
         end
+      end
+      if (bc_select && bc_chunk == 2'd2) begin
+        write_buffer <= ~write_buffer;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (chunk_write[b][c]) begin
+          window_data[b][128*c +: 128] <= bc_data;
+        end
+      end
+    end
     if (bc_select) begin
-      window_data[write_buffer][128*bc_chunk +: 128] <= bc_data;
       if (bc_chunk == 2'd0) begin
         window_slot[write_buffer]  <= bc_slot;
         window_group[write_buffer] <= bc_group;
@@ -148,7 +167,15 @@ module rxc_engine (
     endcase
   end
 
-  assign fill_byte      = fill_chunk[8*fill_index[3:0] +: 8];
+  always_comb begin
+    fill_byte = 8'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (fill_index[3:0] == 4'(i)) begin
+        fill_byte = fill_chunk[8*i +: 8];
+      end
+    end
+  end
+
   assign fill_last      = fill_index == 6'd47;
   assign push           = fill_valid & ~next_valid;
   assign next_available = next_valid | fill_valid;

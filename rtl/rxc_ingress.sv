@@ -5,6 +5,7 @@
 module rxc_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         any_enable,
 
   input  logic [255:0] s_axis_tdata,
@@ -42,7 +43,7 @@ module rxc_ingress (
   logic       offset_error_now;
   logic       ready_q;
 
-  assign s_axis_tready    = ready_q & rst_n;
+  assign s_axis_tready    = ready_q & port_rst_n;
   assign accept           = s_axis_tvalid & ready_q;
   assign first_now        = ~in_header;
   assign dropped_now      = beat_count[2];

@@ -5,6 +5,7 @@
 module rxc_lookup (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_mode,
 
   input  logic        head_valid,
@@ -35,8 +36,8 @@ module rxc_lookup (
   // Read issue
   // ---------------------------------------------------------------------------
   logic        in_flight;
-  logic        out0_valid;
-  logic        out1_valid;
+  logic        buffer_valid;
+  logic        buffer_full;
   logic        issue;
   logic [8:0]  read_address;
   logic [7:0]  action_address;
@@ -44,7 +45,7 @@ module rxc_lookup (
   logic        action_write  [2];
   logic [33:0] action_read   [2];
 
-  assign issue        = head_valid & ~out1_valid & ~(out0_valid & in_flight);
+  assign issue        = head_valid & ~buffer_full & ~(buffer_valid & in_flight);
   assign head_retire  = issue;
   assign read_address = (head_count != 6'd0) ? head_first : {5'b11111, head_group};
 
@@ -112,48 +113,55 @@ module rxc_lookup (
   // ---------------------------------------------------------------------------
   // Output buffer
   // ---------------------------------------------------------------------------
+  // Two entries with their own write and read pointers. A result is written
+  // only into a free entry, so m_axis_tready moves the read pointer and the
+  // fill flags alone and never reaches the entry words. The read pointer is
+  // one-hot, so that each bit selects its entry onto m_axis_tdata directly.
   logic [63:0] push_word;
-  logic [63:0] out0_word;
-  logic [63:0] out1_word;
+  logic [63:0] entry0_word;
+  logic [63:0] entry1_word;
+  logic        write_entry;
+  logic [1:0]  read_select;
   logic        pop;
 
   assign push_word = {read_meta, read_bank ? action_read[1] : action_read[0]};
-  assign pop       = out0_valid & m_axis_tready;
+  assign pop       = buffer_valid & m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out0_valid <= 1'b0;
-      out1_valid <= 1'b0;
-    end else if (pop) begin
-      out0_valid <= out1_valid | in_flight;
-      out1_valid <= out1_valid & in_flight;
-    end else if (in_flight) begin
-      out0_valid <= 1'b1;
-      out1_valid <= out0_valid;
+      buffer_valid <= 1'b0;
+      buffer_full  <= 1'b0;
+      write_entry  <= 1'b0;
+      read_select  <= 2'b01;
+    end else begin
+      if (in_flight) begin
+        write_entry <= ~write_entry;
+      end
+      if (pop) begin
+        read_select <= {read_select[0], read_select[1]};
+      end
+      if (in_flight && !pop) begin
+        buffer_valid <= 1'b1;
+        buffer_full  <= buffer_valid;
+      end else if (pop && !in_flight) begin
+        buffer_valid <= buffer_full;
+        buffer_full  <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      if (out1_valid) begin
-        out0_word <= out1_word;
-      end else if (in_flight) begin
-        out0_word <= push_word;
-      end
-      if (out1_valid && in_flight) begin
-        out1_word <= push_word;
-      end
-    end else if (in_flight) begin
-      if (out0_valid) begin
-        out1_word <= push_word;
-      end else begin
-        out0_word <= push_word;
-      end
+    if (in_flight && !write_entry) begin
+      entry0_word <= push_word;
+    end
+    if (in_flight && write_entry) begin
+      entry1_word <= push_word;
     end
   end
 
-  assign m_axis_tvalid = out0_valid & rst_n;
-  assign m_axis_tdata  = out0_word;
+  assign m_axis_tvalid = buffer_valid & port_rst_n;
+  assign m_axis_tdata  = (entry0_word & {64{read_select[0]}})
+                       | (entry1_word & {64{read_select[1]}});
 
   // ---------------------------------------------------------------------------
   // Counter events
@@ -164,7 +172,7 @@ module rxc_lookup (
       event_cut    <= 1'b0;
     end else begin
       event_result <= pop;
-      event_cut    <= pop & out0_word[34];
+      event_cut    <= pop & m_axis_tdata[34];
     end
   end
 

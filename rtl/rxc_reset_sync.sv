@@ -22,7 +22,22 @@ module rxc_reset_sync (
     end
   end
 
-  // Scan bypass keeps these asynchronous flops off the chains
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // Scan bypass keeps these asynchronous flops off the chains. It is built
+  // from kit cells because a synthesized mux gains the consensus term
+  // (rst_n_in AND stage2), which scan_mode = 0 does not cut.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_mode_invert (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule

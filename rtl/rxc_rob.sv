@@ -91,28 +91,32 @@ module rxc_rob #(
   // ---------------------------------------------------------------------------
   // Slots
   // ---------------------------------------------------------------------------
+  // The head is one-hot, so that the head lookup is a single AND-OR level
+  // and the pointer advances by a rotate.
   logic [31:0] slot_done;
   logic [11:0] slot_tag    [32];
   logic [3:0]  slot_group  [32];
   logic [5:0]  slot_count  [32];
   logic [8:0]  slot_first  [32];
   logic [2:0]  slot_status [32];
-  logic [4:0]  head;
+  logic [31:0] head_onehot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_done <= '0;
-      head      <= 5'd0;
+      slot_done   <= '0;
+      head_onehot <= 32'd1;
     end else begin
       if (head_retire) begin
-        slot_done[head] <= 1'b0;
-        head            <= head + 5'd1;
+        head_onehot <= {head_onehot[30:0], head_onehot[31]};
       end
-      if (alloc_valid) begin
-        slot_done[alloc_slot] <= alloc_offset_error;
-      end
-      if (bus_valid) begin
-        slot_done[bus_slot] <= 1'b1;
+      for (int s = 0; s < 32; s++) begin
+        if (bus_valid && bus_slot == 5'(s)) begin
+          slot_done[s] <= 1'b1;
+        end else if (alloc_valid && alloc_slot == 5'(s)) begin
+          slot_done[s] <= alloc_offset_error;
+        end else if (head_retire && head_onehot[s]) begin
+          slot_done[s] <= 1'b0;
+        end
       end
     end
   end
@@ -135,11 +139,21 @@ module rxc_rob #(
   // ---------------------------------------------------------------------------
   // Head
   // ---------------------------------------------------------------------------
-  assign head_valid  = slot_done[head];
-  assign head_tag    = slot_tag[head];
-  assign head_group  = slot_group[head];
-  assign head_count  = slot_count[head];
-  assign head_first  = slot_first[head];
-  assign head_status = slot_status[head];
+  always_comb begin
+    head_valid  = 1'b0;
+    head_tag    = 12'd0;
+    head_group  = 4'd0;
+    head_count  = 6'd0;
+    head_first  = 9'd0;
+    head_status = 3'd0;
+    for (int s = 0; s < 32; s++) begin
+      head_valid  = head_valid | (slot_done[s] & head_onehot[s]);
+      head_tag    = head_tag | (slot_tag[s] & {12{head_onehot[s]}});
+      head_group  = head_group | (slot_group[s] & {4{head_onehot[s]}});
+      head_count  = head_count | (slot_count[s] & {6{head_onehot[s]}});
+      head_first  = head_first | (slot_first[s] & {9{head_onehot[s]}});
+      head_status = head_status | (slot_status[s] & {3{head_onehot[s]}});
+    end
+  end
 
 endmodule
