@@ -159,17 +159,24 @@ if {!$rxc_shift} {
   # No removal check on the core reset synchronizer, whose second stage resolves release
   set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.stage*]
 
+  # core_rst_n clears the port copy of the core reset synchronizer at once,
+  # which gates s_axis_tready and m_axis_tvalid
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_cells u_port_reset_sync.stage*]
+  # No removal check on the port reset synchronizer, whose second stage resolves release
+  set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_port_reset_sync.stage*]
+
   # hrst_n clears the hclk reset synchronizer at once, and the hclk domain
   # sees its release two edges later at the second stage
   set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hrst_n] -to [get_cells u_hclk_reset_sync.stage*]
   # No removal check on the hclk reset synchronizer, whose second stage resolves release
   set_false_path -hold -from [get_ports hrst_n] -to [get_cells u_hclk_reset_sync.stage*]
 
-  # core_rst_n clears the core-ready flag in hclk at once, and the flag is
-  # set again through two hclk stages after release
-  set_max_delay -ignore_clock_latency $hclk_period -from [get_ports core_rst_n] -to [get_cells u_ahb.u_core_ready_sync.stage*]
-  # No removal check on the core-ready synchronizer, whose second stage resolves release
-  set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_ahb.u_core_ready_sync.stage*]
+  # core_rst_n clears the hclk-side copy that cancels a waiting request and
+  # the core-ready flag at once, and its release reaches hclk through two
+  # stages
+  set_max_delay -ignore_clock_latency $hclk_period -from [get_ports core_rst_n] -to [get_cells u_ahb.u_core_alive_sync.stage*]
+  # No removal check on the core-alive synchronizer, whose second stage resolves release
+  set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_ahb.u_core_alive_sync.stage*]
 } else {
   # In shift scan_mode bypasses the synchronizers, so each raw reset drives
   # its whole domain. The tester changes a reset only between clock pulses,
