@@ -135,7 +135,7 @@ Bits     Field            Meaning
 45       terminal         An unmatched byte is consumed here
 46       accept           Entering this state is a match
 55:47    match_id         Match ID, 0 to 495
-63:56    reserved         Written as 0, ignored
+63:56    reserved         Written as 0, ignored by the scan, read back as written
 ======== ================ ====================================================
 
 Scan procedure
@@ -198,8 +198,8 @@ A result is transferred on a rising ``core_clk`` edge at which
 ``m_axis_tvalid`` and ``m_axis_tready`` are both high. While ``m_axis_tvalid``
 is high and ``m_axis_tready`` is low, ``m_axis_tdata`` holds its value.
 ``m_axis_tvalid`` is low while ``core_rst_n`` is low. A result can leave
-before the last beat of its header is accepted, when the beats after the window
-are delayed.
+before the last beat of its header is accepted, once its window has been
+received. An offset-error result can leave after the first beat.
 
 Performance
 -----------
@@ -350,10 +350,10 @@ every engine is disabled. Windows already handed to an engine are scanned and
 their results leave in order, after which ``s_axis_tready`` stays low until an
 engine is enabled again. A window whose bytes have not all arrived waits, with
 ``s_axis_tready`` low, until an engine is enabled again, and its result then
-leaves in order. A core-domain access that was in flight completes in
-the core domain, a write landing in full, but its response is discarded. No
-new core-domain access starts until the core domain has finished the previous
-one.
+leaves in order. A core-domain access whose address phase was accepted
+before ``hrst_n`` is asserted completes in the core domain, a write landing in
+full, but its response is discarded. No new core-domain access starts until
+the core domain has finished the previous one.
 
 Concurrent Requests
 ===================

@@ -1,0 +1,187 @@
+// ==============================================================================
+// rxc_model.sv : reference model of the classifier result word
+// ==============================================================================
+
+package rxc_model_pkg;
+
+  localparam int STATES       = 512;
+  localparam int GROUPS       = 16;
+  localparam int ACTIONS      = 512;
+  localparam int WINDOW       = 48;
+  localparam int HEADER_BYTES = 128;
+  localparam int MAX_OFFSET   = 80;
+  localparam int NO_MATCH     = 496;
+  localparam int MIRROR       = 256;
+
+  typedef bit [7:0] header_t [HEADER_BYTES];
+
+  // ---------------------------------------------------------------------------
+  // State entry fields
+  // ---------------------------------------------------------------------------
+  function automatic bit [7:0] entry_label0(bit [63:0] entry);
+    return entry[7:0];
+  endfunction
+
+  function automatic bit [8:0] entry_next0(bit [63:0] entry);
+    return entry[16:8];
+  endfunction
+
+  function automatic bit [7:0] entry_label1(bit [63:0] entry);
+    return entry[24:17];
+  endfunction
+
+  function automatic bit [8:0] entry_next1(bit [63:0] entry);
+    return entry[33:25];
+  endfunction
+
+  function automatic int entry_count(bit [63:0] entry);
+    return (entry[35:34] == 2'd3) ? 2 : int'(entry[35:34]);
+  endfunction
+
+  function automatic bit [8:0] entry_default(bit [63:0] entry);
+    return entry[44:36];
+  endfunction
+
+  function automatic bit entry_terminal(bit [63:0] entry);
+    return entry[45];
+  endfunction
+
+  function automatic bit entry_accept(bit [63:0] entry);
+    return entry[46];
+  endfunction
+
+  function automatic bit [8:0] entry_match_id(bit [63:0] entry);
+    return entry[55:47];
+  endfunction
+
+  function automatic bit [63:0] make_entry(bit [7:0] label0, bit [8:0] next0, bit [7:0] label1, bit [8:0] next1,
+                                           bit [1:0] count, bit [8:0] default_state, bit terminal, bit accept,
+                                           bit [8:0] match_id);
+    bit [63:0] entry;
+    entry = '0;
+    entry[7:0]   = label0;
+    entry[16:8]  = next0;
+    entry[24:17] = label1;
+    entry[33:25] = next1;
+    entry[35:34] = count;
+    entry[44:36] = default_state;
+    entry[45]    = terminal;
+    entry[46]    = accept;
+    entry[55:47] = match_id;
+    return entry;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Result word fields
+  // ---------------------------------------------------------------------------
+  function automatic bit [63:0] make_result(bit [11:0] tag, bit [5:0] count, bit [8:0] first, bit offset_error,
+                                            bit short_header, bit cut_chain, bit [33:0] action);
+    return {tag, count, first, offset_error, short_header, cut_chain, action};
+  endfunction
+
+  function automatic string result_text(bit [63:0] result);
+    return $sformatf("tag %03h count %0d first %0d oe %0d short %0d cut %0d action %09h",
+                     result[63:52], result[51:46], result[45:37], result[36], result[35], result[34], result[33:0]);
+  endfunction
+
+  // Bytes of a header from its beat count and the last beat's keep
+  function automatic int header_length(int beats, bit [31:0] last_keep);
+    int length;
+    length = 32 * (beats - 1) + $countones(last_keep);
+    return (length > HEADER_BYTES) ? HEADER_BYTES : length;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Rule set and classifier
+  // ---------------------------------------------------------------------------
+  class rxc_model;
+    bit [63:0] state_table [STATES];
+    bit [33:0] action_table [ACTIONS];
+
+    // Root writes land in the mirror too.
+    function void write_state(int entry, bit [63:0] value);
+      state_table[entry] = value;
+      if (entry < GROUPS)
+        state_table[entry + MIRROR] = value;
+    endfunction
+
+    function void write_action(int entry, bit [33:0] value);
+      action_table[entry] = value;
+    endfunction
+
+    // Scan one window from the root of its group.
+    function automatic void scan(bit [7:0] window [WINDOW], int group, output int hits, output int first,
+                                 output bit cut_chain);
+      int state;
+      int hops;
+      bit [63:0] entry;
+      bit consumed;
+      int next;
+
+      state     = group;
+      hits      = 0;
+      first     = 0;
+      cut_chain = 0;
+
+      for (int i = 0; i < WINDOW; i++) begin
+        hops     = 0;
+        consumed = 0;
+        while (!consumed) begin
+          entry = state_table[state];
+          if (entry_count(entry) >= 1 && window[i] == entry_label0(entry)) begin
+            next     = entry_next0(entry);
+            consumed = 1;
+          end else if (entry_count(entry) == 2 && window[i] == entry_label1(entry)) begin
+            next     = entry_next1(entry);
+            consumed = 1;
+          end else if (entry_terminal(entry)) begin
+            next     = entry_default(entry);
+            consumed = 1;
+          end else if (hops < 2) begin
+            state = entry_default(entry);
+            hops++;
+          end else begin
+            next      = entry_default(entry);
+            consumed  = 1;
+            cut_chain = 1;
+          end
+        end
+
+        state = next;
+        if (entry_accept(state_table[state])) begin
+          if (hits == 0)
+            first = entry_match_id(state_table[state]);
+          hits++;
+        end
+      end
+    endfunction
+
+    function automatic bit [63:0] classify(header_t header, int length, bit [22:0] sideband);
+      bit [11:0] tag;
+      int group;
+      int offset;
+      bit [7:0] window [WINDOW];
+      int hits;
+      int first;
+      bit cut_chain;
+      bit short_header;
+      bit [33:0] action;
+
+      tag    = sideband[11:0];
+      group  = sideband[15:12];
+      offset = sideband[22:16];
+
+      if (offset > MAX_OFFSET)
+        return make_result(tag, 6'd0, 9'd0, 1'b1, 1'b0, 1'b0, action_table[NO_MATCH + group]);
+
+      for (int i = 0; i < WINDOW; i++)
+        window[i] = (offset + i < length) ? header[offset + i] : 8'h00;
+      short_header = (offset + WINDOW > length);
+
+      scan(window, group, hits, first, cut_chain);
+      action = (hits > 0) ? action_table[first] : action_table[NO_MATCH + group];
+      return make_result(tag, 6'(hits), 9'(first), 1'b0, short_header, cut_chain, action);
+    endfunction
+  endclass
+
+endpackage

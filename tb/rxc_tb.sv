@@ -1,0 +1,2090 @@
+// ==============================================================================
+// rxc_tb.sv : top-level self-checking testbench
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module rxc_tb;
+
+  import rxc_model_pkg::*;
+  import rxc_rules_pkg::*;
+
+  localparam int        ENGINES     = 8;
+  localparam bit [31:0] ALL_ENGINES = (32'd1 << ENGINES) - 32'd1;
+  localparam bit [31:0] ID_VALUE    = 32'h5258_0100 | ENGINES;
+  localparam bit [31:0] CORE_READY  = 32'h8000_0000;
+
+  localparam bit [15:0] ADDR_ID            = 16'h0000;
+  localparam bit [15:0] ADDR_CONTROL       = 16'h0004;
+  localparam bit [15:0] ADDR_STATUS        = 16'h0008;
+  localparam bit [15:0] ADDR_HEADERS       = 16'h0010;
+  localparam bit [15:0] ADDR_RESULTS       = 16'h0014;
+  localparam bit [15:0] ADDR_DROPPED       = 16'h0018;
+  localparam bit [15:0] ADDR_OFFSET_ERRORS = 16'h001C;
+  localparam bit [15:0] ADDR_CUT_CHAINS    = 16'h0020;
+  localparam bit [15:0] ACTION_BASE        = 16'h1000;
+  localparam bit [15:0] ENGINE_BASE        = 16'h4000;
+
+  localparam int OKAY      = 0;
+  localparam int ERROR     = 1;
+  localparam int DISCARDED = 2;
+  localparam int NO_DATA   = 3;
+
+  localparam int RELEASE_NONE = 0;
+  localparam int RELEASE_CORE = 1;
+  localparam int RELEASE_HCLK = 2;
+
+  // Inputs change this long after the clock edge that samples them
+  localparam real DRIVE_SKEW = 0.1;
+
+  // Settling allowance, in core_clk cycles, for a CONTROL change to reach the ingress
+  localparam int CONTROL_SETTLE = 16;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+  logic         core_clk      = 1'b0;
+  logic         core_rst_n    = 1'b0;
+  logic         hclk          = 1'b0;
+  logic         hrst_n        = 1'b0;
+  logic [255:0] s_axis_tdata  = '0;
+  logic [31:0]  s_axis_tkeep  = '0;
+  logic         s_axis_tvalid = 1'b0;
+  wire          s_axis_tready;
+  logic         s_axis_tlast  = 1'b0;
+  logic [22:0]  s_axis_tuser  = '0;
+  wire  [63:0]  m_axis_tdata;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         ahb_hsel      = 1'b0;
+  logic [15:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = '0;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'b010;
+  logic [31:0]  ahb_hwdata    = '0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+  logic         scan_en       = 1'b0;
+  logic         scan_mode     = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  wire  [15:0]  scan_out;
+
+  rxc dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .hrst_n        (hrst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+  string     test_name      = "workload";
+  int        seed           = 1;
+  real       core_period_ns = 1.25;
+  real       hclk_period_ns = 2.501;
+  int        errors         = 0;
+  int        max_errors     = 8;
+  bit        run_over       = 1'b0;
+  longint    cycle          = 0;
+  int        core_resets    = 0;
+
+  rxc_random rng_test       = new(1);
+  rxc_random rng_traffic    = new(1001);
+  rxc_random rng_drive      = new(2001);
+  rxc_random rng_ready      = new(3001);
+  rxc_random rng_bus        = new(4001);
+
+  // Rule sets held by the engines, and the set being rolled in
+  rxc_ruleset rules;
+  rxc_model   model_now;
+  rxc_model   model_next;
+  bit         roll_started  = 1'b0;
+  bit         roll_done     = 1'b0;
+  int         roll_old_seen = 0;
+  int         roll_new_seen = 0;
+
+  // Bench copies of CONTROL and the holding register
+  bit [31:0]  control_shadow     = '0;
+  longint     control_zero_since = 0;
+  realtime    control_written_at = 0;
+  bit [31:0]  hold_shadow        = '0;
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------------------
+  bit         run_finish = 1'b0;
+
+  // A run ends from one place, so that the verdict is printed last.
+  function automatic void fail(string message);
+    if (run_over)
+      return;
+    errors++;
+    $display("ERROR at %0.3f ns, test %s, seed %0d: %s", $realtime, test_name, seed, message);
+  endfunction
+
+  always @(errors or run_finish)
+    if (!run_over && (run_finish || errors >= max_errors)) begin
+      run_over = 1'b1;
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d mismatches in test %s seed %0d", errors, test_name, seed);
+        $error("testbench mismatches: %0d", errors);
+      end
+      $finish;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // hclk starts at an odd offset and runs 1 ps slow, so its phase against
+  // core_clk sweeps every value over a run.
+  initial begin
+    real high_ns;
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    high_ns = 1.250;
+    #0.37;
+    forever begin
+      hclk = 1'b1;
+      #(high_ns);
+      hclk = 1'b0;
+      #(hclk_period_ns - high_ns);
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Counter bookkeeping
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    int unsigned headers;
+    int unsigned results;
+    int unsigned dropped;
+    int unsigned offset_first;
+    int unsigned offset_results;
+    int unsigned cut_accepted;
+    int unsigned cut_results;
+  } counts_t;
+
+  counts_t counts = '0;
+  counts_t history [256];
+
+  initial
+    foreach (history[i])
+      history[i] = '0;
+
+  always @(posedge core_clk)
+    history[cycle % 256] = counts;
+
+  // ---------------------------------------------------------------------------
+  // Header driver
+  // ---------------------------------------------------------------------------
+  rxc_packet send_q [$];
+  bit        driver_busy = 1'b0;
+
+  function automatic bit [255:0] noise256();
+    return {rng_drive.next(), rng_drive.next(), rng_drive.next(), rng_drive.next()};
+  endfunction
+
+  task automatic drive_idle();
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = noise256();
+    s_axis_tkeep  = rng_drive.word();
+    s_axis_tlast  = rng_drive.chance(50);
+    s_axis_tuser  = 23'(rng_drive.word());
+  endtask
+
+  task automatic drive_beat(rxc_packet packet, int beat);
+    bit last;
+    last = (beat == packet.beats - 1);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = packet.beat_data(beat);
+    s_axis_tlast  = last;
+    s_axis_tkeep  = last ? packet.last_keep : rng_drive.word();
+    s_axis_tuser  = (beat == 0) ? packet.sideband : 23'(rng_drive.word());
+  endtask
+
+  initial begin : header_driver
+    rxc_packet packet;
+    int        beat;
+    int        idle_left;
+    int        resets_seen;
+    bit        accepted;
+    bit        holding;
+
+    packet      = null;
+    beat        = 0;
+    idle_left   = 0;
+    resets_seen = 0;
+    forever begin
+      @(posedge core_clk);
+      accepted = s_axis_tvalid && s_axis_tready === 1'b1 && core_rst_n === 1'b1;
+      holding  = s_axis_tvalid && !accepted;
+      #(DRIVE_SKEW);
+      if (accepted) begin
+        beat++;
+        if (beat == packet.beats)
+          packet = null;
+        else
+          idle_left = rng_drive.chance(packet.gap_percent) ? rng_drive.range(1, packet.gap_longest) : 0;
+      end
+
+      // A core reset drops the header in flight, so its remaining beats are never sent.
+      if (resets_seen != core_resets) begin
+        resets_seen = core_resets;
+        if (packet != null && beat > 0) begin
+          packet  = null;
+          holding = 1'b0;
+        end
+      end
+
+      if (!holding) begin
+        if (packet == null && send_q.size() > 0) begin
+          packet    = send_q.pop_front();
+          beat      = 0;
+          idle_left = packet.idle_before;
+        end
+        if (packet == null) begin
+          drive_idle();
+        end else if (idle_left > 0) begin
+          idle_left--;
+          drive_idle();
+        end else begin
+          drive_beat(packet, beat);
+        end
+      end
+      driver_busy = (packet != null);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Header monitor and expected results
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    bit [63:0] old_result;
+    bit [63:0] new_result;
+    bit        new_only;
+    bit        ready;
+    longint    accepted;
+    int        number;
+  } expected_t;
+
+  expected_t expected_q [$];
+  int        in_beats          = 0;
+  header_t   in_header;
+  bit [22:0] in_sideband;
+  bit        in_new_only;
+  int        header_number     = 0;
+  longint    last_accept_cycle = 0;
+  bit        core_was_reset    = 1'b1;
+  int        core_edges        = 0;
+
+  // A result may leave before the last beat of its header once the window
+  // is complete, so each header is entered at its first beat and its result
+  // is worked out as soon as the window is known.
+  function automatic void take_beat();
+    expected_t fresh;
+    int        received;
+    int        offset;
+    int        tail;
+
+    if (in_beats == 0) begin
+      in_sideband = s_axis_tuser;
+      in_new_only = roll_done;
+      foreach (in_header[i])
+        in_header[i] = 8'h00;
+      if (s_axis_tuser[22:16] > MAX_OFFSET)
+        counts.offset_first++;
+      fresh.ready    = 1'b0;
+      fresh.new_only = in_new_only;
+      fresh.number   = header_number++;
+      fresh.accepted = cycle;
+      expected_q.push_back(fresh);
+    end
+    if (in_beats < 4) begin
+      for (int j = 0; j < 32; j++)
+        in_header[32 * in_beats + j] = s_axis_tdata[8 * j +: 8];
+    end else begin
+      counts.dropped++;
+    end
+    in_beats++;
+
+    tail     = expected_q.size() - 1;
+    offset   = in_sideband[22:16];
+    received = s_axis_tlast ? header_length(in_beats, s_axis_tkeep) : ((in_beats >= 4) ? HEADER_BYTES : 32 * in_beats);
+    if (!expected_q[tail].ready && (s_axis_tlast || offset > MAX_OFFSET || offset + WINDOW <= received)) begin
+      expected_q[tail].old_result = model_now.classify(in_header, received, in_sideband);
+      expected_q[tail].new_result = (model_next != null) ? model_next.classify(in_header, received, in_sideband)
+                                                         : expected_q[tail].old_result;
+      expected_q[tail].ready      = 1'b1;
+      if (expected_q[tail].old_result[34] || expected_q[tail].new_result[34])
+        counts.cut_accepted++;
+    end
+    if (s_axis_tlast) begin
+      expected_q[tail].accepted = cycle;
+      counts.headers++;
+      last_accept_cycle = cycle;
+      in_beats          = 0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (core_rst_n !== 1'b1) begin
+      if (core_edges > 4 && s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not low while core_rst_n is low");
+      if (core_edges > 4 && m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not low while core_rst_n is low");
+      core_was_reset = 1'b1;
+    end else begin
+      if (core_was_reset) begin
+        if (s_axis_tready !== 1'b0)
+          fail("s_axis_tready is high at the first core_clk edge after core_rst_n is released");
+        core_was_reset = 1'b0;
+      end
+      if ($isunknown(s_axis_tready))
+        fail("s_axis_tready is unknown");
+      if (control_shadow == 0 && cycle - control_zero_since > CONTROL_SETTLE && s_axis_tready === 1'b1)
+        fail("s_axis_tready is high while no engine is enabled in CONTROL");
+      if (s_axis_tvalid && s_axis_tready === 1'b1)
+        take_beat();
+    end
+  end
+
+  // The reset is asserted between clock edges, and both stream handshakes must
+  // fall with it at once.
+  always @(negedge core_rst_n) begin
+    in_beats = 0;
+    expected_q.delete();
+    counts      = '0;
+    hold_shadow = '0;
+    foreach (history[i])
+      history[i] = '0;
+    core_resets++;
+    #0.001;
+    if (core_edges > 4 && s_axis_tready !== 1'b0)
+      fail("s_axis_tready did not fall with core_rst_n");
+    if (core_edges > 4 && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid did not fall with core_rst_n");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result sink and checker
+  // ---------------------------------------------------------------------------
+  int        ready_percent   = 100;
+  int        stall_per_mille = 0;
+  int        stall_longest   = 1;
+  int        ready_hold      = 0;
+  bit        out_waiting     = 1'b0;
+  bit [63:0] out_held;
+  bit        out_valid_seen  = 1'b0;
+  longint    last_rise_cycle = -1;
+  longint    result_cycles [$];
+  int        out_silent      = 0;
+
+  always @(posedge core_clk) begin
+    if (ready_hold > 0) begin
+      ready_hold--;
+    end else if (rng_ready.below(1000) < stall_per_mille) begin
+      m_axis_tready <= 1'b0;
+      ready_hold = rng_ready.range(1, stall_longest);
+    end else begin
+      m_axis_tready <= rng_ready.chance(ready_percent);
+    end
+  end
+
+  function automatic void check_result();
+    expected_t expected;
+    bit [63:0] seen;
+    bit        good;
+
+    seen = m_axis_tdata;
+    if ($isunknown(m_axis_tdata))
+      fail("m_axis_tdata is unknown while m_axis_tvalid is high");
+    if (expected_q.size() == 0) begin
+      fail($sformatf("unexpected result: %s", result_text(seen)));
+      return;
+    end
+    expected = expected_q.pop_front();
+    if (!expected.ready) begin
+      fail($sformatf("result of header %0d left before its window was received: %s", expected.number,
+                     result_text(seen)));
+      return;
+    end
+
+    if (!roll_started) begin
+      good = (seen == expected.old_result);
+    end else if (expected.new_only) begin
+      good = (seen == expected.new_result);
+    end else begin
+      good = (seen == expected.old_result) || (seen == expected.new_result);
+      if (expected.old_result != expected.new_result) begin
+        if (seen == expected.old_result)
+          roll_old_seen++;
+        else if (seen == expected.new_result)
+          roll_new_seen++;
+      end
+    end
+
+    if (!good) begin
+      if (expected.old_result == expected.new_result)
+        fail($sformatf("result of header %0d (last beat at cycle %0d): expected %s, seen %s", expected.number,
+                       expected.accepted, result_text(expected.old_result), result_text(seen)));
+      else
+        fail($sformatf("result of header %0d (last beat at cycle %0d): expected old %s or new %s%s, seen %s",
+                       expected.number, expected.accepted, result_text(expected.old_result),
+                       result_text(expected.new_result), expected.new_only ? " (new only)" : "",
+                       result_text(seen)));
+    end
+
+    counts.results++;
+    if (seen[36])
+      counts.offset_results++;
+    if (seen[34])
+      counts.cut_results++;
+    result_cycles.push_back(cycle);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1 && !core_was_reset) begin
+      if ($isunknown(m_axis_tvalid))
+        fail("m_axis_tvalid is unknown");
+      if (out_waiting) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid fell before its result was transferred");
+        else if (m_axis_tdata !== out_held)
+          fail($sformatf("m_axis_tdata changed from %016h to %016h while m_axis_tready was low", out_held,
+                         m_axis_tdata));
+      end
+      if (m_axis_tvalid === 1'b1 && !out_valid_seen)
+        last_rise_cycle = cycle - 1;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+        check_result();
+
+      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+        out_silent = 0;
+      else if (expected_q.size() > 0 && control_shadow != 0)
+        out_silent++;
+      else
+        out_silent = 0;
+      if (out_silent == 6000)
+        fail($sformatf("no result for 6000 cycles with %0d results outstanding", expected_q.size()));
+
+      out_waiting    = m_axis_tvalid === 1'b1 && !m_axis_tready;
+      out_held       = m_axis_tdata;
+      out_valid_seen = m_axis_tvalid === 1'b1;
+    end else begin
+      out_waiting    = 1'b0;
+      out_valid_seen = 1'b0;
+      out_silent     = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+  // ---------------------------------------------------------------------------
+  // Tests queue transfers together with the response they expect. The master
+  // sends them back to back and checks each one as it completes.
+  localparam int ANY = -1;
+
+  typedef struct {
+    int        id;
+    bit        selected;
+    bit [1:0]  trans;
+    bit        write;
+    bit [15:0] addr;
+    bit [2:0]  size;
+    bit [31:0] wdata;
+    int        stall;
+    int        release_reset;
+    int        expect_status;
+    bit        compare;
+    bit [31:0] value;
+    string     what;
+  } ahb_op_t;
+
+  ahb_op_t   ahb_queue [$];
+  int        ahb_next_id      = 0;
+  int        ahb_done_id      = -1;
+  int        ahb_status_of [int];
+  bit [31:0] ahb_rdata_of [int];
+  ahb_op_t   bfm_address;
+  ahb_op_t   bfm_data;
+  bit        bfm_address_busy = 1'b0;
+  bit        bfm_data_busy    = 1'b0;
+  int        bfm_data_id      = -1;
+  int        bfm_stall_left   = 0;
+  bit        hready_low       = 1'b0;
+
+  // A second slave on the bus is modelled by forcing HREADY low.
+  assign ahb_hready = hready_low ? 1'b0 : ahb_hreadyout;
+
+  function automatic bit is_table(bit [15:0] addr);
+    return (addr >= ACTION_BASE && addr < ACTION_BASE + 16'h1000) ||
+           (addr >= ENGINE_BASE && addr < ENGINE_BASE + 16'h1000 * ENGINES);
+  endfunction
+
+  function automatic bit [15:0] engine_addr(int engine, int entry, bit high);
+    return ENGINE_BASE + 16'(16'h1000 * engine) + 16'(8 * entry) + (high ? 16'd4 : 16'd0);
+  endfunction
+
+  function automatic bit [15:0] action_addr(int entry, bit high);
+    return ACTION_BASE + 16'(8 * entry) + (high ? 16'd4 : 16'd0);
+  endfunction
+
+  function automatic string status_text(int status);
+    case (status)
+      OKAY:      return "OKAY";
+      ERROR:     return "ERROR";
+      DISCARDED: return "discarded by hrst_n";
+      default:   return "no data phase";
+    endcase
+  endfunction
+
+  // Check the response, and track CONTROL and the holding register.
+  function automatic void ahb_finish(ahb_op_t op, int status, bit [31:0] rdata);
+    ahb_status_of[op.id] = status;
+    ahb_rdata_of[op.id]  = rdata;
+    ahb_done_id          = op.id;
+    if (op.expect_status != ANY && status != op.expect_status)
+      fail($sformatf("%s: %s %04h ended with %s, expected %s", op.what, op.write ? "write" : "read", op.addr,
+                     status_text(status), status_text(op.expect_status)));
+    else if (op.compare && rdata != op.value)
+      fail($sformatf("%s: read %04h gave %08h, expected %08h", op.what, op.addr, rdata, op.value));
+
+    if (status != OKAY || !op.write || op.size != 3'b010 || op.addr[1:0] != 2'b00)
+      return;
+    if (op.addr == ADDR_CONTROL) begin
+      if ((op.wdata & ALL_ENGINES) == 0 && control_shadow != 0)
+        control_zero_since = cycle;
+      control_shadow     = op.wdata & ALL_ENGINES;
+      control_written_at = $realtime;
+    end else if (is_table(op.addr) && !op.addr[2]) begin
+      hold_shadow = op.wdata;
+    end
+  endfunction
+
+  task automatic bus_idle();
+    ahb_hsel   = rng_bus.chance(20);
+    ahb_htrans = rng_bus.chance(50) ? 2'b00 : 2'b01;
+    ahb_haddr  = 16'(rng_bus.word());
+    ahb_hwrite = rng_bus.chance(50);
+    ahb_hsize  = 3'(rng_bus.word());
+  endtask
+
+  initial begin : ahb_master
+    ahb_op_t   finished [$];
+    int        finished_status [$];
+    bit [31:0] finished_rdata [$];
+    ahb_op_t   next;
+    bit        present;
+    bit        in_reset;
+    bit        sampled_ready;
+    bit        sampled_resp;
+    bit [31:0] sampled_rdata;
+
+    bus_idle();
+    forever begin
+      @(posedge hclk);
+      in_reset      = hrst_n !== 1'b1;
+      sampled_ready = ahb_hready === 1'b1;
+      sampled_resp  = ahb_hresp;
+      sampled_rdata = ahb_hrdata;
+      #(DRIVE_SKEW);
+      present = 1'b0;
+      if (in_reset) begin
+        if (bfm_data_busy) begin
+          finished.push_back(bfm_data);
+          finished_status.push_back(DISCARDED);
+          finished_rdata.push_back('0);
+        end
+        if (bfm_address_busy) begin
+          finished.push_back(bfm_address);
+          finished_status.push_back(DISCARDED);
+          finished_rdata.push_back('0);
+        end
+        bfm_data_busy    = 1'b0;
+        bfm_address_busy = 1'b0;
+        bfm_data_id      = -1;
+        bfm_stall_left   = 0;
+        hready_low       = 1'b0;
+        ahb_hwdata       = rng_bus.word();
+        present = ahb_queue.size() > 0 && ahb_queue[0].release_reset == RELEASE_HCLK;
+      end else if (bfm_stall_left > 0) begin
+        bfm_stall_left--;
+        if (bfm_stall_left == 0)
+          hready_low = 1'b0;
+      end else if (sampled_ready) begin
+        if (bfm_data_busy) begin
+          finished.push_back(bfm_data);
+          finished_status.push_back(sampled_resp ? ERROR : OKAY);
+          finished_rdata.push_back(sampled_rdata);
+          bfm_data_busy = 1'b0;
+          bfm_data_id   = -1;
+        end
+        ahb_hwdata = rng_bus.word();
+        if (bfm_address_busy) begin
+          if (bfm_address.selected && bfm_address.trans[1]) begin
+            bfm_data      = bfm_address;
+            bfm_data_busy = 1'b1;
+            bfm_data_id   = bfm_address.id;
+            if (bfm_address.write)
+              ahb_hwdata = bfm_address.wdata;
+          end else begin
+            finished.push_back(bfm_address);
+            finished_status.push_back(NO_DATA);
+            finished_rdata.push_back('0);
+          end
+          bfm_address_busy = 1'b0;
+        end
+        // A forced HREADY is only legal while this slave has no data phase.
+        if (ahb_queue.size() > 0)
+          case (ahb_queue[0].release_reset)
+            RELEASE_NONE: present = !(ahb_queue[0].stall > 0 && bfm_data_busy);
+            RELEASE_CORE: present = !bfm_data_busy;
+            default:      present = 1'b0;
+          endcase
+      end
+
+      if (present) begin
+        next             = ahb_queue.pop_front();
+        bfm_address      = next;
+        bfm_address_busy = 1'b1;
+        ahb_hsel   = next.selected;
+        ahb_htrans = next.trans;
+        ahb_haddr  = next.addr;
+        ahb_hwrite = next.write;
+        ahb_hsize  = next.size;
+        if (next.stall > 0) begin
+          hready_low     = 1'b1;
+          bfm_stall_left = next.stall;
+        end
+        // The reset is released within the cycle, so that this transfer is
+        // the one in the first cycle after the release.
+        if (next.release_reset != RELEASE_NONE)
+          fork
+            begin
+              #0.2;
+              if (next.release_reset == RELEASE_CORE)
+                core_rst_n = 1'b1;
+              else
+                hrst_n = 1'b1;
+            end
+          join_none
+      end else if (in_reset || (bfm_stall_left == 0 && sampled_ready)) begin
+        bus_idle();
+      end
+
+      while (finished.size() > 0)
+        ahb_finish(finished.pop_front(), finished_status.pop_front(), finished_rdata.pop_front());
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite response monitor
+  // ---------------------------------------------------------------------------
+  bit        watch_data   = 1'b0;
+  bit        watch_write  = 1'b0;
+  bit [15:0] watch_addr;
+  bit [2:0]  watch_size;
+  bit        watch_error  = 1'b0;
+  int        watch_cycles = 0;
+  int        hclk_edges   = 0;
+
+  bit trace_ahb = 1'b0;
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+    if (trace_ahb)
+      $display("%0.3f ns AHB hrst_n %b sel %b trans %b write %b addr %04h size %0d wdata %08h ready %b | readyout %b resp %b rdata %08h",
+               $realtime, hrst_n, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hready,
+               ahb_hreadyout, ahb_hresp, ahb_hrdata);
+    if (hrst_n !== 1'b1) begin
+      if (hclk_edges > 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0))
+        fail($sformatf("AHB outputs during hrst_n: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout, ahb_hresp,
+                       ahb_hrdata));
+      watch_data  = 1'b0;
+      watch_error = 1'b0;
+    end else begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata}))
+        fail("AHB outputs are unknown");
+      if (!watch_data) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0)
+          fail($sformatf("AHB outputs with no data phase: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout,
+                         ahb_hresp, ahb_hrdata));
+      end else begin
+        watch_cycles++;
+        if (watch_error) begin
+          if (!(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+            fail($sformatf("second cycle of an ERROR response to %04h has hresp %b hreadyout %b", watch_addr,
+                           ahb_hresp, ahb_hreadyout));
+        end else if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1) begin
+          fail($sformatf("ERROR response to %04h without its first cycle", watch_addr));
+        end
+        if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && !watch_write) && ahb_hrdata !== 32'd0)
+          fail($sformatf("ahb_hrdata is %08h outside the last cycle of a read with OKAY (address %04h)",
+                         ahb_hrdata, watch_addr));
+        if (watch_cycles == 1 && watch_addr < 16'h000C && watch_size == 3'b010 && watch_addr[1:0] == 2'b00 &&
+            ahb_hreadyout !== 1'b1)
+          fail($sformatf("register access to %04h has a wait state", watch_addr));
+        if (watch_cycles == 1000)
+          fail($sformatf("access to %04h still waiting after 1000 hclk cycles", watch_addr));
+      end
+
+      if (watch_data && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)
+        watch_error = 1'b1;
+      else if (ahb_hready === 1'b1)
+        watch_error = 1'b0;
+
+      if (ahb_hready === 1'b1) begin
+        watch_data   = ahb_hsel && ahb_htrans[1];
+        watch_write  = ahb_hwrite;
+        watch_addr   = ahb_haddr;
+        watch_size   = ahb_hsize;
+        watch_cycles = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite steps
+  // ---------------------------------------------------------------------------
+  function automatic ahb_op_t op_make(bit write, bit [15:0] addr, bit [31:0] wdata = '0, bit [2:0] size = 3'b010);
+    ahb_op_t op;
+    op.id            = -1;
+    op.selected      = 1'b1;
+    op.trans         = 2'b10;
+    op.write         = write;
+    op.addr          = addr;
+    op.size          = size;
+    op.wdata         = wdata;
+    op.stall         = 0;
+    op.release_reset = RELEASE_NONE;
+    op.expect_status = ANY;
+    op.compare       = 1'b0;
+    op.value         = '0;
+    op.what          = "";
+    return op;
+  endfunction
+
+  function automatic int ahb_push(ahb_op_t op, int status = ANY, string what = "");
+    op.id            = ahb_next_id++;
+    op.expect_status = status;
+    op.what          = what;
+    ahb_queue.push_back(op);
+    return op.id;
+  endfunction
+
+  function automatic int write_step(bit [15:0] addr, bit [31:0] data, int status, string what);
+    return ahb_push(op_make(1'b1, addr, data), status, what);
+  endfunction
+
+  function automatic int read_step(bit [15:0] addr, bit [31:0] value, string what);
+    ahb_op_t op;
+    op         = op_make(1'b0, addr);
+    op.compare = 1'b1;
+    op.value   = value;
+    return ahb_push(op, OKAY, what);
+  endfunction
+
+  function automatic int read_error_step(bit [15:0] addr, string what);
+    return ahb_push(op_make(1'b0, addr), ERROR, what);
+  endfunction
+
+  function automatic void engine_write_steps(int engine, int entry, bit [63:0] value, int status, string what);
+    void'(write_step(engine_addr(engine, entry, 1'b0), value[31:0], status, what));
+    void'(write_step(engine_addr(engine, entry, 1'b1), value[63:32], status, what));
+  endfunction
+
+  function automatic void engine_read_steps(int engine, int entry, bit [63:0] value, string what);
+    void'(read_step(engine_addr(engine, entry, 1'b0), value[31:0], what));
+    void'(read_step(engine_addr(engine, entry, 1'b1), value[63:32], what));
+  endfunction
+
+  // Bits 31:2 of an action high word are ignored, so they carry noise.
+  function automatic void action_write_steps(int entry, bit [33:0] value, int status, string what);
+    void'(write_step(action_addr(entry, 1'b0), value[31:0], status, what));
+    void'(write_step(action_addr(entry, 1'b1), {rng_bus.word() & 32'hFFFF_FFFC, value[33:32]}, status, what));
+  endfunction
+
+  function automatic void action_read_steps(int entry, bit [33:0] value, string what);
+    void'(read_step(action_addr(entry, 1'b0), value[31:0], what));
+    void'(read_step(action_addr(entry, 1'b1), {30'd0, value[33:32]}, what));
+  endfunction
+
+  function automatic void load_engine_steps(int engine, rxc_ruleset set);
+    foreach (set.entries[i])
+      engine_write_steps(engine, set.entries[i], set.model.state_table[set.entries[i]], OKAY, "table load");
+  endfunction
+
+  function automatic void load_action_steps(rxc_ruleset set, bit with_no_match);
+    foreach (set.action_entries[i])
+      if (set.action_entries[i] < NO_MATCH || with_no_match)
+        action_write_steps(set.action_entries[i], set.model.action_table[set.action_entries[i]], OKAY,
+                           "action load");
+  endfunction
+
+  task automatic ahb_sync();
+    wait (ahb_done_id == ahb_next_id - 1);
+  endtask
+
+  task automatic ahb_read(bit [15:0] addr, output bit [31:0] data, output int status);
+    int id;
+    id = ahb_push(op_make(1'b0, addr));
+    wait (ahb_done_id >= id);
+    data   = ahb_rdata_of[id];
+    status = ahb_status_of[id];
+  endtask
+
+  task automatic control_write(bit [31:0] value);
+    void'(write_step(ADDR_CONTROL, value, OKAY, "CONTROL write"));
+    ahb_sync();
+  endtask
+
+  task automatic load_all(rxc_ruleset set);
+    load_action_steps(set, 1'b1);
+    for (int k = 0; k < ENGINES; k++)
+      load_engine_steps(k, set);
+    ahb_sync();
+  endtask
+
+  // Polls STATUS until every bit of mask is set.
+  task automatic wait_status(bit [31:0] mask, int limit, string what);
+    bit [31:0] value;
+    int status;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(ADDR_STATUS, value, status);
+      if (status == OKAY && (value & mask) == mask)
+        return;
+    end
+    fail($sformatf("%s: STATUS never showed %08h within %0d reads", what, mask, limit));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter checks
+  // ---------------------------------------------------------------------------
+  // While traffic runs a counter may lag the port by a few cycles, so a read
+  // is checked against the counts at the port around the time of the access.
+  int counter_requests [$];
+  int counter_asked    = 0;
+  int counter_served   = 0;
+
+  initial begin : counter_checker
+    counts_t     at_issue;
+    counts_t     at_response;
+    longint      issued;
+    bit [31:0]   value;
+    int          status;
+    int          request;
+    bit          exact;
+    int unsigned low;
+    int unsigned high;
+    string       name;
+
+    forever begin
+      wait (counter_asked != counter_served);
+      request = counter_requests.pop_front();
+      exact   = request >= 8;
+      issued  = cycle;
+      at_issue = history[(issued - CONTROL_SETTLE) % 256];
+      ahb_read(ADDR_HEADERS + 16'(4 * (request % 8)), value, status);
+      at_response = counts;
+      if (exact) begin
+        at_issue                  = counts;
+        at_response.offset_first  = counts.offset_results;
+        at_response.cut_accepted  = counts.cut_results;
+      end
+      case (request % 8)
+        0:       begin name = "HEADERS";       low = at_issue.headers;        high = at_response.headers;      end
+        1:       begin name = "RESULTS";       low = at_issue.results;        high = at_response.results;      end
+        2:       begin name = "DROPPED_BEATS"; low = at_issue.dropped;        high = at_response.dropped;      end
+        3:       begin name = "OFFSET_ERRORS"; low = at_issue.offset_results; high = at_response.offset_first; end
+        default: begin name = "CUT_CHAINS";    low = at_issue.cut_results;    high = at_response.cut_accepted; end
+      endcase
+      if (status != OKAY)
+        fail($sformatf("%s read ended with %s", name, status_text(status)));
+      else if (exact && value != high)
+        fail($sformatf("%s reads %0d, expected %0d", name, value, high));
+      else if (exact && low != high)
+        fail($sformatf("%s: the bench counts %0d and %0d at a quiet point", name, low, high));
+      else if (value < low || value > high)
+        fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+      counter_served++;
+    end
+  end
+
+  task automatic check_counter(int index, bit exact);
+    counter_requests.push_back(index + (exact ? 8 : 0));
+    counter_asked++;
+    wait (counter_served == counter_asked);
+  endtask
+
+  task automatic check_counters(bit exact);
+    for (int i = 0; i < 5; i++)
+      counter_requests.push_back(i + (exact ? 8 : 0));
+    counter_asked += 5;
+    wait (counter_served == counter_asked);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------------
+  int    knob_length_low    = 1;
+  int    knob_length_high   = 128;
+  int    knob_offset_error  = 0;
+  int    knob_overlong      = 0;
+  int    knob_gap_percent   = 0;
+  int    knob_gap_longest   = 1;
+  int    knob_idle_percent  = 0;
+  int    knob_idle_longest  = 1;
+  int    knob_letter_groups = 0;
+  int    traffic_left       = 0;
+
+  // Bytes of the hand-written groups 1 and 2
+  string first_letters      = "abcdx";
+  string second_letters     = "pqrstz";
+
+  function automatic rxc_packet next_packet();
+    rxc_packet packet;
+    int length;
+    int offset;
+    int group;
+    int extra;
+
+    group  = rng_traffic.below(GROUPS);
+    length = rng_traffic.range(knob_length_low, knob_length_high);
+    extra  = 0;
+    if (rng_traffic.chance(knob_overlong)) begin
+      length = HEADER_BYTES;
+      extra  = rng_traffic.range(1, 4);
+    end
+    if (rng_traffic.chance(knob_offset_error))
+      offset = rng_traffic.range(MAX_OFFSET + 1, 127);
+    else if (rng_traffic.chance(50))
+      offset = rng_traffic.range(0, MAX_OFFSET);
+    else
+      offset = length - WINDOW + rng_traffic.range(-2, 2);
+    if (offset < 0)
+      offset = rng_traffic.range(0, 3);
+    if (offset > MAX_OFFSET && !rng_traffic.chance(knob_offset_error))
+      offset = MAX_OFFSET;
+
+    packet = make_packet(rng_traffic, rules, length, offset, group, header_number + send_q.size(), extra);
+    if (knob_letter_groups && (group == 1 || group == 2))
+      for (int i = 0; i < packet.data.size(); i++)
+        packet.data[i] = (group == 1) ? first_letters[rng_traffic.below(5)] : second_letters[rng_traffic.below(6)];
+    packet.gap_percent = knob_gap_percent;
+    packet.gap_longest = knob_gap_longest;
+    packet.idle_before = rng_traffic.chance(knob_idle_percent) ? rng_traffic.range(1, knob_idle_longest) : 0;
+    return packet;
+  endfunction
+
+  always @(posedge core_clk)
+    if (traffic_left > 0 && send_q.size() < 4) begin
+      send_q.push_back(next_packet());
+      traffic_left--;
+    end
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (traffic_left > 0 || send_q.size() > 0 || driver_busy)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_quiet(string what);
+    longint start;
+    wait_sent();
+    start = cycle;
+    while (expected_q.size() > 0 && cycle - start <= 20000)
+      @(posedge core_clk);
+    if (expected_q.size() > 0)
+      fail($sformatf("%s: %0d results still missing", what, expected_q.size()));
+    wait_cycles(40);
+  endtask
+
+  function automatic void use_rules(rxc_ruleset set);
+    rules     = set;
+    model_now = set.model;
+  endfunction
+
+  // Every run starts from a rule set loaded into every engine.
+  task automatic start_rules(rxc_ruleset set);
+    use_rules(set);
+    load_all(set);
+    control_write(ALL_ENGINES);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  bit powered_up = 1'b0;
+
+  // Releases a reset just after first_op is presented, so that first_op is
+  // the transfer in the first hclk cycle after the release.
+  task automatic release_with(int which, ahb_op_t first_op, int status, string what);
+    first_op.release_reset = which;
+    void'(ahb_push(first_op, status, what));
+    ahb_sync();
+  endtask
+
+  // Both resets start asserted, and the core reset is released first.
+  initial begin : power_up
+    ahb_op_t first_op;
+    void'($value$plusargs("test=%s", test_name));
+    #20.3;
+    core_rst_n = 1'b1;
+    repeat (3)
+      @(posedge hclk);
+
+    // The reset runs and the table run make an access in the first hclk
+    // cycle after the release, the others wait a few cycles.
+    case (test_name)
+      "tables":     release_with(RELEASE_HCLK, op_make(1'b0, ADDR_HEADERS), ERROR,
+                                 "counter read in the first hclk cycle after power-up");
+      "core_reset", "hclk_reset": begin
+        first_op         = op_make(1'b0, ADDR_ID);
+        first_op.compare = 1'b1;
+        first_op.value   = ID_VALUE;
+        release_with(RELEASE_HCLK, first_op, OKAY, "ID read in the first hclk cycle after power-up");
+      end
+      default: begin
+        #0.3;
+        hrst_n = 1'b1;
+        repeat (6)
+          @(posedge hclk);
+      end
+    endcase
+    wait_status(CORE_READY, 8, "CORE_READY after power-up");
+    powered_up = 1'b1;
+  end
+
+  initial begin : watchdog
+    real limit_us;
+    limit_us = 150.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.1f us", limit_us));
+    run_finish = 1'b1;
+  end
+
+  initial begin : settings
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    trace_ahb = $test$plusargs("trace_ahb");
+    rng_test.seed_with(seed);
+    rng_traffic.seed_with(seed + 1000);
+    rng_drive.seed_with(seed + 2000);
+    rng_ready.seed_with(seed + 3000);
+    rng_bus.seed_with(seed + 4000);
+  end
+
+  initial begin
+    #1;
+    $display("test %s seed %0d core_clk %0.3f ns hclk %0.3f ns", test_name, seed, core_period_ns, hclk_period_ns);
+    if (!(test_name inside {"workload", "latency", "tables", "hops", "lengths", "stalls", "core_reset", "hclk_reset",
+                            "drain", "update", "random"})) begin
+      fail($sformatf("no test named %s", test_name));
+      run_finish = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test: sustained workload
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    rxc_ruleset set;
+    int         count;
+    int         first;
+    real        mean;
+
+    count = 1600;
+    void'($value$plusargs("headers=%d", count));
+    set = new();
+    set.build(rng_test, 16, 100, 20, 0, 495);
+    start_rules(set);
+
+    // The traffic window is printed for the power analysis.
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    knob_length_low  = 97;
+    knob_length_high = 128;
+    traffic_left     = count;
+    wait_sent();
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    wait_quiet("workload");
+
+    // Mean interval between results, after the first 2 x ENGINES
+    first = 2 * ENGINES;
+    if (result_cycles.size() < first + 2) begin
+      fail("workload: too few results to measure");
+    end else begin
+      mean = real'(result_cycles[result_cycles.size() - 1] - result_cycles[first]) /
+             real'(result_cycles.size() - 1 - first);
+      $display("FIGURE cycles_per_packet %0.3f", mean);
+      if (mean > 48.0 / ENGINES + 1.0e-6)
+        fail($sformatf("workload: %0.3f cycles per packet, above %0.3f", mean, 48.0 / ENGINES));
+    end
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: isolated-packet latency
+  // ---------------------------------------------------------------------------
+  longint worst_latency = 0;
+
+  task automatic measure_one(int idle);
+    wait_cycles(idle);
+    traffic_left = 1;
+    wait_quiet("latency");
+    if (last_rise_cycle - last_accept_cycle > worst_latency)
+      worst_latency = last_rise_cycle - last_accept_cycle;
+  endtask
+
+  task automatic test_latency();
+    rxc_ruleset set;
+    int         engine;
+
+    set = new();
+    set.build(rng_test, 24, 100, 20, 0, 495);
+    start_rules(set);
+
+    // Idle first, so that every engine clock gate has closed
+    for (int i = 0; i < 16; i++) begin
+      knob_length_low  = (i % 3 == 0) ? 1 : 97;
+      knob_length_high = (i % 3 == 0) ? 40 : 128;
+      measure_one(rng_test.range(20, 300));
+    end
+
+    // One engine alone, isolated and then with windows back to back
+    knob_length_low  = 97;
+    knob_length_high = 128;
+    for (int i = 0; i < 3; i++) begin
+      engine = rng_test.below(ENGINES);
+      control_write(32'd1 << engine);
+      repeat (20)
+        @(posedge hclk);
+      measure_one(rng_test.range(50, 200));
+      traffic_left = 6;
+      wait_quiet("back-to-back windows on one engine");
+    end
+    control_write(ALL_ENGINES);
+
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_latency > 64)
+      fail($sformatf("latency: %0d cycles, above 64", worst_latency));
+    knob_length_low = 1;
+    traffic_left    = 40;
+    wait_quiet("latency traffic");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: registers, tables and the AHB-Lite protocol
+  // ---------------------------------------------------------------------------
+  task automatic test_tables();
+    rxc_ruleset set;
+    bit [63:0]  value;
+    bit [63:0]  other;
+    bit [33:0]  action;
+    bit [63:0]  stored [int];
+    int         entries [$];
+    bit [15:0]  addresses [$];
+    bit [2:0]   sizes [$];
+    int         engine;
+    ahb_op_t    op;
+
+    // Registers
+    wait_status(ALL_ENGINES, 8, "drained flags after power-up");
+    void'(read_step(ADDR_ID, ID_VALUE, "ID"));
+    void'(write_step(ADDR_ID, rng_test.word(), OKAY, "ID write"));
+    void'(read_step(ADDR_ID, ID_VALUE, "ID after a write"));
+    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after reset"));
+    void'(read_step(ADDR_STATUS, CORE_READY | ALL_ENGINES, "STATUS with every engine disabled"));
+    void'(write_step(ADDR_STATUS, rng_test.word(), OKAY, "STATUS write"));
+    void'(read_step(ADDR_STATUS, CORE_READY | ALL_ENGINES, "STATUS after a write"));
+    void'(write_step(ADDR_CONTROL, 32'hFFFF_FFFF, OKAY, "CONTROL write"));
+    void'(read_step(ADDR_CONTROL, ALL_ENGINES, "CONTROL bits above ENGINES"));
+    void'(write_step(ADDR_CONTROL, 32'h0, OKAY, "CONTROL write"));
+    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL cleared"));
+    ahb_sync();
+    wait_status(ALL_ENGINES, 40, "engines disabled again");
+
+    // Counters ignore writes
+    for (int i = 0; i < 5; i++) begin
+      void'(write_step(ADDR_HEADERS + 16'(4 * i), rng_test.word() | 32'h1, OKAY, "counter write"));
+      void'(read_step(ADDR_HEADERS + 16'(4 * i), 32'd0, "counter after a write"));
+    end
+
+    // Unused words and addresses outside every region
+    addresses = '{16'h000C, 16'h0024, 16'h0028, 16'h0800, 16'h0FFC, 16'h2000, 16'h2FF8, 16'h3FFC, 16'hC000, 16'hC008,
+                  16'hE404, 16'hFFFC};
+    foreach (addresses[i]) begin
+      void'(write_step(addresses[i], rng_test.word() | 32'h1, OKAY, "unmapped write"));
+      void'(read_step(addresses[i], 32'd0, "unmapped read"));
+    end
+
+    // Transfers other than aligned 32-bit words
+    sizes = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b111};
+    foreach (sizes[i]) begin
+      void'(ahb_push(op_make(1'b1, ADDR_CONTROL, 32'h0000_00FF, sizes[i]), ERROR, "CONTROL write of a wrong size"));
+      void'(ahb_push(op_make(1'b0, ADDR_ID, '0, sizes[i]), ERROR, "ID read of a wrong size"));
+      void'(ahb_push(op_make(1'b0, ADDR_HEADERS, '0, sizes[i]), ERROR, "counter read of a wrong size"));
+    end
+    addresses = '{16'h0005, 16'h0006, 16'h0007, 16'h0001, 16'h0012, 16'h1002, 16'h4003, 16'h0801};
+    foreach (addresses[i]) begin
+      void'(write_step(addresses[i], 32'h0000_00FF, ERROR, "unaligned write"));
+      void'(read_error_step(addresses[i], "unaligned read"));
+    end
+    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after refused writes"));
+
+    // A refused low-word write leaves the holding register alone.
+    action = 34'(rng_test.next());
+    void'(write_step(action_addr(5, 1'b0), action[31:0], OKAY, "action low word"));
+    void'(ahb_push(op_make(1'b1, action_addr(5, 1'b0), rng_test.word(), 3'b001), ERROR, "halfword action write"));
+    void'(write_step(action_addr(5, 1'b0) + 16'd2, rng_test.word(), ERROR, "unaligned action write"));
+    void'(write_step(action_addr(5, 1'b1), {30'h2AAA_AAAA, action[33:32]}, OKAY, "action high word"));
+    action_read_steps(5, action, "action entry after refused writes");
+
+    // Engine tables: roots, both banks and the ends of each bank
+    entries = '{0, 1, 7, 15, 16, 17, 100, 255, 272, 273, 300, 400, 510, 511};
+    for (int k = 0; k < ENGINES; k++)
+      foreach (entries[i]) begin
+        value = {8'h00, 56'(rng_test.next())};
+        stored[512 * k + entries[i]] = value;
+        engine_write_steps(k, entries[i], value, OKAY, "engine table write");
+      end
+    for (int k = 0; k < ENGINES; k++) begin
+      foreach (entries[i])
+        engine_read_steps(k, entries[i], stored[512 * k + entries[i]], "engine table read back");
+      for (int i = 0; i < 4; i++)
+        engine_read_steps(k, MIRROR + entries[i], stored[512 * k + entries[i]], "mirror read");
+    end
+
+    // Mirror entries refuse writes and leave the holding register alone.
+    engine = rng_test.below(ENGINES);
+    value  = {8'h00, 56'(rng_test.next())};
+    other  = {8'h00, 56'(rng_test.next())};
+    void'(write_step(engine_addr(engine, 300, 1'b0), value[31:0], OKAY, "engine low word"));
+    void'(write_step(engine_addr(engine, MIRROR + 7, 1'b0), other[31:0], ERROR, "mirror low word"));
+    void'(write_step(engine_addr(engine, MIRROR + 7, 1'b1), other[63:32], ERROR, "mirror high word"));
+    void'(write_step(engine_addr(engine, MIRROR + 15, 1'b1), other[63:32], ERROR, "mirror high word"));
+    void'(write_step(engine_addr(engine, 300, 1'b1), value[63:32], OKAY, "engine high word"));
+    stored[512 * engine + 300] = value;
+    engine_read_steps(engine, 300, value, "entry after mirror writes");
+    engine_read_steps(engine, MIRROR + 7, stored[512 * engine + 7], "mirror after its writes");
+    engine_read_steps(engine, MIRROR + 15, stored[512 * engine + 15], "mirror after its writes");
+    engine_read_steps(engine, 7, stored[512 * engine + 7], "root after mirror writes");
+
+    // One holding register serves every table.
+    value = {8'h00, 56'(rng_test.next())};
+    void'(write_step(engine_addr(2, 20, 1'b0), value[31:0], OKAY, "engine low word"));
+    void'(write_step(action_addr(7, 1'b1), value[63:32], OKAY, "action high word"));
+    action_read_steps(7, value[33:0], "action committed from an engine low word");
+    value = {8'h00, 56'(rng_test.next())};
+    void'(write_step(action_addr(8, 1'b0), value[31:0], OKAY, "action low word"));
+    void'(write_step(engine_addr(5, 301, 1'b1), value[63:32], OKAY, "engine high word"));
+    engine_read_steps(5, 301, value, "engine entry committed from an action low word");
+
+    // Action table: 34 bits, the ends of the match IDs and the no-match entries
+    entries = '{0, 1, 247, 248, 494, 495, 496, 500, 510, 511};
+    foreach (entries[i]) begin
+      action = 34'(rng_test.next());
+      action_write_steps(entries[i], action, OKAY, "action write");
+      action_read_steps(entries[i], action, "action read back");
+    end
+
+    // Tables of enabled engines refuse every access, from the transfer right
+    // behind the CONTROL write that enables them.
+    void'(write_step(ADDR_CONTROL, 32'h0000_000A, OKAY, "CONTROL enabling engines 1 and 3"));
+    void'(read_error_step(engine_addr(1, 100, 1'b0), "read of an enabled engine's table"));
+    void'(write_step(engine_addr(3, 100, 1'b0), 32'h1234_5678, ERROR, "low word to an enabled engine"));
+    void'(write_step(engine_addr(3, 100, 1'b1), 32'h0000_0042, ERROR, "high word to an enabled engine"));
+    void'(read_error_step(engine_addr(3, 100, 1'b1), "read of an enabled engine's table"));
+    void'(read_step(engine_addr(0, 100, 1'b0), stored[100][31:0], "read of a disabled engine's table"));
+    action = 34'(rng_test.next());
+    void'(write_step(action_addr(9, 1'b0), action[31:0], OKAY, "action low word"));
+    void'(write_step(engine_addr(1, 17, 1'b0), rng_test.word(), ERROR, "low word to an enabled engine"));
+    void'(write_step(action_addr(9, 1'b1), {30'd0, action[33:32]}, OKAY, "action high word"));
+    action_read_steps(9, action, "holding register after a refused low word");
+    void'(read_step(ADDR_STATUS, CORE_READY | (ALL_ENGINES & ~32'h0A), "STATUS with engines 1 and 3 enabled"));
+    void'(write_step(ADDR_CONTROL, 32'h0, OKAY, "CONTROL write"));
+    ahb_sync();
+    wait_status(ALL_ENGINES, 40, "engines 1 and 3 disabled");
+    engine_read_steps(3, 100, stored[512 * 3 + 100], "table after refused writes");
+    engine_read_steps(1, 17, stored[512 * 1 + 17], "table after refused writes");
+
+    // Bus protocol: IDLE and BUSY, other slaves, HREADY held low
+    op = op_make(1'b1, ADDR_CONTROL, 32'h0000_00C3);
+    op.trans = 2'b00;
+    void'(ahb_push(op, NO_DATA, "IDLE transfer"));
+    op.trans = 2'b01;
+    void'(ahb_push(op, NO_DATA, "BUSY transfer"));
+    op.trans    = 2'b10;
+    op.selected = 1'b0;
+    void'(ahb_push(op, NO_DATA, "NONSEQ transfer to another slave"));
+    op.trans = 2'b11;
+    void'(ahb_push(op, NO_DATA, "SEQ transfer to another slave"));
+    void'(read_step(ADDR_CONTROL, 32'h0, "CONTROL after IDLE, BUSY and unselected transfers"));
+    op       = op_make(1'b1, ADDR_CONTROL, 32'h0000_0055);
+    op.stall = 3;
+    void'(ahb_push(op, OKAY, "CONTROL write with HREADY held low"));
+    void'(read_step(ADDR_CONTROL, 32'h55, "CONTROL after a write with HREADY held low"));
+    op         = op_make(1'b0, ADDR_HEADERS);
+    op.stall   = 2;
+    op.compare = 1'b1;
+    void'(ahb_push(op, OKAY, "HEADERS read with HREADY held low"));
+    void'(write_step(ADDR_CONTROL, 32'h0, OKAY, "CONTROL write"));
+    ahb_sync();
+    wait_status(ALL_ENGINES, 40, "engines disabled after protocol checks");
+
+    // Back to back, with errors in between
+    void'(read_step(ADDR_ID, ID_VALUE, "back-to-back ID read"));
+    void'(write_step(action_addr(11, 1'b0), 32'hCAFE_0011, OKAY, "back-to-back action low word"));
+    void'(ahb_push(op_make(1'b0, ADDR_ID, '0, 3'b001), ERROR, "back-to-back halfword read"));
+    void'(write_step(action_addr(11, 1'b1), 32'h0000_0003, OKAY, "back-to-back action high word"));
+    void'(read_step(action_addr(11, 1'b0), 32'hCAFE_0011, "back-to-back action read"));
+    void'(read_step(action_addr(11, 1'b1), 32'h0000_0003, "back-to-back action read"));
+    void'(read_step(ADDR_RESULTS, 32'h0, "back-to-back RESULTS read"));
+    void'(read_step(ADDR_STATUS, CORE_READY | ALL_ENGINES, "back-to-back STATUS read"));
+    void'(write_step(16'h0003, 32'h0, ERROR, "back-to-back unaligned write"));
+    void'(read_step(ADDR_CONTROL, 32'h0, "back-to-back CONTROL read"));
+    ahb_sync();
+
+    // Rule set with default hops, loaded and run
+    set = new();
+    set.build(rng_test, 32, 60, 25, 0, 495);
+    use_rules(set);
+    load_all(set);
+    for (int k = 0; k < ENGINES; k++)
+      foreach (set.entries[i])
+        if (set.entries[i] % 7 == k)
+          engine_read_steps(k, set.entries[i], set.model.state_table[set.entries[i]], "loaded entry");
+    ahb_sync();
+    control_write(ALL_ENGINES);
+    knob_gap_percent  = 10;
+    knob_gap_longest  = 4;
+    knob_offset_error = 5;
+    traffic_left      = 400;
+    wait_cycles(200);
+
+    // A drained engine's table is readable under traffic, an enabled one's is not.
+    void'(write_step(engine_addr(4, set.entries[0], 1'b0), rng_test.word(), ERROR, "write to an enabled engine"));
+    void'(read_error_step(engine_addr(6, 0, 1'b1), "read of an enabled engine under traffic"));
+    void'(write_step(ADDR_CONTROL, ALL_ENGINES & ~32'h10, OKAY, "CONTROL disabling engine 4"));
+    ahb_sync();
+    wait_status(32'h10, 200, "engine 4 drained under traffic");
+    foreach (set.entries[i])
+      engine_read_steps(4, set.entries[i], set.model.state_table[set.entries[i]], "drained engine read back");
+    for (int g = 0; g < GROUPS; g++)
+      engine_read_steps(4, MIRROR + g, set.model.state_table[g], "drained engine mirror read");
+    void'(write_step(ADDR_CONTROL, ALL_ENGINES, OKAY, "CONTROL write"));
+    foreach (set.action_entries[i])
+      if (i % 3 == 0)
+        action_read_steps(set.action_entries[i], set.model.action_table[set.action_entries[i]],
+                          "action read under traffic");
+    ahb_sync();
+    wait_quiet("tables traffic");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: default hops and chains
+  // ---------------------------------------------------------------------------
+  function automatic void model_case(rxc_model model, int group, string text, int count, int first, bit cut,
+                                     string what);
+    header_t   header;
+    bit [63:0] result;
+    foreach (header[i])
+      header[i] = "x";
+    for (int i = 0; i < text.len(); i++)
+      header[i] = text[i];
+    result = model.classify(header, HEADER_BYTES, {7'd0, 4'(group), 12'd0});
+    if (result[51:46] != count || result[45:37] != first || result[34] != cut || result[36:35] != 2'b00)
+      fail($sformatf("model check %s: %s", what, result_text(result)));
+  endfunction
+
+  function automatic void send_text(int group, int offset, int length, string text);
+    rxc_packet packet;
+    packet = make_packet(rng_traffic, rules, length, offset, group, header_number + send_q.size(), 0);
+    for (int i = 0; i < packet.data.size(); i++)
+      packet.data[i] = (group == 1) ? "x" : "z";
+    place_text(packet, offset, text);
+    send_q.push_back(packet);
+  endfunction
+
+  task automatic test_hops();
+    rxc_ruleset set;
+    string      texts [$];
+
+    set = new();
+    set.build(rng_test, 48, 50, 25, 0, 495);
+    set.add_two_rules(rng_test, 1, 101, 102);
+    set.add_cut_chain(rng_test, 2, 103);
+    set.refresh_actions(rng_test, 1'b1);
+
+    model_case(set.model, 1, "abx", 0, 0, 1'b0, "abx reads x at three states");
+    model_case(set.model, 1, "abcd", 2, 101, 1'b0, "abcd matches both rules");
+    model_case(set.model, 1, "abcx", 1, 101, 1'b0, "abcx");
+    model_case(set.model, 1, "xbcd", 1, 102, 1'b0, "bcd");
+    model_case(set.model, 2, "pz", 0, 0, 1'b1, "pz cuts the chain");
+    model_case(set.model, 2, "pqxpr", 2, 103, 1'b0, "one-hop chain");
+    model_case(set.model, 2, "ps", 1, 103, 1'b0, "two-hop chain");
+    start_rules(set);
+
+    texts = '{"abx", "abcd", "abcx", "bcd", "ababcbcd", "aabx", "abxbcd", "abcdabcd"};
+    foreach (texts[i])
+      send_text(1, rng_test.range(0, 20), 128, texts[i]);
+    texts = '{"pz", "pq", "pr", "ps", "pt", "pzpzpz", "ppz", "pspz"};
+    foreach (texts[i])
+      send_text(2, rng_test.range(0, 20), 128, texts[i]);
+    send_text(1, 80, 128, "abx");
+    send_text(2, 80, 128, "pz");
+    send_text(2, 0, 2, "pz");
+
+    knob_letter_groups = 1;
+    knob_gap_percent   = 10;
+    knob_gap_longest   = 3;
+    ready_percent      = 90;
+    traffic_left       = 1000;
+    wait_quiet("hops");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: header lengths, offsets and overlong headers
+  // ---------------------------------------------------------------------------
+  task automatic send_shape(int length, int offset, int extra);
+    rxc_packet packet;
+    while (send_q.size() > 8)
+      @(posedge core_clk);
+    packet = make_packet(rng_traffic, rules, length, offset, rng_traffic.below(GROUPS),
+                         header_number + send_q.size(), extra);
+    packet.gap_percent = 5;
+    packet.gap_longest = 3;
+    send_q.push_back(packet);
+  endtask
+
+  task automatic test_lengths();
+    rxc_ruleset set;
+    int         offset;
+    int         lengths [$];
+    int         offsets [$];
+
+    set = new();
+    set.build(rng_test, 32, 70, 25, 0, 495);
+    start_rules(set);
+    ready_percent = 95;
+
+    for (int length = 1; length <= HEADER_BYTES; length++) begin
+      offset = rng_test.chance(50) ? rng_test.range(0, MAX_OFFSET) : length - WINDOW + rng_test.range(-1, 1);
+      if (offset < 0 || offset > MAX_OFFSET)
+        offset = rng_test.range(0, MAX_OFFSET);
+      lengths.push_back(length);
+      offsets.push_back(offset);
+    end
+    for (offset = 0; offset < 128; offset++) begin
+      lengths.push_back(rng_test.range(1, HEADER_BYTES));
+      offsets.push_back(offset);
+    end
+    lengths = {lengths, 1, 1, 47, 48, 49, 32, 33, 64, 70, 96, 97, 127, 128, 128, 10, 80, 81, 128, 128, 100};
+    offsets = {offsets, 0, 80, 0, 0, 0, 0, 0, 16, 40, 48, 49, 80, 80, 79, 50, 32, 33, 0, 81, 127};
+    foreach (lengths[i])
+      send_shape(lengths[i], offsets[i], 0);
+    for (int extra = 1; extra <= 4; extra++) begin
+      send_shape(HEADER_BYTES, rng_test.range(0, MAX_OFFSET), extra);
+      send_shape(HEADER_BYTES, rng_test.range(MAX_OFFSET + 1, 127), extra);
+      send_shape(HEADER_BYTES, MAX_OFFSET, extra);
+    end
+    wait_quiet("lengths");
+    check_counters(1'b1);
+
+    knob_overlong     = 10;
+    knob_offset_error = 15;
+    knob_gap_percent  = 20;
+    knob_gap_longest  = 5;
+    traffic_left      = 500;
+    wait_quiet("lengths mix");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: gaps inside headers and result back-pressure
+  // ---------------------------------------------------------------------------
+  task automatic test_stalls();
+    rxc_ruleset set;
+
+    set = new();
+    set.build(rng_test, 40, 60, 25, 0, 495);
+    start_rules(set);
+
+    knob_gap_percent  = 40;
+    knob_gap_longest  = 16;
+    knob_idle_percent = 20;
+    knob_idle_longest = 30;
+    knob_offset_error = 5;
+    knob_overlong     = 5;
+    ready_percent     = 60;
+    stall_per_mille   = 4;
+    stall_longest     = 300;
+    traffic_left      = 1200;
+    while (traffic_left > 0) begin
+      wait_cycles(rng_test.range(100, 400));
+      check_counter(rng_test.below(5), 1'b0);
+    end
+    wait_quiet("stalls");
+    check_counters(1'b1);
+
+    // Two-beat headers whose second beat comes late, with windows that
+    // reach into it
+    ready_percent   = 100;
+    stall_per_mille = 0;
+    for (int i = 0; i < 24; i++) begin
+      rxc_packet packet;
+      packet = make_packet(rng_traffic, rules, rng_test.range(33, 64), 16 + rng_test.below(8), rng_test.below(GROUPS),
+                           header_number + send_q.size(), 0);
+      packet.gap_percent = 100;
+      packet.gap_longest = 60;
+      send_q.push_back(packet);
+    end
+    wait_quiet("late second beats");
+
+    // Gaps alone, output always ready
+    ready_percent     = 100;
+    stall_per_mille   = 0;
+    knob_gap_percent  = 60;
+    knob_gap_longest  = 40;
+    knob_idle_percent = 0;
+    traffic_left      = 300;
+    wait_quiet("stalls, gaps only");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: core reset alone
+  // ---------------------------------------------------------------------------
+  task automatic test_core_reset();
+    rxc_ruleset set;
+    int         id;
+    int         spare;
+    int         waited;
+    bit [33:0]  action;
+    ahb_op_t    op;
+
+    set = new();
+    set.build(rng_test, 40, 60, 25, 0, 400);
+    start_rules(set);
+    knob_gap_percent  = 15;
+    knob_gap_longest  = 4;
+    knob_offset_error = 5;
+    knob_overlong     = 5;
+    ready_percent     = 85;
+    traffic_left      = 1000000;
+
+    // Counter read waiting for the core domain when the reset is asserted
+    wait_cycles(rng_test.range(200, 400));
+    id = ahb_push(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in flight at a core reset");
+    wait (bfm_data_id == id);
+    #0.3;
+    core_rst_n = 1'b0;
+    void'(read_step(ADDR_STATUS, 32'd0, "STATUS during a core reset"));
+    void'(read_step(ADDR_CONTROL, ALL_ENGINES, "CONTROL during a core reset"));
+    void'(read_error_step(ADDR_RESULTS, "counter read during a core reset"));
+    void'(write_step(ADDR_RESULTS, 32'h1, ERROR, "counter write during a core reset"));
+    void'(read_error_step(action_addr(3, 1'b0), "action read during a core reset"));
+    void'(write_step(action_addr(3, 1'b0), 32'h1, ERROR, "action write during a core reset"));
+    ahb_sync();
+    repeat (4)
+      @(posedge hclk);
+    release_with(RELEASE_CORE, op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first cycle after a core reset");
+    void'(read_step(ADDR_ID, ID_VALUE, "ID after a core reset"));
+    ahb_sync();
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset");
+    void'(read_step(ADDR_CONTROL, ALL_ENGINES, "CONTROL kept through a core reset"));
+    ahb_sync();
+    wait_cycles(rng_test.range(300, 600));
+    check_counters(1'b0);
+
+    // Results held back by m_axis_tready, and a header cut in the middle
+    ready_percent = 0;
+    wait_cycles(rng_test.range(60, 200));
+    waited = 0;
+    while (!(in_beats > 0 && s_axis_tvalid) && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    #(core_period_ns * 0.3);
+    core_rst_n    = 1'b0;
+    ready_percent = 85;
+    repeat (10)
+      @(posedge hclk);
+    op         = op_make(1'b0, ADDR_STATUS);
+    op.compare = 1'b1;
+    release_with(RELEASE_CORE, op, OKAY, "STATUS in the first cycle after a core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset with held results");
+    wait_cycles(rng_test.range(300, 600));
+    check_counters(1'b0);
+
+    // Counter read waiting for its acknowledge when the reset is asserted
+    id = ahb_push(op_make(1'b0, ADDR_RESULTS), ERROR, "counter read waiting for its acknowledge at a core reset");
+    wait (bfm_data_id == id);
+    repeat (3)
+      @(posedge hclk);
+    #0.3;
+    if (ahb_done_id >= id)
+      fail("counter read completed within three cycles, so the reset did not meet it in flight");
+    core_rst_n = 1'b0;
+    ahb_sync();
+    repeat (6)
+      @(posedge hclk);
+    release_with(RELEASE_CORE, op_make(1'b1, ADDR_DROPPED, 32'h1), ERROR, "counter write in the first cycle after a core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset during an acknowledge");
+    wait_cycles(rng_test.range(100, 300));
+    check_counters(1'b0);
+
+    // The holding register is cleared by a core reset.
+    spare  = 450 + rng_test.below(40);
+    action = 34'(rng_test.next());
+    void'(write_step(action_addr(spare, 1'b0), action[31:0] | 32'h1, OKAY, "action low word before a core reset"));
+    ahb_sync();
+    #(hclk_period_ns * 0.4);
+    core_rst_n = 1'b0;
+    repeat (6)
+      @(posedge hclk);
+    release_with(RELEASE_CORE, op_make(1'b0, action_addr(spare, 1'b0)), ERROR,
+                 "action read in the first cycle after a core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset with a held low word");
+    void'(write_step(action_addr(spare, 1'b1), {30'd0, action[33:32]}, OKAY, "action high word after a core reset"));
+    action_read_steps(spare, {action[33:32], 32'd0}, "entry committed after a core reset");
+    ahb_sync();
+
+    traffic_left = 0;
+    wait_quiet("core reset");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: register port reset alone
+  // ---------------------------------------------------------------------------
+  task automatic assert_hclk_reset();
+    hrst_n = 1'b0;
+    control_shadow     = 0;
+    control_zero_since = cycle;
+  endtask
+
+  task automatic test_hclk_reset();
+    rxc_ruleset set;
+    int         id;
+    int         spare;
+    int         accepted;
+    bit [33:0]  action;
+    ahb_op_t    op;
+
+    set = new();
+    set.build(rng_test, 40, 60, 25, 0, 400);
+    start_rules(set);
+    knob_gap_percent  = 10;
+    knob_gap_longest  = 4;
+    knob_offset_error = 5;
+    ready_percent     = 90;
+    traffic_left      = 1000000;
+    wait_cycles(rng_test.range(200, 400));
+
+    // Table write waiting for the core domain when hrst_n is asserted
+    spare  = 450 + rng_test.below(40);
+    action = 34'(rng_test.next());
+    void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
+    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), DISCARDED,
+                  "action write in flight at an hclk reset");
+    wait (bfm_data_id == id);
+    repeat (3)
+      @(posedge hclk);
+    #0.3;
+    if (ahb_done_id >= id)
+      fail("action write completed within three cycles, so the reset did not meet it in flight");
+    assert_hclk_reset();
+    ahb_sync();
+    repeat (6)
+      @(posedge hclk);
+    op         = op_make(1'b0, ADDR_STATUS);
+    op.compare = 1'b1;
+    release_with(RELEASE_HCLK, op, OKAY, "STATUS in the first cycle after an hclk reset");
+    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after an hclk reset"));
+    ahb_sync();
+    wait_status(CORE_READY, 8, "CORE_READY after an hclk reset");
+
+    // Dispatched windows finish, then the input stays closed.
+    wait_cycles(400);
+    accepted = counts.headers;
+    void'(read_step(ADDR_STATUS, CORE_READY | ALL_ENGINES, "STATUS once every engine has drained"));
+    action_read_steps(spare, action, "action write in flight at an hclk reset");
+    ahb_sync();
+    check_counters(1'b0);
+    wait_cycles(200);
+    if (counts.headers != accepted)
+      fail("headers accepted with every engine disabled");
+    control_write(ALL_ENGINES);
+    wait_cycles(rng_test.range(300, 600));
+
+    // Counter read waiting for the core domain when hrst_n is asserted
+    id = ahb_push(op_make(1'b0, ADDR_RESULTS), DISCARDED, "counter read in flight at an hclk reset");
+    wait (bfm_data_id == id);
+    #0.4;
+    assert_hclk_reset();
+    ahb_sync();
+    repeat (5)
+      @(posedge hclk);
+    release_with(RELEASE_HCLK, op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first cycle after an hclk reset");
+    void'(read_step(ADDR_ID, ID_VALUE, "ID after an hclk reset"));
+    ahb_sync();
+    wait_status(CORE_READY, 8, "CORE_READY after the second hclk reset");
+    wait_status(ALL_ENGINES, 400, "engines after the second hclk reset");
+    control_write(ALL_ENGINES);
+
+    traffic_left = 200;
+    wait_cycles(300);
+    traffic_left = 0;
+    wait_quiet("hclk reset");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: table write right after an engine is disabled under full traffic
+  // ---------------------------------------------------------------------------
+  task automatic drain_one(rxc_ruleset set, int engine);
+    bit [63:0] original;
+    bit [63:0] poison;
+    bit [63:0] expected;
+    bit [31:0] hold;
+    int        group;
+    int        ids [$];
+    int        status;
+    bit        granted;
+    bit        drained;
+    int        tries;
+
+    group    = rng_test.below(GROUPS);
+    original = set.model.state_table[group];
+    poison   = make_entry(set.alphabet[1], 9'(group), set.alphabet[2], 9'(group), 2'd2, 9'(group), 1'b1, 1'b1,
+                          9'(rng_test.below(NO_MATCH)));
+    expected = original;
+    hold     = hold_shadow;
+
+    void'(write_step(ADDR_CONTROL, control_shadow & ~(32'd1 << engine), OKAY, "CONTROL disabling a busy engine"));
+    void'(write_step(engine_addr(engine, group, 1'b0), poison[31:0], ERROR, "table write to a busy engine in the next cycle"));
+    void'(write_step(engine_addr(engine, group, 1'b1), poison[63:32], ERROR, "table write to a busy engine"));
+    void'(read_step(ADDR_STATUS, CORE_READY | (ALL_ENGINES & ~control_shadow), "STATUS right after disabling a busy engine"));
+    ahb_sync();
+
+    // Keep trying until STATUS shows the engine drained. A write may be taken
+    // once the core domain sees it drained, a little before STATUS does.
+    granted = 1'b0;
+    drained = 1'b0;
+    tries   = 0;
+    while (!drained && tries < 400) begin
+      tries++;
+      ids.delete();
+      ids.push_back(ahb_push(op_make(1'b0, ADDR_STATUS), OKAY, "STATUS while draining"));
+      ids.push_back(ahb_push(op_make(1'b1, engine_addr(engine, group, 1'b0), poison[31:0])));
+      ids.push_back(ahb_push(op_make(1'b1, engine_addr(engine, group, 1'b1), poison[63:32])));
+      ahb_sync();
+      drained = ahb_rdata_of[ids[0]][engine];
+      for (int i = 1; i < 3; i++) begin
+        status = ahb_status_of[ids[i]];
+        if (status == OKAY)
+          granted = 1'b1;
+        else if (granted || drained)
+          fail($sformatf("table write to drained engine %0d refused", engine));
+        if (status == OKAY && i == 1)
+          hold = poison[31:0];
+        if (status == OKAY && i == 2)
+          expected = {poison[63:32], hold};
+      end
+    end
+    if (!drained)
+      fail($sformatf("engine %0d never drained", engine));
+
+    engine_read_steps(engine, group, expected, "entry written while draining");
+    engine_read_steps(engine, MIRROR + group, expected, "mirror written while draining");
+    engine_write_steps(engine, group, original, OKAY, "restore of a root entry");
+    engine_read_steps(engine, group, original, "restored root");
+    engine_read_steps(engine, MIRROR + group, original, "restored mirror");
+    ahb_sync();
+    control_write(control_shadow | (32'd1 << engine));
+  endtask
+
+  task automatic test_drain();
+    rxc_ruleset set;
+    int         engines [$];
+
+    set = new();
+    set.build(rng_test, 24, 100, 25, 0, 495);
+    start_rules(set);
+    knob_length_low  = 97;
+    knob_length_high = 128;
+    traffic_left     = 1000000;
+
+    engines = '{3, 0, 7, 5, 1, 6, 2, 4};
+    foreach (engines[i]) begin
+      wait_cycles(rng_test.range(100, 200));
+      drain_one(set, engines[i]);
+    end
+    wait_cycles(200);
+    traffic_left = 0;
+    wait_quiet("drain");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: rolling rule update
+  // ---------------------------------------------------------------------------
+  task automatic test_update();
+    rxc_ruleset old_set;
+    rxc_ruleset new_set;
+    int         entry;
+
+    old_set = new();
+    old_set.build(rng_test, 32, 70, 30, 0, 247);
+    start_rules(old_set);
+    knob_gap_percent = 10;
+    knob_gap_longest = 4;
+    ready_percent    = 90;
+    traffic_left     = 1000000;
+    wait_cycles(800);
+
+    // New set in the other half of the match IDs, its actions first
+    new_set = new();
+    new_set.build(rng_test, 32, 70, 30, 248, 495);
+    for (int g = 0; g < GROUPS; g++)
+      new_set.model.write_action(NO_MATCH + g, old_set.model.action_table[NO_MATCH + g]);
+    load_action_steps(new_set, 1'b0);
+    ahb_sync();
+    foreach (new_set.action_entries[i])
+      old_set.model.write_action(new_set.action_entries[i], new_set.model.action_table[new_set.action_entries[i]]);
+    model_next = new_set.model;
+
+    // Engines one by one
+    for (int k = 0; k < ENGINES; k++) begin
+      control_write(control_shadow & ~(32'd1 << k));
+      wait_status(32'd1 << k, 400, "engine drained before its update");
+      roll_started = 1'b1;
+      load_engine_steps(k, new_set);
+      entry = new_set.entries[rng_test.below(new_set.entries.size())];
+      engine_read_steps(k, entry, new_set.model.state_table[entry], "updated entry");
+      ahb_sync();
+      control_write(control_shadow | (32'd1 << k));
+      wait_cycles(rng_test.range(50, 150));
+    end
+    roll_done = 1'b1;
+
+    wait_cycles(1000);
+    traffic_left = 0;
+    wait_quiet("update");
+    $display("rolling update: %0d results of the old set and %0d of the new while it ran", roll_old_seen,
+             roll_new_seen);
+    if (roll_old_seen == 0 || roll_new_seen == 0)
+      fail("rolling update: results of only one set were seen while it ran");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: everything at random
+  // ---------------------------------------------------------------------------
+  task automatic test_random();
+    rxc_ruleset set;
+    bit [31:0]  mask;
+    bit [31:0]  value;
+    int         status;
+    int         engine;
+    int         entry;
+
+    set = new();
+    set.build(rng_test, rng_test.range(16, 64), rng_test.range(30, 90), rng_test.range(10, 50), 0, 495);
+    start_rules(set);
+
+    knob_offset_error = 8;
+    knob_overlong     = 5;
+    knob_gap_percent  = rng_test.range(0, 40);
+    knob_gap_longest  = rng_test.range(1, 12);
+    knob_idle_percent = rng_test.range(0, 30);
+    knob_idle_longest = 20;
+    ready_percent     = rng_test.range(50, 100);
+    stall_per_mille   = 2;
+    stall_longest     = 200;
+    traffic_left      = 1500;
+
+    while (traffic_left > 0) begin
+      repeat (rng_test.range(20, 200))
+        @(posedge hclk);
+      case (rng_test.below(5))
+        0: begin
+          mask = 32'(rng_test.below(1 << ENGINES)) & ALL_ENGINES;
+          if (mask == 0)
+            mask = 32'd1 << rng_test.below(ENGINES);
+          control_write(mask);
+        end
+        1: check_counter(rng_test.below(5), 1'b0);
+        2: begin
+          ahb_read(ADDR_STATUS, value, status);
+          if (status != OKAY || !value[31])
+            fail($sformatf("STATUS under traffic: %s %08h", status_text(status), value));
+          else if ($realtime - control_written_at > 40.0 && (value & control_shadow) != 0)
+            fail($sformatf("STATUS %08h shows an enabled engine drained (CONTROL %02h)", value, control_shadow));
+        end
+        3: begin
+          entry = set.action_entries[rng_test.below(set.action_entries.size())];
+          action_read_steps(entry, set.model.action_table[entry], "action read under traffic");
+          void'(ahb_push(op_make(1'b1, ADDR_CONTROL, 32'h0, 3'(rng_test.range(3, 7))), ERROR, "CONTROL write of a wrong size"));
+          void'(write_step(action_addr(entry, rng_test.chance(50)) | 16'(rng_test.range(1, 3)), 32'h0, ERROR,
+                           "unaligned action write"));
+          void'(read_error_step(ADDR_HEADERS | 16'(rng_test.range(1, 3)), "unaligned counter read"));
+          void'(read_step(16'h0024 + 16'(4 * rng_test.below(16)), 32'h0, "unmapped read"));
+          ahb_sync();
+        end
+        default: begin
+          engine = rng_test.below(ENGINES);
+          entry  = set.entries[rng_test.below(set.entries.size())];
+          ahb_read(ADDR_STATUS, value, status);
+          if (control_shadow[engine])
+            void'(read_error_step(engine_addr(engine, entry, 1'b0), "read of an enabled engine's table"));
+          else if (value[engine])
+            engine_read_steps(engine, entry, set.model.state_table[entry], "read of a drained engine's table");
+          ahb_sync();
+        end
+      endcase
+    end
+    control_write(ALL_ENGINES);
+    wait_quiet("random");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  initial begin : run_workload
+    wait (powered_up);
+    if (test_name == "workload") begin
+      test_workload();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_latency
+    wait (powered_up);
+    if (test_name == "latency") begin
+      test_latency();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_tables
+    wait (powered_up);
+    if (test_name == "tables") begin
+      test_tables();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_hops
+    wait (powered_up);
+    if (test_name == "hops") begin
+      test_hops();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_lengths
+    wait (powered_up);
+    if (test_name == "lengths") begin
+      test_lengths();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_stalls
+    wait (powered_up);
+    if (test_name == "stalls") begin
+      test_stalls();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (powered_up);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_hclk_reset
+    wait (powered_up);
+    if (test_name == "hclk_reset") begin
+      test_hclk_reset();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_drain
+    wait (powered_up);
+    if (test_name == "drain") begin
+      test_drain();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_update
+    wait (powered_up);
+    if (test_name == "update") begin
+      test_update();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (powered_up);
+    if (test_name == "random") begin
+      test_random();
+      run_finish = 1'b1;
+    end
+  end
+
+endmodule
