@@ -168,3 +168,125 @@ help:
 	@echo "  early            sign-off constraint and tap checks on the placed DEF"
 	@echo "  ci               $(CI_STEPS), stopping at the first failure"
 	@echo "Tool versions: $(TOOL_VERSIONS)"
+
+# ==============================================================================
+# Testbench checks outside sign-off
+# ==============================================================================
+include tools/sim.mk
+
+# ------------------------------------------------------------------------------
+# Cell and macro models
+# ------------------------------------------------------------------------------
+# The kit's cell models name the RVT cells, so copies renamed to the LVT and
+# SLVT cells of the netlists are made in the build folder. Their primitives
+# are guarded, so both copies can be read together.
+CHECK_DIR       := build/checks
+KIT_CELL_MODELS := $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CELL_MODELS     := $(CHECK_DIR)/cells/cells_lvt.v $(CHECK_DIR)/cells/cells_slvt.v
+MACRO_MODELS    := models/fakeram_256x64.sv models/fakeram7_256x34.sv
+
+$(CHECK_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models under $(KIT_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(if $(filter slvt,$*),SL,L)/g' $(KIT_CELL_MODELS) > $@
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+RESET_X_DIR     := $(CHECK_DIR)/reset_x
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+RESET_X_TB      := tests/reset_x/reset_x_tb.sv
+
+# $(call reset_x_run,NAME,DESIGN_FILES) runs the check on one view and
+# passes only on a clean exit with the pass line and no X report.
+reset_x_run = set -e; \
+	for file in $(2) $(RESET_X_TB) $(MACRO_MODELS); do \
+		test -f $$file || { echo "reset-x $(1): missing $$file"; exit 1; }; \
+	done; \
+	mkdir -p $(RESET_X_DIR)/$(1); \
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(2) $(RESET_X_TB)) > $(RESET_X_DIR)/$(1)/files.f; \
+	status=0; \
+	$(call sim_four_state,$(RESET_X_DIR)/$(1)/files.f,reset_x_tb,$(RESET_X_DIR)/$(1)/sim.log) || status=$$?; \
+	grep -h "X CHECK\|ID read\|RESET-X" $(RESET_X_DIR)/$(1)/sim.log || true; \
+	if [ $$status -ne 0 ] || grep -q "X CHECK\|RESET-X FAIL" $(RESET_X_DIR)/$(1)/sim.log \
+		|| ! grep -q "RESET-X PASS" $(RESET_X_DIR)/$(1)/sim.log; then \
+		echo "reset-x $(1): FAIL (exit $$status, log $(RESET_X_DIR)/$(1)/sim.log)"; exit 1; \
+	fi; \
+	echo "reset-x $(1): pass"
+
+.PHONY: reset-x reset-x-netlist reset-x-rtl reset-x-fails
+reset-x: reset-x-netlist reset-x-rtl
+
+reset-x-netlist: $(CELL_MODELS)
+	@test -f $(RESET_X_NETLIST) || { echo "reset-x: no netlist $(RESET_X_NETLIST) (make synth)"; exit 1; }
+	@$(call reset_x_run,netlist,$(RESET_X_NETLIST))
+
+reset-x-rtl: $(CELL_MODELS)
+	@$(call reset_x_run,rtl,$(shell cat $(RTL_FILELIST)))
+
+# A copy of the netlist whose result-valid flop never resets must fail on
+# m_axis_tvalid, and on nothing else.
+RESET_X_BAD := $(RESET_X_DIR)/bad/rxc_no_reset.v
+
+reset-x-fails: $(CELL_MODELS)
+	@test -f $(SYNTH_NETLIST) || { echo "reset-x-fails: no netlist $(SYNTH_NETLIST) (make synth)"; exit 1; }
+	mkdir -p $(dir $(RESET_X_BAD))
+	python3 tests/reset_x/drop_reset.py $(SYNTH_NETLIST) $(RESET_X_BAD) u_lookup.buffer_valid
+	@if $(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(RESET_X_BAD) RESET_X_DIR=$(RESET_X_DIR)/bad \
+		> $(RESET_X_DIR)/bad/make.log 2>&1; then \
+		echo "reset-x-fails: the check passed on $(RESET_X_BAD)"; exit 1; \
+	fi
+	@grep -q "X CHECK: m_axis_tvalid is" $(RESET_X_DIR)/bad/netlist/sim.log \
+		|| { echo "reset-x-fails: the check failed, but not on m_axis_tvalid"; tail -5 $(RESET_X_DIR)/bad/make.log; exit 1; }
+	@! grep "X CHECK" $(RESET_X_DIR)/bad/netlist/sim.log | grep -qv "m_axis_tvalid is" \
+		|| { echo "reset-x-fails: unknown outputs other than m_axis_tvalid"; exit 1; }
+	@echo "reset-x-fails: pass, the check fails on m_axis_tvalid for $(RESET_X_BAD)"
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# The chain list is written by the scan stitch into the flow's results.
+SCAN_DIR     := $(CHECK_DIR)/scan_shift
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_TB      := tests/scan_shift/scan_shift_tb.sv tests/scan_shift/scan_shift_rams.sv
+
+# $(call scan_shift_run,NAME,NETLIST) passes only on a clean exit with the
+# pass line and no failed check.
+scan_shift_run = set -e; \
+	for file in $(2) $(SCAN_CHAINS) $(SCAN_TB); do \
+		test -f $$file || { echo "scan-shift $(1): missing $$file (make place)"; exit 1; }; \
+	done; \
+	mkdir -p $(SCAN_DIR)/$(1); \
+	python3 tests/scan_shift/chain_lengths.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1)/chain_lengths.svh; \
+	printf '%s\n' +incdir+$(abspath $(SCAN_DIR)/$(1)) $(abspath $(CELL_MODELS) $(SCAN_TB) $(2)) \
+		> $(SCAN_DIR)/$(1)/files.f; \
+	status=0; \
+	$(call sim_four_state,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_DIR)/$(1)/sim.log) || status=$$?; \
+	grep -h "CHECK\|SCAN-SHIFT" $(SCAN_DIR)/$(1)/sim.log | head -20 || true; \
+	if [ $$status -ne 0 ] || grep -q "CHECK:\|SCAN-SHIFT FAIL" $(SCAN_DIR)/$(1)/sim.log \
+		|| ! grep -q "SCAN-SHIFT PASS" $(SCAN_DIR)/$(1)/sim.log; then \
+		echo "scan-shift $(1): FAIL (exit $$status, log $(SCAN_DIR)/$(1)/sim.log)"; exit 1; \
+	fi; \
+	echo "scan-shift $(1): pass"
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift: $(CELL_MODELS)
+	@$(call scan_shift_run,placed,$(SCAN_NETLIST))
+
+# Two links of chain 3 swapped shorten the chain, so its scan_out must fail.
+SCAN_BAD := $(SCAN_DIR)/bad/rxc_swapped.v
+
+scan-shift-fails: $(CELL_MODELS)
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-fails: no netlist $(SCAN_NETLIST) (make place)"; exit 1; }
+	mkdir -p $(dir $(SCAN_BAD))
+	python3 tests/scan_shift/swap_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD) 3 100,400
+	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_BAD) SCAN_DIR=$(SCAN_DIR)/bad \
+		> $(SCAN_DIR)/bad/make.log 2>&1; then \
+		echo "scan-shift-fails: the check passed on $(SCAN_BAD)"; exit 1; \
+	fi
+	@grep -q "SHIFT CHECK: scan_out\[3\]" $(SCAN_DIR)/bad/placed/sim.log \
+		|| { echo "scan-shift-fails: the check failed, but not on scan_out[3]"; tail -5 $(SCAN_DIR)/bad/make.log; exit 1; }
+	@! grep "CHECK:" $(SCAN_DIR)/bad/placed/sim.log | grep -qv "scan_out\[3\]" \
+		|| { echo "scan-shift-fails: other chains failed too"; exit 1; }
+	@echo "scan-shift-fails: pass, the check fails on scan_out[3] for $(SCAN_BAD)"

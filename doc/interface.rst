@@ -350,9 +350,11 @@ every engine is disabled. Windows already handed to an engine are scanned and
 their results leave in order, after which ``s_axis_tready`` stays low until an
 engine is enabled again. A window whose bytes have not all arrived waits, with
 ``s_axis_tready`` low, until an engine is enabled again, and its result then
-leaves in order. A core-domain access whose address phase was accepted
-before ``hrst_n`` is asserted completes in the core domain, a write landing in
-full, but its response is discarded. No new core-domain access starts until
+leaves in order. A core-domain access is passed to the core domain
+at the end of the first cycle of its data phase, when the write data is
+sampled, or later if the previous access is still finishing there. One that was passed before ``hrst_n`` is asserted completes in the
+core domain, a write landing in full, but its response is discarded. One whose
+first data-phase cycle is cut short by the reset has no effect. No new core-domain access starts until
 the core domain has finished the previous one.
 
 Concurrent Requests

@@ -31,14 +31,20 @@ module rxc_tb;
   localparam int NO_DATA   = 3;
 
   localparam int RELEASE_NONE = 0;
-  localparam int RELEASE_CORE = 1;
-  localparam int RELEASE_HCLK = 2;
+  localparam int RELEASE_HCLK = 1;
 
   // Inputs change this long after the clock edge that samples them
   localparam real DRIVE_SKEW = 0.1;
 
-  // Settling allowance, in core_clk cycles, for a CONTROL change to reach the ingress
-  localparam int CONTROL_SETTLE = 16;
+  // Lag allowance, in core_clk cycles, for a counter under traffic
+  localparam int COUNTER_LAG = 16;
+
+  // s_axis_tready is low from at most this many core_clk cycles after CONTROL
+  // has no engine enabled
+  localparam int TREADY_BOUND = 8;
+
+  // A domain leaves reset on this rising edge of its clock after its reset input rises
+  localparam int RELEASE_EDGES = 2;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -131,7 +137,7 @@ module rxc_tb;
 
   // Bench copies of CONTROL and the holding register
   bit [31:0]  control_shadow     = '0;
-  longint     control_zero_since = 0;
+  realtime    control_zero_at    = 0;
   realtime    control_written_at = 0;
   bit [31:0]  hold_shadow        = '0;
 
@@ -196,9 +202,8 @@ module rxc_tb;
     int unsigned headers;
     int unsigned results;
     int unsigned dropped;
-    int unsigned offset_first;
+    int unsigned offset_last;
     int unsigned offset_results;
-    int unsigned cut_accepted;
     int unsigned cut_results;
   } counts_t;
 
@@ -312,8 +317,13 @@ module rxc_tb;
   bit        in_new_only;
   int        header_number     = 0;
   longint    last_accept_cycle = 0;
-  bit        core_was_reset    = 1'b1;
   int        core_edges        = 0;
+  int        core_release_edge = 0;
+
+  // Times at which each domain left reset, far in the future while it is in reset
+  localparam realtime NEVER = 1.0e15;
+  realtime   core_out_at       = NEVER;
+  realtime   hclk_out_at       = NEVER;
 
   // A result may leave before the last beat of its header once the window
   // is complete, so each header is entered at its first beat and its result
@@ -329,8 +339,6 @@ module rxc_tb;
       in_new_only = roll_done;
       foreach (in_header[i])
         in_header[i] = 8'h00;
-      if (s_axis_tuser[22:16] > MAX_OFFSET)
-        counts.offset_first++;
       fresh.ready    = 1'b0;
       fresh.new_only = in_new_only;
       fresh.number   = header_number++;
@@ -353,12 +361,12 @@ module rxc_tb;
       expected_q[tail].new_result = (model_next != null) ? model_next.classify(in_header, received, in_sideband)
                                                          : expected_q[tail].old_result;
       expected_q[tail].ready      = 1'b1;
-      if (expected_q[tail].old_result[34] || expected_q[tail].new_result[34])
-        counts.cut_accepted++;
     end
     if (s_axis_tlast) begin
       expected_q[tail].accepted = cycle;
       counts.headers++;
+      if (offset > MAX_OFFSET)
+        counts.offset_last++;
       last_accept_cycle = cycle;
       in_beats          = 0;
     end
@@ -371,17 +379,22 @@ module rxc_tb;
         fail("s_axis_tready is not low while core_rst_n is low");
       if (core_edges > 4 && m_axis_tvalid !== 1'b0)
         fail("m_axis_tvalid is not low while core_rst_n is low");
-      core_was_reset = 1'b1;
+      core_release_edge = 0;
+      core_out_at       = NEVER;
+    end else if (core_release_edge < RELEASE_EDGES) begin
+      // The core domain is still in reset, so neither handshake may be high.
+      core_release_edge++;
+      if (core_release_edge == RELEASE_EDGES)
+        core_out_at = $realtime;
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is high at rising core_clk edge %0d after core_rst_n rises", core_release_edge));
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is high at rising core_clk edge %0d after core_rst_n rises", core_release_edge));
     end else begin
-      if (core_was_reset) begin
-        if (s_axis_tready !== 1'b0)
-          fail("s_axis_tready is high at the first core_clk edge after core_rst_n is released");
-        core_was_reset = 1'b0;
-      end
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
-      if (control_shadow == 0 && cycle - control_zero_since > CONTROL_SETTLE && s_axis_tready === 1'b1)
-        fail("s_axis_tready is high while no engine is enabled in CONTROL");
+      if (control_shadow == 0 && $realtime - control_zero_at > TREADY_BOUND * core_period_ns && s_axis_tready === 1'b1)
+        fail($sformatf("s_axis_tready is high %0.3f ns after CONTROL left no engine enabled", $realtime - control_zero_at));
       if (s_axis_tvalid && s_axis_tready === 1'b1)
         take_beat();
     end
@@ -390,6 +403,7 @@ module rxc_tb;
   // The reset is asserted between clock edges, and both stream handshakes must
   // fall with it at once.
   always @(negedge core_rst_n) begin
+    core_out_at = NEVER;
     in_beats = 0;
     expected_q.delete();
     counts      = '0;
@@ -417,6 +431,7 @@ module rxc_tb;
   longint    last_rise_cycle = -1;
   longint    result_cycles [$];
   int        out_silent      = 0;
+  int        out_release_edge = 0;
 
   always @(posedge core_clk) begin
     if (ready_hold > 0) begin
@@ -482,7 +497,11 @@ module rxc_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (core_rst_n === 1'b1 && !core_was_reset) begin
+    if (core_rst_n !== 1'b1)
+      out_release_edge = 0;
+    else if (out_release_edge < RELEASE_EDGES)
+      out_release_edge++;
+    else begin
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid is unknown");
       if (out_waiting) begin
@@ -509,7 +528,8 @@ module rxc_tb;
       out_waiting    = m_axis_tvalid === 1'b1 && !m_axis_tready;
       out_held       = m_axis_tdata;
       out_valid_seen = m_axis_tvalid === 1'b1;
-    end else begin
+    end
+    if (core_rst_n !== 1'b1 || out_release_edge < RELEASE_EDGES) begin
       out_waiting    = 1'b0;
       out_valid_seen = 1'b0;
       out_silent     = 0;
@@ -534,9 +554,11 @@ module rxc_tb;
     int        stall;
     int        release_reset;
     int        expect_status;
+    bit        ignored;
     bit        compare;
     bit [31:0] value;
     string     what;
+    realtime   sampled_at;
   } ahb_op_t;
 
   ahb_op_t   ahb_queue [$];
@@ -577,6 +599,19 @@ module rxc_tb;
     endcase
   endfunction
 
+  // CORE_READY is set two to four hclk cycles after both domains have left
+  // reset. A read takes the value from before its sampling edge.
+  function automatic void check_core_ready(ahb_op_t op, bit ready);
+    realtime both_out;
+    both_out = (core_out_at > hclk_out_at) ? core_out_at : hclk_out_at;
+    if (ready && op.sampled_at <= both_out + 2.0 * hclk_period_ns + 0.01)
+      fail($sformatf("%s: STATUS sampled at %0.3f ns shows CORE_READY less than two hclk cycles after both domains left reset at %0.3f ns",
+                     op.what, op.sampled_at, both_out));
+    if (!ready && op.sampled_at >= both_out + 5.0 * hclk_period_ns - 0.01)
+      fail($sformatf("%s: STATUS sampled at %0.3f ns shows CORE_READY clear more than four hclk cycles after both domains left reset at %0.3f ns",
+                     op.what, op.sampled_at, both_out));
+  endfunction
+
   // Check the response, and track CONTROL and the holding register.
   function automatic void ahb_finish(ahb_op_t op, int status, bit [31:0] rdata);
     ahb_status_of[op.id] = status;
@@ -587,12 +622,14 @@ module rxc_tb;
                      status_text(status), status_text(op.expect_status)));
     else if (op.compare && rdata != op.value)
       fail($sformatf("%s: read %04h gave %08h, expected %08h", op.what, op.addr, rdata, op.value));
+    if (!op.ignored && status == OKAY && !op.write && op.addr == ADDR_STATUS && op.size == 3'b010)
+      check_core_ready(op, rdata[31]);
 
-    if (status != OKAY || !op.write || op.size != 3'b010 || op.addr[1:0] != 2'b00)
+    if (op.ignored || status != OKAY || !op.write || op.size != 3'b010 || op.addr[1:0] != 2'b00)
       return;
     if (op.addr == ADDR_CONTROL) begin
       if ((op.wdata & ALL_ENGINES) == 0 && control_shadow != 0)
-        control_zero_since = cycle;
+        control_zero_at = $realtime - DRIVE_SKEW;
       control_shadow     = op.wdata & ALL_ENGINES;
       control_written_at = $realtime;
     end else if (is_table(op.addr) && !op.addr[2]) begin
@@ -661,9 +698,10 @@ module rxc_tb;
         ahb_hwdata = rng_bus.word();
         if (bfm_address_busy) begin
           if (bfm_address.selected && bfm_address.trans[1]) begin
-            bfm_data      = bfm_address;
-            bfm_data_busy = 1'b1;
-            bfm_data_id   = bfm_address.id;
+            bfm_data            = bfm_address;
+            bfm_data.sampled_at = $realtime - DRIVE_SKEW;
+            bfm_data_busy       = 1'b1;
+            bfm_data_id         = bfm_address.id;
             if (bfm_address.write)
               ahb_hwdata = bfm_address.wdata;
           end else begin
@@ -677,7 +715,6 @@ module rxc_tb;
         if (ahb_queue.size() > 0)
           case (ahb_queue[0].release_reset)
             RELEASE_NONE: present = !(ahb_queue[0].stall > 0 && bfm_data_busy);
-            RELEASE_CORE: present = !bfm_data_busy;
             default:      present = 1'b0;
           endcase
       end
@@ -695,16 +732,13 @@ module rxc_tb;
           hready_low     = 1'b1;
           bfm_stall_left = next.stall;
         end
-        // The reset is released within the cycle, so that this transfer is
-        // the one in the first cycle after the release.
-        if (next.release_reset != RELEASE_NONE)
+        // hrst_n rises within the cycle, so that this transfer is sampled at
+        // the first rising edge after the release.
+        if (next.release_reset == RELEASE_HCLK)
           fork
             begin
               #0.2;
-              if (next.release_reset == RELEASE_CORE)
-                core_rst_n = 1'b1;
-              else
-                hrst_n = 1'b1;
+              hrst_n = 1'b1;
             end
           join_none
       end else if (in_reset || (bfm_stall_left == 0 && sampled_ready)) begin
@@ -719,13 +753,14 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // AHB-Lite response monitor
   // ---------------------------------------------------------------------------
-  bit        watch_data   = 1'b0;
-  bit        watch_write  = 1'b0;
+  bit        watch_data        = 1'b0;
+  bit        watch_write       = 1'b0;
   bit [15:0] watch_addr;
   bit [2:0]  watch_size;
-  bit        watch_error  = 1'b0;
-  int        watch_cycles = 0;
-  int        hclk_edges   = 0;
+  bit        watch_error       = 1'b0;
+  int        watch_cycles      = 0;
+  int        hclk_edges        = 0;
+  int        hclk_release_edge = 0;
 
   bit trace_ahb = 1'b0;
 
@@ -739,9 +774,16 @@ module rxc_tb;
       if (hclk_edges > 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0))
         fail($sformatf("AHB outputs during hrst_n: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout, ahb_hresp,
                        ahb_hrdata));
-      watch_data  = 1'b0;
-      watch_error = 1'b0;
+      watch_data        = 1'b0;
+      watch_error       = 1'b0;
+      hclk_release_edge = 0;
+      hclk_out_at       = NEVER;
     end else begin
+      if (hclk_release_edge < RELEASE_EDGES) begin
+        hclk_release_edge++;
+        if (hclk_release_edge == RELEASE_EDGES)
+          hclk_out_at = $realtime;
+      end
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata}))
         fail("AHB outputs are unknown");
       if (!watch_data) begin
@@ -797,9 +839,11 @@ module rxc_tb;
     op.stall         = 0;
     op.release_reset = RELEASE_NONE;
     op.expect_status = ANY;
+    op.ignored       = 1'b0;
     op.compare       = 1'b0;
     op.value         = '0;
     op.what          = "";
+    op.sampled_at    = 0;
     return op;
   endfunction
 
@@ -922,20 +966,17 @@ module rxc_tb;
       request = counter_requests.pop_front();
       exact   = request >= 8;
       issued  = cycle;
-      at_issue = history[(issued - CONTROL_SETTLE) % 256];
+      at_issue = history[(issued - COUNTER_LAG) % 256];
       ahb_read(ADDR_HEADERS + 16'(4 * (request % 8)), value, status);
       at_response = counts;
-      if (exact) begin
-        at_issue                  = counts;
-        at_response.offset_first  = counts.offset_results;
-        at_response.cut_accepted  = counts.cut_results;
-      end
+      if (exact)
+        at_issue = counts;
       case (request % 8)
         0:       begin name = "HEADERS";       low = at_issue.headers;        high = at_response.headers;      end
         1:       begin name = "RESULTS";       low = at_issue.results;        high = at_response.results;      end
         2:       begin name = "DROPPED_BEATS"; low = at_issue.dropped;        high = at_response.dropped;      end
-        3:       begin name = "OFFSET_ERRORS"; low = at_issue.offset_results; high = at_response.offset_first; end
-        default: begin name = "CUT_CHAINS";    low = at_issue.cut_results;    high = at_response.cut_accepted; end
+        3:       begin name = "OFFSET_ERRORS"; low = at_issue.offset_last;    high = at_response.offset_last;  end
+        default: begin name = "CUT_CHAINS";    low = at_issue.cut_results;    high = at_response.cut_results;  end
       endcase
       if (status != OKAY)
         fail($sformatf("%s read ended with %s", name, status_text(status)));
@@ -1059,10 +1100,32 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   bit powered_up = 1'b0;
 
-  // Releases a reset just after first_op is presented, so that first_op is
-  // the transfer in the first hclk cycle after the release.
-  task automatic release_with(int which, ahb_op_t first_op, int status, string what);
-    first_op.release_reset = which;
+  // hrst_n rises just after the first of two transfers is presented. Both
+  // fall before the port leaves reset and must be ignored, so first_op is the
+  // transfer in the first hclk cycle after the reset.
+  task automatic release_hclk(ahb_op_t first_op, int status, string what);
+    ahb_op_t early;
+
+    early               = op_make(1'b1, ADDR_CONTROL, ALL_ENGINES);
+    early.release_reset = RELEASE_HCLK;
+    early.ignored       = 1'b1;
+    void'(ahb_push(early, OKAY, "CONTROL write before the register port leaves reset"));
+    early         = op_make(1'b0, ADDR_ID);
+    early.ignored = 1'b1;
+    early.compare = 1'b1;
+    early.value   = 32'd0;
+    void'(ahb_push(early, OKAY, "ID read before the register port leaves reset"));
+    void'(ahb_push(first_op, status, what));
+    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after a write ignored in reset"));
+    ahb_sync();
+  endtask
+
+  // first_op is presented in the first hclk cycle that begins after the core
+  // domain has left reset.
+  task automatic release_core(ahb_op_t first_op, int status, string what);
+    core_rst_n = 1'b1;
+    repeat (RELEASE_EDGES)
+      @(posedge core_clk);
     void'(ahb_push(first_op, status, what));
     ahb_sync();
   endtask
@@ -1079,13 +1142,12 @@ module rxc_tb;
     // The reset runs and the table run make an access in the first hclk
     // cycle after the release, the others wait a few cycles.
     case (test_name)
-      "tables":     release_with(RELEASE_HCLK, op_make(1'b0, ADDR_HEADERS), ERROR,
-                                 "counter read in the first hclk cycle after power-up");
+      "tables":     release_hclk(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after power-up");
       "core_reset", "hclk_reset": begin
         first_op         = op_make(1'b0, ADDR_ID);
         first_op.compare = 1'b1;
         first_op.value   = ID_VALUE;
-        release_with(RELEASE_HCLK, first_op, OKAY, "ID read in the first hclk cycle after power-up");
+        release_hclk(first_op, OKAY, "ID read in the first hclk cycle after power-up");
       end
       default: begin
         #0.3;
@@ -1127,6 +1189,27 @@ module rxc_tb;
       run_finish = 1'b1;
     end
   end
+
+  // Group 1 holds the rules "abc" and "bcd", so a header of "x" bytes matches
+  // nothing. Spaced out, these give the first window of each engine after a
+  // reset a count of 0.
+  task automatic send_unmatched(int count);
+    rxc_packet packet;
+    header_t   header;
+
+    for (int i = 0; i < count; i++) begin
+      packet = make_packet(rng_traffic, rules, HEADER_BYTES, rng_traffic.range(0, MAX_OFFSET), 1,
+                           header_number + send_q.size(), 0);
+      foreach (packet.data[j])
+        packet.data[j] = "x";
+      foreach (header[j])
+        header[j] = packet.data[j];
+      if (model_now.classify(header, HEADER_BYTES, packet.sideband)[51:46] != 0)
+        fail("a header of x bytes matches in group 1");
+      packet.idle_before = 60;
+      send_q.push_back(packet);
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // Test: sustained workload
@@ -1286,9 +1369,10 @@ module rxc_tb;
 
     // Engine tables: roots, both banks and the ends of each bank
     entries = '{0, 1, 7, 15, 16, 17, 100, 255, 272, 273, 300, 400, 510, 511};
+    // Reserved bits 63:56 carry noise and must read back as written.
     for (int k = 0; k < ENGINES; k++)
       foreach (entries[i]) begin
-        value = {8'h00, 56'(rng_test.next())};
+        value = rng_test.next();
         stored[512 * k + entries[i]] = value;
         engine_write_steps(k, entries[i], value, OKAY, "engine table write");
       end
@@ -1389,9 +1473,11 @@ module rxc_tb;
     void'(read_step(ADDR_CONTROL, 32'h0, "back-to-back CONTROL read"));
     ahb_sync();
 
-    // Rule set with default hops, loaded and run
+    // Rule set with default hops and noise in the reserved bits, loaded and run
     set = new();
     set.build(rng_test, 32, 60, 25, 0, 495);
+    foreach (set.entries[i])
+      set.model.write_state(set.entries[i], {8'(rng_test.word()), set.model.state_table[set.entries[i]][55:0]});
     use_rules(set);
     load_all(set);
     for (int k = 0; k < ENGINES; k++)
@@ -1469,6 +1555,8 @@ module rxc_tb;
     model_case(set.model, 2, "pqxpr", 2, 103, 1'b0, "one-hop chain");
     model_case(set.model, 2, "ps", 1, 103, 1'b0, "two-hop chain");
     start_rules(set);
+    send_unmatched(2 * ENGINES);
+    wait_quiet("unmatched headers after power-up");
 
     texts = '{"abx", "abcd", "abcx", "bcd", "ababcbcd", "aabx", "abxbcd", "abcdabcd"};
     foreach (texts[i])
@@ -1577,9 +1665,9 @@ module rxc_tb;
     // reach into it
     ready_percent   = 100;
     stall_per_mille = 0;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 40; i++) begin
       rxc_packet packet;
-      packet = make_packet(rng_traffic, rules, rng_test.range(33, 64), 16 + rng_test.below(8), rng_test.below(GROUPS),
+      packet = make_packet(rng_traffic, rules, rng_test.range(33, 96), 16 + rng_test.below(8), rng_test.below(GROUPS),
                            header_number + send_q.size(), 0);
       packet.gap_percent = 100;
       packet.gap_longest = 60;
@@ -1611,6 +1699,8 @@ module rxc_tb;
 
     set = new();
     set.build(rng_test, 40, 60, 25, 0, 400);
+    set.add_two_rules(rng_test, 1, 101, 102);
+    set.refresh_actions(rng_test, 1'b1);
     start_rules(set);
     knob_gap_percent  = 15;
     knob_gap_longest  = 4;
@@ -1634,7 +1724,8 @@ module rxc_tb;
     ahb_sync();
     repeat (4)
       @(posedge hclk);
-    release_with(RELEASE_CORE, op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first cycle after a core reset");
+    #0.3;
+    release_core(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after a core reset");
     void'(read_step(ADDR_ID, ID_VALUE, "ID after a core reset"));
     ahb_sync();
     wait_status(CORE_READY, 8, "CORE_READY after a core reset");
@@ -1658,7 +1749,8 @@ module rxc_tb;
       @(posedge hclk);
     op         = op_make(1'b0, ADDR_STATUS);
     op.compare = 1'b1;
-    release_with(RELEASE_CORE, op, OKAY, "STATUS in the first cycle after a core reset");
+    #0.3;
+    release_core(op, OKAY, "STATUS in the first hclk cycle after a core reset");
     wait_status(CORE_READY, 8, "CORE_READY after a core reset with held results");
     wait_cycles(rng_test.range(300, 600));
     check_counters(1'b0);
@@ -1675,7 +1767,8 @@ module rxc_tb;
     ahb_sync();
     repeat (6)
       @(posedge hclk);
-    release_with(RELEASE_CORE, op_make(1'b1, ADDR_DROPPED, 32'h1), ERROR, "counter write in the first cycle after a core reset");
+    #0.3;
+    release_core(op_make(1'b1, ADDR_DROPPED, 32'h1), ERROR, "counter write in the first hclk cycle after a core reset");
     wait_status(CORE_READY, 8, "CORE_READY after a core reset during an acknowledge");
     wait_cycles(rng_test.range(100, 300));
     check_counters(1'b0);
@@ -1689,12 +1782,30 @@ module rxc_tb;
     core_rst_n = 1'b0;
     repeat (6)
       @(posedge hclk);
-    release_with(RELEASE_CORE, op_make(1'b0, action_addr(spare, 1'b0)), ERROR,
-                 "action read in the first cycle after a core reset");
+    #0.3;
+    release_core(op_make(1'b0, action_addr(spare, 1'b0)), ERROR, "action read in the first hclk cycle after a core reset");
     wait_status(CORE_READY, 8, "CORE_READY after a core reset with a held low word");
     void'(write_step(action_addr(spare, 1'b1), {30'd0, action[33:32]}, OKAY, "action high word after a core reset"));
     action_read_steps(spare, {action[33:32], 32'd0}, "entry committed after a core reset");
     ahb_sync();
+
+    // CORE_READY clears as soon as core_rst_n is asserted, within an address phase.
+    traffic_left = 0;
+    wait_sent();
+    op         = op_make(1'b0, ADDR_STATUS);
+    op.compare = 1'b1;
+    id = ahb_push(op, OKAY, "STATUS sampled just after core_rst_n is asserted");
+    wait (bfm_address_busy && bfm_address.id == id);
+    #(hclk_period_ns - 0.6);
+    core_rst_n = 1'b0;
+    ahb_sync();
+    repeat (6)
+      @(posedge hclk);
+    #0.3;
+    release_core(op_make(1'b0, ADDR_CUT_CHAINS), ERROR, "CUT_CHAINS read in the first hclk cycle after a core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after the last core reset");
+    send_unmatched(2 * ENGINES);
+    wait_quiet("unmatched headers after a core reset");
 
     traffic_left = 0;
     wait_quiet("core reset");
@@ -1705,9 +1816,11 @@ module rxc_tb;
   // Test: register port reset alone
   // ---------------------------------------------------------------------------
   task automatic assert_hclk_reset();
-    hrst_n = 1'b0;
-    control_shadow     = 0;
-    control_zero_since = cycle;
+    hrst_n      = 1'b0;
+    hclk_out_at = NEVER;
+    if (control_shadow != 0)
+      control_zero_at = $realtime;
+    control_shadow = 0;
   endtask
 
   task automatic test_hclk_reset();
@@ -1716,6 +1829,7 @@ module rxc_tb;
     int         spare;
     int         accepted;
     bit [33:0]  action;
+    bit [33:0]  old_action;
     ahb_op_t    op;
 
     set = new();
@@ -1728,10 +1842,15 @@ module rxc_tb;
     traffic_left      = 1000000;
     wait_cycles(rng_test.range(200, 400));
 
-    // Table write waiting for the core domain when hrst_n is asserted
+    // Table write waiting for the core domain when hrst_n is asserted. The
+    // low word is given time to finish, so that the high word is passed to
+    // the core domain at the end of its first data-phase cycle.
     spare  = 450 + rng_test.below(40);
     action = 34'(rng_test.next());
     void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
+    ahb_sync();
+    repeat (20)
+      @(posedge hclk);
     id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), DISCARDED,
                   "action write in flight at an hclk reset");
     wait (bfm_data_id == id);
@@ -1746,7 +1865,7 @@ module rxc_tb;
       @(posedge hclk);
     op         = op_make(1'b0, ADDR_STATUS);
     op.compare = 1'b1;
-    release_with(RELEASE_HCLK, op, OKAY, "STATUS in the first cycle after an hclk reset");
+    release_hclk(op, OKAY, "STATUS in the first hclk cycle after an hclk reset");
     void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after an hclk reset"));
     ahb_sync();
     wait_status(CORE_READY, 8, "CORE_READY after an hclk reset");
@@ -1764,6 +1883,53 @@ module rxc_tb;
     control_write(ALL_ENGINES);
     wait_cycles(rng_test.range(300, 600));
 
+    // hrst_n just after the first data-phase cycle of a write: it was passed
+    // to the core domain and lands in full.
+    spare  = spare + 1;
+    action = 34'(rng_test.next());
+    void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
+    ahb_sync();
+    repeat (20)
+      @(posedge hclk);
+    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), DISCARDED,
+                  "action write passed to the core domain before an hclk reset");
+    wait (bfm_data_id == id);
+    @(posedge hclk);
+    #0.3;
+    assert_hclk_reset();
+    ahb_sync();
+    repeat (5)
+      @(posedge hclk);
+    release_hclk(op_make(1'b0, ADDR_RESULTS), ERROR, "RESULTS read in the first hclk cycle after an hclk reset");
+    wait_status(CORE_READY, 8, "CORE_READY after an hclk reset after a data phase");
+    action_read_steps(spare, action, "action write passed to the core domain before an hclk reset");
+    ahb_sync();
+
+    // hrst_n within the first data-phase cycle of a write: it has no effect,
+    // and the entry keeps the value written before.
+    spare  = spare + 1;
+    old_action = 34'(rng_test.next());
+    action_write_steps(spare, old_action, OKAY, "action entry before a cut write");
+    action = 34'(rng_test.next());
+    void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
+    ahb_sync();
+    repeat (20)
+      @(posedge hclk);
+    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), DISCARDED,
+                  "action write cut short by an hclk reset");
+    wait (bfm_data_id == id);
+    #0.3;
+    assert_hclk_reset();
+    ahb_sync();
+    repeat (5)
+      @(posedge hclk);
+    release_hclk(op_make(1'b0, ADDR_DROPPED), ERROR, "DROPPED_BEATS read in the first hclk cycle after an hclk reset");
+    wait_status(CORE_READY, 8, "CORE_READY after an hclk reset in a data phase");
+    action_read_steps(spare, old_action, "action entry after a write cut short by an hclk reset");
+    ahb_sync();
+    control_write(ALL_ENGINES);
+    wait_cycles(rng_test.range(200, 400));
+
     // Counter read waiting for the core domain when hrst_n is asserted
     id = ahb_push(op_make(1'b0, ADDR_RESULTS), DISCARDED, "counter read in flight at an hclk reset");
     wait (bfm_data_id == id);
@@ -1772,7 +1938,7 @@ module rxc_tb;
     ahb_sync();
     repeat (5)
       @(posedge hclk);
-    release_with(RELEASE_HCLK, op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first cycle after an hclk reset");
+    release_hclk(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after an hclk reset");
     void'(read_step(ADDR_ID, ID_VALUE, "ID after an hclk reset"));
     ahb_sync();
     wait_status(CORE_READY, 8, "CORE_READY after the second hclk reset");
@@ -1956,6 +2122,11 @@ module rxc_tb;
         @(posedge hclk);
       case (rng_test.below(5))
         0: begin
+          // Now and then every engine is disabled for a while under traffic.
+          if (rng_test.chance(20)) begin
+            control_write(32'd0);
+            wait_cycles(rng_test.range(20, 300));
+          end
           mask = 32'(rng_test.below(1 << ENGINES)) & ALL_ENGINES;
           if (mask == 0)
             mask = 32'd1 << rng_test.below(ENGINES);

@@ -1,0 +1,43 @@
+// ==============================================================================
+// scan_shift_rams.sv : macro models that flag enables during shift
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  assign rd_out = 'x;
+
+  always @(ce_in or we_in or posedge clk)
+    if (scan_shift_tb.shifting && (ce_in !== 1'b0 || we_in !== 1'b0)) begin
+      scan_shift_tb.failures++;
+      $error("MACRO CHECK: %m has ce_in %b we_in %b during shift", ce_in, we_in);
+    end
+
+endmodule
+
+module fakeram7_256x34 (
+  output logic [33:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [33:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  assign rd_out = 'x;
+
+  always @(ce_in or we_in or posedge clk)
+    if (scan_shift_tb.shifting && (ce_in !== 1'b0 || we_in !== 1'b0)) begin
+      scan_shift_tb.failures++;
+      $error("MACRO CHECK: %m has ce_in %b we_in %b during shift", ce_in, we_in);
+    end
+
+endmodule
