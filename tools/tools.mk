@@ -12,6 +12,11 @@ SIM_TOOL        := poppy
 OPENROAD_EXE    := /usr/local/bin/laypnr
 export OPENROAD_EXE
 
+# The tree builder spends skew on timing unless it is bounded. The layout
+# flow adds these options to its clock tree command.
+PNR_CTS_ARGS    ?= -max_skew 40
+export PNR_CTS_ARGS
+
 TOOL_VERSIONS   := $(shell for tool in $(SYNTH_TOOL) $(EQUIV_TOOL); do $$tool --version 2>&1 | head -1; done)
 
 # ------------------------------------------------------------------------------
