@@ -89,7 +89,12 @@ export PLACE_PINS_ARGS     = -exclude right:* -min_distance 4 -min_distance_in_t
 
 # Port buffers in LVT; the smallest usable buffer would be SLVT.
 export BUFFER_PORTS_ARGS   = -buffer_cell BUFx4_ASAP7_75t_L
-export PLACE_DENSITY       = 0.60
+
+# At 0.60 the aligner and dispatcher packed the middle of the north band. At
+# 0.45 the band logic spreads over more M7 pairs, and sign-off's setup slack
+# rose from +129 to +206 ps. Its IR drop, mostly macro current, stayed at
+# 27 mV (route-07, route-08).
+export PLACE_DENSITY       = 0.45
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(RXC_FLOW)/report_place.tcl
@@ -100,3 +105,41 @@ export POST_DETAIL_PLACE_TCL = $(RXC_FLOW)/report_place.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Options that only the place-and-route tool knows (the skew bound) come from
+# the tools include as PNR_CTS_ARGS. The trunk rule is set by cts_post.tcl.
+export PRE_CTS_TCL            = $(RXC_FLOW)/cts.tcl
+export POST_CTS_TCL           = $(RXC_FLOW)/cts_post.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(PNR_CTS_ARGS)
+
+# Repair runs in cts_post.tcl, once the constraints see the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing took up to 9 ps of the hold margin that repair kept at global
+# routing (route-02), so repair keeps 15 ps.
+export HOLD_SLACK_MARGIN      = 15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# ASAP7's technology LEF has no antenna rules, so antenna repair runs and
+# finds nothing to mend.
+export PRE_DETAIL_ROUTE_TCL   = $(RXC_FLOW)/decap.tcl
+export RXC_DECAP_UNITS        = 4000
+
+# Decap goes in before detailed routing. After it only plain fill, which has
+# no metal but the rails, in both threshold voltages of the rows.
+override export FILL_CELLS    = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                                FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# ------------------------------------------------------------------------------
+# Final report and stream out
+# ------------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = $(RXC_FLOW)/report_final.tcl
+
+# The kit ships no layout for the SRAMs, so they stay black boxes in the GDS.
+export GDS_ALLOW_EMPTY        = fakeram.*

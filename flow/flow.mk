@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : floorplan, placement and layout checks
+# flow.mk : layout flow stages and checks
 # ==============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -30,8 +30,12 @@ FLOW_SYNTH = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
 FLOW_FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
                          flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl
+FLOW_CTS_SCRIPTS       = flow/cts.tcl flow/cts_post.tcl
+FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
+FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
-.PHONY: floorplan place check-floorplan check-floorplan-fails early picture ir-estimate
+.PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
+        early picture layout-picture ir-estimate ir-estimate-cts check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
 # Netlist hand-over
@@ -67,17 +71,54 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and final database
+# ------------------------------------------------------------------------------
+# Each stage keeps its database, and the next one starts from it. The
+# flow's own do- targets run a stage without checking the earlier ones again,
+# which this file already does.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_ORFS) $(FLOW_SYNTH) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_ORFS) $(FLOW_SYNTH) do-route
+
+# The final stage writes the database, the DEF and the netlist for sign-off.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_ORFS) $(FLOW_SYNTH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ORFS) $(FLOW_SYNTH) do-gds
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FLOW_RESULTS)/6_final.odb
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
 # Checks on the placed design
 # ------------------------------------------------------------------------------
+# Reports, pictures and checks take a stage's files as they stand. They name
+# no prerequisite, because make would bring it up to date and could start
+# the whole flow again after a change of the netlist or the constraints.
+FLOW_NEED = @test -f $(1) || { echo "$(1) is missing; run its stage first"; exit 1; }
+
 FLOW_CHECK = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
-check-floorplan: $(FLOW_RESULTS)/3_place.odb
+check-floorplan:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
 	FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	$(FLOW_CHECK) flow/check_floorplan.tcl
 
 # The bad case must be refused, and for the fault it holds.
-check-floorplan-fails: $(FLOW_RESULTS)/3_place.odb
+check-floorplan-fails:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	@FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
 	  FLOW_CONFIG=flow/config.mk FLOW_EDITS=tests/cases/floorplan_rotated_macro.tcl \
 	  $(FLOW_CHECK) flow/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan_bad.log 2>&1; \
@@ -88,9 +129,17 @@ check-floorplan-fails: $(FLOW_RESULTS)/3_place.odb
 	  echo "check_floorplan did not refuse the rotated macro"; exit 1; \
 	fi
 
-ir-estimate: $(FLOW_RESULTS)/3_place.odb
+ir-estimate:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_REPORT=$(FLOW_REPORTS)/ir_estimate.rpt \
+	$(FLOW_CHECK) flow/ir_estimate.tcl
+
+# After the tree the clock gates drive only their buffers.
+ir-estimate-cts:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/4_cts.odb)
+	FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_TREE=1 FLOW_REPORT=$(FLOW_REPORTS)/ir_estimate_cts.rpt \
 	$(FLOW_CHECK) flow/ir_estimate.tcl
 
 early: $(FLOW_RESULTS)/3_place.def
@@ -98,7 +147,57 @@ early: $(FLOW_RESULTS)/3_place.def
 
 # Pictures are drawn by the open tool from the DEF, since it can't read the
 # flow's database.
-picture: $(FLOW_RESULTS)/3_place.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/3_place.def \
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_IMAGE=runs/place.png \
-	openroad -exit -no_init flow/picture.tcl
+FLOW_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -exit -no_init flow/picture.tcl
+
+FLOW_SHRINK  = convert -resize 1100x -colors 64
+
+picture:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.def)
+	FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_VIEW=place FLOW_IMAGE=$(FLOW_REPORTS)/place_full.png $(FLOW_PICTURE)
+	$(FLOW_SHRINK) $(FLOW_REPORTS)/place_full.png runs/place.png
+
+layout-picture:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.def)
+	FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_VIEW=route FLOW_IMAGE=$(FLOW_REPORTS)/layout_full.png $(FLOW_PICTURE)
+	$(FLOW_SHRINK) $(FLOW_REPORTS)/layout_full.png runs/layout.png
+
+# ------------------------------------------------------------------------------
+# Checks on the final layout
+# ------------------------------------------------------------------------------
+FLOW_KIT_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+check-gds:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.gds)
+	$(PYTHON_EXE) flow/check_gds.py $(FLOW_RESULTS)/6_final.gds $(FLOW_KIT_LYT)
+
+# The copy with an M8 shape must be refused, and for that layer.
+check-gds-fails:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.gds)
+	@$(PYTHON_EXE) tests/cases/gds_m8_shape.py $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_m8.gds
+	@$(PYTHON_EXE) flow/check_gds.py $(FLOW_REPORTS)/6_final_m8.gds $(FLOW_KIT_LYT) \
+	  > $(FLOW_REPORTS)/check_gds_bad.log 2>&1; status=$$?; \
+	cat $(FLOW_REPORTS)/check_gds_bad.log; rm -f $(FLOW_REPORTS)/6_final_m8.gds; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  no M8 shapes" $(FLOW_REPORTS)/check_gds_bad.log; then \
+	  echo "check_gds refuses the M8 shape, as it must"; \
+	else \
+	  echo "check_gds did not refuse the M8 shape"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# ECO round
+# ------------------------------------------------------------------------------
+# A round starts from ECO_INPUT, the final database or an earlier round's
+# output, and writes ECO_OUTPUT beside it. Sign-off's parasitics are read
+# from ECO_SPEF_DIR (its parasitics folder, with SS.spef and FF.spef) when it
+# is given. The round times extracted wires, so it keeps a smaller hold
+# margin than the flow.
+ECO_INPUT       ?= 6_final
+ECO_OUTPUT      ?= 7_eco
+ECO_SPEF_DIR    ?=
+ECO_HOLD_MARGIN ?= 5
+
+eco:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/$(ECO_INPUT).odb)
+	$(FLOW_ORFS) $(FLOW_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))

@@ -20,6 +20,11 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
 read_db $::env(FLOW_ODB)
+
+# After the tree, the constraints propagate the clocks.
+if {[info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
@@ -40,31 +45,7 @@ foreach inst [$block getInsts] {
 report_power > $work/ir_power.rpt
 
 # ---- sources -----------------------------------------------------------------
-# The chip feeds each net at both ends of its M7 wires, on the north and south
-# edges.
-proc rxc_sources {net_name volts file_name} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set die   [$block getDieArea]
-  set handle [open $file_name w]
-  set count 0
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box dy] < [$die dy]} {
-        continue
-      }
-      set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set size [expr {[$box dx] / double($dbu)}]
-      foreach y [list [expr {[$die yMin] / double($dbu) + $size / 2}] \
-                      [expr {[$die yMax] / double($dbu) - $size / 2}]] {
-        puts $handle [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
-        incr count
-      }
-    }
-  }
-  close $handle
-  return $count
-}
+source [file join [file dirname [info script]] supply_sources.tcl]
 
 # ---- analysis ----------------------------------------------------------------
 set lines {}

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pdn.tcl : M1 rails with M6 and M7 straps
+# pdn.tcl : M1 and M2 rails with M6 and M7 straps
 # ==============================================================================
 
 # ---- supply nets -------------------------------------------------------------
@@ -10,6 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block    [ord::get_db_block]
+set tech     [ord::get_db_tech]
 set dbu      [$block getDbUnitsPerMicron]
 set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
@@ -27,7 +28,10 @@ set vss_x       $::env(RXC_M7_VSS_X)
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
+# M2 doubles the rails, as in the kit's own grid. M1 alone dropped up to
+# 30 mV along a rail between two M7 pairs under busy cells.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 foreach {net x} [list VDD $vdd_x VDD [expr {$vdd_x + $pair_pitch}] \
                       VSS $vss_x VSS [expr {$vss_x + $pair_pitch}]] {
@@ -36,52 +40,91 @@ foreach {net x} [list VDD $vdd_x VDD [expr {$vdd_x + $pair_pitch}] \
     -extend_to_boundary
 }
 
-# ---- channel stripes ---------------------------------------------------------
-# Rows in a channel between two macros are cut off from the rest, and a
-# channel under 12 um wide can miss the M7 pair of one net. A VDD and VSS
-# stripe on M5 runs down the middle of each such channel instead.
+# ---- row gap stripes ---------------------------------------------------------
+# Rows between two macros of the row are cut off from the bands, and an M7
+# pair of each net need not cross them. A VDD and VSS stripe on M5 runs down
+# the full core height for every 6 um of such rows, so that no cell there
+# lies more than about 3 um of rail from a stripe.
 set halo [lindex $::env(MACRO_ROWS_HALO_X) 0]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box xMax]]
+    lappend macro_boxes [$inst getBBox]
   }
 }
-set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set macro_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $macro_boxes]
 
-set channel_width 0.504
-set channel_space 0.504
-set channels 0
+set gap_width  0.504
+set gap_space  0.504
+set gap_pair   [expr {$gap_width + $gap_space}]
+set gap_pitch  6.0
+set gap_count  0
 for {set i 1} {$i < [llength $macro_boxes]} {incr i} {
-  set left  [expr {[lindex $macro_boxes [expr {$i - 1}] 1] / double($dbu)}]
-  set right [expr {[lindex $macro_boxes $i 0] / double($dbu)}]
+  set left  [expr {[[lindex $macro_boxes [expr {$i - 1}]] xMax] / double($dbu)}]
+  set right [expr {[[lindex $macro_boxes $i] xMin] / double($dbu)}]
   set rows  [expr {$right - $left - 2 * $halo}]
-  if {$rows < 1.0 || $rows >= $strap_pitch} {
+  if {$rows < 1.0} {
     continue
   }
-  set middle [expr {($left + $right) / 2.0}]
-  set first  [expr {$middle - ($channel_space + $channel_width) / 2}]
-  add_pdn_stripe -grid core -layer M5 -width $channel_width \
-    -spacing $channel_space -pitch [expr {2 * ($channel_width + $channel_space)}] \
-    -offset [expr {$first - $core_llx}] -number_of_straps 1 -starts_with POWER
-  incr channels
+  set pairs [expr {int(ceil($rows / $gap_pitch))}]
+  set step  [expr {($right - $left) / $pairs}]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set middle [expr {$left + ($pair + 0.5) * $step}]
+    set first  [expr {$middle - $gap_pair / 2}]
+    add_pdn_stripe -grid core -layer M5 -width $gap_width -spacing $gap_space \
+      -pitch [expr {2 * $gap_pair}] -offset [expr {$first - $core_llx}] \
+      -number_of_straps 1 -starts_with POWER
+    incr gap_count
+  }
 }
-utl::info FLW 950 "power grid: M5 stripes in $channels macro channels"
+utl::info FLW 950 "power grid: $gap_count M5 stripe pairs between macros"
 
-add_pdn_connect -grid core -layers {M1 M7}
-add_pdn_connect -grid core -layers {M1 M5}
+# The default cut arrays of the stacks from the rails to M7 put the V6 cuts
+# 34 nm apart, under the 45 nm that the kit's deck asks (route-07), so their
+# cuts stand on a 78 nm pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# ---- macro row straps --------------------------------------------------------
+# Horizontal M6 straps cross the whole macro row, from the first macro to the
+# last, seven of each net at the SRAMs' 6 um pitch. They join every M7 wire
+# over the row, the M5 stripes over the macros and the stripes between them,
+# so the action pair and each engine's channel draw on their neighbours' M7
+# pairs as well as their own. They stop at the row's ends, because an M6
+# strap over a row cuts the stacked vias from M7 to the rails below it.
+# pdngen draws straps only over the whole core, so these are drawn here and
+# joined to the grid as existing wires.
+
+# Each strap is centred midway between two rails, which clears the via stacks
+# on the next rails by 0.106 um. M6 needs 0.072 um beside a wide wire, and a
+# strap at the plain 6 um pitch came within 0.061 um of them (route-01).
+set row_llx    [[lindex $macro_boxes 0] xMin]
+set row_urx    [[lindex $macro_boxes end] xMax]
+set row_lly    [[lindex $macro_boxes 0] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set m6         [$tech findLayer M6]
+set half       [expr {round($strap_width * $dbu / 2)}]
+foreach {net offset} {VSS 1.5 VDD 4.5} {
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  for {set strap 0} {$strap < 7} {incr strap} {
+    set rails [expr {int(($offset + 6.0 * $strap) * $dbu / $row_height)}]
+    set y     [expr {$row_lly + round(($rails + 0.5) * $row_height)}]
+    odb::dbSBox_create $wire $m6 $row_llx [expr {$y - $half}] $row_urx [expr {$y + $half}] STRIPE
+  }
+}
+
+define_pdn_grid -existing -name row_straps
+add_pdn_connect -grid row_straps -layers {M5 M6}
+add_pdn_connect -grid row_straps -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ---- macro grid --------------------------------------------------------------
 # The SRAMs' supply pins are horizontal M4 bars. M5 stripes over each macro
-# join them to M6 straps, which the M7 pairs cross. M6 stays off the cell
-# rows, where a strap would shadow the rails below it from M7.
+# join them to the row straps.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x34} \
   -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.4 -offset 0.6
-add_pdn_stripe -grid sram -layer M6 -width $strap_width -pitch 6.0 -offset 1.5
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}

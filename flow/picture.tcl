@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl : small image of the placed layout
+# picture.tcl : small image of the placed or routed layout
 # ==============================================================================
 
 set platform $::env(FLOW_PLATFORM)
@@ -10,14 +10,23 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_25
 read_def $::env(FLOW_DEF)
 
 # ---- view --------------------------------------------------------------------
-# Without a window the display controls go through save_image. The rails and
-# lower metal are hidden, so cells, macros, straps and pins show.
-set hidden {}
-foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5 V6} {
-  lappend hidden [list Layers/$layer false]
-}
+# Without a window the display controls go through save_image. The placed
+# view hides all metal, so that the cells and macros show. The routed view
+# keeps the signal layers and hides the supply wires, which would cover the
+# cells at this size.
 set options {}
-foreach option $hidden {
-  lappend options -display_option $option
+foreach name {Nets/Power Nets/Ground} {
+  lappend options -display_option [list $name false]
 }
-save_image -resolution 0.4 {*}$options $::env(FLOW_IMAGE)
+if {$::env(FLOW_VIEW) eq "place"} {
+  set hidden {M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6}
+} else {
+  set hidden {M1 V0}
+}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+
+# Cells are drawn only at a few pixels each, so the image is made at
+# 0.1 um a pixel and scaled down afterwards.
+save_image -resolution 0.1 {*}$options $::env(FLOW_IMAGE)

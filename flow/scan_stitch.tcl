@@ -228,8 +228,10 @@ dict for {chain members} $order {
 
   # scan_en reaches the chain through one trunk buffer and a leaf buffer for
   # every run of flops along the chain. The buffers are marked do-not-touch,
-  # or timing-driven placement strips them with the synthesis buffers.
-  set trunk     [odb::dbInst_create $block $tree_buffer "scan_en_trunk_$chain"]
+  # or timing-driven placement strips them with the synthesis buffers. Buffer
+  # names end in _buf, because a netlist reader refuses a cell that has the
+  # name of a net.
+  set trunk     [odb::dbInst_create $block $tree_buffer "scan_en_trunk_buf_$chain"]
   set trunk_net [odb::dbNet_create $block "scan_en_trunk_$chain"]
   [$trunk findITerm A] connect $enable_net
   [$trunk findITerm Y] connect $trunk_net
@@ -237,7 +239,7 @@ dict for {chain members} $order {
   set sum_y 0
   for {set start 0} {$start < [llength $members]} {incr start $leaf_size} {
     set run  [lrange $members $start [expr {$start + $leaf_size - 1}]]
-    set leaf [odb::dbInst_create $block $leaf_buffer "scan_en_leaf_${chain}_$start"]
+    set leaf [odb::dbInst_create $block $leaf_buffer "scan_en_leaf_buf_${chain}_$start"]
     set net  [odb::dbNet_create $block "scan_en_leaf_${chain}_$start"]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm Y] connect $net

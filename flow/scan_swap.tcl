@@ -58,3 +58,9 @@ utl::info FLW 921 "scan swap: $swapped flops, $inverted with an output inverter,
 foreach name $skipped {
   utl::info FLW 922 "  not on a chain: $name"
 }
+
+# ---- constraints -------------------------------------------------------------
+# The swapped flops are new objects under the old names, and exceptions that
+# named only old ones would be left out of the stage's SDC. Reading the
+# constraints again binds them to the scan flops.
+read_sdc $::env(RXC_SDC_FILE)

@@ -1,6 +1,6 @@
-======================================
+=======================================
 fp-01: Power Grid Stops at the Channels
-======================================
+=======================================
 
 The first grid ran M6 straps (0.544 um, one pair every 12 um) across the
 whole core, with the M7 pairs above them. The power grid generator stopped:

@@ -1,6 +1,6 @@
-==================================
+======================================
 ir-01: Static IR Drop on the Floorplan
-==================================
+======================================
 
 The drop was estimated on each placed database with ``flow/ir_estimate.tcl``:
 typical corner (0.70 V), every macro at 3 mW, logic power from an activity of

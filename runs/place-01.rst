@@ -1,6 +1,6 @@
-=======================================
+========================================
 place-01: Scan Ports Timed Across Clocks
-=======================================
+========================================
 
 The first placement of the synthesized netlist (10,592 flops on 16 chains)
 ended with a worst setup slack of -567 ps and a total of -4,664 ns at the slow

@@ -1,7 +1,21 @@
-run,netlist,threads,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,utilization_pct,ir_vdd_mv,ir_vss_mv,record
-fp-01,development netlist,4,floorplan (stopped in pdn),,,,,,,,,,fp-01.rst
-place-01,build/synth/rxc.v (10592 flops),4,detailed placement,-567.44,-4664383.97,-13.80,not routed,not run,7388,48.1,,,place-01.rst
-place-02,build/synth/rxc.v (10592 flops),4,detailed placement,not recorded,not recorded,not recorded,not routed,not run,,48.3,46.24,32.39,ir-01.rst
-place-03,build/synth/rxc.v (10592 flops),4,detailed placement,-85.96,-2453.44,-10.97,not routed,not run,,48.1,37.16,57.57,ir-01.rst
-place-04,build/synth/rxc.v (10592 flops),8,detailed placement,92.35,0.00,-10.52,not routed,not run,7235,47.7,48.96,54.14,place-04.rst
-place-05,build/synth/rxc.v (10592 flops),4,detailed placement,74.54,0.00,-10.53,not routed,not run,7285,47.9,62.78,33.25,place-04.rst
+run,netlist,threads,stage_reached,wns_ss_ps,tns_ss_ps,hold_ss_ps,wns_ff_ps,tns_ff_ps,hold_ff_ps,overflow,drc_count,cell_area_um2,utilization_pct,ir_vdd_mv,ir_vss_mv,record
+fp-01,development netlist,4,floorplan (stopped in pdn),,,,,,,,,,,,,fp-01.rst
+place-01,build/synth/rxc.v (10592 flops),4,detailed placement,-567.44,-4664383.97,-13.80 (both corners),not split,not split,not split,not routed,not run,7388,48.1,,,place-01.rst
+place-02,build/synth/rxc.v (10592 flops),4,detailed placement,not recorded,not recorded,not recorded,not split,not split,not split,not routed,not run,,48.3,46.24,32.39,ir-01.rst
+place-03,build/synth/rxc.v (10592 flops),4,detailed placement,-85.96,-2453.44,-10.97 (both corners),not split,not split,not split,not routed,not run,,48.1,37.16,57.57,ir-01.rst
+place-04,build/synth/rxc.v (10592 flops),8,detailed placement,92.35,0.00,-10.52 (both corners),not split,not split,not split,not routed,not run,7235,47.7,48.96,54.14,place-04.rst
+place-05,build/synth/rxc.v (10592 flops),4,detailed placement,74.54,0.00,-10.53 (both corners),not split,not split,not split,not routed,not run,7285,47.9,62.78,33.25,place-04.rst
+ir-02,place-05 database (10592 flops),4,power grid rebuilt on the placed database,,,,,,,not routed,not run,7285,47.9,25.0,24.6,ir-02.rst
+route-01,build/synth/rxc.v sha256 2d14b961 (39725 cells),8,detailed route (27 markers) and fill stopped,+30.2 (global route),0.00,+9.99 (both corners after the tree),,,,55 gcell edges over adjusted capacity with free tracks,27,,,29.6 (after tree),31.0 (after tree),route-01.rst
+route-02,build/synth/rxc.v sha256 2d14b961 (39725 cells),8,GDS,+68.6,0.00,+9.5,+293.1,0.00,+1.3,65 gcell edges over adjusted capacity with free tracks,0,7323,48.4,29.1 (after tree),31.0 (after tree),route-02.rst
+route-03,build/synth/rxc.v sha256 2d14b961 (39725 cells),8,GDS and sign-off slack (pass),+44.5,0.00,+21.2,+271.1,0.00,+3.9,62 gcell edges over adjusted capacity with free tracks,0,7796,49.5,29.5 (after tree),31.5 (after tree),route-03.rst
+eco-01,route-03 final database,4,one ECO round (not streamed),+39.4 (worst of both),0.00,+15.4 (worst of both),,,,not reported,0,,,,,route-03.rst
+route-04,build/synth/rxc.v sha256 57ef76a6 (39319 cells),8,GDS (database lost to a rebuild),+74.4,0.00,+20.9,+298.5,0.00,+8.8,5 gcell edges over adjusted capacity with free tracks,0,7756,49.4,,,route-05.rst
+route-05,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 01a005ad,8,GDS and partial sign-off (slack and electrical fail),+36.5,0.00,+2.6 (sign-off -3.7),+259.3,0.00,+13.2,9 gcell edges over adjusted capacity with free tracks,0,7850,49.7,31.9 (after tree),30.9 (after tree),route-05.rst
+eco-05,route-05 final database,4,one ECO round (not streamed),+41.9 (worst of both),0.00,+13.9 (worst of both),,,,not reported,0,,,,,route-05.rst
+route-06,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 01a005ad,8,GDS (route-05 with scan buffers renamed),+36.5,0.00,+2.6,+259.3,0.00,+13.2,9 gcell edges over adjusted capacity with free tracks,0,7850,49.7,,,route-05.rst
+route-07,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 01a005ad,8,GDS and partial sign-off (ir fails),+67.0,0.00,+28.9,+293.4,0.00,+11.1,8 gcell edges over adjusted capacity with free tracks,0,7723,49.4,31.9 (after tree) and 27.5 (sign-off),31.0 (after tree) and 26.8 (sign-off),route-07.rst
+eco-07,route-07 final database,4,one ECO round (not streamed),+72.8 (worst of both),0.00,+13.2 (worst of both),,,,not reported,1,,,,,route-07.rst
+route-08,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 01a005ad,8,GDS and partial sign-off (ir fails),+53.0,0.00,+24.0,+269.1,0.00,+10.2,5 gcell edges over adjusted capacity with free tracks,0,7827,49.6,26.9 (after tree) and 27.3 (sign-off),27.6 (after tree) and 27.4 (sign-off),route-08.rst
+route-09,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 faffa70b,8,GDS and sign-off of layout timing and decks (ir fails),+54.7,0.00,+26.9,+261.1,0.00,+12.0,25 gcell edges over adjusted capacity with free tracks,0,7845,49.7,28.3 (after tree) and 26.7 (sign-off),28.3 (after tree) and 27.0 (sign-off),route-09.rst
+eco-09,route-09 final database,4,one ECO round (not streamed),+61.9 (worst of both),0.00,+13.2 (worst of both),,,,not reported,0,,,,,route-09.rst

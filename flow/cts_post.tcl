@@ -1,0 +1,140 @@
+# ==============================================================================
+# cts_post.tcl : macro clocks, trunk rule and timing repair after the tree
+# ==============================================================================
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# ---- clock network walk ------------------------------------------------------
+# Returns {net inversions sinks} for every net below the given one, through
+# buffers and inverters. Clock gates are followed only when asked, so that a
+# macro on the free-running clock is never hung behind an engine's gate.
+proc rxc_clock_nets {root through_gates} {
+  set found {}
+  set queue [list $root 0]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net inversions]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out [expr {$inversions + ($kind ne "BUF")}]
+        }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set out [[$inst findITerm GCLK] getNet]
+        if {$through_gates && $out ne "NULL"} {
+          lappend queue $out $inversions
+        }
+        incr sinks
+      } else {
+        incr sinks
+      }
+    }
+    lappend found [list $net $inversions $sinks]
+  }
+  return $found
+}
+
+# ---- macro clock pins --------------------------------------------------------
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer of the tree
+# that now stands on its former net, driven from that buffer's input. Its
+# clock then arrives with the registers' clock. The SRAM clock pin is 25 fF,
+# and two of them hung straight on a leaf net gave its small driver a 380 ps
+# edge (route-05).
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set hung 0
+foreach {name net_name} $::rxc_macro_clocks {
+  set inst  [$block findInst $name]
+  set pin   [$inst findITerm clk]
+  set root  [$block findNet $net_name]
+  set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+  set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  set best  ""
+  set best_distance 0
+  foreach entry [rxc_clock_nets $root 0] {
+    lassign $entry net inversions sinks
+    if {$sinks == 0 || $inversions % 2 != 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 962 "no register leaf buffer below $net_name for $name"
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buf"]
+  set net    [odb::dbNet_create $block "${name}_clock"]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {($pin_x + [lindex [$best getLocation] 0]) / 2}] [lindex [$best getLocation] 1]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr hung
+}
+utl::info FLW 963 "clock pins of $hung macros hung on the register tree, a buffer each"
+global_connect
+
+# ---- trunk rule --------------------------------------------------------------
+# Nets of the tree that drive only tree cells and gates are the trunk. They
+# are routed at twice the spacing, against coupling on the long runs from the
+# west edge. The kit's width tables allow only the minimum width or five
+# times it, and a trunk at twice the width was routed at the minimum width
+# without the extra spacing, so the rule keeps the minimum width.
+create_ndr -name rxc_clock_trunk -spacing {M4:M7 *2}
+set trunk 0
+foreach clock_port {core_clk hclk} {
+  foreach entry [rxc_clock_nets [[$block findBTerm $clock_port] getNet] 1] {
+    lassign $entry net inversions sinks
+    if {$sinks == 0} {
+      assign_ndr -ndr rxc_clock_trunk -net [$net getName]
+      incr trunk
+    }
+  }
+}
+utl::info FLW 964 "trunk rule on $trunk clock nets"
+
+# ---- constraints with the tree -----------------------------------------------
+# Port budgets count from the mean clock arrival at the port registers, which
+# exists only now. SDC_FILE is no longer set at this stage.
+set ::clock_tree_built 1
+source $::env(RXC_SDC_FILE)
+estimate_parasitics -placement
+
+report_clock_skew > $reports/4_clock_skew.rpt
+report_clock_min_period >> $reports/4_clock_skew.rpt
+report_checks -path_delay max -format end -group_path_count 50 > $reports/4_pre_repair_ends.rpt
+
+# ---- repair at both corners --------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---- reports -----------------------------------------------------------------
+report_worst_slack -max > $reports/4_timing_summary.rpt
+report_tns >> $reports/4_timing_summary.rpt
+report_worst_slack -min >> $reports/4_timing_summary.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $reports/4_setup_paths_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 \
+    -format full_clock_expanded > $reports/4_hold_paths_$corner.rpt
+}
+report_clock_skew >> $reports/4_clock_skew.rpt
