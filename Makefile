@@ -125,10 +125,11 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_STAMP) $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_OUT  ?=
-CI_SIGNOFF_JOBS ?= 4
-CI_STEPS        := bench synth place check-floorplan equiv early
+CI_SIGNOFF_JOBS ?= 8
+CI_STEPS        := bench synth reset-x reset-x-fails place check-floorplan \
+                   check-floorplan-fails scan-shift scan-shift-fails equiv early
 
 .PHONY: ci ci-bench
 ci-bench:
