@@ -16,7 +16,9 @@ Specification") and "Wroxham-RXC Ports and Registers" carry the fixes. A
 serious finding breaks a function, a reset or a sign-off limit. A moderate one
 breaks a corner case or a margin, and a minor one breaks a measurement.
 
-The findings, their fixes and the runs that cover them are listed below. Test
+The findings, their fixes and the runs that cover them are listed below.
+DR-15 came from the first placed floorplan and changed the power grid, so it
+was worked through in the same way. Test
 names refer to the runs of the top-level testbench (``test=NAME``).
 
 .. list-table::
@@ -64,7 +66,7 @@ names refer to the runs of the top-level testbench (``test=NAME``).
        synchronizer's output.
      - The four-state reset simulation (no control output unknown after
        reset), the gate-level testbench runs from random starts (sign-off
-       check ``gatesim``), and ``test=resets`` (no beat accepted while
+       check ``gatesim``), and ``test=core_reset`` (no beat accepted while
        ``core_rst_n`` is low)
    * - DR-04
      - A counter read is waiting for the core domain when ``core_rst_n`` is
@@ -76,7 +78,7 @@ names refer to the runs of the top-level testbench (``test=NAME``).
        two hclk cycles after the core domain reports its release. While it is
        clear, every access that needs the core domain ends with ERROR. The
        bridge raises a request only while the acknowledge is low.
-     - ``test=resets``, with a core reset alone in mid-traffic during an AHB
+     - ``test=core_reset``, with a core reset alone in mid-traffic during an AHB
        access, and an access in the first cycle after each reset
    * - DR-05
      - With one 0.544 um M7 strap per net every 12 um, fed at the north and
@@ -141,7 +143,7 @@ names refer to the runs of the top-level testbench (``test=NAME``).
        new set takes its match IDs from the unused half of 0 to 495, its
        actions are written first, and the engines are then rolled over one by
        one.
-     - ``test=rollover``, which replaces the rule set engine by engine under
+     - ``test=update``, which replaces the rule set engine by engine under
        traffic and checks that every result comes wholly from one of the two
        sets
    * - DR-12
@@ -172,3 +174,15 @@ names refer to the runs of the top-level testbench (``test=NAME``).
        which the next root is read in the cycle of the last byte.
      - ``test=workload``, which prints ``FIGURE cycles_per_packet`` for the
        sign-off goal
+   * - DR-15
+     - On the first placed floorplan (run ir-01) the M1 rails alone dropped up
+       to 25 mV between two M7 groups under busy cells, and rows in an engine
+       channel that no M7 wire of a net crosses were fed through one M5
+       stripe, 35 to 60 mV down in all.
+     - serious
+     - M2 rails run over the M1 rails, seven M6 straps of each net cross the
+       whole macro row, and an M5 stripe pair feeds every 6 um of rows in
+       each gap between macros. The M6 and M7 track shares stay at 7.9% and
+       20.3%.
+     - The placed and routed IR estimates (runs ir-02 and route-09), the
+       sign-off check ``ir``, and the project's track-share check

@@ -15,9 +15,10 @@ arrival order, to the traffic manager. Tables and counters are reached over
 AHB-Lite. The block is one flat sign-off level (``rxc``) in ASAP7, built for
 800 MHz at the slow corner on a metal stack trimmed to M7. Everything seen at
 the ports is specified in "Wroxham-RXC Ports and Registers". This document
-gives the design behind them, its sizes and its budgets. No implementation run
-exists yet, so every figure below is a derivation or an estimate from the kit's
-data, with its arithmetic.
+gives the design behind them, its sizes and its budgets. Figures are
+derivations or estimates from the kit's data, with their arithmetic, unless
+they name the run in ``runs/`` that measured them. ``ENGINES`` is 8, chosen at
+the first synthesis as recorded in the sizing record (``runs/sizing.rst``).
 
 Block Diagram
 =============
@@ -498,11 +499,16 @@ Power Grid
 Structure
 ---------
 
-The grid uses M1 rails along the standard-cell rows, horizontal M6 straps and
-vertical M7 straps. On M7 each net (VDD and VSS) has a group of two 0.544 um
-wires every 12 um. The M7 straps join the M1 rails through stacked vias where
-they cross them, and the macros' M4 supply pins are joined to the M6 straps by
-M5 stripes over each macro. The supplies are fed at the north and south ends of
+The grid uses M1 rails along the standard-cell rows, doubled by M2 rails over
+them, horizontal M6 straps and vertical M7 straps. On M7 each net (VDD and
+VSS) has a group of two 0.544 um wires every 12 um. The M7 straps join the
+rails through stacked vias where they cross them. The macros' M4 supply pins
+are joined to M6 straps by M5 stripes over each macro, and seven M6 straps of
+each net run across the whole macro row, so that every engine channel and
+every gap between macros is fed through M5 stripes from M7 wires that do not
+cross it. The M2 rails and the M6 straps across the row were added after the
+first placed estimate (run ir-01), in which M1 alone dropped up to 25 mV
+between two M7 groups and the channels reached 35 to 60 mV. The supplies are fed at the north and south ends of
 the M7 straps, so nearly all of the current crosses half the die height on M7.
 M6 and M7 straps take at most 25% of the tracks on each layer.
 
@@ -542,6 +548,13 @@ crosses 27 um plus half the row, (2.14 / 2) mA x 0.368 ohm/um x 37.5 um =
 drop is within 21 mV, with 3 to 5 mV left for M6, the vias and the rails. A
 single 0.544 um wire per net doubles these figures to 32 to 36 mV, which is why
 each net has two.
+
+Sign-off on the routed layout (run route-09) put the power of the
+workload at 114.6 mW and the drop at 26.7 mV on VDD and 27.0 mV on VSS
+(3.86%), mostly on M7 at the middle of the row. Of that power 95.1 mW is the
+macros', because sign-off adds the limits' 3 mW a macro to the SRAM views' own
+power rather than taking 3 mW a macro in all, and the logic draws 19.5 mW.
+The item stays open.
 
 The margin depends on where the logic draws its current. Logic in the engines'
 channels draws it in the row, and logic spread evenly over the whole height
