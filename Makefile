@@ -94,6 +94,7 @@ $(SYNTH_DIR)/engines-%/rxc.v: $(SIZING_STAMP) | $(PLATFORM_DIR)/trim_record.txt
 # ------------------------------------------------------------------------------
 # It names PLACED_NETLIST, which the equivalence rules below depend on.
 -include flow/flow.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -167,6 +168,13 @@ help:
 	@echo "  check-floorplan  placed design against the floorplan and scan targets"
 	@echo "  equiv            equivalence of the placed netlist to the RTL"
 	@echo "  early            sign-off constraint and tap checks on the placed DEF"
+	@echo "  cts route gds    later layout stages; eco runs one round on the routed database"
+	@echo "  views            hand-off views: GDS, LEF, Liberty and SPEF by corner, netlist, SDC"
+	@echo "  check-vt         SLVT share of the final database"
+	@echo "  check-clocks     clock skew and insertion delay at SS and FF"
+	@echo "  reset-x          four-state reset check of the netlist and the RTL"
+	@echo "  scan-shift       shift through every scan chain of the placed netlist"
+	@echo "  signoff          rebuild to GDS, then sign-off and the project's own checks"
 	@echo "  ci               $(CI_STEPS), stopping at the first failure"
 	@echo "Tool versions: $(TOOL_VERSIONS)"
 

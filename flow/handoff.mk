@@ -1,0 +1,166 @@
+# ==============================================================================
+# handoff.mk : hand-off views, own layout checks and full sign-off
+# ==============================================================================
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_FINAL   ?= $(FLOW_RESULTS)
+HANDOFF_THREADS ?= 4
+HANDOFF_PLATFORM = $(FLOW_PLATFORM)
+
+HANDOFF_RUN  = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }
+
+.PHONY: views check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-run
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Like the flow's checks, the views take the final database as it stands and
+# name no prerequisite, so that make never starts the layout again here.
+VIEWS_DIR     = $(HANDOFF_DIR)/views
+VIEWS_WORK    = $(HANDOFF_DIR)/work
+VIEWS_CORNERS = SS FF
+
+VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) \
+            VIEWS_ODB=$(HANDOFF_FINAL)/6_final.odb
+
+views:
+	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.odb)
+	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.gds)
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cp $(HANDOFF_FINAL)/6_final.gds $(VIEWS_DIR)/rxc.gds
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_WORK)/rxc_model.sdc
+	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/rxc_model.sdc \
+	  || { echo "views: a set_driving_cell line is left in the model constraints"; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "views: parasitics and timing model at $$corner"; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(VIEWS_WORK)/rxc_model.sdc \
+	    $(HANDOFF_RUN) flow/views_corner.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	@echo "views: abstract, netlist and functional constraints"
+	@$(VIEWS_ENV) VIEWS_SPEF=$(VIEWS_DIR)/rxc_SS.spef VIEWS_SDC=$(FLOW_SDC) \
+	  $(HANDOFF_RUN) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+	@! grep -nE 'LAYER (M8|M9|V7|V8) ' $(VIEWS_DIR)/rxc.lef \
+	  || { echo "views: the abstract holds shapes above M7"; exit 1; }
+	@for view in rxc.gds rxc.lef rxc.v rxc_func.sdc $(foreach corner,$(VIEWS_CORNERS),rxc_$(corner).lib rxc_$(corner).spef); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(VIEWS_DIR) | tail -n +2
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+VT_ODB       ?= $(HANDOFF_FINAL)/6_final.odb
+VT_LIMIT_PCT ?= 25
+
+# $(call vt_run,DATABASE,LIMIT_PCT)
+vt_run = test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }; \
+	VT_ODB=$(1) VT_LIMIT_PCT=$(2) $(HANDOFF_RUN) flow/check_vt.tcl 2>&1 \
+	| grep -v '^read \|generated-by\|ORD-0030'
+
+check-vt:
+	@$(call vt_run,$(VT_ODB),$(VT_LIMIT_PCT))
+
+# The final layout must be refused at a limit of 1%, and a missing database
+# must stop the check.
+VT_BAD = $(HANDOFF_DIR)/vt_bad
+
+check-vt-fails:
+	$(call HANDOFF_NEED,$(VT_ODB))
+	@mkdir -p $(VT_BAD)
+	@($(call vt_run,$(VT_ODB),1)) > $(VT_BAD)/limit.log 2>&1; status=$$?; \
+	grep "^FAIL" $(VT_BAD)/limit.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  SLVT share .* over the 1% limit" $(VT_BAD)/limit.log; then \
+	  echo "check-vt passed at a limit of 1%"; exit 1; \
+	fi
+	@($(call vt_run,$(VT_BAD)/none.odb,25)) > $(VT_BAD)/missing.log 2>&1; status=$$?; \
+	cat $(VT_BAD)/missing.log; \
+	if [ $$status -eq 0 ] || ! grep -q "none.odb is missing" $(VT_BAD)/missing.log; then \
+	  echo "check-vt passed without a database"; exit 1; \
+	fi
+	@echo "check-vt refuses the 1% limit and the missing database, as it must"
+
+# ------------------------------------------------------------------------------
+# Clock insertion and skew
+# ------------------------------------------------------------------------------
+# The figures are reported for the chip's clock tree, and only missing data
+# fails. The specification sets no skew bound of its own, and the skew at the
+# port registers is judged by sign-off.
+CLOCKS_ODB     ?= $(HANDOFF_FINAL)/6_final.odb
+CLOCKS_SPEF    ?= $(HANDOFF_FINAL)/6_final.spef
+CLOCKS_CORNERS ?= SS FF
+
+# $(call clocks_run,REPORT_DIR,CORNERS,EDITS)
+clocks_run = for file in $(CLOCKS_ODB) $(CLOCKS_SPEF); do \
+	  test -f $$file || { echo "$$file is missing; build the layout first"; exit 1; }; \
+	done; \
+	mkdir -p $(1); failed=0; \
+	for corner in $(2); do \
+	  CLOCKS_CORNER=$$corner CLOCKS_PLATFORM=$(HANDOFF_PLATFORM) CLOCKS_ODB=$(CLOCKS_ODB) \
+	    CLOCKS_SPEF=$(CLOCKS_SPEF) CLOCKS_SDC=$(FLOW_SDC) CLOCKS_EDITS=$(3) \
+	    CLOCKS_REPORT=$(1)/clocks_$$corner.rpt \
+	    $(HANDOFF_RUN) flow/check_clocks.tcl > $(1)/clocks_$$corner.log 2>&1 || failed=1; \
+	  grep "^FAIL\|^PASS\|ERROR" $(1)/clocks_$$corner.log || { echo "no verdict at $$corner"; failed=1; }; \
+	done; \
+	printf '%-6s %-9s %-9s %6s %8s %8s %8s %8s\n' corner clock sinks pins min_ps mean_ps max_ps skew_ps; \
+	for corner in $(2); do cat $(1)/clocks_$$corner.rpt 2>/dev/null; done; \
+	exit $$failed
+
+check-clocks:
+	@$(call clocks_run,$(HANDOFF_DIR)/clocks,$(CLOCKS_CORNERS),)
+
+# A copy with one SRAM clock pin off the tree must fail on that pin.
+CLOCKS_BAD = $(HANDOFF_DIR)/clocks_bad
+
+check-clocks-fails:
+	@mkdir -p $(CLOCKS_BAD)
+	@($(call clocks_run,$(CLOCKS_BAD),SS,tests/cases/clocks_sram_off_tree.tcl)) > $(CLOCKS_BAD)/check.log 2>&1; status=$$?; \
+	cat $(CLOCKS_BAD)/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL  1 clock pins without an arrival, such as u_lookup.u_action0.u_macro/clk" \
+	  $(CLOCKS_BAD)/check.log; then \
+	  echo "check-clocks refuses the SRAM clock pin off the tree, as it must"; \
+	else \
+	  echo "check-clocks did not refuse the SRAM clock pin off the tree"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+# Only SIGNOFF PASS counts, so an open verdict fails this step too.
+SIGNOFF_LOG = $(HANDOFF_DIR)/signoff/signoff_run.log
+
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@status=0; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOG) | tail -1); \
+	echo "sign-off verdict: $${verdict:-none} (exit $$status)"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ $$status -eq 0 ]
+
+# Build steps stop the run at their first failure, because every later step
+# would judge stale files. Checks all run, and any failure fails the target.
+SIGNOFF_BUILD  = platform synth gds views
+SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds check-gds-fails \
+                 reset-x reset-x-fails scan-shift scan-shift-fails ir-estimate ir-estimate-cts \
+                 ir-estimate-spec ir-estimate-spec-fails check-vt check-vt-fails \
+                 check-clocks check-clocks-fails
+
+signoff:
+	@mkdir -p $(HANDOFF_DIR)/signoff
+	@summary=$(HANDOFF_DIR)/signoff/summary.txt; : > $$summary; failed=0; \
+	for step in $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
+	  start=$$SECONDS; echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step 2>&1 | tee $(HANDOFF_DIR)/signoff/$$step.log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-24s %-5s %6d s\n' $$step $$result $$((SECONDS - start)) >> $$summary; \
+	  if [ $$result = FAIL ] && [[ " $(SIGNOFF_BUILD) " == *" $$step "* ]]; then \
+	    echo "the build stopped at $$step" >> $$summary; break; \
+	  fi; \
+	done; \
+	echo "==== summary"; cat $$summary; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: $$failed failed, listed in $$summary"; exit 1; fi
