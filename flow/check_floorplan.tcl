@@ -74,9 +74,11 @@ rxc_result "utilization at most $target%" [expr {$utilization <= $target}] \
 set bank_pattern   {g_engine\\?\[([0-9]+)\\?\][./]u_engine[./]u_bank([01])[./]u_macro$}
 set action_pattern {u_lookup[./]u_action([01])[./]u_macro$}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set expected   [dict create]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bad_orient {}
-set bad_grid   {}
+set loose      {}
+set off_grid   {}
+set outside    {}
 set row_bases  {}
 foreach inst $macros {
   set name [$inst getName]
@@ -90,17 +92,41 @@ foreach inst $macros {
   if {[$inst getOrient] ne $want} {
     lappend bad_orient "$name [$inst getOrient] (want $want)"
   }
+  if {![$inst isFixed]} {
+    lappend loose $name
+  }
   set box [$inst getBBox]
-  if {![$inst isFixed] || ([$box yMin] - [$core yMin]) % $row_height != 0 || \
-      [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
-    lappend bad_grid $name
+  if {([$box yMin] - [$core yMin]) % $row_height != 0 || ([$box xMin] - [$core xMin]) % $site_width != 0} {
+    lappend off_grid [format "%s at (%.3f, %.3f)" $name [um [$box xMin]] [um [$box yMin]]]
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || \
+      [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    lappend outside [format "%s at (%.3f, %.3f) to (%.3f, %.3f)" $name \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
   lappend row_bases [$box yMin]
 }
+set overlaps {}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set first [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set second [[lindex $macros $j] getBBox]
+    if {[$first xMax] > [$second xMin] && [$first xMin] < [$second xMax] && \
+        [$first yMax] > [$second yMin] && [$first yMin] < [$second yMax]} {
+      lappend overlaps "[[lindex $macros $i] getName] and [[lindex $macros $j] getName]"
+    }
+  }
+}
 rxc_result "macro orientation" [expr {[llength $bad_orient] == 0}] \
   [expr {[llength $bad_orient] ? [join $bad_orient "; "] : "[llength $macros] macros: bank 0 MY, bank 1 R0, action R0"}]
-rxc_result "macros fixed, on rows, in core" [expr {[llength $bad_grid] == 0}] \
-  [expr {[llength $bad_grid] ? [join $bad_grid ", "] : "all"}]
+rxc_result "macros fixed" [expr {[llength $loose] == 0}] \
+  [expr {[llength $loose] ? [join $loose ", "] : "all"}]
+rxc_result "macros on rows and sites" [expr {[llength $off_grid] == 0}] \
+  [expr {[llength $off_grid] ? [join $off_grid "; "] : "all"}]
+rxc_result "macros inside the core" [expr {[llength $outside] == 0}] \
+  [expr {[llength $outside] ? [join $outside "; "] : "all"}]
+rxc_result "macros apart" [expr {[llength $overlaps] == 0}] \
+  [expr {[llength $overlaps] ? [join $overlaps "; "] : "no overlap"}]
 rxc_result "macros in one row" [expr {[llength [lsort -unique $row_bases]] == 1}] \
   "base [join [lmap y [lsort -unique $row_bases] {format %.2f [um $y]}] {, }] um"
 
@@ -196,6 +222,98 @@ foreach edge {north south} {
   set offset [um [expr {($low + $high) / 2.0 - $centre}]]
   rxc_result "$edge pins centred" [expr {abs($offset) < 10.0}] \
     [format "%.1f to %.1f um, %.1f um off centre" [um $low] [um $high] $offset]
+}
+
+# ---- supplies ----------------------------------------------------------------
+# Every supply pin must sit on its own net, and each net's grid must reach
+# every cell from its M7 terminals.
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    set net  [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+rxc_result "supply pins on VDD and VSS" [expr {[llength $open_pins] == 0}] \
+  [expr {[llength $open_pins] ? "[llength $open_pins] pins, such as [lindex $open_pins 0]" : "all"}]
+
+# check_power_grid follows the grid's own shapes only. A cell whose rail is
+# missing still passes it, so every supply pin shape is also looked up under
+# its net's M1 rails (cells) or the vias of the macro grid (macros).
+set rail_layer [$tech findLayer M1]
+set unfed {}
+foreach net_name {VDD VSS} {
+  set rails [dict create]
+  set vias  {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getTechLayer] eq $rail_layer} {
+        dict lappend rails [expr {[$box yMin] + [$box yMax]}] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set type [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set macro [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne $type} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        set fed 0
+        if {$macro} {
+          foreach via $vias {
+            lassign $via x0 y0 x1 y1
+            if {$x0 < [$rect xMax] && $x1 > [$rect xMin] && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
+              set fed 1
+              break
+            }
+          }
+        } elseif {$layer eq $rail_layer} {
+          set key [expr {[$rect yMin] + [$rect yMax]}]
+          if {[dict exists $rails $key]} {
+            foreach piece [dict get $rails $key] {
+              if {[lindex $piece 0] < [$rect xMax] && [lindex $piece 1] > [$rect xMin]} {
+                set fed 1
+                break
+              }
+            }
+          }
+        } else {
+          continue
+        }
+        if {!$fed} {
+          lappend unfed [format "%s/%s at (%.3f, %.3f)" [$inst getName] [[$iterm getMTerm] getName] \
+            [um [$rect xMin]] [um [$rect yMin]]]
+        }
+      }
+    }
+  }
+}
+rxc_result "supply pins under the grid" [expr {[llength $unfed] == 0}] \
+  [expr {[llength $unfed] ? "[llength $unfed] pin shapes, such as [lindex $unfed 0]" : "every cell on its rails, every macro bar on a via"}]
+
+set report_dir [expr {[info exists ::env(FLOW_REPORT_DIR)] ? $::env(FLOW_REPORT_DIR) : [file dirname $::env(FLOW_ODB)]}]
+foreach net_name {VDD VSS} {
+  set error_file [file join $report_dir check_grid_$net_name.rpt]
+  file delete -force $error_file
+  set status [catch {check_power_grid -net $net_name -error_file $error_file} result]
+  set connected [expr {$status == 0 && $result eq "1" && ![file exists $error_file]}]
+  rxc_result "$net_name grid connected" $connected \
+    [expr {$connected ? "all shapes joined" : "check_power_grid: [string range [string map {\n " "} $result] 0 120], faults in $error_file"}]
 }
 
 # ---- routing layers ----------------------------------------------------------

@@ -46,11 +46,13 @@ export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# 4.5:1 strip, width a multiple of the 12 um M7 strap pitch
-export RXC_DIE_WIDTH       = 432
-export RXC_DIE_HEIGHT      = 96
+# 4.5:1 strip, width a multiple of the 12 um M7 strap pitch, sized from
+# route-09's routed area (route-10.rst). The core ends on the last whole site
+# and row inside a 1.08 um margin.
+export RXC_DIE_WIDTH       = 420
+export RXC_DIE_HEIGHT      = 93.333
 export DIE_AREA            = 0 0 $(RXC_DIE_WIDTH) $(RXC_DIE_HEIGHT)
-export CORE_AREA           = 1.08 1.08 430.92 94.77
+export CORE_AREA           = 1.08 1.08 418.878 92.07
 export RXC_UTILIZATION     = 52
 
 # The kit's file assigns MAKE_TRACKS too.

@@ -4,7 +4,7 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_WORK     ?= build/flow
-FLOW_THREADS  ?= 4
+FLOW_THREADS  ?= 8
 FLOW_NETLIST  ?= build/synth/rxc.v
 FLOW_SDC      ?= constraints/rxc.sdc
 FLOW_PLATFORM ?= build/platform/asap7_m7
@@ -35,7 +35,8 @@ FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
-        early picture layout-picture ir-estimate ir-estimate-cts check-gds check-gds-fails
+        early picture layout-picture ir-estimate ir-estimate-cts ir-estimate-spec \
+        ir-estimate-spec-fails check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
 # Netlist hand-over
@@ -113,21 +114,34 @@ FLOW_CHECK = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
 check-floorplan:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
-	FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_REPORT_DIR=$(FLOW_REPORTS) \
 	$(FLOW_CHECK) flow/check_floorplan.tcl
 
-# The bad case must be refused, and for the fault it holds.
+# Each bad case must be refused, and for the fault it holds: case file and
+# the label of the line that must fail.
+FLOW_FLOORPLAN_CASES = floorplan_rotated_macro:macro_orientation \
+                       floorplan_macro_overlap:macros_apart \
+                       floorplan_macro_off_grid:macros_on_rows_and_sites \
+                       floorplan_macro_outside:macros_inside_the_core \
+                       floorplan_supply_pin_open:supply_pins_on_VDD_and_VSS \
+                       floorplan_grid_open:supply_pins_under_the_grid \
+                       floorplan_grid_island:VSS_grid_connected
+
 check-floorplan-fails:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
-	@FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
-	  FLOW_CONFIG=flow/config.mk FLOW_EDITS=tests/cases/floorplan_rotated_macro.tcl \
-	  $(FLOW_CHECK) flow/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan_bad.log 2>&1; \
-	status=$$?; grep "FAIL" $(FLOW_REPORTS)/check_floorplan_bad.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL  macro orientation" $(FLOW_REPORTS)/check_floorplan_bad.log; then \
-	  echo "check_floorplan refuses the rotated macro, as it must"; \
-	else \
-	  echo "check_floorplan did not refuse the rotated macro"; exit 1; \
-	fi
+	@missed=0; for item in $(FLOW_FLOORPLAN_CASES); do \
+	  case=$${item%%:*}; label=$$(echo $${item#*:} | tr _ ' '); \
+	  log=$(FLOW_REPORTS)/check_floorplan_$$case.log; \
+	  FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	    FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EDITS=tests/cases/$$case.tcl \
+	    FLOW_REPORT_DIR=$(FLOW_REPORTS) $(FLOW_CHECK) flow/check_floorplan.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$label " $$log; then \
+	    echo "refused   $$case: $$(grep "^FAIL  $$label " $$log | cut -c1-150)"; \
+	  else \
+	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
+	  fi; \
+	done; exit $$missed
 
 ir-estimate:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
@@ -141,6 +155,33 @@ ir-estimate-cts:
 	FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_TREE=1 FLOW_REPORT=$(FLOW_REPORTS)/ir_estimate_cts.rpt \
 	$(FLOW_CHECK) flow/ir_estimate.tcl
+
+# Stand-in for sign-off's IR check at the specification's power: every macro
+# at exactly 3 mW and each cell at its power in a sign-off run's table of the
+# same layout. The bad case doubles the macros and must fail.
+IR_POWER_TABLE ?= build/signoff/rxc/power/instances.tsv
+
+FLOW_IR_SPEC = FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
+               FLOW_TREE=1 FLOW_POWER=$(IR_POWER_TABLE)
+
+ir-estimate-spec:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.odb)
+	$(call FLOW_NEED,$(IR_POWER_TABLE))
+	mkdir -p $(FLOW_REPORTS)/ir_spec
+	$(FLOW_IR_SPEC) FLOW_REPORT=$(FLOW_REPORTS)/ir_spec/ir_estimate.rpt $(FLOW_CHECK) flow/ir_estimate.tcl
+
+ir-estimate-spec-fails:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.odb)
+	$(call FLOW_NEED,$(IR_POWER_TABLE))
+	@mkdir -p $(FLOW_REPORTS)/ir_spec_bad
+	@$(FLOW_IR_SPEC) FLOW_MACRO_MW=6.0 FLOW_REPORT=$(FLOW_REPORTS)/ir_spec_bad/ir_estimate.rpt \
+	  $(FLOW_CHECK) flow/ir_estimate.tcl > $(FLOW_REPORTS)/ir_spec_bad/ir_estimate.log 2>&1; status=$$?; \
+	cat $(FLOW_REPORTS)/ir_spec_bad/ir_estimate.rpt; \
+	if [ $$status -ne 0 ] && grep -q "^worst .* over the 3% limit" $(FLOW_REPORTS)/ir_spec_bad/ir_estimate.rpt; then \
+	  echo "the IR stand-in refuses macros at 6 mW, as it must"; \
+	else \
+	  echo "the IR stand-in did not refuse macros at 6 mW"; exit 1; \
+	fi
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/rxc.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/early

@@ -1,5 +1,5 @@
 # ==============================================================================
-# ir_estimate.tcl : static IR drop on the placed floorplan
+# ir_estimate.tcl : static IR drop of the placed or routed grid
 # ==============================================================================
 
 set platform $::env(FLOW_PLATFORM)
@@ -9,7 +9,7 @@ set work     [file dirname $report]
 # ---- typical corner ----------------------------------------------------------
 # The limit is 3% of the typical supply per rail, with every macro at 3 mW.
 set supply     0.70
-set macro_mw   3.0
+set macro_mw   [expr {[info exists ::env(FLOW_MACRO_MW)] ? $::env(FLOW_MACRO_MW) : 3.0}]
 set limit_pct  3.0
 
 foreach vt {LVT SLVT} {
@@ -30,7 +30,8 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # ---- power -------------------------------------------------------------------
-# Logic power from the default activity of 0.1 on inputs and registers.
+# Logic power from the default activity of 0.1 on inputs and registers, or
+# each instance's power from a sign-off power table (FLOW_POWER).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
@@ -41,6 +42,53 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_mw / 1000.0}]
     incr macros
   }
+}
+set logic_source "logic at activity 0.1"
+
+# The table must be of this very layout. Every instance of the database
+# takes its own row, and a row or an instance left over stops the check.
+if {[info exists ::env(FLOW_POWER)] && $::env(FLOW_POWER) ne ""} {
+  set table [open $::env(FLOW_POWER)]
+  gets $table header
+  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    utl::error FLW 960 "$::env(FLOW_POWER) is not a power table by instance"
+  }
+  set power [dict create]
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] name cell internal switching leakage total
+    if {![string is double -strict $total]} {
+      utl::error FLW 961 "unread power table line: $line"
+    }
+    dict set power $name [list $cell $total]
+  }
+  close $table
+
+  set logic_w   0.0
+  set unmatched {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $power $name]} {
+      lappend unmatched $name
+      continue
+    }
+    lassign [dict get $power $name] cell total
+    dict unset power $name
+    if {$cell ne [[$inst getMaster] getName]} {
+      lappend unmatched "$name ($cell in the table)"
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "BLOCK" || [string match {FILLER*} $cell] || \
+        [string match {DECAP*} $cell] || [string match {TAPCELL*} $cell]} {
+      continue
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $total
+    set logic_w [expr {$logic_w + $total}]
+  }
+  if {[llength $unmatched] > 0 || [dict size $power] > 0} {
+    utl::error FLW 962 "power table does not match the layout: [llength $unmatched] instances without a row\
+      (such as [lindex $unmatched 0]), [dict size $power] rows without an instance"
+  }
+  set logic_source [format "logic at %.2f mW from %s" [expr {$logic_w * 1000}] $::env(FLOW_POWER)]
 }
 report_power > $work/ir_power.rpt
 
@@ -73,7 +121,7 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
 }
 
 set handle [open $report w]
-puts $handle "static IR estimate, typical corner, $macros macros at $macro_mw mW, logic at activity 0.1"
+puts $handle "static IR estimate, typical corner, $macros macros at $macro_mw mW, $logic_source"
 foreach line $lines {
   puts $handle $line
 }

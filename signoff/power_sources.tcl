@@ -9,8 +9,8 @@
 # Each M7 strap wire is fed at its north and south ends, where it meets the
 # die edge. The figures follow flow/pdn.tcl and the outline in flow/config.mk.
 
-set die_width   432.0
-set die_height  96.0
+set die_width   420.0
+set die_height  93.333
 set strap_pitch 12.0
 set pair_pitch  0.80
 set first_x     {VDD 3.0 VSS 9.0}

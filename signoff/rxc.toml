@@ -129,79 +129,80 @@ reason = "AHB-Lite htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, whic
 [power]
 mode     = "func"
 workload = "test=workload,seed=1"
+# Steady traffic only, after the table load
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
 sources.VDD = [
-  ["M7", 3.000, 0.500], ["M7", 3.000, 95.500], ["M7", 3.800, 0.500], ["M7", 3.800, 95.500],
-  ["M7", 15.000, 0.500], ["M7", 15.000, 95.500], ["M7", 15.800, 0.500], ["M7", 15.800, 95.500],
-  ["M7", 27.000, 0.500], ["M7", 27.000, 95.500], ["M7", 27.800, 0.500], ["M7", 27.800, 95.500],
-  ["M7", 39.000, 0.500], ["M7", 39.000, 95.500], ["M7", 39.800, 0.500], ["M7", 39.800, 95.500],
-  ["M7", 51.000, 0.500], ["M7", 51.000, 95.500], ["M7", 51.800, 0.500], ["M7", 51.800, 95.500],
-  ["M7", 63.000, 0.500], ["M7", 63.000, 95.500], ["M7", 63.800, 0.500], ["M7", 63.800, 95.500],
-  ["M7", 75.000, 0.500], ["M7", 75.000, 95.500], ["M7", 75.800, 0.500], ["M7", 75.800, 95.500],
-  ["M7", 87.000, 0.500], ["M7", 87.000, 95.500], ["M7", 87.800, 0.500], ["M7", 87.800, 95.500],
-  ["M7", 99.000, 0.500], ["M7", 99.000, 95.500], ["M7", 99.800, 0.500], ["M7", 99.800, 95.500],
-  ["M7", 111.000, 0.500], ["M7", 111.000, 95.500], ["M7", 111.800, 0.500], ["M7", 111.800, 95.500],
-  ["M7", 123.000, 0.500], ["M7", 123.000, 95.500], ["M7", 123.800, 0.500], ["M7", 123.800, 95.500],
-  ["M7", 135.000, 0.500], ["M7", 135.000, 95.500], ["M7", 135.800, 0.500], ["M7", 135.800, 95.500],
-  ["M7", 147.000, 0.500], ["M7", 147.000, 95.500], ["M7", 147.800, 0.500], ["M7", 147.800, 95.500],
-  ["M7", 159.000, 0.500], ["M7", 159.000, 95.500], ["M7", 159.800, 0.500], ["M7", 159.800, 95.500],
-  ["M7", 171.000, 0.500], ["M7", 171.000, 95.500], ["M7", 171.800, 0.500], ["M7", 171.800, 95.500],
-  ["M7", 183.000, 0.500], ["M7", 183.000, 95.500], ["M7", 183.800, 0.500], ["M7", 183.800, 95.500],
-  ["M7", 195.000, 0.500], ["M7", 195.000, 95.500], ["M7", 195.800, 0.500], ["M7", 195.800, 95.500],
-  ["M7", 207.000, 0.500], ["M7", 207.000, 95.500], ["M7", 207.800, 0.500], ["M7", 207.800, 95.500],
-  ["M7", 219.000, 0.500], ["M7", 219.000, 95.500], ["M7", 219.800, 0.500], ["M7", 219.800, 95.500],
-  ["M7", 231.000, 0.500], ["M7", 231.000, 95.500], ["M7", 231.800, 0.500], ["M7", 231.800, 95.500],
-  ["M7", 243.000, 0.500], ["M7", 243.000, 95.500], ["M7", 243.800, 0.500], ["M7", 243.800, 95.500],
-  ["M7", 255.000, 0.500], ["M7", 255.000, 95.500], ["M7", 255.800, 0.500], ["M7", 255.800, 95.500],
-  ["M7", 267.000, 0.500], ["M7", 267.000, 95.500], ["M7", 267.800, 0.500], ["M7", 267.800, 95.500],
-  ["M7", 279.000, 0.500], ["M7", 279.000, 95.500], ["M7", 279.800, 0.500], ["M7", 279.800, 95.500],
-  ["M7", 291.000, 0.500], ["M7", 291.000, 95.500], ["M7", 291.800, 0.500], ["M7", 291.800, 95.500],
-  ["M7", 303.000, 0.500], ["M7", 303.000, 95.500], ["M7", 303.800, 0.500], ["M7", 303.800, 95.500],
-  ["M7", 315.000, 0.500], ["M7", 315.000, 95.500], ["M7", 315.800, 0.500], ["M7", 315.800, 95.500],
-  ["M7", 327.000, 0.500], ["M7", 327.000, 95.500], ["M7", 327.800, 0.500], ["M7", 327.800, 95.500],
-  ["M7", 339.000, 0.500], ["M7", 339.000, 95.500], ["M7", 339.800, 0.500], ["M7", 339.800, 95.500],
-  ["M7", 351.000, 0.500], ["M7", 351.000, 95.500], ["M7", 351.800, 0.500], ["M7", 351.800, 95.500],
-  ["M7", 363.000, 0.500], ["M7", 363.000, 95.500], ["M7", 363.800, 0.500], ["M7", 363.800, 95.500],
-  ["M7", 375.000, 0.500], ["M7", 375.000, 95.500], ["M7", 375.800, 0.500], ["M7", 375.800, 95.500],
-  ["M7", 387.000, 0.500], ["M7", 387.000, 95.500], ["M7", 387.800, 0.500], ["M7", 387.800, 95.500],
-  ["M7", 399.000, 0.500], ["M7", 399.000, 95.500], ["M7", 399.800, 0.500], ["M7", 399.800, 95.500],
-  ["M7", 411.000, 0.500], ["M7", 411.000, 95.500], ["M7", 411.800, 0.500], ["M7", 411.800, 95.500],
-  ["M7", 423.000, 0.500], ["M7", 423.000, 95.500], ["M7", 423.800, 0.500], ["M7", 423.800, 95.500],
+  ["M7", 3.000, 0.500], ["M7", 3.000, 92.833], ["M7", 3.800, 0.500], ["M7", 3.800, 92.833],
+  ["M7", 15.000, 0.500], ["M7", 15.000, 92.833], ["M7", 15.800, 0.500], ["M7", 15.800, 92.833],
+  ["M7", 27.000, 0.500], ["M7", 27.000, 92.833], ["M7", 27.800, 0.500], ["M7", 27.800, 92.833],
+  ["M7", 39.000, 0.500], ["M7", 39.000, 92.833], ["M7", 39.800, 0.500], ["M7", 39.800, 92.833],
+  ["M7", 51.000, 0.500], ["M7", 51.000, 92.833], ["M7", 51.800, 0.500], ["M7", 51.800, 92.833],
+  ["M7", 63.000, 0.500], ["M7", 63.000, 92.833], ["M7", 63.800, 0.500], ["M7", 63.800, 92.833],
+  ["M7", 75.000, 0.500], ["M7", 75.000, 92.833], ["M7", 75.800, 0.500], ["M7", 75.800, 92.833],
+  ["M7", 87.000, 0.500], ["M7", 87.000, 92.833], ["M7", 87.800, 0.500], ["M7", 87.800, 92.833],
+  ["M7", 99.000, 0.500], ["M7", 99.000, 92.833], ["M7", 99.800, 0.500], ["M7", 99.800, 92.833],
+  ["M7", 111.000, 0.500], ["M7", 111.000, 92.833], ["M7", 111.800, 0.500], ["M7", 111.800, 92.833],
+  ["M7", 123.000, 0.500], ["M7", 123.000, 92.833], ["M7", 123.800, 0.500], ["M7", 123.800, 92.833],
+  ["M7", 135.000, 0.500], ["M7", 135.000, 92.833], ["M7", 135.800, 0.500], ["M7", 135.800, 92.833],
+  ["M7", 147.000, 0.500], ["M7", 147.000, 92.833], ["M7", 147.800, 0.500], ["M7", 147.800, 92.833],
+  ["M7", 159.000, 0.500], ["M7", 159.000, 92.833], ["M7", 159.800, 0.500], ["M7", 159.800, 92.833],
+  ["M7", 171.000, 0.500], ["M7", 171.000, 92.833], ["M7", 171.800, 0.500], ["M7", 171.800, 92.833],
+  ["M7", 183.000, 0.500], ["M7", 183.000, 92.833], ["M7", 183.800, 0.500], ["M7", 183.800, 92.833],
+  ["M7", 195.000, 0.500], ["M7", 195.000, 92.833], ["M7", 195.800, 0.500], ["M7", 195.800, 92.833],
+  ["M7", 207.000, 0.500], ["M7", 207.000, 92.833], ["M7", 207.800, 0.500], ["M7", 207.800, 92.833],
+  ["M7", 219.000, 0.500], ["M7", 219.000, 92.833], ["M7", 219.800, 0.500], ["M7", 219.800, 92.833],
+  ["M7", 231.000, 0.500], ["M7", 231.000, 92.833], ["M7", 231.800, 0.500], ["M7", 231.800, 92.833],
+  ["M7", 243.000, 0.500], ["M7", 243.000, 92.833], ["M7", 243.800, 0.500], ["M7", 243.800, 92.833],
+  ["M7", 255.000, 0.500], ["M7", 255.000, 92.833], ["M7", 255.800, 0.500], ["M7", 255.800, 92.833],
+  ["M7", 267.000, 0.500], ["M7", 267.000, 92.833], ["M7", 267.800, 0.500], ["M7", 267.800, 92.833],
+  ["M7", 279.000, 0.500], ["M7", 279.000, 92.833], ["M7", 279.800, 0.500], ["M7", 279.800, 92.833],
+  ["M7", 291.000, 0.500], ["M7", 291.000, 92.833], ["M7", 291.800, 0.500], ["M7", 291.800, 92.833],
+  ["M7", 303.000, 0.500], ["M7", 303.000, 92.833], ["M7", 303.800, 0.500], ["M7", 303.800, 92.833],
+  ["M7", 315.000, 0.500], ["M7", 315.000, 92.833], ["M7", 315.800, 0.500], ["M7", 315.800, 92.833],
+  ["M7", 327.000, 0.500], ["M7", 327.000, 92.833], ["M7", 327.800, 0.500], ["M7", 327.800, 92.833],
+  ["M7", 339.000, 0.500], ["M7", 339.000, 92.833], ["M7", 339.800, 0.500], ["M7", 339.800, 92.833],
+  ["M7", 351.000, 0.500], ["M7", 351.000, 92.833], ["M7", 351.800, 0.500], ["M7", 351.800, 92.833],
+  ["M7", 363.000, 0.500], ["M7", 363.000, 92.833], ["M7", 363.800, 0.500], ["M7", 363.800, 92.833],
+  ["M7", 375.000, 0.500], ["M7", 375.000, 92.833], ["M7", 375.800, 0.500], ["M7", 375.800, 92.833],
+  ["M7", 387.000, 0.500], ["M7", 387.000, 92.833], ["M7", 387.800, 0.500], ["M7", 387.800, 92.833],
+  ["M7", 399.000, 0.500], ["M7", 399.000, 92.833], ["M7", 399.800, 0.500], ["M7", 399.800, 92.833],
+  ["M7", 411.000, 0.500], ["M7", 411.000, 92.833], ["M7", 411.800, 0.500], ["M7", 411.800, 92.833],
 ]
 sources.VSS = [
-  ["M7", 9.000, 0.500], ["M7", 9.000, 95.500], ["M7", 9.800, 0.500], ["M7", 9.800, 95.500],
-  ["M7", 21.000, 0.500], ["M7", 21.000, 95.500], ["M7", 21.800, 0.500], ["M7", 21.800, 95.500],
-  ["M7", 33.000, 0.500], ["M7", 33.000, 95.500], ["M7", 33.800, 0.500], ["M7", 33.800, 95.500],
-  ["M7", 45.000, 0.500], ["M7", 45.000, 95.500], ["M7", 45.800, 0.500], ["M7", 45.800, 95.500],
-  ["M7", 57.000, 0.500], ["M7", 57.000, 95.500], ["M7", 57.800, 0.500], ["M7", 57.800, 95.500],
-  ["M7", 69.000, 0.500], ["M7", 69.000, 95.500], ["M7", 69.800, 0.500], ["M7", 69.800, 95.500],
-  ["M7", 81.000, 0.500], ["M7", 81.000, 95.500], ["M7", 81.800, 0.500], ["M7", 81.800, 95.500],
-  ["M7", 93.000, 0.500], ["M7", 93.000, 95.500], ["M7", 93.800, 0.500], ["M7", 93.800, 95.500],
-  ["M7", 105.000, 0.500], ["M7", 105.000, 95.500], ["M7", 105.800, 0.500], ["M7", 105.800, 95.500],
-  ["M7", 117.000, 0.500], ["M7", 117.000, 95.500], ["M7", 117.800, 0.500], ["M7", 117.800, 95.500],
-  ["M7", 129.000, 0.500], ["M7", 129.000, 95.500], ["M7", 129.800, 0.500], ["M7", 129.800, 95.500],
-  ["M7", 141.000, 0.500], ["M7", 141.000, 95.500], ["M7", 141.800, 0.500], ["M7", 141.800, 95.500],
-  ["M7", 153.000, 0.500], ["M7", 153.000, 95.500], ["M7", 153.800, 0.500], ["M7", 153.800, 95.500],
-  ["M7", 165.000, 0.500], ["M7", 165.000, 95.500], ["M7", 165.800, 0.500], ["M7", 165.800, 95.500],
-  ["M7", 177.000, 0.500], ["M7", 177.000, 95.500], ["M7", 177.800, 0.500], ["M7", 177.800, 95.500],
-  ["M7", 189.000, 0.500], ["M7", 189.000, 95.500], ["M7", 189.800, 0.500], ["M7", 189.800, 95.500],
-  ["M7", 201.000, 0.500], ["M7", 201.000, 95.500], ["M7", 201.800, 0.500], ["M7", 201.800, 95.500],
-  ["M7", 213.000, 0.500], ["M7", 213.000, 95.500], ["M7", 213.800, 0.500], ["M7", 213.800, 95.500],
-  ["M7", 225.000, 0.500], ["M7", 225.000, 95.500], ["M7", 225.800, 0.500], ["M7", 225.800, 95.500],
-  ["M7", 237.000, 0.500], ["M7", 237.000, 95.500], ["M7", 237.800, 0.500], ["M7", 237.800, 95.500],
-  ["M7", 249.000, 0.500], ["M7", 249.000, 95.500], ["M7", 249.800, 0.500], ["M7", 249.800, 95.500],
-  ["M7", 261.000, 0.500], ["M7", 261.000, 95.500], ["M7", 261.800, 0.500], ["M7", 261.800, 95.500],
-  ["M7", 273.000, 0.500], ["M7", 273.000, 95.500], ["M7", 273.800, 0.500], ["M7", 273.800, 95.500],
-  ["M7", 285.000, 0.500], ["M7", 285.000, 95.500], ["M7", 285.800, 0.500], ["M7", 285.800, 95.500],
-  ["M7", 297.000, 0.500], ["M7", 297.000, 95.500], ["M7", 297.800, 0.500], ["M7", 297.800, 95.500],
-  ["M7", 309.000, 0.500], ["M7", 309.000, 95.500], ["M7", 309.800, 0.500], ["M7", 309.800, 95.500],
-  ["M7", 321.000, 0.500], ["M7", 321.000, 95.500], ["M7", 321.800, 0.500], ["M7", 321.800, 95.500],
-  ["M7", 333.000, 0.500], ["M7", 333.000, 95.500], ["M7", 333.800, 0.500], ["M7", 333.800, 95.500],
-  ["M7", 345.000, 0.500], ["M7", 345.000, 95.500], ["M7", 345.800, 0.500], ["M7", 345.800, 95.500],
-  ["M7", 357.000, 0.500], ["M7", 357.000, 95.500], ["M7", 357.800, 0.500], ["M7", 357.800, 95.500],
-  ["M7", 369.000, 0.500], ["M7", 369.000, 95.500], ["M7", 369.800, 0.500], ["M7", 369.800, 95.500],
-  ["M7", 381.000, 0.500], ["M7", 381.000, 95.500], ["M7", 381.800, 0.500], ["M7", 381.800, 95.500],
-  ["M7", 393.000, 0.500], ["M7", 393.000, 95.500], ["M7", 393.800, 0.500], ["M7", 393.800, 95.500],
-  ["M7", 405.000, 0.500], ["M7", 405.000, 95.500], ["M7", 405.800, 0.500], ["M7", 405.800, 95.500],
-  ["M7", 417.000, 0.500], ["M7", 417.000, 95.500], ["M7", 417.800, 0.500], ["M7", 417.800, 95.500],
-  ["M7", 429.000, 0.500], ["M7", 429.000, 95.500], ["M7", 429.800, 0.500], ["M7", 429.800, 95.500],
+  ["M7", 9.000, 0.500], ["M7", 9.000, 92.833], ["M7", 9.800, 0.500], ["M7", 9.800, 92.833],
+  ["M7", 21.000, 0.500], ["M7", 21.000, 92.833], ["M7", 21.800, 0.500], ["M7", 21.800, 92.833],
+  ["M7", 33.000, 0.500], ["M7", 33.000, 92.833], ["M7", 33.800, 0.500], ["M7", 33.800, 92.833],
+  ["M7", 45.000, 0.500], ["M7", 45.000, 92.833], ["M7", 45.800, 0.500], ["M7", 45.800, 92.833],
+  ["M7", 57.000, 0.500], ["M7", 57.000, 92.833], ["M7", 57.800, 0.500], ["M7", 57.800, 92.833],
+  ["M7", 69.000, 0.500], ["M7", 69.000, 92.833], ["M7", 69.800, 0.500], ["M7", 69.800, 92.833],
+  ["M7", 81.000, 0.500], ["M7", 81.000, 92.833], ["M7", 81.800, 0.500], ["M7", 81.800, 92.833],
+  ["M7", 93.000, 0.500], ["M7", 93.000, 92.833], ["M7", 93.800, 0.500], ["M7", 93.800, 92.833],
+  ["M7", 105.000, 0.500], ["M7", 105.000, 92.833], ["M7", 105.800, 0.500], ["M7", 105.800, 92.833],
+  ["M7", 117.000, 0.500], ["M7", 117.000, 92.833], ["M7", 117.800, 0.500], ["M7", 117.800, 92.833],
+  ["M7", 129.000, 0.500], ["M7", 129.000, 92.833], ["M7", 129.800, 0.500], ["M7", 129.800, 92.833],
+  ["M7", 141.000, 0.500], ["M7", 141.000, 92.833], ["M7", 141.800, 0.500], ["M7", 141.800, 92.833],
+  ["M7", 153.000, 0.500], ["M7", 153.000, 92.833], ["M7", 153.800, 0.500], ["M7", 153.800, 92.833],
+  ["M7", 165.000, 0.500], ["M7", 165.000, 92.833], ["M7", 165.800, 0.500], ["M7", 165.800, 92.833],
+  ["M7", 177.000, 0.500], ["M7", 177.000, 92.833], ["M7", 177.800, 0.500], ["M7", 177.800, 92.833],
+  ["M7", 189.000, 0.500], ["M7", 189.000, 92.833], ["M7", 189.800, 0.500], ["M7", 189.800, 92.833],
+  ["M7", 201.000, 0.500], ["M7", 201.000, 92.833], ["M7", 201.800, 0.500], ["M7", 201.800, 92.833],
+  ["M7", 213.000, 0.500], ["M7", 213.000, 92.833], ["M7", 213.800, 0.500], ["M7", 213.800, 92.833],
+  ["M7", 225.000, 0.500], ["M7", 225.000, 92.833], ["M7", 225.800, 0.500], ["M7", 225.800, 92.833],
+  ["M7", 237.000, 0.500], ["M7", 237.000, 92.833], ["M7", 237.800, 0.500], ["M7", 237.800, 92.833],
+  ["M7", 249.000, 0.500], ["M7", 249.000, 92.833], ["M7", 249.800, 0.500], ["M7", 249.800, 92.833],
+  ["M7", 261.000, 0.500], ["M7", 261.000, 92.833], ["M7", 261.800, 0.500], ["M7", 261.800, 92.833],
+  ["M7", 273.000, 0.500], ["M7", 273.000, 92.833], ["M7", 273.800, 0.500], ["M7", 273.800, 92.833],
+  ["M7", 285.000, 0.500], ["M7", 285.000, 92.833], ["M7", 285.800, 0.500], ["M7", 285.800, 92.833],
+  ["M7", 297.000, 0.500], ["M7", 297.000, 92.833], ["M7", 297.800, 0.500], ["M7", 297.800, 92.833],
+  ["M7", 309.000, 0.500], ["M7", 309.000, 92.833], ["M7", 309.800, 0.500], ["M7", 309.800, 92.833],
+  ["M7", 321.000, 0.500], ["M7", 321.000, 92.833], ["M7", 321.800, 0.500], ["M7", 321.800, 92.833],
+  ["M7", 333.000, 0.500], ["M7", 333.000, 92.833], ["M7", 333.800, 0.500], ["M7", 333.800, 92.833],
+  ["M7", 345.000, 0.500], ["M7", 345.000, 92.833], ["M7", 345.800, 0.500], ["M7", 345.800, 92.833],
+  ["M7", 357.000, 0.500], ["M7", 357.000, 92.833], ["M7", 357.800, 0.500], ["M7", 357.800, 92.833],
+  ["M7", 369.000, 0.500], ["M7", 369.000, 92.833], ["M7", 369.800, 0.500], ["M7", 369.800, 92.833],
+  ["M7", 381.000, 0.500], ["M7", 381.000, 92.833], ["M7", 381.800, 0.500], ["M7", 381.800, 92.833],
+  ["M7", 393.000, 0.500], ["M7", 393.000, 92.833], ["M7", 393.800, 0.500], ["M7", 393.800, 92.833],
+  ["M7", 405.000, 0.500], ["M7", 405.000, 92.833], ["M7", 405.800, 0.500], ["M7", 405.800, 92.833],
+  ["M7", 417.000, 0.500], ["M7", 417.000, 92.833], ["M7", 417.800, 0.500], ["M7", 417.800, 92.833],
 ]
