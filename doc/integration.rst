@@ -10,8 +10,8 @@ Block
 Wroxham-RXC (``rxc``) is a hard block that classifies the packet headers of one
 50GbE port. The chip holds 32 instances, one per port, each with its port's
 header parser along its north edge and its traffic manager along its south
-edge. The planned outline is 432 x 96 um, re-derived from the routed area at
-RTL freeze. The block uses every layer from M1 to M7, and the chip's stack also
+edge. The outline is 420 x 93.333 um, derived from the routed area at RTL
+freeze (run route-10). The block uses every layer from M1 to M7, and the chip's stack also
 ends at M7, so no chip wire crosses an instance except the M7 straps that
 continue through it. Sizes, currents
 and drops below are estimates from "Wroxham-RXC Design Specification" until
@@ -34,9 +34,11 @@ Liberty      Timing model of the block at SS (0.63 V, 100 C) for setup and FF
              (0.77 V, 0 C) for hold. The SRAM macros have a typical view only,
              so every figure that passes through them is an estimate
 Netlist      Gate-level Verilog, with the SRAM macros as instances
-SPEF         Parasitics extracted from the routed layout, at maximum and
-             minimum RC
-SDC          The block's constraints, one file per mode (``func`` and ``shift``)
+SPEF         Parasitics extracted from the routed layout for SS and FF. The
+             trimmed stack's extraction rules hold one RC model, so the two
+             files are equal
+SDC          The ``func`` constraints as written by the timer. The ``shift``
+             mode is ``constraints/rxc.sdc`` with ``SIGNOFF_MODE=shift``
 ============ ==================================================================
 
 Pins

@@ -421,6 +421,13 @@ exactly 4.5:1). With a 2 um core margin on each side the core is
 cells beside the macros, 16% above the estimate. The outline is re-derived
 from the measured routed area at RTL freeze.
 
+At RTL freeze the routed design of run route-09 held 7,845 um2 of standard
+cells and 172 um2 of taps beside the 11,986 um2 of macros, 20,003 um2 in all,
+so 52% needs a core of 38,468 um2 and, at 4.5:1 with a 1.08 um core margin, a
+die 422 um wide. The nearest width on the 12 um strap pitch is 420 um, so
+the outline is 420 x 93.333 um with a core of 417.798 x 90.99 um. Run
+route-10 was built on it and fills 52.6% of the core (runs/route-10.rst).
+
 The core height is shared as follows: the south band about 20 um, the macro
 row 42 um, and the north band about 29 um, leaving about 1 um for the row's
 halos.
