@@ -207,6 +207,9 @@ layout-picture:
 # ------------------------------------------------------------------------------
 FLOW_KIT_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
+# Any Python with the klayout module serves; the machine names one in PYTHON_EXE.
+PYTHON_EXE ?= python3
+
 check-gds:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.gds)
 	$(PYTHON_EXE) flow/check_gds.py $(FLOW_RESULTS)/6_final.gds $(FLOW_KIT_LYT)

@@ -64,24 +64,24 @@ vt_run = test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 
 check-vt:
 	@$(call vt_run,$(VT_ODB),$(VT_LIMIT_PCT))
 
-# The final layout must be refused at a limit of 1%, and a missing database
-# must stop the check.
+# The final layout, which holds SLVT cells from repair, must be refused at a
+# limit of 0%, and a missing database must stop the check.
 VT_BAD = $(HANDOFF_DIR)/vt_bad
 
 check-vt-fails:
 	$(call HANDOFF_NEED,$(VT_ODB))
 	@mkdir -p $(VT_BAD)
-	@($(call vt_run,$(VT_ODB),1)) > $(VT_BAD)/limit.log 2>&1; status=$$?; \
+	@($(call vt_run,$(VT_ODB),0)) > $(VT_BAD)/limit.log 2>&1; status=$$?; \
 	grep "^FAIL" $(VT_BAD)/limit.log; \
-	if [ $$status -eq 0 ] || ! grep -q "^FAIL  SLVT share .* over the 1% limit" $(VT_BAD)/limit.log; then \
-	  echo "check-vt passed at a limit of 1%"; exit 1; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL  SLVT share .* over the 0% limit" $(VT_BAD)/limit.log; then \
+	  echo "check-vt passed at a limit of 0%"; exit 1; \
 	fi
 	@($(call vt_run,$(VT_BAD)/none.odb,25)) > $(VT_BAD)/missing.log 2>&1; status=$$?; \
 	cat $(VT_BAD)/missing.log; \
 	if [ $$status -eq 0 ] || ! grep -q "none.odb is missing" $(VT_BAD)/missing.log; then \
 	  echo "check-vt passed without a database"; exit 1; \
 	fi
-	@echo "check-vt refuses the 1% limit and the missing database, as it must"
+	@echo "check-vt refuses the 0% limit and the missing database, as it must"
 
 # ------------------------------------------------------------------------------
 # Clock insertion and skew

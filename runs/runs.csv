@@ -20,3 +20,4 @@ route-08,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sd
 route-09,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 faffa70b,8,GDS and sign-off of layout timing and decks (ir fails),+54.7,0.00,+26.9,+261.1,0.00,+12.0,25 gcell edges over adjusted capacity with free tracks,0,7845,49.7,28.3 (after tree) and 26.7 (sign-off),28.3 (after tree) and 27.0 (sign-off),route-09.rst
 eco-09,route-09 final database,4,one ECO round (not streamed),+61.9 (worst of both),0.00,+13.2 (worst of both),,,,not reported,0,,,,,route-09.rst
 route-10,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 faffa70b,8,GDS and sign-off of layout timing and decks (ir open) at 420 x 93.333 um,+29.9,0.00,+22.8,+266.0,0.00,+10.9,22 gcell edges over adjusted capacity with free tracks,0,7837,52.6,25.7 (after tree) and 27.0 (sign-off) and 18.1 (stand-in at 3 mW a macro),25.8 (after tree) and 26.5 (sign-off) and 18.3 (stand-in at 3 mW a macro),route-10.rst
+signoff-01,build/synth/rxc.v sha256 c598a96c (39462 cells) from a clean tree,8,GDS and whole sign-off (ir open),+80.7 (sign-off),0.00,+29.0 (sign-off),+441.7 (sign-off),0.00,+9.2 (sign-off),10 gcell edges over adjusted capacity with free tracks,0,7851,52.6,27.2 (sign-off) and 18.7 (stand-in at 3 mW a macro),26.6 (sign-off) and 18.2 (stand-in at 3 mW a macro),signoff-01.rst
