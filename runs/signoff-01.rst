@@ -34,7 +34,9 @@ Every check that ran passed, except the two below:
    SIGNOFF FAIL rxc (not signed off): 26 passed; failed: record; open: ir
 
 The record check failed only because no recorded run existed yet. A second
-run with ``--record`` on the same build wrote ``runs/signoff.csv``. The lock
+run with ``--record`` on the same build wrote ``runs/signoff.csv`` and ended
+``SIGNOFF OPEN rxc (not signed off): 26 passed; open: ir``, with the same
+figures. The lock
 check was not applicable in the clean tree, which has no locked copy beside
 it, and it passes in the working tree.
 
