@@ -32,7 +32,7 @@ s_axis_tkeep         in    32     core_clk  Valid bytes of the last beat
 s_axis_tvalid        in    1      core_clk  Beat valid
 s_axis_tready        out   1      core_clk  Beat accepted when high with tvalid
 s_axis_tlast         in    1      core_clk  Last beat of the header
-s_axis_tuser         in    23     core_clk  Sideband, sampled on the first beat
+s_axis_tuser         in    24     core_clk  Sideband, read on the first beat
 m_axis_tdata         out   64     core_clk  Result word
 m_axis_tvalid        out   1      core_clk  Result valid
 m_axis_tready        in    1      core_clk  Result accepted when high with tvalid
@@ -63,8 +63,14 @@ Beats
 
 A header is one or more beats, the last one marked by ``s_axis_tlast``. A beat
 is transferred on a rising ``core_clk`` edge at which ``s_axis_tvalid`` and
-``s_axis_tready`` are both high. The first beat after reset, and the first beat
-after a beat with ``s_axis_tlast`` set, starts a header.
+``s_axis_tready`` are both high. The parser sets the first-beat flag
+(``s_axis_tuser[23]``) on the first beat of every header and clears it on the
+others. A header is open from its first beat up to and including the beat with
+``s_axis_tlast``. A beat accepted while no header is open starts a header if its
+first-beat flag is set. Otherwise it is dropped, with no result, and increments
+``DROPPED_BEATS``. The flag is not read while a header is open. After a core
+reset no header is open, so the remaining beats of a header that was cut by the
+reset are dropped up to the next first beat.
 
 Header byte ``i`` is byte ``i mod 32`` of beat ``i / 32``, where byte ``j`` of a
 beat is ``s_axis_tdata[8j+7:8j]``. Every beat but the last is full, and
@@ -80,8 +86,9 @@ accepted and dropped, and each one increments ``DROPPED_BEATS``. Only the first
 Sideband
 --------
 
-``s_axis_tuser`` is sampled on the first beat of each header and ignored on
-later beats. Its fields are as follows.
+``s_axis_tuser`` is read on the first beat of each header and ignored on later
+beats, apart from the first-beat flag as described above. Its fields are as
+follows.
 
 ======== ============ ============================================
 Bits     Field        Meaning
@@ -89,14 +96,16 @@ Bits     Field        Meaning
 11:0     tag          Returned unchanged in the result
 15:12    group        Rule group, 0 to 15
 22:16    offset       First header byte of the window, 0 to 127
+23       first        Set on the first beat of a header only
 ======== ============ ============================================
 
 Flow control
 ------------
 
-``s_axis_tready`` is low while ``core_rst_n`` is low, from at most eight
-``core_clk`` cycles after ``CONTROL`` has no engine enabled until an engine is
-enabled again, and whenever the block has no room for another beat.
+``s_axis_tready`` is low while the core domain is in reset (see Resets), from
+at most eight ``core_clk`` cycles after ``CONTROL`` has no engine enabled until
+an engine is enabled again, and whenever the block has no room for another
+beat.
 It can fall at any point of a header. Window bytes are scanned as they arrive,
 so gaps between the beats of a header only delay its result.
 
@@ -112,7 +121,8 @@ The short-header status bit is set when ``o + 48 > L``.
 
 An offset above 80 is an offset error. Such a header is not scanned. Its result
 has the offset-error bit set, the short-header and cut-chain bits clear, a
-match count of 0, a first match ID of 0 and the no-match action of its group.
+match count of 0, a first match ID of 0 and the no-match action of its group
+(see Results).
 Each one increments ``OFFSET_ERRORS``.
 
 State entries
@@ -134,9 +144,14 @@ Bits     Field            Meaning
 44:36    default          Default pointer
 45       terminal         An unmatched byte is consumed here
 46       accept           Entering this state is a match
-55:47    match_id         Match ID, 0 to 495
-63:56    reserved         Written as 0, ignored by the scan, read back as written
+55:47    match_id         Match ID, 0 to 479
+56       nomatch_set      Root entries only: the group's no-match set
+63:57    reserved         Written as 0, ignored by the scan, read back as written
 ======== ================ ====================================================
+
+Bit 56 is read only in the root entries (0 to 15) and their mirrors. In every
+other entry it is reserved like bits 63:57. A match ID of 480 or above must not
+be used, because it would select a no-match action.
 
 Scan procedure
 --------------
@@ -188,8 +203,15 @@ Bits     Field            Meaning
 35       short_header     The window ran past the header's last valid byte
 34       cut_chain        A byte needed a third read that found no label
 33:0     action           Action table entry ``first`` if the count is above
-                          0, else entry ``496 + group``
+                          0, else the group's no-match action
 ======== ================ ====================================================
+
+The no-match action of a scanned header is action entry ``496 + group`` when
+``nomatch_set`` of its group's root entry, in the engine that scanned it, is 0,
+and entry ``480 + group`` when it is 1. The engine reads this bit at the start
+of the scan. An offset-error result uses ``CONTROL`` bit 16 in the same way. A
+write that changes bit 16 applies to every offset-error header whose first beat
+is accepted more than eight ``core_clk`` cycles after the write completes.
 
 Transfer
 --------
@@ -210,10 +232,17 @@ returns a result every 6 cycles (48 / ``ENGINES`` in general), measured as the
 mean interval between results after the first 2 x ``ENGINES`` results (16 at 8
 engines).
 
-For an isolated header with a free engine, no default hops and
+Each engine holds up to two windows, the one it scans and the next. A window
+is given to an enabled engine that holds no window, in round-robin order among
+such engines. An engine that already holds one window gets a second only when
+no enabled engine is idle.
+
+For a header without default hops that finds an idle enabled engine, with
 ``m_axis_tready`` high, ``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles
-after the edge at which the header's last beat is accepted. Each default hop
-adds one cycle to its window's scan.
+after the edge at which the header's last beat is accepted, unless an earlier
+header's result is still waiting to leave. This holds for an isolated header,
+and for one that arrives while another engine is held up by a long chain of
+default hops. Each default hop adds one cycle to its window's scan.
 
 Register Port
 =============
@@ -258,17 +287,20 @@ event, wraps at 2^32, is cleared by a core reset and ignores writes.
 ======= =============== ==== ========== ==============================================
 Offset  Name            Type Reset      Contents
 ======= =============== ==== ========== ==============================================
-0x0000  ID              RO   0x52580108 31:16 0x5258, 15:8 version 1, 7:0 ``ENGINES``
-0x0004  CONTROL         RW   0          Bit k enables engine k, for k < ``ENGINES``
+0x0000  ID              RO   0x52580208 31:16 0x5258, 15:8 version 2, 7:0 ``ENGINES``
+0x0004  CONTROL         RW   0          Bit k enables engine k, for k < ``ENGINES``.
+                                        Bit 16: no-match set of offset-error results
 0x0008  STATUS          RO   0          Bit k: engine k drained. Bit 31: CORE_READY
 0x0010  HEADERS         RO   0          Headers whose last beat was accepted
 0x0014  RESULTS         RO   0          Results transferred on ``m_axis``
-0x0018  DROPPED_BEATS   RO   0          Beats after the fourth of a header
+0x0018  DROPPED_BEATS   RO   0          Beats after the fourth of a header, and
+                                        beats dropped while no header is open
 0x001C  OFFSET_ERRORS   RO   0          Headers with an offset above 80, counted at the last beat
 0x0020  CUT_CHAINS      RO   0          Results transferred with the cut-chain bit set
 ======= =============== ==== ========== ==============================================
 
-Bits of ``CONTROL`` and ``STATUS`` at ``ENGINES`` and above read as 0. A
+Bits of ``CONTROL`` from ``ENGINES`` to 15 and from 17 to 31, and bits of
+``STATUS`` from ``ENGINES`` to 30, read as 0 and ignore writes. A
 counter read returns the count before any event in the cycle in which the read
 is carried out.
 
@@ -278,12 +310,13 @@ is 0, it holds no window and no result of it is pending. After either reset the
 flags read as 0 until they have been synchronized again, at most eight hclk
 cycles after both resets have been released.
 
-``CORE_READY`` is cleared as soon as ``core_rst_n`` is asserted and by an hclk
-reset. It is set two to four hclk cycles after both domains are out of reset.
-While it is clear, every access to the counters or the tables ends with an
-ERROR response, including one that is waiting for the core domain when
-``core_rst_n`` is asserted. A counter or table access in the first hclk cycle
-after either reset therefore ends with ERROR.
+``CORE_READY`` is cleared within three hclk cycles after ``core_rst_n`` falls,
+and by an hclk reset. It is set two to four hclk cycles after both domains are
+out of reset. While it is clear, every access to the counters or the tables
+ends with an ERROR response. An access that is waiting for the core domain when
+``core_rst_n`` falls ends with ERROR, unless it was carried out before the core
+domain entered reset, in which case it may instead end with OKAY. A counter or
+table access in the first hclk cycle after either reset ends with ERROR.
 
 Tables
 ------
@@ -298,8 +331,9 @@ as its low word followed by its high word, with no other table write between.
 
 An action table entry holds 34 bits: bits 31:0 in the low word and bits 33:32
 in bits 1:0 of the high word. Bits 31:2 of the high word are ignored on a write
-and read as 0. Entries 0 to 495 are the actions of match IDs 0 to 495, and entry
-``496 + g`` is the no-match action of group ``g``.
+and read as 0. Entries 0 to 479 are the actions of match IDs 0 to 479. Entries
+``496 + g`` and ``480 + g`` are the no-match actions of group ``g`` in no-match
+sets 0 and 1.
 
 An engine table entry is laid out as in the state-entry table above. A
 committed write to root entry ``g`` (0 to 15) also writes its mirror, entry
@@ -319,43 +353,62 @@ action table.
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer, so the logic of its domain leaves reset on the second rising edge
-of its own clock after the reset input rises. Until that edge the domain
-behaves as while the reset is low, and no AHB-Lite transfer or header beat is
-accepted. The first cycle after a reset is the cycle that begins with that
-edge. At power-up both resets are asserted together. Each must be held low
-for at least four cycles of both clocks. Table contents are kept through either
-reset, and the tables hold no defined values after power-up until they are
-written.
+Both resets are active low and are asserted asynchronously. Each reset input
+passes through two flip-flops of every domain that it clears, so a domain
+enters reset on the second rising edge of its own clock after the input falls
+(the third where the fall meets an edge). The edge at which a domain enters
+reset is still a normal edge, and a transfer completed there is part of the
+traffic that the reset then clears.
+
+``core_rst_n`` is also released asynchronously. The core domain leaves reset on
+the second ``core_clk`` edge after the input rises (the third where the rise
+meets an edge). ``hrst_n`` is released synchronously to ``hclk``, as AHB-Lite
+requires of its reset, within the input delay given for the AHB-Lite port. The
+hclk domain leaves reset as soon as ``hrst_n`` rises, so the first ``hclk``
+edge after the rise is a normal edge, and an address phase sampled there is
+carried out. The first cycle after a reset is the cycle that ends with the
+first normal edge of its domain.
+
+At power-up both resets are asserted together. Each must be held low for at
+least four cycles of both clocks. Table contents are kept through either reset,
+and the tables hold no defined values after power-up until they are written.
 
 Core reset alone
 ----------------
 
-While ``core_rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
-They fall as soon as ``core_rst_n`` is asserted and rise no earlier than the
-first ``core_clk`` cycle after its release. Every header in flight, including
-one whose first beats were accepted, is dropped without a result, and the
-first beat accepted after the release starts a new header. The counters and
-the holding register are cleared. ``CONTROL`` keeps its value, so traffic
+While the core domain is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low. They fall right after the edge at which the domain enters reset, and rise
+no earlier than the first ``core_clk`` cycle after it leaves. Every header in
+flight, including one whose first beats were accepted, is dropped without a
+result. After the release no header is open, so beats are dropped until one
+arrives with the first-beat flag set, and that beat starts a new header. The
+counters and the holding register are cleared. ``CONTROL`` keeps its value, so traffic
 resumes without software. ``CORE_READY`` and the drained flags behave as given
 under Registers.
 
 Register port reset alone
 -------------------------
 
-While ``hrst_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is 0,
-``ahb_hrdata`` is 0 and no transfer is accepted. ``CONTROL`` is cleared, so
+While the hclk domain is in reset, from the second ``hclk`` edge after
+``hrst_n`` falls until ``hrst_n`` rises, ``ahb_hreadyout`` is high,
+``ahb_hresp`` is 0, ``ahb_hrdata`` is 0 and no transfer is accepted. A transfer
+whose address phase was sampled at an earlier edge runs as usual until the
+reset cuts it. ``CONTROL`` is cleared, so
 every engine is disabled. Windows already handed to an engine are scanned and
 their results leave in order, after which ``s_axis_tready`` stays low until an
 engine is enabled again. A window whose bytes have not all arrived waits, with
 ``s_axis_tready`` low, until an engine is enabled again, and its result then
-leaves in order. A core-domain access is passed to the core domain
-at the end of the first cycle of its data phase, when the write data is
-sampled, or later if the previous access is still finishing there. One that was passed before ``hrst_n`` is asserted completes in the
-core domain, a write landing in full, but its response is discarded. One whose
-first data-phase cycle is cut short by the reset has no effect. No new core-domain access starts until
-the core domain has finished the previous one.
+leaves in order.
+
+A core-domain access is passed to the core domain at the end of the first cycle
+of its data phase, when the write data is sampled, or later if the previous
+access is still finishing there. Its address and write data are held there
+until the core domain has finished it, and the reset does not clear them. One
+that was passed before the hclk domain enters reset completes in the core
+domain, a write landing in full, but its response is discarded. One whose first
+data-phase cycle is cut short by the reset has no effect. No new core-domain
+access starts until the core domain has finished the previous one, so an access
+made after the reset waits for one still finishing from before it.
 
 Concurrent Requests
 ===================
@@ -375,11 +428,17 @@ Counter read and an increment in   The read returns the count before the increme
 the same cycle
 Counter or table access while      ERROR
 ``CORE_READY`` is clear
-Table write waiting for the core   ERROR. The entry holds its old or its new value,
-domain when ``core_rst_n`` is      a root and its mirror alike, and must be written
-asserted                           again after the reset
+Table write waiting for the core   ERROR, or OKAY if the write was carried out
+domain when ``core_rst_n`` is      before the core domain entered reset. After
+asserted                           ERROR the entry holds its old or its new value,
+                                   a root and its mirror alike, and must be written
+                                   again after the reset
 Access in the first hclk cycle     Registers: normal. Counters and tables: ERROR
 after either reset
+Core-domain access after an hclk   It waits until the access passed before the
+reset, while one passed before     reset has finished in the core domain, and is
+the reset is still waiting there   then carried out. Both land, and only the
+                                   earlier one's response is discarded
 CONTROL write enabling engine k    An engine-table access to k that follows ends with
                                    ERROR, since ``CONTROL`` bit k is 1
 Two results ready in one cycle     They leave in arrival order
@@ -390,17 +449,23 @@ Rule Update
 
 The action table is shared by all engines, while engine tables are rewritten
 one engine at a time, so a new rule set must not change the meaning of a match
-ID that a running engine can still return. A new rule set is loaded as follows:
+ID or a no-match action that a running engine can still use. Match IDs are
+therefore split into halves (0 to 239 and 240 to 479), and there are two
+no-match sets. A new rule set is loaded as follows:
 
-1. The new set takes its match IDs from the half of 0 to 495 that the running
-   set does not use (0 to 247 or 248 to 495).
-2. Its actions are written into those action entries. Running engines never
-   return these IDs, so traffic is unaffected. The no-match entries 496 to 511
-   are shared and must stay unchanged, or be changed last.
+1. The new set takes its match IDs from the half that the running set does not
+   use, and the no-match set that the running set does not use.
+2. Its match actions and its 16 no-match actions are written into those action
+   entries. Running engines never return these IDs or read these no-match
+   entries, so traffic is unaffected.
 3. For each engine in turn: clear its bit in ``CONTROL``, poll ``STATUS`` until
-   its drained flag is 1, write all its entries, and set its bit again.
+   its drained flag is 1, write all its entries, with ``nomatch_set`` of every
+   root entry naming the new no-match set, and set its bit again. The write
+   that enables the last engine also sets ``CONTROL`` bit 16 to the new
+   no-match set.
 
 While the update runs, every result is computed wholly with the old rule set or
-wholly with the new one. A header whose result leaves before the first engine
-is disabled uses the old set, and one whose first beat is accepted after the
-last engine is enabled again uses the new set.
+wholly with the new one, its no-match action included. A header whose result
+leaves before the first engine is disabled uses the old set, and one whose
+first beat is accepted after the last engine is enabled again uses the new
+set.
