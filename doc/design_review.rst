@@ -18,7 +18,9 @@ breaks a corner case or a margin, and a minor one breaks a measurement.
 
 The findings, their fixes and the runs that cover them are listed below.
 DR-15 came from the first placed floorplan and changed the power grid, so it
-was worked through in the same way. Test
+was worked through in the same way. DR-16 to DR-21 came from a second check of
+the plan against the requirements after RTL freeze, and each was shown on the
+frozen design by the test named with it before the fix. Test
 names refer to the runs of the top-level testbench (``test=NAME``).
 
 .. list-table::
@@ -186,3 +188,73 @@ names refer to the runs of the top-level testbench (``test=NAME``).
        20.3%.
      - The placed and routed IR estimates (runs ir-02 and route-09), the
        sign-off check ``ir``, and the project's track-share check
+   * - DR-16
+     - A core reset falls after beats 0 and 1 of a four-beat header. The
+       parser is not reset and offers beat 2 once ``s_axis_tready`` rises, and
+       the block takes it as a first beat, with an undefined tag, group and
+       offset, so a result leaves for a header that was dropped.
+     - serious
+     - ``s_axis_tuser[23]`` flags the first beat of a header. A beat that
+       arrives while no header is open and lacks the flag is dropped and
+       counted in ``DROPPED_BEATS``.
+     - ``test=core_reset``, with a core reset in mid-header while the parser
+       goes on with the rest of the header
+   * - DR-17
+     - A group changes from a deny list to an allow list, which changes its
+       no-match action. With one no-match entry a group, engines still on the
+       old tables and engines already on the new ones see the same entry, so
+       for the whole rollover one of them gets the wrong action.
+     - serious
+     - Two no-match sets (entries 496 + g and 480 + g) with match IDs limited
+       to 0 to 479. Bit 56 of each root entry names the set, so it changes
+       with the engine's tables while the engine is drained, and travels with
+       the result. ``CONTROL`` bit 16 names the set of offset-error results.
+     - ``test=update``, which changes a group's no-match action as well as its
+       match IDs during the rollover
+   * - DR-18
+     - An action write waits in the core domain while the lookup reads on
+       every cycle. A short hclk reset clears the request, a new write raises
+       another, and the old access's acknowledge completes the new write with
+       OKAY although it never executed.
+     - serious
+     - Already met by the design: the request and its held address and data
+       are cleared by the core reset only, and a new request waits until the
+       old one has been acknowledged and released. The specification now
+       states the order.
+     - ``test=hclk_reset``, with an hclk reset while an action write waits
+       behind a burst of result lookups, and a second write after it
+   * - DR-19
+     - The fabric sends a CONTROL write in the first hclk cycle after
+       ``hrst_n`` rises. The two-flop release kept the slave in reset for that
+       cycle with ``ahb_hreadyout`` high, so the write ended with OKAY and was
+       lost, and the engines stayed disabled.
+     - serious
+     - ``hrst_n`` is released synchronously to ``hclk``, as AHB-Lite requires,
+       and is timed with the register port's budget. Its assertion enters the
+       hclk domain through two flip-flops, and its release takes effect at
+       once, so the first address phase after it is carried out.
+     - ``test=hclk_reset``, with a CONTROL write and a table access in the
+       first cycle after the release
+   * - DR-20
+     - Reset synchronizers with an asynchronous clear fed synchronous-reset
+       logic, the port gates and the SRAM controls. A reset falling near a
+       clock edge could reach some flops of a state machine or a table write
+       and not others, and the hclk core-ready flag could change inside the
+       setup window of the AHB state machine. Zero-delay simulation and static
+       timing both pass this.
+     - serious
+     - Each reset input passes through two ordinary flip-flops of every domain
+       that it clears before any logic uses it, so no flip-flop of the design
+       has an asynchronous set or reset, and ports change only at clock edges.
+     - ``make check-resets`` on the synthesized netlist, which fails on the
+       frozen design, and a check in every bench run that the ports change
+       only just after an edge of their clock
+   * - DR-21
+     - Header 0 takes about 60 default hops on engine 0. Headers 1 to 7 go to
+       engines 1 to 7, and header 8, at line rate, goes to engine 0 because
+       it is next in the rotation and has a credit, although engines 1 to 3
+       are idle. Its result takes about 82 cycles against 64.
+     - moderate
+     - The dispatcher picks round-robin among enabled engines that hold no
+       window, and gives an engine its second window only when none is idle.
+     - ``test=latency``, with the mixed-hop case at line rate

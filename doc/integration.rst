@@ -51,7 +51,7 @@ Registers" (Ports). Their placement is as follows.
 ============================= ===== ====== ======= ===================
 Interface                     Pins  Edge   Layer   Position
 ============================= ===== ====== ======= ===================
-Header input (``s_axis_*``)   314   north  M5      Centred on the edge
+Header input (``s_axis_*``)   315   north  M5      Centred on the edge
 Result output (``m_axis_*``)  66    south  M5      Centred on the edge
 Clocks and resets             4     west   M4
 AHB-Lite (``ahb_*``)          90    west   M4
@@ -108,9 +108,18 @@ arrival at the block's port registers, and the block's insertion delay is in
 its Liberty model for the chip's clock tree to balance. In scan shift both
 clocks run at 100 MHz.
 
-``core_rst_n`` and ``hrst_n`` may be asserted asynchronously and are released
-through synchronizers inside the block. Their minimum width and what each reset
-does alone are given in "Wroxham-RXC Ports and Registers" (Resets).
+``core_rst_n`` may be asserted and released asynchronously. ``hrst_n`` may be
+asserted asynchronously, but must be released just after a rising edge of
+``hclk`` and within the AHB-Lite input budget, as AHB-Lite requires of its
+reset, because the block's register port leaves reset as soon as it rises. Both
+enter the block through two flip-flops of each domain that they clear. Their
+minimum width and what each reset does alone are given in "Wroxham-RXC Ports and
+Registers" (Resets).
+
+The header parser must set ``s_axis_tuser[23]`` on the first beat of every
+header and clear it on the others. The block drops beats that arrive with no
+header open and without the flag, so it needs no reset of the parser to realign
+after a core reset of its own.
 
 Scan
 ====
@@ -131,4 +140,7 @@ The tables hold no defined values after power-up, and software must load every
 engine's table and the action table, and then enable the engines in
 ``CONTROL``, before traffic starts. A running rule set is replaced with the
 procedure in "Wroxham-RXC Ports and Registers" (Rule Update), which keeps every
-port classifying while its engines are rewritten one at a time.
+port classifying while its engines are rewritten one at a time. The rule
+compiler must therefore give each rule set match IDs from one half of 0 to 479
+and write the set's no-match actions into the no-match set that the running
+rules do not use.

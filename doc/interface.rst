@@ -52,8 +52,10 @@ scan_in              in    16     both      Scan chain inputs
 scan_out             out   16     both      Scan chain outputs
 ==================== ===== ====== ========= =========================================
 
-``scan_mode`` and ``scan_en`` must be 0 in normal operation. Leaving scan mode
-takes a reset of both domains.
+``scan_mode`` and ``scan_en`` must be 0 in normal operation. While ``scan_mode``
+is 1, each domain's reset follows its reset input directly, without the two
+flip-flops described under Resets, and the SRAM macros are neither read nor
+written. Leaving scan mode takes a reset of both domains.
 
 Header Input
 ============
@@ -369,9 +371,10 @@ edge after the rise is a normal edge, and an address phase sampled there is
 carried out. The first cycle after a reset is the cycle that ends with the
 first normal edge of its domain.
 
-At power-up both resets are asserted together. Each must be held low for at
-least four cycles of both clocks. Table contents are kept through either reset,
-and the tables hold no defined values after power-up until they are written.
+Every assertion of either reset must last at least four cycles of both clocks,
+so that the two flip-flops of every domain see it. At power-up both resets are
+asserted together. Table contents are kept through either reset, and the
+tables hold no defined values after power-up until they are written.
 
 Core reset alone
 ----------------
@@ -390,10 +393,11 @@ Register port reset alone
 -------------------------
 
 While the hclk domain is in reset, from the second ``hclk`` edge after
-``hrst_n`` falls until ``hrst_n`` rises, ``ahb_hreadyout`` is high,
-``ahb_hresp`` is 0, ``ahb_hrdata`` is 0 and no transfer is accepted. A transfer
-whose address phase was sampled at an earlier edge runs as usual until the
-reset cuts it. ``CONTROL`` is cleared, so
+``hrst_n`` falls until ``hrst_n`` rises, no transfer is accepted. From the next
+edge on (the third after the fall) ``ahb_hreadyout`` is high, ``ahb_hresp`` is
+0 and ``ahb_hrdata`` is 0, until a transfer after the release changes them. A
+transfer whose address phase was sampled at an earlier edge runs as usual until
+the reset cuts it. ``CONTROL`` is cleared, so
 every engine is disabled. Windows already handed to an engine are scanned and
 their results leave in order, after which ``s_axis_tready`` stays low until an
 engine is enabled again. A window whose bytes have not all arrived waits, with

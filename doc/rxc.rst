@@ -29,11 +29,13 @@ The units, in the order in which data passes through them, are listed below.
 Unit                      Function
 ========================= =======================================================
 Ingress                   Registered skid buffer on ``s_axis``, beat count,
-                          capture of the sideband and the header length
+                          first-beat check, capture of the sideband and the
+                          header length
 Window aligner            Two-beat buffer and a 64-byte to 16-byte byte rotator,
                           which emits the window as three 16-byte chunks
 Dispatcher                Two credits per engine, a count of free reorder slots,
-                          round-robin choice among enabled engines with a credit,
+                          round-robin choice among idle enabled engines, then
+                          among those with one credit,
                           chunk broadcast with engine select and slot number,
                           drained flags
 DFA engine (``ENGINES``)  Current and next window buffers with a valid bit per
@@ -56,16 +58,20 @@ Data flow
 ---------
 
 A header enters the ingress skid buffer, and its sideband and length are
-captured. The aligner rotates the window out of its two-beat buffer and emits
+captured. A beat that arrives with no header open and without the first-beat
+flag is dropped there, which realigns the block with the parser after a core
+reset. The aligner rotates the window out of its two-beat buffer and emits
 chunk 0, 1 and 2 as soon as the bytes of each are present. An offset above 80
 bypasses the engines and takes only a reorder slot. For any other header the
 dispatcher picks an engine, allocates the next reorder slot and broadcasts each
-chunk with the engine's select and the slot number. The broadcast is registered
+chunk with the engine's select and the slot number. It prefers an idle engine,
+so that a window never waits behind a long chain of default hops while another
+engine is free. The broadcast is registered
 at the dispatcher and again in each engine. The engine scans the window and
-writes its count, first match ID and status into its slot. The head slot
-retires when it is complete, the action lookup reads the action for its first
-match ID or for its group's no-match entry, and the result leaves through the
-output buffer.
+writes its count, first match ID, status and the no-match set from its root
+entry into its slot. The head slot retires when it is complete, the action
+lookup reads the action for its first match ID or for its group's no-match
+entry in that set, and the result leaves through the output buffer.
 
 State loop
 ----------
@@ -275,20 +281,36 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded with
 Resets
 ------
 
-``core_rst_n`` and ``hrst_n`` are each asserted asynchronously and released
-through a two-flop synchronizer in their own domain. The registers behind a
-synchronizer reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. Every clock gate is therefore held open while its domain is
-in reset, so that a gated engine sees the reset edge. ``s_axis_tready`` and
-``m_axis_tvalid`` are gated by the core synchronizer's output, which falls as
-soon as ``core_rst_n`` is asserted, so no beat is accepted and no result is
-offered while the core domain is in reset.
+Both resets are asserted asynchronously. The registers reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset, so a reset must reach
+them only at clock edges. Each reset input therefore passes through two
+ordinary flip-flops of every domain that it clears, at assertion as well as at
+release, and no flip-flop of the block has an asynchronous set or reset. A
+reset that falls near an edge then reaches a whole state machine, a table
+write or a port gate at one edge, never part of it.
+
+``core_rst_n`` is also released asynchronously, and the core domain leaves
+reset two edges after it rises. ``hrst_n`` is the AHB-Lite reset, which is
+released just after an hclk edge, so it is timed with the register port's input
+budget. The hclk domain's reset is the synchronizer's output ORed with
+``hrst_n``: assertion arrives through the two flops, and release takes effect
+at once, so the slave carries out an address phase in the first cycle after
+``hrst_n`` rises, as AHB-Lite masters expect.
+
+Every clock gate is held open while its domain is in reset, so that a gated
+engine sees the reset edge. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by
+a synchronized copy of the core reset, so they fall at the edge at which the
+core domain enters reset and no beat is accepted and no result is offered
+while it is in reset.
 
 ``CONTROL`` lives in the hclk domain. The counters, the dispatcher, the engines
 and the reorder buffer live in the core domain. The core-ready flag is an hclk
-register, cleared asynchronously by ``core_rst_n`` and set two hclk cycles
-after the core domain reports its release. What a reset of one domain alone
-does at the ports is specified in "Wroxham-RXC Ports and Registers" (Resets).
+register, cleared as soon as the hclk copy of ``core_rst_n`` falls and set two
+hclk cycles after it rises. The request to the core domain and its held address
+and data are cleared by that copy alone, never by the hclk reset, so an access
+passed before an hclk reset completes, and the next one waits for it. What a
+reset of one domain alone does at the ports is specified in "Wroxham-RXC Ports
+and Registers" (Resets).
 
 Clock-Domain Crossings
 ======================
@@ -334,20 +356,21 @@ path that a synchronizer or a qualifier already protects.
      - core to hclk
      - Two flops per bit
      - 2.5 ns
-   * - Core-ready
-     - core to hclk
-     - Two flops, cleared asynchronously by ``core_rst_n``
-     - 2.5 ns
    * - ``core_rst_n``
      - port to core
-     - Reset synchronizer
+     - Two flops, in the core and the port copies
      - 1.25 ns
-   * - ``hrst_n``
+   * - ``core_rst_n``
      - port to hclk
-     - Reset synchronizer
+     - Two flops (core-alive), which clear the request and the core-ready
+       flag
      - 2.5 ns
 
-The engine enables and the drained flags are synchronized bit by bit. This is
+``hrst_n`` is not a crossing. It is released synchronously to hclk and timed
+against it, and its two flops serve only its asynchronous assertion.
+
+The engine enables, the no-match set of offset-error results and the drained
+flags are synchronized bit by bit. This is
 safe because each bit belongs to one engine and no decision combines two bits
 of the same crossing. The bridge raises a new request only while the
 synchronized acknowledge is low, so a handshake cut short by an hclk reset
@@ -383,9 +406,9 @@ In ``scan_mode``, the following holds:
 
 - every engine's clock gate is opened by ``scan_en`` through its test enable
 - the reset synchronizers are bypassed, so each domain's reset comes from its
-  port, and their own flops, which have asynchronous resets, stay off the
-  chains
-- no chain ends on the first stage of a synchronizer
+  port, and their flops are ordinary scan flops on the chains
+- no chain ends on the first stage of a synchronizer, a reset synchronizer's
+  included
 - the SRAM wrappers hold chip enable and write enable low, so shifting never
   writes a table or reads an unknown address
 
@@ -490,7 +513,7 @@ Pins and layers
 
 The pins are placed as follows:
 
-- north edge, on M5: the header input (``s_axis_*``, 314 pins), centred over
+- north edge, on M5: the header input (``s_axis_*``, 315 pins), centred over
   the aligner
 - south edge, on M5: the result output (``m_axis_*``, 66 pins), centred over
   the action lookup
