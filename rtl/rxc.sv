@@ -15,7 +15,7 @@ module rxc #(
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
   input  logic         s_axis_tlast,
-  input  logic [22:0]  s_axis_tuser,
+  input  logic [23:0]  s_axis_tuser,
 
   output logic [63:0]  m_axis_tdata,
   output logic         m_axis_tvalid,
@@ -44,6 +44,7 @@ module rxc #(
   logic core_rst_sync_n;
   logic port_rst_sync_n;
   logic hclk_rst_sync_n;
+  logic hclk_rst_n;
 
   rxc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -53,9 +54,10 @@ module rxc #(
   );
 
   // Own copy for the s_axis_tready and m_axis_tvalid gates, placed by the
-  // ports, to keep them off the core reset tree. Either copy may release a
-  // cycle later than the other, which the ports cannot show, because their
-  // registers are held by the core reset until then.
+  // ports, to keep them off the core reset tree. The two copies may take an
+  // edge of core_rst_n a cycle apart, which the ports cannot show. At a
+  // release their registers are still held by the core reset, and what they
+  // take in around an assertion is cleared by it.
   rxc_reset_sync u_port_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
@@ -69,6 +71,11 @@ module rxc #(
     .scan_mode (scan_mode),
     .rst_n_out (hclk_rst_sync_n)
   );
+
+  // hrst_n is released synchronously to hclk and is timed as an AHB-Lite
+  // input, so the hclk domain leaves reset as soon as it rises. Assertion
+  // still takes the two stages.
+  assign hclk_rst_n = hclk_rst_sync_n | hrst_n;
 
   // ---------------------------------------------------------------------------
   // Scan
@@ -212,6 +219,7 @@ module rxc #(
   logic [ENGINES-1:0][8:0]  result_first;
   logic [ENGINES-1:0]       result_short;
   logic [ENGINES-1:0]       result_cut;
+  logic [ENGINES-1:0]       result_nomatch;
 
   logic                     table_valid;
   logic [ENGINES-1:0]       table_engine;
@@ -241,6 +249,7 @@ module rxc #(
       .result_first     (result_first[k]),
       .result_short     (result_short[k]),
       .result_cut       (result_cut[k]),
+      .result_nomatch   (result_nomatch[k]),
       .table_select     (table_valid & table_engine[k]),
       .table_write      (table_write),
       .table_address    (table_address),
@@ -259,6 +268,8 @@ module rxc #(
   logic [5:0]  head_count;
   logic [8:0]  head_first;
   logic [2:0]  head_status;
+  logic        head_nomatch;
+  logic        offset_nomatch;
 
   rxc_rob #(
     .ENGINES (ENGINES)
@@ -270,6 +281,7 @@ module rxc #(
     .alloc_group        (bc_group),
     .alloc_tag          (alloc_tag),
     .alloc_offset_error (alloc_offset_error),
+    .alloc_nomatch      (offset_nomatch),
     .result_valid       (result_valid),
     .result_grant       (result_grant),
     .result_slot        (result_slot),
@@ -277,13 +289,15 @@ module rxc #(
     .result_first       (result_first),
     .result_short       (result_short),
     .result_cut         (result_cut),
+    .result_nomatch     (result_nomatch),
     .head_valid         (head_valid),
     .head_retire        (retire),
     .head_tag           (head_tag),
     .head_group         (head_group),
     .head_count         (head_count),
     .head_first         (head_first),
-    .head_status        (head_status)
+    .head_status        (head_status),
+    .head_nomatch       (head_nomatch)
   );
 
   logic        action_request;
@@ -308,6 +322,7 @@ module rxc #(
     .head_count       (head_count),
     .head_first       (head_first),
     .head_status      (head_status),
+    .head_nomatch     (head_nomatch),
     .m_axis_tdata     (m_axis_tdata),
     .m_axis_tvalid    (m_axis_tvalid),
     .m_axis_tready    (m_axis_tready),
@@ -325,7 +340,7 @@ module rxc #(
   // ---------------------------------------------------------------------------
   // Register port
   // ---------------------------------------------------------------------------
-  logic [ENGINES-1:0] control;
+  logic [ENGINES:0]   control;
   logic               request;
   logic [15:2]        request_address;
   logic               request_write;
@@ -338,7 +353,8 @@ module rxc #(
     .ENGINES (ENGINES)
   ) u_ahb (
     .hclk               (hclk),
-    .rst_n              (hclk_rst_sync_n),
+    .rst_n              (hclk_rst_n),
+    .rst_sync_n         (hclk_rst_sync_n),
     .core_rst_n         (core_rst_n),
     .scan_mode          (scan_mode),
     .ahb_hsel           (ahb_hsel),
@@ -376,6 +392,7 @@ module rxc #(
     .ack_read_data      (ack_read_data),
     .control            (control),
     .engine_enable      (engine_enable),
+    .offset_nomatch     (offset_nomatch),
     .drained            (drained),
     .table_busy         (table_busy),
     .table_valid        (table_valid),

@@ -7,6 +7,7 @@ module rxc_ahb #(
 ) (
   input  logic               hclk,
   input  logic               rst_n,
+  input  logic               rst_sync_n,
   input  logic               core_rst_n,
   input  logic               scan_mode,
 
@@ -24,7 +25,7 @@ module rxc_ahb #(
   output logic [31:0]        ahb_hrdata,
   output logic               ahb_hresp,
 
-  output logic [ENGINES-1:0] control,
+  output logic [ENGINES:0]   control,
   input  logic [ENGINES-1:0] core_drained,
 
   output logic               request,
@@ -36,16 +37,18 @@ module rxc_ahb #(
   input  logic [31:0]        core_ack_read_data
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5258, 8'h01, 8'(ENGINES)};
+  localparam logic [31:0] ID_VALUE = {16'h5258, 8'h02, 8'(ENGINES)};
 
   // ---------------------------------------------------------------------------
   // Crossings from the core domain
   // ---------------------------------------------------------------------------
-  // Both flags are reset synchronizers, so either reset clears them at once.
-  // core_alive follows core_rst_n alone and clears a waiting request.
-  // core_ready follows two hclk edges later, and also waits for hrst_n.
+  // core_alive is core_rst_n seen in hclk, and clears a waiting request.
+  // core_ready rises two edges after core_alive and the hclk reset are both
+  // released, and falls in the same cycle as either. The fall takes the
+  // synchronizer output rst_sync_n, a flop, so that no request is raised at
+  // the edge that resets this domain.
   logic               core_alive;
-  logic               ready_reset_n;
+  logic [1:0]         ready_stage;
   logic               core_ready;
   logic               ack;
   logic [ENGINES-1:0] drained;
@@ -57,14 +60,15 @@ module rxc_ahb #(
     .rst_n_out (core_alive)
   );
 
-  assign ready_reset_n = core_alive & rst_n;
+  always_ff @(posedge hclk) begin
+    if (!rst_n || !core_alive) begin
+      ready_stage <= 2'b00;
+    end else begin
+      ready_stage <= {ready_stage[0], 1'b1};
+    end
+  end
 
-  rxc_reset_sync u_core_ready_sync (
-    .clk       (hclk),
-    .rst_n_in  (ready_reset_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_ready)
-  );
+  assign core_ready = ready_stage[1] & core_alive & rst_sync_n;
 
   rxc_sync #(
     .WIDTH (1)
@@ -96,7 +100,8 @@ module rxc_ahb #(
   logic               needs_core;
   logic               refuse;
   logic               control_pending;
-  logic [ENGINES-1:0] control_now;
+  logic [ENGINES:0]   control_write;
+  logic [ENGINES:0]   control_now;
   logic [15:0]        control_wide;
   logic [31:0]        register_value;
 
@@ -110,9 +115,12 @@ module rxc_ahb #(
   assign mirror_entry = ahb_haddr[11:7] == 5'b10000;
   assign needs_core   = is_counter | is_action | is_engine;
 
+  // Kept CONTROL bits: the engine enables, with bit 16 on top
+  assign control_write = {ahb_hwdata[16], ahb_hwdata[ENGINES-1:0]};
+
   // A CONTROL write still in its data phase counts for the next address phase
-  assign control_now  = control_pending ? ahb_hwdata[ENGINES-1:0] : control;
-  assign control_wide = 16'(control_now);
+  assign control_now  = control_pending ? control_write : control;
+  assign control_wide = 16'(control_now[ENGINES-1:0]);
 
   assign refuse = bad_size
                 | (needs_core & ~core_ready)
@@ -122,7 +130,7 @@ module rxc_ahb #(
   always_comb begin
     case (ahb_haddr[3:2])
       2'd0:    register_value = ID_VALUE;
-      2'd1:    register_value = 32'(control_now);
+      2'd1:    register_value = {15'd0, control_now[ENGINES], control_wide};
       2'd2:    register_value = {core_ready, 31'(drained & {ENGINES{core_ready}})};
       default: register_value = 32'd0;
     endcase
@@ -159,7 +167,7 @@ module rxc_ahb #(
     end else begin
       control_pending <= 1'b0;
       if (control_pending) begin
-        control <= ahb_hwdata[ENGINES-1:0];
+        control <= control_write;
       end
       case (state)
         READY: begin
@@ -218,8 +226,9 @@ module rxc_ahb #(
   // ---------------------------------------------------------------------------
   // Request to the core domain
   // ---------------------------------------------------------------------------
-  // The request is cleared by the core reset, not by hrst_n, so an access
-  // already in flight completes in the core domain after an hclk reset.
+  // The request is cleared by the core reset, not by the hclk reset, so an
+  // access already in flight completes in the core domain after an hclk
+  // reset. A new one waits until that handshake has closed on both sides.
   always_ff @(posedge hclk) begin
     if (!core_alive) begin
       request <= 1'b0;
@@ -241,8 +250,11 @@ module rxc_ahb #(
   // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
-  assign ahb_hreadyout = hreadyout_q | ~rst_n;
-  assign ahb_hresp     = hresp_q & rst_n;
-  assign ahb_hrdata    = hrdata_q & {32{rst_n}};
+  // Straight from registers, which take their reset values at the edge after
+  // the domain enters reset. Gating them with the reset would add a path from
+  // hrst_n to the outputs through both port budgets.
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp     = hresp_q;
+  assign ahb_hrdata    = hrdata_q;
 
 endmodule

@@ -16,8 +16,9 @@ module rxc_bridge #(
   output logic                     ack_error,
   output logic [31:0]              ack_read_data,
 
-  input  logic [ENGINES-1:0]       control,
+  input  logic [ENGINES:0]         control,
   output logic [ENGINES-1:0]       engine_enable,
+  output logic                     offset_nomatch,
   input  logic [ENGINES-1:0]       drained,
   output logic [ENGINES-1:0]       table_busy,
 
@@ -61,8 +62,17 @@ module rxc_bridge #(
     .WIDTH (ENGINES)
   ) u_enable_sync (
     .clk      (clk),
-    .data_in  (control),
+    .data_in  (control[ENGINES-1:0]),
     .data_out (engine_enable)
+  );
+
+  // No-match set of offset-error results, CONTROL bit 16
+  rxc_sync #(
+    .WIDTH (1)
+  ) u_nomatch_sync (
+    .clk      (clk),
+    .data_in  (control[ENGINES]),
+    .data_out (offset_nomatch)
   );
 
   // ---------------------------------------------------------------------------

@@ -42,6 +42,7 @@ module rxc_dispatch #(
   // ---------------------------------------------------------------------------
   logic [1:0]         credit [ENGINES];
   logic [ENGINES-1:0] available;
+  logic [ENGINES-1:0] idle;
   logic [5:0]         slots_used;
   logic [4:0]         tail;
   logic               slot_free;
@@ -50,6 +51,7 @@ module rxc_dispatch #(
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
       available[k] = engine_enable[k] & (credit[k] != 2'd0) & ~table_busy[k];
+      idle[k]      = engine_enable[k] & (credit[k] == 2'd2) & ~table_busy[k];
     end
   end
 
@@ -58,11 +60,16 @@ module rxc_dispatch #(
   // ---------------------------------------------------------------------------
   // Round-robin pick
   // ---------------------------------------------------------------------------
+  // Idle engines come first, then engines holding one window. Each set is
+  // searched from above the last pick and then from engine 0. The four
+  // searches run side by side and the first one that finds an engine wins,
+  // to keep the pick shallow.
   logic [ENGINES-1:0] last_pick;
   logic [ENGINES-1:0] above_last;
-  logic [ENGINES-1:0] candidates;
+  logic [ENGINES-1:0] search       [4];
+  logic [ENGINES-1:0] search_pick  [4];
+  logic [3:0]         search_found;
   logic [ENGINES-1:0] pick;
-  logic               found;
 
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
@@ -71,14 +78,28 @@ module rxc_dispatch #(
         above_last[k] = above_last[k] | last_pick[j];
       end
     end
-    candidates = ((available & above_last) != '0) ? (available & above_last) : available;
-    pick  = '0;
-    found = 1'b0;
-    for (int k = 0; k < ENGINES; k++) begin
-      if (candidates[k] && !found) begin
-        pick[k] = 1'b1;
-        found   = 1'b1;
+    search[0] = idle & above_last;
+    search[1] = idle;
+    search[2] = available & above_last;
+    search[3] = available;
+    for (int i = 0; i < 4; i++) begin
+      search_pick[i]  = '0;
+      search_found[i] = 1'b0;
+      for (int k = 0; k < ENGINES; k++) begin
+        if (search[i][k] && !search_found[i]) begin
+          search_pick[i][k] = 1'b1;
+          search_found[i]   = 1'b1;
+        end
       end
+    end
+    if (search_found[0]) begin
+      pick = search_pick[0];
+    end else if (search_found[1]) begin
+      pick = search_pick[1];
+    end else if (search_found[2]) begin
+      pick = search_pick[2];
+    end else begin
+      pick = search_pick[3];
     end
   end
 

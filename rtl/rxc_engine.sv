@@ -24,6 +24,7 @@ module rxc_engine (
   output logic [8:0]   result_first,
   output logic         result_short,
   output logic         result_cut,
+  output logic         result_nomatch,
 
   input  logic         table_select,
   input  logic         table_write,
@@ -237,6 +238,8 @@ module rxc_engine (
   logic        cut_event;
   logic [3:0]  start_group;
   logic [3:0]  handover_group;
+  logic        root_read;
+  logic        scan_nomatch;
 
   assign entry        = current_state[8] ? bank_read[1][45:0] : bank_read[0][45:0];
   assign label0_match = (entry[35:34] != 2'd0) & (head_byte == entry[7:0]);
@@ -270,7 +273,9 @@ module rxc_engine (
       active      <= 1'b0;
       hops        <= 2'd0;
       scan_buffer <= 1'b0;
+      root_read   <= 1'b0;
     end else begin
+      root_read <= start | handover;
       if (start) begin
         active        <= 1'b1;
         current_state <= {5'd0, start_group};
@@ -286,6 +291,13 @@ module rxc_engine (
           hops          <= consumed ? 2'd0 : hops + 2'd1;
         end
       end
+    end
+  end
+
+  // The root entry is at the bank output in the first cycle of each scan
+  always_ff @(posedge gated_clk) begin
+    if (root_read) begin
+      scan_nomatch <= current_state[8] ? bank_read[1][56] : bank_read[0][56];
     end
   end
 
@@ -421,11 +433,12 @@ module rxc_engine (
 
   always_ff @(posedge gated_clk) begin
     if (final_pending) begin
-      result_slot  <= window_slot[~scan_buffer];
-      result_short <= window_short[~scan_buffer];
-      result_count <= count_now;
-      result_first <= first_now;
-      result_cut   <= cut_seen;
+      result_slot    <= window_slot[~scan_buffer];
+      result_short   <= window_short[~scan_buffer];
+      result_count   <= count_now;
+      result_first   <= first_now;
+      result_cut     <= cut_seen;
+      result_nomatch <= scan_nomatch;
     end
   end
 

@@ -13,7 +13,7 @@ module rxc_ingress (
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
   input  logic         s_axis_tlast,
-  input  logic [22:0]  s_axis_tuser,
+  input  logic [23:0]  s_axis_tuser,
 
   output logic         beat_valid,
   input  logic         beat_ready,
@@ -34,8 +34,10 @@ module rxc_ingress (
   // ---------------------------------------------------------------------------
   // Header tracking at the port
   // ---------------------------------------------------------------------------
+  // A beat outside a header without the first-beat flag passes on as dropped
   logic       accept;
   logic       in_header;
+  logic       header_beat;
   logic [2:0] beat_count;
   logic       header_offset_error;
   logic       first_now;
@@ -45,8 +47,9 @@ module rxc_ingress (
 
   assign s_axis_tready    = ready_q & port_rst_n;
   assign accept           = s_axis_tvalid & ready_q;
-  assign first_now        = ~in_header;
-  assign dropped_now      = beat_count[2];
+  assign header_beat      = in_header | s_axis_tuser[23];
+  assign first_now        = ~in_header & s_axis_tuser[23];
+  assign dropped_now      = beat_count[2] | ~header_beat;
   assign offset_error_now = first_now ? (s_axis_tuser[22:16] > 7'd80) : header_offset_error;
 
   always_ff @(posedge clk) begin
@@ -55,11 +58,11 @@ module rxc_ingress (
       beat_count          <= 3'd0;
       header_offset_error <= 1'b0;
     end else if (accept) begin
-      in_header           <= ~s_axis_tlast;
+      in_header           <= header_beat & ~s_axis_tlast;
       header_offset_error <= offset_error_now;
       if (s_axis_tlast) begin
         beat_count <= 3'd0;
-      end else if (!beat_count[2]) begin
+      end else if (header_beat && !beat_count[2]) begin
         beat_count <= beat_count + 3'd1;
       end
     end
@@ -74,9 +77,9 @@ module rxc_ingress (
       event_dropped      <= 1'b0;
       event_offset_error <= 1'b0;
     end else begin
-      event_header       <= accept & s_axis_tlast;
+      event_header       <= accept & s_axis_tlast & header_beat;
       event_dropped      <= accept & dropped_now;
-      event_offset_error <= accept & s_axis_tlast & offset_error_now;
+      event_offset_error <= accept & s_axis_tlast & header_beat & offset_error_now;
     end
   end
 
@@ -95,7 +98,7 @@ module rxc_ingress (
   logic                 main_valid_next;
   logic                 skid_valid_next;
 
-  assign in_word = {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser, first_now, dropped_now};
+  assign in_word = {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser[22:0], first_now, dropped_now};
   assign pop     = main_valid & beat_ready;
 
   always_comb begin

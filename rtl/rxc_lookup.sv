@@ -15,6 +15,7 @@ module rxc_lookup (
   input  logic [5:0]  head_count,
   input  logic [8:0]  head_first,
   input  logic [2:0]  head_status,
+  input  logic        head_nomatch,
 
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
@@ -47,7 +48,8 @@ module rxc_lookup (
 
   assign issue        = head_valid & ~buffer_full & ~(buffer_valid & in_flight);
   assign head_retire  = issue;
-  assign read_address = (head_count != 6'd0) ? head_first : {5'b11111, head_group};
+  // No-match actions: 496 + group in set 0, 480 + group in set 1
+  assign read_address = (head_count != 6'd0) ? head_first : {4'b1111, ~head_nomatch, head_group};
 
   // Table accesses take the cycles that the result path leaves free
   assign table_grant    = table_request & ~issue;

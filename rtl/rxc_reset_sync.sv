@@ -1,5 +1,5 @@
 // ==============================================================================
-// rxc_reset_sync.sv : asynchronous-assert, synchronous-release reset
+// rxc_reset_sync.sv : two-flop reset synchronizer with scan bypass
 // ==============================================================================
 
 module rxc_reset_sync (
@@ -12,19 +12,16 @@ module rxc_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges of the reset pass through the two stages, so the output
+  // changes only at clock edges and every flop behind it sees it together.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
-  // Scan bypass keeps these asynchronous flops off the chains. It is built
-  // from kit cells because a synthesized mux gains the consensus term
-  // (rst_n_in AND stage2), which scan_mode = 0 does not cut.
+  // Scan bypass hands the tester the raw reset. It is built from kit cells
+  // because a synthesized mux gains the consensus term (rst_n_in AND stage2),
+  // which scan_mode = 0 does not cut.
   logic scan_mode_n;
 
   INVx1_ASAP7_75t_L u_mode_invert (

@@ -13,6 +13,7 @@ module rxc_rob #(
   input  logic [3:0]              alloc_group,
   input  logic [11:0]             alloc_tag,
   input  logic                    alloc_offset_error,
+  input  logic                    alloc_nomatch,
 
   input  logic [ENGINES-1:0]      result_valid,
   output logic [ENGINES-1:0]      result_grant,
@@ -21,6 +22,7 @@ module rxc_rob #(
   input  logic [ENGINES-1:0][8:0] result_first,
   input  logic [ENGINES-1:0]      result_short,
   input  logic [ENGINES-1:0]      result_cut,
+  input  logic [ENGINES-1:0]      result_nomatch,
 
   output logic                    head_valid,
   input  logic                    head_retire,
@@ -28,7 +30,8 @@ module rxc_rob #(
   output logic [3:0]              head_group,
   output logic [5:0]              head_count,
   output logic [8:0]              head_first,
-  output logic [2:0]              head_status
+  output logic [2:0]              head_status,
+  output logic                    head_nomatch
 );
 
   // ---------------------------------------------------------------------------
@@ -43,11 +46,13 @@ module rxc_rob #(
   logic [8:0] bus_first;
   logic       bus_short;
   logic       bus_cut;
+  logic       bus_nomatch;
   logic [4:0] pick_slot;
   logic [5:0] pick_count;
   logic [8:0] pick_first;
   logic       pick_short;
   logic       pick_cut;
+  logic       pick_nomatch;
 
   always_comb begin
     taken        = 1'b0;
@@ -57,6 +62,7 @@ module rxc_rob #(
     pick_first   = 9'd0;
     pick_short   = 1'b0;
     pick_cut     = 1'b0;
+    pick_nomatch = 1'b0;
     for (int k = 0; k < ENGINES; k++) begin
       if (result_valid[k] && !taken) begin
         taken           = 1'b1;
@@ -66,6 +72,7 @@ module rxc_rob #(
         pick_first      = result_first[k];
         pick_short      = result_short[k];
         pick_cut        = result_cut[k];
+        pick_nomatch    = result_nomatch[k];
       end
     end
   end
@@ -80,11 +87,12 @@ module rxc_rob #(
 
   always_ff @(posedge clk) begin
     if (taken) begin
-      bus_slot  <= pick_slot;
-      bus_count <= pick_count;
-      bus_first <= pick_first;
-      bus_short <= pick_short;
-      bus_cut   <= pick_cut;
+      bus_slot    <= pick_slot;
+      bus_count   <= pick_count;
+      bus_first   <= pick_first;
+      bus_short   <= pick_short;
+      bus_cut     <= pick_cut;
+      bus_nomatch <= pick_nomatch;
     end
   end
 
@@ -94,11 +102,12 @@ module rxc_rob #(
   // The head is one-hot, so that the head lookup is a single AND-OR level
   // and the pointer advances by a rotate.
   logic [31:0] slot_done;
-  logic [11:0] slot_tag    [32];
-  logic [3:0]  slot_group  [32];
-  logic [5:0]  slot_count  [32];
-  logic [8:0]  slot_first  [32];
-  logic [2:0]  slot_status [32];
+  logic [11:0] slot_tag     [32];
+  logic [3:0]  slot_group   [32];
+  logic [5:0]  slot_count   [32];
+  logic [8:0]  slot_first   [32];
+  logic [2:0]  slot_status  [32];
+  logic        slot_nomatch [32];
   logic [31:0] head_onehot;
 
   always_ff @(posedge clk) begin
@@ -123,16 +132,18 @@ module rxc_rob #(
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
-      slot_tag[alloc_slot]    <= alloc_tag;
-      slot_group[alloc_slot]  <= alloc_group;
-      slot_count[alloc_slot]  <= 6'd0;
-      slot_first[alloc_slot]  <= 9'd0;
-      slot_status[alloc_slot] <= {alloc_offset_error, 2'b00};
+      slot_tag[alloc_slot]     <= alloc_tag;
+      slot_group[alloc_slot]   <= alloc_group;
+      slot_count[alloc_slot]   <= 6'd0;
+      slot_first[alloc_slot]   <= 9'd0;
+      slot_status[alloc_slot]  <= {alloc_offset_error, 2'b00};
+      slot_nomatch[alloc_slot] <= alloc_nomatch;
     end
     if (bus_valid) begin
-      slot_count[bus_slot]  <= bus_count;
-      slot_first[bus_slot]  <= bus_first;
-      slot_status[bus_slot] <= {1'b0, bus_short, bus_cut};
+      slot_count[bus_slot]   <= bus_count;
+      slot_first[bus_slot]   <= bus_first;
+      slot_status[bus_slot]  <= {1'b0, bus_short, bus_cut};
+      slot_nomatch[bus_slot] <= bus_nomatch;
     end
   end
 
@@ -140,19 +151,21 @@ module rxc_rob #(
   // Head
   // ---------------------------------------------------------------------------
   always_comb begin
-    head_valid  = 1'b0;
-    head_tag    = 12'd0;
-    head_group  = 4'd0;
-    head_count  = 6'd0;
-    head_first  = 9'd0;
-    head_status = 3'd0;
+    head_valid   = 1'b0;
+    head_tag     = 12'd0;
+    head_group   = 4'd0;
+    head_count   = 6'd0;
+    head_first   = 9'd0;
+    head_status  = 3'd0;
+    head_nomatch = 1'b0;
     for (int s = 0; s < 32; s++) begin
-      head_valid  = head_valid | (slot_done[s] & head_onehot[s]);
-      head_tag    = head_tag | (slot_tag[s] & {12{head_onehot[s]}});
-      head_group  = head_group | (slot_group[s] & {4{head_onehot[s]}});
-      head_count  = head_count | (slot_count[s] & {6{head_onehot[s]}});
-      head_first  = head_first | (slot_first[s] & {9{head_onehot[s]}});
-      head_status = head_status | (slot_status[s] & {3{head_onehot[s]}});
+      head_valid   = head_valid | (slot_done[s] & head_onehot[s]);
+      head_tag     = head_tag | (slot_tag[s] & {12{head_onehot[s]}});
+      head_group   = head_group | (slot_group[s] & {4{head_onehot[s]}});
+      head_count   = head_count | (slot_count[s] & {6{head_onehot[s]}});
+      head_first   = head_first | (slot_first[s] & {9{head_onehot[s]}});
+      head_status  = head_status | (slot_status[s] & {3{head_onehot[s]}});
+      head_nomatch = head_nomatch | (slot_nomatch[s] & head_onehot[s]);
     end
   end
 
