@@ -45,14 +45,14 @@ flow_source $platform/setRC.tcl
 # Cell choice
 # ------------------------------------------------------------------------------
 # Every flop must have a scan twin for the swap after the floorplan, so the
-# Q-output flops and the latches are barred. The asynchronous-reset flop stays
-# for the reset synchronizers, which are kept off the chains.
+# Q-output flops, the asynchronous-reset flop and the latches are barred.
 set_dont_use {
     *x1p*_ASAP7*
     *xp*_ASAP7*
     SDF*
     DFFHQx4_ASAP7_75t_*
     DFFLQx4_ASAP7_75t_*
+    DFFASRHQNx1_ASAP7_75t_*
     DHLx*_ASAP7_75t_*
     DLLx*_ASAP7_75t_*
 }
