@@ -129,8 +129,9 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_STAMP) $(PLACED_NETLIST) $(SYNTH_NETLIST)
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
-CI_STEPS        := bench synth reset-x reset-x-fails place check-floorplan \
-                   check-floorplan-fails scan-shift scan-shift-fails equiv early
+CI_STEPS        := bench synth check-resets check-resets-fails reset-x reset-x-fails \
+                   place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
+                   equiv early
 
 .PHONY: ci ci-bench
 ci-bench:
@@ -172,6 +173,7 @@ help:
 	@echo "  views            hand-off views: GDS, LEF, Liberty and SPEF by corner, netlist, SDC"
 	@echo "  check-vt         SLVT share of the final database"
 	@echo "  check-clocks     clock skew and insertion delay at SS and FF"
+	@echo "  check-resets     no flip-flop with an asynchronous set or reset"
 	@echo "  reset-x          four-state reset check of the netlist and the RTL"
 	@echo "  scan-shift       shift through every scan chain of the placed netlist"
 	@echo "  signoff          rebuild to GDS, then sign-off and the project's own checks"
@@ -198,6 +200,24 @@ $(CHECK_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS)
 	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models under $(KIT_DIR)/verilog/stdcell"; exit 1; }
 	mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(if $(filter slvt,$*),SL,L)/g' $(KIT_CELL_MODELS) > $@
+
+# ------------------------------------------------------------------------------
+# Synchronous resets
+# ------------------------------------------------------------------------------
+# Every register resets synchronously, so the synthesized netlist holds no
+# flip-flop with an asynchronous set or reset. The bad case holds one.
+RESET_FLOPS_BAD := tests/cases/async_reset_flop.v
+
+.PHONY: check-resets check-resets-fails
+check-resets:
+	@test -f $(SYNTH_NETLIST) || { echo "check-resets: no netlist $(SYNTH_NETLIST) (make synth)"; exit 1; }
+	python3 tests/reset_flops/async_flops.py $(SYNTH_NETLIST)
+
+check-resets-fails:
+	@if python3 tests/reset_flops/async_flops.py $(RESET_FLOPS_BAD); then \
+		echo "check-resets-fails: the check passed on $(RESET_FLOPS_BAD)"; exit 1; \
+	fi
+	@echo "check-resets-fails: pass, the check fails on $(RESET_FLOPS_BAD)"
 
 # ------------------------------------------------------------------------------
 # Four-state reset check

@@ -149,40 +149,36 @@ set_input_delay {*}$hclk_outside -min 0            [get_ports scan_mode]
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# Both resets are asserted asynchronously and take no input delay. Their
-# paths are bounded to one period of the capturing clock with no removal
-# check, since release is resolved by the synchronizers' second stage.
 if {!$rxc_shift} {
-  # core_rst_n clears the core reset synchronizer at once, and the core_clk
-  # domain sees its release two edges later at the second stage
+  # core_rst_n is asynchronous at both edges and enters each domain through
+  # two ordinary flops, so its paths are bounded to one period of the
+  # capturing clock
   set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.stage*]
-  # No removal check on the core reset synchronizer, whose second stage resolves release
+  # No hold check into the core reset synchronizer, an asynchronous input
   set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_core_reset_sync.stage*]
 
-  # core_rst_n clears the port copy of the core reset synchronizer at once,
-  # which gates s_axis_tready and m_axis_tvalid
+  # Port copy of the core reset synchronizer, which gates s_axis_tready and m_axis_tvalid
   set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_cells u_port_reset_sync.stage*]
-  # No removal check on the port reset synchronizer, whose second stage resolves release
+  # No hold check into the port reset synchronizer, an asynchronous input
   set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_port_reset_sync.stage*]
 
-  # hrst_n clears the hclk reset synchronizer at once, and the hclk domain
-  # sees its release two edges later at the second stage
-  set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hrst_n] -to [get_cells u_hclk_reset_sync.stage*]
-  # No removal check on the hclk reset synchronizer, whose second stage resolves release
-  set_false_path -hold -from [get_ports hrst_n] -to [get_cells u_hclk_reset_sync.stage*]
-
-  # core_rst_n clears the hclk-side copy that cancels a waiting request and
-  # the core-ready flag at once, and its release reaches hclk through two
-  # stages
+  # hclk copy of core_rst_n, which cancels a waiting request and clears the core-ready flag
   set_max_delay -ignore_clock_latency $hclk_period -from [get_ports core_rst_n] -to [get_cells u_ahb.u_core_alive_sync.stage*]
-  # No removal check on the core-alive synchronizer, whose second stage resolves release
+  # No hold check into the core-alive synchronizer, an asynchronous input
   set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_ahb.u_core_alive_sync.stage*]
+
+  # hrst_n is the AHB-Lite reset. It is released just after an hclk edge, so
+  # it takes the register port's budget and the hclk domain leaves reset at
+  # once. Its assertion reaches the domain through the two flops of the hclk
+  # reset synchronizer.
+  set_input_delay {*}$hclk_outside -max $ahb_budget [get_ports hrst_n]
+  set_input_delay {*}$hclk_outside -min 0           [get_ports hrst_n]
 } else {
   # In shift scan_mode bypasses the synchronizers, so each raw reset drives
   # its whole domain. The tester changes a reset only between clock pulses,
   # and both clocks run at 10 ns.
   set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n hrst_n}]
-  # No hold or removal check on the bypassed resets, which change only between clock pulses
+  # No hold check on the bypassed resets, which change only between clock pulses
   set_false_path -hold -from [get_ports {core_rst_n hrst_n}]
 }
 
@@ -222,6 +218,12 @@ set_false_path -hold -from [get_cells {u_bridge.ack_error* u_bridge.ack_read_dat
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_cells u_bridge.u_enable_sync.stage1*]
 # No hold check into the engine enable synchronizers
 set_false_path -hold -from [get_clocks hclk] -to [get_cells u_bridge.u_enable_sync.stage1*]
+
+# CONTROL bit 16, the no-match set of offset-error results, is synchronized
+# on its own and read only when an offset-error header is allocated
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_cells u_bridge.u_nomatch_sync.stage1*]
+# No hold check into the no-match set synchronizer
+set_false_path -hold -from [get_clocks hclk] -to [get_cells u_bridge.u_nomatch_sync.stage1*]
 
 # Each engine's drained flag is synchronized on its own and reaches only the
 # STATUS register

@@ -143,7 +143,8 @@ signoff-run:
 # would judge stale files. Checks all run, and any failure fails the target.
 SIGNOFF_BUILD  = platform synth gds views
 SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds check-gds-fails \
-                 reset-x reset-x-fails scan-shift scan-shift-fails ir-estimate ir-estimate-cts \
+                 check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails \
+                 ir-estimate ir-estimate-cts \
                  ir-estimate-spec ir-estimate-spec-fails check-vt check-vt-fails \
                  check-clocks check-clocks-fails
 

@@ -73,12 +73,16 @@ foreach inst [$block getInsts] {
   dict set clock_of [$inst getName] $root
 }
 
-# A synchronizer's first stage takes D from a flop of the other clock. It must
-# not end a chain, or the last shift edge samples a crossing.
+# A synchronizer's first stage takes D from a flop of the other clock, or
+# from a reset port. It must not end a chain, or the last shift edge samples
+# a crossing.
 proc rxc_first_stage {inst clock_of} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
     lassign [rxc_driver $net] kind object
+    if {$kind eq "port"} {
+      return [expr {$object in {core_rst_n hrst_n}}]
+    }
     if {$kind ne "inst"} {
       return 0
     }

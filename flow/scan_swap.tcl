@@ -7,8 +7,8 @@ set db    [ord::get_db]
 
 # ---- twins -------------------------------------------------------------------
 # DFFHQN and DFFLQN have scan twins with the same QN output. A flop with Q
-# gets the twin and an inverter behind it. Flops with an asynchronous reset
-# (the reset synchronizers) have no twin and stay off the chains.
+# gets the twin and an inverter behind it. Any other flop has no twin and is
+# listed as left off the chains.
 set swapped  0
 set inverted 0
 set skipped  {}

@@ -58,6 +58,15 @@ modes      = ["func"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
+# hrst_n is the AHB-Lite reset, released just after an hclk edge, so it takes
+# the register port's budget in func.
+[[timing.port]]
+name     = ["hrst_n"]
+modes    = ["func"]
+input_ns = [0.0, 1.10]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 5.0
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
@@ -84,7 +93,7 @@ reason = "Error flag and read data are written before the acknowledge rises and 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.control"]
-reason = "Each CONTROL bit enables one engine and is synchronized on its own, so bits written together may take effect a core_clk cycle apart"
+reason = "Each CONTROL bit, an engine enable or the no-match set of offset-error results, is synchronized on its own, so bits written together may take effect a core_clk cycle apart"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,9 +102,9 @@ reason = "Each engine's drained flag is synchronized on its own and is read by s
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "hrst_n"]
+from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "Each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears, the core-ready flag included"
+reason = "core_rst_n is asynchronous at both edges and reaches each domain that it clears through two ordinary flip-flops, the hclk core-alive flag included"
 
 [[crossing]]
 scheme = "other"
@@ -111,6 +120,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops replace the flops after the floorplan and are stitched into 16 chains after global placement, while the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+# 420 x 93.333 um, the 12 um strap multiple nearest 52% at 4.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 39200.0
 
 # ------------------------------------------------------------------------------
 # Structure

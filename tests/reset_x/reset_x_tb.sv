@@ -8,8 +8,9 @@ module reset_x_tb;
 
   localparam real       CORE_PERIOD   = 1.25;
   localparam real       HCLK_PERIOD   = 2.5;
-  localparam int        RELEASE_EDGES = 2;
-  localparam bit [31:0] ID_VALUE      = 32'h5258_0108;
+  localparam int        CORE_RELEASE  = 2;
+  localparam int        HCLK_RELEASE  = 1;
+  localparam bit [31:0] ID_VALUE      = 32'h5258_0208;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -25,7 +26,7 @@ module reset_x_tb;
   logic         s_axis_tvalid = 1'b0;
   wire          s_axis_tready;
   logic         s_axis_tlast  = 1'bx;
-  logic [22:0]  s_axis_tuser  = 'x;
+  logic [23:0]  s_axis_tuser  = 'x;
   wire  [63:0]  m_axis_tdata;
   wire          m_axis_tvalid;
   logic         m_axis_tready = 1'b0;
@@ -94,8 +95,9 @@ module reset_x_tb;
   // ---------------------------------------------------------------------------
   // Unknown checks
   // ---------------------------------------------------------------------------
-  // Each domain is checked from the first cycle after its reset ends, that
-  // is from its second rising edge after the reset input rises.
+  // Each domain is checked from the first cycle after its reset ends: the
+  // core domain from its second rising edge after core_rst_n rises, and the
+  // hclk domain from its first edge after hrst_n rises.
   int  failures     = 0;
   int  core_checked = 0;
   int  hclk_checked = 0;
@@ -115,7 +117,7 @@ module reset_x_tb;
       core_edge = 0;
     end else if (core_clk) begin
       core_edge++;
-      if (core_edge >= RELEASE_EDGES)
+      if (core_edge >= CORE_RELEASE)
         core_watch = 1'b1;
     end
     if (core_watch) begin
@@ -134,7 +136,7 @@ module reset_x_tb;
       hclk_edge = 0;
     end else if (hclk) begin
       hclk_edge++;
-      if (hclk_edge >= RELEASE_EDGES)
+      if (hclk_edge >= HCLK_RELEASE)
         hclk_watch = 1'b1;
     end
     if (hclk_watch) begin
@@ -192,7 +194,10 @@ module reset_x_tb;
     hrst_n     = 1'b0;
     #(8 * HCLK_PERIOD);
     core_rst_n = 1'b1;
-    #(1.7);
+
+    // hrst_n is released just after an hclk edge, as AHB-Lite requires
+    @(posedge hclk);
+    #0.1;
     hrst_n = 1'b1;
     repeat (20)
       @(posedge core_clk);
@@ -215,6 +220,8 @@ module reset_x_tb;
     hrst_n     = 1'b0;
     hclk_watch = 1'b0;
     #(6 * HCLK_PERIOD);
+    @(posedge hclk);
+    #0.1;
     hrst_n = 1'b1;
     repeat (8)
       @(posedge hclk);

@@ -24,7 +24,7 @@ module scan_shift_tb;
   logic         s_axis_tvalid = 1'bx;
   wire          s_axis_tready;
   logic         s_axis_tlast  = 1'bx;
-  logic [22:0]  s_axis_tuser  = 'x;
+  logic [23:0]  s_axis_tuser  = 'x;
   wire  [63:0]  m_axis_tdata;
   wire          m_axis_tvalid;
   logic         m_axis_tready = 1'bx;
