@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",

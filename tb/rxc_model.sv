@@ -10,7 +10,10 @@ package rxc_model_pkg;
   localparam int WINDOW       = 48;
   localparam int HEADER_BYTES = 128;
   localparam int MAX_OFFSET   = 80;
+  localparam int MATCH_IDS    = 480;
+  localparam int HALF_IDS     = 240;
   localparam int NO_MATCH     = 496;
+  localparam int NO_MATCH_ALT = 480;
   localparam int MIRROR       = 256;
 
   typedef bit [7:0] header_t [HEADER_BYTES];
@@ -52,6 +55,20 @@ package rxc_model_pkg;
 
   function automatic bit [8:0] entry_match_id(bit [63:0] entry);
     return entry[55:47];
+  endfunction
+
+  function automatic bit entry_nomatch_set(bit [63:0] entry);
+    return entry[56];
+  endfunction
+
+  function automatic bit [63:0] with_nomatch_set(bit [63:0] entry, bit set);
+    entry[56] = set;
+    return entry;
+  endfunction
+
+  // Action entry of a group's no-match action in set 0 or set 1
+  function automatic int nomatch_entry(int group, bit set);
+    return (set ? NO_MATCH_ALT : NO_MATCH) + group;
   endfunction
 
   function automatic bit [63:0] make_entry(bit [7:0] label0, bit [8:0] next0, bit [7:0] label1, bit [8:0] next1,
@@ -111,17 +128,18 @@ package rxc_model_pkg;
 
     // Scan one window from the root of its group.
     function automatic void scan(bit [7:0] window [WINDOW], int group, output int hits, output int first,
-                                 output bit cut_chain);
+                                 output bit cut_chain, output int default_hops);
       int state;
       int hops;
       bit [63:0] entry;
       bit consumed;
       int next;
 
-      state     = group;
-      hits      = 0;
-      first     = 0;
-      cut_chain = 0;
+      state        = group;
+      hits         = 0;
+      first        = 0;
+      cut_chain    = 0;
+      default_hops = 0;
 
       for (int i = 0; i < WINDOW; i++) begin
         hops     = 0;
@@ -140,6 +158,7 @@ package rxc_model_pkg;
           end else if (hops < 2) begin
             state = entry_default(entry);
             hops++;
+            default_hops++;
           end else begin
             next      = entry_default(entry);
             consumed  = 1;
@@ -156,7 +175,25 @@ package rxc_model_pkg;
       end
     endfunction
 
-    function automatic bit [63:0] classify(header_t header, int length, bit [22:0] sideband);
+    // Default hops that a header's window takes, for tests that need a given scan time
+    function automatic int hop_count(header_t header, int length, bit [23:0] sideband);
+      bit [7:0] window [WINDOW];
+      int offset;
+      int hits;
+      int first;
+      bit cut_chain;
+      int default_hops;
+
+      offset = sideband[22:16];
+      for (int i = 0; i < WINDOW; i++)
+        window[i] = (offset + i < length) ? header[offset + i] : 8'h00;
+      scan(window, sideband[15:12], hits, first, cut_chain, default_hops);
+      return default_hops;
+    endfunction
+
+    // offset_set is CONTROL bit 16, the no-match set of offset-error results.
+    // A scanned header takes its set from its group's root entry.
+    function automatic bit [63:0] classify(header_t header, int length, bit [23:0] sideband, bit offset_set);
       bit [11:0] tag;
       int group;
       int offset;
@@ -164,6 +201,7 @@ package rxc_model_pkg;
       int hits;
       int first;
       bit cut_chain;
+      int default_hops;
       bit short_header;
       bit [33:0] action;
 
@@ -172,14 +210,17 @@ package rxc_model_pkg;
       offset = sideband[22:16];
 
       if (offset > MAX_OFFSET)
-        return make_result(tag, 6'd0, 9'd0, 1'b1, 1'b0, 1'b0, action_table[NO_MATCH + group]);
+        return make_result(tag, 6'd0, 9'd0, 1'b1, 1'b0, 1'b0, action_table[nomatch_entry(group, offset_set)]);
 
       for (int i = 0; i < WINDOW; i++)
         window[i] = (offset + i < length) ? header[offset + i] : 8'h00;
       short_header = (offset + WINDOW > length);
 
-      scan(window, group, hits, first, cut_chain);
-      action = (hits > 0) ? action_table[first] : action_table[NO_MATCH + group];
+      scan(window, group, hits, first, cut_chain, default_hops);
+      if (hits > 0)
+        action = action_table[first];
+      else
+        action = action_table[nomatch_entry(group, entry_nomatch_set(state_table[group]))];
       return make_result(tag, 6'(hits), 9'(first), 1'b0, short_header, cut_chain, action);
     endfunction
   endclass

@@ -60,10 +60,11 @@ package rxc_rules_pkg;
     bit [7:0]  data [];
     int        beats;
     bit [31:0] last_keep;
-    bit [22:0] sideband;
+    bit [23:0] sideband;
     int        idle_before;
     int        gap_percent;
     int        gap_longest;
+    int        hold_beat = -1;
 
     function bit [255:0] beat_data(int beat);
       bit [255:0] value;
@@ -84,6 +85,7 @@ package rxc_rules_pkg;
     bit [7:0]  alphabet [8];
     int        id_low;
     int        id_high;
+    int        nomatch_choice;
 
     function new();
       model = new();
@@ -136,15 +138,18 @@ package rxc_rules_pkg;
       accept = rng.chance(accept_percent);
       return make_entry(label0, any_target(rng), label1, any_target(rng), count, any_target(rng),
                         rng.chance(terminal_percent), accept,
-                        (accept || rng.chance(50)) ? match_id(rng) : 9'(rng.below(NO_MATCH)));
+                        (accept || rng.chance(50)) ? match_id(rng) : 9'(rng.below(MATCH_IDS)));
     endfunction
 
     // Random compressed DFA over all 16 groups. With terminal_percent at 100
     // every byte is consumed by the first read, so no window takes a default hop.
+    // nomatch_sets gives the roots' no-match set: 0 or 1 for all, 2 for a
+    // random set per group.
     function void build(rxc_random rng, int extra_states, int terminal_percent, int accept_percent,
-                        int low, int high);
-      id_low  = low;
-      id_high = high;
+                        int low, int high, int nomatch_sets = 0);
+      id_low         = low;
+      id_high        = high;
+      nomatch_choice = nomatch_sets;
 
       alphabet[0] = 8'h00;
       for (int i = 1; i < 8; i++) begin
@@ -166,11 +171,23 @@ package rxc_rules_pkg;
 
       foreach (entries[i])
         model.write_state(entries[i], random_entry(rng, terminal_percent, accept_percent));
+      for (int g = 0; g < GROUPS; g++)
+        model.write_state(g, with_nomatch_set(model.state_table[g], root_set(rng)));
 
       refresh_actions(rng, 1);
     endfunction
 
-    // Actions of every match ID in use, and optionally the no-match actions.
+    function bit root_set(rxc_random rng);
+      return (nomatch_choice == 2) ? rng.chance(50) : nomatch_choice[0];
+    endfunction
+
+    // Root entry written by hand, with the set's no-match bit
+    function void write_root(rxc_random rng, int group, bit [63:0] entry);
+      model.write_state(group, with_nomatch_set(entry, root_set(rng)));
+    endfunction
+
+    // Actions of every match ID in use, and optionally the no-match actions of
+    // both sets.
     function void refresh_actions(rxc_random rng, bit with_no_match);
       bit listed [ACTIONS];
       action_entries.delete();
@@ -186,10 +203,11 @@ package rxc_rules_pkg;
         end
       end
       if (with_no_match)
-        for (int g = 0; g < GROUPS; g++) begin
-          action_entries.push_back(NO_MATCH + g);
-          model.write_action(NO_MATCH + g, 34'(rng.next()));
-        end
+        for (int g = 0; g < GROUPS; g++)
+          for (int set = 0; set < 2; set++) begin
+            action_entries.push_back(nomatch_entry(g, set[0]));
+            model.write_action(nomatch_entry(g, set[0]), 34'(rng.next()));
+          end
     endfunction
 
     // Rules "abc" and "bcd" as a compact Aho-Corasick automaton on one group.
@@ -209,7 +227,7 @@ package rxc_rules_pkg;
       bc  = take_state(rng);
       bcd = take_state(rng);
 
-      model.write_state(group, make_entry("a", 9'(a), "b", 9'(b), 2'd2, 9'(group), 1'b1, 1'b0, 9'd0));
+      write_root(rng, group, make_entry("a", 9'(a), "b", 9'(b), 2'd2, 9'(group), 1'b1, 1'b0, 9'd0));
       model.write_state(a,   make_entry("b", 9'(ab), 8'h00, 9'd0, 2'd1, 9'(group), 1'b0, 1'b0, 9'd0));
       model.write_state(ab,  make_entry("c", 9'(abc), 8'h00, 9'd0, 2'd1, 9'(b), 1'b0, 1'b0, 9'd0));
       model.write_state(abc, make_entry(8'h00, 9'd0, 8'h00, 9'd0, 2'd0, 9'(bc), 1'b0, 1'b1, 9'(id_abc)));
@@ -231,11 +249,26 @@ package rxc_rules_pkg;
       third  = take_state(rng);
       accept = take_state(rng);
 
-      model.write_state(group,  make_entry("p", 9'(first), 8'h00, 9'd0, 2'd1, 9'(group), 1'b1, 1'b0, 9'd0));
+      write_root(rng, group, make_entry("p", 9'(first), 8'h00, 9'd0, 2'd1, 9'(group), 1'b1, 1'b0, 9'd0));
       model.write_state(first,  make_entry("q", 9'(accept), 8'h00, 9'd0, 2'd1, 9'(second), 1'b0, 1'b0, 9'd0));
       model.write_state(second, make_entry("r", 9'(accept), 8'h00, 9'd0, 2'd1, 9'(third), 1'b0, 1'b0, 9'd0));
       model.write_state(third,  make_entry("s", 9'(accept), "t", 9'(accept), 2'd2, 9'(group), 1'b0, 1'b0, 9'd0));
       model.write_state(accept, make_entry(8'h00, 9'd0, 8'h00, 9'd0, 2'd0, 9'(group), 1'b1, 1'b1, 9'(id_pq)));
+    endfunction
+
+    // A legal two-hop chain on every byte: after the first "h", each byte
+    // reads the state after "h", then a second state, and is consumed at the
+    // terminal root. A window of n bytes "h" takes about 2 x n default hops.
+    function void add_hop_chain(rxc_random rng, int group);
+      int after;
+      int second;
+
+      after  = take_state(rng);
+      second = take_state(rng);
+
+      write_root(rng, group, make_entry("h", 9'(after), 8'h00, 9'd0, 2'd1, 9'(group), 1'b1, 1'b0, 9'd0));
+      model.write_state(after,  make_entry("k", 9'(group), 8'h00, 9'd0, 2'd1, 9'(second), 1'b0, 1'b0, 9'd0));
+      model.write_state(second, make_entry("q", 9'(group), 8'h00, 9'd0, 2'd1, 9'(group), 1'b0, 1'b0, 9'd0));
     endfunction
   endclass
 
@@ -260,7 +293,7 @@ package rxc_rules_pkg;
     else
       tail = length - 32 * (packet.beats - 1);
     packet.last_keep = (tail == 32) ? 32'hFFFF_FFFF : ((32'd1 << tail) - 32'd1);
-    packet.sideband  = {7'(offset), 4'(group), 12'(tag)};
+    packet.sideband  = {1'b1, 7'(offset), 4'(group), 12'(tag)};
     return packet;
   endfunction
 

@@ -11,7 +11,8 @@ module rxc_tb;
 
   localparam int        ENGINES     = 8;
   localparam bit [31:0] ALL_ENGINES = (32'd1 << ENGINES) - 32'd1;
-  localparam bit [31:0] ID_VALUE    = 32'h5258_0100 | ENGINES;
+  localparam bit [31:0] ID_VALUE    = 32'h5258_0200 | ENGINES;
+  localparam bit [31:0] OFFSET_SET  = 32'h0001_0000;
   localparam bit [31:0] CORE_READY  = 32'h8000_0000;
 
   localparam bit [15:0] ADDR_ID            = 16'h0000;
@@ -30,8 +31,15 @@ module rxc_tb;
   localparam int DISCARDED = 2;
   localparam int NO_DATA   = 3;
 
-  localparam int RELEASE_NONE = 0;
-  localparam int RELEASE_HCLK = 1;
+  // Expected responses of accesses that a reset meets in flight
+  localparam int OKAY_OR_DISCARDED = -2;
+  localparam int ERROR_OR_OKAY     = -3;
+
+  // Transfers presented while the register port is in reset: one that hrst_n
+  // rises behind, and one sampled in reset before it
+  localparam int RELEASE_NONE  = 0;
+  localparam int RELEASE_HCLK  = 1;
+  localparam int RELEASE_EARLY = 2;
 
   // Inputs change this long after the clock edge that samples them
   localparam real DRIVE_SKEW = 0.1;
@@ -43,8 +51,19 @@ module rxc_tb;
   // has no engine enabled
   localparam int TREADY_BOUND = 8;
 
-  // A domain leaves reset on this rising edge of its clock after its reset input rises
-  localparam int RELEASE_EDGES = 2;
+  // A domain enters reset on this rising edge of its clock after its reset
+  // input falls, and the core domain leaves reset on this edge after
+  // core_rst_n rises. In scan mode both act at once.
+  localparam int SYNC_EDGES = 2;
+
+  // Every reset pulse lasts at least this many cycles of both clocks
+  localparam int RESET_CYCLES = 4;
+
+  // Outputs may change this long after a rising edge of their clock
+  localparam real EDGE_WINDOW = 0.05;
+
+  // Times of events that have not happened, or of a release still to come
+  localparam realtime NEVER = 1.0e15;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -58,7 +77,7 @@ module rxc_tb;
   logic         s_axis_tvalid = 1'b0;
   wire          s_axis_tready;
   logic         s_axis_tlast  = 1'b0;
-  logic [22:0]  s_axis_tuser  = '0;
+  logic [23:0]  s_axis_tuser  = '0;
   wire  [63:0]  m_axis_tdata;
   wire          m_axis_tvalid;
   logic         m_axis_tready = 1'b0;
@@ -118,7 +137,6 @@ module rxc_tb;
   int        max_errors     = 8;
   bit        run_over       = 1'b0;
   longint    cycle          = 0;
-  int        core_resets    = 0;
 
   rxc_random rng_test       = new(1);
   rxc_random rng_traffic    = new(1001);
@@ -134,11 +152,14 @@ module rxc_tb;
   bit         roll_done     = 1'b0;
   int         roll_old_seen = 0;
   int         roll_new_seen = 0;
+  int         roll_new_numbers [$];
 
   // Bench copies of CONTROL and the holding register
   bit [31:0]  control_shadow     = '0;
   realtime    control_zero_at    = 0;
   realtime    control_written_at = 0;
+  bit         offset_set_shadow  = 1'b0;
+  realtime    offset_set_at      = -NEVER;
   bit [31:0]  hold_shadow        = '0;
 
   // ---------------------------------------------------------------------------
@@ -196,6 +217,136 @@ module rxc_tb;
     cycle <= cycle + 1;
 
   // ---------------------------------------------------------------------------
+  // Reset timing
+  // ---------------------------------------------------------------------------
+  // Each reset input reaches its domain through two flip-flops. Values sampled
+  // at the first two edges after a fall are still normal, and values sampled
+  // from the third edge on come from the reset. After core_rst_n rises, the
+  // values sampled at the first two edges still come from the reset. While
+  // scan_mode is 1 a domain is in reset exactly while its input is low.
+
+  // Both resets are low from the start, as if they had fallen long before.
+  realtime core_edge_at   = 0;
+  realtime hclk_edge_at   = 0;
+  realtime core_fall_at   = -NEVER;
+  realtime core_rise_at   = NEVER;
+  realtime core_drive_at  = -NEVER;
+  realtime hrst_fall_at   = -NEVER;
+
+  // Times at which each domain left reset, NEVER while it is in reset, and
+  // the release before the last reset, for reads sampled before it
+  realtime core_out_at    = NEVER;
+  realtime hclk_out_at    = NEVER;
+  realtime core_out_prior = NEVER;
+  realtime hclk_out_prior = NEVER;
+  bit      core_flushed   = 1'b1;
+  int      core_edges     = 0;
+  int      hclk_edges     = 0;
+
+  always @(posedge core_clk)
+    core_edge_at = $realtime;
+
+  always @(posedge hclk)
+    hclk_edge_at = $realtime;
+
+  always @(negedge core_rst_n) begin
+    core_fall_at   = $realtime;
+    core_out_prior = core_out_at;
+    core_out_at    = NEVER;
+    core_flushed   = 1'b0;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_at = $realtime;
+    if (scan_mode === 1'b1)
+      core_out_at = $realtime;
+  end
+
+  // The core domain leaves reset at the second edge after the rise.
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b1 && core_out_at == NEVER && $realtime > core_rise_at + core_period_ns + 0.001)
+      core_out_at = $realtime;
+
+  // The register port leaves reset as hrst_n rises.
+  always @(negedge hrst_n) begin
+    hrst_fall_at   = $realtime;
+    hclk_out_prior = hclk_out_at;
+    hclk_out_at    = NEVER;
+  end
+
+  always @(posedge hrst_n)
+    hclk_out_at = $realtime;
+
+  function automatic bit core_held();
+    if (scan_mode === 1'b1)
+      return core_rst_n !== 1'b1;
+    if (core_rst_n !== 1'b1)
+      return $realtime > core_fall_at + SYNC_EDGES * core_period_ns + 0.001;
+    return $realtime <= core_rise_at + SYNC_EDGES * core_period_ns + 0.001;
+  endfunction
+
+  function automatic bit hclk_held();
+    if (scan_mode === 1'b1)
+      return hrst_n !== 1'b1;
+    return hrst_n !== 1'b1 && $realtime > hrst_fall_at + SYNC_EDGES * hclk_period_ns + 0.001;
+  endfunction
+
+  // Edges from a fall of hrst_n to the one at which the register port is in
+  // reset
+  function automatic int hclk_entry_edges();
+    return (scan_mode === 1'b1) ? 0 : SYNC_EDGES;
+  endfunction
+
+  // The AHB-Lite outputs take their idle values at the edge after the one at
+  // which the register port enters reset.
+  function automatic bit hclk_idle_due();
+    return hrst_n !== 1'b1 && $realtime > hrst_fall_at + (hclk_entry_edges() + 1) * hclk_period_ns + 0.001;
+  endfunction
+
+  function automatic int edges_since(realtime at, real period);
+    return int'($floor(($realtime - at) / period)) + 1;
+  endfunction
+
+  // core_rst_n changes at least 0.1 ns away from a rising core_clk edge, so
+  // that the synchronizer's edge count is defined.
+  task automatic drive_core_reset(bit value);
+    while ($realtime - core_edge_at < 0.1 || core_edge_at + core_period_ns - $realtime < 0.1)
+      #0.05;
+    core_drive_at = $realtime;
+    core_rst_n    = value;
+  endtask
+
+  // A reset pulse shorter than four cycles of both clocks is a fault of the
+  // stimulus, since the synchronizers need not see it.
+  function automatic void check_pulse(string name, realtime fall_at);
+    real shortest;
+    shortest = RESET_CYCLES * ((core_period_ns > hclk_period_ns) ? core_period_ns : hclk_period_ns);
+    if ($realtime - fall_at < shortest - 0.001)
+      fail($sformatf("%s was low for %0.3f ns, under %0d cycles of both clocks (%0.3f ns)", name, $realtime - fall_at,
+                     RESET_CYCLES, shortest));
+  endfunction
+
+  always @(posedge core_rst_n)
+    check_pulse("core_rst_n", core_fall_at);
+
+  always @(posedge hrst_n)
+    check_pulse("hrst_n", hrst_fall_at);
+
+  // Outputs of each domain change only right after a rising edge of its own
+  // clock. In scan mode core_rst_n acts on s_axis_tready and m_axis_tvalid
+  // directly, so they may also change with it.
+  always @(s_axis_tready or m_axis_tvalid)
+    if (core_edges > 4 && $realtime - core_edge_at > EDGE_WINDOW &&
+        !(scan_mode === 1'b1 && $realtime - core_drive_at <= EDGE_WINDOW))
+      fail($sformatf("s_axis_tready %b m_axis_tvalid %b changed %0.3f ns after a rising core_clk edge", s_axis_tready,
+                     m_axis_tvalid, $realtime - core_edge_at));
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata)
+    if (hclk_edges > 4 && $realtime - hclk_edge_at > EDGE_WINDOW)
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b ahb_hrdata %08h changed %0.3f ns after a rising hclk edge",
+                     ahb_hreadyout, ahb_hresp, ahb_hrdata, $realtime - hclk_edge_at));
+
+  // ---------------------------------------------------------------------------
   // Counter bookkeeping
   // ---------------------------------------------------------------------------
   typedef struct packed {
@@ -220,8 +371,12 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // Header driver
   // ---------------------------------------------------------------------------
+  // The parser knows nothing of a core reset, so a header cut by one is sent
+  // to its end. driver_hold stops a header before its beat hold_beat.
   rxc_packet send_q [$];
   bit        driver_busy = 1'b0;
+  bit        driver_hold = 1'b0;
+  int        driver_beat = 0;
 
   function automatic bit [255:0] noise256();
     return {rng_drive.next(), rng_drive.next(), rng_drive.next(), rng_drive.next()};
@@ -232,7 +387,7 @@ module rxc_tb;
     s_axis_tdata  = noise256();
     s_axis_tkeep  = rng_drive.word();
     s_axis_tlast  = rng_drive.chance(50);
-    s_axis_tuser  = 23'(rng_drive.word());
+    s_axis_tuser  = 24'(rng_drive.word());
   endtask
 
   task automatic drive_beat(rxc_packet packet, int beat);
@@ -242,24 +397,22 @@ module rxc_tb;
     s_axis_tdata  = packet.beat_data(beat);
     s_axis_tlast  = last;
     s_axis_tkeep  = last ? packet.last_keep : rng_drive.word();
-    s_axis_tuser  = (beat == 0) ? packet.sideband : 23'(rng_drive.word());
+    s_axis_tuser  = (beat == 0) ? packet.sideband : {1'b0, 23'(rng_drive.word())};
   endtask
 
   initial begin : header_driver
     rxc_packet packet;
     int        beat;
     int        idle_left;
-    int        resets_seen;
     bit        accepted;
     bit        holding;
 
-    packet      = null;
-    beat        = 0;
-    idle_left   = 0;
-    resets_seen = 0;
+    packet    = null;
+    beat      = 0;
+    idle_left = 0;
     forever begin
       @(posedge core_clk);
-      accepted = s_axis_tvalid && s_axis_tready === 1'b1 && core_rst_n === 1'b1;
+      accepted = s_axis_tvalid && s_axis_tready === 1'b1 && !core_held();
       holding  = s_axis_tvalid && !accepted;
       #(DRIVE_SKEW);
       if (accepted) begin
@@ -268,15 +421,6 @@ module rxc_tb;
           packet = null;
         else
           idle_left = rng_drive.chance(packet.gap_percent) ? rng_drive.range(1, packet.gap_longest) : 0;
-      end
-
-      // A core reset drops the header in flight, so its remaining beats are never sent.
-      if (resets_seen != core_resets) begin
-        resets_seen = core_resets;
-        if (packet != null && beat > 0) begin
-          packet  = null;
-          holding = 1'b0;
-        end
       end
 
       if (!holding) begin
@@ -290,22 +434,31 @@ module rxc_tb;
         end else if (idle_left > 0) begin
           idle_left--;
           drive_idle();
+        end else if (driver_hold && beat == packet.hold_beat) begin
+          drive_idle();
         end else begin
           drive_beat(packet, beat);
         end
       end
       driver_busy = (packet != null);
+      driver_beat = beat;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Header monitor and expected results
   // ---------------------------------------------------------------------------
+  // An offset-error result takes its no-match set from CONTROL bit 16, so both
+  // are worked out and the check picks one when the result leaves.
   typedef struct {
     bit [63:0] old_result;
     bit [63:0] new_result;
+    bit [63:0] other_set_result;
+    bit        offset_set;
+    bit        offset_error;
     bit        new_only;
     bit        ready;
+    realtime   first_at;
     longint    accepted;
     int        number;
   } expected_t;
@@ -313,21 +466,15 @@ module rxc_tb;
   expected_t expected_q [$];
   int        in_beats          = 0;
   header_t   in_header;
-  bit [22:0] in_sideband;
+  bit [23:0] in_sideband;
   bit        in_new_only;
   int        header_number     = 0;
   longint    last_accept_cycle = 0;
-  int        core_edges        = 0;
-  int        core_release_edge = 0;
-
-  // Times at which each domain left reset, far in the future while it is in reset
-  localparam realtime NEVER = 1.0e15;
-  realtime   core_out_at       = NEVER;
-  realtime   hclk_out_at       = NEVER;
 
   // A result may leave before the last beat of its header once the window
   // is complete, so each header is entered at its first beat and its result
-  // is worked out as soon as the window is known.
+  // is worked out as soon as the window is known. A beat that arrives while
+  // no header is open and without the first-beat flag is dropped.
   function automatic void take_beat();
     expected_t fresh;
     int        received;
@@ -335,6 +482,10 @@ module rxc_tb;
     int        tail;
 
     if (in_beats == 0) begin
+      if (!s_axis_tuser[23]) begin
+        counts.dropped++;
+        return;
+      end
       in_sideband = s_axis_tuser;
       in_new_only = roll_done;
       foreach (in_header[i])
@@ -342,6 +493,7 @@ module rxc_tb;
       fresh.ready    = 1'b0;
       fresh.new_only = in_new_only;
       fresh.number   = header_number++;
+      fresh.first_at = $realtime;
       fresh.accepted = cycle;
       expected_q.push_back(fresh);
     end
@@ -357,10 +509,14 @@ module rxc_tb;
     offset   = in_sideband[22:16];
     received = s_axis_tlast ? header_length(in_beats, s_axis_tkeep) : ((in_beats >= 4) ? HEADER_BYTES : 32 * in_beats);
     if (!expected_q[tail].ready && (s_axis_tlast || offset > MAX_OFFSET || offset + WINDOW <= received)) begin
-      expected_q[tail].old_result = model_now.classify(in_header, received, in_sideband);
-      expected_q[tail].new_result = (model_next != null) ? model_next.classify(in_header, received, in_sideband)
-                                                         : expected_q[tail].old_result;
-      expected_q[tail].ready      = 1'b1;
+      expected_q[tail].offset_set       = offset_set_shadow;
+      expected_q[tail].offset_error     = offset > MAX_OFFSET;
+      expected_q[tail].old_result       = model_now.classify(in_header, received, in_sideband, offset_set_shadow);
+      expected_q[tail].other_set_result = model_now.classify(in_header, received, in_sideband, !offset_set_shadow);
+      expected_q[tail].new_result       = (model_next != null) ?
+                                          model_next.classify(in_header, received, in_sideband, offset_set_shadow) :
+                                          expected_q[tail].old_result;
+      expected_q[tail].ready            = 1'b1;
     end
     if (s_axis_tlast) begin
       expected_q[tail].accepted = cycle;
@@ -372,24 +528,32 @@ module rxc_tb;
     end
   endfunction
 
+  // Traffic up to the edge at which the core domain entered reset is dropped,
+  // and the counters and the holding register are cleared.
+  function automatic void core_enter_reset();
+    if (core_flushed)
+      return;
+    core_flushed = 1'b1;
+    in_beats     = 0;
+    expected_q.delete();
+    counts      = '0;
+    hold_shadow = '0;
+    foreach (history[i])
+      history[i] = '0;
+  endfunction
+
   always @(posedge core_clk) begin
     core_edges++;
-    if (core_rst_n !== 1'b1) begin
-      if (core_edges > 4 && s_axis_tready !== 1'b0)
-        fail("s_axis_tready is not low while core_rst_n is low");
-      if (core_edges > 4 && m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid is not low while core_rst_n is low");
-      core_release_edge = 0;
-      core_out_at       = NEVER;
-    end else if (core_release_edge < RELEASE_EDGES) begin
-      // The core domain is still in reset, so neither handshake may be high.
-      core_release_edge++;
-      if (core_release_edge == RELEASE_EDGES)
-        core_out_at = $realtime;
-      if (s_axis_tready !== 1'b0)
-        fail($sformatf("s_axis_tready is high at rising core_clk edge %0d after core_rst_n rises", core_release_edge));
-      if (m_axis_tvalid !== 1'b0)
-        fail($sformatf("m_axis_tvalid is high at rising core_clk edge %0d after core_rst_n rises", core_release_edge));
+    if (core_held()) begin
+      core_enter_reset();
+      if (core_edges > 4 && s_axis_tready !== 1'b0) begin
+        if (core_rst_n !== 1'b1)
+          fail($sformatf("s_axis_tready is high at rising core_clk edge %0d after core_rst_n fell",
+                         edges_since(core_fall_at, core_period_ns)));
+        else
+          fail($sformatf("s_axis_tready is high at rising core_clk edge %0d after core_rst_n rose",
+                         edges_since(core_rise_at, core_period_ns)));
+      end
     end else begin
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
@@ -398,24 +562,6 @@ module rxc_tb;
       if (s_axis_tvalid && s_axis_tready === 1'b1)
         take_beat();
     end
-  end
-
-  // The reset is asserted between clock edges, and both stream handshakes must
-  // fall with it at once.
-  always @(negedge core_rst_n) begin
-    core_out_at = NEVER;
-    in_beats = 0;
-    expected_q.delete();
-    counts      = '0;
-    hold_shadow = '0;
-    foreach (history[i])
-      history[i] = '0;
-    core_resets++;
-    #0.001;
-    if (core_edges > 4 && s_axis_tready !== 1'b0)
-      fail("s_axis_tready did not fall with core_rst_n");
-    if (core_edges > 4 && m_axis_tvalid !== 1'b0)
-      fail("m_axis_tvalid did not fall with core_rst_n");
   end
 
   // ---------------------------------------------------------------------------
@@ -431,7 +577,10 @@ module rxc_tb;
   longint    last_rise_cycle = -1;
   longint    result_cycles [$];
   int        out_silent      = 0;
-  int        out_release_edge = 0;
+
+  // Latency of one header's result, for tests that follow a given header
+  int        latency_header  = -1;
+  longint    latency_seen    = -1;
 
   always @(posedge core_clk) begin
     if (ready_hold > 0) begin
@@ -443,6 +592,18 @@ module rxc_tb;
       m_axis_tready <= rng_ready.chance(ready_percent);
     end
   end
+
+  // A CONTROL write that changes bit 16 applies to offset-error headers whose
+  // first beat comes more than eight cycles after it completes.
+  function automatic bit offset_result_good(expected_t expected, bit [63:0] seen);
+    bit either;
+    either = offset_set_at >= expected.first_at - 8.0 * core_period_ns - 0.001;
+    if (either)
+      return seen == expected.old_result || seen == expected.other_set_result;
+    if (offset_set_shadow == expected.offset_set)
+      return seen == expected.old_result;
+    return seen == expected.other_set_result;
+  endfunction
 
   function automatic void check_result();
     expected_t expected;
@@ -463,7 +624,9 @@ module rxc_tb;
       return;
     end
 
-    if (!roll_started) begin
+    if (expected.offset_error) begin
+      good = offset_result_good(expected, seen);
+    end else if (!roll_started) begin
       good = (seen == expected.old_result);
     end else if (expected.new_only) begin
       good = (seen == expected.new_result);
@@ -472,13 +635,19 @@ module rxc_tb;
       if (expected.old_result != expected.new_result) begin
         if (seen == expected.old_result)
           roll_old_seen++;
-        else if (seen == expected.new_result)
+        else if (seen == expected.new_result) begin
           roll_new_seen++;
+          roll_new_numbers.push_back(expected.number);
+        end
       end
     end
 
     if (!good) begin
-      if (expected.old_result == expected.new_result)
+      if (expected.offset_error)
+        fail($sformatf("offset-error result of header %0d (CONTROL bit 16 %0d at its first beat, %0d now): expected %s or, with the other no-match set, %s, seen %s",
+                       expected.number, expected.offset_set, offset_set_shadow, result_text(expected.old_result),
+                       result_text(expected.other_set_result), result_text(seen)));
+      else if (expected.old_result == expected.new_result || !roll_started)
         fail($sformatf("result of header %0d (last beat at cycle %0d): expected %s, seen %s", expected.number,
                        expected.accepted, result_text(expected.old_result), result_text(seen)));
       else
@@ -488,6 +657,8 @@ module rxc_tb;
                        result_text(seen)));
     end
 
+    if (expected.number == latency_header)
+      latency_seen = cycle - 1 - expected.accepted;
     counts.results++;
     if (seen[36])
       counts.offset_results++;
@@ -497,11 +668,20 @@ module rxc_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (core_rst_n !== 1'b1)
-      out_release_edge = 0;
-    else if (out_release_edge < RELEASE_EDGES)
-      out_release_edge++;
-    else begin
+    if (core_held()) begin
+      core_enter_reset();
+      if (core_edges > 4 && m_axis_tvalid !== 1'b0) begin
+        if (core_rst_n !== 1'b1)
+          fail($sformatf("m_axis_tvalid is high at rising core_clk edge %0d after core_rst_n fell",
+                         edges_since(core_fall_at, core_period_ns)));
+        else
+          fail($sformatf("m_axis_tvalid is high at rising core_clk edge %0d after core_rst_n rose",
+                         edges_since(core_rise_at, core_period_ns)));
+      end
+      out_waiting    = 1'b0;
+      out_valid_seen = 1'b0;
+      out_silent     = 0;
+    end else begin
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid is unknown");
       if (out_waiting) begin
@@ -528,11 +708,6 @@ module rxc_tb;
       out_waiting    = m_axis_tvalid === 1'b1 && !m_axis_tready;
       out_held       = m_axis_tdata;
       out_valid_seen = m_axis_tvalid === 1'b1;
-    end
-    if (core_rst_n !== 1'b1 || out_release_edge < RELEASE_EDGES) begin
-      out_waiting    = 1'b0;
-      out_valid_seen = 1'b0;
-      out_silent     = 0;
     end
   end
 
@@ -592,20 +767,44 @@ module rxc_tb;
 
   function automatic string status_text(int status);
     case (status)
-      OKAY:      return "OKAY";
-      ERROR:     return "ERROR";
-      DISCARDED: return "discarded by hrst_n";
-      default:   return "no data phase";
+      OKAY:              return "OKAY";
+      ERROR:             return "ERROR";
+      DISCARDED:         return "discarded by hrst_n";
+      NO_DATA:           return "no data phase";
+      OKAY_OR_DISCARDED: return "OKAY or discarded by hrst_n";
+      default:           return "ERROR or OKAY";
+    endcase
+  endfunction
+
+  function automatic bit status_allowed(int expected, int status);
+    case (expected)
+      ANY:               return 1'b1;
+      OKAY_OR_DISCARDED: return status == OKAY || status == DISCARDED;
+      ERROR_OR_OKAY:     return status == ERROR || status == OKAY;
+      default:           return status == expected;
     endcase
   endfunction
 
   // CORE_READY is set two to four hclk cycles after both domains have left
-  // reset. A read takes the value from before its sampling edge.
+  // reset, and cleared within three hclk cycles after core_rst_n falls or as
+  // the register port enters reset. A read takes the value from before its
+  // sampling edge. Until the flag must have cleared, the release before the
+  // reset still counts.
   function automatic void check_core_ready(ahb_op_t op, bit ready);
+    realtime core_out;
+    realtime hclk_out;
     realtime both_out;
-    both_out = (core_out_at > hclk_out_at) ? core_out_at : hclk_out_at;
+
+    if (ready) begin
+      core_out = (op.sampled_at <= core_fall_at + 3.0 * hclk_period_ns + 0.01) ? core_out_prior : core_out_at;
+      hclk_out = (op.sampled_at <= hrst_fall_at + SYNC_EDGES * hclk_period_ns + 0.01) ? hclk_out_prior : hclk_out_at;
+    end else begin
+      core_out = (op.sampled_at < core_fall_at) ? core_out_prior : core_out_at;
+      hclk_out = (op.sampled_at < hrst_fall_at) ? hclk_out_prior : hclk_out_at;
+    end
+    both_out = (core_out > hclk_out) ? core_out : hclk_out;
     if (ready && op.sampled_at <= both_out + 2.0 * hclk_period_ns + 0.01)
-      fail($sformatf("%s: STATUS sampled at %0.3f ns shows CORE_READY less than two hclk cycles after both domains left reset at %0.3f ns",
+      fail($sformatf("%s: STATUS sampled at %0.3f ns shows CORE_READY less than two hclk cycles after both domains left reset (%0.3f ns), or more than three after a reset began",
                      op.what, op.sampled_at, both_out));
     if (!ready && op.sampled_at >= both_out + 5.0 * hclk_period_ns - 0.01)
       fail($sformatf("%s: STATUS sampled at %0.3f ns shows CORE_READY clear more than four hclk cycles after both domains left reset at %0.3f ns",
@@ -617,10 +816,10 @@ module rxc_tb;
     ahb_status_of[op.id] = status;
     ahb_rdata_of[op.id]  = rdata;
     ahb_done_id          = op.id;
-    if (op.expect_status != ANY && status != op.expect_status)
+    if (!status_allowed(op.expect_status, status))
       fail($sformatf("%s: %s %04h ended with %s, expected %s", op.what, op.write ? "write" : "read", op.addr,
                      status_text(status), status_text(op.expect_status)));
-    else if (op.compare && rdata != op.value)
+    else if (op.compare && status == OKAY && rdata != op.value)
       fail($sformatf("%s: read %04h gave %08h, expected %08h", op.what, op.addr, rdata, op.value));
     if (!op.ignored && status == OKAY && !op.write && op.addr == ADDR_STATUS && op.size == 3'b010)
       check_core_ready(op, rdata[31]);
@@ -632,6 +831,10 @@ module rxc_tb;
         control_zero_at = $realtime - DRIVE_SKEW;
       control_shadow     = op.wdata & ALL_ENGINES;
       control_written_at = $realtime;
+      if (op.wdata[16] != offset_set_shadow) begin
+        offset_set_shadow = op.wdata[16];
+        offset_set_at     = $realtime - DRIVE_SKEW;
+      end
     end else if (is_table(op.addr) && !op.addr[2]) begin
       hold_shadow = op.wdata;
     end
@@ -659,7 +862,7 @@ module rxc_tb;
     bus_idle();
     forever begin
       @(posedge hclk);
-      in_reset      = hrst_n !== 1'b1;
+      in_reset      = hclk_held();
       sampled_ready = ahb_hready === 1'b1;
       sampled_resp  = ahb_hresp;
       sampled_rdata = ahb_hrdata;
@@ -682,7 +885,7 @@ module rxc_tb;
         bfm_stall_left   = 0;
         hready_low       = 1'b0;
         ahb_hwdata       = rng_bus.word();
-        present = ahb_queue.size() > 0 && ahb_queue[0].release_reset == RELEASE_HCLK;
+        present = ahb_queue.size() > 0 && ahb_queue[0].release_reset != RELEASE_NONE;
       end else if (bfm_stall_left > 0) begin
         bfm_stall_left--;
         if (bfm_stall_left == 0)
@@ -759,8 +962,6 @@ module rxc_tb;
   bit [2:0]  watch_size;
   bit        watch_error       = 1'b0;
   int        watch_cycles      = 0;
-  int        hclk_edges        = 0;
-  int        hclk_release_edge = 0;
 
   bit trace_ahb = 1'b0;
 
@@ -770,20 +971,14 @@ module rxc_tb;
       $display("%0.3f ns AHB hrst_n %b sel %b trans %b write %b addr %04h size %0d wdata %08h ready %b | readyout %b resp %b rdata %08h",
                $realtime, hrst_n, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hready,
                ahb_hreadyout, ahb_hresp, ahb_hrdata);
-    if (hrst_n !== 1'b1) begin
-      if (hclk_edges > 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0))
-        fail($sformatf("AHB outputs during hrst_n: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout, ahb_hresp,
-                       ahb_hrdata));
-      watch_data        = 1'b0;
-      watch_error       = 1'b0;
-      hclk_release_edge = 0;
-      hclk_out_at       = NEVER;
+    if (hclk_held()) begin
+      if (hclk_edges > 4 && hclk_idle_due() &&
+          (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0))
+        fail($sformatf("AHB outputs at rising hclk edge %0d after hrst_n fell: hreadyout %b hresp %b hrdata %08h",
+                       edges_since(hrst_fall_at, hclk_period_ns), ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      watch_data  = 1'b0;
+      watch_error = 1'b0;
     end else begin
-      if (hclk_release_edge < RELEASE_EDGES) begin
-        hclk_release_edge++;
-        if (hclk_release_edge == RELEASE_EDGES)
-          hclk_out_at = $realtime;
-      end
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata}))
         fail("AHB outputs are unknown");
       if (!watch_data) begin
@@ -899,7 +1094,7 @@ module rxc_tb;
 
   function automatic void load_action_steps(rxc_ruleset set, bit with_no_match);
     foreach (set.action_entries[i])
-      if (set.action_entries[i] < NO_MATCH || with_no_match)
+      if (set.action_entries[i] < MATCH_IDS || with_no_match)
         action_write_steps(set.action_entries[i], set.model.action_table[set.action_entries[i]], OKAY,
                            "action load");
   endfunction
@@ -1015,6 +1210,7 @@ module rxc_tb;
   int    knob_idle_percent  = 0;
   int    knob_idle_longest  = 1;
   int    knob_letter_groups = 0;
+  int    knob_orphan        = 0;
   int    traffic_left       = 0;
 
   // Bytes of the hand-written groups 1 and 2
@@ -1027,6 +1223,7 @@ module rxc_tb;
     int offset;
     int group;
     int extra;
+    bit offset_error;
 
     group  = rng_traffic.below(GROUPS);
     length = rng_traffic.range(knob_length_low, knob_length_high);
@@ -1035,7 +1232,8 @@ module rxc_tb;
       length = HEADER_BYTES;
       extra  = rng_traffic.range(1, 4);
     end
-    if (rng_traffic.chance(knob_offset_error))
+    offset_error = rng_traffic.chance(knob_offset_error);
+    if (offset_error)
       offset = rng_traffic.range(MAX_OFFSET + 1, 127);
     else if (rng_traffic.chance(50))
       offset = rng_traffic.range(0, MAX_OFFSET);
@@ -1043,7 +1241,7 @@ module rxc_tb;
       offset = length - WINDOW + rng_traffic.range(-2, 2);
     if (offset < 0)
       offset = rng_traffic.range(0, 3);
-    if (offset > MAX_OFFSET && !rng_traffic.chance(knob_offset_error))
+    if (offset > MAX_OFFSET && !offset_error && !rng_traffic.chance(knob_offset_error))
       offset = MAX_OFFSET;
 
     packet = make_packet(rng_traffic, rules, length, offset, group, header_number + send_q.size(), extra);
@@ -1053,6 +1251,10 @@ module rxc_tb;
     packet.gap_percent = knob_gap_percent;
     packet.gap_longest = knob_gap_longest;
     packet.idle_before = rng_traffic.chance(knob_idle_percent) ? rng_traffic.range(1, knob_idle_longest) : 0;
+
+    // Beats without the first-beat flag while no header is open are dropped.
+    if (knob_orphan > 0 && rng_traffic.chance(knob_orphan))
+      packet.sideband[23] = 1'b0;
     return packet;
   endfunction
 
@@ -1100,31 +1302,46 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   bit powered_up = 1'b0;
 
-  // hrst_n rises just after the first of two transfers is presented. Both
-  // fall before the port leaves reset and must be ignored, so first_op is the
-  // transfer in the first hclk cycle after the reset.
-  task automatic release_hclk(ahb_op_t first_op, int status, string what);
+  // first_op is presented while the register port is in reset, and hrst_n
+  // rises 0.2 ns later, within the AHB-Lite input delay, so that the first
+  // hclk edge after the release samples it. With early_write set, a CONTROL
+  // write is presented a cycle before, sampled in reset and ignored.
+  task automatic release_hclk(ahb_op_t first_op, int status, string what, bit early_write = 1'b1);
     ahb_op_t early;
 
-    early               = op_make(1'b1, ADDR_CONTROL, ALL_ENGINES);
-    early.release_reset = RELEASE_HCLK;
-    early.ignored       = 1'b1;
-    void'(ahb_push(early, OKAY, "CONTROL write before the register port leaves reset"));
-    early         = op_make(1'b0, ADDR_ID);
-    early.ignored = 1'b1;
-    early.compare = 1'b1;
-    early.value   = 32'd0;
-    void'(ahb_push(early, OKAY, "ID read before the register port leaves reset"));
+    if (early_write) begin
+      early               = op_make(1'b1, ADDR_CONTROL, ALL_ENGINES | OFFSET_SET);
+      early.release_reset = RELEASE_EARLY;
+      early.ignored       = 1'b1;
+      void'(ahb_push(early, DISCARDED, "CONTROL write while the register port is in reset"));
+    end
+    first_op.release_reset = RELEASE_HCLK;
     void'(ahb_push(first_op, status, what));
-    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after a write ignored in reset"));
+    if (!(first_op.write && first_op.addr == ADDR_CONTROL))
+      void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after a write ignored in reset"));
     ahb_sync();
+  endtask
+
+  // hrst_n falls away from the hclk edges. CONTROL is cleared as the port
+  // enters reset, by the second edge after the fall.
+  task automatic assert_hclk_reset();
+    while ($realtime - hclk_edge_at < 0.1 || hclk_edge_at + hclk_period_ns - $realtime < 0.1)
+      #0.05;
+    hrst_n = 1'b0;
+    if (control_shadow != 0)
+      control_zero_at = $realtime + hclk_entry_edges() * hclk_period_ns;
+    control_shadow = 0;
+    if (offset_set_shadow) begin
+      offset_set_shadow = 1'b0;
+      offset_set_at     = $realtime + hclk_entry_edges() * hclk_period_ns;
+    end
   endtask
 
   // first_op is presented in the first hclk cycle that begins after the core
   // domain has left reset.
   task automatic release_core(ahb_op_t first_op, int status, string what);
-    core_rst_n = 1'b1;
-    repeat (RELEASE_EDGES)
+    drive_core_reset(1'b1);
+    repeat (SYNC_EDGES)
       @(posedge core_clk);
     void'(ahb_push(first_op, status, what));
     ahb_sync();
@@ -1135,7 +1352,7 @@ module rxc_tb;
     ahb_op_t first_op;
     void'($value$plusargs("test=%s", test_name));
     #20.3;
-    core_rst_n = 1'b1;
+    drive_core_reset(1'b1);
     repeat (3)
       @(posedge hclk);
 
@@ -1204,7 +1421,7 @@ module rxc_tb;
         packet.data[j] = "x";
       foreach (header[j])
         header[j] = packet.data[j];
-      if (model_now.classify(header, HEADER_BYTES, packet.sideband)[51:46] != 0)
+      if (model_now.classify(header, HEADER_BYTES, packet.sideband, 1'b0)[51:46] != 0)
         fail("a header of x bytes matches in group 1");
       packet.idle_before = 60;
       send_q.push_back(packet);
@@ -1223,7 +1440,7 @@ module rxc_tb;
     count = 1600;
     void'($value$plusargs("headers=%d", count));
     set = new();
-    set.build(rng_test, 16, 100, 20, 0, 495);
+    set.build(rng_test, 16, 100, 20, 0, 479);
     start_rules(set);
 
     // The traffic window is printed for the power analysis.
@@ -1262,12 +1479,115 @@ module rxc_tb;
       worst_latency = last_rise_cycle - last_accept_cycle;
   endtask
 
+  // Header 0 holds one engine with a long chain of default hops, and headers
+  // 1 to ENGINES follow at the port's line rate with none. The last of them
+  // must go to an idle engine, not queue behind header 0.
+  task automatic latency_behind_chain(rxc_ruleset set);
+    rxc_packet packet;
+    header_t   header;
+    int        chain_hops;
+    int        group;
+    int        first;
+    int        chain [$];
+
+    control_write(32'd0);
+    wait_status(ALL_ENGINES, 40, "engines drained before the chain load");
+    set.add_hop_chain(rng_test, 3);
+    chain = '{3, set.entries[set.entries.size() - 2], set.entries[set.entries.size() - 1]};
+    for (int k = 0; k < ENGINES; k++)
+      foreach (chain[i])
+        engine_write_steps(k, chain[i], set.model.state_table[chain[i]], OKAY, "chain load");
+    ahb_sync();
+    control_write(ALL_ENGINES);
+    wait_cycles(200);
+
+    // 10.75 cycles a header on average, from gaps of 7, 7, 7 and 6 cycles
+    first = header_number;
+    for (int n = 0; n <= ENGINES; n++) begin
+      if (n == 0) begin
+        packet = make_packet(rng_traffic, rules, HEADER_BYTES, 0, 3, first, 0);
+        foreach (packet.data[i])
+          packet.data[i] = (i < 31) ? "h" : "x";
+        foreach (header[i])
+          header[i] = packet.data[i];
+        chain_hops         = model_now.hop_count(header, HEADER_BYTES, packet.sideband);
+        packet.idle_before = 0;
+      end else begin
+        do begin
+          group = rng_test.below(GROUPS - 1);
+          if (group >= 3)
+            group++;
+          packet = make_packet(rng_traffic, rules, HEADER_BYTES, MAX_OFFSET, group, first + n, 0);
+          foreach (header[i])
+            header[i] = packet.data[i];
+        end while (model_now.hop_count(header, HEADER_BYTES, packet.sideband) != 0);
+        packet.idle_before = (n % 4 == 0) ? 6 : 7;
+      end
+      send_q.push_back(packet);
+    end
+    if (chain_hops < 55 || chain_hops > 70)
+      fail($sformatf("latency: the chain header takes %0d default hops, not about 60", chain_hops));
+
+    latency_header = first + ENGINES;
+    latency_seen   = -1;
+    wait_quiet("headers behind a long chain");
+    $display("latency of header %0d behind a chain of %0d default hops: %0d cycles", ENGINES, chain_hops,
+             latency_seen);
+    if (latency_seen < 0 || latency_seen > 64)
+      fail($sformatf("latency: header %0d behind a chain of default hops took %0d cycles, above 64", ENGINES,
+                     latency_seen));
+    latency_header = -1;
+  endtask
+
+  // Isolated headers find every engine idle, so in round-robin order each
+  // engine takes one of every ENGINES headers. Engine 3 alone holds a root for
+  // group 5 that consumes every byte without a match and names the other
+  // no-match set, which marks the results that it scans.
+  task automatic round_robin_order(rxc_ruleset set);
+    rxc_model  marked;
+    bit [63:0] root;
+    int        first;
+
+    root = make_entry(8'h00, 9'd0, 8'h00, 9'd0, 2'd0, 9'd5, 1'b1, 1'b0, 9'd0);
+    root = with_nomatch_set(root, !entry_nomatch_set(set.model.state_table[5]));
+    marked = new();
+    marked.state_table  = set.model.state_table;
+    marked.action_table = set.model.action_table;
+    marked.write_state(5, root);
+
+    control_write(32'd0);
+    wait_status(ALL_ENGINES, 40, "engines drained before engine 3 is marked");
+    engine_write_steps(3, 5, root, OKAY, "marked root on engine 3");
+    ahb_sync();
+    control_write(ALL_ENGINES);
+    model_next   = marked;
+    roll_started = 1'b1;
+    roll_new_numbers.delete();
+
+    first = header_number;
+    for (int n = 0; n < 2 * ENGINES; n++) begin
+      send_q.push_back(make_packet(rng_traffic, rules, HEADER_BYTES, rng_test.range(0, MAX_OFFSET), 5, first + n, 0));
+      wait_quiet("round-robin order");
+    end
+    if (roll_new_numbers.size() != 2 || roll_new_numbers[1] - roll_new_numbers[0] != ENGINES)
+      fail($sformatf("round-robin order: engine 3 scanned headers %p of %0d to %0d, expected two headers %0d apart",
+                     roll_new_numbers, first, first + 2 * ENGINES - 1, ENGINES));
+
+    control_write(32'd0);
+    wait_status(ALL_ENGINES, 40, "engines drained before engine 3 is restored");
+    engine_write_steps(3, 5, set.model.state_table[5], OKAY, "root restored on engine 3");
+    ahb_sync();
+    control_write(ALL_ENGINES);
+    model_next   = null;
+    roll_started = 1'b0;
+  endtask
+
   task automatic test_latency();
     rxc_ruleset set;
     int         engine;
 
     set = new();
-    set.build(rng_test, 24, 100, 20, 0, 495);
+    set.build(rng_test, 24, 100, 20, 0, 479);
     start_rules(set);
 
     // Idle first, so that every engine clock gate has closed
@@ -1289,11 +1609,21 @@ module rxc_tb;
       traffic_left = 6;
       wait_quiet("back-to-back windows on one engine");
     end
+
+    // A second window goes to the only enabled engine while it holds one.
+    for (int k = 0; k < ENGINES; k++) begin
+      control_write(32'd1 << k);
+      traffic_left = 4;
+      wait_quiet("second window on the only enabled engine");
+    end
     control_write(ALL_ENGINES);
 
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_latency > 64)
       fail($sformatf("latency: %0d cycles, above 64", worst_latency));
+
+    latency_behind_chain(set);
+    round_robin_order(set);
     knob_length_low = 1;
     traffic_left    = 40;
     wait_quiet("latency traffic");
@@ -1325,7 +1655,11 @@ module rxc_tb;
     void'(write_step(ADDR_STATUS, rng_test.word(), OKAY, "STATUS write"));
     void'(read_step(ADDR_STATUS, CORE_READY | ALL_ENGINES, "STATUS after a write"));
     void'(write_step(ADDR_CONTROL, 32'hFFFF_FFFF, OKAY, "CONTROL write"));
-    void'(read_step(ADDR_CONTROL, ALL_ENGINES, "CONTROL bits above ENGINES"));
+    void'(read_step(ADDR_CONTROL, ALL_ENGINES | OFFSET_SET, "CONTROL bits above ENGINES"));
+    void'(write_step(ADDR_CONTROL, ~(ALL_ENGINES | OFFSET_SET), OKAY, "CONTROL write of the unused bits"));
+    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL unused bits"));
+    void'(write_step(ADDR_CONTROL, OFFSET_SET, OKAY, "CONTROL write"));
+    void'(read_step(ADDR_CONTROL, OFFSET_SET, "CONTROL bit 16 alone"));
     void'(write_step(ADDR_CONTROL, 32'h0, OKAY, "CONTROL write"));
     void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL cleared"));
     ahb_sync();
@@ -1408,8 +1742,8 @@ module rxc_tb;
     void'(write_step(engine_addr(5, 301, 1'b1), value[63:32], OKAY, "engine high word"));
     engine_read_steps(5, 301, value, "engine entry committed from an action low word");
 
-    // Action table: 34 bits, the ends of the match IDs and the no-match entries
-    entries = '{0, 1, 247, 248, 494, 495, 496, 500, 510, 511};
+    // Action table: 34 bits, the ends of the match IDs and both no-match sets
+    entries = '{0, 1, 239, 240, 478, 479, 480, 488, 495, 496, 500, 510, 511};
     foreach (entries[i]) begin
       action = 34'(rng_test.next());
       action_write_steps(entries[i], action, OKAY, "action write");
@@ -1473,9 +1807,10 @@ module rxc_tb;
     void'(read_step(ADDR_CONTROL, 32'h0, "back-to-back CONTROL read"));
     ahb_sync();
 
-    // Rule set with default hops and noise in the reserved bits, loaded and run
+    // Rule set with default hops and noise in bits 63:56, which gives the
+    // roots random no-match sets, loaded and run
     set = new();
-    set.build(rng_test, 32, 60, 25, 0, 495);
+    set.build(rng_test, 32, 60, 25, 0, 479, 2);
     foreach (set.entries[i])
       set.model.write_state(set.entries[i], {8'(rng_test.word()), set.model.state_table[set.entries[i]][55:0]});
     use_rules(set);
@@ -1485,7 +1820,7 @@ module rxc_tb;
         if (set.entries[i] % 7 == k)
           engine_read_steps(k, set.entries[i], set.model.state_table[set.entries[i]], "loaded entry");
     ahb_sync();
-    control_write(ALL_ENGINES);
+    control_write(ALL_ENGINES | OFFSET_SET);
     knob_gap_percent  = 10;
     knob_gap_longest  = 4;
     knob_offset_error = 5;
@@ -1502,7 +1837,7 @@ module rxc_tb;
       engine_read_steps(4, set.entries[i], set.model.state_table[set.entries[i]], "drained engine read back");
     for (int g = 0; g < GROUPS; g++)
       engine_read_steps(4, MIRROR + g, set.model.state_table[g], "drained engine mirror read");
-    void'(write_step(ADDR_CONTROL, ALL_ENGINES, OKAY, "CONTROL write"));
+    void'(write_step(ADDR_CONTROL, ALL_ENGINES | OFFSET_SET, OKAY, "CONTROL write"));
     foreach (set.action_entries[i])
       if (i % 3 == 0)
         action_read_steps(set.action_entries[i], set.model.action_table[set.action_entries[i]],
@@ -1523,7 +1858,7 @@ module rxc_tb;
       header[i] = "x";
     for (int i = 0; i < text.len(); i++)
       header[i] = text[i];
-    result = model.classify(header, HEADER_BYTES, {7'd0, 4'(group), 12'd0});
+    result = model.classify(header, HEADER_BYTES, {1'b1, 7'd0, 4'(group), 12'd0}, 1'b0);
     if (result[51:46] != count || result[45:37] != first || result[34] != cut || result[36:35] != 2'b00)
       fail($sformatf("model check %s: %s", what, result_text(result)));
   endfunction
@@ -1542,7 +1877,7 @@ module rxc_tb;
     string      texts [$];
 
     set = new();
-    set.build(rng_test, 48, 50, 25, 0, 495);
+    set.build(rng_test, 48, 50, 25, 0, 479, 2);
     set.add_two_rules(rng_test, 1, 101, 102);
     set.add_cut_chain(rng_test, 2, 103);
     set.refresh_actions(rng_test, 1'b1);
@@ -1598,7 +1933,7 @@ module rxc_tb;
     int         offsets [$];
 
     set = new();
-    set.build(rng_test, 32, 70, 25, 0, 495);
+    set.build(rng_test, 32, 70, 25, 0, 479, 2);
     start_rules(set);
     ready_percent = 95;
 
@@ -1625,10 +1960,20 @@ module rxc_tb;
     wait_quiet("lengths");
     check_counters(1'b1);
 
+    // Headers sent without the first-beat flag, from one beat to eight
+    for (int beats = 1; beats <= 8; beats++) begin
+      send_shape(32 * beats - rng_test.below(32), rng_test.range(0, 127), 0);
+      send_q[send_q.size() - 1].sideband[23] = 1'b0;
+      send_shape(rng_test.range(1, HEADER_BYTES), rng_test.range(0, 127), 0);
+    end
+    wait_quiet("headers without the first-beat flag");
+    check_counters(1'b1);
+
     knob_overlong     = 10;
     knob_offset_error = 15;
     knob_gap_percent  = 20;
     knob_gap_longest  = 5;
+    knob_orphan       = 5;
     traffic_left      = 500;
     wait_quiet("lengths mix");
     check_counters(1'b1);
@@ -1641,7 +1986,7 @@ module rxc_tb;
     rxc_ruleset set;
 
     set = new();
-    set.build(rng_test, 40, 60, 25, 0, 495);
+    set.build(rng_test, 40, 60, 25, 0, 479, 2);
     start_rules(set);
 
     knob_gap_percent  = 40;
@@ -1689,16 +2034,33 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // Test: core reset alone
   // ---------------------------------------------------------------------------
+  // core_rst_n falls a fraction of a cycle after a rising core_clk edge, at a
+  // point inside a header where both stream handshakes are high.
+  task automatic core_reset_in_traffic(real fraction);
+    int waited;
+
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period_ns * fraction);
+      waited++;
+    end while (!(s_axis_tready === 1'b1 && m_axis_tvalid === 1'b1 && in_beats > 0) && waited < 2000);
+    if (waited >= 2000)
+      fail("core reset: no cycle inside a header with both stream handshakes high");
+    drive_core_reset(1'b0);
+  endtask
+
   task automatic test_core_reset();
     rxc_ruleset set;
+    rxc_packet  packet;
     int         id;
     int         spare;
-    int         waited;
     bit [33:0]  action;
     ahb_op_t    op;
+    real        fractions [$];
 
     set = new();
-    set.build(rng_test, 40, 60, 25, 0, 400);
+    set.build(rng_test, 40, 60, 25, 0, 400, 2);
     set.add_two_rules(rng_test, 1, 101, 102);
     set.refresh_actions(rng_test, 1'b1);
     start_rules(set);
@@ -1709,12 +2071,16 @@ module rxc_tb;
     ready_percent     = 85;
     traffic_left      = 1000000;
 
-    // Counter read waiting for the core domain when the reset is asserted
+    // Counter read waiting for the core domain when the reset is asserted.
+    // CORE_READY has cleared three hclk cycles after the fall.
     wait_cycles(rng_test.range(200, 400));
     id = ahb_push(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in flight at a core reset");
     wait (bfm_data_id == id);
     #0.3;
-    core_rst_n = 1'b0;
+    drive_core_reset(1'b0);
+    repeat (3)
+      @(posedge hclk);
+    #0.3;
     void'(read_step(ADDR_STATUS, 32'd0, "STATUS during a core reset"));
     void'(read_step(ADDR_CONTROL, ALL_ENGINES, "CONTROL during a core reset"));
     void'(read_error_step(ADDR_RESULTS, "counter read during a core reset"));
@@ -1734,36 +2100,38 @@ module rxc_tb;
     wait_cycles(rng_test.range(300, 600));
     check_counters(1'b0);
 
-    // Results held back by m_axis_tready, and a header cut in the middle
-    ready_percent = 0;
-    wait_cycles(rng_test.range(60, 200));
-    waited = 0;
-    while (!(in_beats > 0 && s_axis_tvalid) && waited < 500) begin
-      @(posedge core_clk);
-      waited++;
+    // Results held back by m_axis_tready and a header cut in the middle, with
+    // core_rst_n falling at several points of the core_clk cycle. Traffic goes
+    // on through each reset, so a beat is offered from before the release.
+    fractions = '{0.3, 0.9, 0.1};
+    foreach (fractions[i]) begin
+      ready_percent = 0;
+      wait_cycles(rng_test.range(60, 150));
+      ready_percent = 30;
+      core_reset_in_traffic(fractions[i]);
+      ready_percent = 85;
+      repeat (10)
+        @(posedge hclk);
+      op         = op_make(1'b0, ADDR_STATUS);
+      op.compare = 1'b1;
+      #0.3;
+      release_core(op, OKAY, "STATUS in the first hclk cycle after a core reset");
+      wait_status(CORE_READY, 8, "CORE_READY after a core reset with held results");
+      wait_cycles(rng_test.range(300, 600));
+      check_counters(1'b0);
     end
-    #(core_period_ns * 0.3);
-    core_rst_n    = 1'b0;
-    ready_percent = 85;
-    repeat (10)
-      @(posedge hclk);
-    op         = op_make(1'b0, ADDR_STATUS);
-    op.compare = 1'b1;
-    #0.3;
-    release_core(op, OKAY, "STATUS in the first hclk cycle after a core reset");
-    wait_status(CORE_READY, 8, "CORE_READY after a core reset with held results");
-    wait_cycles(rng_test.range(300, 600));
-    check_counters(1'b0);
 
-    // Counter read waiting for its acknowledge when the reset is asserted
-    id = ahb_push(op_make(1'b0, ADDR_RESULTS), ERROR, "counter read waiting for its acknowledge at a core reset");
+    // Counter read waiting for its acknowledge when the reset is asserted. It
+    // was carried out before the core domain entered reset, so it may end
+    // with OKAY.
+    id = ahb_push(op_make(1'b0, ADDR_RESULTS), ERROR_OR_OKAY, "counter read waiting for its acknowledge at a core reset");
     wait (bfm_data_id == id);
     repeat (3)
       @(posedge hclk);
     #0.3;
     if (ahb_done_id >= id)
       fail("counter read completed within three cycles, so the reset did not meet it in flight");
-    core_rst_n = 1'b0;
+    drive_core_reset(1'b0);
     ahb_sync();
     repeat (6)
       @(posedge hclk);
@@ -1773,13 +2141,29 @@ module rxc_tb;
     wait_cycles(rng_test.range(100, 300));
     check_counters(1'b0);
 
+    // Two counter reads back to back, with core_rst_n falling as the first
+    // completes. The second waits for the first handshake to close when the
+    // reset meets it.
+    void'(ahb_push(op_make(1'b0, ADDR_HEADERS), OKAY, "counter read before a core reset"));
+    id = ahb_push(op_make(1'b0, ADDR_RESULTS), ERROR, "counter read behind another at a core reset");
+    wait (ahb_done_id >= id - 1);
+    drive_core_reset(1'b0);
+    ahb_sync();
+    repeat (6)
+      @(posedge hclk);
+    #0.3;
+    release_core(op_make(1'b0, ADDR_OFFSET_ERRORS), ERROR, "OFFSET_ERRORS read in the first hclk cycle after a core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset behind a counter read");
+    wait_cycles(rng_test.range(100, 300));
+    check_counters(1'b0);
+
     // The holding register is cleared by a core reset.
-    spare  = 450 + rng_test.below(40);
+    spare  = 410 + rng_test.below(40);
     action = 34'(rng_test.next());
     void'(write_step(action_addr(spare, 1'b0), action[31:0] | 32'h1, OKAY, "action low word before a core reset"));
     ahb_sync();
     #(hclk_period_ns * 0.4);
-    core_rst_n = 1'b0;
+    drive_core_reset(1'b0);
     repeat (6)
       @(posedge hclk);
     #0.3;
@@ -1789,51 +2173,208 @@ module rxc_tb;
     action_read_steps(spare, {action[33:32], 32'd0}, "entry committed after a core reset");
     ahb_sync();
 
-    // CORE_READY clears as soon as core_rst_n is asserted, within an address phase.
+    // STATUS read on every cycle across a fall of core_rst_n. CORE_READY may
+    // stay set for three hclk cycles and must then read clear.
     traffic_left = 0;
     wait_sent();
-    op         = op_make(1'b0, ADDR_STATUS);
-    op.compare = 1'b1;
-    id = ahb_push(op, OKAY, "STATUS sampled just after core_rst_n is asserted");
+    op = op_make(1'b0, ADDR_STATUS);
+    id = ahb_push(op, OKAY, "STATUS sampled around a fall of core_rst_n");
+    for (int i = 0; i < 7; i++)
+      void'(ahb_push(op, OKAY, "STATUS sampled after a fall of core_rst_n"));
     wait (bfm_address_busy && bfm_address.id == id);
     #(hclk_period_ns - 0.6);
-    core_rst_n = 1'b0;
+    drive_core_reset(1'b0);
     ahb_sync();
     repeat (6)
       @(posedge hclk);
     #0.3;
     release_core(op_make(1'b0, ADDR_CUT_CHAINS), ERROR, "CUT_CHAINS read in the first hclk cycle after a core reset");
-    wait_status(CORE_READY, 8, "CORE_READY after the last core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset with STATUS reads");
     send_unmatched(2 * ENGINES);
     wait_quiet("unmatched headers after a core reset");
+    check_counters(1'b1);
 
-    traffic_left = 0;
-    wait_quiet("core reset");
+    // A four-beat header cut after its second beat. The parser sends beats 2
+    // and 3 after the release, without the first-beat flag, and both are
+    // dropped. The window lies past beat 1, so the cut header has no result.
+    packet = make_packet(rng_traffic, rules, HEADER_BYTES, rng_test.range(17, MAX_OFFSET), rng_test.below(GROUPS),
+                         header_number, 0);
+    packet.hold_beat = 2;
+    driver_hold      = 1'b1;
+    send_q.push_back(packet);
+    while (!(driver_busy && driver_beat == 2 && send_q.size() == 0))
+      @(posedge core_clk);
+    wait_cycles(3);
+    #(core_period_ns * 0.5);
+    drive_core_reset(1'b0);
+    repeat (5)
+      @(posedge hclk);
+    #0.3;
+    release_core(op_make(1'b0, ADDR_DROPPED), ERROR, "DROPPED_BEATS read in the first hclk cycle after a core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset inside a header");
+    driver_hold = 1'b0;
+    wait_sent();
+    wait_cycles(40);
+    if (counts.dropped != 2 || counts.headers != 0)
+      fail($sformatf("core reset inside a header: the bench counts %0d dropped beats and %0d headers, not 2 and 0",
+                     counts.dropped, counts.headers));
+    check_counters(1'b1);
+    traffic_left = 40;
+    wait_quiet("headers after a reset inside a header");
+    check_counters(1'b1);
+
+    // A header offered while the core domain is in reset waits for
+    // s_axis_tready after the release and is not lost.
+    wait_cycles(rng_test.range(5, 20));
+    #(core_period_ns * 0.7);
+    drive_core_reset(1'b0);
+    wait_cycles(4);
+    send_q.push_back(make_packet(rng_traffic, rules, rng_test.range(1, HEADER_BYTES), rng_test.range(0, MAX_OFFSET),
+                                 rng_test.below(GROUPS), header_number, 0));
+    repeat (4)
+      @(posedge hclk);
+    #0.3;
+    op         = op_make(1'b0, ADDR_STATUS);
+    op.compare = 1'b1;
+    release_core(op, OKAY, "STATUS in the first hclk cycle after a core reset");
+    wait_quiet("header offered across a core reset");
+    if (counts.headers != 1 || counts.results != 1)
+      fail($sformatf("header offered across a core reset: %0d headers and %0d results, expected 1 and 1",
+                     counts.headers, counts.results));
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset with a header offered");
+    check_counters(1'b1);
+
+    scan_mode_resets();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in scan mode
+  // ---------------------------------------------------------------------------
+  // scan_mode changes away from the edges of both clocks.
+  task automatic drive_scan_mode(bit value);
+    while ($realtime - core_edge_at < 0.1 || core_edge_at + core_period_ns - $realtime < 0.1 ||
+           $realtime - hclk_edge_at < 0.1 || hclk_edge_at + hclk_period_ns - $realtime < 0.1)
+      #0.05;
+    scan_mode = value;
+  endtask
+
+  // The specification bounds only the fall of s_axis_tready, so its rise
+  // once the block can take a beat is given the same eight cycles.
+  task automatic wait_tready(string what);
+    for (int i = 0; i < TREADY_BOUND; i++) begin
+      @(posedge core_clk);
+      if (s_axis_tready === 1'b1)
+        return;
+    end
+    fail($sformatf("%s: s_axis_tready still low after %0d core_clk cycles", what, TREADY_BOUND));
+  endtask
+
+  // With scan_mode at 1 and scan_en at 0 the clocks run as usual, and each
+  // reset acts on its domain at once. No header is sent, because the tables
+  // are not read in scan mode.
+  task automatic scan_mode_resets();
+    ahb_op_t op;
+    int      id;
+
+    wait_quiet("traffic before scan mode");
+
+    // One result is held back by m_axis_tready, and the reset drops it.
+    ready_percent = 0;
+    wait_cycles(2);
+    traffic_left = 1;
+    wait_sent();
+    for (int i = 0; i < 200 && m_axis_tvalid !== 1'b1; i++)
+      @(posedge core_clk);
+    if (m_axis_tvalid !== 1'b1)
+      fail("scan mode: no result waiting before scan mode");
+    drive_scan_mode(1'b1);
+    wait_tready("scan mode entered with every engine enabled");
+
+    // core_rst_n closes both stream ports before the next core_clk edge.
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    drive_core_reset(1'b0);
+    #(core_period_ns * 0.4);
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("scan mode: s_axis_tready %b m_axis_tvalid %b before the first core_clk edge after core_rst_n fell",
+                     s_axis_tready, m_axis_tvalid));
+    ready_percent = 85;
+    repeat (3)
+      @(posedge hclk);
+    #0.3;
+    void'(read_step(ADDR_STATUS, 32'd0, "STATUS during a core reset in scan mode"));
+    void'(read_error_step(ADDR_HEADERS, "counter read during a core reset in scan mode"));
+    ahb_sync();
+
+    // The input opens again and the core domain answers on the register port.
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    drive_core_reset(1'b1);
+    wait_tready("core_rst_n released in scan mode");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset in scan mode");
+    check_counters(1'b1);
+
+    // hrst_n: a read sampled at the first hclk edge after the fall is not
+    // carried out, so the outputs are idle at the next edge, and the port
+    // answers in the first cycle after the release.
+    id = ahb_push(op_make(1'b0, ADDR_ID), DISCARDED, "ID read sampled at the first hclk edge after hrst_n fell in scan mode");
+    wait (bfm_address_busy && bfm_address.id == id);
+    assert_hclk_reset();
+    repeat (RESET_CYCLES - 1)
+      @(posedge hclk);
+    #0.3;
+    op         = op_make(1'b0, ADDR_ID);
+    op.compare = 1'b1;
+    op.value   = ID_VALUE;
+    release_hclk(op, OKAY, "ID read in the first hclk cycle after hrst_n in scan mode");
+    wait_status(CORE_READY, 8, "CORE_READY after hrst_n in scan mode");
+    control_write(ALL_ENGINES);
+    wait_tready("engines enabled after hrst_n in scan mode");
+
+    // Leaving scan mode takes both resets. The synchronizer stages take the
+    // low inputs before scan_mode falls, so both domains stay in reset across
+    // the change, and the resets are held for four cycles of both clocks
+    // after it.
+    drive_core_reset(1'b0);
+    assert_hclk_reset();
+    repeat (SYNC_EDGES + 1)
+      @(posedge hclk);
+    drive_scan_mode(1'b0);
+    #(RESET_CYCLES * hclk_period_ns);
+    drive_core_reset(1'b1);
+    repeat (3)
+      @(posedge hclk);
+    release_hclk(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after scan mode");
+    wait_status(CORE_READY, 8, "CORE_READY after scan mode");
+
+    // Normal traffic on the tables loaded before scan mode
+    control_write(ALL_ENGINES);
+    traffic_left = 60;
+    wait_quiet("traffic after scan mode");
     check_counters(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
   // Test: register port reset alone
   // ---------------------------------------------------------------------------
-  task automatic assert_hclk_reset();
-    hrst_n      = 1'b0;
-    hclk_out_at = NEVER;
-    if (control_shadow != 0)
-      control_zero_at = $realtime;
-    control_shadow = 0;
-  endtask
-
   task automatic test_hclk_reset();
     rxc_ruleset set;
     int         id;
     int         spare;
     int         accepted;
+    int         waiting;
+    int         tries;
+    int         status_id;
+    int         write_id;
+    int unsigned results_at;
+    longint     cycle_at;
     bit [33:0]  action;
     bit [33:0]  old_action;
+    bit [33:0]  later_action;
     ahb_op_t    op;
 
     set = new();
-    set.build(rng_test, 40, 60, 25, 0, 400);
+    set.build(rng_test, 40, 60, 25, 0, 400, 2);
     start_rules(set);
     knob_gap_percent  = 10;
     knob_gap_longest  = 4;
@@ -1844,14 +2385,15 @@ module rxc_tb;
 
     // Table write waiting for the core domain when hrst_n is asserted. The
     // low word is given time to finish, so that the high word is passed to
-    // the core domain at the end of its first data-phase cycle.
-    spare  = 450 + rng_test.below(40);
+    // the core domain at the end of its first data-phase cycle. Its response
+    // may still come before the port enters reset.
+    spare  = 410 + rng_test.below(40);
     action = 34'(rng_test.next());
     void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
     ahb_sync();
     repeat (20)
       @(posedge hclk);
-    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), DISCARDED,
+    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), OKAY_OR_DISCARDED,
                   "action write in flight at an hclk reset");
     wait (bfm_data_id == id);
     repeat (3)
@@ -1884,14 +2426,15 @@ module rxc_tb;
     wait_cycles(rng_test.range(300, 600));
 
     // hrst_n just after the first data-phase cycle of a write: it was passed
-    // to the core domain and lands in full.
+    // to the core domain and lands in full. CONTROL is written in the first
+    // hclk cycle after the reset, and traffic flows again.
     spare  = spare + 1;
     action = 34'(rng_test.next());
     void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
     ahb_sync();
     repeat (20)
       @(posedge hclk);
-    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), DISCARDED,
+    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), OKAY_OR_DISCARDED,
                   "action write passed to the core domain before an hclk reset");
     wait (bfm_data_id == id);
     @(posedge hclk);
@@ -1900,13 +2443,21 @@ module rxc_tb;
     ahb_sync();
     repeat (5)
       @(posedge hclk);
-    release_hclk(op_make(1'b0, ADDR_RESULTS), ERROR, "RESULTS read in the first hclk cycle after an hclk reset");
+    release_hclk(op_make(1'b1, ADDR_CONTROL, ALL_ENGINES | OFFSET_SET), OKAY,
+                 "CONTROL write in the first hclk cycle after an hclk reset");
+    void'(read_step(ADDR_CONTROL, ALL_ENGINES | OFFSET_SET, "CONTROL written in the first hclk cycle after an hclk reset"));
+    ahb_sync();
+    accepted = counts.headers;
     wait_status(CORE_READY, 8, "CORE_READY after an hclk reset after a data phase");
     action_read_steps(spare, action, "action write passed to the core domain before an hclk reset");
     ahb_sync();
+    wait_cycles(300);
+    if (counts.headers == accepted)
+      fail("no header accepted after CONTROL was written in the first hclk cycle after an hclk reset");
 
-    // hrst_n within the first data-phase cycle of a write: it has no effect,
-    // and the entry keeps the value written before.
+    // hrst_n falls a cycle before the address phase of a write is sampled.
+    // The port enters reset at that edge, which cuts the write's first
+    // data-phase cycle, so the entry keeps the value written before.
     spare  = spare + 1;
     old_action = 34'(rng_test.next());
     action_write_steps(spare, old_action, OKAY, "action entry before a cut write");
@@ -1915,11 +2466,10 @@ module rxc_tb;
     ahb_sync();
     repeat (20)
       @(posedge hclk);
+    #0.4;
+    assert_hclk_reset();
     id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), DISCARDED,
                   "action write cut short by an hclk reset");
-    wait (bfm_data_id == id);
-    #0.3;
-    assert_hclk_reset();
     ahb_sync();
     repeat (5)
       @(posedge hclk);
@@ -1931,21 +2481,86 @@ module rxc_tb;
     wait_cycles(rng_test.range(200, 400));
 
     // Counter read waiting for the core domain when hrst_n is asserted
-    id = ahb_push(op_make(1'b0, ADDR_RESULTS), DISCARDED, "counter read in flight at an hclk reset");
+    id = ahb_push(op_make(1'b0, ADDR_RESULTS), OKAY_OR_DISCARDED, "counter read in flight at an hclk reset");
     wait (bfm_data_id == id);
     #0.4;
     assert_hclk_reset();
     ahb_sync();
     repeat (5)
       @(posedge hclk);
-    release_hclk(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after an hclk reset");
+    release_hclk(op_make(1'b0, action_addr(spare, 1'b0)), ERROR, "action read in the first hclk cycle after an hclk reset");
     void'(read_step(ADDR_ID, ID_VALUE, "ID after an hclk reset"));
     ahb_sync();
-    wait_status(CORE_READY, 8, "CORE_READY after the second hclk reset");
-    wait_status(ALL_ENGINES, 400, "engines after the second hclk reset");
+    wait_status(CORE_READY, 8, "CORE_READY after the fourth hclk reset");
+    wait_status(ALL_ENGINES, 400, "engines after the fourth hclk reset");
     control_write(ALL_ENGINES);
 
-    traffic_left = 200;
+    // Action write issued as m_axis_tready rises on the results of at least
+    // 32 headers, so that it waits for the lookup in the core domain. hrst_n
+    // pulses low for four hclk cycles, the shortest reset allowed, right after
+    // the write is passed there. A write made after the reset must wait for
+    // the first, and both land.
+    spare        = spare + 1;
+    action       = 34'(rng_test.next());
+    old_action   = 34'(rng_test.next());
+    later_action = 34'(rng_test.next());
+    action_write_steps(spare + 1, old_action, OKAY, "action entry before the write after an hclk reset");
+    void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
+    ahb_sync();
+    ready_percent = 0;
+    waiting       = 0;
+    while (expected_q.size() < 32 && waiting < 4000) begin
+      @(posedge core_clk);
+      waiting++;
+    end
+    if (expected_q.size() < 32)
+      fail($sformatf("hclk reset: only %0d results waiting behind m_axis_tready", expected_q.size()));
+    wait_cycles(150);
+    waiting       = expected_q.size();
+    ready_percent = 100;
+    id = ahb_push(op_make(1'b1, action_addr(spare, 1'b1), {30'd0, action[33:32]}), OKAY_OR_DISCARDED,
+                  "action write waiting for a lookup-free cycle at an hclk reset");
+    wait (bfm_data_id == id);
+    results_at = counts.results;
+    cycle_at   = cycle;
+    @(posedge hclk);
+    assert_hclk_reset();
+
+    // Queued after the third hclk edge since the fall, the read is presented
+    // at the fourth, and hrst_n rises just after it.
+    repeat (RESET_CYCLES - 1)
+      @(posedge hclk);
+    #0.3;
+    op               = op_make(1'b0, ADDR_STATUS);
+    op.compare       = 1'b1;
+    op.release_reset = RELEASE_HCLK;
+    void'(ahb_push(op, OKAY, "STATUS in the first hclk cycle after a short hclk reset"));
+    wait (ahb_done_id >= id);
+
+    // The next write follows a STATUS read in the next cycle and is repeated
+    // until it is taken, so that it reaches the core domain as soon as
+    // CORE_READY allows. It must be taken once the read shows the flag.
+    tries = 0;
+    do begin
+      status_id = ahb_push(op_make(1'b0, ADDR_STATUS), OKAY, "STATUS after a short hclk reset");
+      write_id  = ahb_push(op_make(1'b1, action_addr(spare + 1, 1'b0), later_action[31:0]), ANY,
+                           "action low word after an hclk reset, behind a waiting write");
+      ahb_sync();
+      if (ahb_rdata_of[status_id][31] && ahb_status_of[write_id] != OKAY)
+        fail("action low word after an hclk reset refused although CORE_READY was set in the cycle before");
+      tries++;
+    end while (ahb_status_of[write_id] != OKAY && tries < 10);
+    $display("hclk reset: %0d results waited, and %0d left in the %0d cycles from the waiting write to the next one",
+             waiting, counts.results - results_at, cycle - cycle_at);
+    void'(write_step(action_addr(spare + 1, 1'b1), {30'd0, later_action[33:32]}, OKAY,
+                     "action high word after an hclk reset, behind a waiting write"));
+    action_read_steps(spare + 1, later_action, "action write after an hclk reset, behind a waiting write");
+    action_read_steps(spare, action, "action write waiting for a lookup-free cycle at an hclk reset");
+    ahb_sync();
+    control_write(ALL_ENGINES);
+
+    ready_percent = 90;
+    traffic_left  = 200;
     wait_cycles(300);
     traffic_left = 0;
     wait_quiet("hclk reset");
@@ -1970,7 +2585,7 @@ module rxc_tb;
     group    = rng_test.below(GROUPS);
     original = set.model.state_table[group];
     poison   = make_entry(set.alphabet[1], 9'(group), set.alphabet[2], 9'(group), 2'd2, 9'(group), 1'b1, 1'b1,
-                          9'(rng_test.below(NO_MATCH)));
+                          9'(rng_test.below(MATCH_IDS)));
     expected = original;
     hold     = hold_shadow;
 
@@ -2022,7 +2637,7 @@ module rxc_tb;
     int         engines [$];
 
     set = new();
-    set.build(rng_test, 24, 100, 25, 0, 495);
+    set.build(rng_test, 24, 100, 25, 0, 479, 2);
     start_rules(set);
     knob_length_low  = 97;
     knob_length_high = 128;
@@ -2042,46 +2657,77 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // Test: rolling rule update
   // ---------------------------------------------------------------------------
+  // Group 1 turns from a deny list into an allow list. Action bits 33:32 give
+  // the verdict and the rest of every entry is random, so a result that takes
+  // its scan from one set and its action from the other shows.
+  localparam bit [1:0] VERDICT_PASS = 2'b01;
+  localparam bit [1:0] VERDICT_DROP = 2'b10;
+
+  function automatic bit [33:0] verdict(bit [1:0] kind);
+    return {kind, rng_test.word()};
+  endfunction
+
   task automatic test_update();
     rxc_ruleset old_set;
     rxc_ruleset new_set;
     int         entry;
 
+    // Old set: IDs 0 to 239, no-match set 0, group 1 drops "abc" and "bcd"
     old_set = new();
-    old_set.build(rng_test, 32, 70, 30, 0, 247);
+    old_set.build(rng_test, 32, 70, 30, 0, HALF_IDS - 1, 0);
+    old_set.add_two_rules(rng_test, 1, 101, 102);
+    old_set.refresh_actions(rng_test, 1'b1);
+    old_set.model.write_action(101, verdict(VERDICT_DROP));
+    old_set.model.write_action(102, verdict(VERDICT_DROP));
+    old_set.model.write_action(nomatch_entry(1, 1'b0), verdict(VERDICT_PASS));
     start_rules(old_set);
-    knob_gap_percent = 10;
-    knob_gap_longest = 4;
-    ready_percent    = 90;
-    traffic_left     = 1000000;
+    knob_letter_groups = 1;
+    knob_gap_percent   = 10;
+    knob_gap_longest   = 4;
+    knob_offset_error  = 5;
+    ready_percent      = 90;
+    traffic_left       = 1000000;
     wait_cycles(800);
 
-    // New set in the other half of the match IDs, its actions first
+    // New set: IDs 240 to 479, no-match set 1, group 1 passes "abc" and "bcd"
+    // and drops the rest. Its actions are written first, and the entries of
+    // no-match set 0 stay as they are.
     new_set = new();
-    new_set.build(rng_test, 32, 70, 30, 248, 495);
+    new_set.build(rng_test, 32, 70, 30, HALF_IDS, MATCH_IDS - 1, 1);
+    new_set.add_two_rules(rng_test, 1, 301, 302);
+    new_set.refresh_actions(rng_test, 1'b1);
+    new_set.model.write_action(301, verdict(VERDICT_PASS));
+    new_set.model.write_action(302, verdict(VERDICT_PASS));
+    new_set.model.write_action(nomatch_entry(1, 1'b1), verdict(VERDICT_DROP));
     for (int g = 0; g < GROUPS; g++)
-      new_set.model.write_action(NO_MATCH + g, old_set.model.action_table[NO_MATCH + g]);
-    load_action_steps(new_set, 1'b0);
+      new_set.model.write_action(nomatch_entry(g, 1'b0), old_set.model.action_table[nomatch_entry(g, 1'b0)]);
+    foreach (new_set.action_entries[i]) begin
+      entry = new_set.action_entries[i];
+      if (entry < NO_MATCH) begin
+        action_write_steps(entry, new_set.model.action_table[entry], OKAY, "new action");
+        old_set.model.write_action(entry, new_set.model.action_table[entry]);
+      end
+    end
     ahb_sync();
-    foreach (new_set.action_entries[i])
-      old_set.model.write_action(new_set.action_entries[i], new_set.model.action_table[new_set.action_entries[i]]);
     model_next = new_set.model;
 
-    // Engines one by one
+    // Engines one by one. The write that enables the last engine also moves
+    // offset-error results to no-match set 1.
     for (int k = 0; k < ENGINES; k++) begin
-      control_write(control_shadow & ~(32'd1 << k));
+      control_write((control_shadow & ~(32'd1 << k)) | (offset_set_shadow ? OFFSET_SET : 32'd0));
       wait_status(32'd1 << k, 400, "engine drained before its update");
       roll_started = 1'b1;
       load_engine_steps(k, new_set);
       entry = new_set.entries[rng_test.below(new_set.entries.size())];
       engine_read_steps(k, entry, new_set.model.state_table[entry], "updated entry");
+      engine_read_steps(k, MIRROR + 1, new_set.model.state_table[1], "updated root mirror");
       ahb_sync();
-      control_write(control_shadow | (32'd1 << k));
+      control_write(control_shadow | (32'd1 << k) | ((k == ENGINES - 1) ? OFFSET_SET : 32'd0));
       wait_cycles(rng_test.range(50, 150));
     end
     roll_done = 1'b1;
 
-    wait_cycles(1000);
+    wait_cycles(1500);
     traffic_left = 0;
     wait_quiet("update");
     $display("rolling update: %0d results of the old set and %0d of the new while it ran", roll_old_seen,
@@ -2103,11 +2749,12 @@ module rxc_tb;
     int         entry;
 
     set = new();
-    set.build(rng_test, rng_test.range(16, 64), rng_test.range(30, 90), rng_test.range(10, 50), 0, 495);
+    set.build(rng_test, rng_test.range(16, 64), rng_test.range(30, 90), rng_test.range(10, 50), 0, 479, 2);
     start_rules(set);
 
     knob_offset_error = 8;
     knob_overlong     = 5;
+    knob_orphan       = 3;
     knob_gap_percent  = rng_test.range(0, 40);
     knob_gap_longest  = rng_test.range(1, 12);
     knob_idle_percent = rng_test.range(0, 30);
@@ -2130,7 +2777,7 @@ module rxc_tb;
           mask = 32'(rng_test.below(1 << ENGINES)) & ALL_ENGINES;
           if (mask == 0)
             mask = 32'd1 << rng_test.below(ENGINES);
-          control_write(mask);
+          control_write(mask | (rng_test.chance(40) ? OFFSET_SET : 32'd0));
         end
         1: check_counter(rng_test.below(5), 1'b0);
         2: begin
