@@ -132,9 +132,13 @@ check-clocks-fails:
 # Only SIGNOFF PASS counts, so an open verdict fails this step too.
 SIGNOFF_LOG = $(HANDOFF_DIR)/signoff/signoff_run.log
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@status=0; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOG) | tail -1); \
 	echo "sign-off verdict: $${verdict:-none} (exit $$status)"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ $$status -eq 0 ]
