@@ -21,3 +21,5 @@ route-09,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sd
 eco-09,route-09 final database,4,one ECO round (not streamed),+61.9 (worst of both),0.00,+13.2 (worst of both),,,,not reported,0,,,,,route-09.rst
 route-10,build/synth/rxc.v sha256 57ef76a6 (39319 cells) with constraints/rxc.sdc sha256 faffa70b,8,GDS and sign-off of layout timing and decks (ir open) at 420 x 93.333 um,+29.9,0.00,+22.8,+266.0,0.00,+10.9,22 gcell edges over adjusted capacity with free tracks,0,7837,52.6,25.7 (after tree) and 27.0 (sign-off) and 18.1 (stand-in at 3 mW a macro),25.8 (after tree) and 26.5 (sign-off) and 18.3 (stand-in at 3 mW a macro),route-10.rst
 signoff-01,build/synth/rxc.v sha256 c598a96c (39462 cells) from a clean tree,8,GDS and whole sign-off (ir open),+80.7 (sign-off),0.00,+29.0 (sign-off),+441.7 (sign-off),0.00,+9.2 (sign-off),10 gcell edges over adjusted capacity with free tracks,0,7851,52.6,27.2 (sign-off) and 18.7 (stand-in at 3 mW a macro),26.6 (sign-off) and 18.2 (stand-in at 3 mW a macro),signoff-01.rst
+route-11,build/synth/rxc.v sha256 e2eb24ab (39555 cells) with constraints/rxc.sdc sha256 01ec798b,8,GDS and partial sign-off of logic and timing,+167.9 (sign-off),0.00,+24.3 (sign-off),+465.3 (sign-off),0.00,+10.8 (sign-off),19 gcell edges over adjusted capacity with free tracks,0,,50.9 (placed),,,route-11.rst
+signoff-02,build/synth/rxc.v sha256 e2eb24ab (39537 cells) from a clean tree,8,GDS and whole sign-off (ir open),+167.9 (sign-off),0.00,+24.3 (sign-off),+465.3 (sign-off),0.00,+10.8 (sign-off),19 gcell edges over adjusted capacity with free tracks,0,7869,52.6,26.9 (sign-off) and 18.2 (stand-in at 3 mW a macro),26.3 (sign-off) and 18.1 (stand-in at 3 mW a macro),signoff-02.rst
