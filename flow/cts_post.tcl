@@ -6,8 +6,9 @@ set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
 # ---- clock network walk ------------------------------------------------------
-# Returns {net inversions sinks} for every net below the given one, through
-# buffers and inverters. Clock gates are followed only when asked, so that a
+# Returns {net inversions sinks cells gates} for every net below the given
+# one, through buffers and inverters. Sinks are the loads that are neither
+# buffers nor inverters (cells), clock gates (gates) among them. Clock gates are followed only when asked, so that a
 # macro on the free-running clock is never hung behind an engine's gate.
 proc rxc_clock_nets {root through_gates} {
   set found {}
@@ -15,6 +16,8 @@ proc rxc_clock_nets {root through_gates} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue net inversions]
     set sinks 0
+    set cells 0
+    set gates 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -26,17 +29,19 @@ proc rxc_clock_nets {root through_gates} {
         if {$out ne "NULL"} {
           lappend queue $out [expr {$inversions + ($kind ne "BUF")}]
         }
+        incr cells
       } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         set out [[$inst findITerm GCLK] getNet]
         if {$through_gates && $out ne "NULL"} {
           lappend queue $out $inversions
         }
         incr sinks
+        incr gates
       } else {
         incr sinks
       }
     }
-    lappend found [list $net $inversions $sinks]
+    lappend found [list $net $inversions $sinks $cells $gates]
   }
   return $found
 }
@@ -46,7 +51,9 @@ proc rxc_clock_nets {root through_gates} {
 # that now stands on its former net, driven from that buffer's input. Its
 # clock then arrives with the registers' clock. The SRAM clock pin is 25 fF,
 # and two of them hung straight on a leaf net gave its small driver a 380 ps
-# edge (route-05).
+# edge (route-05). A leaf buffer drives registers and nothing else: a buffer
+# higher up that also drove a few registers clocked an action macro 128 ps
+# early (signoff-02).
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set hung 0
 foreach {name net_name} $::rxc_macro_clocks {
@@ -58,8 +65,8 @@ foreach {name net_name} $::rxc_macro_clocks {
   set best  ""
   set best_distance 0
   foreach entry [rxc_clock_nets $root 0] {
-    lassign $entry net inversions sinks
-    if {$sinks == 0 || $inversions % 2 != 0} {
+    lassign $entry net inversions sinks cells gates
+    if {$sinks == 0 || $cells != 0 || $gates != 0 || $inversions % 2 != 0} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -92,9 +99,9 @@ utl::info FLW 963 "clock pins of $hung macros hung on the register tree, a buffe
 global_connect
 
 # ---- trunk rule --------------------------------------------------------------
-# Nets of the tree that drive only tree cells and gates are the trunk. They
-# are routed at twice the spacing, against coupling on the long runs from the
-# west edge. The kit's width tables allow only the minimum width or five
+# Nets of the tree that drive only its buffers and inverters are the trunk.
+# They are routed at twice the spacing, against coupling on the long runs from
+# the west edge. The kit's width tables allow only the minimum width or five
 # times it, and a trunk at twice the width was routed at the minimum width
 # without the extra spacing, so the rule keeps the minimum width.
 create_ndr -name rxc_clock_trunk -spacing {M4:M7 *2}
