@@ -56,9 +56,8 @@ Coverage, lines/branches 99.7% / 99.4%      90%
 Mutants                  30/30, 20/20       26/30, 14/20
 ======================== ================== ================
 
-Setup at SS gained 87 ps on signoff-01 with the same outline, grid and
-settings. The worst path of each run was not compared, so the cause of the
-gain is not known.
+The worst setup path at SS is the carry chain of the 32-bit RESULTS counter
+(``u_bridge.count_results``), which is placed afresh in every run.
 
 3. Own Checks
 =============
@@ -110,3 +109,21 @@ theirs. This was estimated from this run's current file and was not built.
 At the specification's 3 mW a macro the project's estimate reads 18.2 mV, so
 the item stays open in ``signoff/pending`` with the question of the locked
 macro power.
+
+5. SRAM Clock Spread
+====================
+
+``check-clocks`` passed, but its SRAM line showed the clock pins of the 18
+macros spread over 133.5 ps at SS (191.8 to 325.3 ps), where route-10 had
+16.4 ps. A query of the final database at SS gave 812.8 ps of arrival at
+``u_lookup.u_action1.u_macro`` against 933 to 950 ps at the other seventeen.
+Its clock buffer was driven from ``clknet_2_1__f_core_clk``, a net two levels
+below the root. The tree walk in ``flow/cts_post.tcl`` took the nearest
+buffer whose net had any sink, and the nearest one to this macro was a mid
+tree buffer that also drove a few registers. Timing still passed, with the
+macro's inputs given 128 ps less for setup.
+
+The walk now takes only nets whose loads are all registers, with no buffer,
+inverter or clock gate among them (commit 74dab7e). ``make gds`` and
+``make check-clocks`` on the working tree then gave a spread of 13.5 ps at SS
+and 16.4 ps at FF. The whole sign-off of that change is signoff-03.
