@@ -19,8 +19,9 @@ breaks a corner case or a margin, and a minor one breaks a measurement.
 The findings, their fixes and the runs that cover them are listed below.
 DR-15 came from the first placed floorplan and changed the power grid, so it
 was worked through in the same way. DR-16 to DR-21 came from a second check of
-the plan against the requirements after RTL freeze, and each was shown on the
-frozen design by the test named with it before the fix. Test
+the plan against the requirements after RTL freeze. Each test named with them
+fails on a copy of the fixed RTL with the fault planted again, and
+``make check-resets`` fails on the frozen netlist. Test
 names refer to the runs of the top-level testbench (``test=NAME``).
 
 .. list-table::
@@ -221,8 +222,11 @@ names refer to the runs of the top-level testbench (``test=NAME``).
        are cleared by the core reset only, and a new request waits until the
        old one has been acknowledged and released. The specification now
        states the order.
-     - ``test=hclk_reset``, with an hclk reset while an action write waits
-       behind a burst of result lookups, and a second write after it
+     - ``test=hclk_reset``, with a four-cycle hclk reset just after an
+       action write is passed while 36 waiting results leave, and a second
+       write after it. The lookup leaves a free cycle in three, so the first
+       write is not seen to wait at the ports, but a bridge that raises a
+       request without the interlock fails the run.
    * - DR-19
      - The fabric sends a CONTROL write in the first hclk cycle after
        ``hrst_n`` rises. The two-flop release kept the slave in reset for that
