@@ -18,10 +18,13 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M7"
 
-# Each macro draws 3 mW at the full read rate.
+# Each macro draws 3 mW in all at the full read rate. Sign-off adds macro_mw
+# to the power of the macro's own Liberty view, which already charges
+# 2 x 1.345 pJ a cycle at the clock pin (2.15 mW at 800 MHz) and 0.13 mW of
+# leakage, so 0.72 mW brings each clocked macro to 3 mW.
 [power]
-macro_mw.fakeram_256x64  = 3.0
-macro_mw.fakeram7_256x34 = 3.0
+macro_mw.fakeram_256x64  = 0.72
+macro_mw.fakeram7_256x34 = 0.72
 
 # ------------------------------------------------------------------------------
 # Clocks by mode
@@ -100,3 +103,12 @@ max    = 6.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 64
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+# 52% utilization of the frozen design's cells, taps and macros at 4.5:1 gives
+# a die 422 um wide. 420 x 93.333 um is the nearest on the 12 um strap pitch.
+[[goal]]
+figure = "die_area_um2"
+max    = 39200.0

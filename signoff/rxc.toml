@@ -122,14 +122,6 @@ stage  = "layout"
 reason = "Scan flops replace the flops after the floorplan and are stitched into 16 chains after global placement, while the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
-# Outline at RTL freeze
-# ------------------------------------------------------------------------------
-# 420 x 93.333 um, the 12 um strap multiple nearest 52% at 4.5:1
-[[goal]]
-figure = "die_area_um2"
-max    = 39200.0
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 [[allow]]
