@@ -129,8 +129,11 @@ The block has 16 scan chains. Chain k runs from ``scan_in[k]`` to
 10%, and chain 15 holds the hclk flops. ``scan_mode`` must be 1 for the whole
 test and ``scan_en`` selects shift. In scan mode the block's reset
 synchronizers are bypassed, so each domain's reset follows its port, and the
-SRAM macros stay idle, so scan neither tests nor disturbs the tables. Leaving
-scan mode takes a reset of both domains. The chain lengths of each build are
+SRAM macros stay idle, so scan neither tests nor disturbs the tables. Scan mode
+is left with the sequence in "Wroxham-RXC Ports and Registers" (Ports): both
+resets are held low with ``scan_mode`` still 1 for two edges of each clock, and
+``scan_mode`` is lowered before the resets are released. Lowering ``scan_mode``
+first can write a table with the values of the last unload. The chain lengths of each build are
 reported with its scan netlist.
 
 Software

@@ -55,7 +55,15 @@ scan_out             out   16     both      Scan chain outputs
 ``scan_mode`` and ``scan_en`` must be 0 in normal operation. While ``scan_mode``
 is 1, each domain's reset follows its reset input directly, without the two
 flip-flops described under Resets, and the SRAM macros are neither read nor
-written. Leaving scan mode takes a reset of both domains.
+written. Scan mode must be left in the following order, because the wrappers
+stop holding the macro enables low as soon as ``scan_mode`` falls, while the
+last unload can leave a table write requested in the core domain:
+
+1. ``scan_en`` is lowered, with ``scan_mode`` still 1.
+2. Both resets are asserted, and each clock gives at least two rising edges
+   while they are held low.
+3. ``scan_mode`` is lowered, with both resets still asserted.
+4. Both resets are released as described under Resets.
 
 Header Input
 ============
@@ -239,12 +247,14 @@ is given to an enabled engine that holds no window, in round-robin order among
 such engines. An engine that already holds one window gets a second only when
 no enabled engine is idle.
 
-For a header without default hops that finds an idle enabled engine, with
-``m_axis_tready`` high, ``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles
-after the edge at which the header's last beat is accepted, unless an earlier
-header's result is still waiting to leave. This holds for an isolated header,
-and for one that arrives while another engine is held up by a long chain of
-default hops. Each default hop adds one cycle to its window's scan.
+Results leave in arrival order, so a result can wait behind an earlier
+header's result for any time. The latency bound therefore covers only a header
+whose earlier headers' results have all been transferred by the edge at which
+its own last beat is accepted. For such a header, if its window has no default
+hop, it finds an idle enabled engine and ``m_axis_tready`` is high,
+``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles after that edge. This
+holds while another engine is held up by a long chain of default hops. Each
+default hop adds one cycle to its window's scan.
 
 Register Port
 =============
@@ -292,7 +302,8 @@ Offset  Name            Type Reset      Contents
 0x0000  ID              RO   0x52580208 31:16 0x5258, 15:8 version 2, 7:0 ``ENGINES``
 0x0004  CONTROL         RW   0          Bit k enables engine k, for k < ``ENGINES``.
                                         Bit 16: no-match set of offset-error results
-0x0008  STATUS          RO   0          Bit k: engine k drained. Bit 31: CORE_READY
+0x0008  STATUS          RO   0          Bit k: engine k drained. Bit 30: RETIRED.
+                                        Bit 31: CORE_READY
 0x0010  HEADERS         RO   0          Headers whose last beat was accepted
 0x0014  RESULTS         RO   0          Results transferred on ``m_axis``
 0x0018  DROPPED_BEATS   RO   0          Beats after the fourth of a header, and
@@ -302,7 +313,7 @@ Offset  Name            Type Reset      Contents
 ======= =============== ==== ========== ==============================================
 
 Bits of ``CONTROL`` from ``ENGINES`` to 15 and from 17 to 31, and bits of
-``STATUS`` from ``ENGINES`` to 30, read as 0 and ignore writes. A
+``STATUS`` from ``ENGINES`` to 29, read as 0 and ignore writes. A
 counter read returns the count before any event in the cycle in which the read
 is carried out.
 
@@ -311,6 +322,13 @@ domain reports engine k as drained when its enable, as seen in the core domain,
 is 0, it holds no window and no result of it is pending. After either reset the
 flags read as 0 until they have been synchronized again, at most eight hclk
 cycles after both resets have been released.
+
+``RETIRED`` is 1 when every result whose header's first beat was accepted
+before the core domain took the current value of ``CONTROL`` bit 16 has been
+transferred on ``m_axis``. A ``CONTROL`` write that changes bit 16 clears it
+from the cycle after the write, and it is set again at most eight hclk cycles
+after the last such result has been transferred. It reads as 0 while
+``CORE_READY`` is clear.
 
 ``CORE_READY`` is cleared within three hclk cycles after ``core_rst_n`` falls,
 and by an hclk reset. It is set two to four hclk cycles after both domains are
@@ -326,10 +344,13 @@ Tables
 Every table entry occupies two words: the low word at ``base + 8 x entry`` and
 the high word at ``base + 8 x entry + 4``, with ``entry`` in ``haddr[11:3]``.
 A read returns the addressed half of the stored entry. A write to a low word is
-held in one 32-bit holding register, which is shared by all tables and cleared
-by a core reset. A write to a high word commits the held low word and the
-written high word to the addressed entry. Each entry must therefore be written
-as its low word followed by its high word, with no other table write between.
+held in one 32-bit holding register, which is shared by all tables and marks
+its content as valid. A write to a high word commits the held low word and the
+written high word to the addressed entry, and marks the holding register as
+empty. A core reset also empties it. A high-word write to an empty holding
+register ends with an ERROR response and has no effect. Each entry must
+therefore be written as its low word followed by its high word, with no other
+table write between.
 
 An action table entry holds 34 bits: bits 31:0 in the low word and bits 33:32
 in bits 1:0 of the high word. Bits 31:2 of the high word are ignored on a write
@@ -345,8 +366,8 @@ response and changes nothing, while reads of them return the mirror.
 Access to engine k's table, read or write, either word, is allowed only while
 bit k of ``CONTROL`` is 0 and the core domain reports engine k as drained at the
 moment the access is carried out. Any other engine-table access ends with an
-ERROR response and has no effect, and a refused low-word write leaves the
-holding register unchanged.
+ERROR response and has no effect. A refused write, of either word, leaves the
+holding register as it was.
 
 Action-table accesses always complete with OKAY while ``CORE_READY`` is set.
 They are carried out in a cycle in which the result path does not read the
@@ -385,8 +406,9 @@ no earlier than the first ``core_clk`` cycle after it leaves. Every header in
 flight, including one whose first beats were accepted, is dropped without a
 result. After the release no header is open, so beats are dropped until one
 arrives with the first-beat flag set, and that beat starts a new header. The
-counters and the holding register are cleared. ``CONTROL`` keeps its value, so traffic
-resumes without software. ``CORE_READY`` and the drained flags behave as given
+counters are cleared and the holding register is emptied, so a high word
+written after the reset ends with ERROR even if its low word was written before.
+``CONTROL`` keeps its value, so traffic resumes without software. ``CORE_READY`` and the drained flags behave as given
 under Registers.
 
 Register port reset alone
@@ -397,8 +419,11 @@ While the hclk domain is in reset, from the second ``hclk`` edge after
 edge on (the third after the fall) ``ahb_hreadyout`` is high, ``ahb_hresp`` is
 0 and ``ahb_hrdata`` is 0, until a transfer after the release changes them. A
 transfer whose address phase was sampled at an earlier edge runs as usual until
-the reset cuts it. ``CONTROL`` is cleared, so
-every engine is disabled. Windows already handed to an engine are scanned and
+the reset cuts it. The engine enables in ``CONTROL`` are cleared, so
+every engine is disabled. ``CONTROL`` bit 16 keeps its value, so that
+offset-error headers still arriving keep the running no-match set. Bit 16 is
+cleared when both resets are asserted together for at least four hclk cycles,
+as at power-up. For a shorter overlap it is either kept or cleared. Windows already handed to an engine are scanned and
 their results leave in order, after which ``s_axis_tready`` stays low until an
 engine is enabled again. A window whose bytes have not all arrived waits, with
 ``s_axis_tready`` low, until an engine is enabled again, and its result then
@@ -445,6 +470,11 @@ the reset is still waiting there   then carried out. Both land, and only the
                                    earlier one's response is discarded
 CONTROL write enabling engine k    An engine-table access to k that follows ends with
                                    ERROR, since ``CONTROL`` bit k is 1
+Core reset between the low and     The high word ends with ERROR and has no effect,
+the high word of a table entry     since the reset empties the holding register
+Action-table write and a result    The result takes the action as read when it
+waiting on ``m_axis_tready``       leaves. The update procedure keeps such writes
+                                   off the entries of a waiting result's rule set
 Two results ready in one cycle     They leave in arrival order
 ================================== ==================================================
 
@@ -458,7 +488,9 @@ therefore split into halves (0 to 239 and 240 to 479), and there are two
 no-match sets. A new rule set is loaded as follows:
 
 1. The new set takes its match IDs from the half that the running set does not
-   use, and the no-match set that the running set does not use.
+   use, and the no-match set that the running set does not use. Software polls
+   ``STATUS`` until ``RETIRED`` is 1, so that no result of the set before the
+   running one, which used those entries, is still waiting to leave.
 2. Its match actions and its 16 no-match actions are written into those action
    entries. Running engines never return these IDs or read these no-match
    entries, so traffic is unaffected.

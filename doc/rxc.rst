@@ -412,8 +412,11 @@ In ``scan_mode``, the following holds:
 - the SRAM wrappers hold chip enable and write enable low, so shifting never
   writes a table or reads an unknown address
 
-Shifting leaves arbitrary values in ``CONTROL`` and the engines, so leaving scan
-mode takes a reset of both domains.
+Shifting leaves arbitrary values in ``CONTROL``, the engines and the bridge,
+which can hold a table write request with its engine select. Scan mode is
+therefore left with both resets asserted and clocked for two edges while
+``scan_mode`` is still 1, so that the request is cleared before the wrappers
+release the macro enables.
 
 Floorplan
 =========
