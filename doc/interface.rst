@@ -299,7 +299,7 @@ event, wraps at 2^32, is cleared by a core reset and ignores writes.
 ======= =============== ==== ========== ==============================================
 Offset  Name            Type Reset      Contents
 ======= =============== ==== ========== ==============================================
-0x0000  ID              RO   0x52580208 31:16 0x5258, 15:8 version 2, 7:0 ``ENGINES``
+0x0000  ID              RO   0x52580308 31:16 0x5258, 15:8 version 3, 7:0 ``ENGINES``
 0x0004  CONTROL         RW   0          Bit k enables engine k, for k < ``ENGINES``.
                                         Bit 16: no-match set of offset-error results
 0x0008  STATUS          RO   0          Bit k: engine k drained. Bit 30: RETIRED.
