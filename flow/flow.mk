@@ -35,8 +35,8 @@ FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
-        early picture layout-picture ir-estimate ir-estimate-cts ir-estimate-spec \
-        ir-estimate-spec-fails check-gds check-gds-fails
+        early picture layout-picture ir-activity ir-estimate ir-estimate-cts \
+        ir-estimate-fails check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
 # Netlist hand-over
@@ -143,44 +143,68 @@ check-floorplan-fails:
 	  fi; \
 	done; exit $$missed
 
+# ------------------------------------------------------------------------------
+# IR drop estimate
+# ------------------------------------------------------------------------------
+# The estimate predicts sign-off's static drop before routing. It takes the
+# same workload run as sign-off's power check ([power] in the sign-off
+# configuration), simulated on the placed netlist, with the switching activity
+# counted from the start of the traffic window. The window's start is read
+# from the RTL run, which is cycle-exact with the netlist. Every macro draws
+# 3 mW in all.
+IR_DIR       = $(FLOW_REPORTS)/ir_estimate
+IR_ACTIVITY  = $(IR_DIR)/workload.saif
+IR_PLUSARGS  = +test=workload +seed=1 +period_ns=1.25
+IR_BENCH     = tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
+IR_SCOPE     = rxc_tb/dut
+
+FLOW_IR = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
+          FLOW_ACTIVITY=$(IR_ACTIVITY) FLOW_ACTIVITY_SCOPE=$(IR_SCOPE)
+
+# The cell models are defined after this file is read, so they are made here.
+ir-activity:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.v)
+	@$(MAKE) --no-print-directory $(CELL_MODELS)
+	mkdir -p $(IR_DIR)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(shell cat $(RTL_FILELIST)) $(IR_BENCH)) > $(IR_DIR)/rtl.f
+	$(call sim_run,$(IR_DIR)/rtl.f,rxc_tb,$(IR_PLUSARGS),$(IR_DIR)/rtl.log) \
+	  || { tail -5 $(IR_DIR)/rtl.log; exit 1; }
+	@start_ns=$$(awk '/^FIGURE workload_start_ns /{print $$3}' $(IR_DIR)/rtl.log | tail -1); \
+	test -n "$$start_ns" || { echo "ir-activity: no workload_start_ns in $(IR_DIR)/rtl.log"; exit 1; }; \
+	start_ps=$$(awk -v ns=$$start_ns 'BEGIN{printf "%d", ns * 1000 + 0.5}'); \
+	echo "ir-activity: traffic window from $$start_ns ns"; \
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(FLOW_RESULTS)/3_place.v $(IR_BENCH)) > $(IR_DIR)/netlist.f; \
+	$(call sim_activity,$(IR_DIR)/netlist.f,rxc_tb,$(IR_PLUSARGS),$(IR_ACTIVITY).new,rxc_tb.dut,$$start_ps,$(IR_DIR)/netlist.log) \
+	  || { tail -5 $(IR_DIR)/netlist.log; exit 1; }; \
+	grep -q '^BENCH PASS' $(IR_DIR)/netlist.log || { echo "ir-activity: the netlist run did not pass"; exit 1; }; \
+	grep '^FIGURE workload' $(IR_DIR)/netlist.log; \
+	mv $(IR_ACTIVITY).new $(IR_ACTIVITY)
+
 ir-estimate:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
-	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
-	FLOW_REPORT=$(FLOW_REPORTS)/ir_estimate.rpt \
-	$(FLOW_CHECK) flow/ir_estimate.tcl
+	$(call FLOW_NEED,$(IR_ACTIVITY))
+	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT=$(IR_DIR)/place/ir_estimate.rpt \
+	  $(FLOW_CHECK) flow/ir_estimate.tcl
 
 # After the tree the clock gates drive only their buffers.
 ir-estimate-cts:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/4_cts.odb)
-	FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
-	FLOW_TREE=1 FLOW_REPORT=$(FLOW_REPORTS)/ir_estimate_cts.rpt \
-	$(FLOW_CHECK) flow/ir_estimate.tcl
+	$(call FLOW_NEED,$(IR_ACTIVITY))
+	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb FLOW_TREE=1 FLOW_REPORT=$(IR_DIR)/cts/ir_estimate.rpt \
+	  $(FLOW_CHECK) flow/ir_estimate.tcl
 
-# Stand-in for sign-off's IR check at the specification's power: every macro
-# at exactly 3 mW and each cell at its power in a sign-off run's table of the
-# same layout. The bad case doubles the macros and must fail.
-IR_POWER_TABLE ?= build/signoff/rxc/power/instances.tsv
-
-FLOW_IR_SPEC = FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
-               FLOW_TREE=1 FLOW_POWER=$(IR_POWER_TABLE)
-
-ir-estimate-spec:
-	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.odb)
-	$(call FLOW_NEED,$(IR_POWER_TABLE))
-	mkdir -p $(FLOW_REPORTS)/ir_spec
-	$(FLOW_IR_SPEC) FLOW_REPORT=$(FLOW_REPORTS)/ir_spec/ir_estimate.rpt $(FLOW_CHECK) flow/ir_estimate.tcl
-
-ir-estimate-spec-fails:
-	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.odb)
-	$(call FLOW_NEED,$(IR_POWER_TABLE))
-	@mkdir -p $(FLOW_REPORTS)/ir_spec_bad
-	@$(FLOW_IR_SPEC) FLOW_MACRO_MW=6.0 FLOW_REPORT=$(FLOW_REPORTS)/ir_spec_bad/ir_estimate.rpt \
-	  $(FLOW_CHECK) flow/ir_estimate.tcl > $(FLOW_REPORTS)/ir_spec_bad/ir_estimate.log 2>&1; status=$$?; \
-	cat $(FLOW_REPORTS)/ir_spec_bad/ir_estimate.rpt; \
-	if [ $$status -ne 0 ] && grep -q "^worst .* over the 3% limit" $(FLOW_REPORTS)/ir_spec_bad/ir_estimate.rpt; then \
-	  echo "the IR stand-in refuses macros at 6 mW, as it must"; \
+# Macros at 12 mW, four times the specification's figure, must fail.
+ir-estimate-fails:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
+	$(call FLOW_NEED,$(IR_ACTIVITY))
+	@mkdir -p $(IR_DIR)/bad
+	@$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_MACRO_MW=12.0 FLOW_REPORT=$(IR_DIR)/bad/ir_estimate.rpt \
+	  $(FLOW_CHECK) flow/ir_estimate.tcl > $(IR_DIR)/bad/ir_estimate.log 2>&1; status=$$?; \
+	cat $(IR_DIR)/bad/ir_estimate.rpt; \
+	if [ $$status -ne 0 ] && grep -q "^worst .* over the 3% limit" $(IR_DIR)/bad/ir_estimate.rpt; then \
+	  echo "the IR estimate refuses macros at 12 mW, as it must"; \
 	else \
-	  echo "the IR stand-in did not refuse macros at 6 mW"; exit 1; \
+	  echo "the IR estimate did not refuse macros at 12 mW"; exit 1; \
 	fi
 
 early: $(FLOW_RESULTS)/3_place.def

@@ -148,8 +148,7 @@ signoff-run:
 SIGNOFF_BUILD  = platform synth gds views
 SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds check-gds-fails \
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails \
-                 ir-estimate ir-estimate-cts \
-                 ir-estimate-spec ir-estimate-spec-fails check-vt check-vt-fails \
+                 ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt check-vt-fails \
                  check-clocks check-clocks-fails
 
 signoff:

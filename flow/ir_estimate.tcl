@@ -5,9 +5,11 @@
 set platform $::env(FLOW_PLATFORM)
 set report   $::env(FLOW_REPORT)
 set work     [file dirname $report]
+file mkdir $work
 
 # ---- typical corner ----------------------------------------------------------
-# The limit is 3% of the typical supply per rail, with every macro at 3 mW.
+# The limit is 3% of the typical supply per rail, with every macro at 3 mW in
+# all, as the specification states its power.
 set supply     0.70
 set macro_mw   [expr {[info exists ::env(FLOW_MACRO_MW)] ? $::env(FLOW_MACRO_MW) : 3.0}]
 set limit_pct  3.0
@@ -30,12 +32,11 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # ---- power -------------------------------------------------------------------
-# Logic power from the default activity of 0.1 on inputs and registers, or
-# each instance's power from a sign-off power table (FLOW_POWER).
+# Logic power comes from the workload's switching activity over sign-off's
+# traffic window, written by a simulation of the placed netlist. Nets that the
+# activity file does not name, such as the clock tree's, take the activity
+# that the timer propagates from the clocks and the annotated nets.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set_power_activity -input -activity 0.1
 set macros 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -43,53 +44,106 @@ foreach inst [$block getInsts] {
     incr macros
   }
 }
-set logic_source "logic at activity 0.1"
 
-# The table must be of this very layout. Every instance of the database
-# takes its own row, and a row or an instance left over stops the check.
-if {[info exists ::env(FLOW_POWER)] && $::env(FLOW_POWER) ne ""} {
-  set table [open $::env(FLOW_POWER)]
-  gets $table header
-  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
-    utl::error FLW 960 "$::env(FLOW_POWER) is not a power table by instance"
-  }
-  set power [dict create]
-  while {[gets $table line] >= 0} {
-    lassign [split $line \t] name cell internal switching leakage total
-    if {![string is double -strict $total]} {
-      utl::error FLW 961 "unread power table line: $line"
-    }
-    dict set power $name [list $cell $total]
-  }
-  close $table
-
-  set logic_w   0.0
-  set unmatched {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![dict exists $power $name]} {
-      lappend unmatched $name
-      continue
-    }
-    lassign [dict get $power $name] cell total
-    dict unset power $name
-    if {$cell ne [[$inst getMaster] getName]} {
-      lappend unmatched "$name ($cell in the table)"
-      continue
-    }
-    if {[[$inst getMaster] getType] eq "BLOCK" || [string match {FILLER*} $cell] || \
-        [string match {DECAP*} $cell] || [string match {TAPCELL*} $cell]} {
-      continue
-    }
-    set_pdnsim_inst_power -inst [$inst getName] -power $total
-    set logic_w [expr {$logic_w + $total}]
-  }
-  if {[llength $unmatched] > 0 || [dict size $power] > 0} {
-    utl::error FLW 962 "power table does not match the layout: [llength $unmatched] instances without a row\
-      (such as [lindex $unmatched 0]), [dict size $power] rows without an instance"
-  }
-  set logic_source [format "logic at %.2f mW from %s" [expr {$logic_w * 1000}] $::env(FLOW_POWER)]
+# The simulator writes the activity of nets, while the timer's SAIF reader
+# matches only pins, so each net's toggle count and time high are given to
+# every pin on the net here. Nets of the macros' own models are skipped.
+set activity $::env(FLOW_ACTIVITY)
+if {![file exists $activity]} {
+  utl::error FLW 963 "no activity file $activity"
 }
+set period   [get_property [get_clocks core_clk] period]
+set duration 0
+set stack    {}
+set nets     0
+set missing  {}
+set handle [open $activity]
+while {[gets $handle line] >= 0} {
+  set line [string trim $line]
+  if {[regexp {^\(DURATION ([0-9]+)\)$} $line -> duration]} {
+    continue
+  }
+  if {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
+    lappend stack $name
+    continue
+  }
+  if {$line in {(NET (PORT}} {
+    lappend stack {}
+    continue
+  }
+  if {$line eq ")"} {
+    set stack [lrange $stack 0 end-1]
+    continue
+  }
+  if {![regexp {^\(([^ ()]+) \(T0 ([0-9]+)\) \(T1 ([0-9]+)\) \(TX ([0-9]+)\) \(TC ([0-9]+)\)\)$} \
+         $line -> name low high unknown toggles]} {
+    continue
+  }
+  if {[join [lsearch -all -inline -not $stack {}] /] ne $::env(FLOW_ACTIVITY_SCOPE)} {
+    continue
+  }
+  set name  [string map {\\[ [ \\] ] \\. . \\/ /} $name]
+  set query [string map {[ \\[ ] \\]} $name]
+  set net   [get_nets -quiet $query]
+  if {[llength $net] != 1} {
+    lappend missing $name
+    continue
+  }
+  set duty [expr {($high + 0.5 * $unknown) / double($duration)}]
+  set rate [expr {$toggles * $period / double($duration)}]
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins] > 0} {
+    set_power_activity -pins $pins -activity $rate -duty $duty -clock core_clk
+  }
+  set port [get_ports -quiet $query]
+  if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+    set_power_activity -input_ports $port -activity $rate -duty $duty -clock core_clk
+  }
+  incr nets
+}
+close $handle
+if {$duration == 0 || $nets == 0} {
+  utl::error FLW 967 "$activity holds no duration or no net of $::env(FLOW_ACTIVITY_SCOPE)"
+}
+# After the tree, the repairs have removed some nets of the placed netlist.
+# Their former pins take the activity that the timer propagates.
+set gone ""
+if {[llength $missing] > 0} {
+  if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
+    utl::error FLW 968 "[llength $missing] nets of $activity are not in the design, such as [lindex $missing 0]"
+  }
+  set gone ", [llength $missing] of [expr {$nets + [llength $missing]}] nets gone since placement"
+}
+puts "activity of $nets nets over [expr {$duration / 1000.0}] ns from $activity"
+
+# Before the tree, each clock gate drives all its registers' clock pins, so
+# the switching power of that whole net would be drawn from one cell. The tree
+# puts it into leaf buffers beside the registers, so here it is shared out
+# evenly over the gate's sinks.
+set spread 0
+if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
+  set corner [sta::cmd_corner]
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    lassign [sta::instance_power $gate $corner] internal switching leakage total
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend sinks [get_cells -of_objects $pin]
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set_pdnsim_inst_power -inst [get_full_name $gate] -power [expr {$internal + $leakage}]
+    set share [expr {$switching / [llength $sinks]}]
+    foreach sink $sinks {
+      set_pdnsim_inst_power -inst [get_full_name $sink] \
+        -power [expr {[lindex [sta::instance_power $sink $corner] 3] + $share}]
+    }
+    incr spread
+  }
+}
+
 report_power > $work/ir_power.rpt
 
 # ---- sources -----------------------------------------------------------------
@@ -104,16 +158,21 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     -voltage_file $work/ir_$net.csv -error_file $work/ir_$net.err
 
   set extreme [expr {$net eq "VDD" ? $supply : 0.0}]
+  set points  0
   set handle [open $work/ir_$net.csv]
   gets $handle
   while {[gets $handle line] >= 0} {
     set volts_at [lindex [split $line ,] end]
     if {![string is double -strict $volts_at]} {
-      continue
+      utl::error FLW 965 "unread line in $work/ir_$net.csv: $line"
     }
+    incr points
     set extreme [expr {$net eq "VDD" ? min($extreme, $volts_at) : max($extreme, $volts_at)}]
   }
   close $handle
+  if {$points == 0} {
+    utl::error FLW 966 "no node voltages in $work/ir_$net.csv"
+  }
   set drop [expr {abs($extreme - ($net eq "VDD" ? $supply : 0.0))}]
   set worst [expr {max($worst, $drop)}]
   lappend lines [format "%-4s sources %3d  worst drop %6.2f mV  %5.2f%% of %.2f V" \
@@ -121,7 +180,9 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
 }
 
 set handle [open $report w]
-puts $handle "static IR estimate, typical corner, $macros macros at $macro_mw mW, $logic_source"
+puts $handle "static IR estimate, typical corner, $macros macros at $macro_mw mW,\
+  logic at the workload's activity from [file tail $activity]$gone,\
+  $spread clock gates' nets shared out"
 foreach line $lines {
   puts $handle $line
 }
