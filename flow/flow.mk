@@ -36,7 +36,7 @@ FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
         early picture layout-picture ir-activity ir-estimate ir-estimate-cts \
-        ir-estimate-fails check-gds check-gds-fails
+        ir-estimate-fails ir-layers check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
 # Netlist hand-over
@@ -157,6 +157,7 @@ IR_ACTIVITY  = $(IR_DIR)/workload.saif
 IR_PLUSARGS  = +test=workload +seed=1 +period_ns=1.25
 IR_BENCH     = tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
 IR_SCOPE     = rxc_tb/dut
+IR_POWER_TABLE ?= build/signoff/rxc/power/instances.tsv
 
 FLOW_IR = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
           FLOW_ACTIVITY=$(IR_ACTIVITY) FLOW_ACTIVITY_SCOPE=$(IR_SCOPE)
@@ -206,6 +207,16 @@ ir-estimate-fails:
 	else \
 	  echo "the IR estimate did not refuse macros at 12 mW"; exit 1; \
 	fi
+
+# Share of each grid layer in the drop, from a sign-off run's power table of
+# the same layout. An analysis for the run records, and no check.
+ir-layers:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.odb)
+	$(call FLOW_NEED,$(IR_POWER_TABLE))
+	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_POWER=$(IR_POWER_TABLE) \
+	FLOW_REPORT_DIR=$(IR_DIR)/layers $(FLOW_CHECK) flow/ir_layers.tcl > $(IR_DIR)/layers.log 2>&1 \
+	  || { tail -5 $(IR_DIR)/layers.log; exit 1; }
+	cat $(IR_DIR)/layers/ir_layers.rpt
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/rxc.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/early
