@@ -118,6 +118,7 @@ module rxc_bridge #(
   logic               write;
   logic [31:0]        write_data;
   logic [31:0]        holding;
+  logic               holding_valid;
   logic               is_counter;
   logic               is_action;
   logic               is_engine;
@@ -194,6 +195,7 @@ module rxc_bridge #(
       ack            <= 1'b0;
       ack_error      <= 1'b0;
       holding        <= 32'd0;
+      holding_valid  <= 1'b0;
       table_valid    <= 1'b0;
       action_request <= 1'b0;
     end else begin
@@ -210,9 +212,14 @@ module rxc_bridge #(
             state <= DONE;
           end else if (is_action) begin
             if (write && low_word) begin
-              holding <= write_data;
-              state   <= DONE;
+              holding       <= write_data;
+              holding_valid <= 1'b1;
+              state         <= DONE;
+            end else if (write && !holding_valid) begin
+              ack_error <= 1'b1;
+              state     <= DONE;
             end else begin
+              holding_valid  <= holding_valid & ~write;
               action_request <= 1'b1;
               state          <= ACTION_WAIT;
             end
@@ -221,11 +228,16 @@ module rxc_bridge #(
               ack_error <= 1'b1;
               state     <= DONE;
             end else if (write && low_word) begin
-              holding <= write_data;
-              state   <= DONE;
+              holding       <= write_data;
+              holding_valid <= 1'b1;
+              state         <= DONE;
+            end else if (write && !holding_valid) begin
+              ack_error <= 1'b1;
+              state     <= DONE;
             end else begin
-              table_valid <= 1'b1;
-              state       <= write ? DONE : ENGINE_WAIT;
+              holding_valid <= holding_valid & ~write;
+              table_valid   <= 1'b1;
+              state         <= write ? DONE : ENGINE_WAIT;
             end
           end else begin
             state <= DONE;
