@@ -230,3 +230,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_cells u_bridge.u_nomatch_s
 set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks core_clk] -to [get_cells u_ahb.u_drained_sync.stage1*]
 # No hold check into the drained flag synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ahb.u_drained_sync.stage1*]
+
+# The retired no-match set is a level from core_clk, synchronized on its own
+# and read only through STATUS. The hclk side holds RETIRED low for six hclk
+# cycles after a change of CONTROL bit 16, which covers the round trip that
+# this bound and that of the no-match set synchronizer allow.
+set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks core_clk] -to [get_cells u_ahb.u_retired_sync.stage1*]
+# No hold check into the retired set synchronizer
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ahb.u_retired_sync.stage1*]

@@ -103,6 +103,7 @@ module rxc #(
   logic               beat_first;
   logic               beat_dropped;
   logic               event_header;
+  logic               event_first;
   logic               event_dropped;
   logic               event_offset_error;
 
@@ -128,6 +129,7 @@ module rxc #(
     .beat_first         (beat_first),
     .beat_dropped       (beat_dropped),
     .event_header       (event_header),
+    .event_first        (event_first),
     .event_dropped      (event_dropped),
     .event_offset_error (event_offset_error)
   );
@@ -348,6 +350,7 @@ module rxc #(
   logic               ack;
   logic               ack_error;
   logic [31:0]        ack_read_data;
+  logic               nomatch_retired;
 
   rxc_ahb #(
     .ENGINES (ENGINES)
@@ -375,7 +378,8 @@ module rxc #(
     .request_write_data (request_write_data),
     .core_ack           (ack),
     .core_ack_error     (ack_error),
-    .core_ack_read_data (ack_read_data)
+    .core_ack_read_data (ack_read_data),
+    .core_retired       (nomatch_retired)
   );
 
   rxc_bridge #(
@@ -410,10 +414,12 @@ module rxc #(
     .action_read_valid  (action_read_valid),
     .action_read_data   (action_read_data),
     .event_header       (event_header),
+    .event_first        (event_first),
     .event_result       (event_result),
     .event_dropped      (event_dropped),
     .event_offset_error (event_offset_error),
-    .event_cut          (event_cut)
+    .event_cut          (event_cut),
+    .nomatch_retired    (nomatch_retired)
   );
 
 endmodule

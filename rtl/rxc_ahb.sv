@@ -34,7 +34,8 @@ module rxc_ahb #(
   output logic [31:0]        request_write_data,
   input  logic               core_ack,
   input  logic               core_ack_error,
-  input  logic [31:0]        core_ack_read_data
+  input  logic [31:0]        core_ack_read_data,
+  input  logic               core_retired
 );
 
   localparam logic [31:0] ID_VALUE = {16'h5258, 8'h02, 8'(ENGINES)};
@@ -52,6 +53,7 @@ module rxc_ahb #(
   logic               core_ready;
   logic               ack;
   logic [ENGINES-1:0] drained;
+  logic               retired_set;
 
   rxc_reset_sync u_core_alive_sync (
     .clk       (hclk),
@@ -86,6 +88,14 @@ module rxc_ahb #(
     .data_out (drained)
   );
 
+  rxc_sync #(
+    .WIDTH (1)
+  ) u_retired_sync (
+    .clk      (hclk),
+    .data_in  (core_retired),
+    .data_out (retired_set)
+  );
+
   // ---------------------------------------------------------------------------
   // Address phase decode
   // ---------------------------------------------------------------------------
@@ -103,6 +113,7 @@ module rxc_ahb #(
   logic [ENGINES:0]   control_write;
   logic [ENGINES:0]   control_now;
   logic [15:0]        control_wide;
+  logic               retired;
   logic [31:0]        register_value;
 
   assign transfer     = ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -131,9 +142,35 @@ module rxc_ahb #(
     case (ahb_haddr[3:2])
       2'd0:    register_value = ID_VALUE;
       2'd1:    register_value = {15'd0, control_now[ENGINES], control_wide};
-      2'd2:    register_value = {core_ready, 31'(drained & {ENGINES{core_ready}})};
+      2'd2:    register_value = {core_ready, retired, 30'(drained & {ENGINES{core_ready}})};
       default: register_value = 32'd0;
     endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retired flag
+  // ---------------------------------------------------------------------------
+  // A change of bit 16 holds RETIRED low for the round trip through both
+  // synchronizers, five hclk cycles under the crossings' maximum delays, with
+  // one to spare. Without it, a second change before the core domain has
+  // taken the first would compare the new bit with a value from the old set.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
+
+  logic       nomatch_flip;
+  logic [2:0] settle_count;
+
+  assign nomatch_flip = control_pending & (control_write[ENGINES] != control[ENGINES]);
+  assign retired      = (retired_set == control[ENGINES]) & ~nomatch_flip & (settle_count == 3'd0) & core_ready;
+
+  // Kept with bit 16, through an hclk reset alone
+  always_ff @(posedge hclk) begin
+    if (!rst_n && !core_alive) begin
+      settle_count <= 3'd0;
+    end else if (nomatch_flip) begin
+      settle_count <= SETTLE_CYCLES;
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
+    end
   end
 
   // ---------------------------------------------------------------------------

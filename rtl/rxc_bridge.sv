@@ -39,10 +39,13 @@ module rxc_bridge #(
   input  logic [33:0]              action_read_data,
 
   input  logic                     event_header,
+  input  logic                     event_first,
   input  logic                     event_result,
   input  logic                     event_dropped,
   input  logic                     event_offset_error,
-  input  logic                     event_cut
+  input  logic                     event_cut,
+
+  output logic                     nomatch_retired
 );
 
   // ---------------------------------------------------------------------------
@@ -98,6 +101,51 @@ module rxc_bridge #(
       count_offset_errors <= count_offset_errors + {31'd0, event_offset_error};
       count_cut_chains    <= count_cut_chains + {31'd0, event_cut};
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retired no-match set
+  // ---------------------------------------------------------------------------
+  // outstanding counts headers from the first beat to the result transfer, at
+  // most 39: 32 reorder slots, two results in the output path and five headers
+  // ahead of dispatch. earlier counts those whose first beat came no later
+  // than the edge at which the current CONTROL bit 16 arrived, and results
+  // leave in order, so each transfer takes one of them first. nomatch_retired
+  // is the synchronized bit 16 once they have all left, and its complement
+  // until then.
+  logic       nomatch_last;
+  logic       nomatch_change;
+  logic [5:0] outstanding;
+  logic [5:0] outstanding_next;
+  logic [5:0] earlier;
+  logic [5:0] earlier_next;
+
+  assign nomatch_change   = offset_nomatch ^ nomatch_last;
+  assign outstanding_next = outstanding + {5'd0, event_first} - {5'd0, event_result};
+
+  always_comb begin
+    if (nomatch_change) begin
+      earlier_next = outstanding_next;
+    end else if (earlier != 6'd0) begin
+      earlier_next = earlier - {5'd0, event_result};
+    end else begin
+      earlier_next = 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 6'd0;
+      earlier     <= 6'd0;
+    end else begin
+      outstanding <= outstanding_next;
+      earlier     <= earlier_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    nomatch_last    <= offset_nomatch;
+    nomatch_retired <= offset_nomatch ^ (earlier_next != 6'd0);
   end
 
   // ---------------------------------------------------------------------------

@@ -25,6 +25,7 @@ module rxc_ingress (
   output logic         beat_dropped,
 
   output logic         event_header,
+  output logic         event_first,
   output logic         event_dropped,
   output logic         event_offset_error
 );
@@ -74,10 +75,12 @@ module rxc_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_header       <= 1'b0;
+      event_first        <= 1'b0;
       event_dropped      <= 1'b0;
       event_offset_error <= 1'b0;
     end else begin
       event_header       <= accept & s_axis_tlast & header_beat;
+      event_first        <= accept & first_now;
       event_dropped      <= accept & dropped_now;
       event_offset_error <= accept & s_axis_tlast & header_beat & offset_error_now;
     end

@@ -101,6 +101,11 @@ from   = ["u_dispatch.drained"]
 reason = "Each engine's drained flag is synchronized on its own and is read by software through STATUS only"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.nomatch_retired"]
+reason = "The retired no-match set is a level, synchronized on its own and read by software through STATUS only, where RETIRED is held low for the round trip after each change of CONTROL bit 16"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
