@@ -43,7 +43,8 @@ module rxc_ahb #(
   // ---------------------------------------------------------------------------
   // Crossings from the core domain
   // ---------------------------------------------------------------------------
-  // core_alive is core_rst_n seen in hclk, and clears a waiting request.
+  // core_alive is core_rst_n seen in hclk. It clears a waiting request, and
+  // together with the hclk reset it clears CONTROL bit 16.
   // core_ready rises two edges after core_alive and the hclk reset are both
   // released, and falls in the same cycle as either. The fall takes the
   // synchronizer output rst_sync_n, a flop, so that no request is raised at
@@ -195,12 +196,17 @@ module rxc_ahb #(
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      state           <= READY;
-      hreadyout_q     <= 1'b1;
-      hresp_q         <= 1'b0;
-      hrdata_q        <= 32'd0;
-      control         <= '0;
-      control_pending <= 1'b0;
+      state                <= READY;
+      hreadyout_q          <= 1'b1;
+      hresp_q              <= 1'b0;
+      hrdata_q             <= 32'd0;
+      control[ENGINES-1:0] <= '0;
+      control_pending      <= 1'b0;
+      // Bit 16 clears only while the core domain is in reset too, as at
+      // power-up, so that offset-error headers keep the running set.
+      if (!core_alive) begin
+        control[ENGINES] <= 1'b0;
+      end
     end else begin
       control_pending <= 1'b0;
       if (control_pending) begin
