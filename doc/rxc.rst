@@ -312,6 +312,57 @@ passed before an hclk reset completes, and the next one waits for it. What a
 reset of one domain alone does at the ports is specified in "Wroxham-RXC Ports
 and Registers" (Resets).
 
+An hclk reset clears the engine enables in ``CONTROL`` but keeps bit 16, the
+no-match set of offset-error results, so that headers still arriving keep the
+running set. Bit 16 is cleared at an hclk edge only while the hclk domain is in
+reset and the hclk copy of ``core_rst_n`` is low. Both synchronizers take at
+most three hclk edges to assert, so both resets held together for four hclk
+cycles, as at power-up, always clear it, and a shorter overlap may.
+
+Register Port
+=============
+
+Holding register
+----------------
+
+The bridge holds the low word of a table write in one 32-bit register, shared
+by all tables, with a valid flag. An accepted low-word write loads the register
+and sets the flag. An accepted high-word write commits the held word with the
+written one and clears the flag. A high-word write that finds the flag clear
+ends with ERROR and writes no macro. A core reset clears the flag, so a high
+word written after it can never commit a cleared low word. A write refused
+because its engine is enabled or not drained changes neither.
+
+Retired flag
+------------
+
+Results read their action when they retire from the reorder buffer, so a result
+held back by ``m_axis_tready`` can outlive a rule update. ``STATUS`` bit 30
+(RETIRED) is set once every result of a header whose first beat arrived before
+the core domain took the current value of ``CONTROL`` bit 16 has left the block.
+
+The bridge counts headers from the accepted first beat to the transfer of
+their result. The count is at most 39 (32 reorder slots, two results in the
+output path and five headers ahead of dispatch), so it takes 6 bits. When the
+synchronized bit 16 changes, a second counter is loaded with that count, and
+every result transfer decrements it until it is zero, since results leave in
+order. A register holds the synchronized bit 16 while the second counter is
+zero and its complement otherwise. It enters hclk through its own two-flop
+synchronizer, and RETIRED is 1 when the synchronized value equals ``CONTROL``
+bit 16 and the core-ready flag is set. A core reset clears both counters, so
+RETIRED returns with the core-ready flag.
+
+A ``CONTROL`` write that changes bit 16 holds RETIRED at 0 from its data phase
+and for six hclk cycles after it. Without the hold, a second change made before
+the core domain has taken the first can compare the new bit with an equal value
+left from the set before. The round trip takes at most five hclk cycles under
+the crossings' maximum delays: at most 5 ns from the write to the core register
+(the 1.25 ns bound, two synchronizer edges and one edge to load the register),
+then the 2.5 ns bound and two hclk edges back. The hold counter, like bit 16,
+is cleared only when both domains are in reset. With nothing outstanding,
+RETIRED returns seven hclk cycles after the write's data phase, and after the
+last earlier result is transferred it returns within five hclk cycles.
+
 Clock-Domain Crossings
 ======================
 
@@ -352,9 +403,17 @@ path that a synchronizer or a qualifier already protects.
      - hclk to core
      - Two flops per bit
      - 1.25 ns
+   * - No-match set (``CONTROL`` bit 16)
+     - hclk to core
+     - Two flops
+     - 1.25 ns
    * - Drained flags
      - core to hclk
      - Two flops per bit
+     - 2.5 ns
+   * - Retired no-match set
+     - core to hclk
+     - Two flops
      - 2.5 ns
    * - ``core_rst_n``
      - port to core
