@@ -10,7 +10,8 @@ HANDOFF_PLATFORM = $(FLOW_PLATFORM)
 HANDOFF_RUN  = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }
 
-.PHONY: views check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-run
+.PHONY: views check-views check-views-fails \
+        check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-run
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -20,9 +21,19 @@ HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"
 VIEWS_DIR     = $(HANDOFF_DIR)/views
 VIEWS_WORK    = $(HANDOFF_DIR)/work
 VIEWS_CORNERS = SS FF
+VIEWS_MODES   = func shift
+VIEWS_FILES   = rxc.gds rxc.lef rxc.v $(foreach mode,$(VIEWS_MODES),rxc_$(mode).sdc) \
+                $(foreach corner,$(VIEWS_CORNERS),rxc_$(corner).spef \
+                  $(foreach mode,$(VIEWS_MODES),rxc_$(mode)_$(corner).lib))
+VIEWS_CHECK   = python3 flow/check_views.py
 
 VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) \
             VIEWS_ODB=$(HANDOFF_FINAL)/6_final.odb
+
+# $(call views_session,SCRIPT,LOG,SETTINGS) runs one session and shows the
+# end of its log when it fails.
+views_session = $(VIEWS_ENV) $(3) $(HANDOFF_RUN) $(1) > $(VIEWS_WORK)/$(2).log 2>&1 \
+	|| { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
 
 views:
 	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.odb)
@@ -34,21 +45,51 @@ views:
 	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/rxc_model.sdc \
 	  || { echo "views: a set_driving_cell line is left in the model constraints"; exit 1; }
 	@for corner in $(VIEWS_CORNERS); do \
-	  echo "views: parasitics and timing model at $$corner"; \
-	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(VIEWS_WORK)/rxc_model.sdc \
-	    $(HANDOFF_RUN) flow/views_corner.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
+	  extract=1; \
+	  for mode in $(VIEWS_MODES); do \
+	    echo "views: timing model of $$mode at $$corner"; \
+	    $(call views_session,flow/views_corner.tcl,views_$${mode}_$$corner,VIEWS_CORNER=$$corner \
+	      VIEWS_MODE=$$mode VIEWS_EXTRACT=$$extract VIEWS_MODEL_SDC=$(VIEWS_WORK)/rxc_model.sdc); \
+	    extract=0; \
+	  done; \
 	done
-	@echo "views: abstract, netlist and functional constraints"
-	@$(VIEWS_ENV) VIEWS_SPEF=$(VIEWS_DIR)/rxc_SS.spef VIEWS_SDC=$(FLOW_SDC) \
-	  $(HANDOFF_RUN) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
-	  || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+	@echo "views: abstract and netlist"
+	@$(call views_session,flow/views.tcl,views,)
+	@for mode in $(VIEWS_MODES); do \
+	  echo "views: $$mode constraints"; \
+	  $(call views_session,flow/views_sdc.tcl,views_$$mode,VIEWS_MODE=$$mode \
+	    VIEWS_SPEF=$(VIEWS_DIR)/rxc_SS.spef VIEWS_SDC=$(FLOW_SDC)); \
+	done
 	@! grep -nE 'LAYER (M8|M9|V7|V8) ' $(VIEWS_DIR)/rxc.lef \
 	  || { echo "views: the abstract holds shapes above M7"; exit 1; }
-	@for view in rxc.gds rxc.lef rxc.v rxc_func.sdc $(foreach corner,$(VIEWS_CORNERS),rxc_$(corner).lib rxc_$(corner).spef); do \
-	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
-	done
-	@ls -l $(VIEWS_DIR) | tail -n +2
+	@cd $(VIEWS_DIR) && for view in $(VIEWS_FILES); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	  printf '%s %12d  %s\n' $$(sha256sum < $$view | cut -c1-64) $$(stat -c %s $$view) $$view; \
+	done > manifest.txt
+	@cat $(VIEWS_DIR)/manifest.txt
+
+# ------------------------------------------------------------------------------
+# View manifest
+# ------------------------------------------------------------------------------
+check-views:
+	@$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_FILES)
+
+# Each bad folder must be refused, and for the fault it holds: folder, the
+# views it is checked for, and the text of the line that must fail.
+VIEWS_BAD_CASES = views_empty_view:rxc.lef:rxc.lef+is+empty \
+                  views_wrong_hash:rxc_shift.sdc:rxc_shift.sdc+does+not+match \
+                  views_missing_view:rxc.v:rxc.v+is+missing
+
+check-views-fails:
+	@missed=0; for item in $(VIEWS_BAD_CASES); do \
+	  case=$${item%%:*}; rest=$${item#*:}; views=$${rest%%:*}; label=$$(echo $${rest#*:} | tr + ' '); \
+	  log=$$($(VIEWS_CHECK) tests/cases/$$case $$views 2>&1); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$label" <<< "$$log"; then \
+	    echo "refused   $$case: $$(grep "^FAIL  $$label" <<< "$$log")"; \
+	  else \
+	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
+	  fi; \
+	done; exit $$missed
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -149,7 +190,7 @@ SIGNOFF_BUILD  = platform synth gds views
 SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds check-gds-fails \
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails \
                  ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt check-vt-fails \
-                 check-clocks check-clocks-fails
+                 check-clocks check-clocks-fails check-views check-views-fails
 
 signoff:
 	@mkdir -p $(HANDOFF_DIR)/signoff

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl : abstract, netlist and constraints of the routed block
+# views.tcl : abstract and netlist of the routed block
 # ==============================================================================
 
 set platform $::env(VIEWS_PLATFORM)
@@ -29,13 +29,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $views/rxc.v
-
-# ---- functional constraints --------------------------------------------------
-# Written out from the routed block, so the file needs none of the helper
-# procedures that the source constraints call, and its port delays count
-# from the reference pins that those procedures chose.
-read_spef $::env(VIEWS_SPEF)
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(VIEWS_SDC)
-write_sdc $views/rxc_func.sdc
