@@ -10,7 +10,7 @@ HANDOFF_PLATFORM = $(FLOW_PLATFORM)
 HANDOFF_RUN  = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }
 
-.PHONY: views check-views check-views-fails \
+.PHONY: views check-views check-views-fails check-lef check-lef-fails \
         check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-run
 
 # ------------------------------------------------------------------------------
@@ -86,6 +86,42 @@ check-views-fails:
 	  log=$$($(VIEWS_CHECK) tests/cases/$$case $$views 2>&1); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$label" <<< "$$log"; then \
 	    echo "refused   $$case: $$(grep "^FAIL  $$label" <<< "$$log")"; \
+	  else \
+	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
+	  fi; \
+	done; exit $$missed
+
+# ------------------------------------------------------------------------------
+# Abstract pins and layers
+# ------------------------------------------------------------------------------
+# The abstract is read into a fresh session beside the trimmed technology
+# alone, as the chip reads it.
+LEF_TECH     = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
+LEF_ABSTRACT = $(VIEWS_DIR)/rxc.lef
+LEF_BAD      = $(HANDOFF_DIR)/lef_bad
+
+# $(call lef_run,ABSTRACT)
+lef_run = LEF_TECH=$(LEF_TECH) LEF_ABSTRACT=$(1) $(HANDOFF_RUN) flow/check_lef.tcl 2>&1 \
+	| grep '^PASS\|^FAIL\|^outline\|^obstructions\|^check_lef\|rror'
+
+check-lef:
+	$(call HANDOFF_NEED,$(LEF_TECH))
+	@$(call lef_run,$(LEF_ABSTRACT))
+
+# Each bad copy must be refused, and for the fault it holds: case script and
+# the text of the line that must fail.
+LEF_BAD_CASES = lef_pin_east:ahb_hsel+on+east+M4 \
+                lef_m8_shape:no+shape+on+M8
+
+check-lef-fails:
+	$(call HANDOFF_NEED,$(LEF_ABSTRACT))
+	@mkdir -p $(LEF_BAD)
+	@missed=0; for item in $(LEF_BAD_CASES); do \
+	  case=$${item%%:*}; label=$$(echo $${item#*:} | tr + ' '); \
+	  python3 tests/cases/$$case.py $(LEF_ABSTRACT) $(LEF_BAD)/$$case.lef || exit 1; \
+	  ($(call lef_run,$(LEF_BAD)/$$case.lef)) > $(LEF_BAD)/$$case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$label" $(LEF_BAD)/$$case.log; then \
+	    echo "refused   $$case: $$(grep "^FAIL  $$label" $(LEF_BAD)/$$case.log)"; \
 	  else \
 	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
 	  fi; \
@@ -189,8 +225,9 @@ signoff-run:
 SIGNOFF_BUILD  = platform synth gds views
 SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds check-gds-fails \
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails \
-                 ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt check-vt-fails \
-                 check-clocks check-clocks-fails check-views check-views-fails
+                 ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt \
+                 check-vt-fails check-clocks check-clocks-fails check-views check-views-fails \
+                 check-lef check-lef-fails
 
 signoff:
 	@mkdir -p $(HANDOFF_DIR)/signoff

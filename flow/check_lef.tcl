@@ -1,0 +1,165 @@
+# ==============================================================================
+# check_lef.tcl : abstract pins by edge and layer on the trimmed stack
+# ==============================================================================
+
+set abstract $::env(LEF_ABSTRACT)
+set removed  {M8 M9 V7 V8}
+set failures 0
+
+proc verdict {ok text} {
+  if {$ok} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::failures
+  }
+}
+
+read_lef $::env(LEF_TECH)
+set tech   [[ord::get_db] getTech]
+set layers [lmap layer [$tech getLayers] {$layer getName}]
+
+# ---- layers named in the file ------------------------------------------------
+# Read as text first, because a layer that the trimmed technology lacks
+# would not reach the database.
+if {![file isfile $abstract]} {
+  puts "FAIL  $abstract is missing"
+  exit 1
+}
+set handle [open $abstract]
+set text [read $handle]
+close $handle
+set named {}
+foreach {line name} [regexp -all -inline -line {^\s*LAYER\s+(\S+)\s*;} $text] {
+  lappend named $name
+}
+set named [lsort -unique $named]
+foreach layer $removed {
+  verdict [expr {$layer ni $named}] "no shape on $layer"
+}
+set unknown {}
+foreach layer $named {
+  if {$layer ni $layers} {
+    lappend unknown $layer
+  }
+}
+verdict [expr {![llength $unknown]}] "every layer is in the trimmed technology ([join $named {, }])"
+if {$failures} {
+  puts "check_lef: $failures checks failed"
+  exit 1
+}
+
+read_lef -library $abstract
+set master [[ord::get_db] findMaster rxc]
+if {$master eq "NULL" || $master eq ""} {
+  puts "FAIL  the abstract holds no macro rxc"
+  exit 1
+}
+set width  [$master getWidth]
+set height [$master getHeight]
+set micron [$tech getDbUnitsPerMicron]
+puts [format "outline %.3f x %.3f um" [expr {double($width) / $micron}] [expr {double($height) / $micron}]]
+
+# ---- signal pins -------------------------------------------------------------
+# Edge, layer and pin count of each interface, as the integration notes
+# state them. A pin belongs to the first interface whose pattern it matches.
+set interfaces {
+  header {s_axis_*}                        north M5 315
+  result {m_axis_*}                        south M5 66
+  clocks {core_clk core_rst_n hclk hrst_n} west  M4 4
+  ahb    {ahb_*}                           west  M4 90
+  scan   {scan_*}                          west  M4 34
+}
+
+proc edges_of {box} {
+  global width height
+  set edges {}
+  if {[$box yMax] == $height} { lappend edges north }
+  if {[$box yMin] == 0}       { lappend edges south }
+  if {[$box xMin] == 0}       { lappend edges west }
+  if {[$box xMax] == $width}  { lappend edges east }
+  return $edges
+}
+
+set expected [dict create]
+foreach {label patterns edge layer count} $interfaces {
+  dict set expected $label "$edge $layer"
+}
+
+set counts   [dict create]
+set supplies {}
+set east     0
+foreach term [$master getMTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    lappend supplies $term
+    continue
+  }
+  set interface ""
+  foreach {label patterns edge layer count} $interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set interface $label
+        break
+      }
+    }
+    if {$interface ne ""} break
+  }
+  if {$interface eq ""} {
+    verdict 0 "$name belongs to no interface"
+    continue
+  }
+  set found {}
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend found "[join [edges_of $box] +] [[$box getTechLayer] getName]"
+    }
+  }
+  set found [lsort -unique $found]
+  if {[lsearch -glob $found *east*] >= 0} {
+    incr east
+  }
+  if {$found ne [list [dict get $expected $interface]]} {
+    verdict 0 "$name on [join $found {, }], expected [dict get $expected $interface]"
+    continue
+  }
+  dict incr counts $interface
+}
+
+foreach {label patterns edge layer count} $interfaces {
+  set placed [expr {[dict exists $counts $label] ? [dict get $counts $label] : 0}]
+  verdict [expr {$placed == $count}] "$label ([join $patterns { }]): $placed of $count pins on the $edge edge, $layer"
+}
+
+verdict [expr {$east == 0}] "$east signal pins on the east edge"
+
+# ---- supply pins -------------------------------------------------------------
+# The M7 straps run the full height, so each shape reaches both the north
+# and the south edge, or ends on one of them.
+foreach term $supplies {
+  set straps 0
+  set stray  {}
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne "M7" || ![llength [edges_of $box]] || "east" in [edges_of $box] || "west" in [edges_of $box]} {
+        lappend stray "$layer [edges_of $box]"
+      } elseif {[$box yMin] == 0 && [$box yMax] == $height} {
+        incr straps
+      }
+    }
+  }
+  verdict [expr {![llength $stray] && $straps > 0}] \
+    "[$term getName]: $straps straps on M7 from the south to the north edge[expr {[llength $stray] ? ", also on [join [lsort -unique $stray] {, }]" : ""}]"
+}
+verdict [expr {[llength $supplies] == 2}] "[llength $supplies] supply pins"
+
+# ---- obstructions ------------------------------------------------------------
+set blocked [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
+puts "obstructions on [join $blocked {, }]"
+
+if {$failures} {
+  puts "check_lef: $failures checks failed"
+  exit 1
+}
+puts "check_lef: all checks passed"
