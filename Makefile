@@ -173,6 +173,7 @@ help:
 	@echo "  views            hand-off views: GDS, LEF, netlist, SPEF by corner, Liberty and SDC by mode"
 	@echo "  check-views      every view present, not empty and as its manifest lists it"
 	@echo "  check-lef        abstract pins by edge and layer, no shape above M7"
+	@echo "  check-model      Liberty models against the block's own timing"
 	@echo "  check-vt         SLVT share of the final database"
 	@echo "  check-clocks     clock skew and insertion delay at SS and FF"
 	@echo "  check-resets     no flip-flop with an asynchronous set or reset"

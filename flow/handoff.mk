@@ -10,7 +10,7 @@ HANDOFF_PLATFORM = $(FLOW_PLATFORM)
 HANDOFF_RUN  = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }
 
-.PHONY: views check-views check-views-fails check-lef check-lef-fails \
+.PHONY: views check-views check-views-fails check-model check-model-fails check-lef check-lef-fails \
         check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-run
 
 # ------------------------------------------------------------------------------
@@ -90,6 +90,59 @@ check-views-fails:
 	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
 	  fi; \
 	done; exit $$missed
+
+# ------------------------------------------------------------------------------
+# Timing models against the block
+# ------------------------------------------------------------------------------
+# Each model is timed as a cell in a wrapper and the block from its netlist
+# and SPEF, with the same constraints, slew and load, at its own corner.
+# Compared arcs must agree within the tolerance. The arcs under exceptions
+# that the model writer leaves out are reported beside them, not judged.
+MODEL_DIR          = $(HANDOFF_DIR)/model
+MODEL_SLEW_PS     ?= 20
+MODEL_LOAD_FF     ?= 5
+MODEL_TOLERANCE_PS ?= 5
+
+# $(call model_run,STEP,CORNER,MODE,WORK,MODEL)
+model_run = mkdir -p $(4) && MODEL_STEP=$(1) MODEL_CORNER=$(2) MODEL_MODE=$(3) MODEL_WORK=$(4) MODEL_LIB=$(5) \
+	MODEL_VIEWS=$(VIEWS_DIR) MODEL_PLATFORM=$(HANDOFF_PLATFORM) MODEL_SLEW_PS=$(MODEL_SLEW_PS) \
+	MODEL_LOAD_FF=$(MODEL_LOAD_FF) MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+	$(HANDOFF_RUN) flow/check_model.tcl > $(4)/$(1)_$(3)_$(2).log 2>&1
+
+check-model:
+	$(call HANDOFF_NEED,$(VIEWS_DIR)/manifest.txt)
+	@failed=0; for corner in $(VIEWS_CORNERS); do \
+	  for mode in $(VIEWS_MODES); do \
+	    $(call model_run,block,$${corner},$${mode},$(MODEL_DIR),) \
+	      || { tail -5 $(MODEL_DIR)/block_$${mode}_$$corner.log; failed=1; continue; }; \
+	    $(call model_run,model,$${corner},$${mode},$(MODEL_DIR),$(VIEWS_DIR)/rxc_$${mode}_$$corner.lib) || failed=1; \
+	    grep '^ \|^PASS\|^FAIL\|^LEFTOUT\|^check_model\|rror' $(MODEL_DIR)/model_$${mode}_$$corner.log \
+	      || { echo "no verdict for $$mode at $$corner"; failed=1; }; \
+	  done; \
+	done; exit $$failed
+
+# A copy of the slow functional model with the setup of s_axis_tvalid moved
+# by 30 ps must fail on that arc, and a missing model must stop the check.
+MODEL_BAD = $(MODEL_DIR)/bad
+
+check-model-fails:
+	$(call HANDOFF_NEED,$(VIEWS_DIR)/rxc_func_SS.lib)
+	@$(call model_run,block,SS,func,$(MODEL_BAD),) || { tail -5 $(MODEL_BAD)/block_func_SS.log; exit 1; }
+	@python3 tests/cases/model_setup_moved.py $(VIEWS_DIR)/rxc_func_SS.lib $(MODEL_BAD)/rxc_func_SS.lib s_axis_tvalid 30
+	@$(call model_run,model,SS,func,$(MODEL_BAD),$(MODEL_BAD)/rxc_func_SS.lib); status=$$?; \
+	line=$$(grep -E '^FAIL +func +s_axis_tvalid +core_clk +setup' $(MODEL_BAD)/model_func_SS.log); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	  echo "refused   moved setup: $$line"; \
+	else \
+	  echo "ACCEPTED  moved setup (exit $$status)"; exit 1; \
+	fi
+	@$(call model_run,model,SS,func,$(MODEL_BAD),$(MODEL_BAD)/none.lib); status=$$?; \
+	line=$$(grep '^FAIL  model .*none.lib' $(MODEL_BAD)/model_func_SS.log); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	  echo "refused   missing model: $$line"; \
+	else \
+	  echo "ACCEPTED  missing model (exit $$status)"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Abstract pins and layers
@@ -227,7 +280,7 @@ SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds che
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails \
                  ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt \
                  check-vt-fails check-clocks check-clocks-fails check-views check-views-fails \
-                 check-lef check-lef-fails
+                 check-lef check-lef-fails check-model check-model-fails
 
 signoff:
 	@mkdir -p $(HANDOFF_DIR)/signoff
