@@ -48,12 +48,7 @@ and its constraints remain ``constraints/rxc.sdc`` with ``SIGNOFF_MODE`` set
 to ``shift``.
 
 The model writer reported that it leaves out path exceptions given with
-``-through`` or ``-to``:
-
-.. code-block:: text
-
-   [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
-
+``-through`` or ``-to``, in a warning that ``tools/handoff_log.rst`` keeps.
 Those are the reset and crossing bounds into the synchronizers, so the
 models can be tighter than the block on those arcs.
 
