@@ -20,26 +20,98 @@ the views have been built and signed off.
 Views
 =====
 
-The Makefile builds every view from a clean checkout. The views handed to chip
-integration are listed below.
+The views are written from the final routed database by ``make views`` into
+``build/handoff/views``, beside a manifest (``manifest.txt``) that gives each
+file's size and sha256. ``make gds`` builds that database from a clean
+checkout, and ``HANDOFF_FINAL`` points ``make views`` at a copy of it in
+another folder. The views handed to chip integration are listed below, where
+MODE is ``func`` or ``shift`` and CORNER is SS or FF.
 
-============ ==================================================================
-View         Contents
-============ ==================================================================
-GDS          Full layout with the standard cells and SRAM macros merged. No
-             shape on M8, M9, V7 or V8
-LEF abstract Outline, signal pins, the M7 supply straps as VDD and VSS pins, and
-             obstructions on M1 to M7 elsewhere
-Liberty      Timing model of the block at SS (0.63 V, 100 C) for setup and FF
-             (0.77 V, 0 C) for hold. The SRAM macros have a typical view only,
-             so every figure that passes through them is an estimate
-Netlist      Gate-level Verilog, with the SRAM macros as instances
-SPEF         Parasitics extracted from the routed layout for SS and FF. The
-             trimmed stack's extraction rules hold one RC model, so the two
-             files are equal
-SDC          The ``func`` constraints as written by the timer. The ``shift``
-             mode is ``constraints/rxc.sdc`` with ``SIGNOFF_MODE=shift``
-============ ==================================================================
+====================== ========================================================
+File                   Contents
+====================== ========================================================
+``rxc.gds``            Full layout with the standard cells and SRAM macros
+                       merged. No shape on M8, M9, V7 or V8
+``rxc.lef``            Outline, signal pins, the M7 supply straps as VDD and
+                       VSS pins, and obstructions on M1 to M7 elsewhere
+``rxc.v``              Gate-level Verilog, with the SRAM macros as instances
+``rxc_MODE_SS.lib``    Timing model of the mode at SS (0.63 V, 100 C), for
+                       setup
+``rxc_MODE_FF.lib``    Timing model of the mode at FF (0.77 V, 0 C), for hold
+``rxc_CORNER.spef``    Parasitics extracted from the routed layout. The trimmed
+                       stack's extraction rules hold one RC model, so the two
+                       files carry the same RC
+``rxc_MODE.sdc``       Constraints of the mode as the timer writes them from
+                       the routed block, with the port delays counted from the
+                       reference pins chosen on this layout
+====================== ========================================================
+
+Each model is written in a session that holds one corner, from the
+constraints without ``set_driving_cell``, so that no driver delay enters its
+arcs. The setup and hold arcs of the models carry the block's 5% derates, and
+their delay arcs carry none, so the chip's cell derate applies to them as to
+any cell. The SRAM macros have a typical view only, so every figure that
+passes through them is an estimate.
+
+The views are checked by the targets below. Each check has a target with
+``-fails`` appended, which runs it on the bad inputs in ``tests/cases`` and
+passes only when the check refuses every one of them.
+
+====================== ========================================================
+Target                 Check
+====================== ========================================================
+``make check-views``   Every view is present, not empty, and equal in size and
+                       sha256 to the manifest
+``make check-lef``     The abstract, read with the trimmed technology LEF alone,
+                       has each interface's pins on the edge and layer given in
+                       Pins, no pin on the east edge, its supplies on M7, and
+                       no layer above M7
+``make check-model``   Each model, timed as a cell, agrees within 5 ps with the
+                       block timed from its netlist and SPEF, on a few arcs of
+                       every interface, at a 20 ps input slew and a 5 fF load
+====================== ========================================================
+
+In run handoff-02 the views and the abstract passed, and 108 of the 112
+compared model figures agreed within 1.7 ps. The other four are the setup arcs
+of the resets in the ``shift`` models (Timing Model Exceptions).
+
+Timing Model Exceptions
+=======================
+
+The model writer leaves out every path exception given with ``-to`` or
+``-through``. In ``func`` these are all of the block's exceptions: the
+crossings between ``core_clk`` and ``hclk``, which reach no port, and the
+bounds on ``core_rst_n`` into its synchronizers. The block bounds each path
+from ``core_rst_n`` to a synchronizer to one period of the capturing clock
+without clock latency, and checks no hold there, where the models hold plain
+setup and hold arcs. Those arcs are listed below at SS, with a 20 ps slew, from
+run handoff-02. The block's setup figure is the one that its bound amounts to.
+
+========================================== ========= ====================
+Arc of ``rxc_func_SS.lib``                 Model     Block
+========================================== ========= ====================
+``core_rst_n`` setup to ``core_clk``       -62.1 ps  187.0 ps
+``core_rst_n`` hold to ``core_clk``        156.3 ps  no check
+``core_rst_n`` setup to ``hclk``           91.7 ps   184.4 ps
+``core_rst_n`` hold to ``hclk``            -30.9 ps  no check
+========================================== ========= ====================
+
+Of the arcs that these exceptions reach, the hold arcs of ``core_rst_n`` are
+the ones in which the models are tighter than the block. For example, the ``func`` model at SS asks
+``core_rst_n`` to stay 156.3 ps after a rising edge of ``core_clk`` at the
+block's pin, where the block has no hold check on ``core_rst_n`` at all. The
+setup arcs are looser than the block by the clock's insertion delay, which
+the block's bound leaves out (249.1 ps against ``core_clk`` at SS). Because
+``core_rst_n`` is asynchronous and the block's bound runs from its pin, the
+chip must not time ``core_rst_n`` against either clock through the models,
+and should set their arcs on ``core_rst_n`` false, as the block's own
+constraints do.
+
+In ``shift`` the bound of 10 ns without clock latency on ``core_rst_n`` and
+``hrst_n`` names no ``-to`` and is kept, but the models count the insertion
+delay into it. Their setup arcs on the two resets are therefore looser than
+the block by 245.7 ps and 94.0 ps at SS. The chip's test constraints must
+hold the resets to the block's own bound in ``rxc_shift.sdc`` instead.
 
 Pins
 ====
