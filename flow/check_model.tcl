@@ -88,7 +88,7 @@ foreach macro {fakeram_256x64 fakeram7_256x34} {
 set_input_transition $slew [all_inputs]
 set_load $load [all_outputs]
 
-# $(measure PORT CLOCK KIND ?TO?) gives setup or hold of an input, or the
+# measure PORT CLOCK KIND ?TO? gives the setup or hold of an input, or the
 # latest (max) or earliest (min) clock-to-output of an output, in ps, or
 # none where no path is timed.
 proc measure {port clock kind {to ""}} {
