@@ -132,11 +132,13 @@ arcs, which take the chip's cell derate as any cell's arcs do.
 
 The four failures are the setup arcs of ``core_rst_n`` and ``hrst_n`` in
 ``shift``, at both corners. The ``shift`` constraints bound both resets to
-10 ns without clock latency and take off their hold checks. The model writer
-keeps that bound, since it names no ``-to``, but counts the clock's insertion
-delay into the arc, so the model is looser than the block by about the
-insertion delay of core_clk (245.7 ps at SS) and of hclk (94.0 ps). The hold
-arcs agree, as neither view has one. ``make check-model`` fails on these four
+10 ns without clock latency and take off their hold checks. Neither names a
+``-to``, so the model writer keeps them, and the hold arcs agree, as neither
+view has one. The setup arcs of the models count the clock's insertion delay,
+which the bound leaves out, so they are looser than the block by about the
+insertion delay of core_clk (245.7 ps at SS) and of hclk (94.0 ps). With the
+bound equal to the 10 ns period, the figures cannot tell whether the model
+writer kept the bound without its ``-ignore_clock_latency`` or dropped it. ``make check-model`` fails on these four
 arcs, and they stay in the check.
 
 The check failed, as it must, on a copy of ``rxc_func_SS.lib`` with the setup
