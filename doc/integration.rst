@@ -108,9 +108,9 @@ and should set their arcs on ``core_rst_n`` false, as the block's own
 constraints do.
 
 In ``shift`` the bound of 10 ns without clock latency on ``core_rst_n`` and
-``hrst_n`` names no ``-to`` and is kept, but the models count the insertion
-delay into it. Their setup arcs on the two resets are therefore looser than
-the block by 245.7 ps and 94.0 ps at SS. The chip's test constraints must
+``hrst_n`` names no ``-to``, but the models' setup arcs on the two resets
+count the clock's insertion delay, which the bound leaves out. They are
+therefore looser than the block by 245.7 ps and 94.0 ps at SS. The chip's test constraints must
 hold the resets to the block's own bound in ``rxc_shift.sdc`` instead.
 
 Pins
