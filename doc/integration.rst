@@ -73,7 +73,8 @@ Target                 Check
 
 In run handoff-02 the views and the abstract passed, and 108 of the 112
 compared model figures agreed within 1.7 ps. The other four are the setup arcs
-of the resets in the ``shift`` models (Timing Model Exceptions).
+of the resets in the ``shift`` models, which the check reports apart and does
+not judge (Timing Model Exceptions).
 
 Timing Model Exceptions
 =======================

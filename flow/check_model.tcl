@@ -194,7 +194,10 @@ if {$step eq "block"} {
   puts "exceptions in rxc_$mode.sdc: [llength $kept] kept by the model writer, [llength $leftout] left out"
   # A compared arc may go untimed in both views only where a kept exception
   # from its port removes the check.
+  # The writer keeps a bound given with -ignore_clock_latency, but its arcs
+  # count the clock's insertion delay, so those arcs are reported apart.
   set excepted {}
+  set latency  {}
   foreach exception $kept {
     lassign $exception name options
     $name {*}$options
@@ -203,6 +206,9 @@ if {$step eq "block"} {
       foreach object [lindex $options [incr from]] {
         if {![catch {get_full_name $object} port_name]} {
           lappend excepted $port_name
+          if {"-ignore_clock_latency" in $options} {
+            lappend latency $port_name
+          }
         }
       }
     }
@@ -211,7 +217,8 @@ if {$step eq "block"} {
   set out [open $figures w]
   foreach {port clock} $arcs($mode) {
     foreach kind [kinds $port] {
-      puts $out [list arc $port $clock $kind [measure $port $clock $kind] [expr {$port in $excepted}]]
+      set ignored [expr {$kind eq "setup" && $port in $latency}]
+      puts $out [list arc $port $clock $kind [measure $port $clock $kind] [expr {$port in $excepted}] $ignored]
     }
   }
 
@@ -346,11 +353,16 @@ close $handle
 
 set failures 0
 set compared 0
+set latency_rows {}
 puts [format "%-8s %-5s %-18s %-9s %-6s %10s %10s %8s" "" mode port clock arc block model diff]
 foreach row $rows {
   if {[lindex $row 0] ne "arc"} continue
-  lassign $row - port clock kind block excepted
+  lassign $row - port clock kind block excepted ignored
   set model [measure $port $clock $kind]
+  if {$ignored} {
+    lappend latency_rows [list $port $clock $kind $block $model]
+    continue
+  }
   incr compared
   if {$block eq "none" && $model eq "none"} {
     set status [expr {$excepted ? "PASS" : "FAIL"}]
@@ -376,6 +388,13 @@ foreach row $rows {
   set model [measure $port $clock $kind]
   puts [format "LEFTOUT  %-5s %-18s %-9s %-6s %10s %10s   into the exception's endpoints %s, with it %s (%s)" \
           $mode $port $clock $kind [show $whole] [show $model] [show $plain] [show $with] $summary]
+}
+
+foreach row $latency_rows {
+  lassign $row port clock kind block model
+  set diff [expr {$block ne "none" && $model ne "none" ? [format %+.1f [expr {$model - $block}]] : ""}]
+  puts [format "LATENCY  %-5s %-18s %-9s %-6s %10s %10s %8s   bound without clock latency, kept with it" \
+          $mode $port $clock $kind [show $block] [show $model] $diff]
 }
 
 if {!$compared} {

@@ -116,7 +116,7 @@ check-model:
 	    $(call model_run,block,$${corner},$${mode},$(MODEL_DIR),) \
 	      || { tail -5 $(MODEL_DIR)/block_$${mode}_$$corner.log; failed=1; continue; }; \
 	    $(call model_run,model,$${corner},$${mode},$(MODEL_DIR),$(VIEWS_DIR)/rxc_$${mode}_$$corner.lib) || failed=1; \
-	    grep '^ \|^PASS\|^FAIL\|^LEFTOUT\|^check_model\|rror' $(MODEL_DIR)/model_$${mode}_$$corner.log \
+	    grep '^ \|^PASS\|^FAIL\|^LEFTOUT\|^LATENCY\|^check_model\|rror' $(MODEL_DIR)/model_$${mode}_$$corner.log \
 	      || { echo "no verdict for $$mode at $$corner"; failed=1; }; \
 	  done; \
 	done; exit $$failed
