@@ -11,7 +11,7 @@ module rxc_tb;
 
   localparam int        ENGINES     = 8;
   localparam bit [31:0] ALL_ENGINES = (32'd1 << ENGINES) - 32'd1;
-  localparam bit [31:0] ID_VALUE    = 32'h5258_0200 | ENGINES;
+  localparam bit [31:0] ID_VALUE    = 32'h5258_0300 | ENGINES;
   localparam bit [31:0] OFFSET_SET  = 32'h0001_0000;
   localparam bit [31:0] CORE_READY  = 32'h8000_0000;
 

@@ -10,7 +10,7 @@ module reset_x_tb;
   localparam real       HCLK_PERIOD   = 2.5;
   localparam int        CORE_RELEASE  = 2;
   localparam int        HCLK_RELEASE  = 1;
-  localparam bit [31:0] ID_VALUE      = 32'h5258_0208;
+  localparam bit [31:0] ID_VALUE      = 32'h5258_0308;
 
   // ---------------------------------------------------------------------------
   // Ports
