@@ -131,7 +131,7 @@ CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
 CI_STEPS        := bench synth check-resets check-resets-fails reset-x reset-x-fails \
                    place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-                   equiv early
+                   scan-shift-exit-fails equiv early
 
 .PHONY: ci ci-bench
 ci-bench:
@@ -282,6 +282,7 @@ SCAN_DIR     := $(CHECK_DIR)/scan_shift
 SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_TB      := tests/scan_shift/scan_shift_tb.sv tests/scan_shift/scan_shift_rams.sv
+SCAN_PLUSARGS ?=
 
 # $(call scan_shift_run,NAME,NETLIST) passes only on a clean exit with the
 # pass line and no failed check.
@@ -291,7 +292,8 @@ scan_shift_run = set -e; \
 	done; \
 	mkdir -p $(SCAN_DIR)/$(1); \
 	python3 tests/scan_shift/chain_lengths.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1)/chain_lengths.svh; \
-	printf '%s\n' +incdir+$(abspath $(SCAN_DIR)/$(1)) $(abspath $(CELL_MODELS) $(SCAN_TB) $(2)) \
+	python3 tests/scan_shift/exit_flops.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1)/exit_flops.svh; \
+	printf '%s\n' +incdir+$(abspath $(SCAN_DIR)/$(1)) $(abspath $(CELL_MODELS) $(SCAN_TB) $(2)) $(SCAN_PLUSARGS) \
 		> $(SCAN_DIR)/$(1)/files.f; \
 	status=0; \
 	$(call sim_four_state,$(SCAN_DIR)/$(1)/files.f,scan_shift_tb,$(SCAN_DIR)/$(1)/sim.log) || status=$$?; \
@@ -322,3 +324,21 @@ scan-shift-fails: $(CELL_MODELS)
 	@! grep "CHECK:" $(SCAN_DIR)/bad/placed/sim.log | grep -qv "scan_out\[3\]" \
 		|| { echo "scan-shift-fails: other chains failed too"; exit 1; }
 	@echo "scan-shift-fails: pass, the check fails on scan_out[3] for $(SCAN_BAD)"
+
+# scan_mode lowered straight after the unload, before both resets, releases
+# the shifted table write, so the exit check must fail on a write enable.
+SCAN_EXIT_DIR := $(SCAN_DIR)/exit
+
+.PHONY: scan-shift-exit-fails
+scan-shift-exit-fails: $(CELL_MODELS)
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-exit-fails: no netlist $(SCAN_NETLIST) (make place)"; exit 1; }
+	mkdir -p $(SCAN_EXIT_DIR)
+	@if $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_EXIT_DIR) SCAN_PLUSARGS=+scan_exit_without_reset \
+		> $(SCAN_EXIT_DIR)/make.log 2>&1; then \
+		echo "scan-shift-exit-fails: the check passed with scan_mode lowered before the resets"; exit 1; \
+	fi
+	@grep -q "EXIT CHECK: .* write enable we_in" $(SCAN_EXIT_DIR)/placed/sim.log \
+		|| { echo "scan-shift-exit-fails: the check failed, but not on a write enable"; tail -5 $(SCAN_EXIT_DIR)/make.log; exit 1; }
+	@! grep "CHECK:" $(SCAN_EXIT_DIR)/placed/sim.log | grep -qv "EXIT CHECK: .* write enable we_in" \
+		|| { echo "scan-shift-exit-fails: other checks failed too"; exit 1; }
+	@echo "scan-shift-exit-fails: pass, the exit check fails on $$(grep -c 'EXIT CHECK:' $(SCAN_EXIT_DIR)/placed/sim.log) macro write enables with scan_mode lowered before the resets"

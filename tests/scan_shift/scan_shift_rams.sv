@@ -1,5 +1,5 @@
 // ==============================================================================
-// scan_shift_rams.sv : macro models that flag enables during shift
+// scan_shift_rams.sv : macro models that flag enables in and after shift
 // ==============================================================================
 
 `timescale 1ns/1ps
@@ -21,6 +21,17 @@ module fakeram_256x64 (
       $error("MACRO CHECK: %m has ce_in %b we_in %b during shift", ce_in, we_in);
     end
 
+  // Once scan_mode has fallen, reported once per macro
+  bit write_seen = 1'b0;
+
+  always @(we_in or posedge clk)
+    if (scan_shift_tb.exited && we_in !== 1'b0 && !write_seen) begin
+      write_seen = 1'b1;
+      scan_shift_tb.failures++;
+      $error("EXIT CHECK: %m write enable we_in %b (ce_in %b) at %0.1f ns, after scan_mode fell", we_in, ce_in,
+             $realtime);
+    end
+
 endmodule
 
 module fakeram7_256x34 (
@@ -38,6 +49,17 @@ module fakeram7_256x34 (
     if (scan_shift_tb.shifting && (ce_in !== 1'b0 || we_in !== 1'b0)) begin
       scan_shift_tb.failures++;
       $error("MACRO CHECK: %m has ce_in %b we_in %b during shift", ce_in, we_in);
+    end
+
+  // Once scan_mode has fallen, reported once per macro
+  bit write_seen = 1'b0;
+
+  always @(we_in or posedge clk)
+    if (scan_shift_tb.exited && we_in !== 1'b0 && !write_seen) begin
+      write_seen = 1'b1;
+      scan_shift_tb.failures++;
+      $error("EXIT CHECK: %m write enable we_in %b (ce_in %b) at %0.1f ns, after scan_mode fell", we_in, ce_in,
+             $realtime);
     end
 
 endmodule

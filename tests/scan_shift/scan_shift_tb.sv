@@ -6,10 +6,12 @@
 
 module scan_shift_tb;
 
-  localparam int  CHAINS = 16;
-  localparam real PERIOD = 10.0;
+  localparam int  CHAINS     = 16;
+  localparam real PERIOD     = 10.0;
+  localparam int  EXIT_EDGES = 40;
 
   `include "chain_lengths.svh"
+  `include "exit_flops.svh"
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -78,6 +80,7 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Both clocks pulse together at the shift rate.
   bit shifting = 1'b0;
+  bit exited   = 1'b0;
   int failures = 0;
 
   initial begin
@@ -107,8 +110,85 @@ module scan_shift_tb;
     return lfsr[chain][0];
   endfunction
 
+  // The last bits shifted in load 1 into the bridge's table write controls,
+  // so that leaving scan mode without the resets lets a table write through.
+  bit forced [CHAINS][int];
+
+  function automatic void load_exit_flops(int total_edges);
+    int position;
+    for (int i = 0; i < EXIT_FLOPS; i++) begin
+      position = EXIT_POSITION[i];
+      forced[EXIT_CHAIN[i]][total_edges - 1 - position] = 1'b1 ^ position[0];
+    end
+  endfunction
+
+  function automatic void check_exit_load();
+    logic [EXIT_FLOPS-1:0] qn;
+    qn = exit_flops_qn();
+    for (int i = 0; i < EXIT_FLOPS; i++)
+      if (qn[i] !== 1'b0) begin
+        failures++;
+        $error("LOAD CHECK: %s has QN %b after the last shift edge, expected 0", EXIT_NAME[i], qn[i]);
+      end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scan exit
+  // ---------------------------------------------------------------------------
+  // Inputs change away from the rising edges of both clocks.
+  task automatic to_falling_edge();
+    @(negedge core_clk);
+    #(PERIOD / 10.0);
+  endtask
+
+  task automatic exit_scan(bit with_reset);
+    to_falling_edge();
+    scan_en       = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = '0;
+    s_axis_tkeep  = '0;
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = '0;
+    m_axis_tready = 1'b1;
+    ahb_hsel      = 1'b0;
+    ahb_haddr     = '0;
+    ahb_htrans    = 2'b00;
+    ahb_hwrite    = 1'b0;
+    ahb_hsize     = 3'b010;
+    ahb_hwdata    = '0;
+    ahb_hready    = 1'b1;
+
+    if (with_reset) begin
+      core_rst_n = 1'b0;
+      hrst_n     = 1'b0;
+      repeat (2)
+        @(posedge core_clk);
+      to_falling_edge();
+    end
+    scan_mode = 1'b0;
+    exited    = 1'b1;
+
+    core_rst_n = 1'b0;
+    hrst_n     = 1'b0;
+    repeat (4)
+      @(posedge core_clk);
+    to_falling_edge();
+    core_rst_n = 1'b1;
+
+    // hrst_n is released just after an hclk edge, as AHB-Lite asks.
+    @(posedge hclk);
+    #(PERIOD / 50.0);
+    hrst_n = 1'b1;
+    repeat (EXIT_EDGES)
+      @(posedge core_clk);
+  endtask
+
   initial begin
-    int edges;
+    int  edges;
+    int  total;
+    bit  with_reset;
+
+    with_reset = !$test$plusargs("scan_exit_without_reset");
 
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
@@ -118,12 +198,15 @@ module scan_shift_tb;
         longest = CHAIN_LENGTH[c];
     end
 
+    total = longest + 200;
+    load_exit_flops(total);
+
     #1.0;
     shifting = 1'b1;
     edges    = 0;
-    repeat (longest + 200) begin
+    repeat (total) begin
       for (int c = 0; c < CHAINS; c++) begin
-        scan_in[c] = next_bit(c);
+        scan_in[c] = forced[c].exists(edges) ? forced[c][edges] : next_bit(c);
         sent[c].push_back(scan_in[c]);
       end
       @(posedge core_clk);
@@ -144,6 +227,8 @@ module scan_shift_tb;
       #(PERIOD / 4.0 - 0.5);
     end
     shifting = 1'b0;
+    check_exit_load();
+    exit_scan(with_reset);
 
     for (int c = 0; c < CHAINS; c++)
       if (checked[c] < 100) begin
@@ -151,7 +236,7 @@ module scan_shift_tb;
         $error("SHIFT CHECK: only %0d bits of chain %0d checked", checked[c], c);
       end
     if (failures == 0)
-      $display("SCAN-SHIFT PASS: %0d chains, %0d shift edges, every bit out as expected, no macro enable rose",
+      $display("SCAN-SHIFT PASS: %0d chains, %0d shift edges, every bit out as expected, no macro enable rose, no macro write after scan exit",
                CHAINS, edges);
     else
       $error("SCAN-SHIFT FAIL: %0d findings", failures);
