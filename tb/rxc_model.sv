@@ -225,4 +225,119 @@ package rxc_model_pkg;
     endfunction
   endclass
 
+  // ---------------------------------------------------------------------------
+  // Register port: holding register and STATUS RETIRED
+  // ---------------------------------------------------------------------------
+  localparam int RETIRED_CLEAR  = 0;
+  localparam int RETIRED_SET    = 1;
+  localparam int RETIRED_EITHER = 2;
+
+  // Times are in ns and are passed in by the testbench.
+  class rxc_port_model;
+    bit [31:0] holding;
+    bit        holding_valid = 1'b0;
+    bit        holding_known = 1'b1;
+
+    // Headers are numbered in first-beat order, in which their results
+    // leave. A header dropped by a core reset counts as gone at the reset.
+    realtime   first_at [int];
+    realtime   gone_at [int];
+    int        headers        = 0;
+    realtime   change_at      = -1.0e15;
+    int        change_headers = 0;
+    bit        change_known   = 1'b1;
+
+    // -------------------------------------------------------------------------
+    // Holding register
+    // -------------------------------------------------------------------------
+    // A high word commits only what a low word has filled. Returns 0 for a
+    // high word that must end with ERROR.
+    function bit high_word_allowed();
+      return !holding_known || holding_valid;
+    endfunction
+
+    function void low_word(bit [31:0] data);
+      holding       = data;
+      holding_valid = 1'b1;
+      holding_known = 1'b1;
+    endfunction
+
+    function bit [63:0] commit(bit [31:0] data);
+      holding_valid = 1'b0;
+      holding_known = 1'b1;
+      return {data, holding};
+    endfunction
+
+    // A write whose response was discarded may or may not have landed.
+    function void holding_unknown();
+      holding_known = 1'b0;
+    endfunction
+
+    function void holding_empty();
+      holding_valid = 1'b0;
+      holding_known = 1'b1;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Results and RETIRED
+    // -------------------------------------------------------------------------
+    function int first_beat(realtime at);
+      first_at[headers] = at;
+      return headers++;
+    endfunction
+
+    function void result_left(int number, realtime at);
+      gone_at[number] = at;
+    endfunction
+
+    function void core_reset(realtime at);
+      holding_empty();
+      for (int n = headers - 1; n >= 0 && !gone_at.exists(n); n--)
+        gone_at[n] = at;
+    endfunction
+
+    // A CONTROL write that changes bit 16, completed at the given edge. known
+    // is 0 when the value before the write was not known.
+    function void offset_set_changed(realtime at, bit known);
+      change_at      = at;
+      change_headers = headers;
+      change_known   = known;
+    endfunction
+
+    function bit gone_by(int number, realtime at);
+      return gone_at.exists(number) && gone_at[number] <= at;
+    endfunction
+
+    // RETIRED for a STATUS read whose address phase was sampled at sampled_at.
+    // Headers whose first beat came before the write are certainly of the
+    // previous value, and those up to take_ns after it may be. settled_at is
+    // the last release of a reset.
+    function int retired_expected(realtime sampled_at, bit core_ready, real hclk_ns, real take_ns,
+                                  realtime settled_at);
+      int      last;
+      realtime latest;
+
+      if (!core_ready)
+        return RETIRED_CLEAR;
+      if (sampled_at >= change_at - 0.01) begin
+        if (change_known && sampled_at < change_at + hclk_ns - 0.01)
+          return RETIRED_CLEAR;
+        if (change_known && change_headers > 0 && !gone_by(change_headers - 1, sampled_at + 0.01))
+          return RETIRED_CLEAR;
+      end
+
+      last = change_headers - 1;
+      while (last + 1 < headers && first_at[last + 1] <= change_at + take_ns + 0.01)
+        last++;
+      latest = (change_at > settled_at) ? change_at : settled_at;
+      if (last >= 0) begin
+        if (!gone_at.exists(last))
+          return RETIRED_EITHER;
+        if (gone_at[last] > latest)
+          latest = gone_at[last];
+      end
+      return (sampled_at > latest + 8.0 * hclk_ns + 0.01) ? RETIRED_SET : RETIRED_EITHER;
+    endfunction
+  endclass
+
 endpackage

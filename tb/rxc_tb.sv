@@ -13,6 +13,7 @@ module rxc_tb;
   localparam bit [31:0] ALL_ENGINES = (32'd1 << ENGINES) - 32'd1;
   localparam bit [31:0] ID_VALUE    = 32'h5258_0300 | ENGINES;
   localparam bit [31:0] OFFSET_SET  = 32'h0001_0000;
+  localparam bit [31:0] RETIRED     = 32'h4000_0000;
   localparam bit [31:0] CORE_READY  = 32'h8000_0000;
 
   localparam bit [15:0] ADDR_ID            = 16'h0000;
@@ -64,6 +65,11 @@ module rxc_tb;
 
   // Times of events that have not happened, or of a release still to come
   localparam realtime NEVER = 1.0e15;
+
+  // Result latency bound, and the quiet time of CONTROL before a header that
+  // it applies to
+  localparam int LATENCY_BOUND  = 64;
+  localparam int CONTROL_SETTLE = 20;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -154,13 +160,16 @@ module rxc_tb;
   int         roll_new_seen = 0;
   int         roll_new_numbers [$];
 
-  // Bench copies of CONTROL and the holding register
-  bit [31:0]  control_shadow     = '0;
-  realtime    control_zero_at    = 0;
-  realtime    control_written_at = 0;
-  bit         offset_set_shadow  = 1'b0;
-  realtime    offset_set_at      = -NEVER;
-  bit [31:0]  hold_shadow        = '0;
+  // Bench copy of CONTROL, and the register port model with the holding
+  // register and RETIRED. Bit 16 is unknown after a short overlap of both
+  // resets until CONTROL is written.
+  bit [31:0]     control_shadow     = '0;
+  realtime       control_zero_at    = 0;
+  realtime       control_written_at = 0;
+  bit            offset_set_shadow  = 1'b0;
+  bit            offset_set_known   = 1'b1;
+  realtime       offset_set_at      = -NEVER;
+  rxc_port_model port               = new();
 
   // ---------------------------------------------------------------------------
   // Verdict
@@ -461,6 +470,7 @@ module rxc_tb;
     realtime   first_at;
     longint    accepted;
     int        number;
+    int        hops;
   } expected_t;
 
   expected_t expected_q [$];
@@ -469,7 +479,10 @@ module rxc_tb;
   bit [23:0] in_sideband;
   bit        in_new_only;
   int        header_number     = 0;
-  longint    last_accept_cycle = 0;
+
+  // Cycle of the last result transfer, or of the last core reset, which
+  // drops every result still to come
+  longint    prior_gone        = 0;
 
   // A result may leave before the last beat of its header once the window
   // is complete, so each header is entered at its first beat and its result
@@ -493,6 +506,8 @@ module rxc_tb;
       fresh.ready    = 1'b0;
       fresh.new_only = in_new_only;
       fresh.number   = header_number++;
+      fresh.hops     = 0;
+      void'(port.first_beat($realtime));
       fresh.first_at = $realtime;
       fresh.accepted = cycle;
       expected_q.push_back(fresh);
@@ -516,6 +531,8 @@ module rxc_tb;
       expected_q[tail].new_result       = (model_next != null) ?
                                           model_next.classify(in_header, received, in_sideband, offset_set_shadow) :
                                           expected_q[tail].old_result;
+      expected_q[tail].hops             = (offset > MAX_OFFSET) ? 0 :
+                                          model_now.hop_count(in_header, received, in_sideband);
       expected_q[tail].ready            = 1'b1;
     end
     if (s_axis_tlast) begin
@@ -523,8 +540,7 @@ module rxc_tb;
       counts.headers++;
       if (offset > MAX_OFFSET)
         counts.offset_last++;
-      last_accept_cycle = cycle;
-      in_beats          = 0;
+      in_beats = 0;
     end
   endfunction
 
@@ -536,8 +552,9 @@ module rxc_tb;
     core_flushed = 1'b1;
     in_beats     = 0;
     expected_q.delete();
-    counts      = '0;
-    hold_shadow = '0;
+    port.core_reset($realtime);
+    counts         = '0;
+    prior_gone     = cycle;
     foreach (history[i])
       history[i] = '0;
   endfunction
@@ -574,13 +591,23 @@ module rxc_tb;
   bit        out_waiting     = 1'b0;
   bit [63:0] out_held;
   bit        out_valid_seen  = 1'b0;
-  longint    last_rise_cycle = -1;
   longint    result_cycles [$];
   int        out_silent      = 0;
+  longint    ready_low_cycle = 0;
 
   // Latency of one header's result, for tests that follow a given header
   int        latency_header  = -1;
   longint    latency_seen    = -1;
+  bit        latency_bounded = 1'b0;
+
+  // The latency bound is checked in the runs that set latency_checked, on
+  // every header that it covers
+  bit        latency_checked = 1'b0;
+  longint    worst_latency   = 0;
+  int        bounded_results = 0;
+
+  // Results watched by tests, by header number
+  bit [63:0] watched [int];
 
   always @(posedge core_clk) begin
     if (ready_hold > 0) begin
@@ -597,12 +624,40 @@ module rxc_tb;
   // first beat comes more than eight cycles after it completes.
   function automatic bit offset_result_good(expected_t expected, bit [63:0] seen);
     bit either;
-    either = offset_set_at >= expected.first_at - 8.0 * core_period_ns - 0.001;
+    either = !offset_set_known || offset_set_at >= expected.first_at - 8.0 * core_period_ns - 0.001;
     if (either)
       return seen == expected.old_result || seen == expected.other_set_result;
     if (offset_set_shadow == expected.offset_set)
       return seen == expected.old_result;
     return seen == expected.other_set_result;
+  endfunction
+
+  // The bound covers a header whose earlier results have all been
+  // transferred by the edge of its last beat, with no default hop, an idle
+  // enabled engine and m_axis_tready high. The first condition leaves every
+  // engine idle, and CONTROL is taken as settled when it has not changed for
+  // CONTROL_SETTLE cycles before the first beat. m_axis_tvalid rose after the
+  // edge before the transfer.
+  function automatic void check_latency(expected_t expected);
+    longint latency;
+    bit     bounded;
+
+    latency = cycle - 1 - expected.accepted;
+    bounded = !expected.offset_error && expected.hops == 0 && prior_gone <= expected.accepted &&
+              ready_low_cycle <= expected.accepted && control_shadow != 0 &&
+              control_written_at < expected.first_at - CONTROL_SETTLE * core_period_ns;
+    if (expected.number == latency_header) begin
+      latency_seen    = latency;
+      latency_bounded = bounded;
+    end
+    if (!latency_checked || !bounded)
+      return;
+    bounded_results++;
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("latency: result of header %0d rose %0d cycles after its last beat, above %0d", expected.number,
+                     latency, LATENCY_BOUND));
   endfunction
 
   function automatic void check_result();
@@ -657,8 +712,11 @@ module rxc_tb;
                        result_text(seen)));
     end
 
-    if (expected.number == latency_header)
-      latency_seen = cycle - 1 - expected.accepted;
+    check_latency(expected);
+    if (watched.exists(expected.number))
+      watched[expected.number] = seen;
+    port.result_left(expected.number, $realtime);
+    prior_gone = cycle;
     counts.results++;
     if (seen[36])
       counts.offset_results++;
@@ -691,8 +749,8 @@ module rxc_tb;
           fail($sformatf("m_axis_tdata changed from %016h to %016h while m_axis_tready was low", out_held,
                          m_axis_tdata));
       end
-      if (m_axis_tvalid === 1'b1 && !out_valid_seen)
-        last_rise_cycle = cycle - 1;
+      if (!m_axis_tready)
+        ready_low_cycle = cycle;
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         check_result();
 
@@ -811,32 +869,85 @@ module rxc_tb;
                      op.what, op.sampled_at, both_out));
   endfunction
 
-  // Check the response, and track CONTROL and the holding register.
+  // RETIRED against the port model. After a reset the model gives it eight
+  // hclk cycles from the release of both domains.
+  function automatic void check_retired(ahb_op_t op, bit [31:0] rdata);
+    realtime core_out;
+    realtime hclk_out;
+    int      expected;
+    string   change;
+
+    core_out = (op.sampled_at < core_fall_at) ? core_out_prior : core_out_at;
+    hclk_out = (op.sampled_at < hrst_fall_at) ? hclk_out_prior : hclk_out_at;
+    expected = port.retired_expected(op.sampled_at, rdata[31], hclk_period_ns, 8.0 * core_period_ns,
+                                     (core_out > hclk_out) ? core_out : hclk_out);
+    change   = (port.change_at < 0) ? "none since power-up" : $sformatf("at %0.3f ns", port.change_at);
+    if (expected == RETIRED_CLEAR && rdata[30])
+      fail($sformatf("%s: STATUS sampled at %0.3f ns shows RETIRED with CORE_READY %0d, in the cycle after a change of CONTROL bit 16 or while a result from before it is still to leave (change %s)",
+                     op.what, op.sampled_at, rdata[31], change));
+    if (expected == RETIRED_SET && !rdata[30])
+      fail($sformatf("%s: STATUS sampled at %0.3f ns shows RETIRED clear more than eight hclk cycles after every result from before the last change of CONTROL bit 16 left (change %s)",
+                     op.what, op.sampled_at, change));
+  endfunction
+
+  // Holding register after an OKAY or discarded table write. A write carried
+  // out before a core reset that began during it is emptied by the reset.
+  function automatic void track_holding(ahb_op_t op, int status);
+    bit [63:0] entry;
+
+    if (status == DISCARDED) begin
+      port.holding_unknown();
+      return;
+    end
+    if (op.addr[2]) begin
+      if (!port.high_word_allowed() && op.sampled_at > core_fall_at)
+        fail($sformatf("%s: high word %04h ended with OKAY while the holding register was empty", op.what, op.addr));
+      entry = port.commit(op.wdata);
+    end else begin
+      port.low_word(op.wdata);
+    end
+    if (op.sampled_at < core_fall_at)
+      port.holding_empty();
+  endfunction
+
+  // Check the response, and track CONTROL and the holding register. RETIRED
+  // is left out of STATUS values that tests compare, and checked on its own.
   function automatic void ahb_finish(ahb_op_t op, int status, bit [31:0] rdata);
+    bit [31:0] mask;
+    bit        status_read;
+
     ahb_status_of[op.id] = status;
     ahb_rdata_of[op.id]  = rdata;
     ahb_done_id          = op.id;
+    status_read = !op.ignored && status == OKAY && !op.write && op.addr == ADDR_STATUS && op.size == 3'b010;
+    mask        = status_read ? ~RETIRED : 32'hFFFF_FFFF;
     if (!status_allowed(op.expect_status, status))
       fail($sformatf("%s: %s %04h ended with %s, expected %s", op.what, op.write ? "write" : "read", op.addr,
                      status_text(status), status_text(op.expect_status)));
-    else if (op.compare && status == OKAY && rdata != op.value)
-      fail($sformatf("%s: read %04h gave %08h, expected %08h", op.what, op.addr, rdata, op.value));
-    if (!op.ignored && status == OKAY && !op.write && op.addr == ADDR_STATUS && op.size == 3'b010)
+    else if (op.compare && status == OKAY && (rdata & mask) != (op.value & mask))
+      fail($sformatf("%s: read %04h gave %08h, expected %08h", op.what, op.addr, rdata & mask, op.value & mask));
+    if (status_read) begin
       check_core_ready(op, rdata[31]);
+      check_retired(op, rdata);
+    end
 
-    if (op.ignored || status != OKAY || !op.write || op.size != 3'b010 || op.addr[1:0] != 2'b00)
+    if (op.ignored || !op.write || op.size != 3'b010 || op.addr[1:0] != 2'b00)
+      return;
+    if (is_table(op.addr) && (status == OKAY || status == DISCARDED))
+      track_holding(op, status);
+    if (status != OKAY)
       return;
     if (op.addr == ADDR_CONTROL) begin
       if ((op.wdata & ALL_ENGINES) == 0 && control_shadow != 0)
         control_zero_at = $realtime - DRIVE_SKEW;
       control_shadow     = op.wdata & ALL_ENGINES;
       control_written_at = $realtime;
-      if (op.wdata[16] != offset_set_shadow) begin
+      if (op.wdata[16] != offset_set_shadow || !offset_set_known) begin
+        port.offset_set_changed($realtime - DRIVE_SKEW, offset_set_known);
         offset_set_shadow = op.wdata[16];
+        offset_set_known  = 1'b1;
         offset_set_at     = $realtime - DRIVE_SKEW;
       end
-    end else if (is_table(op.addr) && !op.addr[2]) begin
-      hold_shadow = op.wdata;
     end
   endfunction
 
@@ -1103,9 +1214,9 @@ module rxc_tb;
     wait (ahb_done_id == ahb_next_id - 1);
   endtask
 
-  task automatic ahb_read(bit [15:0] addr, output bit [31:0] data, output int status);
+  task automatic ahb_read(bit [15:0] addr, output bit [31:0] data, output int status, input string what = "");
     int id;
-    id = ahb_push(op_make(1'b0, addr));
+    id = ahb_push(op_make(1'b0, addr), ANY, what);
     wait (ahb_done_id >= id);
     data   = ahb_rdata_of[id];
     status = ahb_status_of[id];
@@ -1128,7 +1239,7 @@ module rxc_tb;
     bit [31:0] value;
     int status;
     for (int i = 0; i < limit; i++) begin
-      ahb_read(ADDR_STATUS, value, status);
+      ahb_read(ADDR_STATUS, value, status, what);
       if (status == OKAY && (value & mask) == mask)
         return;
     end
@@ -1318,7 +1429,7 @@ module rxc_tb;
     first_op.release_reset = RELEASE_HCLK;
     void'(ahb_push(first_op, status, what));
     if (!(first_op.write && first_op.addr == ADDR_CONTROL))
-      void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after a write ignored in reset"));
+      void'(read_step(ADDR_CONTROL, control_expected(), "CONTROL after a write ignored in reset"));
     ahb_sync();
   endtask
 
@@ -1330,12 +1441,40 @@ module rxc_tb;
     hrst_n = 1'b0;
     if (control_shadow != 0)
       control_zero_at = $realtime + hclk_entry_edges() * hclk_period_ns;
-    control_shadow = 0;
-    if (offset_set_shadow) begin
-      offset_set_shadow = 1'b0;
-      offset_set_at     = $realtime + hclk_entry_edges() * hclk_period_ns;
-    end
+    control_shadow     = 0;
+    control_written_at = $realtime + hclk_entry_edges() * hclk_period_ns;
   endtask
+
+  // CONTROL bit 16 is kept through an hclk reset alone. It is cleared when
+  // both resets are low together for four hclk cycles, and either kept or
+  // cleared by a shorter overlap.
+  realtime both_low_at      = NEVER;
+  bit      both_low_cleared = 1'b0;
+
+  always @(core_rst_n or hrst_n or posedge hclk) begin
+    if (core_rst_n !== 1'b1 && hrst_n !== 1'b1) begin
+      if (both_low_at == NEVER) begin
+        both_low_at      = $realtime;
+        both_low_cleared = 1'b0;
+      end
+      if (!both_low_cleared && $realtime >= both_low_at + RESET_CYCLES * hclk_period_ns - 0.01) begin
+        both_low_cleared = 1'b1;
+        if (offset_set_shadow || !offset_set_known) begin
+          offset_set_shadow = 1'b0;
+          offset_set_known  = 1'b1;
+          offset_set_at     = $realtime;
+        end
+      end
+    end else if (both_low_at != NEVER) begin
+      if (!both_low_cleared && (offset_set_shadow || !offset_set_known))
+        offset_set_known = 1'b0;
+      both_low_at = NEVER;
+    end
+  end
+
+  function automatic bit [31:0] control_expected();
+    return control_shadow | (offset_set_shadow ? OFFSET_SET : 32'd0);
+  endfunction
 
   // first_op is presented in the first hclk cycle that begins after the core
   // domain has left reset.
@@ -1469,26 +1608,68 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // Test: isolated-packet latency
   // ---------------------------------------------------------------------------
-  longint worst_latency = 0;
-
   task automatic measure_one(int idle);
     wait_cycles(idle);
     traffic_left = 1;
     wait_quiet("latency");
-    if (last_rise_cycle - last_accept_cycle > worst_latency)
-      worst_latency = last_rise_cycle - last_accept_cycle;
   endtask
 
-  // Header 0 holds one engine with a long chain of default hops, and headers
-  // 1 to ENGINES follow at the port's line rate with none. The last of them
-  // must go to an idle engine, not queue behind header 0.
-  task automatic latency_behind_chain(rxc_ruleset set);
+  // Header of "h" bytes on group 3, which takes about 60 default hops
+  function automatic rxc_packet chain_packet(int tag, output int hops);
     rxc_packet packet;
     header_t   header;
-    int        chain_hops;
+    packet = make_packet(rng_traffic, rules, HEADER_BYTES, 0, 3, tag, 0);
+    foreach (packet.data[i])
+      packet.data[i] = (i < 31) ? "h" : "x";
+    foreach (header[i])
+      header[i] = packet.data[i];
+    hops = model_now.hop_count(header, HEADER_BYTES, packet.sideband);
+    if (hops < 55 || hops > 70)
+      fail($sformatf("latency: the chain header takes %0d default hops, not about 60", hops));
+    return packet;
+  endfunction
+
+  // Four-beat header without default hops, outside group 3
+  function automatic rxc_packet plain_packet(int tag);
+    rxc_packet packet;
+    header_t   header;
     int        group;
+    do begin
+      group = rng_test.below(GROUPS - 1);
+      if (group >= 3)
+        group++;
+      packet = make_packet(rng_traffic, rules, HEADER_BYTES, MAX_OFFSET, group, tag, 0);
+      foreach (header[i])
+        header[i] = packet.data[i];
+    end while (model_now.hop_count(header, HEADER_BYTES, packet.sideband) != 0);
+    return packet;
+  endfunction
+
+  // A header without hops and its own latency, with a chain header sent
+  // around it
+  task automatic follow_header(int number, string what, output longint latency, output bit bounded);
+    latency_header = number;
+    latency_seen   = -1;
+    wait_quiet(what);
+    latency        = latency_seen;
+    bounded        = latency_bounded;
+    latency_header = -1;
+    if (latency < 0)
+      fail($sformatf("%s: no latency measured for header %0d", what, number));
+  endtask
+
+  // Header 0 holds one engine with a long chain of default hops. A header
+  // right behind it on an idle engine waits for header 0's result, so it is
+  // outside the bound, while one sent just before the chain header is inside
+  // it. Headers 1 to ENGINES then follow a chain header at the port's line
+  // rate.
+  task automatic latency_behind_chain(rxc_ruleset set);
+    rxc_packet packet;
+    int        chain_hops;
     int        first;
     int        chain [$];
+    longint    latency;
+    bit        bounded;
 
     control_write(32'd0);
     wait_status(ALL_ENGINES, 40, "engines drained before the chain load");
@@ -1501,42 +1682,44 @@ module rxc_tb;
     control_write(ALL_ENGINES);
     wait_cycles(200);
 
+    // Behind the chain header, about 110 cycles
+    send_q.push_back(chain_packet(header_number, chain_hops));
+    packet = plain_packet(header_number + 1);
+    send_q.push_back(packet);
+    follow_header(header_number + 1, "header behind a chain", latency, bounded);
+    $display("latency of a header right behind a chain of %0d default hops: %0d cycles, outside the bound", chain_hops,
+             latency);
+    if (bounded)
+      fail("latency: a header behind an earlier result still to leave was taken as inside the bound");
+    if (latency <= LATENCY_BOUND)
+      fail($sformatf("latency: a header behind a chain of %0d default hops left after %0d cycles, so the case did not arise",
+                     chain_hops, latency));
+    wait_cycles(100);
+
+    // Ahead of the chain header, within the bound
+    packet = plain_packet(header_number);
+    send_q.push_back(packet);
+    send_q.push_back(chain_packet(header_number + 1, chain_hops));
+    follow_header(header_number, "header ahead of a chain", latency, bounded);
+    $display("latency of a header while another engine runs a chain of %0d default hops: %0d cycles", chain_hops,
+             latency);
+    if (!bounded)
+      fail("latency: a header with every earlier result gone was left outside the bound");
+    wait_cycles(100);
+
     // 10.75 cycles a header on average, from gaps of 7, 7, 7 and 6 cycles
     first = header_number;
     for (int n = 0; n <= ENGINES; n++) begin
       if (n == 0) begin
-        packet = make_packet(rng_traffic, rules, HEADER_BYTES, 0, 3, first, 0);
-        foreach (packet.data[i])
-          packet.data[i] = (i < 31) ? "h" : "x";
-        foreach (header[i])
-          header[i] = packet.data[i];
-        chain_hops         = model_now.hop_count(header, HEADER_BYTES, packet.sideband);
+        packet = chain_packet(first, chain_hops);
         packet.idle_before = 0;
       end else begin
-        do begin
-          group = rng_test.below(GROUPS - 1);
-          if (group >= 3)
-            group++;
-          packet = make_packet(rng_traffic, rules, HEADER_BYTES, MAX_OFFSET, group, first + n, 0);
-          foreach (header[i])
-            header[i] = packet.data[i];
-        end while (model_now.hop_count(header, HEADER_BYTES, packet.sideband) != 0);
+        packet = plain_packet(first + n);
         packet.idle_before = (n % 4 == 0) ? 6 : 7;
       end
       send_q.push_back(packet);
     end
-    if (chain_hops < 55 || chain_hops > 70)
-      fail($sformatf("latency: the chain header takes %0d default hops, not about 60", chain_hops));
-
-    latency_header = first + ENGINES;
-    latency_seen   = -1;
     wait_quiet("headers behind a long chain");
-    $display("latency of header %0d behind a chain of %0d default hops: %0d cycles", ENGINES, chain_hops,
-             latency_seen);
-    if (latency_seen < 0 || latency_seen > 64)
-      fail($sformatf("latency: header %0d behind a chain of default hops took %0d cycles, above 64", ENGINES,
-                     latency_seen));
-    latency_header = -1;
   endtask
 
   // Isolated headers find every engine idle, so in round-robin order each
@@ -1589,6 +1772,7 @@ module rxc_tb;
     set = new();
     set.build(rng_test, 24, 100, 20, 0, 479);
     start_rules(set);
+    latency_checked = 1'b1;
 
     // Idle first, so that every engine clock gate has closed
     for (int i = 0; i < 16; i++) begin
@@ -1618,16 +1802,18 @@ module rxc_tb;
     end
     control_write(ALL_ENGINES);
 
-    $display("FIGURE latency_cycles %0d", worst_latency);
-    if (worst_latency > 64)
-      fail($sformatf("latency: %0d cycles, above 64", worst_latency));
-
     latency_behind_chain(set);
     round_robin_order(set);
     knob_length_low = 1;
     traffic_left    = 40;
     wait_quiet("latency traffic");
     check_counters(1'b1);
+
+    // Worst case over every header that the bound covers
+    $display("latency bound applied to %0d of %0d results", bounded_results, header_number);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (bounded_results < 2 * ENGINES)
+      fail($sformatf("latency: only %0d results were inside the bound", bounded_results));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2050,6 +2236,75 @@ module rxc_tb;
     drive_core_reset(1'b0);
   endtask
 
+  // The shortest core reset allowed, four cycles of both clocks, with an
+  // access in the first hclk cycle after it
+  task automatic short_core_reset(ahb_op_t first_op, string what);
+    drive_core_reset(1'b0);
+    #(RESET_CYCLES * hclk_period_ns + 0.05);
+    release_core(first_op, ERROR, what);
+  endtask
+
+  // A core reset between the low and the high word of a table entry empties
+  // the holding register, so the high word ends with ERROR and the entry
+  // keeps its value. A high word right after a commit does the same.
+  task automatic reset_between_words(rxc_ruleset set);
+    localparam int ENGINE = 3;
+    localparam int ENTRY  = 20;
+    bit [63:0] old_entry;
+    bit [63:0] new_entry;
+    bit [33:0] old_action;
+    bit [33:0] new_action;
+    int        spare;
+
+    old_entry  = set.model.state_table[ENTRY];
+    new_entry  = {8'h00, 56'(rng_test.next())};
+    spare      = 410 + rng_test.below(40);
+    old_action = 34'(rng_test.next());
+    new_action = 34'(rng_test.next());
+    new_entry[31:0] ^= (new_entry[31:0] == old_entry[31:0]) ? 32'h1 : 32'h0;
+    new_entry[63:32] ^= (new_entry[63:32] == old_entry[63:32]) ? 32'h1 : 32'h0;
+    new_action[33:32] = ~old_action[33:32];
+
+    // Engine 3 leaves service, and both entries take known values.
+    control_write(control_expected() & ~(32'd1 << ENGINE));
+    wait_status(32'd1 << ENGINE, 400, "engine 3 drained before a split table write");
+    engine_write_steps(ENGINE, ENTRY, old_entry, OKAY, "engine 3 entry 20 before a split write");
+    action_write_steps(spare, old_action, OKAY, "action entry before a split write");
+
+    // Engine table entry
+    void'(write_step(engine_addr(ENGINE, ENTRY, 1'b0), new_entry[31:0], OKAY, "engine 3 entry 20 low word before a core reset"));
+    ahb_sync();
+    short_core_reset(op_make(1'b0, engine_addr(ENGINE, ENTRY, 1'b0)),
+                     "engine table read in the first hclk cycle after a core reset");
+    wait_status(CORE_READY | (32'd1 << ENGINE), 16, "CORE_READY and engine 3 drained after a core reset between two words");
+    void'(write_step(engine_addr(ENGINE, ENTRY, 1'b1), new_entry[63:32], ERROR,
+                     "engine 3 entry 20 high word after a core reset"));
+    engine_read_steps(ENGINE, ENTRY, old_entry, "engine 3 entry 20 after a high word that found the holding register empty");
+    ahb_sync();
+
+    // Action table entry
+    void'(write_step(action_addr(spare, 1'b0), new_action[31:0], OKAY, "action low word before a core reset"));
+    ahb_sync();
+    #(hclk_period_ns * 0.4);
+    short_core_reset(op_make(1'b0, action_addr(spare, 1'b0)), "action read in the first hclk cycle after a core reset");
+    wait_status(CORE_READY, 8, "CORE_READY after a core reset between two action words");
+    void'(write_step(action_addr(spare, 1'b1), {30'd0, new_action[33:32]}, ERROR, "action high word after a core reset"));
+    action_read_steps(spare, old_action, "action entry after a high word that found the holding register empty");
+    ahb_sync();
+
+    // Whole pairs after the reset commit, and a second high word does not.
+    engine_write_steps(ENGINE, ENTRY, new_entry, OKAY, "engine 3 entry 20 written after a core reset");
+    void'(write_step(engine_addr(ENGINE, ENTRY, 1'b1), ~new_entry[63:32], ERROR, "second engine high word after a commit"));
+    engine_read_steps(ENGINE, ENTRY, new_entry, "engine 3 entry 20 after a second high word");
+    action_write_steps(spare, new_action, OKAY, "action entry written after a core reset");
+    void'(write_step(action_addr(spare, 1'b1), {30'd0, ~new_action[33:32]}, ERROR, "second action high word after a commit"));
+    action_read_steps(spare, new_action, "action entry after a second high word");
+
+    engine_write_steps(ENGINE, ENTRY, old_entry, OKAY, "engine 3 entry 20 restored");
+    ahb_sync();
+    control_write(control_expected() | (32'd1 << ENGINE));
+  endtask
+
   task automatic test_core_reset();
     rxc_ruleset set;
     rxc_packet  packet;
@@ -2157,21 +2412,7 @@ module rxc_tb;
     wait_cycles(rng_test.range(100, 300));
     check_counters(1'b0);
 
-    // The holding register is cleared by a core reset.
-    spare  = 410 + rng_test.below(40);
-    action = 34'(rng_test.next());
-    void'(write_step(action_addr(spare, 1'b0), action[31:0] | 32'h1, OKAY, "action low word before a core reset"));
-    ahb_sync();
-    #(hclk_period_ns * 0.4);
-    drive_core_reset(1'b0);
-    repeat (6)
-      @(posedge hclk);
-    #0.3;
-    release_core(op_make(1'b0, action_addr(spare, 1'b0)), ERROR, "action read in the first hclk cycle after a core reset");
-    wait_status(CORE_READY, 8, "CORE_READY after a core reset with a held low word");
-    void'(write_step(action_addr(spare, 1'b1), {30'd0, action[33:32]}, OKAY, "action high word after a core reset"));
-    action_read_steps(spare, {action[33:32], 32'd0}, "entry committed after a core reset");
-    ahb_sync();
+    reset_between_words(set);
 
     // STATUS read on every cycle across a fall of core_rst_n. CORE_READY may
     // stay set for three hclk cycles and must then read clear.
@@ -2408,7 +2649,7 @@ module rxc_tb;
     op         = op_make(1'b0, ADDR_STATUS);
     op.compare = 1'b1;
     release_hclk(op, OKAY, "STATUS in the first hclk cycle after an hclk reset");
-    void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after an hclk reset"));
+    void'(read_step(ADDR_CONTROL, control_expected(), "CONTROL after an hclk reset"));
     ahb_sync();
     wait_status(CORE_READY, 8, "CORE_READY after an hclk reset");
 
@@ -2580,6 +2821,7 @@ module rxc_tb;
     int        status;
     bit        granted;
     bit        drained;
+    bit        filled;
     int        tries;
 
     group    = rng_test.below(GROUPS);
@@ -2587,7 +2829,8 @@ module rxc_tb;
     poison   = make_entry(set.alphabet[1], 9'(group), set.alphabet[2], 9'(group), 2'd2, 9'(group), 1'b1, 1'b1,
                           9'(rng_test.below(MATCH_IDS)));
     expected = original;
-    hold     = hold_shadow;
+    hold     = port.holding;
+    filled   = port.holding_valid;
 
     void'(write_step(ADDR_CONTROL, control_shadow & ~(32'd1 << engine), OKAY, "CONTROL disabling a busy engine"));
     void'(write_step(engine_addr(engine, group, 1'b0), poison[31:0], ERROR, "table write to a busy engine in the next cycle"));
@@ -2596,7 +2839,8 @@ module rxc_tb;
     ahb_sync();
 
     // Keep trying until STATUS shows the engine drained. A write may be taken
-    // once the core domain sees it drained, a little before STATUS does.
+    // once the core domain sees it drained, a little before STATUS does. A
+    // high word behind a refused low word finds the holding register empty.
     granted = 1'b0;
     drained = 1'b0;
     tries   = 0;
@@ -2612,12 +2856,16 @@ module rxc_tb;
         status = ahb_status_of[ids[i]];
         if (status == OKAY)
           granted = 1'b1;
-        else if (granted || drained)
+        else if ((granted || drained) && (i == 1 || filled))
           fail($sformatf("table write to drained engine %0d refused", engine));
-        if (status == OKAY && i == 1)
-          hold = poison[31:0];
-        if (status == OKAY && i == 2)
+        if (status == OKAY && i == 1) begin
+          hold   = poison[31:0];
+          filled = 1'b1;
+        end
+        if (status == OKAY && i == 2) begin
           expected = {poison[63:32], hold};
+          filled   = 1'b0;
+        end
       end
     end
     if (!drained)
