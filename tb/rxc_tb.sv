@@ -607,6 +607,7 @@ module rxc_tb;
   int        bounded_results = 0;
 
   // Results watched by tests, by header number
+  bit        watch_list [int];
   bit [63:0] watched [int];
 
   always @(posedge core_clk) begin
@@ -713,7 +714,7 @@ module rxc_tb;
     end
 
     check_latency(expected);
-    if (watched.exists(expected.number))
+    if (watch_list.exists(expected.number))
       watched[expected.number] = seen;
     port.result_left(expected.number, $realtime);
     prior_gone = cycle;
@@ -756,12 +757,12 @@ module rxc_tb;
 
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         out_silent = 0;
-      else if (expected_q.size() > 0 && control_shadow != 0)
+      else if (expected_q.size() > 0 && control_shadow != 0 && m_axis_tready)
         out_silent++;
       else
         out_silent = 0;
       if (out_silent == 6000)
-        fail($sformatf("no result for 6000 cycles with %0d results outstanding", expected_q.size()));
+        fail($sformatf("no result in 6000 cycles of m_axis_tready high with %0d results outstanding", expected_q.size()));
 
       out_waiting    = m_axis_tvalid === 1'b1 && !m_axis_tready;
       out_held       = m_axis_tdata;
@@ -921,6 +922,8 @@ module rxc_tb;
     ahb_done_id          = op.id;
     status_read = !op.ignored && status == OKAY && !op.write && op.addr == ADDR_STATUS && op.size == 3'b010;
     mask        = status_read ? ~RETIRED : 32'hFFFF_FFFF;
+    if (op.addr == ADDR_CONTROL && !offset_set_known)
+      mask = ~OFFSET_SET;
     if (!status_allowed(op.expect_status, status))
       fail($sformatf("%s: %s %04h ended with %s, expected %s", op.what, op.write ? "write" : "read", op.addr,
                      status_text(status), status_text(op.expect_status)));
@@ -1451,22 +1454,27 @@ module rxc_tb;
   realtime both_low_at      = NEVER;
   bit      both_low_cleared = 1'b0;
 
+  function automatic void clear_offset_set();
+    both_low_cleared = 1'b1;
+    if (offset_set_shadow || !offset_set_known) begin
+      offset_set_shadow = 1'b0;
+      offset_set_known  = 1'b1;
+      offset_set_at     = $realtime;
+    end
+  endfunction
+
   always @(core_rst_n or hrst_n or posedge hclk) begin
     if (core_rst_n !== 1'b1 && hrst_n !== 1'b1) begin
       if (both_low_at == NEVER) begin
         both_low_at      = $realtime;
         both_low_cleared = 1'b0;
       end
-      if (!both_low_cleared && $realtime >= both_low_at + RESET_CYCLES * hclk_period_ns - 0.01) begin
-        both_low_cleared = 1'b1;
-        if (offset_set_shadow || !offset_set_known) begin
-          offset_set_shadow = 1'b0;
-          offset_set_known  = 1'b1;
-          offset_set_at     = $realtime;
-        end
-      end
+      if (!both_low_cleared && $realtime >= both_low_at + RESET_CYCLES * hclk_period_ns - 0.01)
+        clear_offset_set();
     end else if (both_low_at != NEVER) begin
-      if (!both_low_cleared && (offset_set_shadow || !offset_set_known))
+      if (!both_low_cleared && $realtime >= both_low_at + RESET_CYCLES * hclk_period_ns - 0.01)
+        clear_offset_set();
+      else if (!both_low_cleared && (offset_set_shadow || !offset_set_known))
         offset_set_known = 1'b0;
       both_low_at = NEVER;
     end
@@ -2806,6 +2814,63 @@ module rxc_tb;
     traffic_left = 0;
     wait_quiet("hclk reset");
     check_counters(1'b1);
+
+    offset_set_across_resets();
+  endtask
+
+  // CONTROL bit 16 is kept through an hclk reset alone, so offset-error
+  // headers that keep arriving take no-match set 1. Both resets together
+  // for four hclk cycles clear it.
+  task automatic offset_set_across_resets();
+    ahb_op_t   op;
+    bit [31:0] value;
+    int        status;
+
+    control_write(ALL_ENGINES | OFFSET_SET);
+    knob_offset_error = 100;
+    knob_length_low   = 1;
+    knob_length_high  = 32;
+    knob_gap_percent  = 0;
+    knob_overlong     = 0;
+    ready_percent     = 100;
+    traffic_left      = 1000000;
+    wait_cycles(100);
+
+    // hrst_n alone, with CONTROL read in the first hclk cycle after it
+    assert_hclk_reset();
+    repeat (RESET_CYCLES + 1)
+      @(posedge hclk);
+    op         = op_make(1'b0, ADDR_CONTROL);
+    op.compare = 1'b1;
+    op.value   = OFFSET_SET;
+    release_hclk(op, OKAY, "CONTROL in the first hclk cycle after an hclk reset with bit 16 set", 1'b0);
+    wait_status(CORE_READY, 8, "CORE_READY after an hclk reset with bit 16 set");
+
+    // Software enables the engines again and keeps bit 16 as it reads it.
+    wait_cycles(100);
+    ahb_read(ADDR_CONTROL, value, status, "CONTROL before the engines are enabled again");
+    control_write(value | ALL_ENGINES);
+    wait_cycles(300);
+    check_counters(1'b0);
+
+    // Both resets together
+    drive_core_reset(1'b0);
+    assert_hclk_reset();
+    repeat (RESET_CYCLES + 2)
+      @(posedge hclk);
+    drive_core_reset(1'b1);
+    repeat (3)
+      @(posedge hclk);
+    op         = op_make(1'b0, ADDR_CONTROL);
+    op.compare = 1'b1;
+    op.value   = 32'd0;
+    release_hclk(op, OKAY, "CONTROL in the first hclk cycle after both resets", 1'b0);
+    wait_status(CORE_READY, 8, "CORE_READY after both resets");
+    control_write(ALL_ENGINES);
+    wait_cycles(300);
+    traffic_left = 0;
+    wait_quiet("offset-error headers across resets");
+    check_counters(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2903,11 +2968,11 @@ module rxc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test: rolling rule update
+  // Test: rule updates
   // ---------------------------------------------------------------------------
-  // Group 1 turns from a deny list into an allow list. Action bits 33:32 give
-  // the verdict and the rest of every entry is random, so a result that takes
-  // its scan from one set and its action from the other shows.
+  // Action bits 33:32 give the verdict and the rest of every entry is random,
+  // so a result that takes its scan from one set and its action from another
+  // shows.
   localparam bit [1:0] VERDICT_PASS = 2'b01;
   localparam bit [1:0] VERDICT_DROP = 2'b10;
 
@@ -2915,20 +2980,221 @@ module rxc_tb;
     return {kind, rng_test.word()};
   endfunction
 
+  // Step 2 of the update procedure. The new set keeps the running table's
+  // other entries, and every write also goes to the models of the sets that
+  // can still have results waiting, because the table is shared.
+  function automatic void write_new_actions(rxc_ruleset new_set, bit nomatch_set, rxc_ruleset others [$]);
+    bit [33:0] fresh [ACTIONS];
+    int        entry;
+
+    fresh = new_set.model.action_table;
+    new_set.model.action_table = model_now.action_table;
+    foreach (new_set.action_entries[i]) begin
+      entry = new_set.action_entries[i];
+      if (entry < MATCH_IDS || (entry >= nomatch_entry(0, nomatch_set) && entry < nomatch_entry(GROUPS, nomatch_set))) begin
+        new_set.model.write_action(entry, fresh[entry]);
+        action_write_steps(entry, fresh[entry], OKAY, "action of a new rule set");
+        foreach (others[j])
+          others[j].model.write_action(entry, fresh[entry]);
+      end
+    end
+  endfunction
+
+  // Step 3: engines one by one. The write that enables the last engine also
+  // moves offset-error results to the new no-match set, and a STATUS read
+  // right behind it must find RETIRED clear.
+  task automatic roll_engines(rxc_ruleset new_set, bit nomatch_set);
+    int        entry;
+    int        id;
+    bit [31:0] value;
+
+    model_next = new_set.model;
+    for (int k = 0; k < ENGINES; k++) begin
+      control_write(control_expected() & ~(32'd1 << k));
+      wait_status(32'd1 << k, 400, "engine drained before its update");
+      roll_started = 1'b1;
+      load_engine_steps(k, new_set);
+      entry = new_set.entries[rng_test.below(new_set.entries.size())];
+      engine_read_steps(k, entry, new_set.model.state_table[entry], "updated entry");
+      engine_read_steps(k, MIRROR + 1, new_set.model.state_table[1], "updated root mirror");
+      ahb_sync();
+      if (k < ENGINES - 1) begin
+        control_write(control_expected() | (32'd1 << k));
+        wait_cycles(rng_test.range(50, 150));
+      end
+    end
+    void'(write_step(ADDR_CONTROL, ALL_ENGINES | (nomatch_set ? OFFSET_SET : 32'd0), OKAY,
+                     "CONTROL write enabling the last engine with the new no-match set"));
+    id = ahb_push(op_make(1'b0, ADDR_STATUS), OKAY, "STATUS right behind a change of CONTROL bit 16");
+    ahb_sync();
+    value = ahb_rdata_of[id];
+    if (value[30])
+      fail("RETIRED still set in the cycle after a CONTROL write that changed bit 16");
+  endtask
+
+  function automatic void finish_roll(rxc_ruleset new_set);
+    use_rules(new_set);
+    model_next   = null;
+    roll_started = 1'b0;
+    roll_done    = 1'b0;
+  endfunction
+
+  // Polls STATUS and returns the sampling time of the first read that shows
+  // RETIRED, or NEVER.
+  task automatic poll_retired(int limit, string what, output realtime seen_at);
+    int id;
+    seen_at = NEVER;
+    for (int i = 0; i < limit && seen_at == NEVER; i++) begin
+      id = ahb_push(op_make(1'b0, ADDR_STATUS), OKAY, what);
+      ahb_sync();
+      if (ahb_rdata_of[id][30])
+        seen_at = $realtime - DRIVE_SKEW - hclk_period_ns;
+    end
+  endtask
+
+  function automatic int queue_header(rxc_packet packet);
+    int number;
+    number = header_number + send_q.size();
+    send_q.push_back(packet);
+    watch_list[number] = 1'b1;
+    return number;
+  endfunction
+
+  function automatic void check_verdict(int number, bit [1:0] kind, string what);
+    if (!watched.exists(number))
+      fail($sformatf("%s: header %0d has no result", what, number));
+    else if (watched[number][33:32] != kind)
+      fail($sformatf("%s: header %0d left with verdict %b, expected %b: %s", what, number, watched[number][33:32], kind,
+                     result_text(watched[number])));
+  endfunction
+
+  // Header H on group 1 matches "abc", ID 7, which set A drops. Its result and
+  // two offset-error results wait on m_axis_tready across a whole update to
+  // set B and the start of an update to set C, whose ID 7 forwards and which
+  // takes back A's half and no-match set. The second update must wait for
+  // RETIRED before it writes its actions, and RETIRED must stay clear until
+  // H and the offset-error result of A's no-match set have left.
+  task automatic update_under_backpressure(output rxc_ruleset set_c);
+    rxc_ruleset set_a;
+    rxc_ruleset set_b;
+    rxc_packet  packet;
+    int         header_h;
+    int         offset_a;
+    int         offset_b;
+    int         header_c;
+    int         offset_c;
+    realtime    retired_at;
+    int         id;
+    bit [63:0]  expected_h;
+    header_t    header;
+
+    // Set A: IDs 0 to 239, no-match set 0
+    set_a = new();
+    set_a.build(rng_test, 32, 70, 30, 0, HALF_IDS - 1, 0);
+    set_a.add_two_rules(rng_test, 1, 7, 8);
+    set_a.refresh_actions(rng_test, 1'b1);
+    set_a.model.write_action(7, verdict(VERDICT_DROP));
+    set_a.model.write_action(8, verdict(VERDICT_DROP));
+    start_rules(set_a);
+    wait_status(RETIRED | CORE_READY, 40, "RETIRED after the first load");
+
+    // H on engine 7, the only one enabled, behind three headers without a
+    // match, so that its result waits in the reorder buffer and not in the
+    // output buffer. An offset-error header on group 5 follows.
+    ready_percent = 0;
+    control_write(32'h80);
+    wait_cycles(CONTROL_SETTLE);
+    send_unmatched(3);
+    packet = make_packet(rng_traffic, rules, HEADER_BYTES, 10, 1, header_number + send_q.size(), 0);
+    foreach (packet.data[i])
+      packet.data[i] = "x";
+    place_text(packet, 20, "abc");
+    foreach (header[i])
+      header[i] = packet.data[i];
+    expected_h = model_now.classify(header, HEADER_BYTES, packet.sideband, 1'b0);
+    if (expected_h[45:37] != 7 || expected_h[33:32] != VERDICT_DROP)
+      fail($sformatf("update: H is not a DROP of ID 7 in set A: %s", result_text(expected_h)));
+    header_h = queue_header(packet);
+    offset_a = queue_header(make_packet(rng_traffic, rules, 40, 100, 5, header_number + send_q.size(), 0));
+    wait_sent();
+    wait_cycles(200);
+    if (m_axis_tvalid !== 1'b1)
+      fail("update: no result waiting on m_axis_tready");
+    control_write(ALL_ENGINES);
+
+    // First update, A to B: IDs 240 to 479 and no-match set 1
+    wait_status(RETIRED, 40, "first update, step 1");
+    set_b = new();
+    set_b.build(rng_test, 32, 70, 30, HALF_IDS, MATCH_IDS - 1, 1);
+    set_b.refresh_actions(rng_test, 1'b1);
+    write_new_actions(set_b, 1'b1, '{set_a});
+    ahb_sync();
+    roll_engines(set_b, 1'b1);
+    finish_roll(set_b);
+    wait_cycles(2 * CONTROL_SETTLE);
+    offset_b = queue_header(make_packet(rng_traffic, rules, 40, 90, 6, header_number + send_q.size(), 0));
+    wait_sent();
+
+    // Second update, B to C, step 1. RETIRED stays clear while H waits, and
+    // the update goes on at the first read that shows it set, as software
+    // would.
+    poll_retired(20, "second update, step 1, with m_axis_tready low", retired_at);
+    if (retired_at != NEVER) begin
+      fail("update: RETIRED set while the result of H from set A still waits on m_axis_tready");
+    end else begin
+      if (watched.exists(header_h))
+        fail("update: H left with m_axis_tready low");
+      ready_percent = 100;
+      poll_retired(40, "second update, step 1, with m_axis_tready high", retired_at);
+      if (retired_at == NEVER)
+        fail("update: RETIRED never set after H and the offset-error result of set A left");
+      else if (!watched.exists(header_h) || !watched.exists(offset_a) || retired_at < port.gone_at[offset_a])
+        fail("update: RETIRED set before H and the offset-error result of set A left");
+      else
+        $display("update: RETIRED read set %0.1f hclk cycles after the last result of set A left",
+                 (retired_at - port.gone_at[offset_a]) / hclk_period_ns);
+    end
+
+    // Steps 2 and 3: C's actions, ID 7 among them, then its engines
+    set_c = new();
+    set_c.build(rng_test, 32, 70, 30, 0, HALF_IDS - 1, 0);
+    set_c.add_two_rules(rng_test, 1, 101, 102);
+    set_c.add_two_rules(rng_test, 3, 7, 9);
+    set_c.refresh_actions(rng_test, 1'b1);
+    set_c.model.write_action(7, verdict(VERDICT_PASS));
+    set_c.model.write_action(101, verdict(VERDICT_DROP));
+    set_c.model.write_action(102, verdict(VERDICT_DROP));
+    set_c.model.write_action(nomatch_entry(1, 1'b0), verdict(VERDICT_PASS));
+    write_new_actions(set_c, 1'b0, '{set_a, set_b});
+    ahb_sync();
+    ready_percent = 100;
+    roll_engines(set_c, 1'b0);
+    finish_roll(set_c);
+    wait_cycles(2 * CONTROL_SETTLE);
+
+    // ID 7 now forwards, and offset errors take C's no-match actions.
+    packet = make_packet(rng_traffic, rules, HEADER_BYTES, 10, 3, header_number, 0);
+    foreach (packet.data[i])
+      packet.data[i] = "x";
+    place_text(packet, 30, "abc");
+    header_c = queue_header(packet);
+    offset_c = queue_header(make_packet(rng_traffic, rules, 40, 110, 5, header_number + send_q.size(), 0));
+    wait_quiet("second update");
+    check_verdict(header_h, VERDICT_DROP, "H of set A, held across a whole update");
+    check_verdict(header_c, VERDICT_PASS, "ID 7 of set C");
+    if (watched.exists(offset_a) && watched.exists(offset_c) && watched[offset_a][33:0] == watched[offset_c][33:0])
+      fail("update: offset-error results of sets A and C took the same no-match action");
+    if (watched.exists(offset_b) && watched[offset_b][33:0] != set_b.model.action_table[nomatch_entry(6, 1'b1)])
+      fail("update: offset-error result after the first update did not take B's no-match action");
+  endtask
+
+  // Group 1 turns from a deny list into an allow list while traffic runs.
   task automatic test_update();
     rxc_ruleset old_set;
     rxc_ruleset new_set;
-    int         entry;
 
-    // Old set: IDs 0 to 239, no-match set 0, group 1 drops "abc" and "bcd"
-    old_set = new();
-    old_set.build(rng_test, 32, 70, 30, 0, HALF_IDS - 1, 0);
-    old_set.add_two_rules(rng_test, 1, 101, 102);
-    old_set.refresh_actions(rng_test, 1'b1);
-    old_set.model.write_action(101, verdict(VERDICT_DROP));
-    old_set.model.write_action(102, verdict(VERDICT_DROP));
-    old_set.model.write_action(nomatch_entry(1, 1'b0), verdict(VERDICT_PASS));
-    start_rules(old_set);
+    update_under_backpressure(old_set);
+
     knob_letter_groups = 1;
     knob_gap_percent   = 10;
     knob_gap_longest   = 4;
@@ -2938,8 +3204,8 @@ module rxc_tb;
     wait_cycles(800);
 
     // New set: IDs 240 to 479, no-match set 1, group 1 passes "abc" and "bcd"
-    // and drops the rest. Its actions are written first, and the entries of
-    // no-match set 0 stay as they are.
+    // and drops the rest
+    wait_status(RETIRED, 400, "rolling update, step 1");
     new_set = new();
     new_set.build(rng_test, 32, 70, 30, HALF_IDS, MATCH_IDS - 1, 1);
     new_set.add_two_rules(rng_test, 1, 301, 302);
@@ -2947,32 +3213,9 @@ module rxc_tb;
     new_set.model.write_action(301, verdict(VERDICT_PASS));
     new_set.model.write_action(302, verdict(VERDICT_PASS));
     new_set.model.write_action(nomatch_entry(1, 1'b1), verdict(VERDICT_DROP));
-    for (int g = 0; g < GROUPS; g++)
-      new_set.model.write_action(nomatch_entry(g, 1'b0), old_set.model.action_table[nomatch_entry(g, 1'b0)]);
-    foreach (new_set.action_entries[i]) begin
-      entry = new_set.action_entries[i];
-      if (entry < NO_MATCH) begin
-        action_write_steps(entry, new_set.model.action_table[entry], OKAY, "new action");
-        old_set.model.write_action(entry, new_set.model.action_table[entry]);
-      end
-    end
+    write_new_actions(new_set, 1'b1, '{old_set});
     ahb_sync();
-    model_next = new_set.model;
-
-    // Engines one by one. The write that enables the last engine also moves
-    // offset-error results to no-match set 1.
-    for (int k = 0; k < ENGINES; k++) begin
-      control_write((control_shadow & ~(32'd1 << k)) | (offset_set_shadow ? OFFSET_SET : 32'd0));
-      wait_status(32'd1 << k, 400, "engine drained before its update");
-      roll_started = 1'b1;
-      load_engine_steps(k, new_set);
-      entry = new_set.entries[rng_test.below(new_set.entries.size())];
-      engine_read_steps(k, entry, new_set.model.state_table[entry], "updated entry");
-      engine_read_steps(k, MIRROR + 1, new_set.model.state_table[1], "updated root mirror");
-      ahb_sync();
-      control_write(control_shadow | (32'd1 << k) | ((k == ENGINES - 1) ? OFFSET_SET : 32'd0));
-      wait_cycles(rng_test.range(50, 150));
-    end
+    roll_engines(new_set, 1'b1);
     roll_done = 1'b1;
 
     wait_cycles(1500);
