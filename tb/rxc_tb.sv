@@ -71,6 +71,10 @@ module rxc_tb;
   localparam int LATENCY_BOUND  = 64;
   localparam int CONTROL_SETTLE = 20;
 
+  // A result whose window is scanned leaves within this many cycles of the
+  // result before it. The retire path takes three.
+  localparam int FOLLOW_CYCLES  = 8;
+
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
@@ -553,8 +557,8 @@ module rxc_tb;
     in_beats     = 0;
     expected_q.delete();
     port.core_reset($realtime);
-    counts         = '0;
-    prior_gone     = cycle;
+    counts     = '0;
+    prior_gone = cycle;
     foreach (history[i])
       history[i] = '0;
   endfunction
@@ -598,6 +602,7 @@ module rxc_tb;
   // Latency of one header's result, for tests that follow a given header
   int        latency_header  = -1;
   longint    latency_seen    = -1;
+  longint    latency_behind  = -1;
   bit        latency_bounded = 1'b0;
 
   // The latency bound is checked in the runs that set latency_checked, on
@@ -649,6 +654,7 @@ module rxc_tb;
               control_written_at < expected.first_at - CONTROL_SETTLE * core_period_ns;
     if (expected.number == latency_header) begin
       latency_seen    = latency;
+      latency_behind  = cycle - 1 - prior_gone;
       latency_bounded = bounded;
     end
     if (!latency_checked || !bounded)
@@ -894,8 +900,6 @@ module rxc_tb;
   // Holding register after an OKAY or discarded table write. A write carried
   // out before a core reset that began during it is emptied by the reset.
   function automatic void track_holding(ahb_op_t op, int status);
-    bit [63:0] entry;
-
     if (status == DISCARDED) begin
       port.holding_unknown();
       return;
@@ -903,7 +907,7 @@ module rxc_tb;
     if (op.addr[2]) begin
       if (!port.high_word_allowed() && op.sampled_at > core_fall_at)
         fail($sformatf("%s: high word %04h ended with OKAY while the holding register was empty", op.what, op.addr));
-      entry = port.commit(op.wdata);
+      void'(port.commit(op.wdata));
     end else begin
       port.low_word(op.wdata);
     end
@@ -1653,8 +1657,10 @@ module rxc_tb;
     return packet;
   endfunction
 
-  // A header without hops and its own latency, with a chain header sent
-  // around it
+  // Latency of one queued header, and whether the bound covers it. A header
+  // outside the bound that went to an idle engine waits only for the results
+  // before it, so once the bound has passed it leaves right behind them. Its
+  // window queued behind a chain of default hops would leave far later.
   task automatic follow_header(int number, string what, output longint latency, output bit bounded);
     latency_header = number;
     latency_seen   = -1;
@@ -1664,6 +1670,9 @@ module rxc_tb;
     latency_header = -1;
     if (latency < 0)
       fail($sformatf("%s: no latency measured for header %0d", what, number));
+    else if (latency > LATENCY_BOUND && latency_behind > FOLLOW_CYCLES)
+      fail($sformatf("%s: header %0d rose %0d cycles after its last beat and %0d after the result before it left, so it did not go to an idle engine",
+                     what, number, latency, latency_behind));
   endtask
 
   // Header 0 holds one engine with a long chain of default hops. A header
@@ -1727,7 +1736,9 @@ module rxc_tb;
       end
       send_q.push_back(packet);
     end
-    wait_quiet("headers behind a long chain");
+    follow_header(first + ENGINES, "header at line rate behind a chain", latency, bounded);
+    $display("latency of header %0d at line rate behind a chain of %0d default hops: %0d cycles", ENGINES, chain_hops,
+             latency);
   endtask
 
   // Isolated headers find every engine idle, so in round-robin order each
@@ -3272,7 +3283,7 @@ module rxc_tb;
         end
         1: check_counter(rng_test.below(5), 1'b0);
         2: begin
-          ahb_read(ADDR_STATUS, value, status);
+          ahb_read(ADDR_STATUS, value, status, "STATUS under traffic");
           if (status != OKAY || !value[31])
             fail($sformatf("STATUS under traffic: %s %08h", status_text(status), value));
           else if ($realtime - control_written_at > 40.0 && (value & control_shadow) != 0)
@@ -3291,7 +3302,7 @@ module rxc_tb;
         default: begin
           engine = rng_test.below(ENGINES);
           entry  = set.entries[rng_test.below(set.entries.size())];
-          ahb_read(ADDR_STATUS, value, status);
+          ahb_read(ADDR_STATUS, value, status, "STATUS before an engine table read");
           if (control_shadow[engine])
             void'(read_error_step(engine_addr(engine, entry, 1'b0), "read of an enabled engine's table"));
           else if (value[engine])
