@@ -308,7 +308,8 @@ scan_shift_run = set -e; \
 scan-shift: $(CELL_MODELS)
 	@$(call scan_shift_run,placed,$(SCAN_NETLIST))
 
-# Two links of chain 3 swapped shorten the chain, so its scan_out must fail.
+# Two links of chain 3 swapped shorten the chain, so its scan_out must fail,
+# and the flops that the exit test loads on chain 3 may miss their values.
 SCAN_BAD := $(SCAN_DIR)/bad/rxc_swapped.v
 
 scan-shift-fails: $(CELL_MODELS)
@@ -321,7 +322,7 @@ scan-shift-fails: $(CELL_MODELS)
 	fi
 	@grep -q "SHIFT CHECK: scan_out\[3\]" $(SCAN_DIR)/bad/placed/sim.log \
 		|| { echo "scan-shift-fails: the check failed, but not on scan_out[3]"; tail -5 $(SCAN_DIR)/bad/make.log; exit 1; }
-	@! grep "CHECK:" $(SCAN_DIR)/bad/placed/sim.log | grep -qv "scan_out\[3\]" \
+	@! grep "CHECK:" $(SCAN_DIR)/bad/placed/sim.log | grep -v "at chain 3 position" | grep -qv "scan_out\[3\]" \
 		|| { echo "scan-shift-fails: other chains failed too"; exit 1; }
 	@echo "scan-shift-fails: pass, the check fails on scan_out[3] for $(SCAN_BAD)"
 

@@ -128,7 +128,8 @@ module scan_shift_tb;
     for (int i = 0; i < EXIT_FLOPS; i++)
       if (qn[i] !== 1'b0) begin
         failures++;
-        $error("LOAD CHECK: %s has QN %b after the last shift edge, expected 0", EXIT_NAME[i], qn[i]);
+        $error("LOAD CHECK: %s at chain %0d position %0d has QN %b after the last shift edge, expected 0", EXIT_NAME[i],
+               EXIT_CHAIN[i], EXIT_POSITION[i], qn[i]);
       end
   endfunction
 
