@@ -277,7 +277,7 @@ signoff-run:
 # would judge stale files. Checks all run, and any failure fails the target.
 SIGNOFF_BUILD  = platform synth gds views
 SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds check-gds-fails \
-                 check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails \
+                 check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
                  ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt \
                  check-vt-fails check-clocks check-clocks-fails check-views check-views-fails \
                  check-lef check-lef-fails check-model check-model-fails
