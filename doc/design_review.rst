@@ -21,7 +21,11 @@ DR-15 came from the first placed floorplan and changed the power grid, so it
 was worked through in the same way. DR-16 to DR-21 came from a second check of
 the plan against the requirements after RTL freeze. Each test named with them
 fails on a copy of the fixed RTL with the fault planted again, and
-``make check-resets`` fails on the frozen netlist. Test
+``make check-resets`` fails on the frozen netlist. DR-22 to DR-26 came from a
+third check, of the architecture as the second one left it, made by reading
+the documents and the RTL. Each test named with them failed on the RTL before
+its fix, and the scan exit check fails when ``scan_mode`` falls before the
+resets are asserted. Test
 names refer to the runs of the top-level testbench (``test=NAME``).
 
 .. list-table::
@@ -261,4 +265,66 @@ names refer to the runs of the top-level testbench (``test=NAME``).
      - moderate
      - The dispatcher picks round-robin among enabled engines that hold no
        window, and gives an engine its second window only when none is idle.
-     - ``test=latency``, with the mixed-hop case at line rate
+     - ``test=latency``, with the mixed-hop case at line rate. Header 8 lies
+       outside the latency bound since DR-25, so the test checks that it goes
+       to an idle engine and leaves within 8 cycles of the result before it
+       (79 cycles, 31 behind that result, without the fix)
+   * - DR-22
+     - The low word of engine 3's entry 20 is written with OKAY and held in
+       the bridge. ``core_rst_n`` pulses for the minimum, CORE_READY returns,
+       and the high word then commits the entry with a zero low word, with
+       OKAY both times. An action-table pair fails alike.
+     - serious
+     - The holding register carries a valid flag, set by a low-word write and
+       cleared by a commit or a core reset. A high-word write without it ends
+       with ERROR and writes nothing.
+     - ``test=core_reset``, with the reset between the two words of an engine
+       entry and of an action entry, and a second high word after a commit
+   * - DR-23
+     - Engine 7 scans header H with rule set A, whose ID 7 means DROP, while
+       ``m_axis_tready`` stays low. An update to set B completes, and a second
+       update, to set C in A's half of the IDs, writes action entry 7 as
+       FORWARD. H then leaves with A's ID and C's action, because a result
+       reads its action when it leaves the reorder buffer. An offset-error
+       result held across a write of its no-match entry fails alike.
+     - serious
+     - ``STATUS`` bit 30, RETIRED, is set once every result whose header's
+       first beat came before the current ``CONTROL`` bit 16 has left. Step 1
+       of the update procedure polls it before any action entry is written.
+     - ``test=update``, with ``m_axis_tready`` held low across the end of one
+       update and the start of the next, H behind three other results, and an
+       offset-error result held with it
+   * - DR-24
+     - The last scan unload leaves a table write request and an engine select
+       at 1 in the bridge. The tester lowers ``scan_en`` and ``scan_mode``
+       with both resets low and runs the clocks. On the first core_clk edge
+       after ``scan_mode`` falls, the wrappers release the macro enables and
+       the bank writes the shifted data.
+     - serious
+     - Scan mode is left in a fixed order: ``scan_en`` low, both resets held
+       low for two edges of each clock with ``scan_mode`` still 1, then
+       ``scan_mode`` low and the resets released. The reset bypass clears the
+       request while the wrappers still hold the enables.
+     - ``make scan-shift``, which loads the request flops before the exit
+       and fails on any macro write after it, and ``make
+       scan-shift-exit-fails``, in which 17 write enables rise when the order
+       is broken
+   * - DR-25
+     - Behind a header with 60 default hops, header 1 (no hops, idle engine,
+       ``m_axis_tready`` high) leaves about 110 cycles after its last beat,
+       because results leave in order. The 64-cycle statement claimed it.
+     - moderate
+     - Statement wrong, design unchanged. The bound holds for a header whose
+       earlier results have all left by the edge at which its last beat is
+       accepted.
+     - ``test=latency``, which checks exactly those headers against 64 cycles
+       and runs the reviewer's case (114 cycles, outside the bound)
+   * - DR-26
+     - An hclk reset alone clears ``CONTROL`` bit 16, while the core domain
+       runs on. Offset-error results of headers that arrive after it take the
+       no-match set of the rule set before the running one.
+     - moderate
+     - Bit 16 is kept through an hclk reset alone and cleared only when both
+       resets are asserted together for four hclk cycles, as at power-up.
+     - ``test=hclk_reset``, with bit 16 set, offset-error headers before and
+       after the reset, and both resets together at the end

@@ -473,8 +473,10 @@ CONTROL write enabling engine k    An engine-table access to k that follows ends
 Core reset between the low and     The high word ends with ERROR and has no effect,
 the high word of a table entry     since the reset empties the holding register
 Action-table write and a result    The result takes the action as read when it
-waiting on ``m_axis_tready``       leaves. The update procedure keeps such writes
-                                   off the entries of a waiting result's rule set
+waiting on ``m_axis_tready``       leaves the reorder buffer, up to two results
+                                   ahead of its transfer. The update procedure
+                                   keeps such writes off the entries of a
+                                   waiting result's rule set
 Two results ready in one cycle     They leave in arrival order
 ================================== ==================================================
 
