@@ -10,12 +10,12 @@ Block
 Wroxham-RXC (``rxc``) is a hard block that classifies the packet headers of one
 50GbE port. The chip holds 32 instances, one per port, each with its port's
 header parser along its north edge and its traffic manager along its south
-edge. The outline is 420 x 93.333 um, derived from the routed area at RTL
-freeze (run route-10). The block uses every layer from M1 to M7, and the chip's stack also
-ends at M7, so no chip wire crosses an instance except the M7 straps that
-continue through it. Sizes, currents
-and drops below are estimates from "Wroxham-RXC Design Specification" until
-the views have been built and signed off.
+edge. The block holds 8 DFA engines, 18 SRAM macros and 52,104 standard cells
+without fill, decap and taps (run handoff-02). The outline is 420 x 93.333 um,
+derived from the routed area at RTL freeze (run route-10).
+
+Runs signoff-04 and handoff-02, from which most figures below come, read the
+same routed layout of commit 5815274 (GDS sha256 8ff8672a).
 
 Views
 =====
@@ -30,17 +30,19 @@ MODE is ``func`` or ``shift`` and CORNER is SS or FF.
 ====================== ========================================================
 File                   Contents
 ====================== ========================================================
-``rxc.gds``            Full layout with the standard cells and SRAM macros
-                       merged. No shape on M8, M9, V7 or V8
+``rxc.gds``            Full layout with the standard cells merged. The SRAM
+                       macros are empty cells (``fakeram_256x64`` and
+                       ``fakeram7_256x34``), because the kit ships no layout
+                       for them. No shape on M8, M9, V7 or V8
 ``rxc.lef``            Outline, signal pins, the M7 supply straps as VDD and
-                       VSS pins, and obstructions on M1 to M7 elsewhere
+                       VSS pins, and obstructions on M1 to M7 over the whole
+                       outline
 ``rxc.v``              Gate-level Verilog, with the SRAM macros as instances
 ``rxc_MODE_SS.lib``    Timing model of the mode at SS (0.63 V, 100 C), for
                        setup
 ``rxc_MODE_FF.lib``    Timing model of the mode at FF (0.77 V, 0 C), for hold
-``rxc_CORNER.spef``    Parasitics extracted from the routed layout. The trimmed
-                       stack's extraction rules hold one RC model, so the two
-                       files carry the same RC
+``rxc_CORNER.spef``    Parasitics extracted from the routed layout (see
+                       Parasitics)
 ``rxc_MODE.sdc``       Constraints of the mode as the timer writes them from
                        the routed block, with the port delays counted from the
                        reference pins chosen on this layout
@@ -50,8 +52,7 @@ Each model is written in a session that holds one corner, from the
 constraints without ``set_driving_cell``, so that no driver delay enters its
 arcs. The setup and hold arcs of the models carry the block's 5% derates, and
 their delay arcs carry none, so the chip's cell derate applies to them as to
-any cell. The SRAM macros have a typical view only, so every figure that
-passes through them is an estimate.
+any cell.
 
 The views are checked by the targets below. Each check has a target with
 ``-fails`` appended, which runs it on the bad inputs in ``tests/cases`` and
@@ -76,98 +77,169 @@ compared model figures agreed within 1.7 ps. The other four are the setup arcs
 of the resets in the ``shift`` models, which the check reports apart and does
 not judge (Timing Model Exceptions).
 
-Timing Model Exceptions
-=======================
-
-The model writer leaves out every path exception given with ``-to`` or
-``-through``. In ``func`` these are all of the block's exceptions: the
-crossings between ``core_clk`` and ``hclk``, which reach no port, and the
-bounds on ``core_rst_n`` into its synchronizers. The block bounds each path
-from ``core_rst_n`` to a synchronizer to one period of the capturing clock
-without clock latency, and checks no hold there, where the models hold plain
-setup and hold arcs. Those arcs are listed below at SS, with a 20 ps slew, from
-run handoff-02. The block's setup figure is the one that its bound amounts to.
-
-========================================== ========= ====================
-Arc of ``rxc_func_SS.lib``                 Model     Block
-========================================== ========= ====================
-``core_rst_n`` setup to ``core_clk``       -62.1 ps  187.0 ps
-``core_rst_n`` hold to ``core_clk``        156.3 ps  no check
-``core_rst_n`` setup to ``hclk``           91.7 ps   184.4 ps
-``core_rst_n`` hold to ``hclk``            -30.9 ps  no check
-========================================== ========= ====================
-
-Of the arcs that these exceptions reach, the hold arcs of ``core_rst_n`` are
-the ones in which the models are tighter than the block. For example, the ``func`` model at SS asks
-``core_rst_n`` to stay 156.3 ps after a rising edge of ``core_clk`` at the
-block's pin, where the block has no hold check on ``core_rst_n`` at all. The
-setup arcs are looser than the block by the clock's insertion delay, which
-the block's bound leaves out (249.1 ps against ``core_clk`` at SS). Because
-``core_rst_n`` is asynchronous and the block's bound runs from its pin, the
-chip must not time ``core_rst_n`` against either clock through the models,
-and should set their arcs on ``core_rst_n`` false, as the block's own
-constraints do.
-
-In ``shift`` the bound of 10 ns without clock latency on ``core_rst_n`` and
-``hrst_n`` names no ``-to``, but the models' setup arcs on the two resets
-count the clock's insertion delay, which the bound leaves out. They are
-therefore looser than the block by 245.7 ps and 94.0 ps at SS. The chip's test constraints must
-hold the resets to the block's own bound in ``rxc_shift.sdc`` instead.
-
 Pins
 ====
+
+Edges and layers
+----------------
 
 Every port belongs to one interface, and all the pins of an interface are on
 one edge. The ports themselves are specified in "Wroxham-RXC Ports and
 Registers" (Ports). Their placement is as follows.
 
-============================= ===== ====== ======= ===================
-Interface                     Pins  Edge   Layer   Position
-============================= ===== ====== ======= ===================
-Header input (``s_axis_*``)   315   north  M5      Centred on the edge
-Result output (``m_axis_*``)  66    south  M5      Centred on the edge
-Clocks and resets             4     west   M4
-AHB-Lite (``ahb_*``)          90    west   M4
-Scan (``scan_*``)             34    west   M4
+============================= ===== ====== ===== ========================
+Interface                     Pins  Edge   Layer Span (um)
+============================= ===== ====== ===== ========================
+Header input (``s_axis_*``)   315   north  M5    x 180.060 to 240.348
+Result output (``m_axis_*``)  66    south  M5    x 203.484 to 216.348
+Clocks and resets             4     west   M4    y 3.996 to 43.164
+AHB-Lite (``ahb_*``)          90    west   M4    y 0.732 to 92.316
+Scan (``scan_*``)             34    west   M4    y 5.340 to 90.396
 None                          0     east
-============================= ===== ====== ======= ===================
+============================= ===== ====== ===== ========================
 
-Power
-=====
+Positions are pin centres, measured from the block's origin (Outline), in the
+layout of run signoff-04. Each pin is a 0.024 um wide
+rectangle that reaches 0.084 um into the block from its edge. The pin script
+(``flow/pins.tcl``) centres the north and south interfaces on the die's centre
+line (x = 210 um), each in a span that holds its pins four M5 tracks
+(0.192 um) apart, and leaves the west edge to the pin placer. The order within
+each span is the pin placer's, so a new build can change it, and the abstract
+of each build gives its own positions.
+
+North edge
+----------
+
+The 315 header pins fill their span at a 0.192 um pitch with no gap. From west
+to east they run in descending ASCII order of their names, so the bits of a
+bus are interleaved. ``s_axis_tdata`` runs [9], [99] down to [90], [8], [89]
+down to [80] and so on, and ends with [101], [100] and [0] at the east end.
+The ports lie along the edge as follows.
+
+======================== ======================
+Pins, west to east       x (um)
+======================== ======================
+``s_axis_tvalid``        180.060
+``s_axis_tuser[23:0]``   180.252 to 184.668
+``s_axis_tready``        184.860
+``s_axis_tlast``         185.052
+``s_axis_tkeep[31:0]``   185.244 to 191.196
+``s_axis_tdata[255:0]``  191.388 to 240.348
+======================== ======================
+
+South edge
+----------
+
+The 66 result pins take 68 positions at a 0.192 um pitch, two of them empty
+(x 206.748 and 207.132 um), in no bit order. ``m_axis_tvalid`` is at
+x 207.324 um and ``m_axis_tready`` at x 207.708 um. From west to east the bits
+of ``m_axis_tdata`` run 15, 20, 21, 19, 23, 12, 25, 13, 26, 27, 28, 29, 18,
+30, 31, 24, 9 and 22, then ``m_axis_tvalid``, bit 7, ``m_axis_tready``, and
+bits 8, 16, 6, 63, 14, 17, 62, 61, 5, 3, 10, 60, 11, 59, 4, 58, 57, 56, 55,
+54, 2, 1, 53, 52, 51, 33, 50, 49, 0, 48, 32, and 47 down to 34.
+
+West edge
+---------
+
+The west pins are at least 0.192 um apart and in no bit order. The position
+of each scan pin is given in Scan. The pins lie as follows, from south to
+north.
+
+================== ============================================================
+y (um)             Pins
+================== ============================================================
+0.732 to 19.356    Every AHB-Lite pin but ``ahb_htrans[0]`` (89 pins), with
+                   ``hrst_n`` (3.996), ``core_rst_n`` (7.068), ``hclk``
+                   (15.132) and the scan pins of chains 0, 1 and 15 among them
+19.548 to 20.892   Scan pins of chains 2 to 4, and ``scan_mode`` (20.508)
+26.268 to 48.156   Scan pins of chain 5, ``core_clk`` (43.164) and
+                   ``scan_en`` (48.156)
+64.860 to 90.396   Scan pins of chains 6 to 14, in chain order
+92.316             ``ahb_htrans[0]``, which the block does not read
+================== ============================================================
+
+Outline and Power
+=================
+
+Outline
+-------
+
+The outline is 420 x 93.333 um, with its origin at the south-west corner. The
+abstract names no symmetry, so an instance is placed unrotated (R0), and its
+origin must lie on the chip's 12 um strap grid so that its straps fall on the
+chip's. The abstract obstructs M1 to M7 over the whole outline. The chip's
+stack also ends at M7, so no chip wire crosses an instance except the M7
+straps that continue through it.
 
 M7 strap pattern
 ----------------
 
-The block's supply reaches it on M7 only. Vertical M7 straps run the full
-height of the block, one group for VDD and one for VSS every 12 um, each group
-two 0.544 um wires. The die width is a multiple of 12 um, so the pattern
-continues unbroken across instances that abut east and west, and the straps
-of instances that abut north and south line up end to end. An instance must
-be placed unrotated (R0), with its origin on the chip's 12 um strap grid, so
-that its straps fall on the chip's. The strap positions are those of the VDD
-and VSS pins in the LEF abstract.
+The block's supply reaches it on M7 only. Each net has a group of two
+vertical M7 wires every 12 um, and every wire runs the full height of the
+block, from y = 0 to y = 93.333 um. The wires are 0.544 um wide and 0.80 um
+apart from centre to centre, which leaves 0.256 um between them. The positions
+are counted from the die's west edge, and 420 um is 35 pitches, so the pattern
+continues unbroken across instances that abut east and west, and the straps of
+instances that abut north and south line up end to end. The pattern is set by
+``RXC_M7_PITCH``, ``RXC_M7_VDD_X`` and ``RXC_M7_VSS_X`` in the layout
+settings, and the layout of run signoff-04 draws the wire centres as follows.
+
+====== ================== =================== ===========================
+Net    First wire x (um)  Second wire x (um)  Groups
+====== ================== =================== ===========================
+VDD    3.0 + 12k          3.8 + 12k           35 (k = 0 to 34)
+VSS    9.0 + 12k          9.8 + 12k           35 (k = 0 to 34)
+====== ================== =================== ===========================
+
+The same wires are the VDD and VSS pins of the abstract.
 
 Supply feed
 -----------
 
-The chip feeds VDD and VSS at the north and south ends of every M7 strap, and
-nearly all of the block's current crosses half its height on M7. One instance
-draws about 90 mW (54 mW for its 18 macros at 3 mW, and about 36 mW of logic),
-about 129 mA per rail at 0.70 V, which is about 3.6 mA per strap group, half
-from each end. The 32 instances draw about 2.9 W, or about 4.1 A per rail.
+The chip feeds VDD and VSS at both ends of every M7 wire, on the north and
+south edges, which gives 140 feed points for each net. Sign-off fed the same
+ends, 0.5 um inside the edge, so its drop holds only when every end is fed.
+Nearly all of the block's current crosses half its height on M7. The power of
+run signoff-04, measured with the sustained workload (``test=workload``,
+seed 1), gives the following currents at 0.70 V.
+
+=================================== ===========================================
+Figure                              Value
+=================================== ===========================================
+Power of one instance               73.8 mW
+SRAM macros, 18 at 3 mW             54.1 mW
+Standard cells                      19.7 mW
+Current per rail, one instance      105.5 mA
+Current per strap group             3.0 mA, about 1.5 mA from each end
+Power of 32 instances               2.36 W
+Current per rail, 32 instances      3.38 A
+=================================== ===========================================
 
 IR-drop share
 -------------
 
-The drops of the chip's grid and of the block's grid add, so the static IR-drop
-limit is shared between the two levels. The block's share is 3% of 0.70 V,
-21 mV per rail, measured from the strap ends on its north and south edges, and
-the block is estimated at 16 to 18 mV on M7. The chip's own drop from its
-supply to those strap ends must fit in what the chip's overall limit leaves
-after the block's 21 mV.
+The drops of the chip's grid and of the block's grid add, so the static
+IR-drop limit is shared between the two levels. The block's share is 3% of
+0.70 V, 21 mV on each rail, measured from the strap ends on its north and
+south edges. In run signoff-04 the worst points lay at mid-height, as far as
+the outline allows from the feeds, and the M7 straps carried about four fifths
+of the drop. The block's own drop in that run is listed below.
+
+====== ============ ====== ====================== ==========================
+Rail   Drop         Share  Margin                 Worst point x, y (um)
+====== ============ ====== ====================== ==========================
+VDD    16.8 mV      21 mV  4.2 mV                 296.0, 46.2
+VSS    16.8 mV      21 mV  4.2 mV                 247.7, 50.8
+====== ============ ====== ====================== ==========================
+
+The chip's own drop from its supply to those strap ends adds to the block's,
+and must fit in what the chip's overall limit leaves after the block's 21 mV.
 
 Clocks and Resets
 =================
+
+Clocks
+------
 
 ``core_clk`` (800 MHz) and ``hclk`` (400 MHz) enter on the west edge and are
 asynchronous to each other. The block assumes no phase relation between them,
@@ -178,16 +250,65 @@ uncertainties and port budgets given in "Wroxham-RXC Design Specification"
 fit those uncertainties, and the parser, the traffic manager and the AHB-Lite
 fabric must meet those budgets. The budgets are set against the mean clock
 arrival at the block's port registers, and the block's insertion delay is in
-its Liberty model for the chip's clock tree to balance. In scan shift both
-clocks run at 100 MHz.
+its Liberty model for the chip's clock tree to balance.
 
-``core_rst_n`` may be asserted and released asynchronously. ``hrst_n`` may be
-asserted asynchronously, but must be released just after a rising edge of
-``hclk`` and within the AHB-Lite input budget, as AHB-Lite requires of its
-reset, because the block's register port leaves reset as soon as it rises. Both
-enter the block through two flip-flops of each domain that they clear. Their
-minimum width and what each reset does alone are given in "Wroxham-RXC Ports and
-Registers" (Resets).
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and each enters the
+block through two flip-flops of every domain that it clears. ``core_rst_n`` is
+also released asynchronously. ``hrst_n`` must be released synchronously to
+``hclk``, just after a rising edge and within the register port's input budget
+of 1,100 ps, as AHB-Lite requires of its reset, because the hclk domain leaves
+reset as soon as ``hrst_n`` rises. Every assertion of either reset must last at
+least four cycles of both clocks, which is four ``hclk`` cycles (10 ns) in
+functional mode.
+
+At power-up both resets are asserted together. "Wroxham-RXC Ports and
+Registers" (Resets) gives no order for their release. ``CORE_READY``
+(``STATUS`` bit 31) is set two to four ``hclk`` cycles after both domains are
+out of reset, and counter and table accesses end with ERROR while it is
+clear. ``RETIRED``
+(``STATUS`` bit 30) reads as 0 while ``CORE_READY`` is clear, and the drained
+flags read as 0 for up to eight ``hclk`` cycles after both resets are
+released.
+
+Reset of one domain alone
+-------------------------
+
+A reset of one domain alone has the following effects at the ports, as
+specified in "Wroxham-RXC Ports and Registers" (Core reset alone, Register port
+reset alone).
+
+=========================== ======================================= =======================================
+Port or register            Core reset alone                        hclk reset alone
+=========================== ======================================= =======================================
+``s_axis_tready``           Low from the edge at which the core     Low from at most eight ``core_clk``
+                            domain enters reset until at least the  cycles after the engine enables clear
+                            first ``core_clk`` cycle after it       until software enables an engine
+                            leaves
+``m_axis_tvalid``           Low while the core domain is in reset.  Results of the windows already handed
+                            Headers in flight are dropped without   to engines leave in order
+                            a result
+``ahb_*`` responses         Registers respond as usual, and counter No transfer is accepted from the second
+                            and table accesses end with ERROR       ``hclk`` edge after ``hrst_n`` falls
+                                                                    until it rises. From the third edge
+                                                                    ``ahb_hreadyout`` is high, and
+                                                                    ``ahb_hresp`` and ``ahb_hrdata`` are 0
+``CONTROL`` engine enables  Kept, so traffic resumes without        Cleared
+                            software
+``CONTROL`` bit 16          Kept                                    Kept
+Counters                    Cleared                                 Kept
+Holding register            Emptied, so a high-word write after the Kept
+                            reset ends with ERROR
+=========================== ======================================= =======================================
+
+Both resets clear ``CORE_READY``, and neither changes the tables. An access
+that is waiting for the core domain when ``core_rst_n`` falls ends with ERROR,
+or with OKAY if it was carried out before the core domain entered reset. A core-domain access passed before an hclk reset completes in the core
+domain, and its response is discarded. ``CONTROL`` bit 16 is cleared only when
+both resets are asserted together for at least four ``hclk`` cycles, as at
+power-up.
 
 The header parser must set ``s_axis_tuser[23]`` on the first beat of every
 header and clear it on the others. The block drops beats that arrive with no
@@ -197,26 +318,165 @@ after a core reset of its own.
 Scan
 ====
 
-The block has 16 scan chains. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 14 hold the core_clk flops and are balanced within
-10%, and chain 15 holds the hclk flops. ``scan_mode`` must be 1 for the whole
-test and ``scan_en`` selects shift. In scan mode the block's reset
-synchronizers are bypassed, so each domain's reset follows its port, and the
-SRAM macros stay idle, so scan neither tests nor disturbs the tables. Scan mode
-is left with the sequence in "Wroxham-RXC Ports and Registers" (Ports): both
-resets are held low with ``scan_mode`` still 1 for two edges of each clock, and
-``scan_mode`` is lowered before the resets are released. Lowering ``scan_mode``
-first can write a table with the values of the last unload. The chain lengths of each build are
-reported with its scan netlist.
+Chains
+------
+
+The block has 16 scan chains, stitched by location after placement. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
+``core_clk`` flops and chain 15 holds the ``hclk`` flops, so no chain mixes
+clocks. Each build reports its own chains, with the order of their flops, in
+``scan_chains.txt`` beside its placed design. The lengths and pin positions of
+run signoff-04 are listed below.
+
+===== ============ ====== ================== ===================
+Chain Clock        Flops  ``scan_in`` y (um) ``scan_out`` y (um)
+===== ============ ====== ================== ===================
+0     ``core_clk`` 701    5.340              10.716
+1     ``core_clk`` 702    14.364             18.588
+2     ``core_clk`` 701    19.548             19.740
+3     ``core_clk`` 702    19.932             20.124
+4     ``core_clk`` 702    20.316             20.892
+5     ``core_clk`` 701    26.268             40.476
+6     ``core_clk`` 702    64.860             66.204
+7     ``core_clk`` 701    66.588             68.892
+8     ``core_clk`` 702    69.660             72.156
+9     ``core_clk`` 702    74.076             75.804
+10    ``core_clk`` 701    76.572             77.916
+11    ``core_clk`` 702    80.412             81.756
+12    ``core_clk`` 701    82.908             83.868
+13    ``core_clk`` 702    85.212             86.940
+14    ``core_clk`` 702    88.860             90.396
+15    ``hclk``     133    8.028              15.324
+===== ============ ====== ================== ===================
+
+Test procedure
+--------------
+
+``scan_mode`` and ``scan_en`` must be 0 in normal operation. A scan test runs
+as follows:
+
+1. ``scan_mode`` is set to 1 at the start of the test and held at 1 until
+   the exit sequence below. The block's reset synchronizers are then
+   bypassed, so each domain's reset follows its port, and the SRAM macros are
+   neither read nor written.
+2. ``scan_en`` is set to 1 to shift, with both clocks at 100 MHz. The longest
+   chain takes 702 shift cycles (7.02 us) in run signoff-04.
+3. ``scan_en`` is set to 0 for capture. Sign-off timed capture only at the
+   10 ns period of shift.
+4. The resets change only between clock pulses, because in scan mode they
+   reach every register of their domain directly.
+
+Scan mode is left with the sequence in "Wroxham-RXC Ports and Registers"
+(Ports). ``scan_en`` is lowered with ``scan_mode`` still 1, both resets are
+asserted while each clock gives at least two rising edges, ``scan_mode`` is
+lowered with both resets still asserted, and the resets are then released as
+under Resets. Lowering ``scan_mode`` first can write a table with the values of
+the last unload. The block has no memory test, and scan neither tests nor
+disturbs the tables.
 
 Software
 ========
 
-The tables hold no defined values after power-up, and software must load every
+The tables hold no defined values after power-up. Software must load every
 engine's table and the action table, and then enable the engines in
 ``CONTROL``, before traffic starts. A running rule set is replaced with the
 procedure in "Wroxham-RXC Ports and Registers" (Rule Update), which keeps every
 port classifying while its engines are rewritten one at a time. The rule
-compiler must therefore give each rule set match IDs from one half of 0 to 479
-and write the set's no-match actions into the no-match set that the running
-rules do not use.
+compiler must therefore give each rule set its match IDs from one half of
+0 to 479 (0 to 239 or 240 to 479), and write the set's no-match actions into
+the no-match set that the running rules do not use.
+
+SRAM Models
+===========
+
+The SRAM macros have only a typical Liberty view (0.70 V, 25 C), which the
+block's timing uses at both SS and FF with a 10% derate in place of the 5% of
+every other cell. Every timing figure on a path through a macro is therefore
+an estimate, and so are the block's worst slacks in run signoff-04 (+87.8 ps
+setup at SS and +10.0 ps hold at FF), which cover those paths. The 3 mW of
+each macro (Supply feed) is the specification's figure at the full read rate,
+not a characterized one.
+
+Parasitics
+==========
+
+The two SPEF files are extracted from the routed layout with the trimmed
+stack's extraction rules, which hold one RC model, so both files carry the
+same RC. The block's wires therefore have no RC corners, and its timing models
+at SS and FF differ in their cell delays only. In the views of run handoff-02
+the two files differ only in two resistances of one net, by less than
+0.001 ohm, because each corner's file comes from an extraction of its own.
+
+Timing Model Exceptions
+=======================
+
+The model writer leaves out every path exception given with ``-to`` or
+``-through``. In ``func`` these are all of the block's exceptions: the
+crossings between ``core_clk`` and ``hclk``, which reach no port, and the
+bounds on ``core_rst_n`` into its synchronizers. The block bounds each path
+from ``core_rst_n`` to a synchronizer to one period of the capturing clock
+without clock latency, and checks no hold there, where the models hold plain
+setup and hold arcs. The block's setup figure below is the one that its bound
+amounts to. The arcs are listed at SS, with a 20 ps slew, from run handoff-02.
+
+========================================== ========= ====================
+Arc of ``rxc_func_SS.lib``                 Model     Block
+========================================== ========= ====================
+``core_rst_n`` setup to ``core_clk``       -62.1 ps  187.0 ps
+``core_rst_n`` hold to ``core_clk``        156.3 ps  no check
+``core_rst_n`` setup to ``hclk``           91.7 ps   184.4 ps
+``core_rst_n`` hold to ``hclk``            -30.9 ps  no check
+========================================== ========= ====================
+
+The hold arcs of ``core_rst_n`` are the ones in which the models are tighter
+than the block. For example, the ``func`` model at SS asks ``core_rst_n`` to
+stay 156.3 ps after a rising edge of ``core_clk`` at the block's pin, where
+the block has no hold check on ``core_rst_n`` at all. The setup arcs are
+looser than the block by the clock's insertion delay, which the block's bound
+leaves out (249.1 ps against ``core_clk`` at SS). Because ``core_rst_n`` is
+asynchronous and the block's bound runs from its pin, the chip must not time
+``core_rst_n`` against either clock through the models, and should set their
+arcs on ``core_rst_n`` false.
+
+In ``shift`` the bound of 10 ns without clock latency on ``core_rst_n`` and
+``hrst_n`` names no ``-to``, but the models' setup arcs on the two resets
+count the clock's insertion delay, which the bound leaves out. They are
+therefore looser than the block by 245.7 ps and 94.0 ps at SS (run
+handoff-02). The chip's test constraints must hold the resets to the block's
+own bound in ``rxc_shift.sdc`` instead.
+
+Not Checked
+===========
+
+Run signoff-04 passed every design check of sign-off. It failed only on two
+items of the project's own records that its new figures made out of date,
+which are the pending row of the IR drop and the recorded power (73.849 mW,
+recorded as 114.89 mW). No run has yet given SIGNOFF PASS, so the block is not
+signed off. The items below were not checked, or were checked only in part.
+
+=============================== ===============================================
+Item                            State
+=============================== ===============================================
+Views at a chip level           No chip-level design read the views, and
+                                sign-off did not run on them (run handoff-02)
+Abstract against the GDS        The abstract's pins were not compared with the
+                                GDS (run handoff-02)
+SPEF                            Checked only against the manifest (run
+                                handoff-02)
+Constraint views                Read back only for their exceptions (run
+                                handoff-02)
+Timing models                   Compared at one slew (20 ps) and one load
+                                (5 fF), on 28 pairs of port and clock. The four
+                                setup arcs of the resets in the ``shift``
+                                models count the clock insertion delay and
+                                stay open (Timing Model Exceptions)
+SRAM layout                     The macros are empty cells in the GDS, so no
+                                layout check of the block covered them
+Power and IR drop               Measured in ``func`` with one workload only.
+                                Scan shift power and dynamic drop were not
+                                measured
+At-speed capture                Sign-off timed capture only at the 10 ns
+                                period of shift
+Scan chain order                Not among the views. It stands only in
+                                ``scan_chains.txt`` of the build
+=============================== ===============================================
