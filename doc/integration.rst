@@ -91,7 +91,7 @@ Registers" (Ports). Their placement is as follows.
 Interface                     Pins  Edge   Layer Span (um)
 ============================= ===== ====== ===== ========================
 Header input (``s_axis_*``)   315   north  M5    x 180.060 to 240.348
-Result output (``m_axis_*``)  66    south  M5    x 203.484 to 216.348
+Result output (``m_axis_*``)  66    south  M5    x 203.868 to 216.348
 Clocks and resets             4     west   M4    y 3.996 to 43.164
 AHB-Lite (``ahb_*``)          90    west   M4    y 0.732 to 92.316
 Scan (``scan_*``)             34    west   M4    y 5.340 to 90.396
@@ -99,44 +99,43 @@ None                          0     east
 ============================= ===== ====== ===== ========================
 
 Positions are pin centres, measured from the block's origin (Outline), in the
-layout of run signoff-04. Each pin is a 0.024 um wide
-rectangle that reaches 0.084 um into the block from its edge. The pin script
-(``flow/pins.tcl``) centres the north and south interfaces on the die's centre
-line (x = 210 um), each in a span that holds its pins four M5 tracks
-(0.192 um) apart, and leaves the west edge to the pin placer. The order within
-each span is the pin placer's, so a new build can change it, and the abstract
-of each build gives its own positions.
+layout of run signoff-05. Each pin is a 0.024 um wide rectangle that reaches
+0.084 um into the block from its edge. The pin script (``flow/pins.tcl``)
+centres the north and south interfaces on the die's centre line (x = 210 um),
+each in a span that holds its pins four M5 tracks (0.192 um) apart, and fixes
+their order. The west edge is left to the pin placer, so its order can change
+from build to build, and the abstract of each build gives its own positions.
 
 North edge
 ----------
 
-The 315 header pins fill their span at a 0.192 um pitch with no gap. From west
-to east they run in descending ASCII order of their names, so the bits of a
-bus are interleaved. ``s_axis_tdata`` runs [9], [99] down to [90], [8], [89]
-down to [80] and so on, and ends with [101], [100] and [0] at the east end.
-The ports lie along the edge as follows.
+The 315 header pins fill their span at a 0.192 um pitch with no gap. They run
+from west to east in the order below, each bus from bit 0 up.
 
 ======================== ======================
 Pins, west to east       x (um)
 ======================== ======================
-``s_axis_tvalid``        180.060
-``s_axis_tuser[23:0]``   180.252 to 184.668
-``s_axis_tready``        184.860
-``s_axis_tlast``         185.052
-``s_axis_tkeep[31:0]``   185.244 to 191.196
-``s_axis_tdata[255:0]``  191.388 to 240.348
+``s_axis_tdata[0:255]``  180.060 to 229.020
+``s_axis_tkeep[0:31]``   229.212 to 235.164
+``s_axis_tlast``         235.356
+``s_axis_tready``        235.548
+``s_axis_tuser[0:23]``   235.740 to 240.156
+``s_axis_tvalid``        240.348
 ======================== ======================
 
 South edge
 ----------
 
-The 66 result pins take 68 positions at a 0.192 um pitch, two of them empty
-(x 206.748 and 207.132 um), in no bit order. ``m_axis_tvalid`` is at
-x 207.324 um and ``m_axis_tready`` at x 207.708 um. From west to east the bits
-of ``m_axis_tdata`` run 15, 20, 21, 19, 23, 12, 25, 13, 26, 27, 28, 29, 18,
-30, 31, 24, 9 and 22, then ``m_axis_tvalid``, bit 7, ``m_axis_tready``, and
-bits 8, 16, 6, 63, 14, 17, 62, 61, 5, 3, 10, 60, 11, 59, 4, 58, 57, 56, 55,
-54, 2, 1, 53, 52, 51, 33, 50, 49, 0, 48, 32, and 47 down to 34.
+The 66 result pins run from west to east in the order below, at a 0.192 um
+pitch.
+
+======================== ======================
+Pins, west to east       x (um)
+======================== ======================
+``m_axis_tdata[0:63]``   203.868 to 215.964
+``m_axis_tready``        216.156
+``m_axis_tvalid``        216.348
+======================== ======================
 
 West edge
 ---------
