@@ -263,8 +263,8 @@ reset as soon as ``hrst_n`` rises. Every assertion of either reset must last at
 least four cycles of both clocks, which is four ``hclk`` cycles (10 ns) in
 functional mode.
 
-At power-up both resets are asserted together. "Wroxham-RXC Ports and
-Registers" (Resets) gives no order for their release. ``CORE_READY``
+At power-up both resets are asserted together, and they may be released in
+either order. ``CORE_READY``
 (``STATUS`` bit 31) is set two to four ``hclk`` cycles after both domains are
 out of reset, and counter and table accesses end with ERROR while it is
 clear. ``RETIRED``

@@ -394,7 +394,8 @@ first normal edge of its domain.
 
 Every assertion of either reset must last at least four cycles of both clocks,
 so that the two flip-flops of every domain see it. At power-up both resets are
-asserted together. Table contents are kept through either reset, and the
+asserted together. The two resets may be released in either order, and
+``CORE_READY`` is set once both domains are out of reset. Table contents are kept through either reset, and the
 tables hold no defined values after power-up until they are written.
 
 Core reset alone
