@@ -641,17 +641,15 @@ drop is within 21 mV, with 3 to 5 mV left for M6, the vias and the rails. A
 single 0.544 um wire per net doubles these figures to 32 to 36 mV, which is why
 each net has two.
 
-Sign-off on the routed layout (run route-09) put the power of the
-workload at 114.6 mW and the drop at 26.7 mV on VDD and 27.0 mV on VSS
-(3.86%), mostly on M7 at the middle of the row. Of that power 95.1 mW is the
-macros', because sign-off adds the limits' 3 mW a macro to the SRAM views' own
-power rather than taking 3 mW a macro in all, and the logic draws 19.5 mW.
-The item stays open.
+With each macro at 3 mW in all, sign-off on the routed layout (run
+signoff-04) put the workload's power at 73.8 mW, 54.1 mW of it the macros',
+and the drop at 16.8 mV on each rail, with the worst points at mid-height.
+About 12 mV of it is on the M7 straps.
 
 The margin depends on where the logic draws its current. Logic in the engines'
 channels draws it in the row, and logic spread evenly over the whole height
 would raise the M7 figure to about 21 mV. The drop is therefore estimated on
-the first placed floorplan from the estimated power, before routing, and
+the placed design, with the workload's activity and the macros at 3 mW, and
 checked by sign-off on the routed database.
 
 Timing
