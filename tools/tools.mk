@@ -17,6 +17,9 @@ export OPENROAD_EXE
 PNR_CTS_ARGS    ?= -max_skew 40
 export PNR_CTS_ARGS
 
+# Layout tool log lines that the project's checks drop, for grep -v
+PNR_LOG_NOISE   := ^read \|generated-by\|ORD-0030
+
 TOOL_VERSIONS   := $(shell for tool in $(SYNTH_TOOL) $(EQUIV_TOOL); do $$tool --version 2>&1 | head -1; done)
 
 # ------------------------------------------------------------------------------
