@@ -189,7 +189,7 @@ VT_LIMIT_PCT ?= 25
 # $(call vt_run,DATABASE,LIMIT_PCT)
 vt_run = test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }; \
 	VT_ODB=$(1) VT_LIMIT_PCT=$(2) $(HANDOFF_RUN) flow/check_vt.tcl 2>&1 \
-	| grep -v '^read \|generated-by\|ORD-0030'
+	| grep -v '$(PNR_LOG_NOISE)'
 
 check-vt:
 	@$(call vt_run,$(VT_ODB),$(VT_LIMIT_PCT))
