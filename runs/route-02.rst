@@ -8,12 +8,10 @@ router marker, no antenna violation (ASAP7's technology LEF has no antenna
 rules, so the check has nothing to find) and no M8, M9, V7 or V8 shape.
 
 Two faults decided the next run. The router could not keep the trunk's
-non-default rule:
-
-.. code-block:: text
-
-   [WARNING DRT-9919] 4342.2 um of wire of 68 nets could not keep their non-default rule away from pins and are written as taper.
-   [WARNING DRT-9973] Wires of wide rules on M4 M5 M6 M7 keep the least width and are written as taper, without the rule's spacing, since the cuts under them have to be as wide as the metal, or the layer's table of widths lacks theirs.
+non-default rule. It wrote 4,342.2 um of the wire of 68 nets as taper, where
+the rule could not be kept away from pins, and it kept the wires of wide rules
+on M4 to M7 at the least width, without the rule's spacing. Its warnings are
+kept in ``tools/layout_log.rst``.
 
 The kit's width tables on M4 to M7 allow only the minimum width or five times
 it, so a rule at twice the width is routed at the minimum width and loses its

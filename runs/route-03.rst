@@ -4,12 +4,8 @@ route-03: Routed GDS, Sign-off Slack Passes
 
 route-03 took route-02's settings with the trunk rule at double spacing only
 and a hold margin of 15 ps (netlist 2d14b961, 8 threads, seed 1). The router
-kept the rule on all but 10 um of the trunk, and finished with no marker:
-
-.. code-block:: text
-
-   [INFO DRT-9922] 10 um of the wire of nets with a non-default rule are written as TAPER.
-       Completing 100% with 0 violations.
+kept the rule on all but 10 um of the trunk, and finished with no marker
+(``tools/layout_log.rst``).
 
 The tree itself was unchanged from route-02 (306 to 316 ps of insertion delay,
 9 ps of skew at the registers, 55 ps by the timer with derates). The larger

@@ -4,20 +4,22 @@ route-07: Routed GDS, Sign-off Timing and Layout Pass
 
 route-07 is the current layout: route-06 from the clock tree on, with a
 BUFx6f of its own for each SRAM clock pin (netlist 57ef76a6 and constraints
-01a005ad, 8 threads, seed 1). It is rebuilt with:
+01a005ad, 8 threads, seed 1). It is rebuilt with the commands below, where
+``PNR_CTS_ARGS`` carried the tree's 40 ps skew bound, now the default that
+``tools/tools.mk`` gives it.
 
 .. code-block:: text
 
-   make gds FLOW_THREADS=8 PNR_CTS_ARGS="-max_skew 40"
+   make gds FLOW_THREADS=8 PNR_CTS_ARGS=...
    make check-gds check-gds-fails check-floorplan ir-estimate-cts layout-picture
 
 The tree reached every register of core_clk in 298 to 307 ps with 9 ps of
-skew (54 ps by the timer with derates), and every SRAM clock pin now sits
-on a net of its own:
+skew (54 ps by the timer with derates). The clock pins of all 18 macros were
+hung on the register tree, a buffer each, so every SRAM clock pin now sits on
+a net of its own, as the net report of engine 0's bank 0 shows:
 
 .. code-block:: text
 
-   [INFO FLW-0963] clock pins of 18 macros hung on the register tree, a buffer each
    Net g_engine[0].u_engine.u_bank0.u_macro_clock
     Total capacitance: 27.90
     g_engine[0].u_engine.u_bank0.u_macro_clock_buf/Y output (BUFx6f_ASAP7_75t_L) (66, 65)

@@ -74,12 +74,7 @@ and structure records.
 At placement the setup slack was +6.2 ps at SS against +30.4 ps in
 route-09, and repair after the tree won it back. Global routing ended with
 22 gcell edges over their adjusted capacity, all with free tracks, and
-detailed routing with no marker:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 22 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 0.
+detailed routing with no marker (``tools/layout_log.rst``).
 
 The routed design has 52,408 cells (7,837 um2), 5,370 taps (157 um2) and
 3.6% SLVT, and fills 52.6% of the core. The tree needed 6,065 hold buffers
@@ -170,7 +165,8 @@ of the macro grid for each SRAM supply bar). The last item was added because
 ``check_power_grid`` only follows the grid's own shapes, and a deleted rail
 left it passing. ``make check-floorplan-fails`` runs each bad case in
 ``tests/cases/`` on the placed database and passes only when the expected
-line fails:
+line fails. In the last line below, the layout tool's message code is left
+out (``tools/layout_log.rst``).
 
 .. code-block:: text
 
@@ -180,7 +176,7 @@ line fails:
    refused   floorplan_macro_outside: FAIL  macros inside the core       g_engine\[0\].u_engine.u_bank0.u_macro at (0.000, 21.600) to (16.720, 63.600)
    refused   floorplan_supply_pin_open: FAIL  supply pins on VDD and VSS   1 pins, such as u_ahb.u_core_alive_sync.stage1$_DFF_PN0_/VDD
    refused   floorplan_grid_open: FAIL  supply pins under the grid   471 pin shapes, such as _40381_/VDD at (173.394, 11.601)
-   refused   floorplan_grid_island: FAIL  VSS grid connected           check_power_grid: PSM-0069, faults in build/flow/reports/asap7/rxc/base/check_grid_VSS.rpt
+   refused   floorplan_grid_island: FAIL  VSS grid connected           check_power_grid: ..., faults in build/flow/reports/asap7/rxc/base/check_grid_VSS.rpt
 
 6. IR Drop at the Specification's Power
 =======================================
