@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_lef.tcl : abstract pins by edge and layer on the trimmed stack
+# check_lef.tcl : abstract pins and layers on the trimmed stack
 # ==============================================================================
 
 set abstract $::env(LEF_ABSTRACT)

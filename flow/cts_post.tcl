@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_post.tcl : macro clocks, trunk rule and timing repair after the tree
+# cts_post.tcl : macro clocks, trunk rule and repair after the tree
 # ==============================================================================
 
 set block   [ord::get_db_block]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# lef_pin_east.py : bad case, one AHB pin moved to the east edge
+# lef_pin_east.py : bad case, ahb_hsel moved to the east edge
 # ==============================================================================
 
 # Copies the abstract with ahb_hsel's shape moved from the west edge to the
