@@ -7,7 +7,7 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -c
 
 # ------------------------------------------------------------------------------
-# Design and shared paths
+# Design and build paths
 # ------------------------------------------------------------------------------
 ENGINES        ?= 8
 RTL_FILELIST   ?= rtl/rxc.f

@@ -9,7 +9,7 @@ file mkdir [file dirname $report]
 file delete -force $report
 
 # ---- corner libraries --------------------------------------------------------
-# One corner a session, so every arrival is that corner's own.
+# One corner a run, so every arrival is that corner's own.
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
     read_liberty $lib

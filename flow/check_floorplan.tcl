@@ -331,7 +331,7 @@ rxc_result "signal layers M2 to M7" \
 rxc_result "pin layers" [expr {[setting IO_PLACER_H] eq "M4" && [setting IO_PLACER_V] eq "M5"}] \
   "horizontal [setting IO_PLACER_H], vertical [setting IO_PLACER_V], [setting PLACE_PINS_ARGS]"
 
-# ---- grid track share ------------------------------------------------------
+# ---- grid track share --------------------------------------------------------
 # The share is the track length that straps take, with their spacing, over
 # all track length of the layer. Via landings and short pieces do not count.
 foreach {layer_name vertical} {M6 0 M7 1} {
@@ -388,7 +388,7 @@ proc rxc_clock_root {net} {
 }
 
 # Buffers and inverter pairs from repair and port buffering may sit between
-# two chain stages; an odd number of inverters is a fault.
+# two chain stages. An odd number of inverters is a fault.
 proc rxc_same_signal {net expect} {
   set inversions 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {

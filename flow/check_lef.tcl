@@ -61,8 +61,8 @@ set micron [$tech getDbUnitsPerMicron]
 puts [format "outline %.3f x %.3f um" [expr {double($width) / $micron}] [expr {double($height) / $micron}]]
 
 # ---- signal pins -------------------------------------------------------------
-# Edge, layer and pin count of each interface, as the integration notes
-# state them. A pin belongs to the first interface whose pattern it matches.
+# Edge, layer and pin count of each interface. A pin belongs to the first
+# interface whose pattern it matches.
 set interfaces {
   header {s_axis_*}                        north M5 315
   result {m_axis_*}                        south M5 66

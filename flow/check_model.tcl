@@ -56,10 +56,10 @@ if {$step eq "block"} {
 }
 
 # ---- comparison constraints --------------------------------------------------
-# The same in both sessions: the mode's clocks and case analysis, the
-# block's derates, one slew at every input and one load at every output, no
-# uncertainty and no port delay but the one that each measurement sets. The
-# model carries the clock tree, so its clocks need no latency.
+# The same in the block and model runs: the mode's clocks and case analysis,
+# the block's derates, one slew at every input and one load at every output,
+# no uncertainty and no port delay but the one that each measurement sets.
+# The model carries the clock tree, so its clocks need no latency.
 set shift [expr {$mode eq "shift"}]
 create_clock -name core_clk -period [expr {$shift ? 10000 : 1250}] [get_ports core_clk]
 create_clock -name hclk     -period [expr {$shift ? 10000 : 2500}] [get_ports hclk]

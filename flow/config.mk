@@ -16,7 +16,7 @@ export SYNTH_NETLIST_FILES = $(RXC_ROOT)/build/synth/rxc.v
 export SDC_FILE            = $(RXC_ROOT)/constraints/rxc.sdc
 export RXC_SDC_FILE        = $(SDC_FILE)
 
-# LVT first, so flops, ties and clock buffers are LVT; SLVT only by repair.
+# LVT first, so flops, ties and clock buffers are LVT. SLVT comes from repair.
 export ASAP7_USE_VT        = LVT SLVT
 export CORNER              = WC
 
@@ -89,7 +89,7 @@ export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export PLACE_PINS_ARGS     = -exclude right:* -min_distance 4 -min_distance_in_tracks
 
-# Port buffers in LVT; the smallest usable buffer would be SLVT.
+# Port buffers in LVT, since the smallest usable buffer would be SLVT
 export BUFFER_PORTS_ARGS   = -buffer_cell BUFx4_ASAP7_75t_L
 
 # At 0.60 the aligner and dispatcher packed the middle of the north band. At

@@ -8,8 +8,9 @@ set reports $::env(REPORTS_DIR)
 # ---- clock network walk ------------------------------------------------------
 # Returns {net inversions sinks cells gates} for every net below the given
 # one, through buffers and inverters. Sinks are the loads that are neither
-# buffers nor inverters (cells), clock gates (gates) among them. Clock gates are followed only when asked, so that a
-# macro on the free-running clock is never hung behind an engine's gate.
+# buffers nor inverters (cells), clock gates (gates) among them. Clock gates
+# are followed only when asked, so that a macro on the free-running clock is
+# never hung behind an engine's gate.
 proc rxc_clock_nets {root through_gates} {
   set found {}
   set queue [list $root 0]
@@ -51,9 +52,9 @@ proc rxc_clock_nets {root through_gates} {
 # that now stands on its former net, driven from that buffer's input. Its
 # clock then arrives with the registers' clock. The SRAM clock pin is 25 fF,
 # and two of them hung straight on a leaf net gave its small driver a 380 ps
-# edge (route-05). A leaf buffer drives registers and nothing else: a buffer
-# higher up that also drove a few registers clocked an action macro 128 ps
-# early (signoff-02).
+# edge (route-05). A leaf buffer drives registers and nothing else, because a
+# buffer higher up that also drove a few registers clocked an action macro
+# 128 ps early (signoff-02).
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set hung 0
 foreach {name net_name} $::rxc_macro_clocks {

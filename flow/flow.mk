@@ -22,7 +22,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             NUM_CORES=$(FLOW_THREADS) \
             OPENROAD_EXE=$(OPENROAD_EXE)
 
-# The flow would synthesize again on every call; hand it the netlist instead.
+# The flow would synthesize again on every call, so it is handed the netlist.
 FLOW_SYNTH = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
              -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
@@ -242,7 +242,7 @@ layout-picture:
 # ------------------------------------------------------------------------------
 FLOW_KIT_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-# Any Python with the klayout module serves; the machine names one in PYTHON_EXE.
+# Any Python with the klayout module serves. The machine sets PYTHON_EXE.
 PYTHON_EXE ?= python3
 
 check-gds:

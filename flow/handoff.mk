@@ -30,8 +30,8 @@ VIEWS_CHECK   = python3 flow/check_views.py
 VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) \
             VIEWS_ODB=$(HANDOFF_FINAL)/6_final.odb
 
-# $(call views_session,SCRIPT,LOG,SETTINGS) runs one session and shows the
-# end of its log when it fails.
+# $(call views_session,SCRIPT,LOG,SETTINGS) runs one script in a process of
+# its own and shows the end of its log when it fails.
 views_session = $(VIEWS_ENV) $(3) $(HANDOFF_RUN) $(1) > $(VIEWS_WORK)/$(2).log 2>&1 \
 	|| { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
 
@@ -147,7 +147,7 @@ check-model-fails:
 # ------------------------------------------------------------------------------
 # Abstract pins and layers
 # ------------------------------------------------------------------------------
-# The abstract is read into a fresh session beside the trimmed technology
+# The abstract is read into an empty database beside the trimmed technology
 # alone, as the chip reads it.
 LEF_TECH     = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
 LEF_ABSTRACT = $(VIEWS_DIR)/rxc.lef

@@ -7,7 +7,7 @@ set db     [ord::get_db]
 set chains $::env(RXC_SCAN_CHAINS)
 set hclk_chain [expr {$chains - 1}]
 
-# ---- helpers -----------------------------------------------------------------
+# ---- net tracing -------------------------------------------------------------
 proc rxc_driver {net} {
   if {$net eq "NULL"} {
     return {}

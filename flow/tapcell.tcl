@@ -14,8 +14,8 @@ tapcell \
 
 # ---- short rows --------------------------------------------------------------
 # Row pieces beside macros can come out without a tap or endcap. Each such
-# piece gets one at its west end; taps of the rows above and below share its
-# wells elsewhere.
+# piece gets one at its west end, and the taps of the rows above and below
+# share its wells elsewhere.
 set block [ord::get_db_block]
 set tap   [[ord::get_db] findMaster $tap_name]
 

@@ -7,7 +7,7 @@ set mode     $::env(VIEWS_MODE)
 set platform $::env(VIEWS_PLATFORM)
 set views    $::env(VIEWS_DIR)
 
-# A session holds one corner, because with two loaded the fast model takes
+# Each run holds one corner, because with two loaded the fast model takes
 # the slow clock-to-output.
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {

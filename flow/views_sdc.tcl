@@ -15,10 +15,10 @@ read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
-# The file needs none of the helper procedures that the source constraints
-# call, and its port delays count from the reference pins that those
-# procedures chose on this layout. A session holds one mode, because the
-# modes' clocks share their names.
+# The file needs none of the procedures that the source constraints call,
+# and its port delays count from the reference pins that those procedures
+# chose on this layout. Each run holds one mode, because the modes' clocks
+# share their names.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(VIEWS_SDC)

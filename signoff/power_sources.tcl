@@ -2,13 +2,8 @@
 # ==============================================================================
 # power_sources.tcl : supply feed points for the IR-drop check
 # ==============================================================================
-#
-# Usage: tclsh signoff/power_sources.tcl > sources.txt
-#
-# Prints the sources.VDD and sources.VSS lines of [power] in signoff/rxc.toml.
-# Each M7 strap wire is fed at its north and south ends, where it meets the
-# die edge. The figures follow flow/pdn.tcl and the outline in flow/config.mk.
 
+# Outline and M7 pairs, which must match flow/config.mk and flow/pdn.tcl
 set die_width   420.0
 set die_height  93.333
 set strap_pitch 12.0
@@ -18,6 +13,7 @@ set first_x     {VDD 3.0 VSS 9.0}
 # Points sit half a micron inside the edge, on the wire's centre line.
 set edge_inset  0.5
 
+# Both ends of every wire, as lines of the [power] table in rxc.toml
 foreach {net x0} $first_x {
   puts "sources.$net = \["
   for {set x $x0} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
