@@ -2518,8 +2518,8 @@ module rxc_tb;
     scan_mode = value;
   endtask
 
-  // The specification bounds only the fall of s_axis_tready, so its rise
-  // once the block can take a beat is given the same eight cycles.
+  // Only the fall of s_axis_tready is bounded, so its rise once the block can
+  // take a beat is given the same eight cycles.
   task automatic wait_tready(string what);
     for (int i = 0; i < TREADY_BOUND; i++) begin
       @(posedge core_clk);

@@ -2,13 +2,6 @@
 # ==============================================================================
 # async_flops.py : flip-flops with an asynchronous set or reset
 # ==============================================================================
-"""Fail when a gate-level netlist holds a flip-flop with an asynchronous set
-or reset pin.
-
-Every register of the block resets synchronously, behind reset inputs that
-reach each domain through two flip-flops. A flop with an asynchronous clear
-would let a reset assertion reach clocked logic between clock edges.
-"""
 
 import re
 import sys

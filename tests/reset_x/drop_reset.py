@@ -2,12 +2,6 @@
 # ==============================================================================
 # drop_reset.py : netlist copy with one flop that never resets
 # ==============================================================================
-"""Write a copy of a netlist in which one flop holds its start value.
-
-The flop's D input is cut from its logic and fed from its own QN through a
-new inverter, so the flop keeps whatever it powered up with. For a flop that
-holds its value while the block is idle this is what a lost reset gives.
-"""
 
 import re
 import sys
@@ -39,6 +33,8 @@ if not qn or not d:
 # ------------------------------------------------------------------------------
 # Rewire D through a new inverter
 # ------------------------------------------------------------------------------
+# The flop then keeps whatever it powered up with, which is what a lost reset
+# gives a flop that holds its value while the block is idle.
 hold_net = "drop_reset_hold"
 new_pins = pins[:d.start()] + f".D({hold_net})" + pins[d.end():]
 new_flop = (f"wire {hold_net};\n"

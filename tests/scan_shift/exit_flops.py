@@ -2,11 +2,6 @@
 # ==============================================================================
 # exit_flops.py : chain places of the bridge's table write controls
 # ==============================================================================
-"""Find the bridge's table write request and engine select flops in the scan
-stitch's chain list, and write their chains, positions and QN pins as an
-include for the scan shift simulation, which loads them with 1 before it
-leaves scan mode.
-"""
 
 import re
 import sys

@@ -2,11 +2,6 @@
 # ==============================================================================
 # swap_links.py : netlist copy with two scan chain links swapped
 # ==============================================================================
-"""Swap the scan inputs (SI) of two flops of one chain in a netlist copy.
-
-The chain then skips the flops between them, which close on themselves in a
-loop, so the chain gets shorter.
-"""
 
 import re
 import sys
@@ -44,6 +39,8 @@ def find_si(name):
 # ------------------------------------------------------------------------------
 # Swap and write
 # ------------------------------------------------------------------------------
+# The chain then skips the flops between the two, which close on themselves
+# in a loop, so it gets shorter.
 first, second = sorted(find_si(names[p]) for p in positions)
 net_first = text[first[0]:first[1]]
 net_second = text[second[0]:second[1]]
