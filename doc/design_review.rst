@@ -7,26 +7,26 @@ Wroxham-RXC Design Review
 Findings
 ========
 
-Before design work began, the plan was checked against the requirements by
-working concrete cases through it: area and pin counts against the floorplan,
-timing budgets across boundaries and corners, the clock and power plans, and
-the design's own hazards. Every fault that could be shown with a failing case
-was fixed in the plan, and the specification ("Wroxham-RXC Design
+Before design work began, the specification was checked against the
+requirements by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every fault that could be shown
+with a failing case was fixed, and the specification ("Wroxham-RXC Design
 Specification") and "Wroxham-RXC Ports and Registers" carry the fixes. A
 serious finding breaks a function, a reset or a sign-off limit. A moderate one
 breaks a corner case or a margin, and a minor one breaks a measurement.
 
-The findings, their fixes and the runs that cover them are listed below.
-DR-15 came from the first placed floorplan and changed the power grid, so it
-was worked through in the same way. DR-16 to DR-21 came from a second check of
-the plan against the requirements after RTL freeze. Each test named with them
-fails on a copy of the fixed RTL with the fault planted again, and
+The findings, their fixes and the runs that cover them are listed below. DR-15
+came from the first placed floorplan and changed the power grid, so it was
+worked through in the same way. DR-16 to DR-21 came from a second check of the
+specification against the requirements after RTL freeze. Each test named with
+them fails on a copy of the fixed RTL with the fault planted again, and
 ``make check-resets`` fails on the frozen netlist. DR-22 to DR-26 came from a
 third check, of the architecture as the second one left it, made by reading
 the documents and the RTL. Each test named with them failed on the RTL before
 its fix, and the scan exit check fails when ``scan_mode`` falls before the
-resets are asserted. Test
-names refer to the runs of the top-level testbench (``test=NAME``).
+resets are asserted. Test names refer to the runs of the top-level testbench
+(``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,7 @@ names refer to the runs of the top-level testbench (``test=NAME``).
        earlier results have all left by the edge at which its last beat is
        accepted.
      - ``test=latency``, which checks exactly those headers against 64 cycles
-       and runs the reviewer's case (114 cycles, outside the bound)
+       and runs the failing case (114 cycles, outside the bound)
    * - DR-26
      - An hclk reset alone clears ``CONTROL`` bit 16, while the core domain
        runs on. Offset-error results of headers that arrive after it take the

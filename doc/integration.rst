@@ -48,7 +48,7 @@ File                   Contents
                        reference pins chosen on this layout
 ====================== ========================================================
 
-Each model is written in a session that holds one corner, from the
+Each model is written by a run of the timer that holds one corner, from the
 constraints without ``set_driving_cell``, so that no driver delay enters its
 arcs. The setup and hold arcs of the models carry the block's 5% derates, and
 their delay arcs carry none, so the chip's cell derate applies to them as to

@@ -17,7 +17,7 @@ that copy:
 Views
 =====
 
-Each corner's view is written in a session that holds only that corner's
+Each corner's view is written by a timer run that holds only that corner's
 Liberty, from constraints without the ``set_driving_cell`` line. The fast
 model's clock-to-output differs from the slow one's as it should
 (``m_axis_tvalid`` at the smallest load: 506.3 ps at SS, 290.6 ps at FF). The
@@ -77,7 +77,7 @@ Clock Tree
 ==========
 
 The arrivals below are the latest rising-edge arrivals at the clock pins, with
-the flow's extracted SPEF and without the 5% derates, one corner a session.
+the flow's extracted SPEF and without the 5% derates, one corner a run.
 The skew is the spread from the earliest to the latest pin.
 
 ======= ========= ========= ====== ========= ========= ========= =========

@@ -21,9 +21,9 @@ The views took 38 s on 4 threads, and the model comparison 18 s.
 Views
 =====
 
-Each timing model is written in a session that holds one corner and one mode,
-from constraints without the ``set_driving_cell`` line, and each mode's
-constraints in a session of their own. The views in ``build/handoff/views``
+Each timing model is written by a timer run that holds one corner and one
+mode, from constraints without the ``set_driving_cell`` line, and each mode's
+constraints by a run of their own. The views in ``build/handoff/views``
 are listed below with the manifest's size and the first 8 digits of its
 sha256.
 
@@ -60,7 +60,7 @@ every file. ``make check-views`` passed on all 11. Each bad folder in
 Abstract
 ========
 
-The abstract was read into a fresh session with the trimmed technology LEF
+The abstract was read into an empty database with the trimmed technology LEF
 alone. Every interface has its pins on the edge and layer of the pin plan, and
 no layer above M7 is named in the file.
 

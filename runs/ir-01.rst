@@ -21,11 +21,12 @@ place-05  (4 threads)                            62.8 mV   33.3 mV
 ========= ====================================== ========= =========
 
 The drop falls into two parts. Rows in the north and south bands lose about
-6 mV near the edges and 15 to 20 mV at the macro row, which is what the plan's
-estimate of 16 mV from M7 foretold. The worst points lie in the engine
-channels, at the engine clock gates and the cells beside them, 35 to 60 mV
-down, and move from run to run with the clock gates. A channel is fed only by
-its two M5 stripes, which reach the rails of the north and south bands.
+6 mV near the edges and 15 to 20 mV at the macro row, which is what the
+specification's estimate of 16 mV from M7 predicted. The worst points lie in
+the engine channels, at the engine clock gates and the cells beside them, 35
+to 60 mV down, and move from run to run with the clock gates. A channel is fed
+only by its two M5 stripes, which reach the rails of the north and south
+bands.
 
 In place-02 the worst VDD point was on ``u_lookup.u_action1.u_macro``. At
 8.93 um an action macro can miss the VDD pair of M7, and its M6 straps then

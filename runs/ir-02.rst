@@ -65,19 +65,19 @@ registers and macros no clock slew, and the tree, the hold buffers (8,374 in
 route-05) and the upsizing from repair added to it. A current map of the M7
 wires (``-enable_em``) on the place-05 database put 20 to 23 mV of the drop on
 M7 alone in the columns of engines 1 to 3 and 29 mV in the action columns,
-against the plan's 16 mV, which assumed the load spread evenly across the
-die. The aligner and dispatcher in the north band, the action pair and
+against the specification's 16 mV, which assumed the load spread evenly across
+the die. The aligner and dispatcher in the north band, the action pair and
 engines 1 to 5 draw most of their current from the middle third of the M7
 pairs.
 
-The M7 pairs are fixed by the plan and take 20.3% of the tracks, so the
-remaining drop cannot be closed in the grid scripts. The estimate rests on
-an activity of 0.1 on every input and register, and the sign-off ``ir``
-check uses the workload's activity instead. On route-07 it read 27.5 mV
-(3.93%) on VDD and 26.8 mV (3.83%) on VSS, with the worst points on the
-action macro and on engine 4's bank 0 at the middle of the row
-(route-07.rst). Sign-off counts 95 mW for the macros (Liberty's own power
-with 3 mW a macro added) and 19 mW for the logic, so the drop is mostly macro
-current, which the grid scripts cannot move off the middle M7 pairs. A lower
-placement density took the estimate down by 5 mV but left sign-off's figure
-at 27.3 mV (route-08.rst). DR-05 stays open.
+The M7 pairs are fixed by the specification and take 20.3% of the tracks, so
+the remaining drop cannot be closed in the grid scripts. The estimate rests on
+an activity of 0.1 on every input and register, and the sign-off ``ir`` check
+uses the workload's activity instead. On route-07 it read 27.5 mV (3.93%) on
+VDD and 26.8 mV (3.83%) on VSS, with the worst points on the action macro and
+on engine 4's bank 0 at the middle of the row (route-07.rst). Sign-off counts
+95 mW for the macros (Liberty's own power with 3 mW a macro added) and 19 mW
+for the logic, so the drop is mostly macro current, which the grid scripts
+cannot move off the middle M7 pairs. A lower placement density took the
+estimate down by 5 mV but left sign-off's figure at 27.3 mV (route-08.rst).
+DR-05 stays open.

@@ -27,7 +27,7 @@ exists in the product: ``scan_mode`` is static and ``scan_en`` is driven for
 one domain's shift clock. Placement spent SLVT buffers on the scan enable tree
 because of them.
 
-With both ports set false in a scratch session (not in the flow), the same
+With both ports set false in a scratch run (not in the flow), the same
 database had these slacks.
 
 =================================== ============ ==================

@@ -52,11 +52,11 @@ The workload ran on the final netlist (``FIGURE cycles_per_packet 5.996``,
 ``BENCH PASS``). Sign-off put the power at 114.1 mW, of which 95.1 mW is the
 macros and 19.0 mW the logic (10.7 mW sequential, 3.3 mW combinational, 5.0 mW
 clock). The macros count Liberty's own power (about 41 mW at this workload)
-with the 3 mW a macro of the limits added to it, where the plan took 3 mW a
-macro in all (54 mW). The logic draws a third of the flow's estimate at an
-activity of 0.1. The drop is therefore mostly macro current, and its worst
-points are the macros at the middle of the row, where ir-02 found the M7
-pairs carrying the most current. DR-05 stays open at 3.93%.
+with the 3 mW a macro of the limits added to it, where the specification takes
+3 mW a macro in all (54 mW). The logic draws a third of the flow's estimate at
+an activity of 0.1. The drop is therefore mostly macro current, and its worst
+points are the macros at the middle of the row, where ir-02 found the M7 pairs
+carrying the most current. DR-05 stays open at 3.93%.
 
 The timing figures below are the flow's, with the extracted SPEF read once
 for each corner, and sign-off's, in the ``func`` mode.

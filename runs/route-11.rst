@@ -2,7 +2,7 @@
 route-11: First Layout of the Revised Reset RTL
 ==============================================
 
-The second review of the plan (DR-16 to DR-21) changed the RTL after
+The second design review (DR-16 to DR-21) changed the RTL after
 freeze: a first-beat flag on ``s_axis_tuser``, two no-match sets, reset
 synchronizers of plain flops at both edges, an hclk reset that releases
 with ``hrst_n``, and an idle-first dispatcher. route-11 is ``make gds`` on

@@ -4,7 +4,7 @@ signoff-02: Whole Sign-off after the Second Review
 
 signoff-02 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit 5b21e20, with nothing built beforehand. That commit holds the RTL,
-bench, constraints and checks for the second review of the plan (DR-16 to
+bench, constraints and checks for the second design review (DR-16 to
 DR-21 in ``doc/design_review.rst``). The run rebuilt the trimmed platform,
 the netlist (sha256 e2eb24ab), the layout to GDS at 420 x 93.333 um and the
 hand-off views, ran the whole sign-off with ``--record``, and then every check
