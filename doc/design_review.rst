@@ -222,7 +222,7 @@ resets are asserted. Test names refer to the runs of the top-level testbench
        another, and the old access's acknowledge completes the new write with
        OKAY although it never executed.
      - serious
-     - Already met by the design: the request and its held address and data
+     - Already met by the design. The request and its held address and data
        are cleared by the core reset only, and a new request waits until the
        old one has been acknowledged and released. The specification now
        states the order.

@@ -264,13 +264,11 @@ least four cycles of both clocks, which is four ``hclk`` cycles (10 ns) in
 functional mode.
 
 At power-up both resets are asserted together, and they may be released in
-either order. ``CORE_READY``
-(``STATUS`` bit 31) is set two to four ``hclk`` cycles after both domains are
-out of reset, and counter and table accesses end with ERROR while it is
-clear. ``RETIRED``
-(``STATUS`` bit 30) reads as 0 while ``CORE_READY`` is clear, and the drained
-flags read as 0 for up to eight ``hclk`` cycles after both resets are
-released.
+either order. ``CORE_READY`` (``STATUS`` bit 31) is set two to four ``hclk``
+cycles after both domains are out of reset, and counter and table accesses end
+with ERROR while it is clear. ``RETIRED`` (``STATUS`` bit 30) reads as 0 while
+``CORE_READY`` is clear, and the drained flags read as 0 for up to eight
+``hclk`` cycles after both resets are released.
 
 Reset of one domain alone
 -------------------------
@@ -304,9 +302,10 @@ Holding register            Emptied, so a high-word write after the Kept
 
 Both resets clear ``CORE_READY``, and neither changes the tables. An access
 that is waiting for the core domain when ``core_rst_n`` falls ends with ERROR,
-or with OKAY if it was carried out before the core domain entered reset. A core-domain access passed before an hclk reset completes in the core
-domain, and its response is discarded. ``CONTROL`` bit 16 is cleared only when
-both resets are asserted together for at least four ``hclk`` cycles, as at
+or with OKAY if it was carried out before the core domain entered reset. A
+core-domain access passed before an hclk reset completes in the core domain,
+and its response is discarded. ``CONTROL`` bit 16 is cleared only when both
+resets are asserted together for at least four ``hclk`` cycles, as at
 power-up.
 
 The header parser must set ``s_axis_tuser[23]`` on the first beat of every

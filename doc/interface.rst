@@ -113,11 +113,10 @@ Flow control
 ------------
 
 ``s_axis_tready`` is low while the core domain is in reset (see Resets), from
-at most eight ``core_clk`` cycles after ``CONTROL`` has no engine enabled until
-an engine is enabled again, and whenever the block has no room for another
-beat.
-It can fall at any point of a header. Window bytes are scanned as they arrive,
-so gaps between the beats of a header only delay its result.
+at most eight ``core_clk`` cycles after ``CONTROL`` has no engine enabled
+until an engine is enabled again, and whenever the block has no room for
+another beat. It can fall at any point of a header. Window bytes are scanned
+as they arrive, so gaps between the beats of a header only delay its result.
 
 Window and Scan
 ===============
@@ -129,11 +128,10 @@ The window of a header with offset ``o`` is the 48 bytes ``o`` to ``o + 47``.
 Window byte ``i`` is header byte ``o + i`` if ``o + i < L``, and 0x00 otherwise.
 The short-header status bit is set when ``o + 48 > L``.
 
-An offset above 80 is an offset error. Such a header is not scanned. Its result
-has the offset-error bit set, the short-header and cut-chain bits clear, a
-match count of 0, a first match ID of 0 and the no-match action of its group
-(see Results).
-Each one increments ``OFFSET_ERRORS``.
+An offset above 80 is an offset error. Such a header is not scanned. Its
+result has the offset-error bit set, the short-header and cut-chain bits
+clear, a match count of 0, a first match ID of 0 and the no-match action of
+its group (see Results). Each one increments ``OFFSET_ERRORS``.
 
 State entries
 -------------
@@ -395,8 +393,9 @@ first normal edge of its domain.
 Every assertion of either reset must last at least four cycles of both clocks,
 so that the two flip-flops of every domain see it. At power-up both resets are
 asserted together. The two resets may be released in either order, and
-``CORE_READY`` is set once both domains are out of reset. Table contents are kept through either reset, and the
-tables hold no defined values after power-up until they are written.
+``CORE_READY`` is set once both domains are out of reset. Table contents are
+kept through either reset, and the tables hold no defined values after
+power-up until they are written.
 
 Core reset alone
 ----------------
@@ -408,27 +407,27 @@ flight, including one whose first beats were accepted, is dropped without a
 result. After the release no header is open, so beats are dropped until one
 arrives with the first-beat flag set, and that beat starts a new header. The
 counters are cleared and the holding register is emptied, so a high word
-written after the reset ends with ERROR even if its low word was written before.
-``CONTROL`` keeps its value, so traffic resumes without software. ``CORE_READY`` and the drained flags behave as given
-under Registers.
+written after the reset ends with ERROR even if its low word was written
+before. ``CONTROL`` keeps its value, so traffic resumes without software.
+``CORE_READY`` and the drained flags behave as given under Registers.
 
 Register port reset alone
 -------------------------
 
 While the hclk domain is in reset, from the second ``hclk`` edge after
-``hrst_n`` falls until ``hrst_n`` rises, no transfer is accepted. From the next
-edge on (the third after the fall) ``ahb_hreadyout`` is high, ``ahb_hresp`` is
-0 and ``ahb_hrdata`` is 0, until a transfer after the release changes them. A
-transfer whose address phase was sampled at an earlier edge runs as usual until
-the reset cuts it. The engine enables in ``CONTROL`` are cleared, so
-every engine is disabled. ``CONTROL`` bit 16 keeps its value, so that
-offset-error headers still arriving keep the running no-match set. Bit 16 is
-cleared when both resets are asserted together for at least four hclk cycles,
-as at power-up. For a shorter overlap it is either kept or cleared. Windows already handed to an engine are scanned and
-their results leave in order, after which ``s_axis_tready`` stays low until an
-engine is enabled again. A window whose bytes have not all arrived waits, with
-``s_axis_tready`` low, until an engine is enabled again, and its result then
-leaves in order.
+``hrst_n`` falls until ``hrst_n`` rises, no transfer is accepted. From the
+next edge on (the third after the fall) ``ahb_hreadyout`` is high,
+``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, until a transfer after the release
+changes them. A transfer whose address phase was sampled at an earlier edge
+runs as usual until the reset cuts it. The engine enables in ``CONTROL`` are
+cleared, so every engine is disabled. ``CONTROL`` bit 16 keeps its value, so
+that offset-error headers still arriving keep the running no-match set. Bit 16
+is cleared when both resets are asserted together for at least four hclk
+cycles, as at power-up. For a shorter overlap it is either kept or cleared.
+Windows already handed to an engine are scanned and their results leave in
+order, after which ``s_axis_tready`` stays low until an engine is enabled
+again. A window whose bytes have not all arrived waits, with ``s_axis_tready``
+low, until an engine is enabled again, and its result then leaves in order.
 
 A core-domain access is passed to the core domain at the end of the first cycle
 of its data phase, when the write data is sampled, or later if the previous

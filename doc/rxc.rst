@@ -63,15 +63,15 @@ flag is dropped there, which realigns the block with the parser after a core
 reset. The aligner rotates the window out of its two-beat buffer and emits
 chunk 0, 1 and 2 as soon as the bytes of each are present. An offset above 80
 bypasses the engines and takes only a reorder slot. For any other header the
-dispatcher picks an engine, allocates the next reorder slot and broadcasts each
-chunk with the engine's select and the slot number. It prefers an idle engine,
-so that a window never waits behind a long chain of default hops while another
-engine is free. The broadcast is registered
-at the dispatcher and again in each engine. The engine scans the window and
-writes its count, first match ID, status and the no-match set from its root
-entry into its slot. The head slot retires when it is complete, the action
-lookup reads the action for its first match ID or for its group's no-match
-entry in that set, and the result leaves through the output buffer.
+dispatcher picks an engine, allocates the next reorder slot and broadcasts
+each chunk with the engine's select and the slot number. It prefers an idle
+engine, so that a window never waits behind a long chain of default hops while
+another engine is free. The broadcast is registered at the dispatcher and
+again in each engine. The engine scans the window and writes its count, first
+match ID, status and the no-match set from its root entry into its slot. The
+head slot retires when it is complete, the action lookup reads the action for
+its first match ID or for its group's no-match entry in that set, and the
+result leaves through the output buffer.
 
 State loop
 ----------
@@ -293,7 +293,7 @@ write or a port gate at one edge, never part of it.
 reset two edges after it rises. ``hrst_n`` is the AHB-Lite reset, which is
 released just after an hclk edge, so it is timed with the register port's input
 budget. The hclk domain's reset is the synchronizer's output ORed with
-``hrst_n``: assertion arrives through the two flops, and release takes effect
+``hrst_n``. Assertion arrives through the two flops, and release takes effect
 at once, so the slave carries out an address phase in the first cycle after
 ``hrst_n`` rises, as AHB-Lite masters expect.
 
@@ -353,15 +353,16 @@ bit 16 and the core-ready flag is set. A core reset clears both counters, so
 RETIRED returns with the core-ready flag.
 
 A ``CONTROL`` write that changes bit 16 holds RETIRED at 0 from its data phase
-and for six hclk cycles after it. Without the hold, a second change made before
-the core domain has taken the first can compare the new bit with an equal value
-left from the set before. The round trip takes at most five hclk cycles under
-the crossings' maximum delays: at most 5 ns from the write to the core register
-(the 1.25 ns bound, two synchronizer edges and one edge to load the register),
-then the 2.5 ns bound and two hclk edges back. The hold counter, like bit 16,
-is cleared only when both domains are in reset. With nothing outstanding,
-RETIRED returns seven hclk cycles after the write's data phase, and after the
-last earlier result is transferred it returns within five hclk cycles.
+and for six hclk cycles after it. Without the hold, a second change made
+before the core domain has taken the first can compare the new bit with an
+equal value left from the set before. The round trip takes at most five hclk
+cycles under the crossings' maximum delays. It takes at most 5 ns from the
+write to the core register (the 1.25 ns bound, two synchronizer edges and one
+edge to load the register), and then the 2.5 ns bound and two hclk edges back.
+The hold counter, like bit 16, is cleared only when both domains are in reset.
+With nothing outstanding, RETIRED returns seven hclk cycles after the write's
+data phase, and after the last earlier result is transferred it returns within
+five hclk cycles.
 
 Clock-Domain Crossings
 ======================
@@ -429,11 +430,10 @@ path that a synchronizer or a qualifier already protects.
 against it, and its two flops serve only its asynchronous assertion.
 
 The engine enables, the no-match set of offset-error results and the drained
-flags are synchronized bit by bit. This is
-safe because each bit belongs to one engine and no decision combines two bits
-of the same crossing. The bridge raises a new request only while the
-synchronized acknowledge is low, so a handshake cut short by an hclk reset
-is completed before a new one starts.
+flags are synchronized bit by bit. This is safe because each bit belongs to
+one engine and no decision combines two bits of the same crossing. The bridge
+raises a new request only while the synchronized acknowledge is low, so a
+handshake cut short by an hclk reset is completed before a new one starts.
 
 Clock Gating
 ============
@@ -600,9 +600,10 @@ each net run across the whole macro row, so that every engine channel and
 every gap between macros is fed through M5 stripes from M7 wires that do not
 cross it. The M2 rails and the M6 straps across the row were added after the
 first placed estimate (run ir-01), in which M1 alone dropped up to 25 mV
-between two M7 groups and the channels reached 35 to 60 mV. The supplies are fed at the north and south ends of
-the M7 straps, so nearly all of the current crosses half the die height on M7.
-M6 and M7 straps take at most 25% of the tracks on each layer.
+between two M7 groups and the channels reached 35 to 60 mV. The supplies are
+fed at the north and south ends of the M7 straps, so nearly all of the current
+crosses half the die height on M7. M6 and M7 straps take at most 25% of the
+tracks on each layer.
 
 M7 track share
 --------------

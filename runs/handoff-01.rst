@@ -2,13 +2,15 @@
 handoff-01: Hand-off Views, SLVT Share and Clock Tree
 =====================================================
 
+.. sectnum::
+
 handoff-01 wrote the hand-off views of the routed block and measured the SLVT
-share, which sign-off does not judge, and the insertion delay and skew of
-the clock tree at the registers and the SRAMs. It read route-10's final database (420 x 93.333 um, netlist
-57ef76a6, constraints faffa70b, 6_final.odb sha256 ae52ea3e, 6_final.gds
-9668961a), from a copy of the flow's results taken after its GDS had been
-written. The commands were the following, with ``HANDOFF_FINAL`` pointed at
-that copy:
+share, which sign-off does not judge, and the insertion delay and skew of the
+clock tree at the registers and the SRAMs. It read route-10's final database
+(420 x 93.333 um, netlist 57ef76a6, constraints faffa70b, 6_final.odb sha256
+ae52ea3e, 6_final.gds 9668961a), from a copy of the flow's results taken after
+its GDS had been written. The commands were the following, with
+``HANDOFF_FINAL`` pointed at that copy:
 
 .. code-block:: text
 

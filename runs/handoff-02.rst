@@ -2,6 +2,8 @@
 handoff-02: Views by Mode, Manifest, Abstract and Models
 =========================================================
 
+.. sectnum::
+
 handoff-02 wrote every hand-off view of the routed block, the shift-mode
 constraints and timing models among them, and checked the views against
 their manifest, the abstract against the pin plan, and the Liberty models
@@ -202,8 +204,8 @@ Not Run
 =======
 
 Sign-off did not run on these views, and no chip-level design read them. The
-models were compared at one slew and one load, on 28 pairs of port and clock. The
-abstract's pins were not compared with the GDS, the SPEF files were checked
-only against the manifest, and the constraint views were read back only for
-their exceptions. ``make signoff`` was not run as a whole. The four failed
-arcs of the ``shift`` models remain open.
+models were compared at one slew and one load, on 28 pairs of port and clock.
+The abstract's pins were not compared with the GDS, the SPEF files were
+checked only against the manifest, and the constraint views were read back
+only for their exceptions. ``make signoff`` was not run as a whole. The four
+failed arcs of the ``shift`` models remain open.

@@ -9,7 +9,8 @@ edges. The total was 86 mW, of which 54 mW are the macros. Clocks are ideal
 here, so each engine clock gate drives its whole register load, which
 overstates the current near the gates.
 
-The limit is 3% of 0.70 V (21 mV) per rail. Every run is over it.
+The limit is 3% of 0.70 V (21 mV) per rail. Every run listed below is over
+it.
 
 ========= ====================================== ========= =========
 Run       Change                                 VDD       VSS

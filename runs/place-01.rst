@@ -21,11 +21,11 @@ corner. Every failing endpoint was a scan enable pin or an AHB output:
 
 The constraints give ``scan_en`` and ``scan_mode`` an input delay against both
 clocks (``-add_delay``), and the two clocks are not declared apart. In layout
-mode this times an hclk launch at 1,250 ps into every core_clk scan enable, and
-a core_clk launch through ``scan_mode`` into the AHB outputs. Neither path
-exists in the product: ``scan_mode`` is static and ``scan_en`` is driven for
-one domain's shift clock. Placement spent SLVT buffers on the scan enable tree
-because of them.
+mode this times an hclk launch at 1,250 ps into every core_clk scan enable,
+and a core_clk launch through ``scan_mode`` into the AHB outputs. Neither path
+exists in the product, because ``scan_mode`` is static and ``scan_en`` is
+driven for one domain's shift clock. Placement spent SLVT buffers on the scan
+enable tree because of them.
 
 With both ports set false in a scratch run (not in the flow), the same
 database had these slacks.
@@ -38,8 +38,8 @@ Setup TNS                           -4,664 ns    0
 Worst functional core_clk endpoint  u_rob (SE)   u_dispatch.slots_used[5]
 =================================== ============ ==================
 
-The constraints are not part of the layout flow, so the fix is left to them:
-the scan enable delay against hclk must not reach core_clk registers, and the
+The constraints are not part of the layout flow, so the fix is left to them.
+The scan enable delay against hclk must not reach core_clk registers, and the
 reverse, and ``scan_mode`` needs no path to the AHB outputs in layout mode.
 Until then the figures in runs.csv carry these paths. Hold was not repaired in
 this step (-13.8 ps before the clock tree).

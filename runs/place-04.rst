@@ -23,6 +23,7 @@ inverter. The trace now walks buffers and inverters of every kind and counts
 inversions.
 
 place-05 repeated the run with 4 threads and passed every item of the check.
+The two runs are compared below.
 
 ========================== ============ ============
 Figure                     place-04     place-05
@@ -39,5 +40,5 @@ Floorplan check            2 failed     all passed
 
 The slack differs between thread counts, so FLOW_THREADS is pinned to 4 by
 default. The netlist is the one in build/synth of that time, taken before the
-RTL was declared complete; the figures will move with the final netlist.
+RTL was declared complete. The figures will move with the final netlist.
 Routing, DRC and the early sign-off run were not part of these runs.

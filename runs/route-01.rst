@@ -35,7 +35,7 @@ A second make call in the same work folder rebuilt the floorplan under the
 running stage in the first attempt. Runs now use their own work folder and a
 pinned copy of the netlist (FLOW_WORK and FLOW_NETLIST), the later stages call
 the flow's own stage targets, and reports, pictures and checks never start a
-stage.
+stage. The figures of the placement and of route-01 are compared below.
 
 ========================= ============ ============
 Figure                    place        route-01

@@ -52,7 +52,7 @@ The power and IR checks could not run, because the stitched scan enable
 buffers and their nets had the same names (``scan_en_leaf_0_0``), which the
 netlist reader refuses. The buffers are now named ``scan_en_leaf_buf_*`` and
 ``scan_en_trunk_buf_*``. route-06 repeated route-05 with that change alone
-and gave the same figures.
+and gave the same figures, which are compared with sign-off's below.
 
 ============================= ============ ============ ============ ============
 Figure                        route-05 SS  route-05 FF  sign-off SS  sign-off FF

@@ -2,7 +2,7 @@
 route-07: Routed GDS, Sign-off Timing and Layout Pass
 =====================================================
 
-route-07 is the current layout: route-06 from the clock tree on, with a
+route-07 is the current layout. It is route-06 from the clock tree on, with a
 BUFx6f of its own for each SRAM clock pin (netlist 57ef76a6 and constraints
 01a005ad, 8 threads, seed 1). It is rebuilt with the commands below, where
 ``PNR_CTS_ARGS`` carried the tree's 40 ps skew bound, now the default that

@@ -21,7 +21,7 @@ Setup WNS at placement, SS      +84.8 ps     +19.7 ps
 Placement lost 65 ps of setup slack, which repair won back after the tree.
 The routed database had no router marker, 5 gcell edges over their adjusted
 capacity after global routing (all with free tracks), 52,206 cells
-(7,827 um2) and 3.7% SLVT.
+(7,827 um2) and 3.7% SLVT. Its timing is listed below.
 
 ============================= ============ ============ ============ ============
 Figure                        Flow, SS     Flow, FF     Sign-off, SS Sign-off, FF
@@ -44,8 +44,8 @@ Sign-off was run with ``--only placement,routing,slack,electrical,power,ir``:
            fail drop/VDD: 3.8974 % (at most 3), 27.3 mV at g_engine[3].u_engine.u_bank1.u_macro_clock_buf (180.684, 48.33)
            fail drop/VSS: 3.9129 % (at most 3), 27.4 mV at g_engine[5].u_engine.u_bank0.u_macro_clock_buf (302.94, 38.34)
 
-Sign-off's drop did not follow the estimate: 27.3 and 27.4 mV against 27.5
-and 26.8 mV in route-07. Its current is mostly the macros' (95 mW of
+Sign-off's drop did not follow the estimate. It read 27.3 and 27.4 mV, against
+27.5 and 26.8 mV in route-07. Its current is mostly the macros' (95 mW of
 114 mW in route-07), which the density does not move, while the estimate
 weighs the logic at an activity of 0.1 (58 mW). The worst points are now the
 SRAM clock buffers in the engine channels at the middle of the row. The

@@ -2,11 +2,11 @@
 route-09: Current Layout, Layout Checks Pass but the IR Drop
 ============================================================
 
-route-09 is the layout that the flow's files now build: route-08's placement
-density of 0.45 and the rails' via stacks with their cuts on a 78 nm pitch
-(netlist 57ef76a6, constraints faffa70b, 8 threads, seed 1). It is rebuilt
-and checked with the commands below, where ``PNR_CTS_ARGS`` carried the
-tree's 40 ps skew bound, now the default that ``tools/tools.mk`` gives it.
+route-09 is the layout that the flow's files now build. It has route-08's
+placement density of 0.45 and the rails' via stacks with their cuts on a 78 nm
+pitch (netlist 57ef76a6, constraints faffa70b, 8 threads, seed 1). It is
+rebuilt and checked with the commands below, where ``PNR_CTS_ARGS`` carried
+the tree's 40 ps skew bound, now the default that ``tools/tools.mk`` gives it.
 
 .. code-block:: text
 

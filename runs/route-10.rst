@@ -110,13 +110,13 @@ placement,macros,grid,routing,slack,clocks,electrical,power,ir,drc,lvs``:
    PASS  clocks       16 of 16 items passed, 1620 s
 
 The IR drop stays the one failing check, at the same figure as route-09
-(27.0 mV against 27.0 mV), with the worst points at the middle of the
-macro row. Sign-off put the power at 114.7 mW, 95.1 mW of it in the macros,
-and read a clock latency of 314 ps, 21 ps of skew and 11 ps of skew at the
-port registers. It measured 52.56% utilization (7,836.9 um2 of cells, 156.6 um2 of
-taps and 11,986 um2 of macros over a core of 38,015 um2). In ``shift`` it read setup +4,375 ps
-at SS and hold +32.5 ps at SS and +10.8 ps at FF. The function, logic,
-constraint and project checks were not part of this run.
+(27.0 mV against 27.0 mV), with the worst points at the middle of the macro
+row. Sign-off put the power at 114.7 mW, 95.1 mW of it in the macros, and read
+a clock latency of 314 ps, 21 ps of skew and 11 ps of skew at the port
+registers. It measured 52.56% utilization (7,836.9 um2 of cells, 156.6 um2 of
+taps and 11,986 um2 of macros over a core of 38,015 um2). In ``shift`` it read
+setup +4,375 ps at SS and hold +32.5 ps at SS and +10.8 ps at FF. The
+function, logic, constraint and project checks were not part of this run.
 
 4. Figures
 ==========

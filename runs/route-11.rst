@@ -1,6 +1,6 @@
-==============================================
+===============================================
 route-11: First Layout of the Revised Reset RTL
-==============================================
+===============================================
 
 The second design review (DR-16 to DR-21) changed the RTL after
 freeze: a first-beat flag on ``s_axis_tuser``, two no-match sets, reset
@@ -52,4 +52,4 @@ placed check (``make check-floorplan``) gave 50.9% utilization, 16 chains of
 ``make check-resets`` found no flop with an asynchronous set or reset among
 10,657, where the frozen netlist had 10.
 
-Power, IR drop, DRC and LVS were not run here; they are in signoff-02.
+Power, IR drop, DRC and LVS were not run here. They are in signoff-02.

@@ -33,12 +33,11 @@ Every check that ran passed, except the two below:
            error run: runs/signoff.csv has no row for rxc: run once with --record, and commit it
    SIGNOFF FAIL rxc (not signed off): 26 passed; failed: record; open: ir
 
-The record check failed only because no recorded run existed yet. A second
-run with ``--record`` on the same build wrote ``runs/signoff.csv`` and ended
+The record check failed only because no recorded run existed yet. A second run
+with ``--record`` on the same build wrote ``runs/signoff.csv`` and ended
 ``SIGNOFF OPEN rxc (not signed off): 26 passed; open: ir``, with the same
-figures. The lock
-check was not applicable in the clean tree, which has no locked copy beside
-it, and it passes in the working tree.
+figures. The lock check was not applicable in the clean tree, which has no
+locked copy beside it, and it passes in the working tree.
 
 The main figures were the following.
 
@@ -68,17 +67,17 @@ Check                     Result Figure or reason
 check-floorplan           pass   placed utilization 50.8%, M6 8.3%, M7 20.3%
 check-floorplan-fails     pass   7 bad cases refused
 check-gds, -fails         fail   the scripts lacked a Python interpreter in a
-                                 clean environment; run again on the same GDS
+                                 clean environment. Run again on the same GDS
                                  with one named, they passed (no M8, M9, V7 or
-                                 V8 shape; the added M8 shape refused)
+                                 V8 shape, and the added M8 shape refused)
 reset-x, -fails           pass   no X on a control output after either reset
 scan-shift, -fails        pass   16 chains shifted, no macro enable rose
 ir-estimate               fail   activity 0.1 on the placed design, over 21 mV
 ir-estimate-cts           fail   activity 0.1 after the tree, over 21 mV
 ir-estimate-spec, -fails  pass   18.7 mV VDD, 18.2 mV VSS at 3 mW a macro
 check-vt                  pass   0.96% SLVT of 52,259 cells
-check-vt-fails            fail   the bad case's 1% limit lay above 0.96%; it is
-                                 0% since
+check-vt-fails            fail   the bad case's 1% limit lay above 0.96%, and
+                                 it is 0% since
 check-clocks, -fails      pass   core_clk skew 18.0 ps at SS, 23.3 ps at FF
 ========================= ====== ==============================================
 

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 signoff-02: Whole Sign-off after the Second Review
-=================================================
+==================================================
 
 signoff-02 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit 5b21e20, with nothing built beforehand. That commit holds the RTL,
@@ -70,10 +70,10 @@ Check                     Result Figure or reason
 check-floorplan, -fails   pass   placed utilization 50.9%, M6 8.3%, M7 20.3%,
                                  16 chains of 701 to 702 core flops and 133 hclk
                                  flops
-check-gds, -fails         pass   no M8, M9, V7 or V8 shape; the added M8 shape
-                                 refused
+check-gds, -fails         pass   no M8, M9, V7 or V8 shape, and the added M8
+                                 shape refused
 check-resets, -fails      pass   none of 10,657 flops has an asynchronous set
-                                 or reset; the bad case refused
+                                 or reset, and the bad case refused
 reset-x, -fails           pass   no X on a control output after either reset
 scan-shift, -fails        pass   16 chains shifted, no macro enable rose
 ir-estimate               fail   activity 0.1 on the placed design, 29.7 mV VSS
@@ -81,7 +81,8 @@ ir-estimate-cts           fail   activity 0.1 after the tree, 26.0 mV VDD
 ir-estimate-spec, -fails  pass   18.2 mV VDD, 18.1 mV VSS at 3 mW a macro
 check-vt, -fails          pass   2.91% SLVT of 52,072 cells
 check-clocks, -fails      pass   core_clk register skew 20.0 ps at SS, 18.4 ps
-                                 at FF; SRAM clock pins 191.8 to 325.3 ps at SS
+                                 at FF, and SRAM clock pins 191.8 to 325.3 ps
+                                 at SS
 ========================= ====== ==============================================
 
 The two ``ir-estimate`` targets take an activity of 0.1 for every net, which

@@ -50,15 +50,15 @@ SLVT share               2.91%              0.77%              25%
 Router violations        0                  0                  0
 ======================== ================== ================== ================
 
-The worst setup path at SS is now the carry chain of the 32-bit
-OFFSET_ERRORS counter (``u_ingress.event_offset_error`` to
+The worst setup path at SS is now the carry chain of the 32-bit OFFSET_ERRORS
+counter (``u_ingress.event_offset_error`` to
 ``u_bridge.count_offset_errors[31]``, +87.8 ps), where signoff-02's was the
-RESULTS counter's at +167.9 ps. Both paths run from register to register
-and touch no macro, so the SRAM clocks do not enter them. The difference
-comes from where placement and repair put these counters in each run, which
-was not traced further. The bench
-figures are unchanged: 5.996 cycles a packet, 58 cycles of latency, 99.7% of
-lines and 99.4% of branches, and 30 of 30 and 20 of 20 mutants.
+RESULTS counter's at +167.9 ps. Both paths run from register to register and
+touch no macro, so the SRAM clocks do not enter them. The difference comes
+from where placement and repair put these counters in each run, which was not
+traced further. The bench figures are unchanged: 5.996 cycles a packet,
+58 cycles of latency, 99.7% of lines and 99.4% of branches, and 30 of 30 and
+20 of 20 mutants.
 
 3. Own Checks
 =============
@@ -71,10 +71,10 @@ Check                     Result Figure or reason
 check-floorplan, -fails   pass   placed utilization 50.9%, M6 8.3%, M7 20.3%,
                                  16 chains of 701 to 702 core flops and 133 hclk
                                  flops
-check-gds, -fails         pass   no M8, M9, V7 or V8 shape; the added M8 shape
-                                 refused
-check-resets, -fails      pass   no flop with an asynchronous set or reset;
-                                 the bad case refused
+check-gds, -fails         pass   no M8, M9, V7 or V8 shape, and the added M8
+                                 shape refused
+check-resets, -fails      pass   no flop with an asynchronous set or reset,
+                                 and the bad case refused
 reset-x, -fails           pass   no X on a control output after either reset
 scan-shift, -fails        pass   16 chains shifted, no macro enable rose
 ir-estimate               fail   activity 0.1 on the placed design, 29.7 mV VSS
@@ -82,7 +82,8 @@ ir-estimate-cts           fail   activity 0.1 after the tree, 26.9 mV VSS
 ir-estimate-spec, -fails  pass   18.2 mV VDD, 18.1 mV VSS at 3 mW a macro
 check-vt, -fails          pass   0.77% SLVT of 52,104 cells
 check-clocks, -fails      pass   registers 18.0 ps of skew at SS, 17.6 ps at
-                                 FF; SRAM clock pins 309.8 to 323.3 ps at SS
+                                 FF, and SRAM clock pins 309.8 to 323.3 ps at
+                                 SS
 ========================= ====== ==============================================
 
 The two ``ir-estimate`` targets assume an activity of 0.1 on every net and

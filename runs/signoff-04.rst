@@ -1,9 +1,9 @@
-=============================================================
+==============================================================
 signoff-04: Whole Sign-off with the Specification's SRAM Power
-=============================================================
+==============================================================
 
 signoff-04 is ``make signoff`` on a clean clone of commit 5815274, with
-nothing built beforehand. It differs from signoff-03 only in the limits: each
+nothing built beforehand. It differs from signoff-03 only in the limits. Each
 macro now adds 0.72 mW to its Liberty view's own power, which brings a macro
 clocked at 800 MHz to the specification's 3 mW, where 3.0 mW had been added
 before. The die-area goal of 39,200 um2 now stands in the limits. The netlist
@@ -113,9 +113,10 @@ Macros at 12 mW      not run            37.6 mV (refused)
 
 Without the shared-out clock-gate power, the placement estimate read 62.7 mV,
 all of it at the engines' clock gates, each of which drives all its engine's
-gated registers until the tree is built. The placed estimate omits the tree's buffers, and the
-estimate after the tree counts the nets that repair removed (910 of 46,528)
-at the activity that the timer propagates. Both stay within 2 mV of sign-off.
+gated registers until the tree is built. The placed estimate omits the tree's
+buffers, and the estimate after the tree counts the nets that repair removed
+(910 of 46,528) at the activity that the timer propagates. Both stay within
+2 mV of sign-off.
 
 5. Paths
 ========

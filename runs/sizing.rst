@@ -8,8 +8,8 @@ The block was synthesized at every allowed engine count (``ENGINES`` = 6 to
 10) to fix the count before the first floorplan. The rule takes the count
 whose cell count comes nearest 50,000 among the counts whose macro row fits
 the outline that 52% utilization and the 4.5:1 aspect give. By that rule
-``ENGINES`` is 8: the row does not fit at 9 or 10, and 8 gives the most cells
-of the counts that fit (39,707).
+``ENGINES`` is 8, since the row does not fit at 9 or 10, and 8 gives the most
+cells of the counts that fit (39,707).
 
 Runs
 ====
@@ -89,10 +89,10 @@ Notes
 
 The cell counts are those of the synthesized netlist, before scan flops, taps,
 the clock tree and timing repair. The standard-cell area at 8 engines is
-5,875 um2, against the 7,321 um2 that the first floorplan assumed, so the outline at 52%
-comes out at 420 um x 93.3 um rather than 432 um x 96 um. At 432 um x 96 um the
-same netlist fills 44% of the core, or 47% with the 16% growth. The outline is
-re-derived from the routed area at RTL freeze.
+5,875 um2, against the 7,321 um2 that the first floorplan assumed, so the
+outline at 52% comes out at 420 um x 93.3 um rather than 432 um x 96 um. At
+432 um x 96 um the same netlist fills 44% of the core, or 47% with the 16%
+growth. The outline is re-derived from the routed area at RTL freeze.
 
 Timing in these runs is the synthesis estimate against the 1250 ps clock at
 SS, and the macros' delays rest on their typical-only Liberty, so they are
