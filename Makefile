@@ -66,7 +66,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) | $(PLATFORM_DIR)/trim_record.txt
 	@$(call synth_run,$(SYNTH_DIR),$(ENGINES))
 	grep -h -A4 "^cells" $(SYNTH_DIR)/results.rpt
 
-# Trial builds at each allowed engine count, for the sizing decision
+# Trial builds for the engine count
 SIZING_ENGINES := 6 7 8 9 10
 SIZING_STAMP   := $(call content_stamp,$(SYNTH_DIR)/sizing.sha256,\
 	$(RTL_INPUTS) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP),$(TOOL_VERSIONS))
@@ -137,7 +137,7 @@ CI_STEPS        := bench synth check-resets check-resets-fails reset-x reset-x-f
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_ONLY) $(if $(CI_SIGNOFF_OUT),--out $(CI_SIGNOFF_OUT))
 
-# Steps run one at a time, and the first failure ends the run.
+# Steps in turn, up to the first failure
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

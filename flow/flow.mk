@@ -85,7 +85,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-route
 
-# The final stage writes the database, the DEF and the netlist for sign-off.
+# Final database, DEF and netlist for sign-off
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
