@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # every pin on the net here. Nets of the macros' own models are skipped.
 set activity $::env(FLOW_ACTIVITY)
 if {![file exists $activity]} {
-  utl::error FLW 963 "no activity file $activity"
+  utl::error FLW 980 "no activity file $activity"
 }
 set period   [get_property [get_clocks core_clk] period]
 set duration 0
@@ -103,14 +103,14 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 if {$duration == 0 || $nets == 0} {
-  utl::error FLW 967 "$activity holds no duration or no net of $::env(FLOW_ACTIVITY_SCOPE)"
+  utl::error FLW 983 "$activity holds no duration or no net of $::env(FLOW_ACTIVITY_SCOPE)"
 }
 # After the tree, the repairs have removed some nets of the placed netlist.
 # Their former pins take the activity that the timer propagates.
 set gone ""
 if {[llength $missing] > 0} {
   if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
-    utl::error FLW 968 "[llength $missing] nets of $activity are not in the design, such as [lindex $missing 0]"
+    utl::error FLW 984 "[llength $missing] nets of $activity are not in the design, such as [lindex $missing 0]"
   }
   set gone ", [llength $missing] of [expr {$nets + [llength $missing]}] nets gone since placement"
 }
@@ -164,14 +164,14 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
   while {[gets $handle line] >= 0} {
     set volts_at [lindex [split $line ,] end]
     if {![string is double -strict $volts_at]} {
-      utl::error FLW 965 "unread line in $work/ir_$net.csv: $line"
+      utl::error FLW 981 "unread line in $work/ir_$net.csv: $line"
     }
     incr points
     set extreme [expr {$net eq "VDD" ? min($extreme, $volts_at) : max($extreme, $volts_at)}]
   }
   close $handle
   if {$points == 0} {
-    utl::error FLW 966 "no node voltages in $work/ir_$net.csv"
+    utl::error FLW 982 "no node voltages in $work/ir_$net.csv"
   }
   set drop [expr {abs($extreme - ($net eq "VDD" ? $supply : 0.0))}]
   set worst [expr {max($worst, $drop)}]

@@ -24,13 +24,13 @@ set tech  [ord::get_db_tech]
 set table [open $::env(FLOW_POWER)]
 gets $table header
 if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
-  utl::error FLW 970 "$::env(FLOW_POWER) is not a power table by instance"
+  utl::error FLW 990 "$::env(FLOW_POWER) is not a power table by instance"
 }
 set power [dict create]
 while {[gets $table line] >= 0} {
   lassign [split $line \t] name cell internal switching leakage total
   if {![string is double -strict $total]} {
-    utl::error FLW 971 "unread power table line: $line"
+    utl::error FLW 991 "unread power table line: $line"
   }
   dict set power $name $total
 }
@@ -39,7 +39,7 @@ set given 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![dict exists $power $name]} {
-    utl::error FLW 972 "no power for $name in $::env(FLOW_POWER)"
+    utl::error FLW 992 "no power for $name in $::env(FLOW_POWER)"
   }
   set_pdnsim_inst_power -inst [$inst getName] -power [dict get $power $name]
   incr given
@@ -77,7 +77,7 @@ foreach {label free} $groups {
     while {[gets $handle line] >= 0} {
       set value [lindex [split $line ,] end]
       if {![string is double -strict $value]} {
-        utl::error FLW 973 "unread line in $work/$net.csv: $line"
+        utl::error FLW 993 "unread line in $work/$net.csv: $line"
       }
       set extreme [expr {$net eq "VDD" ? min($extreme, $value) : max($extreme, $value)}]
     }
