@@ -10,12 +10,12 @@ Block
 Wroxham-RXC (``rxc``) is a hard block that classifies the packet headers of one
 50GbE port. The chip holds 32 instances, one per port, each with its port's
 header parser along its north edge and its traffic manager along its south
-edge. The block holds 8 DFA engines, 18 SRAM macros and 52,104 standard cells
-without fill, decap and taps (run handoff-02). The outline is 420 x 93.333 um,
+edge. The block holds 8 DFA engines, 18 SRAM macros and 53,048 standard cells
+(run signoff-06). The outline is 420 x 93.333 um,
 derived from the routed area at RTL freeze (run route-10).
 
-Runs signoff-04 and handoff-02, from which most figures below come, read the
-same routed layout of commit 5815274 (GDS sha256 8ff8672a).
+Most figures below come from run signoff-06, the sign-off of release 1.0 at
+commit d1ca2aa, and from the views that it built (GDS sha256 2f4d844c).
 
 Views
 =====
@@ -72,8 +72,8 @@ Target                 Check
                        every interface, at a 20 ps input slew and a 5 fF load
 ====================== ========================================================
 
-In run handoff-02 the views and the abstract passed, and 108 of the 112
-compared model figures agreed within 1.7 ps. The other four are the setup arcs
+In run signoff-06 the views and the abstract passed, and 108 of the 112
+compared model figures agreed within 5 ps. The other four are the setup arcs
 of the resets in the ``shift`` models, which the check reports apart and does
 not judge (Timing Model Exceptions).
 
@@ -92,14 +92,14 @@ Interface                     Pins  Edge   Layer Span (um)
 ============================= ===== ====== ===== ========================
 Header input (``s_axis_*``)   315   north  M5    x 180.060 to 240.348
 Result output (``m_axis_*``)  66    south  M5    x 203.868 to 216.348
-Clocks and resets             4     west   M4    y 3.996 to 43.164
+Clocks and resets             4     west   M4    y 3.228 to 43.548
 AHB-Lite (``ahb_*``)          90    west   M4    y 0.732 to 92.316
-Scan (``scan_*``)             34    west   M4    y 5.340 to 90.396
+Scan (``scan_*``)             34    west   M4    y 3.804 to 90.588
 None                          0     east
 ============================= ===== ====== ===== ========================
 
 Positions are pin centres, measured from the block's origin (Outline), in the
-layout of run signoff-05. Each pin is a 0.024 um wide rectangle that reaches
+layout of run signoff-06. Each pin is a 0.024 um wide rectangle that reaches
 0.084 um into the block from its edge. The pin script (``flow/pins.tcl``)
 centres the north and south interfaces on the die's centre line (x = 210 um),
 each in a span that holds its pins four M5 tracks (0.192 um) apart, and fixes
@@ -140,22 +140,21 @@ Pins, west to east       x (um)
 West edge
 ---------
 
-The west pins are at least 0.192 um apart and in no bit order. The position
-of each scan pin is given in Scan. The pins lie as follows, from south to
-north.
+The west pins are at least 0.192 um apart. The AHB-Lite pins lie between
+y = 0.732 and 77.148 um in no bit order, except ``ahb_htrans[0]``, which the
+block does not read, at y = 92.316 um. The clock, reset and scan control pins
+lie among them as listed below, and the scan data pins are listed in Scan.
 
-================== ============================================================
-y (um)             Pins
-================== ============================================================
-0.732 to 19.356    Every AHB-Lite pin but ``ahb_htrans[0]`` (89 pins), with
-                   ``hrst_n`` (3.996), ``core_rst_n`` (7.068), ``hclk``
-                   (15.132) and the scan pins of chains 0, 1 and 15 among them
-19.548 to 20.892   Scan pins of chains 2 to 4, and ``scan_mode`` (20.508)
-26.268 to 48.156   Scan pins of chain 5, ``core_clk`` (43.164) and
-                   ``scan_en`` (48.156)
-64.860 to 90.396   Scan pins of chains 6 to 14, in chain order
-92.316             ``ahb_htrans[0]``, which the block does not read
-================== ============================================================
+=============== ========
+Pin             y (um)
+=============== ========
+``hrst_n``      3.228
+``core_rst_n``  7.836
+``scan_mode``   15.708
+``hclk``        17.052
+``core_clk``    43.548
+``scan_en``     47.964
+=============== ========
 
 Outline and Power
 =================
@@ -181,7 +180,7 @@ are counted from the die's west edge, and 420 um is 35 pitches, so the pattern
 continues unbroken across instances that abut east and west, and the straps of
 instances that abut north and south line up end to end. The pattern is set by
 ``RXC_M7_PITCH``, ``RXC_M7_VDD_X`` and ``RXC_M7_VSS_X`` in the layout
-settings, and the layout of run signoff-04 draws the wire centres as follows.
+settings, and the layout of run signoff-06 draws the wire centres as follows.
 
 ====== ================== =================== ===========================
 Net    First wire x (um)  Second wire x (um)  Groups
@@ -199,19 +198,19 @@ The chip feeds VDD and VSS at both ends of every M7 wire, on the north and
 south edges, which gives 140 feed points for each net. Sign-off fed the same
 ends, 0.5 um inside the edge, so its drop holds only when every end is fed.
 Nearly all of the block's current crosses half its height on M7. The power of
-run signoff-04, measured with the sustained workload (``test=workload``,
+run signoff-06, measured with the sustained workload (``test=workload``,
 seed 1), gives the following currents at 0.70 V.
 
 =================================== ===========================================
 Figure                              Value
 =================================== ===========================================
-Power of one instance               73.8 mW
+Power of one instance               74.4 mW
 SRAM macros, 18 at 3 mW             54.1 mW
-Standard cells                      19.7 mW
-Current per rail, one instance      105.5 mA
+Standard cells                      20.4 mW
+Current per rail, one instance      106.3 mA
 Current per strap group             3.0 mA, about 1.5 mA from each end
-Power of 32 instances               2.36 W
-Current per rail, 32 instances      3.38 A
+Power of 32 instances               2.38 W
+Current per rail, 32 instances      3.40 A
 =================================== ===========================================
 
 IR-drop share
@@ -220,15 +219,15 @@ IR-drop share
 The drops of the chip's grid and of the block's grid add, so the static
 IR-drop limit is shared between the two levels. The block's share is 3% of
 0.70 V, 21 mV on each rail, measured from the strap ends on its north and
-south edges. In run signoff-04 the worst points lay at mid-height, as far as
+south edges. In run signoff-06 the worst points lay near mid-height, as far as
 the outline allows from the feeds, and the M7 straps carried about four fifths
 of the drop. The block's own drop in that run is listed below.
 
 ====== ============ ====== ====================== ==========================
 Rail   Drop         Share  Margin                 Worst point x, y (um)
 ====== ============ ====== ====================== ==========================
-VDD    16.8 mV      21 mV  4.2 mV                 296.0, 46.2
-VSS    16.8 mV      21 mV  4.2 mV                 247.7, 50.8
+VDD    16.5 mV      21 mV  4.5 mV                 130.7, 41.9
+VSS    17.0 mV      21 mV  4.0 mV                 291.3, 34.0
 ====== ============ ====== ====================== ==========================
 
 The chip's own drop from its supply to those strap ends adds to the block's,
@@ -324,27 +323,27 @@ runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
 ``core_clk`` flops and chain 15 holds the ``hclk`` flops, so no chain mixes
 clocks. Each build reports its own chains, with the order of their flops, in
 ``scan_chains.txt`` beside its placed design. The lengths and pin positions of
-run signoff-04 are listed below.
+run signoff-06 are listed below.
 
 ===== ============ ====== ================== ===================
 Chain Clock        Flops  ``scan_in`` y (um) ``scan_out`` y (um)
 ===== ============ ====== ================== ===================
-0     ``core_clk`` 701    5.340              10.716
-1     ``core_clk`` 702    14.364             18.588
-2     ``core_clk`` 701    19.548             19.740
-3     ``core_clk`` 702    19.932             20.124
-4     ``core_clk`` 702    20.316             20.892
-5     ``core_clk`` 701    26.268             40.476
-6     ``core_clk`` 702    64.860             66.204
-7     ``core_clk`` 701    66.588             68.892
-8     ``core_clk`` 702    69.660             72.156
-9     ``core_clk`` 702    74.076             75.804
-10    ``core_clk`` 701    76.572             77.916
-11    ``core_clk`` 702    80.412             81.756
-12    ``core_clk`` 701    82.908             83.868
-13    ``core_clk`` 702    85.212             86.940
-14    ``core_clk`` 702    88.860             90.396
-15    ``hclk``     133    8.028              15.324
+0     ``core_clk`` 702    3.804              9.180
+1     ``core_clk`` 703    11.484             14.748
+2     ``core_clk`` 703    15.132             15.324
+3     ``core_clk`` 702    15.516             16.860
+4     ``core_clk`` 703    17.628             18.972
+5     ``core_clk`` 703    20.700             35.484
+6     ``core_clk`` 702    59.676             65.052
+7     ``core_clk`` 703    67.164             68.316
+8     ``core_clk`` 703    69.276             71.772
+9     ``core_clk`` 702    72.348             74.268
+10    ``core_clk`` 703    75.804             77.724
+11    ``core_clk`` 703    78.684             80.412
+12    ``core_clk`` 702    81.564             83.868
+13    ``core_clk`` 703    85.212             86.172
+14    ``core_clk`` 703    88.476             90.588
+15    ``hclk``     138    12.252             13.788
 ===== ============ ====== ================== ===================
 
 Test procedure
@@ -358,7 +357,7 @@ as follows:
    bypassed, so each domain's reset follows its port, and the SRAM macros are
    neither read nor written.
 2. ``scan_en`` is set to 1 to shift, with both clocks at 100 MHz. The longest
-   chain takes 702 shift cycles (7.02 us) in run signoff-04.
+   chain takes 703 shift cycles (7.03 us) in run signoff-06.
 3. ``scan_en`` is set to 0 for capture. Sign-off timed capture only at the
    10 ns period of shift.
 4. The resets change only between clock pulses, because in scan mode they
@@ -390,8 +389,8 @@ SRAM Models
 The SRAM macros have only a typical Liberty view (0.70 V, 25 C), which the
 block's timing uses at both SS and FF with a 10% derate in place of the 5% of
 every other cell. Every timing figure on a path through a macro is therefore
-an estimate, and so are the block's worst slacks in run signoff-04 (+87.8 ps
-setup at SS and +10.0 ps hold at FF), which cover those paths. The 3 mW of
+an estimate, and so are the block's worst slacks in run signoff-06 (+190.6 ps
+setup at SS and +10.9 ps hold at FF), which cover those paths. The 3 mW of
 each macro (Supply feed) is the specification's figure at the full read rate,
 not a characterized one.
 
@@ -401,9 +400,9 @@ Parasitics
 The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
-at SS and FF differ in their cell delays only. In the views of run handoff-02
-the two files differ only in two resistances of one net, by less than
-0.001 ohm, because each corner's file comes from an extraction of its own.
+at SS and FF differ in their cell delays only. In the views of run signoff-06
+the two files differ in 84 values, each in its fifth significant digit,
+because each corner's file comes from an extraction of its own.
 
 Timing Model Exceptions
 =======================
@@ -415,23 +414,23 @@ bounds on ``core_rst_n`` into its synchronizers. The block bounds each path
 from ``core_rst_n`` to a synchronizer to one period of the capturing clock
 without clock latency, and checks no hold there, where the models hold plain
 setup and hold arcs. The block's setup figure below is the one that its bound
-amounts to. The arcs are listed at SS, with a 20 ps slew, from run handoff-02.
+amounts to. The arcs are listed at SS, with a 20 ps slew, from run signoff-06.
 
 ========================================== ========= ====================
 Arc of ``rxc_func_SS.lib``                 Model     Block
 ========================================== ========= ====================
-``core_rst_n`` setup to ``core_clk``       -62.1 ps  187.0 ps
-``core_rst_n`` hold to ``core_clk``        156.3 ps  no check
-``core_rst_n`` setup to ``hclk``           91.7 ps   184.4 ps
-``core_rst_n`` hold to ``hclk``            -30.9 ps  no check
+``core_rst_n`` setup to ``core_clk``       13.3 ps   264.9 ps
+``core_rst_n`` hold to ``core_clk``        97.7 ps   no check
+``core_rst_n`` setup to ``hclk``           144.1 ps  258.9 ps
+``core_rst_n`` hold to ``hclk``            -63.3 ps  no check
 ========================================== ========= ====================
 
 The hold arcs of ``core_rst_n`` are the ones in which the models are tighter
 than the block. For example, the ``func`` model at SS asks ``core_rst_n`` to
-stay 156.3 ps after a rising edge of ``core_clk`` at the block's pin, where
+stay 97.7 ps after a rising edge of ``core_clk`` at the block's pin, where
 the block has no hold check on ``core_rst_n`` at all. The setup arcs are
 looser than the block by the clock's insertion delay, which the block's bound
-leaves out (249.1 ps against ``core_clk`` at SS). Because ``core_rst_n`` is
+leaves out (251.6 ps against ``core_clk`` at SS). Because ``core_rst_n`` is
 asynchronous and the block's bound runs from its pin, the chip must not time
 ``core_rst_n`` against either clock through the models, and should set their
 arcs on ``core_rst_n`` false.
@@ -439,35 +438,32 @@ arcs on ``core_rst_n`` false.
 In ``shift`` the bound of 10 ns without clock latency on ``core_rst_n`` and
 ``hrst_n`` names no ``-to``, but the models' setup arcs on the two resets
 count the clock's insertion delay, which the bound leaves out. They are
-therefore looser than the block by 245.7 ps and 94.0 ps at SS (run
-handoff-02). The chip's test constraints must hold the resets to the block's
+therefore looser than the block by 189.9 ps and 115.6 ps at SS (run
+signoff-06). The chip's test constraints must hold the resets to the block's
 own bound in ``rxc_shift.sdc`` instead.
 
 Not Checked
 ===========
 
-Run signoff-04 passed every design check of sign-off. It failed only on two
-items of the project's own records that its new figures made out of date,
-which are the pending row of the IR drop and the recorded power (73.849 mW,
-recorded as 114.89 mW). No run has yet given SIGNOFF PASS, so the block is not
-signed off. The items below were not checked, or were checked only in part.
+Run signoff-06 gave SIGNOFF PASS, and every check of the project in
+``make signoff`` passed. The items below were not checked, or were checked
+only in part.
 
 =============================== ===============================================
 Item                            State
 =============================== ===============================================
 Views at a chip level           No chip-level design read the views, and
-                                sign-off did not run on them (run handoff-02)
+                                sign-off did not run on them
 Abstract against the GDS        The abstract's pins were not compared with the
-                                GDS (run handoff-02)
-SPEF                            Checked only against the manifest (run
-                                handoff-02)
-Constraint views                Read back only for their exceptions (run
-                                handoff-02)
+                                GDS
+SPEF                            Checked only against the manifest
+Constraint views                Read back only for their exceptions
 Timing models                   Compared at one slew (20 ps) and one load
                                 (5 fF), on 28 pairs of port and clock. The four
                                 setup arcs of the resets in the ``shift``
                                 models count the clock insertion delay and
-                                stay open (Timing Model Exceptions)
+                                are reported apart, not judged (Timing Model
+                                Exceptions)
 SRAM layout                     The macros are empty cells in the GDS, so no
                                 layout check of the block covered them
 Power and IR drop               Measured in ``func`` with one workload only.
@@ -477,4 +473,11 @@ At-speed capture                Sign-off timed capture only at the 10 ns
                                 period of shift
 Scan chain order                Not among the views. It stands only in
                                 ``scan_chains.txt`` of the build
+Equivalence of the RTL          Sign-off's proof of the netlist against the RTL
+                                rests for 5 of 33,432 compare points (the
+                                aligner's ``limit`` register) on 20,000 random
+                                cycles
+RETIRED count width             The 6-bit counts behind ``RETIRED`` rest on a
+                                bound of 39 headers in flight, which is argued
+                                in the design and not asserted
 =============================== ===============================================
