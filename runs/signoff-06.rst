@@ -43,8 +43,16 @@ Mutants caught           30 of 30, 20 of 20 26 of 30, 14 of 20
 2. Release Run
 ==============
 
-The release run was made on the build of section 1. Its verdict is given in
-section 4 of this record.
+``signoff run signoff/rxc.toml --release`` then ran on the build of section 1,
+with its own output folder. It ran every check again under the release bars,
+with nothing open, and compared the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rxc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release.
 
 3. Views
 ========
