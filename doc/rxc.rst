@@ -582,6 +582,10 @@ The pins are placed as follows:
 - west edge, on M4: clocks and resets, AHB-Lite and scan (128 pins)
 - east edge: no pins
 
+The north and south pins run from west to east in a fixed order, each bus from
+bit 0 up, so that every instance presents the same order to the parser and
+the traffic manager. The west pins are left to the pin placer.
+
 Signals route on M2 to M7. M1 to M4 are blocked over the macros, so the
 broadcast stays in the north band and never crosses the row on M6 alone.
 
