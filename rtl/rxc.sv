@@ -54,10 +54,10 @@ module rxc #(
   );
 
   // Own copy for the s_axis_tready and m_axis_tvalid gates, placed by the
-  // ports, to keep them off the core reset tree. The two copies may take an
-  // edge of core_rst_n a cycle apart, which the ports cannot show. At a
-  // release their registers are still held by the core reset, and what they
-  // take in around an assertion is cleared by it.
+  // ports and kept off the core reset tree. The two copies may take an edge
+  // of core_rst_n a cycle apart, which the ports cannot show, since the core
+  // reset holds their registers at a release and clears what they took in
+  // around an assertion.
   rxc_reset_sync u_port_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
@@ -72,15 +72,14 @@ module rxc #(
     .rst_n_out (hclk_rst_sync_n)
   );
 
-  // hrst_n is released synchronously to hclk and is timed as an AHB-Lite
-  // input, so the hclk domain leaves reset as soon as it rises. Assertion
-  // still takes the two stages.
+  // hrst_n is released synchronously to hclk and timed as an AHB-Lite input,
+  // so its release bypasses the two stages. Assertion still takes them.
   assign hclk_rst_n = hclk_rst_sync_n | hrst_n;
 
   // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
-  // Chains are stitched in the layout, which replaces this tie and uses scan_in.
+  // Tied off until scan stitching
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] scan_in_unused;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -91,6 +90,7 @@ module rxc #(
   // ---------------------------------------------------------------------------
   // Header path
   // ---------------------------------------------------------------------------
+  // Ingress
   logic               any_enable;
   logic [ENGINES-1:0] engine_enable;
 
@@ -134,6 +134,7 @@ module rxc #(
     .event_offset_error (event_offset_error)
   );
 
+  // Window aligner
   logic         chunk_valid;
   logic         chunk_ready;
   logic [1:0]   chunk_index;
@@ -215,6 +216,7 @@ module rxc #(
   // ---------------------------------------------------------------------------
   // Engines
   // ---------------------------------------------------------------------------
+  // Engine results
   logic [ENGINES-1:0]       result_grant;
   logic [ENGINES-1:0][4:0]  result_slot;
   logic [ENGINES-1:0][5:0]  result_count;
@@ -223,6 +225,7 @@ module rxc #(
   logic [ENGINES-1:0]       result_cut;
   logic [ENGINES-1:0]       result_nomatch;
 
+  // Table port
   logic                     table_valid;
   logic [ENGINES-1:0]       table_engine;
   logic                     table_write;
@@ -264,6 +267,7 @@ module rxc #(
   // ---------------------------------------------------------------------------
   // Reorder buffer and action lookup
   // ---------------------------------------------------------------------------
+  // Reorder buffer
   logic        head_valid;
   logic [11:0] head_tag;
   logic [3:0]  head_group;
@@ -302,6 +306,7 @@ module rxc #(
     .head_nomatch       (head_nomatch)
   );
 
+  // Action lookup
   logic        action_request;
   logic        action_grant;
   logic        action_write;
@@ -342,6 +347,7 @@ module rxc #(
   // ---------------------------------------------------------------------------
   // Register port
   // ---------------------------------------------------------------------------
+  // AHB-Lite slave
   logic [ENGINES:0]   control;
   logic               request;
   logic [15:2]        request_address;
@@ -382,6 +388,7 @@ module rxc #(
     .core_retired       (nomatch_retired)
   );
 
+  // Clock-domain bridge
   rxc_bridge #(
     .ENGINES (ENGINES)
   ) u_bridge (

@@ -13,7 +13,8 @@ module rxc_ahb #(
 
   input  logic               ahb_hsel,
   input  logic [15:0]        ahb_haddr,
-  // Only htrans[1] separates NONSEQ and SEQ from IDLE and BUSY
+
+  // Only htrans[1] is decoded
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]         ahb_htrans,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -43,12 +44,6 @@ module rxc_ahb #(
   // ---------------------------------------------------------------------------
   // Crossings from the core domain
   // ---------------------------------------------------------------------------
-  // core_alive is core_rst_n seen in hclk. It clears a waiting request, and
-  // together with the hclk reset it clears CONTROL bit 16.
-  // core_ready rises two edges after core_alive and the hclk reset are both
-  // released, and falls in the same cycle as either. The fall takes the
-  // synchronizer output rst_sync_n, a flop, so that no request is raised at
-  // the edge that resets this domain.
   logic               core_alive;
   logic [1:0]         ready_stage;
   logic               core_ready;
@@ -56,6 +51,7 @@ module rxc_ahb #(
   logic [ENGINES-1:0] drained;
   logic               retired_set;
 
+  // Core reset seen in hclk
   rxc_reset_sync u_core_alive_sync (
     .clk       (hclk),
     .rst_n_in  (core_rst_n),
@@ -63,6 +59,9 @@ module rxc_ahb #(
     .rst_n_out (core_alive)
   );
 
+  // core_ready rises two edges after both resets are released and falls in
+  // the same cycle as either. The fall takes the flop output rst_sync_n so
+  // that no request is raised at the edge that resets this domain.
   always_ff @(posedge hclk) begin
     if (!rst_n || !core_alive) begin
       ready_stage <= 2'b00;
@@ -73,6 +72,7 @@ module rxc_ahb #(
 
   assign core_ready = ready_stage[1] & core_alive & rst_sync_n;
 
+  // Level synchronizers
   rxc_sync #(
     .WIDTH (1)
   ) u_ack_sync (
@@ -117,6 +117,7 @@ module rxc_ahb #(
   logic               retired;
   logic [31:0]        register_value;
 
+  // Transfer and region decode
   assign transfer     = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign bad_size     = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
   assign is_register  = ahb_haddr[15:4] == 12'h000;
@@ -127,18 +128,20 @@ module rxc_ahb #(
   assign mirror_entry = ahb_haddr[11:7] == 5'b10000;
   assign needs_core   = is_counter | is_action | is_engine;
 
-  // Kept CONTROL bits: the engine enables, with bit 16 on top
+  // Engine enables and bit 16
   assign control_write = {ahb_hwdata[16], ahb_hwdata[ENGINES-1:0]};
 
   // A CONTROL write still in its data phase counts for the next address phase
   assign control_now  = control_pending ? control_write : control;
   assign control_wide = 16'(control_now[ENGINES-1:0]);
 
+  // Refused transfers
   assign refuse = bad_size
                 | (needs_core & ~core_ready)
                 | (is_engine & control_wide[engine_index])
                 | (is_engine & ahb_hwrite & mirror_entry);
 
+  // Register read data
   always_comb begin
     case (ahb_haddr[3:2])
       2'd0:    register_value = ID_VALUE;
@@ -151,19 +154,20 @@ module rxc_ahb #(
   // ---------------------------------------------------------------------------
   // Retired flag
   // ---------------------------------------------------------------------------
-  // A change of bit 16 holds RETIRED low for the round trip through both
-  // synchronizers, five hclk cycles under the crossings' maximum delays, with
-  // one to spare. Without it, a second change before the core domain has
-  // taken the first would compare the new bit with a value from the old set.
+  // A change of bit 16 holds RETIRED low for six hclk cycles, one more than
+  // the round trip through both synchronizers under the crossings' maximum
+  // delays. Otherwise a second change made before the core domain took the
+  // first would be compared with a value from the old set.
   localparam logic [2:0] SETTLE_CYCLES = 3'd6;
 
   logic       nomatch_flip;
   logic [2:0] settle_count;
 
+  // Bit 16 change and flag
   assign nomatch_flip = control_pending & (control_write[ENGINES] != control[ENGINES]);
   assign retired      = (retired_set == control[ENGINES]) & ~nomatch_flip & (settle_count == 3'd0) & core_ready;
 
-  // Kept with bit 16, through an hclk reset alone
+  // Survives an hclk reset alone
   always_ff @(posedge hclk) begin
     if (!rst_n && !core_alive) begin
       settle_count <= 3'd0;
@@ -202,16 +206,20 @@ module rxc_ahb #(
       hrdata_q             <= 32'd0;
       control[ENGINES-1:0] <= '0;
       control_pending      <= 1'b0;
+
       // Bit 16 clears only while the core domain is in reset too, as at
       // power-up, so that offset-error headers keep the running set.
       if (!core_alive) begin
         control[ENGINES] <= 1'b0;
       end
     end else begin
+      // CONTROL data phase
       control_pending <= 1'b0;
       if (control_pending) begin
         control <= control_write;
       end
+
+      // Transfer states
       case (state)
         READY: begin
           hreadyout_q <= 1'b1;
@@ -259,6 +267,7 @@ module rxc_ahb #(
     end
   end
 
+  // Address phase capture
   always_ff @(posedge hclk) begin
     if (state == READY && transfer) begin
       pending_address <= ahb_haddr[15:2];
@@ -269,9 +278,9 @@ module rxc_ahb #(
   // ---------------------------------------------------------------------------
   // Request to the core domain
   // ---------------------------------------------------------------------------
-  // The request is cleared by the core reset, not by the hclk reset, so an
-  // access already in flight completes in the core domain after an hclk
-  // reset. A new one waits until that handshake has closed on both sides.
+  // The core reset clears the request, not the hclk reset, so an access in
+  // flight completes in the core domain after an hclk reset. A new one waits
+  // until that handshake has closed on both sides.
   always_ff @(posedge hclk) begin
     if (!core_alive) begin
       request <= 1'b0;
@@ -282,6 +291,7 @@ module rxc_ahb #(
     end
   end
 
+  // Request payload
   always_ff @(posedge hclk) begin
     if (raise) begin
       request_address    <= pending_address;
@@ -293,9 +303,9 @@ module rxc_ahb #(
   // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
-  // Straight from registers, which take their reset values at the edge after
-  // the domain enters reset. Gating them with the reset would add a path from
-  // hrst_n to the outputs through both port budgets.
+  // Registered outputs take their reset values one edge after reset asserts.
+  // Gating them with the reset would add a path from hrst_n to the outputs
+  // through both port budgets.
   assign ahb_hreadyout = hreadyout_q;
   assign ahb_hresp     = hresp_q;
   assign ahb_hrdata    = hrdata_q;

@@ -55,6 +55,7 @@ module rxc_aligner (
   logic         offset_error_in;
   logic [5:0]   keep_count;
 
+  // Chunk and token issue
   assign chunk_pending    = (next_chunk != 2'd3) & ~token_pending;
   assign chunk_available  = chunk_pending & ((position <= 8'd48) | ended);
   assign emit_chunk       = chunk_available & out_free;
@@ -78,9 +79,11 @@ module rxc_aligner (
     end
   end
 
+  // Beat shift and offset check
   assign shift           = beat_valid & beat_ready & ~beat_dropped;
   assign offset_error_in = beat_user[22:16] > 7'd80;
 
+  // Valid bytes of last beat
   always_comb begin
     keep_count = 6'd0;
     for (int i = 0; i < 32; i++) begin
@@ -88,6 +91,7 @@ module rxc_aligner (
     end
   end
 
+  // Window position and limit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ended         <= 1'b1;
@@ -117,6 +121,7 @@ module rxc_aligner (
     end
   end
 
+  // Beat buffer and sideband
   always_ff @(posedge clk) begin
     if (shift) begin
       prev_beat <= cur_beat;
@@ -165,6 +170,7 @@ module rxc_aligner (
   assign pop      = out_valid & chunk_ready;
   assign out_free = ~skid_valid;
 
+  // Output and skid flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
@@ -184,6 +190,7 @@ module rxc_aligner (
     end
   end
 
+  // Output and skid words
   always_ff @(posedge clk) begin
     if (skid_valid) begin
       if (pop) begin

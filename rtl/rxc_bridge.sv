@@ -69,7 +69,7 @@ module rxc_bridge #(
     .data_out (engine_enable)
   );
 
-  // No-match set of offset-error results, CONTROL bit 16
+  // Offset-error no-match set
   rxc_sync #(
     .WIDTH (1)
   ) u_nomatch_sync (
@@ -107,12 +107,11 @@ module rxc_bridge #(
   // Retired no-match set
   // ---------------------------------------------------------------------------
   // outstanding counts headers from the first beat to the result transfer, at
-  // most 39: 32 reorder slots, two results in the output path and five headers
-  // ahead of dispatch. earlier counts those whose first beat came no later
-  // than the edge at which the current CONTROL bit 16 arrived, and results
-  // leave in order, so each transfer takes one of them first. nomatch_retired
-  // is the synchronized bit 16 once they have all left, and its complement
-  // until then.
+  // most 39 (32 reorder slots, two results in the output path and five headers
+  // ahead of dispatch). earlier counts those whose first beat came no later
+  // than the edge at which the current bit 16 arrived. Results leave in order,
+  // so nomatch_retired is the synchronized bit 16 once earlier reaches zero and
+  // its complement until then.
   logic       nomatch_last;
   logic       nomatch_change;
   logic [5:0] outstanding;
@@ -123,6 +122,7 @@ module rxc_bridge #(
   assign nomatch_change   = offset_nomatch ^ nomatch_last;
   assign outstanding_next = outstanding + {5'd0, event_first} - {5'd0, event_result};
 
+  // Earlier count update
   always_comb begin
     if (nomatch_change) begin
       earlier_next = outstanding_next;
@@ -133,6 +133,7 @@ module rxc_bridge #(
     end
   end
 
+  // Count registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 6'd0;
@@ -143,6 +144,7 @@ module rxc_bridge #(
     end
   end
 
+  // Retired flag
   always_ff @(posedge clk) begin
     nomatch_last    <= offset_nomatch;
     nomatch_retired <= offset_nomatch ^ (earlier_next != 6'd0);
@@ -176,18 +178,21 @@ module rxc_bridge #(
   logic [31:0]        counter_value;
   logic [31:0]        engine_word;
 
+  // Region decode
   assign is_counter   = (address[15:4] == 12'h001) | (address[15:2] == 14'h0008);
   assign is_action    = address[15:12] == 4'h1;
   assign engine_index = address[15:12] - 4'd4;
   assign is_engine    = (address[15:12] >= 4'd4) & ({1'b0, engine_index} < 5'(ENGINES));
   assign low_word     = ~address[2];
 
+  // Engine select
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
       engine_onehot[k] = is_engine & (engine_index == 4'(k));
     end
   end
 
+  // Counter read mux
   always_comb begin
     case (address[5:2])
       4'h4:    counter_value = count_headers;
@@ -199,6 +204,7 @@ module rxc_bridge #(
     endcase
   end
 
+  // Engine read mux
   always_comb begin
     engine_word = 32'd0;
     for (int k = 0; k < ENGINES; k++) begin
@@ -206,7 +212,7 @@ module rxc_bridge #(
     end
   end
 
-  // The action table shares the engine table bus registers
+  // Shared table bus
   assign action_write      = table_write;
   assign action_address    = table_address;
   assign action_write_data = table_write_data[33:0];
@@ -331,6 +337,7 @@ module rxc_bridge #(
     end
   end
 
+  // Read data
   always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
       if (is_counter && !write) begin
@@ -345,6 +352,7 @@ module rxc_bridge #(
     end
   end
 
+  // Table bus registers
   always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
       table_engine      <= engine_onehot;

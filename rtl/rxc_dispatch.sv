@@ -48,6 +48,7 @@ module rxc_dispatch #(
   logic               slot_free;
   logic               retired;
 
+  // Free and idle engines
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
       available[k] = engine_enable[k] & (credit[k] != 2'd0) & ~table_busy[k];
@@ -60,10 +61,9 @@ module rxc_dispatch #(
   // ---------------------------------------------------------------------------
   // Round-robin pick
   // ---------------------------------------------------------------------------
-  // Idle engines come first, then engines holding one window. Each set is
+  // Idle engines come first, then engines holding one window, each set
   // searched from above the last pick and then from engine 0. The four
-  // searches run side by side and the first one that finds an engine wins,
-  // to keep the pick shallow.
+  // searches run side by side to keep the pick shallow.
   logic [ENGINES-1:0] last_pick;
   logic [ENGINES-1:0] above_last;
   logic [ENGINES-1:0] search       [4];
@@ -72,16 +72,21 @@ module rxc_dispatch #(
   logic [ENGINES-1:0] pick;
 
   always_comb begin
+    // Engines above the last pick
     for (int k = 0; k < ENGINES; k++) begin
       above_last[k] = 1'b0;
       for (int j = 0; j < k; j++) begin
         above_last[k] = above_last[k] | last_pick[j];
       end
     end
+
+    // Four candidate sets
     search[0] = idle & above_last;
     search[1] = idle;
     search[2] = available & above_last;
     search[3] = available;
+
+    // First engine in each set
     for (int i = 0; i < 4; i++) begin
       search_pick[i]  = '0;
       search_found[i] = 1'b0;
@@ -92,6 +97,8 @@ module rxc_dispatch #(
         end
       end
     end
+
+    // Earliest set wins
     if (search_found[0]) begin
       pick = search_pick[0];
     end else if (search_found[1]) begin
@@ -113,6 +120,7 @@ module rxc_dispatch #(
 
   assign first_chunk = chunk_offset_error | (chunk_index == 2'd0);
 
+  // Ready by chunk kind
   always_comb begin
     if (chunk_offset_error) begin
       chunk_ready = slot_free;
@@ -126,6 +134,7 @@ module rxc_dispatch #(
   assign fire     = chunk_valid & chunk_ready;
   assign allocate = fire & first_chunk;
 
+  // Target engine
   always_comb begin
     if (!fire || chunk_offset_error) begin
       target = '0;
@@ -136,6 +145,7 @@ module rxc_dispatch #(
     end
   end
 
+  // Credits, slots and tail
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_pick   <= '0;
@@ -153,6 +163,7 @@ module rxc_dispatch #(
       if (allocate) begin
         tail <= tail + 5'd1;
       end
+
       // A slot returns a cycle after its retire, which keeps the reorder
       // buffer's head lookup out of this count.
       retired    <= retire;

@@ -44,6 +44,7 @@ module rxc_engine (
   logic       accept_pending;
   logic       final_pending;
 
+  // Engine busy terms
   assign gate_enable = bc_select
                      | (window_valid[0] != 3'd0)
                      | (window_valid[1] != 3'd0)
@@ -83,6 +84,7 @@ module rxc_engine (
     end
   end
 
+  // Buffer valid flags
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       window_valid[0] <= 3'd0;
@@ -104,6 +106,7 @@ module rxc_engine (
     end
   end
 
+  // Chunk data and sideband
   always_ff @(posedge gated_clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int c = 0; c < 3; c++) begin
@@ -168,6 +171,7 @@ module rxc_engine (
     endcase
   end
 
+  // Byte select
   always_comb begin
     fill_byte = 8'd0;
     for (int i = 0; i < 16; i++) begin
@@ -181,6 +185,7 @@ module rxc_engine (
   assign push           = fill_valid & ~next_valid;
   assign next_available = next_valid | fill_valid;
 
+  // Fill position
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       fill_buffer <= 1'b0;
@@ -191,6 +196,7 @@ module rxc_engine (
     end
   end
 
+  // Prefetch valid flags
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -205,6 +211,7 @@ module rxc_engine (
     end
   end
 
+  // Prefetch bytes
   always_ff @(posedge gated_clk) begin
     if (pop) begin
       head_byte <= next_valid ? next_byte : fill_byte;
@@ -241,11 +248,13 @@ module rxc_engine (
   logic        root_read;
   logic        scan_nomatch;
 
+  // Entry decode
   assign entry        = current_state[8] ? bank_read[1][45:0] : bank_read[0][45:0];
   assign label0_match = (entry[35:34] != 2'd0) & (head_byte == entry[7:0]);
   assign label1_match = entry[35] & (head_byte == entry[24:17]);
   assign terminal     = entry[45];
 
+  // Next-state select
   always_comb begin
     if (label0_match) begin
       next_state = entry[16:8];
@@ -256,6 +265,7 @@ module rxc_engine (
     end
   end
 
+  // Step control
   assign consumed       = label0_match | label1_match | terminal | hops[1];
   assign step           = active & (head_last | next_available);
   assign stall          = active & ~step;
@@ -268,6 +278,7 @@ module rxc_engine (
   assign handover_group = window_group[~scan_buffer];
   assign release_window = final_pending;
 
+  // State register
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
@@ -317,6 +328,7 @@ module rxc_engine (
   assign root_address = {4'd0, handover_group};
   assign table_root   = table_address[8:4] == 5'd0;
 
+  // Early address
   always_comb begin
     if (table_select) begin
       early_address = table_address[7:0];
@@ -327,6 +339,7 @@ module rxc_engine (
     end
   end
 
+  // Address and enable per bank
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (early_select) begin
@@ -380,6 +393,7 @@ module rxc_engine (
   logic [5:0] count_now;
   logic [8:0] first_now;
 
+  // Match count and first ID
   assign accept_bit = accept_bank ? bank_read[1][46] : bank_read[0][46];
   assign accept_id  = accept_bank ? bank_read[1][55:47] : bank_read[0][55:47];
   assign accept_hit = accept_pending & accept_bit;
@@ -408,6 +422,7 @@ module rxc_engine (
     end
   end
 
+  // Bank of the accept read
   always_ff @(posedge gated_clk) begin
     if (pop) begin
       accept_bank <= next_state[8];
@@ -431,6 +446,7 @@ module rxc_engine (
     end
   end
 
+  // Result fields
   always_ff @(posedge gated_clk) begin
     if (final_pending) begin
       result_slot    <= window_slot[~scan_buffer];
@@ -449,6 +465,7 @@ module rxc_engine (
   logic        table_upper;
   logic [63:0] table_word;
 
+  // Read select
   always_ff @(posedge gated_clk) begin
     if (table_select && !table_write) begin
       table_bank  <= table_address[8];

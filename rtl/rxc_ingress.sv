@@ -46,6 +46,7 @@ module rxc_ingress (
   logic       offset_error_now;
   logic       ready_q;
 
+  // Port handshake and beat kind
   assign s_axis_tready    = ready_q & port_rst_n;
   assign accept           = s_axis_tvalid & ready_q;
   assign header_beat      = in_header | s_axis_tuser[23];
@@ -53,6 +54,7 @@ module rxc_ingress (
   assign dropped_now      = beat_count[2] | ~header_beat;
   assign offset_error_now = first_now ? (s_axis_tuser[22:16] > 7'd80) : header_offset_error;
 
+  // Beat count and offset error
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_header           <= 1'b0;
@@ -104,6 +106,7 @@ module rxc_ingress (
   assign in_word = {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser[22:0], first_now, dropped_now};
   assign pop     = main_valid & beat_ready;
 
+  // Skid control
   always_comb begin
     main_load_input = 1'b0;
     main_load_skid  = 1'b0;
@@ -128,6 +131,7 @@ module rxc_ingress (
     end
   end
 
+  // Valid flags and ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
@@ -140,6 +144,7 @@ module rxc_ingress (
     end
   end
 
+  // Beat words
   always_ff @(posedge clk) begin
     if (main_load_input) begin
       main_word <= in_word;

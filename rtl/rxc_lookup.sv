@@ -46,15 +46,18 @@ module rxc_lookup (
   logic        action_write  [2];
   logic [33:0] action_read   [2];
 
+  // Head issue
   assign issue        = head_valid & ~buffer_full & ~(buffer_valid & in_flight);
   assign head_retire  = issue;
+
   // No-match actions: 496 + group in set 0, 480 + group in set 1
   assign read_address = (head_count != 6'd0) ? head_first : {4'b1111, ~head_nomatch, head_group};
 
-  // Table accesses take the cycles that the result path leaves free
+  // Results before table accesses
   assign table_grant    = table_request & ~issue;
   assign action_address = issue ? read_address[7:0] : table_address[7:0];
 
+  // Bank enables
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       action_enable[b] = (issue & (read_address[8] == b[0]))
@@ -90,6 +93,7 @@ module rxc_lookup (
   logic [29:0] read_meta;
   logic        table_bank;
 
+  // Return valid flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight        <= 1'b0;
@@ -100,6 +104,7 @@ module rxc_lookup (
     end
   end
 
+  // Return sideband
   always_ff @(posedge clk) begin
     if (issue) begin
       read_bank <= read_address[8];
@@ -115,10 +120,9 @@ module rxc_lookup (
   // ---------------------------------------------------------------------------
   // Output buffer
   // ---------------------------------------------------------------------------
-  // Two entries with their own write and read pointers. A result is written
-  // only into a free entry, so m_axis_tready moves the read pointer and the
-  // fill flags alone and never reaches the entry words. The read pointer is
-  // one-hot, so that each bit selects its entry onto m_axis_tdata directly.
+  // A result is written only into a free entry, so m_axis_tready moves the
+  // read pointer and the fill flags alone and never reaches the entry words.
+  // The read pointer is one-hot and selects its entry onto m_axis_tdata.
   logic [63:0] push_word;
   logic [63:0] entry0_word;
   logic [63:0] entry1_word;
@@ -129,6 +133,7 @@ module rxc_lookup (
   assign push_word = {read_meta, read_bank ? action_read[1] : action_read[0]};
   assign pop       = buffer_valid & m_axis_tready;
 
+  // Pointers and fill flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
@@ -152,6 +157,7 @@ module rxc_lookup (
     end
   end
 
+  // Entry words
   always_ff @(posedge clk) begin
     if (in_flight && !write_entry) begin
       entry0_word <= push_word;
@@ -161,6 +167,7 @@ module rxc_lookup (
     end
   end
 
+  // Port outputs
   assign m_axis_tvalid = buffer_valid & port_rst_n;
   assign m_axis_tdata  = (entry0_word & {64{read_select[0]}})
                        | (entry1_word & {64{read_select[1]}});

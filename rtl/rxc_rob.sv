@@ -54,6 +54,7 @@ module rxc_rob #(
   logic       pick_cut;
   logic       pick_nomatch;
 
+  // First valid engine
   always_comb begin
     taken        = 1'b0;
     result_grant = '0;
@@ -77,6 +78,7 @@ module rxc_rob #(
     end
   end
 
+  // Bus valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
@@ -85,6 +87,7 @@ module rxc_rob #(
     end
   end
 
+  // Bus fields
   always_ff @(posedge clk) begin
     if (taken) begin
       bus_slot    <= pick_slot;
@@ -99,8 +102,7 @@ module rxc_rob #(
   // ---------------------------------------------------------------------------
   // Slots
   // ---------------------------------------------------------------------------
-  // The head is one-hot, so that the head lookup is a single AND-OR level
-  // and the pointer advances by a rotate.
+  // One-hot head pointer
   logic [31:0] slot_done;
   logic [11:0] slot_tag     [32];
   logic [3:0]  slot_group   [32];
@@ -110,6 +112,7 @@ module rxc_rob #(
   logic        slot_nomatch [32];
   logic [31:0] head_onehot;
 
+  // Done flags and head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_done   <= '0;
@@ -130,6 +133,7 @@ module rxc_rob #(
     end
   end
 
+  // Slot contents
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       slot_tag[alloc_slot]     <= alloc_tag;
