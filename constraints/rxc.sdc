@@ -24,18 +24,20 @@ set rxc_shift [expr {$rxc_mode eq "shift"}]
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
+# Periods by mode
 set core_period [expr {$rxc_shift ? 10000 : 1250}]
 set hclk_period [expr {$rxc_shift ? 10000 : 2500}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk     -period $hclk_period [get_ports hclk]
 
+# Setup and hold uncertainty
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold  10 [get_clocks hclk]
 
-# Propagated once the tree is built
+# Propagated after clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -44,9 +46,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test mode
 # ------------------------------------------------------------------------------
 if {$rxc_mode eq "func"} {
-  # Functional mode, where the chip ties scan_mode low
+  # Chip ties scan_mode low
   set_case_analysis 0 [get_ports scan_mode]
-  # Functional mode, where the chip ties scan_en low
+
+  # Chip ties scan_en low
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$rxc_shift} {
   # Scan test holds scan_mode high, while scan_en switches between shift and capture
@@ -56,6 +59,7 @@ if {$rxc_mode eq "func"} {
 # ------------------------------------------------------------------------------
 # Variation
 # ------------------------------------------------------------------------------
+# OCV on cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -112,19 +116,23 @@ set_input_delay  {*}$hclk_outside -min 0           $ahb_inputs
 set_output_delay {*}$hclk_outside -max $ahb_budget $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0           $ahb_outputs
 
-# Scan ports. Chain 15 holds the hclk flops and chains 0 to 14 the core_clk
-# flops. Outside shift they take half the functional period, which keeps the
-# shift paths timed and repaired in the flow.
+# Chain 15 holds the hclk flops and chains 0 to 14 the core_clk flops. Outside
+# shift the scan ports take half the functional period, which keeps the shift
+# paths timed and repaired in the flow.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
+
+# Core clock chains
 set_input_delay  {*}$core_outside -max $core_half [get_ports $core_scan_in]
 set_input_delay  {*}$core_outside -min 0          [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $core_half [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0          [get_ports $core_scan_out]
+
+# hclk chain
 set_input_delay  {*}$hclk_outside -max $hclk_half [get_ports {scan_in[15]}]
 set_input_delay  {*}$hclk_outside -min 0          [get_ports {scan_in[15]}]
 set_output_delay {*}$hclk_outside -max $hclk_half [get_ports {scan_out[15]}]
