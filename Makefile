@@ -2,6 +2,7 @@
 # Makefile : Wroxham-RXC build, layout and checks
 # ==============================================================================
 
+# Shell and default goal
 .DEFAULT_GOAL := help
 SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -c
@@ -14,6 +15,7 @@ RTL_FILELIST   ?= rtl/rxc.f
 SDC            ?= constraints/rxc.sdc
 SIGNOFF_CONFIG ?= signoff/rxc.toml
 
+# Build folders
 PLATFORM_DIR   := build/platform/asap7_m7
 SYNTH_DIR      := build/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/rxc.v
@@ -33,6 +35,7 @@ content_stamp = $(strip $(shell \
 	if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi; \
 	echo $(1)))
 
+# Platform inputs
 KIT_DIR         := $(FLOW_HOME)/platforms/asap7
 PLATFORM_INPUTS := flow/setup_stack.tcl \
 	$(addprefix $(KIT_DIR)/,lef/asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules \
@@ -40,6 +43,7 @@ PLATFORM_INPUTS := flow/setup_stack.tcl \
 	KLayout/asap7.lyt KLayout/asap7.lyp) $(wildcard $(KIT_DIR)/openRoad/pdn/*)
 PLATFORM_STAMP  := $(call content_stamp,build/platform/inputs.sha256,$(PLATFORM_INPUTS),$(KIT_DIR))
 
+# Synthesis inputs
 RTL_INPUTS      := $(RTL_FILELIST) $(shell find rtl -type f 2>/dev/null)
 SYNTH_STAMP     := $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,\
 	$(RTL_INPUTS) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP),ENGINES=$(ENGINES) $(TOOL_VERSIONS))
@@ -66,11 +70,12 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) | $(PLATFORM_DIR)/trim_record.txt
 	@$(call synth_run,$(SYNTH_DIR),$(ENGINES))
 	grep -h -A4 "^cells" $(SYNTH_DIR)/results.rpt
 
-# Trial builds for the engine count
+# Engine count trials
 SIZING_ENGINES := 6 7 8 9 10
 SIZING_STAMP   := $(call content_stamp,$(SYNTH_DIR)/sizing.sha256,\
 	$(RTL_INPUTS) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP),$(TOOL_VERSIONS))
 
+# Trial summary
 .PHONY: sizing
 sizing: $(foreach count,$(SIZING_ENGINES),$(SYNTH_DIR)/engines-$(count)/rxc.v)
 	@for count in $(SIZING_ENGINES); do \
@@ -81,6 +86,7 @@ sizing: $(foreach count,$(SIZING_ENGINES),$(SYNTH_DIR)/engines-$(count)/rxc.v)
 		done; echo; \
 	done
 
+# Trial netlists
 $(SYNTH_DIR)/engines-%/rxc.v: $(SIZING_STAMP) | $(PLATFORM_DIR)/trim_record.txt
 	rm -f $@
 	mkdir -p $(@D)
@@ -99,6 +105,7 @@ include flow/handoff.mk
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
+# Equivalence inputs
 EQUIV_DIR   := $(SYNTH_DIR)/equiv
 EQUIV_STAMP := $(call content_stamp,$(EQUIV_DIR)/inputs.sha256,\
 	$(RTL_INPUTS) $(EQUIV_SCRIPT) tools/tools.mk,ENGINES=$(ENGINES) $(TOOL_VERSIONS) $(EQUIV_LIBS))
@@ -126,6 +133,7 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_STAMP) $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
+# CI settings and steps
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
@@ -133,11 +141,12 @@ CI_STEPS        := bench synth check-resets check-resets-fails reset-x reset-x-f
                    place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
                    scan-shift-exit-fails equiv early
 
+# Sign-off groups in CI
 .PHONY: ci ci-bench
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_ONLY) $(if $(CI_SIGNOFF_OUT),--out $(CI_SIGNOFF_OUT))
 
-# Steps in turn, up to the first failure
+# Steps until the first failure
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -199,6 +208,7 @@ KIT_CELL_MODELS := $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RV
 CELL_MODELS     := $(CHECK_DIR)/cells/cells_lvt.v $(CHECK_DIR)/cells/cells_slvt.v
 MACRO_MODELS    := models/fakeram_256x64.sv models/fakeram7_256x34.sv
 
+# Renamed model copies
 $(CHECK_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS)
 	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models under $(KIT_DIR)/verilog/stdcell"; exit 1; }
 	mkdir -p $(@D)
@@ -211,6 +221,7 @@ $(CHECK_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS)
 # flip-flop with an asynchronous set or reset. The bad case holds one.
 RESET_FLOPS_BAD := tests/cases/async_reset_flop.v
 
+# Netlist and bad case
 .PHONY: check-resets check-resets-fails
 check-resets:
 	@test -f $(SYNTH_NETLIST) || { echo "check-resets: no netlist $(SYNTH_NETLIST) (make synth)"; exit 1; }
@@ -225,6 +236,7 @@ check-resets-fails:
 # ------------------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------------------
+# Folders and bench
 RESET_X_DIR     := $(CHECK_DIR)/reset_x
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 RESET_X_TB      := tests/reset_x/reset_x_tb.sv
@@ -246,6 +258,7 @@ reset_x_run = set -e; \
 	fi; \
 	echo "reset-x $(1): pass"
 
+# Netlist and RTL runs
 .PHONY: reset-x reset-x-netlist reset-x-rtl reset-x-fails
 reset-x: reset-x-netlist reset-x-rtl
 
@@ -304,6 +317,7 @@ scan_shift_run = set -e; \
 	fi; \
 	echo "scan-shift $(1): pass"
 
+# Placed netlist run
 .PHONY: scan-shift scan-shift-fails
 scan-shift: $(CELL_MODELS)
 	@$(call scan_shift_run,placed,$(SCAN_NETLIST))

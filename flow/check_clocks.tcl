@@ -2,6 +2,7 @@
 # check_clocks.tcl : clock insertion and skew at one corner
 # ==============================================================================
 
+# Inputs and report
 set corner   $::env(CLOCKS_CORNER)
 set platform $::env(CLOCKS_PLATFORM)
 set report   $::env(CLOCKS_REPORT)
@@ -9,7 +10,7 @@ file mkdir [file dirname $report]
 file delete -force $report
 
 # ---- corner libraries --------------------------------------------------------
-# One corner a run, so every arrival is that corner's own.
+# Libraries of this corner only
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
     read_liberty $lib
@@ -18,12 +19,14 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
 
+# Routed design and parasitics
 read_db $::env(CLOCKS_ODB)
 if {[info exists ::env(CLOCKS_EDITS)] && $::env(CLOCKS_EDITS) ne ""} {
   source $::env(CLOCKS_EDITS)
 }
 read_spef $::env(CLOCKS_SPEF)
 
+# Functional constraints with the tree
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(CLOCKS_SDC)
@@ -70,6 +73,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Arrivals by clock and kind
 array set arrivals {}
 set unclocked {}
 set found     {}
@@ -88,6 +92,8 @@ foreach pin [all_registers -clock_pins] {
   }
   lappend arrivals([get_name $clocks],$kind) $arrival
 }
+
+# Macro pins never reached
 foreach name $expected {
   if {[string map {\\ {}} $name] ni $found} {
     lappend unclocked $name
@@ -112,6 +118,8 @@ foreach clock {core_clk hclk} {
       [llength $values] $least $mean $most [expr {$most - $least}]]
   }
 }
+
+# Report file and log
 set handle [open $report w]
 puts $handle [join $rows \n]
 close $handle

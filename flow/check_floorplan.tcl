@@ -7,12 +7,14 @@ if {[info exists ::env(FLOW_EDITS)] && $::env(FLOW_EDITS) ne ""} {
   source $::env(FLOW_EDITS)
 }
 
+# Design handles
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+# Result line and unit helpers
 set failures 0
 proc rxc_result {name ok figure} {
   upvar failures failures
@@ -26,7 +28,7 @@ proc um {value} {
 }
 
 # ---- flow settings -----------------------------------------------------------
-# Plain 'export NAME = value' lines of the flow's settings file.
+# Plain export lines only
 set settings [dict create]
 set handle [open $::env(FLOW_CONFIG)]
 foreach line [split [read $handle] \n] {
@@ -49,7 +51,7 @@ rxc_result "aspect ratio 4.5:1" [expr {abs($width / $height - 4.5) < 0.01}] \
   [format "%.3f x %.3f um, %.3f" $width $height [expr {$width / $height}]]
 
 # ---- utilization -------------------------------------------------------------
-# Standard cells, taps and macros over the core, without fill and decap.
+# Without fill and decap
 set cell_area  0.0
 set macro_area 0.0
 set macros {}
@@ -71,6 +73,7 @@ rxc_result "utilization at most $target%" [expr {$utilization <= $target}] \
     $utilization $cell_area $macro_area $core_area]
 
 # ---- macros ------------------------------------------------------------------
+# Expected macro names
 set bank_pattern   {g_engine\\?\[([0-9]+)\\?\][./]u_engine[./]u_bank([01])[./]u_macro$}
 set action_pattern {u_lookup[./]u_action([01])[./]u_macro$}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -80,6 +83,8 @@ set loose      {}
 set off_grid   {}
 set outside    {}
 set row_bases  {}
+
+# Orientation, status and position
 foreach inst $macros {
   set name [$inst getName]
   if {[regexp $bank_pattern $name -> engine half]} {
@@ -106,6 +111,8 @@ foreach inst $macros {
   }
   lappend row_bases [$box yMin]
 }
+
+# Overlaps between macros
 set overlaps {}
 for {set i 0} {$i < [llength $macros]} {incr i} {
   set first [[lindex $macros $i] getBBox]
@@ -131,6 +138,7 @@ rxc_result "macros in one row" [expr {[llength [lsort -unique $row_bases]] == 1}
   "base [join [lmap y [lsort -unique $row_bases] {format %.2f [um $y]}] {, }] um"
 
 # ---- keep-outs ---------------------------------------------------------------
+# Cells inside a halo
 set halo_x [expr {round([lindex [setting MACRO_ROWS_HALO_X] 0] * $dbu)}]
 set halo_y [expr {round([lindex [setting MACRO_ROWS_HALO_Y] 0] * $dbu)}]
 set intruders {}
@@ -150,6 +158,7 @@ foreach inst [$block getInsts] {
 rxc_result "no cell in a macro halo" [expr {[llength $intruders] == 0}] \
   [expr {[llength $intruders] ? "[llength $intruders] cells, such as [lindex $intruders 0]" : "halo [um $halo_x] um"}]
 
+# Obstructions over macros
 set open_macros {}
 foreach macro $macros {
   set box    [$macro getBBox]
@@ -171,6 +180,7 @@ rxc_result "M1 to M4 closed over macros" [expr {[llength $open_macros] == 0}] \
   [expr {[llength $open_macros] ? [join $open_macros ", "] : "[llength $macros] macros"}]
 
 # ---- pins --------------------------------------------------------------------
+# Edge and layer per pin
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set misplaced {}
 array set span {}
@@ -212,6 +222,8 @@ foreach bterm [$block getBTerms] {
 }
 rxc_result "pin edges and layers" [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] pins, such as [lindex $misplaced 0]" : "north and south M5, west M4, east none"}]
+
+# Centring of the buses
 foreach edge {north south} {
   if {![info exists span($edge)]} {
     rxc_result "$edge pins centred" 0 "no pins"
@@ -225,8 +237,7 @@ foreach edge {north south} {
 }
 
 # ---- supplies ----------------------------------------------------------------
-# Every supply pin must sit on its own net, and each net's grid must reach
-# every cell from its M7 terminals.
+# Supply pins on their nets
 set open_pins {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -306,6 +317,7 @@ foreach net_name {VDD VSS} {
 rxc_result "supply pins under the grid" [expr {[llength $unfed] == 0}] \
   [expr {[llength $unfed] ? "[llength $unfed] pin shapes, such as [lindex $unfed 0]" : "every cell on its rails, every macro bar on a via"}]
 
+# Grid connectivity
 set report_dir [expr {[info exists ::env(FLOW_REPORT_DIR)] ? $::env(FLOW_REPORT_DIR) : [file dirname $::env(FLOW_ODB)]}]
 foreach net_name {VDD VSS} {
   set error_file [file join $report_dir check_grid_$net_name.rpt]
@@ -325,6 +337,8 @@ foreach layer {M8 M9 V7 V8} {
 }
 rxc_result "no M8, M9, V7, V8 in the stack" [expr {[llength $extra] == 0}] \
   [expr {[llength $extra] ? [join $extra ", "] : "top layer [[$tech findRoutingLayer [$tech getRoutingLayerCount]] getName]"}]
+
+# Routing and pin layers
 rxc_result "signal layers M2 to M7" \
   [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
   "[setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
@@ -362,6 +376,7 @@ foreach {layer_name vertical} {M6 0 M7 1} {
 }
 
 # ---- scan chains -------------------------------------------------------------
+# Clock root of a net
 proc rxc_clock_root {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -408,6 +423,7 @@ proc rxc_same_signal {net expect} {
   return 0
 }
 
+# Chain file walk
 set chain_count [setting RXC_SCAN_CHAINS]
 set chain_of [dict create]
 array set length {}
@@ -419,6 +435,7 @@ foreach line [split [read $handle] \n] {
   if {[string match {#*} $line] || [string trim $line] eq ""} {
     continue
   }
+
   # Names keep their escapes, so the line is split, not read as a list.
   lassign [split $line " "] chain position clock name
   set inst [$block findInst $name]
@@ -450,6 +467,8 @@ foreach line [split [read $handle] \n] {
   set previous_chain $chain
 }
 close $handle
+
+# Last chain output
 if {$previous_chain >= 0} {
   set out [[$block findBTerm "scan_out\[$previous_chain\]"] getNet]
   if {![rxc_same_signal $out $expect]} {
@@ -457,6 +476,7 @@ if {$previous_chain >= 0} {
   }
 }
 
+# Unchained flops, lengths, clocks
 set unchained 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getName]]} {

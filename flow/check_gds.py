@@ -29,6 +29,7 @@ def main():
     gds_path, lyt_path = sys.argv[1:]
     numbers = removed_layers(lyt_path)
 
+    # Single top cell
     layout = kdb.Layout()
     layout.read(gds_path)
     tops = layout.top_cells()
@@ -36,6 +37,7 @@ def main():
         sys.exit(f"FAIL  {len(tops)} top cells in {gds_path}")
     top = tops[0]
 
+    # Shapes per layer
     counts = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -46,6 +48,7 @@ def main():
             iterator.next()
         counts[(info.layer, info.datatype)] = shapes
 
+    # Removed layers empty
     failures = 0
     for name in REMOVED:
         found = sum(count for (layer, _), count in counts.items() if layer in numbers[name])
@@ -53,6 +56,7 @@ def main():
         failures += found > 0
         print(f"{status}  no {name} shapes ({'/'.join(str(n) for n in sorted(numbers[name]))})  {found} found")
 
+    # Empty layout fails
     drawn = sum(counts.values())
     print(f"top cell {top.name}, {len(counts)} layers, {drawn} shapes")
     if drawn == 0:

@@ -2,6 +2,7 @@
 # check_lef.tcl : abstract pins and layers on the trimmed stack
 # ==============================================================================
 
+# Abstract and removed layers
 set abstract $::env(LEF_ABSTRACT)
 set removed  {M8 M9 V7 V8}
 set failures 0
@@ -15,6 +16,7 @@ proc verdict {ok text} {
   }
 }
 
+# Trimmed technology
 read_lef $::env(LEF_TECH)
 set tech   [[ord::get_db] getTech]
 set layers [lmap layer [$tech getLayers] {$layer getName}]
@@ -34,9 +36,13 @@ foreach {line name} [regexp -all -inline -line {^\s*LAYER\s+(\S+)\s*;} $text] {
   lappend named $name
 }
 set named [lsort -unique $named]
+
+# Removed layers absent
 foreach layer $removed {
   verdict [expr {$layer ni $named}] "no shape on $layer"
 }
+
+# Layers the stack lacks
 set unknown {}
 foreach layer $named {
   if {$layer ni $layers} {
@@ -49,6 +55,7 @@ if {$failures} {
   exit 1
 }
 
+# Abstract as a library
 read_lef -library $abstract
 set master [[ord::get_db] findMaster rxc]
 if {$master eq "NULL" || $master eq ""} {
@@ -71,6 +78,7 @@ set interfaces {
   scan   {scan_*}                          west  M4 34
 }
 
+# Edges a shape touches
 proc edges_of {box} {
   global width height
   set edges {}
@@ -81,11 +89,13 @@ proc edges_of {box} {
   return $edges
 }
 
+# Expected edge and layer
 set expected [dict create]
 foreach {label patterns edge layer count} $interfaces {
   dict set expected $label "$edge $layer"
 }
 
+# Pins by interface
 set counts   [dict create]
 set supplies {}
 set east     0
@@ -126,11 +136,13 @@ foreach term [$master getMTerms] {
   dict incr counts $interface
 }
 
+# Pin counts
 foreach {label patterns edge layer count} $interfaces {
   set placed [expr {[dict exists $counts $label] ? [dict get $counts $label] : 0}]
   verdict [expr {$placed == $count}] "$label ([join $patterns { }]): $placed of $count pins on the $edge edge, $layer"
 }
 
+# East edge empty
 verdict [expr {$east == 0}] "$east signal pins on the east edge"
 
 # ---- supply pins -------------------------------------------------------------

@@ -2,6 +2,7 @@
 # check_model.tcl : Liberty model against the block's own timing
 # ==============================================================================
 
+# Run settings
 set step      $::env(MODEL_STEP)
 set corner    $::env(MODEL_CORNER)
 set mode      $::env(MODEL_MODE)
@@ -13,8 +14,7 @@ set tolerance $::env(MODEL_TOLERANCE_PS)
 set figures   $work/block_${mode}_$corner.txt
 
 # ---- compared arcs -----------------------------------------------------------
-# A few ports of each interface, each against the clock of its interface.
-# Inputs give setup and hold, outputs the latest and earliest clock-to-output.
+# Sampled ports per interface
 set arcs(func) {
   s_axis_tdata[0]   core_clk  s_axis_tdata[255] core_clk  s_axis_tkeep[31]  core_clk
   s_axis_tuser[22]  core_clk  s_axis_tvalid     core_clk  s_axis_tlast      core_clk
@@ -85,6 +85,7 @@ foreach macro {fakeram_256x64 fakeram7_256x34} {
   }
 }
 
+# Port slew and load
 set_input_transition $slew [all_inputs]
 set_load $load [all_outputs]
 
@@ -128,10 +129,12 @@ proc measure {port clock kind {to ""}} {
   }
 }
 
+# Arc kinds of a port
 proc kinds {port} {
   expr {[get_property [get_ports $port] direction] eq "input" ? {setup hold} : {max min}}
 }
 
+# Figure format
 proc show {value} {
   expr {$value eq "none" ? "none" : [format %.1f $value]}
 }
@@ -139,7 +142,7 @@ proc show {value} {
 # ---- block -------------------------------------------------------------------
 if {$step eq "block"} {
 
-  # Wrapper that instantiates the model with the block's ports
+  # Model wrapper with block ports
   set buses [dict create]
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -192,6 +195,7 @@ if {$step eq "block"} {
     }
   }
   puts "exceptions in rxc_$mode.sdc: [llength $kept] kept by the model writer, [llength $leftout] left out"
+
   # A compared arc may go untimed in both views only where a kept exception
   # from its port removes the check.
   # The writer keeps a bound given with -ignore_clock_latency, but its arcs
@@ -214,6 +218,7 @@ if {$step eq "block"} {
     }
   }
 
+  # Compared arcs
   set out [open $figures w]
   foreach {port clock} $arcs($mode) {
     foreach kind [kinds $port] {
@@ -240,7 +245,8 @@ if {$step eq "block"} {
   proc names {objects} {
     lmap object $objects {expr {[catch {get_full_name $object} name] ? [get_name $object] : $name}}
   }
-  # Register names stand for their synchronizer or register group.
+
+  # Synchronizer or register group
   proc group {name} {
     regsub {/[^/]*$} $name "" name
     regsub {\.[^.]*$} $name "" parent
@@ -260,6 +266,8 @@ if {$step eq "block"} {
     }
     return $found
   }
+
+  # Left-out exception reach
   set reached [dict create]
   foreach exception $leftout {
     lassign $exception name options
@@ -287,6 +295,7 @@ if {$step eq "block"} {
     set from_cells  [expr {[llength $from] > [llength $from_ports] + [llength $from_clocks]}]
     set to_cells    [expr {[llength $to] > [llength $to_ports] + [llength $to_clocks]}]
 
+    # Input arcs
     if {!$from_cells && [llength $to]} {
       foreach end [find_timing_paths -from [expr {[llength $from] ? $from : $data_inputs}] -to $to \
                      -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000 \
@@ -300,6 +309,8 @@ if {$step eq "block"} {
         }
       }
     }
+
+    # Output arcs
     if {!$to_cells && [llength $from] && ![llength $from_ports]} {
       foreach end [find_timing_paths -from $from -to [expr {[llength $to_ports] ? $to_ports : [all_outputs]}] \
                      -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000 \
@@ -315,6 +326,8 @@ if {$step eq "block"} {
       }
     }
   }
+
+  # Port delays removed
   foreach clock {core_clk hclk} {
     unset_input_delay -clock $clock $data_inputs
     unset_output_delay -clock $clock [all_outputs]
@@ -330,6 +343,8 @@ if {$step eq "block"} {
     dict set whole $arc [measure $port $clock $kind]
     dict set plain $arc [measure $port $clock $kind $endpoints]
   }
+
+  # Left-out exceptions applied
   foreach exception $leftout {
     lassign $exception name options
     $name {*}$options
@@ -347,6 +362,7 @@ if {$step eq "block"} {
 }
 
 # ---- model -------------------------------------------------------------------
+# Block figures
 set handle [open $figures]
 set rows [split [string trim [read $handle]] \n]
 close $handle
@@ -355,6 +371,8 @@ set failures 0
 set compared 0
 set latency_rows {}
 puts [format "%-8s %-5s %-18s %-9s %-6s %10s %10s %8s" "" mode port clock arc block model diff]
+
+# Compared arcs
 foreach row $rows {
   if {[lindex $row 0] ne "arc"} continue
   lassign $row - port clock kind block excepted ignored
@@ -381,7 +399,7 @@ foreach row $rows {
           [show $block] [show $model] $diff]
 }
 
-# The known gap, reported and not judged
+# Left-out exceptions, reported only
 foreach row $rows {
   if {[lindex $row 0] ne "exception"} continue
   lassign $row - port clock kind whole plain with summary
@@ -390,6 +408,7 @@ foreach row $rows {
           $mode $port $clock $kind [show $whole] [show $model] [show $plain] [show $with] $summary]
 }
 
+# Bounds without clock latency
 foreach row $latency_rows {
   lassign $row port clock kind block model
   set diff [expr {$block ne "none" && $model ne "none" ? [format %+.1f [expr {$model - $block}]] : ""}]
@@ -397,6 +416,7 @@ foreach row $latency_rows {
           $mode $port $clock $kind [show $block] [show $model] $diff]
 }
 
+# Overall verdict
 if {!$compared} {
   puts "FAIL  no compared arc in $figures"
   exit 1

@@ -39,6 +39,7 @@ def main():
         sys.exit(f"FAIL  {manifest} is missing")
     entries = read_manifest(manifest)
 
+    # Each view against its entry
     failures = 0
     for name in views:
         path = os.path.join(folder, name)
@@ -63,6 +64,7 @@ def main():
             continue
         print(f"PASS  {name:18} {size:12d} bytes  sha256 {digest[:16]}")
 
+    # Entries without a view
     for name in sorted(set(entries) - set(views)):
         print(f"FAIL  the manifest lists {name}, which is not a view")
         failures += 1

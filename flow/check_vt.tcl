@@ -2,6 +2,7 @@
 # check_vt.tcl : SLVT share of the final standard cells
 # ==============================================================================
 
+# Limit and database
 set limit_pct $::env(VT_LIMIT_PCT)
 if {![string is double -strict $limit_pct] || $limit_pct < 0} {
   puts "FAIL  unreadable limit '$limit_pct'"
@@ -22,6 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
     continue
   }
+
+  # Flavour from the name suffix
   switch -regexp -- $name {
     {_ASAP7_75t_SL$} { dict incr counts SLVT }
     {_ASAP7_75t_L$}  { dict incr counts LVT }
@@ -39,7 +42,7 @@ dict for {vt count} $counts {
 puts [format "%-6s %8d" total $total]
 
 # ---- verdict -----------------------------------------------------------------
-# A cell of no known flavour would leave the share undefined.
+# Unknown flavours fail
 if {[llength $unknown] > 0} {
   puts "FAIL  [llength $unknown] cells of unknown threshold voltage, such as [lindex $unknown 0]"
   exit 1
@@ -48,6 +51,8 @@ if {$total == 0} {
   puts "FAIL  no standard cells in $::env(VT_ODB)"
   exit 1
 }
+
+# Share against the limit
 set share [expr {100.0 * [dict get $counts SLVT] / $total}]
 if {$share > $limit_pct} {
   puts [format "FAIL  SLVT share %.2f%% of %d cells, over the %g%% limit" $share $total $limit_pct]

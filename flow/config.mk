@@ -2,6 +2,7 @@
 # config.mk : layout flow settings for rxc
 # ==============================================================================
 
+# Project paths
 RXC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RXC_FLOW := $(RXC_ROOT)/flow
 
@@ -20,11 +21,13 @@ export RXC_SDC_FILE        = $(SDC_FILE)
 export ASAP7_USE_VT        = LVT SLVT
 export CORNER              = WC
 
+# SRAM views
 RXC_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 RXC_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
+# Macro views and corners
 export ADDITIONAL_LEFS     = $(RXC_MACRO_LEFS)
 export ADDITIONAL_LIBS     = $(RXC_MACRO_LIBS)
 export CORNERS             = slow fast
@@ -55,7 +58,7 @@ export DIE_AREA            = 0 0 $(RXC_DIE_WIDTH) $(RXC_DIE_HEIGHT)
 export CORE_AREA           = 1.08 1.08 418.878 92.07
 export RXC_UTILIZATION     = 52
 
-# The kit's file assigns MAKE_TRACKS too.
+# Kit's file assigns it too
 override export MAKE_TRACKS = $(RXC_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(RXC_FLOW)/scan_swap.tcl
 export RXC_SCAN_CHAINS     = 16
@@ -63,6 +66,7 @@ export RXC_SCAN_CHAINS     = 16
 # ------------------------------------------------------------------------------
 # Macros, taps and power grid
 # ------------------------------------------------------------------------------
+# Macro row
 export MACRO_PLACEMENT_TCL = $(RXC_FLOW)/macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
@@ -70,6 +74,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export RXC_ENGINE_CHANNEL  = 8.0
 export RXC_ACTION_CHANNEL  = 6.0
 
+# Well taps
 export TAPCELL_TCL         = $(RXC_FLOW)/tapcell.tcl
 export RXC_TAP_DISTANCE    = 25
 
@@ -83,6 +88,7 @@ export RXC_M7_VSS_X        = 9.0
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+# Scan stitch and pins
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXC_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(RXC_FLOW)/pins.tcl
 export IO_PLACER_H         = M4
@@ -117,7 +123,7 @@ export PRE_CTS_TCL            = $(RXC_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(RXC_FLOW)/cts_post.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(PNR_CTS_ARGS)
 
-# Repair runs in cts_post.tcl, once the constraints see the tree.
+# Repair runs in cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
 

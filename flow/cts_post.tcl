@@ -6,12 +6,13 @@ set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
 # ---- clock network walk ------------------------------------------------------
-# Returns {net inversions sinks cells gates} for every net below the given
-# one, through buffers and inverters. Sinks are the loads that are neither
-# buffers nor inverters (cells), clock gates (gates) among them. Clock gates
-# are followed only when asked, so that a macro on the free-running clock is
-# never hung behind an engine's gate.
+# Returns {net inversions sinks cells gates} for every net below root, through
+# buffers and inverters. sinks counts the other loads (cells counts the buffers
+# and inverters), clock gates (gates) among them. Clock gates are followed only
+# when asked, so that a macro on the free-running clock is never hung behind
+# an engine's gate.
 proc rxc_clock_nets {root through_gates} {
+  # Breadth-first walk
   set found {}
   set queue [list $root 0]
   while {[llength $queue] > 0} {
@@ -19,6 +20,8 @@ proc rxc_clock_nets {root through_gates} {
     set sinks 0
     set cells 0
     set gates 0
+
+    # Loads of this net
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -49,12 +52,12 @@ proc rxc_clock_nets {root through_gates} {
 
 # ---- macro clock pins --------------------------------------------------------
 # Each SRAM gets a buffer of its own beside the nearest leaf buffer of the tree
-# that now stands on its former net, driven from that buffer's input. Its
-# clock then arrives with the registers' clock. The SRAM clock pin is 25 fF,
-# and two of them hung straight on a leaf net gave its small driver a 380 ps
-# edge (route-05). A leaf buffer drives registers and nothing else, because a
-# buffer higher up that also drove a few registers clocked an action macro
-# 128 ps early (signoff-02).
+# on its former net, driven from that buffer's input, so its clock arrives with
+# the registers' clock. The SRAM clock pin is 25 fF, and two of them hung
+# straight on a leaf net gave its small driver a 380 ps edge (route-05). Only a
+# leaf buffer that drives registers alone serves, because a buffer higher up
+# that also drove a few registers clocked an action macro 128 ps early
+# (signoff-02).
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set hung 0
 foreach {name net_name} $::rxc_macro_clocks {
@@ -63,6 +66,8 @@ foreach {name net_name} $::rxc_macro_clocks {
   set root  [$block findNet $net_name]
   set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
   set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+
+  # Nearest register leaf buffer
   set best  ""
   set best_distance 0
   foreach entry [rxc_clock_nets $root 0] {
@@ -86,6 +91,8 @@ foreach {name net_name} $::rxc_macro_clocks {
   if {$best eq ""} {
     utl::error FLW 962 "no register leaf buffer below $net_name for $name"
   }
+
+  # Own buffer beside it
   set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buf"]
   set net    [odb::dbNet_create $block "${name}_clock"]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -107,6 +114,8 @@ global_connect
 # without the extra spacing, so the rule keeps the minimum width.
 create_ndr -name rxc_clock_trunk -spacing {M4:M7 *2}
 set trunk 0
+
+# Trunk nets of both clocks
 foreach clock_port {core_clk hclk} {
   foreach entry [rxc_clock_nets [[$block findBTerm $clock_port] getNet] 1] {
     lassign $entry net inversions sinks
@@ -125,6 +134,7 @@ set ::clock_tree_built 1
 source $::env(RXC_SDC_FILE)
 estimate_parasitics -placement
 
+# Skew and pre-repair endpoints
 report_clock_skew > $reports/4_clock_skew.rpt
 report_clock_min_period >> $reports/4_clock_skew.rpt
 report_checks -path_delay max -format end -group_path_count 50 > $reports/4_pre_repair_ends.rpt
@@ -136,9 +146,12 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ---- reports -----------------------------------------------------------------
+# Worst slack and TNS
 report_worst_slack -max > $reports/4_timing_summary.rpt
 report_tns >> $reports/4_timing_summary.rpt
 report_worst_slack -min >> $reports/4_timing_summary.rpt
+
+# Paths at each corner
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
     -format full_clock_expanded > $reports/4_setup_paths_$corner.rpt

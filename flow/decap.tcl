@@ -13,6 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power 0.003
   }
 }
+
+# VDD drop as placed
 set vsrc $::env(RESULTS_DIR)/decap_VDD.vsrc
 rxc_sources VDD 0.70 $vsrc
 analyze_power_grid -net VDD -vsrc $vsrc

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 
+# Handles and output name
 set block   [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set output  $::env(ECO_OUTPUT)
@@ -37,22 +38,26 @@ proc rxc_extract {spef} {
   }
 }
 
+# Own extraction as fallback
 define_process_corner -ext_model_index 0 X
 if {!$spef_read} {
   rxc_extract $::env(RESULTS_DIR)/${output}_in.spef
 }
 
+# Figures before repair
 report_worst_slack -max > $reports/${output}_before.rpt
 report_tns >> $reports/${output}_before.rpt
 report_worst_slack -min >> $reports/${output}_before.rpt
 
 # ---- repair ------------------------------------------------------------------
+# Cell positions before repair
 set placed [dict create]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set placed [$inst getName] [list [[$inst getMaster] getName] $x $y]
 }
 
+# Repair on incremental routes
 remove_fillers
 global_route -start_incremental
 repair_design_helper
@@ -75,8 +80,7 @@ foreach inst $locked {
 }
 
 # ---- reroute -----------------------------------------------------------------
-# Every net on a new, resized or moved cell loses its detailed wires and is
-# routed again from incremental global routes.
+# Nets of changed cells
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -93,6 +97,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Detailed wires removed
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -100,6 +106,7 @@ dict for {name net} $nets {
 }
 utl::info FLW 971 "ECO: $changed cells new, resized or moved; [dict size $nets] nets rerouted"
 
+# Incremental route and fill
 global_route -end_incremental
 detailed_route -output_drc $reports/${output}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 filler_placement $::env(FILL_CELLS)
@@ -114,6 +121,7 @@ deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/$output.def
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/$output.v
 
+# Figures after repair
 rxc_extract $::env(RESULTS_DIR)/$output.spef
 report_worst_slack -max > $reports/${output}_after.rpt
 report_tns >> $reports/${output}_after.rpt

@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
+# Outline in microns
 set die_width  [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
@@ -16,6 +17,8 @@ set die_height [expr {double([$die dy]) / $dbu}]
 if {[expr {[$die dx] % (12 * $dbu)}] != 0} {
   utl::error FLW 901 "die width $die_width um is not a multiple of 12 um"
 }
+
+# Aspect ratio
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - 4.5) > 0.01} {
   utl::error FLW 902 "die aspect ratio [format %.3f $aspect] is not 4.5:1"
@@ -28,6 +31,8 @@ foreach row [$block getRows] {
   set site_height [[$row getSite] getHeight]
   incr row_count
 }
+
+# Core on the row grid
 if {[$core yMin] % $site_height != 0} {
   utl::error FLW 903 "core origin is off the row grid"
 }
@@ -40,6 +45,8 @@ make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
   make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
 }
+
+# M3 to M7 uniform
 make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
 make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048

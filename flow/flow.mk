@@ -2,6 +2,7 @@
 # flow.mk : layout flow stages and checks
 # ==============================================================================
 
+# Folders and inputs
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_WORK     ?= build/flow
 FLOW_THREADS  ?= 8
@@ -9,10 +10,11 @@ FLOW_NETLIST  ?= build/synth/rxc.v
 FLOW_SDC      ?= constraints/rxc.sdc
 FLOW_PLATFORM ?= build/platform/asap7_m7
 
+# Flow output folders
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/rxc/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/rxc/base
 
-# The place-and-route executable comes from the tools include.
+# Executable from tools include
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(abspath $(FLOW_WORK)) \
@@ -26,7 +28,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SYNTH = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
              -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-# A changed script sends the flow back to the first stage that reads it.
+# Scripts read by each stage
 FLOW_FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
                          flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl
@@ -67,6 +69,7 @@ PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 	@test -f $@ || { echo "$@ is missing"; exit 1; }
 
+# Stage targets
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.odb
@@ -85,7 +88,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-route
 
-# Final database, DEF and netlist for sign-off
+# Final views for sign-off
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -93,6 +96,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_SCRIPTS)
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-gds
 
+# Stage targets
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 route: $(FLOW_RESULTS)/5_route.odb
@@ -109,8 +113,10 @@ gds: $(FLOW_RESULTS)/6_final.gds
 # the whole flow again after a change of the netlist or the constraints.
 FLOW_NEED = @test -f $(1) || { echo "$(1) is missing; run its stage first"; exit 1; }
 
+# Check runner
 FLOW_CHECK = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
+# Floorplan and scan targets
 check-floorplan:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
@@ -147,11 +153,10 @@ check-floorplan-fails:
 # IR drop estimate
 # ------------------------------------------------------------------------------
 # The estimate predicts sign-off's static drop before routing. It takes the
-# same workload run as sign-off's power check ([power] in the sign-off
-# configuration), simulated on the placed netlist, with the switching activity
-# counted from the start of the traffic window. The window's start is read
-# from the RTL run, which is cycle-exact with the netlist. Every macro draws
-# 3 mW in all.
+# workload run of sign-off's power check ([power] in the sign-off
+# configuration), simulated on the placed netlist and counted from the start
+# of the traffic window, which is read from the cycle-exact RTL run. Every
+# macro draws 3 mW in all.
 IR_DIR       = $(FLOW_REPORTS)/ir_estimate
 IR_ACTIVITY  = $(IR_DIR)/workload.saif
 IR_PLUSARGS  = +test=workload +seed=1 +period_ns=1.25
@@ -159,6 +164,7 @@ IR_BENCH     = tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
 IR_SCOPE     = rxc_tb/dut
 IR_POWER_TABLE ?= build/signoff/rxc/power/instances.tsv
 
+# Estimate settings
 FLOW_IR = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
           FLOW_ACTIVITY=$(IR_ACTIVITY) FLOW_ACTIVITY_SCOPE=$(IR_SCOPE)
 
@@ -181,13 +187,14 @@ ir-activity:
 	grep '^FIGURE workload' $(IR_DIR)/netlist.log; \
 	mv $(IR_ACTIVITY).new $(IR_ACTIVITY)
 
+# Estimate on the placed design
 ir-estimate:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	$(call FLOW_NEED,$(IR_ACTIVITY))
 	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT=$(IR_DIR)/place/ir_estimate.rpt \
 	  $(FLOW_CHECK) flow/ir_estimate.tcl
 
-# After the tree the clock gates drive only their buffers.
+# Clock gates drive only buffers
 ir-estimate-cts:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/4_cts.odb)
 	$(call FLOW_NEED,$(IR_ACTIVITY))
@@ -218,6 +225,7 @@ ir-layers:
 	  || { tail -5 $(IR_DIR)/layers.log; exit 1; }
 	cat $(IR_DIR)/layers/ir_layers.rpt
 
+# Early sign-off
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/rxc.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/early
 
@@ -225,8 +233,10 @@ early: $(FLOW_RESULTS)/3_place.def
 # flow's database.
 FLOW_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) openroad -exit -no_init flow/picture.tcl
 
+# Picture scaling
 FLOW_SHRINK  = convert -resize 1100x -colors 64
 
+# Placed and routed pictures
 picture:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.def)
 	FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_VIEW=place FLOW_IMAGE=$(FLOW_REPORTS)/place_full.png $(FLOW_PICTURE)
@@ -240,16 +250,18 @@ layout-picture:
 # ------------------------------------------------------------------------------
 # Checks on the final layout
 # ------------------------------------------------------------------------------
+# Kit layer map
 FLOW_KIT_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-# Any Python with the klayout module serves. The machine sets PYTHON_EXE.
+# Python with the klayout module
 PYTHON_EXE ?= python3
 
+# Removed layers absent
 check-gds:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.gds)
 	$(PYTHON_EXE) flow/check_gds.py $(FLOW_RESULTS)/6_final.gds $(FLOW_KIT_LYT)
 
-# The copy with an M8 shape must be refused, and for that layer.
+# An M8 shape must fail
 check-gds-fails:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.gds)
 	@$(PYTHON_EXE) tests/cases/gds_m8_shape.py $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final_m8.gds
@@ -275,6 +287,7 @@ ECO_OUTPUT      ?= 7_eco
 ECO_SPEF_DIR    ?=
 ECO_HOLD_MARGIN ?= 5
 
+# Repair round
 eco:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/$(ECO_INPUT).odb)
 	$(FLOW_ORFS) $(FLOW_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \

@@ -2,11 +2,13 @@
 # handoff.mk : hand-off views, own layout checks and full sign-off
 # ==============================================================================
 
+# Folders and threads
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_FINAL   ?= $(FLOW_RESULTS)
 HANDOFF_THREADS ?= 4
 HANDOFF_PLATFORM = $(FLOW_PLATFORM)
 
+# Runner and file guard
 HANDOFF_RUN  = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }
 
@@ -27,6 +29,7 @@ VIEWS_FILES   = rxc.gds rxc.lef rxc.v $(foreach mode,$(VIEWS_MODES),rxc_$(mode).
                   $(foreach mode,$(VIEWS_MODES),rxc_$(mode)_$(corner).lib))
 VIEWS_CHECK   = python3 flow/check_views.py
 
+# Session settings
 VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) \
             VIEWS_ODB=$(HANDOFF_FINAL)/6_final.odb
 
@@ -35,6 +38,7 @@ VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) \
 views_session = $(VIEWS_ENV) $(3) $(HANDOFF_RUN) $(1) > $(VIEWS_WORK)/$(2).log 2>&1 \
 	|| { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
 
+# Views from the final database
 views:
 	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.odb)
 	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.gds)
@@ -71,6 +75,7 @@ views:
 # ------------------------------------------------------------------------------
 # View manifest
 # ------------------------------------------------------------------------------
+# Manifest check
 check-views:
 	@$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_FILES)
 
@@ -80,6 +85,7 @@ VIEWS_BAD_CASES = views_empty_view:rxc.lef:rxc.lef+is+empty \
                   views_wrong_hash:rxc_shift.sdc:rxc_shift.sdc+does+not+match \
                   views_missing_view:rxc.v:rxc.v+is+missing
 
+# Bad folders refused
 check-views-fails:
 	@missed=0; for item in $(VIEWS_BAD_CASES); do \
 	  case=$${item%%:*}; rest=$${item#*:}; views=$${rest%%:*}; label=$$(echo $${rest#*:} | tr + ' '); \
@@ -109,6 +115,7 @@ model_run = mkdir -p $(4) && MODEL_STEP=$(1) MODEL_CORNER=$(2) MODEL_MODE=$(3) M
 	MODEL_LOAD_FF=$(MODEL_LOAD_FF) MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
 	$(HANDOFF_RUN) flow/check_model.tcl > $(4)/$(1)_$(3)_$(2).log 2>&1
 
+# Block and model runs
 check-model:
 	$(call HANDOFF_NEED,$(VIEWS_DIR)/manifest.txt)
 	@failed=0; for corner in $(VIEWS_CORNERS); do \
@@ -157,6 +164,7 @@ LEF_BAD      = $(HANDOFF_DIR)/lef_bad
 lef_run = LEF_TECH=$(LEF_TECH) LEF_ABSTRACT=$(1) $(HANDOFF_RUN) flow/check_lef.tcl 2>&1 \
 	| grep '^PASS\|^FAIL\|^outline\|^obstructions\|^check_lef\|rror'
 
+# Abstract check
 check-lef:
 	$(call HANDOFF_NEED,$(LEF_TECH))
 	@$(call lef_run,$(LEF_ABSTRACT))
@@ -166,6 +174,7 @@ check-lef:
 LEF_BAD_CASES = lef_pin_east:ahb_hsel+on+east+M4 \
                 lef_m8_shape:no+shape+on+M8
 
+# Bad copies refused
 check-lef-fails:
 	$(call HANDOFF_NEED,$(LEF_ABSTRACT))
 	@mkdir -p $(LEF_BAD)
@@ -183,6 +192,7 @@ check-lef-fails:
 # ------------------------------------------------------------------------------
 # SLVT share
 # ------------------------------------------------------------------------------
+# Database and limit
 VT_ODB       ?= $(HANDOFF_FINAL)/6_final.odb
 VT_LIMIT_PCT ?= 25
 
@@ -191,6 +201,7 @@ vt_run = test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 
 	VT_ODB=$(1) VT_LIMIT_PCT=$(2) $(HANDOFF_RUN) flow/check_vt.tcl 2>&1 \
 	| grep -v '$(PNR_LOG_NOISE)'
 
+# Share check
 check-vt:
 	@$(call vt_run,$(VT_ODB),$(VT_LIMIT_PCT))
 
@@ -239,6 +250,7 @@ clocks_run = for file in $(CLOCKS_ODB) $(CLOCKS_SPEF); do \
 	for corner in $(2); do cat $(1)/clocks_$$corner.rpt 2>/dev/null; done; \
 	exit $$failed
 
+# Both corners
 check-clocks:
 	@$(call clocks_run,$(HANDOFF_DIR)/clocks,$(CLOCKS_CORNERS),)
 
@@ -266,6 +278,7 @@ SIGNOFF_LOG = $(HANDOFF_DIR)/signoff/signoff_run.log
 # the main figures.
 SIGNOFF_FLAGS ?=
 
+# Sign-off verdict
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
@@ -282,6 +295,7 @@ SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds che
                  check-vt-fails check-clocks check-clocks-fails check-views check-views-fails \
                  check-lef check-lef-fails check-model check-model-fails
 
+# Build, then every check
 signoff:
 	@mkdir -p $(HANDOFF_DIR)/signoff
 	@summary=$(HANDOFF_DIR)/signoff/summary.txt; : > $$summary; failed=0; \

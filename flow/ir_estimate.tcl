@@ -2,6 +2,7 @@
 # ir_estimate.tcl : static IR drop of the placed or routed grid
 # ==============================================================================
 
+# Inputs and work folder
 set platform $::env(FLOW_PLATFORM)
 set report   $::env(FLOW_REPORT)
 set work     [file dirname $report]
@@ -14,6 +15,7 @@ set supply     0.70
 set macro_mw   [expr {[info exists ::env(FLOW_MACRO_MW)] ? $::env(FLOW_MACRO_MW) : 3.0}]
 set limit_pct  3.0
 
+# Typical libraries and layout
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]] {
     read_liberty $lib
@@ -23,7 +25,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
 read_db $::env(FLOW_ODB)
 
-# After the tree, the constraints propagate the clocks.
+# Propagated clocks after the tree
 if {[info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE)} {
   set ::clock_tree_built 1
 }
@@ -52,6 +54,8 @@ set activity $::env(FLOW_ACTIVITY)
 if {![file exists $activity]} {
   utl::error FLW 980 "no activity file $activity"
 }
+
+# Activity file read
 set period   [get_property [get_clocks core_clk] period]
 set duration 0
 set stack    {}
@@ -79,6 +83,8 @@ while {[gets $handle line] >= 0} {
          $line -> name low high unknown toggles]} {
     continue
   }
+
+  # Nets of this scope only
   if {[join [lsearch -all -inline -not $stack {}] /] ne $::env(FLOW_ACTIVITY_SCOPE)} {
     continue
   }
@@ -89,6 +95,8 @@ while {[gets $handle line] >= 0} {
     lappend missing $name
     continue
   }
+
+  # Duty and toggle rate
   set duty [expr {($high + 0.5 * $unknown) / double($duration)}]
   set rate [expr {$toggles * $period / double($duration)}]
   set pins [get_pins -quiet -of_objects $net]
@@ -105,6 +113,7 @@ close $handle
 if {$duration == 0 || $nets == 0} {
   utl::error FLW 983 "$activity holds no duration or no net of $::env(FLOW_ACTIVITY_SCOPE)"
 }
+
 # After the tree, the repairs have removed some nets of the placed netlist.
 # Their former pins take the activity that the timer propagates.
 set gone ""
@@ -144,6 +153,7 @@ if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
   }
 }
 
+# Power report
 report_power > $work/ir_power.rpt
 
 # ---- sources -----------------------------------------------------------------
@@ -157,6 +167,7 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
   analyze_power_grid -net $net -vsrc $work/ir_$net.vsrc \
     -voltage_file $work/ir_$net.csv -error_file $work/ir_$net.err
 
+  # Worst node voltage
   set extreme [expr {$net eq "VDD" ? $supply : 0.0}]
   set points  0
   set handle [open $work/ir_$net.csv]
@@ -173,12 +184,15 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
   if {$points == 0} {
     utl::error FLW 982 "no node voltages in $work/ir_$net.csv"
   }
+
+  # Drop against the supply
   set drop [expr {abs($extreme - ($net eq "VDD" ? $supply : 0.0))}]
   set worst [expr {max($worst, $drop)}]
   lappend lines [format "%-4s sources %3d  worst drop %6.2f mV  %5.2f%% of %.2f V" \
     $net $sources [expr {$drop * 1000}] [expr {100 * $drop / $supply}] $supply]
 }
 
+# Report and verdict
 set handle [open $report w]
 puts $handle "static IR estimate, typical corner, $macros macros at $macro_mw mW,\
   logic at the workload's activity from [file tail $activity]$gone,\

@@ -9,6 +9,7 @@ set platform $::env(FLOW_PLATFORM)
 set work     $::env(FLOW_REPORT_DIR)
 file mkdir $work
 
+# Typical libraries and layout
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]] {
     read_liberty $lib
@@ -35,6 +36,8 @@ while {[gets $table line] >= 0} {
   dict set power $name $total
 }
 close $table
+
+# Instance powers
 set given 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -49,6 +52,8 @@ foreach inst [$block getInsts] {
 # Sign-off's resistances of the trimmed stack, in ohms a square or a cut
 set ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487
           V4 11.8 M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401}
+
+# Layer groups freed in turn
 set groups [list \
   {as drawn}          {} \
   {M7 straps}         {M7} \
@@ -64,10 +69,13 @@ source [file join [file dirname [info script]] supply_sources.tcl]
 set results [open $work/ir_layers.rpt w]
 puts $results [format "%-18s %10s %10s" group VDD_mV VSS_mV]
 foreach {label free} $groups {
+  # Resistances for this group
   dict for {layer value} $ohms {
     [$tech findLayer $layer] setResistance [expr {$layer in $free ? 1e-6 : $value}]
   }
   set row [format "%-18s" $label]
+
+  # Worst drop per net
   foreach {net volts} {VDD 0.70 VSS 0.0} {
     rxc_sources $net $volts $work/$net.vsrc
     analyze_power_grid -net $net -vsrc $work/$net.vsrc -voltage_file $work/$net.csv

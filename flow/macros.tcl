@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set tech  [ord::get_db_tech]
 
+# Row and site size
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
@@ -15,6 +16,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bank_pattern   {g_engine\\?\[([0-9]+)\\?\][./]u_engine[./]u_bank([01])[./]u_macro$}
 set action_pattern {u_lookup[./]u_action([01])[./]u_macro$}
 
+# Banks and action macros
 array set bank {}
 array set action {}
 set engines 0
@@ -30,6 +32,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 910 "macro $name ($master) has no place in the row"
   }
 }
+
+# Every macro found
 if {[array size bank] != 2 * $engines || [array size action] != 2} {
   utl::error FLW 911 "found [array size bank] banks for $engines engines and [array size action] action macros"
 }
@@ -41,6 +45,8 @@ if {[array size bank] != 2 * $engines || [array size action] != 2} {
 set bank_width   [expr {[[$bank(0,0) getMaster] getWidth] / double($dbu)}]
 set action_width [expr {[[$action(0) getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[$bank(0,0) getMaster] getHeight] / double($dbu)}]
+
+# Halo and channels
 lassign $::env(MACRO_ROWS_HALO_X) halo
 set channel        $::env(RXC_ENGINE_CHANNEL)
 set action_channel $::env(RXC_ACTION_CHANNEL)
@@ -48,11 +54,13 @@ set engine_gap     [expr {2 * $halo}]
 set engine_width   [expr {2 * $bank_width + $channel}]
 set action_block   [expr {2 * ($action_channel + $action_width)}]
 
+# Core edges and centre
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_urx [expr {[$core xMax] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]
 set centre   [expr {($core_llx + $core_urx) / 2.0}]
 
+# Row extent
 set west_count [expr {$engines / 2}]
 set east_count [expr {$engines - $west_count}]
 set row_left   [expr {$centre - $action_block / 2.0 - $west_count * ($engine_width + $engine_gap)}]
@@ -106,12 +114,15 @@ set action_step [expr {$pitch * ceil(($action_width + $action_channel) / $pitch)
 rxc_place $action(0) $x $row_y_db R0
 rxc_place $action(1) [expr {$x + $action_step}] $row_y_db R0
 
+# East engines
 set x [expr {$x + $action_step + $action_width + $engine_gap}]
 for {set k $west_count} {$k < $engines} {incr k} {
   rxc_place $bank($k,0) $x $row_y_db MY
   rxc_place $bank($k,1) [expr {$x + $bank_width + $channel}] $row_y_db R0
   set x [expr {$x + $engine_width + $engine_gap}]
 }
+
+# Row end check
 if {$x - $engine_gap > $core_urx} {
   utl::error FLW 916 "east engines run past the core"
 }
@@ -131,5 +142,6 @@ foreach key [concat [array names bank] [array names action]] {
   }
 }
 
+# Row summary
 utl::info FLW 914 [format "macro row: %d engines, base %.2f um, west slot %.1f um, east end %.1f um" \
   $engines [expr {$row_y_db / double($dbu)}] $west_slot [expr {$core_urx - $row_right}]]

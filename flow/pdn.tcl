@@ -7,8 +7,10 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
+# Single voltage domain
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Handles and core edge
 set block    [ord::get_db_block]
 set tech     [ord::get_db_tech]
 set dbu      [$block getDbUnitsPerMicron]
@@ -33,6 +35,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
+# M7 wire pairs
 foreach {net x} [list VDD $vdd_x VDD [expr {$vdd_x + $pair_pitch}] \
                       VSS $vss_x VSS [expr {$vss_x + $pair_pitch}]] {
   add_pdn_stripe -grid core -layer M7 -nets $net -width $strap_width \
@@ -46,6 +49,8 @@ foreach {net x} [list VDD $vdd_x VDD [expr {$vdd_x + $pair_pitch}] \
 # the full core height for every 6 um of such rows, so that no cell there
 # lies more than about 3 um of rail from a stripe.
 set halo [lindex $::env(MACRO_ROWS_HALO_X) 0]
+
+# Macro boxes west to east
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -54,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 set macro_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $macro_boxes]
 
+# Stripe pairs in each gap
 set gap_width  0.504
 set gap_space  0.504
 set gap_pair   [expr {$gap_width + $gap_space}]
@@ -87,14 +93,13 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # ---- macro row straps --------------------------------------------------------
-# Horizontal M6 straps cross the whole macro row, from the first macro to the
-# last, seven of each net at the SRAMs' 6 um pitch. They join every M7 wire
-# over the row, the M5 stripes over the macros and the stripes between them,
-# so the action pair and each engine's channel draw on their neighbours' M7
-# pairs as well as their own. They stop at the row's ends, because an M6
-# strap over a row cuts the stacked vias from M7 to the rails below it.
-# pdngen draws straps only over the whole core, so these are drawn here and
-# joined to the grid as existing wires.
+# Horizontal M6 straps cross the macro row from the first macro to the last,
+# seven of each net at the SRAMs' 6 um pitch, and join every M7 wire over the
+# row and the M5 stripes over and between the macros, so the action pair and
+# each engine's channel also draw on their neighbours' M7 pairs. They stop at
+# the row's ends, because an M6 strap over a cell row cuts the stacked vias
+# from M7 to the rails. pdngen draws straps only over the whole core, so these
+# are drawn here and joined to the grid as existing wires.
 
 # Each strap is centred midway between two rails, which clears the via stacks
 # on the next rails by 0.106 um. M6 needs 0.072 um beside a wide wire, and a
@@ -114,6 +119,7 @@ foreach {net offset} {VSS 1.5 VDD 4.5} {
   }
 }
 
+# Straps joined as existing
 define_pdn_grid -existing -name row_straps
 add_pdn_connect -grid row_straps -layers {M5 M6}
 add_pdn_connect -grid row_straps -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -124,7 +130,9 @@ add_pdn_connect -grid row_straps -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_256x34} \
   -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 
+# M5 over each macro
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.4 -offset 0.6
 
+# Bars to stripes to straps
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

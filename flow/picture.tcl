@@ -2,6 +2,7 @@
 # picture.tcl : small image of the placed or routed layout
 # ==============================================================================
 
+# Technology, libraries and DEF
 set platform $::env(FLOW_PLATFORM)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_256x34} {
@@ -11,13 +12,14 @@ read_def $::env(FLOW_DEF)
 
 # ---- view --------------------------------------------------------------------
 # Without a window the display controls go through save_image. The placed
-# view hides all metal, so that the cells and macros show. The routed view
-# keeps the signal layers and hides the supply wires, which would cover the
-# cells at this size.
+# view hides all metal to show the cells and macros, and the routed view
+# hides the supply wires, which would cover the cells at this size.
 set options {}
 foreach name {Nets/Power Nets/Ground} {
   lappend options -display_option [list $name false]
 }
+
+# Layers hidden by view
 if {$::env(FLOW_VIEW) eq "place"} {
   set hidden {M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6}
 } else {

@@ -12,6 +12,7 @@ set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 # lie at the centre. Each region holds just its pins, so they fill it.
 set spacing [expr {4 * 0.048}]
 
+# Ports by name pattern
 proc rxc_ports {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -43,6 +44,7 @@ foreach {edge pattern} {top s_axis_* bottom m_axis_*} {
   set_io_pin_constraint -pin_names $names -group -order
 }
 
+# West edge ports
 set west {}
 foreach pattern {ahb_* scan_* core_clk core_rst_n hclk hrst_n} {
   set west [concat $west [rxc_ports $pattern]]

@@ -24,11 +24,15 @@ foreach corner {slow fast} {
     report_checks -corner $corner -path_delay $delay -group_path_count 1 -endpoint_count 1 \
       -format end >> $summary
   }
+
+  # Worst paths
   report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -format full_clock_expanded > $reports/6_setup_paths_$corner.rpt
   report_checks -corner $corner -path_delay min -group_path_count 5 \
     -format full_clock_expanded > $reports/6_hold_paths_$corner.rpt
 }
+
+# Skew and electrical checks
 report_clock_skew > $reports/6_clock_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.rpt
 
@@ -55,9 +59,12 @@ foreach inst [$block getInsts] {
     incr slvt [string match *_SL $name]
   }
 }
+
+# Core area
 set core      [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
+# Cell report
 set handle [open $reports/6_cells.rpt w]
 puts $handle [format "cells        %d" $count]
 puts $handle [format "cell_area    %.1f um2" $area]

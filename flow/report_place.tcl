@@ -8,7 +8,7 @@ set reports $::env(REPORTS_DIR)
 global_connect
 write_def $::env(RESULTS_DIR)/3_place.def
 
-# Netlist for the equivalence check, without the physical-only taps
+# Equivalence netlist without taps
 set taps {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match TAPCELL* [[$inst getMaster] getName]]} {
@@ -25,6 +25,8 @@ report_checks -unconstrained -format end -group_path_count 20 > $reports/3_uncon
 report_worst_slack -max > $reports/3_timing_summary.rpt
 report_tns >> $reports/3_timing_summary.rpt
 report_worst_slack -min >> $reports/3_timing_summary.rpt
+
+# Worst paths and endpoints
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/3_setup_paths.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $reports/3_setup_ends.rpt

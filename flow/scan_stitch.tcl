@@ -2,12 +2,14 @@
 # scan_stitch.tcl : scan chains stitched by location
 # ==============================================================================
 
+# Handles and chain count
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set chains $::env(RXC_SCAN_CHAINS)
 set hclk_chain [expr {$chains - 1}]
 
 # ---- net tracing -------------------------------------------------------------
+# Driver of a net
 proc rxc_driver {net} {
   if {$net eq "NULL"} {
     return {}
@@ -25,6 +27,7 @@ proc rxc_driver {net} {
   return {}
 }
 
+# Sole input of a cell
 proc rxc_single_input {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -35,7 +38,7 @@ proc rxc_single_input {inst} {
   return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
 }
 
-# Clock port behind a clock pin, through clock gates, buffers and inverters.
+# Clock port behind a pin
 proc rxc_clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     lassign [rxc_driver $net] kind object
@@ -111,6 +114,7 @@ proc rxc_band_order {members} {
   return [concat $lower $upper]
 }
 
+# Core bands and hclk chain
 set order [dict create]
 set core  [lsort -integer -index 2 [dict get $flops core_clk]]
 set count [llength $core]
@@ -122,6 +126,7 @@ for {set chain 0} {$chain < $hclk_chain} {incr chain} {
 dict set order $hclk_chain [rxc_band_order [dict get $flops hclk]]
 
 # ---- chain ends --------------------------------------------------------------
+# Synchronizers off chain ends
 dict for {chain members} $order {
   set end [expr {[llength $members] - 1}]
   for {set index $end} {$index >= 0} {incr index -1} {
@@ -140,13 +145,12 @@ dict for {chain members} $order {
 }
 
 # ---- scan outputs ------------------------------------------------------------
-# The netlist drives scan_out from constants until now. Those drivers go, and
-# a buffer from the chain's last QN takes their place.
-# Buffers take the threshold voltage of the scan flops.
+# Buffers of the flops' flavour
 regexp {_ASAP7_75t_[A-Z]+$} [[[lindex [dict get $flops core_clk] 0 0] getMaster] getName] suffix
 set leaf_buffer [$db findMaster BUFx2$suffix]
 set tree_buffer [$db findMaster BUFx4$suffix]
 
+# Port net, made if missing
 proc rxc_port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -161,6 +165,8 @@ proc rxc_port_net {name} {
   return $net
 }
 
+# The netlist drives scan_out from constants until now. Those drivers go, and
+# a buffer from the chain's last QN takes their place.
 proc rxc_drop_driver {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -192,6 +198,7 @@ proc rxc_drop_driver {net} {
   }
 }
 
+# QN net, made if missing
 proc rxc_output_net {inst} {
   set iterm [$inst findITerm QN]
   set net   [$iterm getNet]
@@ -210,6 +217,7 @@ puts $chain_file "# chain position clock instance"
 set leaf_size 24
 
 dict for {chain members} $order {
+  # SI from the previous stage
   set previous [rxc_port_net "scan_in\[$chain\]"]
   set position 0
   foreach member $members {
@@ -220,6 +228,7 @@ dict for {chain members} $order {
     incr position
   }
 
+  # Output buffer at the end
   set out_net [rxc_port_net "scan_out\[$chain\]"]
   rxc_drop_driver $out_net
   set out_buffer [odb::dbInst_create $block $tree_buffer "scan_out_buf_$chain"]

@@ -9,6 +9,7 @@ set db    [ord::get_db]
 # DFFHQN and DFFLQN have scan twins with the same QN output. A flop with Q
 # gets the twin and an inverter behind it. Any other flop has no twin and is
 # listed as left off the chains.
+# Swap counters
 set swapped  0
 set inverted 0
 set skipped  {}
@@ -21,11 +22,14 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+
+  # Scan twin at most x4
   set twin [$db findMaster "SDF${edge}x[expr {min($drive, 4)}]$suffix"]
   if {$twin eq "NULL"} {
     utl::error FLW 920 "no scan twin for $name"
   }
 
+  # Replace under the same name
   set clock_net [[$inst findITerm CLK] getNet]
   set data_net  [[$inst findITerm D] getNet]
   set out_net   [[$inst findITerm $output] getNet]
@@ -38,6 +42,7 @@ foreach inst [$block getInsts] {
     }
   }
 
+  # Output, inverted for Q
   if {$output eq "QN" && $out_net ne "NULL"} {
     [$scan findITerm QN] connect $out_net
   } elseif {$out_net ne "NULL"} {

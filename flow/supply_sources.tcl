@@ -10,6 +10,8 @@ proc rxc_sources {net_name volts file_name} {
   set die   [$block getDieArea]
   set handle [open $file_name w]
   set count 0
+
+  # Full-height M7 wires
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box dy] < [$die dy]} {
@@ -17,6 +19,8 @@ proc rxc_sources {net_name volts file_name} {
       }
       set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set size [expr {[$box dx] / double($dbu)}]
+
+      # North and south ends
       foreach y [list [expr {[$die yMin] / double($dbu) + $size / 2}] \
                       [expr {[$die yMax] / double($dbu) - $size / 2}]] {
         puts $handle [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]

@@ -19,6 +19,7 @@ tapcell \
 set block [ord::get_db_block]
 set tap   [[ord::get_db] findMaster $tap_name]
 
+# Taps by row
 set taps_by_row [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $tap} {
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rows without a tap
 set added 0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -5,6 +5,7 @@
 set platform $::env(VIEWS_PLATFORM)
 set views    $::env(VIEWS_DIR)
 
+# Slow libraries and layout
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
     read_liberty $lib
@@ -20,6 +21,7 @@ read_db $::env(VIEWS_ODB)
 write_abstract_lef -bloat_occupied_layers $views/rxc.lef
 
 # ---- netlist -----------------------------------------------------------------
+# Physical-only cells left out
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -2,6 +2,7 @@
 # views_corner.tcl : parasitics and timing model at one corner
 # ==============================================================================
 
+# Run settings
 set corner   $::env(VIEWS_CORNER)
 set mode     $::env(VIEWS_MODE)
 set platform $::env(VIEWS_PLATFORM)

@@ -5,6 +5,7 @@
 set platform $::env(VIEWS_PLATFORM)
 set mode     $::env(VIEWS_MODE)
 
+# Slow libraries, layout, parasitics
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
     read_liberty $lib

@@ -13,7 +13,7 @@ set first_x     {VDD 3.0 VSS 9.0}
 # Points sit half a micron inside the edge, on the wire's centre line.
 set edge_inset  0.5
 
-# Both ends of every wire, as lines of the [power] table in rxc.toml
+# Power table source lines
 foreach {net x0} $first_x {
   puts "sources.$net = \["
   for {set x $x0} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {

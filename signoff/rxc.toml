@@ -8,7 +8,7 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 # Built views
 # ------------------------------------------------------------------------------
-# The layout flow leaves its final DEF and GDS in its results folder.
+# Final views of the flow
 [files]
 synth = "build/synth/rxc.v"
 def   = "build/flow/results/asap7/rxc/base/6_final.def"
@@ -39,6 +39,7 @@ lef = [
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
 
+# SRAM models
 [[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
@@ -70,6 +71,7 @@ load_ff  = 5.0
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
+# Register port handshake
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.request"]
@@ -90,6 +92,7 @@ scheme = "qualified"
 from   = ["u_bridge.ack_error", "u_bridge.ack_read_data"]
 reason = "Error flag and read data are written before the acknowledge rises and are used only on the synchronized acknowledge"
 
+# Control and status bits
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb.control"]
@@ -105,6 +108,7 @@ scheme = "synchroniser"
 from   = ["u_bridge.nomatch_retired"]
 reason = "The retired no-match set is a level, synchronized on its own and read by software through STATUS only, where RETIRED is held low for the round trip after each change of CONTROL bit 16"
 
+# Reset inputs
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
@@ -143,7 +147,8 @@ reason = "AHB-Lite htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, whic
 [power]
 mode     = "func"
 workload = "test=workload,seed=1"
-# Steady traffic only, after the table load
+
+# Steady traffic after table load
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 sources.VDD = [
