@@ -3,6 +3,7 @@
 # equiv_job.tcl : write the eqcheck job for one netlist
 # ==============================================================================
 
+# Command-line options
 set options {-threads 4 -wall 1800 -scan 0 -golden_x free}
 for {set index 0} {$index < $argc} {incr index} {
     set word [lindex $argv $index]
@@ -12,6 +13,8 @@ for {set index 0} {$index < $argc} {incr index} {
         dict set options $word [lindex $argv [incr index]]
     }
 }
+
+# Required options
 foreach key {-work -netlist -libs} {
     if {![dict exists $options $key]} {
         puts stderr "equiv_job: $key is missing"
@@ -20,6 +23,7 @@ foreach key {-work -netlist -libs} {
 }
 set work [dict get $options -work]
 
+# File helpers
 proc read_text {path} {
     set channel [open $path r]
     set text [read $channel]
@@ -33,6 +37,7 @@ proc write_text {path text} {
     close $channel
 }
 
+# Quoted list for the job
 proc quoted {items} {
     join [lmap item $items {string cat ' $item '}] ", "
 }
@@ -54,6 +59,7 @@ if {[regexp -- {(?:TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^)]} $text]} {
 # Scan outputs are driven by the chains in the netlist and tied off in the
 # RTL, so both sides lose them.
 if {[dict get $options -scan]} {
+    # Header without scan_out
     set first [string first "module rxc" $text]
     if {$first < 0} {
         puts stderr "equiv_job: no module rxc in the netlist"
@@ -65,6 +71,8 @@ if {[dict get $options -scan]} {
         set port
     }]
     set text [string replace $text $first $last "module rxc ([join $ports {, }]);"]
+
+    # Output made a wire
     if {![regsub {\moutput(\s+\[\d+:\d+\])?\s+scan_out\s*;} $text {wire\1 scan_out;} text]} {
         puts stderr "equiv_job: no output declaration of scan_out"
         exit 1
@@ -109,6 +117,8 @@ set job [list \
     "log_file: 'eqcheck.log'" \
     "threads: [dict get $options -threads]" \
     "budget_wall_s: [dict get $options -wall]"]
+
+# Scan enable held low
 if {[dict get $options -scan]} {
     lappend job "constants: {scan_en: 0}"
 }

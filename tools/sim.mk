@@ -2,16 +2,16 @@
 # sim.mk : simulator command lines for the project's own checks
 # ==============================================================================
 
+# Simulator and threads
 SIM_TOOL    ?= poppy
 SIM_THREADS ?= 4
 
-# Four-state run of a netlist or the RTL from an all-X start, with the cell
-# models' timing off. The log is kept, and the simulator's exit status is
-# returned.
+# Four-state run from an all-X start, with the cell models' timing off. The
+# log is kept, and the simulator's exit status is returned.
 # $(call sim_four_state,FILELIST,TOP,LOG)
 sim_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) > $(3) 2>&1
 
-# Run of the bench with its plusargs.
+# Plain bench run
 # $(call sim_run,FILELIST,TOP,PLUSARGS,LOG)
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3) > $(4) 2>&1
 

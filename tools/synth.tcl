@@ -2,6 +2,7 @@
 # synth.tcl : flat gatesyn synthesis of rxc at SS
 # ==============================================================================
 
+# Options and defaults
 set options [dict merge {
     -filelist rtl/rxc.f
     -sdc      constraints/rxc.sdc
@@ -34,6 +35,7 @@ read_liberty \
     $lib_dir/fakeram_256x64.lib \
     $lib_dir/fakeram7_256x34.lib
 
+# LEF and RC settings
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -56,6 +58,8 @@ set_dont_use {
     DHLx*_ASAP7_75t_*
     DLLx*_ASAP7_75t_*
 }
+
+# Clock gate kept usable
 unset_dont_use {ICGx1_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
@@ -70,7 +74,7 @@ set_design_rules -same_polarity
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
-# The file list holds source paths, from the repository root, and -f lists.
+# Paths and nested -f lists
 proc read_file_list {path} {
     set channel [open $path r]
     set text [read $channel]
@@ -92,6 +96,7 @@ proc read_file_list {path} {
     return $files
 }
 
+# Sources checked and read
 set sources [read_file_list $filelist]
 foreach source $sources {
     if {![file exists $source]} {

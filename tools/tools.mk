@@ -17,9 +17,10 @@ export OPENROAD_EXE
 PNR_CTS_ARGS    ?= -max_skew 40
 export PNR_CTS_ARGS
 
-# Layout tool log lines that the project's checks drop, for grep -v
+# Log lines the checks drop
 PNR_LOG_NOISE   := ^read \|generated-by\|ORD-0030
 
+# Versions for the stamps
 TOOL_VERSIONS   := $(shell for tool in $(SYNTH_TOOL) $(EQUIV_TOOL); do $$tool --version 2>&1 | head -1; done)
 
 # ------------------------------------------------------------------------------
@@ -34,7 +35,7 @@ synth_run = $(SYNTH_TOOL) $(SYNTH_SCRIPT) \
 	-platform $(PLATFORM_DIR) -threads $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
-# Area-only build of one module, without constraints, for sizing estimates
+# Unconstrained area-only build
 # $(call synth_area_run,TOP,ENGINES,STAT_FILE)
 SYNTH_AREA_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
 	AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib, \
@@ -51,6 +52,7 @@ EQUIV_WALL_S    ?= 1800
 EQUIV_GOLDEN_X  ?= free
 EQUIV_SCRIPT    := tools/equiv_job.tcl
 
+# Liberty files for the checker
 KIT_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS      := $(foreach vt,LVT SLVT RVT, \
 	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
