@@ -66,7 +66,7 @@ package rxc_model_pkg;
     return entry;
   endfunction
 
-  // Action entry of a group's no-match action in set 0 or set 1
+  // No-match action entry
   function automatic int nomatch_entry(int group, bit set);
     return (set ? NO_MATCH_ALT : NO_MATCH) + group;
   endfunction
@@ -101,7 +101,7 @@ package rxc_model_pkg;
                      result[63:52], result[51:46], result[45:37], result[36], result[35], result[34], result[33:0]);
   endfunction
 
-  // Bytes of a header from its beat count and the last beat's keep
+  // Header length from beats
   function automatic int header_length(int beats, bit [31:0] last_keep);
     int length;
     length = 32 * (beats - 1) + $countones(last_keep);
@@ -115,7 +115,7 @@ package rxc_model_pkg;
     bit [63:0] state_table [STATES];
     bit [33:0] action_table [ACTIONS];
 
-    // Root writes land in the mirror too.
+    // Root writes also mirrored
     function void write_state(int entry, bit [63:0] value);
       state_table[entry] = value;
       if (entry < GROUPS)
@@ -126,7 +126,7 @@ package rxc_model_pkg;
       action_table[entry] = value;
     endfunction
 
-    // Scan one window from the root of its group.
+    // Scan one window
     function automatic void scan(bit [7:0] window [WINDOW], int group, output int hits, output int first,
                                  output bit cut_chain, output int default_hops);
       int state;
@@ -135,6 +135,7 @@ package rxc_model_pkg;
       bit consumed;
       int next;
 
+      // Start at the group root
       state        = group;
       hits         = 0;
       first        = 0;
@@ -144,6 +145,8 @@ package rxc_model_pkg;
       for (int i = 0; i < WINDOW; i++) begin
         hops     = 0;
         consumed = 0;
+
+        // Labels, then default hops
         while (!consumed) begin
           entry = state_table[state];
           if (entry_count(entry) >= 1 && window[i] == entry_label0(entry)) begin
@@ -166,6 +169,7 @@ package rxc_model_pkg;
           end
         end
 
+        // Accept on the new state
         state = next;
         if (entry_accept(state_table[state])) begin
           if (hits == 0)
@@ -175,7 +179,7 @@ package rxc_model_pkg;
       end
     endfunction
 
-    // Default hops that a header's window takes, for tests that need a given scan time
+    // Default hops of a window
     function automatic int hop_count(header_t header, int length, bit [23:0] sideband);
       bit [7:0] window [WINDOW];
       int offset;
@@ -205,17 +209,21 @@ package rxc_model_pkg;
       bit short_header;
       bit [33:0] action;
 
+      // Sideband fields
       tag    = sideband[11:0];
       group  = sideband[15:12];
       offset = sideband[22:16];
 
+      // Offset error result
       if (offset > MAX_OFFSET)
         return make_result(tag, 6'd0, 9'd0, 1'b1, 1'b0, 1'b0, action_table[nomatch_entry(group, offset_set)]);
 
+      // Window with zero fill
       for (int i = 0; i < WINDOW; i++)
         window[i] = (offset + i < length) ? header[offset + i] : 8'h00;
       short_header = (offset + WINDOW > length);
 
+      // Scan and action
       scan(window, group, hits, first, cut_chain, default_hops);
       if (hits > 0)
         action = action_table[first];
@@ -232,7 +240,7 @@ package rxc_model_pkg;
   localparam int RETIRED_SET    = 1;
   localparam int RETIRED_EITHER = 2;
 
-  // Times are in ns and are passed in by the testbench.
+  // Times in ns
   class rxc_port_model;
     bit [31:0] holding;
     bit        holding_valid = 1'b0;
@@ -256,6 +264,7 @@ package rxc_model_pkg;
       return !holding_known || holding_valid;
     endfunction
 
+    // Low word and commit
     function void low_word(bit [31:0] data);
       holding       = data;
       holding_valid = 1'b1;
@@ -290,20 +299,21 @@ package rxc_model_pkg;
       gone_at[number] = at;
     endfunction
 
+    // Core reset drops pending results
     function void core_reset(realtime at);
       holding_empty();
       for (int n = headers - 1; n >= 0 && !gone_at.exists(n); n--)
         gone_at[n] = at;
     endfunction
 
-    // A CONTROL write that changes bit 16, completed at the given edge. known
-    // is 0 when the value before the write was not known.
+    // CONTROL bit 16 change
     function void offset_set_changed(realtime at, bit known);
       change_at      = at;
       change_headers = headers;
       change_known   = known;
     endfunction
 
+    // Result gone by a time
     function bit gone_by(int number, realtime at);
       return gone_at.exists(number) && gone_at[number] <= at;
     endfunction
@@ -317,8 +327,11 @@ package rxc_model_pkg;
       int      last;
       realtime latest;
 
+      // No RETIRED without CORE_READY
       if (!core_ready)
         return RETIRED_CLEAR;
+
+      // Clear right after the change
       if (sampled_at >= change_at - 0.01) begin
         if (change_known && sampled_at < change_at + hclk_ns - 0.01)
           return RETIRED_CLEAR;
@@ -326,6 +339,7 @@ package rxc_model_pkg;
           return RETIRED_CLEAR;
       end
 
+      // Last possibly old header
       last = change_headers - 1;
       while (last + 1 < headers && first_at[last + 1] <= change_at + take_ns + 0.01)
         last++;
@@ -336,6 +350,8 @@ package rxc_model_pkg;
         if (gone_at[last] > latest)
           latest = gone_at[last];
       end
+
+      // Set eight hclk cycles later
       return (sampled_at > latest + 8.0 * hclk_ns + 0.01) ? RETIRED_SET : RETIRED_EITHER;
     endfunction
   endclass

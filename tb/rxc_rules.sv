@@ -17,6 +17,7 @@ package rxc_rules_pkg;
       seed_with(seed);
     endfunction
 
+    // Seeding, never a zero state
     function void seed_with(longint unsigned seed);
       state = seed * 64'h9E3779B97F4A7C15 + 64'h2545F4914F6CDD1D;
       if (state == 0)
@@ -25,6 +26,7 @@ package rxc_rules_pkg;
         void'(next());
     endfunction
 
+    // Next xorshift value
     function longint unsigned next();
       state ^= state >> 12;
       state ^= state << 25;
@@ -32,6 +34,7 @@ package rxc_rules_pkg;
       return state * 64'h2545F4914F6CDD1D;
     endfunction
 
+    // Draws in a range
     function int unsigned word();
       longint unsigned value;
       value = next();
@@ -91,6 +94,7 @@ package rxc_rules_pkg;
       model = new();
     endfunction
 
+    // State allocation
     function bit is_root_or_mirror(int state);
       return state < GROUPS || (state >= MIRROR && state < MIRROR + GROUPS);
     endfunction
@@ -105,7 +109,7 @@ package rxc_rules_pkg;
       return state;
     endfunction
 
-    // Any loaded state, or the mirror of a root.
+    // Loaded state or root mirror
     function bit [8:0] any_target(rxc_random rng);
       int pick;
       pick = rng.below(entries.size() + 4);
@@ -114,6 +118,7 @@ package rxc_rules_pkg;
       return 9'(entries[pick]);
     endfunction
 
+    // Traffic bytes and IDs
     function bit [7:0] traffic_byte(rxc_random rng);
       if (rng.chance(85))
         return alphabet[rng.below(8)];
@@ -124,6 +129,7 @@ package rxc_rules_pkg;
       return 9'(rng.range(id_low, id_high));
     endfunction
 
+    // Random state entry
     function bit [63:0] random_entry(rxc_random rng, int terminal_percent, int accept_percent);
       bit [1:0] count;
       bit [7:0] label0;
@@ -131,6 +137,7 @@ package rxc_rules_pkg;
       bit       accept;
       int       pick;
 
+      // Label count mix
       pick  = rng.below(100);
       count = (pick < 12) ? 2'd0 : (pick < 45) ? 2'd1 : (pick < 90) ? 2'd2 : 2'd3;
       label0 = alphabet[rng.below(8)];
@@ -151,6 +158,7 @@ package rxc_rules_pkg;
       id_high        = high;
       nomatch_choice = nomatch_sets;
 
+      // Distinct alphabet, zero first
       alphabet[0] = 8'h00;
       for (int i = 1; i < 8; i++) begin
         bit repeated;
@@ -162,6 +170,7 @@ package rxc_rules_pkg;
         end while (repeated);
       end
 
+      // Roots and extra states
       for (int g = 0; g < GROUPS; g++) begin
         in_use[g] = 1;
         entries.push_back(g);
@@ -169,6 +178,7 @@ package rxc_rules_pkg;
       repeat (extra_states)
         void'(take_state(rng));
 
+      // Random entries, then root sets
       foreach (entries[i])
         model.write_state(entries[i], random_entry(rng, terminal_percent, accept_percent));
       for (int g = 0; g < GROUPS; g++)
@@ -177,17 +187,17 @@ package rxc_rules_pkg;
       refresh_actions(rng, 1);
     endfunction
 
+    // No-match set of a root
     function bit root_set(rxc_random rng);
       return (nomatch_choice == 2) ? rng.chance(50) : nomatch_choice[0];
     endfunction
 
-    // Root entry written by hand, with the set's no-match bit
+    // Hand-written root entry
     function void write_root(rxc_random rng, int group, bit [63:0] entry);
       model.write_state(group, with_nomatch_set(entry, root_set(rng)));
     endfunction
 
-    // Actions of every match ID in use, and optionally the no-match actions of
-    // both sets.
+    // Actions of IDs in use
     function void refresh_actions(rxc_random rng, bit with_no_match);
       bit listed [ACTIONS];
       action_entries.delete();
@@ -202,6 +212,8 @@ package rxc_rules_pkg;
           model.write_action(id, 34'(rng.next()));
         end
       end
+
+      // Both no-match sets
       if (with_no_match)
         for (int g = 0; g < GROUPS; g++)
           for (int set = 0; set < 2; set++) begin
@@ -220,6 +232,7 @@ package rxc_rules_pkg;
       int bc;
       int bcd;
 
+      // States of both rules
       a   = take_state(rng);
       ab  = take_state(rng);
       abc = take_state(rng);
@@ -227,6 +240,7 @@ package rxc_rules_pkg;
       bc  = take_state(rng);
       bcd = take_state(rng);
 
+      // Root and transitions
       write_root(rng, group, make_entry("a", 9'(a), "b", 9'(b), 2'd2, 9'(group), 1'b1, 1'b0, 9'd0));
       model.write_state(a,   make_entry("b", 9'(ab), 8'h00, 9'd0, 2'd1, 9'(group), 1'b0, 1'b0, 9'd0));
       model.write_state(ab,  make_entry("c", 9'(abc), 8'h00, 9'd0, 2'd1, 9'(b), 1'b0, 1'b0, 9'd0));
@@ -244,11 +258,13 @@ package rxc_rules_pkg;
       int third;
       int accept;
 
+      // Chain states
       first  = take_state(rng);
       second = take_state(rng);
       third  = take_state(rng);
       accept = take_state(rng);
 
+      // Root and transitions
       write_root(rng, group, make_entry("p", 9'(first), 8'h00, 9'd0, 2'd1, 9'(group), 1'b1, 1'b0, 9'd0));
       model.write_state(first,  make_entry("q", 9'(accept), 8'h00, 9'd0, 2'd1, 9'(second), 1'b0, 1'b0, 9'd0));
       model.write_state(second, make_entry("r", 9'(accept), 8'h00, 9'd0, 2'd1, 9'(third), 1'b0, 1'b0, 9'd0));
@@ -263,9 +279,11 @@ package rxc_rules_pkg;
       int after;
       int second;
 
+      // Chain states
       after  = take_state(rng);
       second = take_state(rng);
 
+      // Root and transitions
       write_root(rng, group, make_entry("h", 9'(after), 8'h00, 9'd0, 2'd1, 9'(group), 1'b1, 1'b0, 9'd0));
       model.write_state(after,  make_entry("k", 9'(group), 8'h00, 9'd0, 2'd1, 9'(second), 1'b0, 1'b0, 9'd0));
       model.write_state(second, make_entry("q", 9'(group), 8'h00, 9'd0, 2'd1, 9'(group), 1'b0, 1'b0, 9'd0));
@@ -282,12 +300,14 @@ package rxc_rules_pkg;
     rxc_packet packet;
     int tail;
 
+    // Beats of traffic bytes
     packet = new();
     packet.beats = (length + 31) / 32 + extra_beats;
     packet.data  = new[32 * packet.beats];
     foreach (packet.data[i])
       packet.data[i] = rules.traffic_byte(rng);
 
+    // Last keep and sideband
     if (extra_beats > 0)
       tail = rng.range(1, 32);
     else
@@ -297,6 +317,7 @@ package rxc_rules_pkg;
     return packet;
   endfunction
 
+  // Text at a byte offset
   function automatic void place_text(rxc_packet packet, int at, string text);
     for (int i = 0; i < text.len(); i++)
       if (at + i < packet.data.size())

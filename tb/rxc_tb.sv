@@ -32,42 +32,37 @@ module rxc_tb;
   localparam int DISCARDED = 2;
   localparam int NO_DATA   = 3;
 
-  // Expected responses of accesses that a reset meets in flight
+  // Responses across a reset
   localparam int OKAY_OR_DISCARDED = -2;
   localparam int ERROR_OR_OKAY     = -3;
 
-  // Transfers presented while the register port is in reset: one that hrst_n
-  // rises behind, and one sampled in reset before it
+  // Transfers presented in reset
   localparam int RELEASE_NONE  = 0;
   localparam int RELEASE_HCLK  = 1;
   localparam int RELEASE_EARLY = 2;
 
-  // Inputs change this long after the clock edge that samples them
+  // Input change after the edge
   localparam real DRIVE_SKEW = 0.1;
 
-  // Lag allowance, in core_clk cycles, for a counter under traffic
+  // Counter lag in core_clk cycles
   localparam int COUNTER_LAG = 16;
 
-  // s_axis_tready is low from at most this many core_clk cycles after CONTROL
-  // has no engine enabled
+  // Cycles until s_axis_tready closes
   localparam int TREADY_BOUND = 8;
 
-  // A domain enters reset on this rising edge of its clock after its reset
-  // input falls, and the core domain leaves reset on this edge after
-  // core_rst_n rises. In scan mode both act at once.
+  // Reset synchronizer edges
   localparam int SYNC_EDGES = 2;
 
-  // Every reset pulse lasts at least this many cycles of both clocks
+  // Shortest reset pulse in cycles
   localparam int RESET_CYCLES = 4;
 
-  // Outputs may change this long after a rising edge of their clock
+  // Output change window
   localparam real EDGE_WINDOW = 0.05;
 
-  // Times of events that have not happened, or of a release still to come
+  // Time of an absent event
   localparam realtime NEVER = 1.0e15;
 
-  // Result latency bound, and the quiet time of CONTROL before a header that
-  // it applies to
+  // Latency bound and CONTROL settling
   localparam int LATENCY_BOUND  = 64;
   localparam int CONTROL_SETTLE = 20;
 
@@ -148,13 +143,14 @@ module rxc_tb;
   bit        run_over       = 1'b0;
   longint    cycle          = 0;
 
+  // Random streams by purpose
   rxc_random rng_test       = new(1);
   rxc_random rng_traffic    = new(1001);
   rxc_random rng_drive      = new(2001);
   rxc_random rng_ready      = new(3001);
   rxc_random rng_bus        = new(4001);
 
-  // Rule sets held by the engines, and the set being rolled in
+  // Running and incoming rule sets
   rxc_ruleset rules;
   rxc_model   model_now;
   rxc_model   model_next;
@@ -164,9 +160,7 @@ module rxc_tb;
   int         roll_new_seen = 0;
   int         roll_new_numbers [$];
 
-  // Bench copy of CONTROL, and the register port model with the holding
-  // register and RETIRED. Bit 16 is unknown after a short overlap of both
-  // resets until CONTROL is written.
+  // CONTROL copy and port model
   bit [31:0]     control_shadow     = '0;
   realtime       control_zero_at    = 0;
   realtime       control_written_at = 0;
@@ -180,7 +174,7 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   bit         run_finish = 1'b0;
 
-  // A run ends from one place, so that the verdict is printed last.
+  // Mismatch report
   function automatic void fail(string message);
     if (run_over)
       return;
@@ -188,6 +182,7 @@ module rxc_tb;
     $display("ERROR at %0.3f ns, test %s, seed %0d: %s", $realtime, test_name, seed, message);
   endfunction
 
+  // Single exit with the verdict
   always @(errors or run_finish)
     if (!run_over && (run_finish || errors >= max_errors)) begin
       run_over = 1'b1;
@@ -226,6 +221,7 @@ module rxc_tb;
     end
   end
 
+  // Cycle count
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
@@ -238,7 +234,7 @@ module rxc_tb;
   // values sampled at the first two edges still come from the reset. While
   // scan_mode is 1 a domain is in reset exactly while its input is low.
 
-  // Both resets are low from the start, as if they had fallen long before.
+  // Reset edge times
   realtime core_edge_at   = 0;
   realtime hclk_edge_at   = 0;
   realtime core_fall_at   = -NEVER;
@@ -246,8 +242,7 @@ module rxc_tb;
   realtime core_drive_at  = -NEVER;
   realtime hrst_fall_at   = -NEVER;
 
-  // Times at which each domain left reset, NEVER while it is in reset, and
-  // the release before the last reset, for reads sampled before it
+  // Release times, NEVER in reset
   realtime core_out_at    = NEVER;
   realtime hclk_out_at    = NEVER;
   realtime core_out_prior = NEVER;
@@ -256,12 +251,14 @@ module rxc_tb;
   int      core_edges     = 0;
   int      hclk_edges     = 0;
 
+  // Clock edge times
   always @(posedge core_clk)
     core_edge_at = $realtime;
 
   always @(posedge hclk)
     hclk_edge_at = $realtime;
 
+  // Core reset edges
   always @(negedge core_rst_n) begin
     core_fall_at   = $realtime;
     core_out_prior = core_out_at;
@@ -275,7 +272,7 @@ module rxc_tb;
       core_out_at = $realtime;
   end
 
-  // The core domain leaves reset at the second edge after the rise.
+  // Core domain release
   always @(posedge core_clk)
     if (core_rst_n === 1'b1 && core_out_at == NEVER && $realtime > core_rise_at + core_period_ns + 0.001)
       core_out_at = $realtime;
@@ -290,6 +287,7 @@ module rxc_tb;
   always @(posedge hrst_n)
     hclk_out_at = $realtime;
 
+  // Reset state of each domain
   function automatic bit core_held();
     if (scan_mode === 1'b1)
       return core_rst_n !== 1'b1;
@@ -304,18 +302,17 @@ module rxc_tb;
     return hrst_n !== 1'b1 && $realtime > hrst_fall_at + SYNC_EDGES * hclk_period_ns + 0.001;
   endfunction
 
-  // Edges from a fall of hrst_n to the one at which the register port is in
-  // reset
+  // Register port entry edges
   function automatic int hclk_entry_edges();
     return (scan_mode === 1'b1) ? 0 : SYNC_EDGES;
   endfunction
 
-  // The AHB-Lite outputs take their idle values at the edge after the one at
-  // which the register port enters reset.
+  // Idle AHB-Lite outputs due
   function automatic bit hclk_idle_due();
     return hrst_n !== 1'b1 && $realtime > hrst_fall_at + (hclk_entry_edges() + 1) * hclk_period_ns + 0.001;
   endfunction
 
+  // Edges since a given time
   function automatic int edges_since(realtime at, real period);
     return int'($floor(($realtime - at) / period)) + 1;
   endfunction
@@ -329,8 +326,7 @@ module rxc_tb;
     core_rst_n    = value;
   endtask
 
-  // A reset pulse shorter than four cycles of both clocks is a fault of the
-  // stimulus, since the synchronizers need not see it.
+  // Stimulus check of reset width
   function automatic void check_pulse(string name, realtime fall_at);
     real shortest;
     shortest = RESET_CYCLES * ((core_period_ns > hclk_period_ns) ? core_period_ns : hclk_period_ns);
@@ -371,9 +367,11 @@ module rxc_tb;
     int unsigned cut_results;
   } counts_t;
 
+  // Counts at the port
   counts_t counts = '0;
   counts_t history [256];
 
+  // Last 256 cycles of counts
   initial
     foreach (history[i])
       history[i] = '0;
@@ -391,6 +389,7 @@ module rxc_tb;
   bit        driver_hold = 1'b0;
   int        driver_beat = 0;
 
+  // Idle stream with noise
   function automatic bit [255:0] noise256();
     return {rng_drive.next(), rng_drive.next(), rng_drive.next(), rng_drive.next()};
   endfunction
@@ -403,6 +402,7 @@ module rxc_tb;
     s_axis_tuser  = 24'(rng_drive.word());
   endtask
 
+  // One beat of a header
   task automatic drive_beat(rxc_packet packet, int beat);
     bit last;
     last = (beat == packet.beats - 1);
@@ -424,6 +424,7 @@ module rxc_tb;
     beat      = 0;
     idle_left = 0;
     forever begin
+      // Handshake at the edge
       @(posedge core_clk);
       accepted = s_axis_tvalid && s_axis_tready === 1'b1 && !core_held();
       holding  = s_axis_tvalid && !accepted;
@@ -436,6 +437,7 @@ module rxc_tb;
           idle_left = rng_drive.chance(packet.gap_percent) ? rng_drive.range(1, packet.gap_longest) : 0;
       end
 
+      // Next beat, gap or idle
       if (!holding) begin
         if (packet == null && send_q.size() > 0) begin
           packet    = send_q.pop_front();
@@ -453,6 +455,8 @@ module rxc_tb;
           drive_beat(packet, beat);
         end
       end
+
+      // Driver state for tests
       driver_busy = (packet != null);
       driver_beat = beat;
     end
@@ -477,6 +481,7 @@ module rxc_tb;
     int        hops;
   } expected_t;
 
+  // Expected results and open header
   expected_t expected_q [$];
   int        in_beats          = 0;
   header_t   in_header;
@@ -484,8 +489,7 @@ module rxc_tb;
   bit        in_new_only;
   int        header_number     = 0;
 
-  // Cycle of the last result transfer, or of the last core reset, which
-  // drops every result still to come
+  // Last transfer or core reset
   longint    prior_gone        = 0;
 
   // A result may leave before the last beat of its header once the window
@@ -498,6 +502,7 @@ module rxc_tb;
     int        offset;
     int        tail;
 
+    // First beat opens a header
     if (in_beats == 0) begin
       if (!s_axis_tuser[23]) begin
         counts.dropped++;
@@ -516,6 +521,8 @@ module rxc_tb;
       fresh.accepted = cycle;
       expected_q.push_back(fresh);
     end
+
+    // Bytes of four beats
     if (in_beats < 4) begin
       for (int j = 0; j < 32; j++)
         in_header[32 * in_beats + j] = s_axis_tdata[8 * j +: 8];
@@ -524,6 +531,7 @@ module rxc_tb;
     end
     in_beats++;
 
+    // Result once the window completes
     tail     = expected_q.size() - 1;
     offset   = in_sideband[22:16];
     received = s_axis_tlast ? header_length(in_beats, s_axis_tkeep) : ((in_beats >= 4) ? HEADER_BYTES : 32 * in_beats);
@@ -539,6 +547,8 @@ module rxc_tb;
                                           model_now.hop_count(in_header, received, in_sideband);
       expected_q[tail].ready            = 1'b1;
     end
+
+    // Last beat of the header
     if (s_axis_tlast) begin
       expected_q[tail].accepted = cycle;
       counts.headers++;
@@ -548,8 +558,7 @@ module rxc_tb;
     end
   endfunction
 
-  // Traffic up to the edge at which the core domain entered reset is dropped,
-  // and the counters and the holding register are cleared.
+  // Core domain enters reset
   function automatic void core_enter_reset();
     if (core_flushed)
       return;
@@ -563,6 +572,7 @@ module rxc_tb;
       history[i] = '0;
   endfunction
 
+  // Input port checks
   always @(posedge core_clk) begin
     core_edges++;
     if (core_held()) begin
@@ -599,22 +609,22 @@ module rxc_tb;
   int        out_silent      = 0;
   longint    ready_low_cycle = 0;
 
-  // Latency of one header's result, for tests that follow a given header
+  // Latency of a followed header
   int        latency_header  = -1;
   longint    latency_seen    = -1;
   longint    latency_behind  = -1;
   bit        latency_bounded = 1'b0;
 
-  // The latency bound is checked in the runs that set latency_checked, on
-  // every header that it covers
+  // Latency bound check
   bit        latency_checked = 1'b0;
   longint    worst_latency   = 0;
   int        bounded_results = 0;
 
-  // Results watched by tests, by header number
+  // Results watched by tests
   bit        watch_list [int];
   bit [63:0] watched [int];
 
+  // m_axis_tready pattern
   always @(posedge core_clk) begin
     if (ready_hold > 0) begin
       ready_hold--;
@@ -638,12 +648,11 @@ module rxc_tb;
     return seen == expected.other_set_result;
   endfunction
 
-  // The bound covers a header whose earlier results have all been
-  // transferred by the edge of its last beat, with no default hop, an idle
-  // enabled engine and m_axis_tready high. The first condition leaves every
-  // engine idle, and CONTROL is taken as settled when it has not changed for
-  // CONTROL_SETTLE cycles before the first beat. m_axis_tvalid rose after the
-  // edge before the transfer.
+  // The bound covers a header with no default hop whose earlier results have
+  // all been transferred by its last beat, with m_axis_tready high since then
+  // and CONTROL unchanged for CONTROL_SETTLE cycles before its first beat, so
+  // that an enabled engine is idle. Latency is counted to the edge before the
+  // transfer, after which m_axis_tvalid rose.
   function automatic void check_latency(expected_t expected);
     longint latency;
     bit     bounded;
@@ -652,11 +661,15 @@ module rxc_tb;
     bounded = !expected.offset_error && expected.hops == 0 && prior_gone <= expected.accepted &&
               ready_low_cycle <= expected.accepted && control_shadow != 0 &&
               control_written_at < expected.first_at - CONTROL_SETTLE * core_period_ns;
+
+    // Followed header
     if (expected.number == latency_header) begin
       latency_seen    = latency;
       latency_behind  = cycle - 1 - prior_gone;
       latency_bounded = bounded;
     end
+
+    // Bound check
     if (!latency_checked || !bounded)
       return;
     bounded_results++;
@@ -672,6 +685,7 @@ module rxc_tb;
     bit [63:0] seen;
     bit        good;
 
+    // Next expected result
     seen = m_axis_tdata;
     if ($isunknown(m_axis_tdata))
       fail("m_axis_tdata is unknown while m_axis_tvalid is high");
@@ -686,6 +700,7 @@ module rxc_tb;
       return;
     end
 
+    // Old or new rule set
     if (expected.offset_error) begin
       good = offset_result_good(expected, seen);
     end else if (!roll_started) begin
@@ -704,6 +719,7 @@ module rxc_tb;
       end
     end
 
+    // Mismatch message
     if (!good) begin
       if (expected.offset_error)
         fail($sformatf("offset-error result of header %0d (CONTROL bit 16 %0d at its first beat, %0d now): expected %s or, with the other no-match set, %s, seen %s",
@@ -719,6 +735,7 @@ module rxc_tb;
                        result_text(seen)));
     end
 
+    // Latency, watch list and counts
     check_latency(expected);
     if (watch_list.exists(expected.number))
       watched[expected.number] = seen;
@@ -732,6 +749,7 @@ module rxc_tb;
     result_cycles.push_back(cycle);
   endfunction
 
+  // Output port checks
   always @(posedge core_clk) begin
     if (core_held()) begin
       core_enter_reset();
@@ -749,6 +767,8 @@ module rxc_tb;
     end else begin
       if ($isunknown(m_axis_tvalid))
         fail("m_axis_tvalid is unknown");
+
+      // Result held while stalled
       if (out_waiting) begin
         if (m_axis_tvalid !== 1'b1)
           fail("m_axis_tvalid fell before its result was transferred");
@@ -756,11 +776,14 @@ module rxc_tb;
           fail($sformatf("m_axis_tdata changed from %016h to %016h while m_axis_tready was low", out_held,
                          m_axis_tdata));
       end
+
+      // Result transfer
       if (!m_axis_tready)
         ready_low_cycle = cycle;
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         check_result();
 
+      // Stall watchdog
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         out_silent = 0;
       else if (expected_q.size() > 0 && control_shadow != 0 && m_axis_tready)
@@ -770,6 +793,7 @@ module rxc_tb;
       if (out_silent == 6000)
         fail($sformatf("no result in 6000 cycles of m_axis_tready high with %0d results outstanding", expected_q.size()));
 
+      // State for the next edge
       out_waiting    = m_axis_tvalid === 1'b1 && !m_axis_tready;
       out_held       = m_axis_tdata;
       out_valid_seen = m_axis_tvalid === 1'b1;
@@ -779,8 +803,7 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // AHB-Lite master
   // ---------------------------------------------------------------------------
-  // Tests queue transfers together with the response they expect. The master
-  // sends them back to back and checks each one as it completes.
+  // Transfer queue with expected responses
   localparam int ANY = -1;
 
   typedef struct {
@@ -801,6 +824,7 @@ module rxc_tb;
     realtime   sampled_at;
   } ahb_op_t;
 
+  // Queue and bus state
   ahb_op_t   ahb_queue [$];
   int        ahb_next_id      = 0;
   int        ahb_done_id      = -1;
@@ -814,9 +838,10 @@ module rxc_tb;
   int        bfm_stall_left   = 0;
   bit        hready_low       = 1'b0;
 
-  // A second slave on the bus is modelled by forcing HREADY low.
+  // Other slave holding HREADY low
   assign ahb_hready = hready_low ? 1'b0 : ahb_hreadyout;
 
+  // Address decode
   function automatic bit is_table(bit [15:0] addr);
     return (addr >= ACTION_BASE && addr < ACTION_BASE + 16'h1000) ||
            (addr >= ENGINE_BASE && addr < ENGINE_BASE + 16'h1000 * ENGINES);
@@ -830,6 +855,7 @@ module rxc_tb;
     return ACTION_BASE + 16'(8 * entry) + (high ? 16'd4 : 16'd0);
   endfunction
 
+  // Response names and matching
   function automatic string status_text(int status);
     case (status)
       OKAY:              return "OKAY";
@@ -876,8 +902,7 @@ module rxc_tb;
                      op.what, op.sampled_at, both_out));
   endfunction
 
-  // RETIRED against the port model. After a reset the model gives it eight
-  // hclk cycles from the release of both domains.
+  // RETIRED against the port model
   function automatic void check_retired(ahb_op_t op, bit [31:0] rdata);
     realtime core_out;
     realtime hclk_out;
@@ -897,8 +922,8 @@ module rxc_tb;
                      op.what, op.sampled_at, change));
   endfunction
 
-  // Holding register after an OKAY or discarded table write. A write carried
-  // out before a core reset that began during it is emptied by the reset.
+  // A table write carried out before a core reset that began during it is
+  // emptied by the reset.
   function automatic void track_holding(ahb_op_t op, int status);
     if (status == DISCARDED) begin
       port.holding_unknown();
@@ -915,8 +940,7 @@ module rxc_tb;
       port.holding_empty();
   endfunction
 
-  // Check the response, and track CONTROL and the holding register. RETIRED
-  // is left out of STATUS values that tests compare, and checked on its own.
+  // Response check and tracking
   function automatic void ahb_finish(ahb_op_t op, int status, bit [31:0] rdata);
     bit [31:0] mask;
     bit        status_read;
@@ -924,20 +948,27 @@ module rxc_tb;
     ahb_status_of[op.id] = status;
     ahb_rdata_of[op.id]  = rdata;
     ahb_done_id          = op.id;
+
+    // RETIRED and bit 16 masked
     status_read = !op.ignored && status == OKAY && !op.write && op.addr == ADDR_STATUS && op.size == 3'b010;
     mask        = status_read ? ~RETIRED : 32'hFFFF_FFFF;
     if (op.addr == ADDR_CONTROL && !offset_set_known)
       mask = ~OFFSET_SET;
+
+    // Response and read data
     if (!status_allowed(op.expect_status, status))
       fail($sformatf("%s: %s %04h ended with %s, expected %s", op.what, op.write ? "write" : "read", op.addr,
                      status_text(status), status_text(op.expect_status)));
     else if (op.compare && status == OKAY && (rdata & mask) != (op.value & mask))
       fail($sformatf("%s: read %04h gave %08h, expected %08h", op.what, op.addr, rdata & mask, op.value & mask));
+
+    // STATUS flags
     if (status_read) begin
       check_core_ready(op, rdata[31]);
       check_retired(op, rdata);
     end
 
+    // Holding register and CONTROL
     if (op.ignored || !op.write || op.size != 3'b010 || op.addr[1:0] != 2'b00)
       return;
     if (is_table(op.addr) && (status == OKAY || status == DISCARDED))
@@ -958,6 +989,7 @@ module rxc_tb;
     end
   endfunction
 
+  // Idle AHB-Lite bus with noise
   task automatic bus_idle();
     ahb_hsel   = rng_bus.chance(20);
     ahb_htrans = rng_bus.chance(50) ? 2'b00 : 2'b01;
@@ -979,6 +1011,7 @@ module rxc_tb;
 
     bus_idle();
     forever begin
+      // Sample at the rising edge
       @(posedge hclk);
       in_reset      = hclk_held();
       sampled_ready = ahb_hready === 1'b1;
@@ -987,6 +1020,7 @@ module rxc_tb;
       #(DRIVE_SKEW);
       present = 1'b0;
       if (in_reset) begin
+        // Both phases discarded
         if (bfm_data_busy) begin
           finished.push_back(bfm_data);
           finished_status.push_back(DISCARDED);
@@ -1009,6 +1043,7 @@ module rxc_tb;
         if (bfm_stall_left == 0)
           hready_low = 1'b0;
       end else if (sampled_ready) begin
+        // Data phase completes
         if (bfm_data_busy) begin
           finished.push_back(bfm_data);
           finished_status.push_back(sampled_resp ? ERROR : OKAY);
@@ -1016,6 +1051,8 @@ module rxc_tb;
           bfm_data_busy = 1'b0;
           bfm_data_id   = -1;
         end
+
+        // Address phase to data phase
         ahb_hwdata = rng_bus.word();
         if (bfm_address_busy) begin
           if (bfm_address.selected && bfm_address.trans[1]) begin
@@ -1040,6 +1077,7 @@ module rxc_tb;
           endcase
       end
 
+      // Next address phase
       if (present) begin
         next             = ahb_queue.pop_front();
         bfm_address      = next;
@@ -1066,6 +1104,7 @@ module rxc_tb;
         bus_idle();
       end
 
+      // Report finished transfers
       while (finished.size() > 0)
         ahb_finish(finished.pop_front(), finished_status.pop_front(), finished_rdata.pop_front());
     end
@@ -1081,6 +1120,7 @@ module rxc_tb;
   bit        watch_error       = 1'b0;
   int        watch_cycles      = 0;
 
+  // Optional bus trace
   bit trace_ahb = 1'b0;
 
   always @(posedge hclk) begin
@@ -1089,6 +1129,8 @@ module rxc_tb;
       $display("%0.3f ns AHB hrst_n %b sel %b trans %b write %b addr %04h size %0d wdata %08h ready %b | readyout %b resp %b rdata %08h",
                $realtime, hrst_n, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hready,
                ahb_hreadyout, ahb_hresp, ahb_hrdata);
+
+    // Idle outputs in reset
     if (hclk_held()) begin
       if (hclk_edges > 4 && hclk_idle_due() &&
           (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0))
@@ -1099,12 +1141,16 @@ module rxc_tb;
     end else begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata}))
         fail("AHB outputs are unknown");
+
+      // Outputs with no data phase
       if (!watch_data) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0)
           fail($sformatf("AHB outputs with no data phase: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout,
                          ahb_hresp, ahb_hrdata));
       end else begin
         watch_cycles++;
+
+        // Two-cycle ERROR response
         if (watch_error) begin
           if (!(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
             fail($sformatf("second cycle of an ERROR response to %04h has hresp %b hreadyout %b", watch_addr,
@@ -1112,21 +1158,29 @@ module rxc_tb;
         end else if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1) begin
           fail($sformatf("ERROR response to %04h without its first cycle", watch_addr));
         end
+
+        // Read data only with OKAY
         if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && !watch_write) && ahb_hrdata !== 32'd0)
           fail($sformatf("ahb_hrdata is %08h outside the last cycle of a read with OKAY (address %04h)",
                          ahb_hrdata, watch_addr));
+
+        // No wait state on registers
         if (watch_cycles == 1 && watch_addr < 16'h000C && watch_size == 3'b010 && watch_addr[1:0] == 2'b00 &&
             ahb_hreadyout !== 1'b1)
           fail($sformatf("register access to %04h has a wait state", watch_addr));
+
+        // Hung access
         if (watch_cycles == 1000)
           fail($sformatf("access to %04h still waiting after 1000 hclk cycles", watch_addr));
       end
 
+      // Track the ERROR response
       if (watch_data && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)
         watch_error = 1'b1;
       else if (ahb_hready === 1'b1)
         watch_error = 1'b0;
 
+      // Next data phase
       if (ahb_hready === 1'b1) begin
         watch_data   = ahb_hsel && ahb_htrans[1];
         watch_write  = ahb_hwrite;
@@ -1160,6 +1214,7 @@ module rxc_tb;
     return op;
   endfunction
 
+  // Queue one transfer
   function automatic int ahb_push(ahb_op_t op, int status = ANY, string what = "");
     op.id            = ahb_next_id++;
     op.expect_status = status;
@@ -1168,6 +1223,7 @@ module rxc_tb;
     return op.id;
   endfunction
 
+  // Single transfers
   function automatic int write_step(bit [15:0] addr, bit [31:0] data, int status, string what);
     return ahb_push(op_make(1'b1, addr, data), status, what);
   endfunction
@@ -1184,6 +1240,7 @@ module rxc_tb;
     return ahb_push(op_make(1'b0, addr), ERROR, what);
   endfunction
 
+  // Table entry pairs
   function automatic void engine_write_steps(int engine, int entry, bit [63:0] value, int status, string what);
     void'(write_step(engine_addr(engine, entry, 1'b0), value[31:0], status, what));
     void'(write_step(engine_addr(engine, entry, 1'b1), value[63:32], status, what));
@@ -1205,6 +1262,7 @@ module rxc_tb;
     void'(read_step(action_addr(entry, 1'b1), {30'd0, value[33:32]}, what));
   endfunction
 
+  // Whole table loads
   function automatic void load_engine_steps(int engine, rxc_ruleset set);
     foreach (set.entries[i])
       engine_write_steps(engine, set.entries[i], set.model.state_table[set.entries[i]], OKAY, "table load");
@@ -1217,6 +1275,7 @@ module rxc_tb;
                            "action load");
   endfunction
 
+  // Blocking accesses
   task automatic ahb_sync();
     wait (ahb_done_id == ahb_next_id - 1);
   endtask
@@ -1241,7 +1300,7 @@ module rxc_tb;
     ahb_sync();
   endtask
 
-  // Polls STATUS until every bit of mask is set.
+  // Poll STATUS for mask
   task automatic wait_status(bit [31:0] mask, int limit, string what);
     bit [31:0] value;
     int status;
@@ -1278,12 +1337,16 @@ module rxc_tb;
       wait (counter_asked != counter_served);
       request = counter_requests.pop_front();
       exact   = request >= 8;
+
+      // Counts around the access
       issued  = cycle;
       at_issue = history[(issued - COUNTER_LAG) % 256];
       ahb_read(ADDR_HEADERS + 16'(4 * (request % 8)), value, status);
       at_response = counts;
       if (exact)
         at_issue = counts;
+
+      // Counter and its bounds
       case (request % 8)
         0:       begin name = "HEADERS";       low = at_issue.headers;        high = at_response.headers;      end
         1:       begin name = "RESULTS";       low = at_issue.results;        high = at_response.results;      end
@@ -1291,6 +1354,8 @@ module rxc_tb;
         3:       begin name = "OFFSET_ERRORS"; low = at_issue.offset_last;    high = at_response.offset_last;  end
         default: begin name = "CUT_CHAINS";    low = at_issue.cut_results;    high = at_response.cut_results;  end
       endcase
+
+      // Compare with the bench
       if (status != OKAY)
         fail($sformatf("%s read ended with %s", name, status_text(status)));
       else if (exact && value != high)
@@ -1303,6 +1368,7 @@ module rxc_tb;
     end
   end
 
+  // Counter read requests
   task automatic check_counter(int index, bit exact);
     counter_requests.push_back(index + (exact ? 8 : 0));
     counter_asked++;
@@ -1331,7 +1397,7 @@ module rxc_tb;
   int    knob_orphan        = 0;
   int    traffic_left       = 0;
 
-  // Bytes of the hand-written groups 1 and 2
+  // Bytes of the letter groups
   string first_letters      = "abcdx";
   string second_letters     = "pqrstz";
 
@@ -1343,6 +1409,7 @@ module rxc_tb;
     int extra;
     bit offset_error;
 
+    // Group and length
     group  = rng_traffic.below(GROUPS);
     length = rng_traffic.range(knob_length_low, knob_length_high);
     extra  = 0;
@@ -1350,6 +1417,8 @@ module rxc_tb;
       length = HEADER_BYTES;
       extra  = rng_traffic.range(1, 4);
     end
+
+    // Offset, error or window end
     offset_error = rng_traffic.chance(knob_offset_error);
     if (offset_error)
       offset = rng_traffic.range(MAX_OFFSET + 1, 127);
@@ -1362,6 +1431,7 @@ module rxc_tb;
     if (offset > MAX_OFFSET && !offset_error && !rng_traffic.chance(knob_offset_error))
       offset = MAX_OFFSET;
 
+    // Packet with the knob settings
     packet = make_packet(rng_traffic, rules, length, offset, group, header_number + send_q.size(), extra);
     if (knob_letter_groups && (group == 1 || group == 2))
       for (int i = 0; i < packet.data.size(); i++)
@@ -1370,18 +1440,20 @@ module rxc_tb;
     packet.gap_longest = knob_gap_longest;
     packet.idle_before = rng_traffic.chance(knob_idle_percent) ? rng_traffic.range(1, knob_idle_longest) : 0;
 
-    // Beats without the first-beat flag while no header is open are dropped.
+    // Orphan beats now and then
     if (knob_orphan > 0 && rng_traffic.chance(knob_orphan))
       packet.sideband[23] = 1'b0;
     return packet;
   endfunction
 
+  // Keep the send queue fed
   always @(posedge core_clk)
     if (traffic_left > 0 && send_q.size() < 4) begin
       send_q.push_back(next_packet());
       traffic_left--;
     end
 
+  // Waiting helpers
   task automatic wait_cycles(int count);
     repeat (count)
       @(posedge core_clk);
@@ -1403,12 +1475,13 @@ module rxc_tb;
     wait_cycles(40);
   endtask
 
+  // Rule set in use
   function automatic void use_rules(rxc_ruleset set);
     rules     = set;
     model_now = set.model;
   endfunction
 
-  // Every run starts from a rule set loaded into every engine.
+  // Load and enable a set
   task automatic start_rules(rxc_ruleset set);
     use_rules(set);
     load_all(set);
@@ -1440,8 +1513,7 @@ module rxc_tb;
     ahb_sync();
   endtask
 
-  // hrst_n falls away from the hclk edges. CONTROL is cleared as the port
-  // enters reset, by the second edge after the fall.
+  // Assert hrst_n, CONTROL clears
   task automatic assert_hclk_reset();
     while ($realtime - hclk_edge_at < 0.1 || hclk_edge_at + hclk_period_ns - $realtime < 0.1)
       #0.05;
@@ -1467,6 +1539,7 @@ module rxc_tb;
     end
   endfunction
 
+  // Overlap of both resets
   always @(core_rst_n or hrst_n or posedge hclk) begin
     if (core_rst_n !== 1'b1 && hrst_n !== 1'b1) begin
       if (both_low_at == NEVER) begin
@@ -1484,12 +1557,12 @@ module rxc_tb;
     end
   end
 
+  // CONTROL as read back
   function automatic bit [31:0] control_expected();
     return control_shadow | (offset_set_shadow ? OFFSET_SET : 32'd0);
   endfunction
 
-  // first_op is presented in the first hclk cycle that begins after the core
-  // domain has left reset.
+  // Core release and first access
   task automatic release_core(ahb_op_t first_op, int status, string what);
     drive_core_reset(1'b1);
     repeat (SYNC_EDGES)
@@ -1498,7 +1571,7 @@ module rxc_tb;
     ahb_sync();
   endtask
 
-  // Both resets start asserted, and the core reset is released first.
+  // Power-up, core reset first
   initial begin : power_up
     ahb_op_t first_op;
     void'($value$plusargs("test=%s", test_name));
@@ -1507,8 +1580,7 @@ module rxc_tb;
     repeat (3)
       @(posedge hclk);
 
-    // The reset runs and the table run make an access in the first hclk
-    // cycle after the release, the others wait a few cycles.
+    // Register port release per test
     case (test_name)
       "tables":     release_hclk(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after power-up");
       "core_reset", "hclk_reset": begin
@@ -1548,6 +1620,7 @@ module rxc_tb;
     rng_bus.seed_with(seed + 4000);
   end
 
+  // Run banner and test name
   initial begin
     #1;
     $display("test %s seed %0d core_clk %0.3f ns hclk %0.3f ns", test_name, seed, core_period_ns, hclk_period_ns);
@@ -1588,13 +1661,14 @@ module rxc_tb;
     int         first;
     real        mean;
 
+    // Rule set on every engine
     count = 1600;
     void'($value$plusargs("headers=%d", count));
     set = new();
     set.build(rng_test, 16, 100, 20, 0, 479);
     start_rules(set);
 
-    // The traffic window is printed for the power analysis.
+    // Traffic window for power analysis
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     knob_length_low  = 97;
     knob_length_high = 128;
@@ -1603,7 +1677,7 @@ module rxc_tb;
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     wait_quiet("workload");
 
-    // Mean interval between results, after the first 2 x ENGINES
+    // Mean interval between results
     first = 2 * ENGINES;
     if (result_cycles.size() < first + 2) begin
       fail("workload: too few results to measure");
@@ -1626,7 +1700,7 @@ module rxc_tb;
     wait_quiet("latency");
   endtask
 
-  // Header of "h" bytes on group 3, which takes about 60 default hops
+  // Chain header on group 3
   function automatic rxc_packet chain_packet(int tag, output int hops);
     rxc_packet packet;
     header_t   header;
@@ -1641,7 +1715,7 @@ module rxc_tb;
     return packet;
   endfunction
 
-  // Four-beat header without default hops, outside group 3
+  // Plain header outside group 3
   function automatic rxc_packet plain_packet(int tag);
     rxc_packet packet;
     header_t   header;
@@ -1657,10 +1731,9 @@ module rxc_tb;
     return packet;
   endfunction
 
-  // Latency of one queued header, and whether the bound covers it. A header
-  // outside the bound that went to an idle engine waits only for the results
-  // before it, so once the bound has passed it leaves right behind them. Its
-  // window queued behind a chain of default hops would leave far later.
+  // A header outside the bound that went to an idle engine leaves within
+  // FOLLOW_CYCLES of the result before it, while one queued behind a chain of
+  // default hops would leave far later.
   task automatic follow_header(int number, string what, output longint latency, output bit bounded);
     latency_header = number;
     latency_seen   = -1;
@@ -1675,11 +1748,7 @@ module rxc_tb;
                      what, number, latency, latency_behind));
   endtask
 
-  // Header 0 holds one engine with a long chain of default hops. A header
-  // right behind it on an idle engine waits for header 0's result, so it is
-  // outside the bound, while one sent just before the chain header is inside
-  // it. Headers 1 to ENGINES then follow a chain header at the port's line
-  // rate.
+  // Latency around a hop chain
   task automatic latency_behind_chain(rxc_ruleset set);
     rxc_packet packet;
     int        chain_hops;
@@ -1688,6 +1757,7 @@ module rxc_tb;
     longint    latency;
     bit        bounded;
 
+    // Chain loaded on every engine
     control_write(32'd0);
     wait_status(ALL_ENGINES, 40, "engines drained before the chain load");
     set.add_hop_chain(rng_test, 3);
@@ -1699,7 +1769,7 @@ module rxc_tb;
     control_write(ALL_ENGINES);
     wait_cycles(200);
 
-    // Behind the chain header, about 110 cycles
+    // Right behind the chain header
     send_q.push_back(chain_packet(header_number, chain_hops));
     packet = plain_packet(header_number + 1);
     send_q.push_back(packet);
@@ -1713,7 +1783,7 @@ module rxc_tb;
                      chain_hops, latency));
     wait_cycles(100);
 
-    // Ahead of the chain header, within the bound
+    // Ahead of the chain header
     packet = plain_packet(header_number);
     send_q.push_back(packet);
     send_q.push_back(chain_packet(header_number + 1, chain_hops));
@@ -1724,7 +1794,8 @@ module rxc_tb;
       fail("latency: a header with every earlier result gone was left outside the bound");
     wait_cycles(100);
 
-    // 10.75 cycles a header on average, from gaps of 7, 7, 7 and 6 cycles
+    // Gaps of 7, 7, 7 and 6 idle cycles give 10.75 cycles a header, the port's
+    // line rate.
     first = header_number;
     for (int n = 0; n <= ENGINES; n++) begin
       if (n == 0) begin
@@ -1742,14 +1813,15 @@ module rxc_tb;
   endtask
 
   // Isolated headers find every engine idle, so in round-robin order each
-  // engine takes one of every ENGINES headers. Engine 3 alone holds a root for
-  // group 5 that consumes every byte without a match and names the other
-  // no-match set, which marks the results that it scans.
+  // engine takes one of every ENGINES headers. Engine 3 alone gets a group 5
+  // root that consumes every byte without a match and names the other no-match
+  // set, which marks the results that it scans.
   task automatic round_robin_order(rxc_ruleset set);
     rxc_model  marked;
     bit [63:0] root;
     int        first;
 
+    // Marked root for engine 3
     root = make_entry(8'h00, 9'd0, 8'h00, 9'd0, 2'd0, 9'd5, 1'b1, 1'b0, 9'd0);
     root = with_nomatch_set(root, !entry_nomatch_set(set.model.state_table[5]));
     marked = new();
@@ -1757,6 +1829,7 @@ module rxc_tb;
     marked.action_table = set.model.action_table;
     marked.write_state(5, root);
 
+    // Load with engines drained
     control_write(32'd0);
     wait_status(ALL_ENGINES, 40, "engines drained before engine 3 is marked");
     engine_write_steps(3, 5, root, OKAY, "marked root on engine 3");
@@ -1766,6 +1839,7 @@ module rxc_tb;
     roll_started = 1'b1;
     roll_new_numbers.delete();
 
+    // Isolated headers on group 5
     first = header_number;
     for (int n = 0; n < 2 * ENGINES; n++) begin
       send_q.push_back(make_packet(rng_traffic, rules, HEADER_BYTES, rng_test.range(0, MAX_OFFSET), 5, first + n, 0));
@@ -1775,6 +1849,7 @@ module rxc_tb;
       fail($sformatf("round-robin order: engine 3 scanned headers %p of %0d to %0d, expected two headers %0d apart",
                      roll_new_numbers, first, first + 2 * ENGINES - 1, ENGINES));
 
+    // Restore engine 3
     control_write(32'd0);
     wait_status(ALL_ENGINES, 40, "engines drained before engine 3 is restored");
     engine_write_steps(3, 5, set.model.state_table[5], OKAY, "root restored on engine 3");
@@ -1788,19 +1863,20 @@ module rxc_tb;
     rxc_ruleset set;
     int         engine;
 
+    // Rule set, latency checked
     set = new();
     set.build(rng_test, 24, 100, 20, 0, 479);
     start_rules(set);
     latency_checked = 1'b1;
 
-    // Idle first, so that every engine clock gate has closed
+    // Headers are spaced out first, so that every engine clock gate has closed.
     for (int i = 0; i < 16; i++) begin
       knob_length_low  = (i % 3 == 0) ? 1 : 97;
       knob_length_high = (i % 3 == 0) ? 40 : 128;
       measure_one(rng_test.range(20, 300));
     end
 
-    // One engine alone, isolated and then with windows back to back
+    // One engine enabled alone
     knob_length_low  = 97;
     knob_length_high = 128;
     for (int i = 0; i < 3; i++) begin
@@ -1813,7 +1889,7 @@ module rxc_tb;
       wait_quiet("back-to-back windows on one engine");
     end
 
-    // A second window goes to the only enabled engine while it holds one.
+    // Second window on one engine
     for (int k = 0; k < ENGINES; k++) begin
       control_write(32'd1 << k);
       traffic_left = 4;
@@ -1821,6 +1897,7 @@ module rxc_tb;
     end
     control_write(ALL_ENGINES);
 
+    // Chains, order and mixed traffic
     latency_behind_chain(set);
     round_robin_order(set);
     knob_length_low = 1;
@@ -1828,7 +1905,7 @@ module rxc_tb;
     wait_quiet("latency traffic");
     check_counters(1'b1);
 
-    // Worst case over every header that the bound covers
+    // Worst bounded latency
     $display("latency bound applied to %0d of %0d results", bounded_results, header_number);
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (bounded_results < 2 * ENGINES)
@@ -1876,7 +1953,7 @@ module rxc_tb;
       void'(read_step(ADDR_HEADERS + 16'(4 * i), 32'd0, "counter after a write"));
     end
 
-    // Unused words and addresses outside every region
+    // Unmapped addresses
     addresses = '{16'h000C, 16'h0024, 16'h0028, 16'h0800, 16'h0FFC, 16'h2000, 16'h2FF8, 16'h3FFC, 16'hC000, 16'hC008,
                   16'hE404, 16'hFFFC};
     foreach (addresses[i]) begin
@@ -1884,7 +1961,7 @@ module rxc_tb;
       void'(read_step(addresses[i], 32'd0, "unmapped read"));
     end
 
-    // Transfers other than aligned 32-bit words
+    // Wrong sizes and unaligned addresses
     sizes = '{3'b000, 3'b001, 3'b011, 3'b100, 3'b111};
     foreach (sizes[i]) begin
       void'(ahb_push(op_make(1'b1, ADDR_CONTROL, 32'h0000_00FF, sizes[i]), ERROR, "CONTROL write of a wrong size"));
@@ -1898,7 +1975,7 @@ module rxc_tb;
     end
     void'(read_step(ADDR_CONTROL, 32'd0, "CONTROL after refused writes"));
 
-    // A refused low-word write leaves the holding register alone.
+    // Refused writes keep holding register
     action = 34'(rng_test.next());
     void'(write_step(action_addr(5, 1'b0), action[31:0], OKAY, "action low word"));
     void'(ahb_push(op_make(1'b1, action_addr(5, 1'b0), rng_test.word(), 3'b001), ERROR, "halfword action write"));
@@ -1906,7 +1983,7 @@ module rxc_tb;
     void'(write_step(action_addr(5, 1'b1), {30'h2AAA_AAAA, action[33:32]}, OKAY, "action high word"));
     action_read_steps(5, action, "action entry after refused writes");
 
-    // Engine tables: roots, both banks and the ends of each bank
+    // Roots, banks and bank ends
     entries = '{0, 1, 7, 15, 16, 17, 100, 255, 272, 273, 300, 400, 510, 511};
     // Reserved bits 63:56 carry noise and must read back as written.
     for (int k = 0; k < ENGINES; k++)
@@ -1915,6 +1992,8 @@ module rxc_tb;
         stored[512 * k + entries[i]] = value;
         engine_write_steps(k, entries[i], value, OKAY, "engine table write");
       end
+
+    // Read back with mirrors
     for (int k = 0; k < ENGINES; k++) begin
       foreach (entries[i])
         engine_read_steps(k, entries[i], stored[512 * k + entries[i]], "engine table read back");
@@ -1922,7 +2001,7 @@ module rxc_tb;
         engine_read_steps(k, MIRROR + entries[i], stored[512 * k + entries[i]], "mirror read");
     end
 
-    // Mirror entries refuse writes and leave the holding register alone.
+    // Mirror entries refuse writes
     engine = rng_test.below(ENGINES);
     value  = {8'h00, 56'(rng_test.next())};
     other  = {8'h00, 56'(rng_test.next())};
@@ -1937,7 +2016,7 @@ module rxc_tb;
     engine_read_steps(engine, MIRROR + 15, stored[512 * engine + 15], "mirror after its writes");
     engine_read_steps(engine, 7, stored[512 * engine + 7], "root after mirror writes");
 
-    // One holding register serves every table.
+    // Holding register shared by tables
     value = {8'h00, 56'(rng_test.next())};
     void'(write_step(engine_addr(2, 20, 1'b0), value[31:0], OKAY, "engine low word"));
     void'(write_step(action_addr(7, 1'b1), value[63:32], OKAY, "action high word"));
@@ -1947,7 +2026,7 @@ module rxc_tb;
     void'(write_step(engine_addr(5, 301, 1'b1), value[63:32], OKAY, "engine high word"));
     engine_read_steps(5, 301, value, "engine entry committed from an action low word");
 
-    // Action table: 34 bits, the ends of the match IDs and both no-match sets
+    // Action table entries
     entries = '{0, 1, 239, 240, 478, 479, 480, 488, 495, 496, 500, 510, 511};
     foreach (entries[i]) begin
       action = 34'(rng_test.next());
@@ -1963,6 +2042,8 @@ module rxc_tb;
     void'(write_step(engine_addr(3, 100, 1'b1), 32'h0000_0042, ERROR, "high word to an enabled engine"));
     void'(read_error_step(engine_addr(3, 100, 1'b1), "read of an enabled engine's table"));
     void'(read_step(engine_addr(0, 100, 1'b0), stored[100][31:0], "read of a disabled engine's table"));
+
+    // Refused low word between halves
     action = 34'(rng_test.next());
     void'(write_step(action_addr(9, 1'b0), action[31:0], OKAY, "action low word"));
     void'(write_step(engine_addr(1, 17, 1'b0), rng_test.word(), ERROR, "low word to an enabled engine"));
@@ -1975,7 +2056,7 @@ module rxc_tb;
     engine_read_steps(3, 100, stored[512 * 3 + 100], "table after refused writes");
     engine_read_steps(1, 17, stored[512 * 1 + 17], "table after refused writes");
 
-    // Bus protocol: IDLE and BUSY, other slaves, HREADY held low
+    // IDLE, BUSY, other slaves, stalls
     op = op_make(1'b1, ADDR_CONTROL, 32'h0000_00C3);
     op.trans = 2'b00;
     void'(ahb_push(op, NO_DATA, "IDLE transfer"));
@@ -1999,7 +2080,7 @@ module rxc_tb;
     ahb_sync();
     wait_status(ALL_ENGINES, 40, "engines disabled after protocol checks");
 
-    // Back to back, with errors in between
+    // Back to back with errors
     void'(read_step(ADDR_ID, ID_VALUE, "back-to-back ID read"));
     void'(write_step(action_addr(11, 1'b0), 32'hCAFE_0011, OKAY, "back-to-back action low word"));
     void'(ahb_push(op_make(1'b0, ADDR_ID, '0, 3'b001), ERROR, "back-to-back halfword read"));
@@ -2012,8 +2093,8 @@ module rxc_tb;
     void'(read_step(ADDR_CONTROL, 32'h0, "back-to-back CONTROL read"));
     ahb_sync();
 
-    // Rule set with default hops and noise in bits 63:56, which gives the
-    // roots random no-match sets, loaded and run
+    // Noise in bits 63:56 of every entry also gives the roots random no-match
+    // sets.
     set = new();
     set.build(rng_test, 32, 60, 25, 0, 479, 2);
     foreach (set.entries[i])
@@ -2025,6 +2106,8 @@ module rxc_tb;
         if (set.entries[i] % 7 == k)
           engine_read_steps(k, set.entries[i], set.model.state_table[set.entries[i]], "loaded entry");
     ahb_sync();
+
+    // Traffic, CONTROL bit 16 set
     control_write(ALL_ENGINES | OFFSET_SET);
     knob_gap_percent  = 10;
     knob_gap_longest  = 4;
@@ -2032,16 +2115,20 @@ module rxc_tb;
     traffic_left      = 400;
     wait_cycles(200);
 
-    // A drained engine's table is readable under traffic, an enabled one's is not.
+    // Table access under traffic
     void'(write_step(engine_addr(4, set.entries[0], 1'b0), rng_test.word(), ERROR, "write to an enabled engine"));
     void'(read_error_step(engine_addr(6, 0, 1'b1), "read of an enabled engine under traffic"));
     void'(write_step(ADDR_CONTROL, ALL_ENGINES & ~32'h10, OKAY, "CONTROL disabling engine 4"));
     ahb_sync();
     wait_status(32'h10, 200, "engine 4 drained under traffic");
+
+    // Drained engine read back
     foreach (set.entries[i])
       engine_read_steps(4, set.entries[i], set.model.state_table[set.entries[i]], "drained engine read back");
     for (int g = 0; g < GROUPS; g++)
       engine_read_steps(4, MIRROR + g, set.model.state_table[g], "drained engine mirror read");
+
+    // Actions read under traffic
     void'(write_step(ADDR_CONTROL, ALL_ENGINES | OFFSET_SET, OKAY, "CONTROL write"));
     foreach (set.action_entries[i])
       if (i % 3 == 0)
@@ -2068,6 +2155,7 @@ module rxc_tb;
       fail($sformatf("model check %s: %s", what, result_text(result)));
   endfunction
 
+  // Header with text at offset
   function automatic void send_text(int group, int offset, int length, string text);
     rxc_packet packet;
     packet = make_packet(rng_traffic, rules, length, offset, group, header_number + send_q.size(), 0);
@@ -2081,12 +2169,14 @@ module rxc_tb;
     rxc_ruleset set;
     string      texts [$];
 
+    // Hand-written rules and chains
     set = new();
     set.build(rng_test, 48, 50, 25, 0, 479, 2);
     set.add_two_rules(rng_test, 1, 101, 102);
     set.add_cut_chain(rng_test, 2, 103);
     set.refresh_actions(rng_test, 1'b1);
 
+    // Model cases
     model_case(set.model, 1, "abx", 0, 0, 1'b0, "abx reads x at three states");
     model_case(set.model, 1, "abcd", 2, 101, 1'b0, "abcd matches both rules");
     model_case(set.model, 1, "abcx", 1, 101, 1'b0, "abcx");
@@ -2094,10 +2184,13 @@ module rxc_tb;
     model_case(set.model, 2, "pz", 0, 0, 1'b1, "pz cuts the chain");
     model_case(set.model, 2, "pqxpr", 2, 103, 1'b0, "one-hop chain");
     model_case(set.model, 2, "ps", 1, 103, 1'b0, "two-hop chain");
+
+    // Unmatched headers first
     start_rules(set);
     send_unmatched(2 * ENGINES);
     wait_quiet("unmatched headers after power-up");
 
+    // Chosen texts on both groups
     texts = '{"abx", "abcd", "abcx", "bcd", "ababcbcd", "aabx", "abxbcd", "abcdabcd"};
     foreach (texts[i])
       send_text(1, rng_test.range(0, 20), 128, texts[i]);
@@ -2108,6 +2201,7 @@ module rxc_tb;
     send_text(2, 80, 128, "pz");
     send_text(2, 0, 2, "pz");
 
+    // Letter traffic
     knob_letter_groups = 1;
     knob_gap_percent   = 10;
     knob_gap_longest   = 3;
@@ -2142,6 +2236,7 @@ module rxc_tb;
     start_rules(set);
     ready_percent = 95;
 
+    // Every length, then every offset
     for (int length = 1; length <= HEADER_BYTES; length++) begin
       offset = rng_test.chance(50) ? rng_test.range(0, MAX_OFFSET) : length - WINDOW + rng_test.range(-1, 1);
       if (offset < 0 || offset > MAX_OFFSET)
@@ -2153,10 +2248,14 @@ module rxc_tb;
       lengths.push_back(rng_test.range(1, HEADER_BYTES));
       offsets.push_back(offset);
     end
+
+    // Corner shapes
     lengths = {lengths, 1, 1, 47, 48, 49, 32, 33, 64, 70, 96, 97, 127, 128, 128, 10, 80, 81, 128, 128, 100};
     offsets = {offsets, 0, 80, 0, 0, 0, 0, 0, 16, 40, 48, 49, 80, 80, 79, 50, 32, 33, 0, 81, 127};
     foreach (lengths[i])
       send_shape(lengths[i], offsets[i], 0);
+
+    // Overlong headers
     for (int extra = 1; extra <= 4; extra++) begin
       send_shape(HEADER_BYTES, rng_test.range(0, MAX_OFFSET), extra);
       send_shape(HEADER_BYTES, rng_test.range(MAX_OFFSET + 1, 127), extra);
@@ -2165,7 +2264,7 @@ module rxc_tb;
     wait_quiet("lengths");
     check_counters(1'b1);
 
-    // Headers sent without the first-beat flag, from one beat to eight
+    // Headers without first-beat flag
     for (int beats = 1; beats <= 8; beats++) begin
       send_shape(32 * beats - rng_test.below(32), rng_test.range(0, 127), 0);
       send_q[send_q.size() - 1].sideband[23] = 1'b0;
@@ -2174,6 +2273,7 @@ module rxc_tb;
     wait_quiet("headers without the first-beat flag");
     check_counters(1'b1);
 
+    // Random mix
     knob_overlong     = 10;
     knob_offset_error = 15;
     knob_gap_percent  = 20;
@@ -2194,6 +2294,7 @@ module rxc_tb;
     set.build(rng_test, 40, 60, 25, 0, 479, 2);
     start_rules(set);
 
+    // Gaps, idles and stalls
     knob_gap_percent  = 40;
     knob_gap_longest  = 16;
     knob_idle_percent = 20;
@@ -2204,6 +2305,8 @@ module rxc_tb;
     stall_per_mille   = 4;
     stall_longest     = 300;
     traffic_left      = 1200;
+
+    // Counters read under traffic
     while (traffic_left > 0) begin
       wait_cycles(rng_test.range(100, 400));
       check_counter(rng_test.below(5), 1'b0);
@@ -2211,8 +2314,7 @@ module rxc_tb;
     wait_quiet("stalls");
     check_counters(1'b1);
 
-    // Two-beat headers whose second beat comes late, with windows that
-    // reach into it
+    // Late second beats
     ready_percent   = 100;
     stall_per_mille = 0;
     for (int i = 0; i < 40; i++) begin
@@ -2239,8 +2341,7 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // Test: core reset alone
   // ---------------------------------------------------------------------------
-  // core_rst_n falls a fraction of a cycle after a rising core_clk edge, at a
-  // point inside a header where both stream handshakes are high.
+  // Core reset mid-handshake
   task automatic core_reset_in_traffic(real fraction);
     int waited;
 
@@ -2255,8 +2356,7 @@ module rxc_tb;
     drive_core_reset(1'b0);
   endtask
 
-  // The shortest core reset allowed, four cycles of both clocks, with an
-  // access in the first hclk cycle after it
+  // Shortest core reset
   task automatic short_core_reset(ahb_op_t first_op, string what);
     drive_core_reset(1'b0);
     #(RESET_CYCLES * hclk_period_ns + 0.05);
@@ -2275,6 +2375,7 @@ module rxc_tb;
     bit [33:0] new_action;
     int        spare;
 
+    // Old and new values
     old_entry  = set.model.state_table[ENTRY];
     new_entry  = {8'h00, 56'(rng_test.next())};
     spare      = 410 + rng_test.below(40);
@@ -2284,7 +2385,7 @@ module rxc_tb;
     new_entry[63:32] ^= (new_entry[63:32] == old_entry[63:32]) ? 32'h1 : 32'h0;
     new_action[33:32] = ~old_action[33:32];
 
-    // Engine 3 leaves service, and both entries take known values.
+    // Engine 3 out, known values
     control_write(control_expected() & ~(32'd1 << ENGINE));
     wait_status(32'd1 << ENGINE, 400, "engine 3 drained before a split table write");
     engine_write_steps(ENGINE, ENTRY, old_entry, OKAY, "engine 3 entry 20 before a split write");
@@ -2311,7 +2412,7 @@ module rxc_tb;
     action_read_steps(spare, old_action, "action entry after a high word that found the holding register empty");
     ahb_sync();
 
-    // Whole pairs after the reset commit, and a second high word does not.
+    // Whole pairs, repeated high words
     engine_write_steps(ENGINE, ENTRY, new_entry, OKAY, "engine 3 entry 20 written after a core reset");
     void'(write_step(engine_addr(ENGINE, ENTRY, 1'b1), ~new_entry[63:32], ERROR, "second engine high word after a commit"));
     engine_read_steps(ENGINE, ENTRY, new_entry, "engine 3 entry 20 after a second high word");
@@ -2319,6 +2420,7 @@ module rxc_tb;
     void'(write_step(action_addr(spare, 1'b1), {30'd0, ~new_action[33:32]}, ERROR, "second action high word after a commit"));
     action_read_steps(spare, new_action, "action entry after a second high word");
 
+    // Restore engine 3
     engine_write_steps(ENGINE, ENTRY, old_entry, OKAY, "engine 3 entry 20 restored");
     ahb_sync();
     control_write(control_expected() | (32'd1 << ENGINE));
@@ -2333,6 +2435,7 @@ module rxc_tb;
     ahb_op_t    op;
     real        fractions [$];
 
+    // Rule set and steady traffic
     set = new();
     set.build(rng_test, 40, 60, 25, 0, 400, 2);
     set.add_two_rules(rng_test, 1, 101, 102);
@@ -2345,8 +2448,7 @@ module rxc_tb;
     ready_percent     = 85;
     traffic_left      = 1000000;
 
-    // Counter read waiting for the core domain when the reset is asserted.
-    // CORE_READY has cleared three hclk cycles after the fall.
+    // Counter read at core reset
     wait_cycles(rng_test.range(200, 400));
     id = ahb_push(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in flight at a core reset");
     wait (bfm_data_id == id);
@@ -2355,6 +2457,8 @@ module rxc_tb;
     repeat (3)
       @(posedge hclk);
     #0.3;
+
+    // Accesses during the reset
     void'(read_step(ADDR_STATUS, 32'd0, "STATUS during a core reset"));
     void'(read_step(ADDR_CONTROL, ALL_ENGINES, "CONTROL during a core reset"));
     void'(read_error_step(ADDR_RESULTS, "counter read during a core reset"));
@@ -2362,6 +2466,8 @@ module rxc_tb;
     void'(read_error_step(action_addr(3, 1'b0), "action read during a core reset"));
     void'(write_step(action_addr(3, 1'b0), 32'h1, ERROR, "action write during a core reset"));
     ahb_sync();
+
+    // Release and first access
     repeat (4)
       @(posedge hclk);
     #0.3;
@@ -2374,9 +2480,9 @@ module rxc_tb;
     wait_cycles(rng_test.range(300, 600));
     check_counters(1'b0);
 
-    // Results held back by m_axis_tready and a header cut in the middle, with
-    // core_rst_n falling at several points of the core_clk cycle. Traffic goes
-    // on through each reset, so a beat is offered from before the release.
+    // Held results and cut headers, with core_rst_n falling at several points
+    // of the core_clk cycle. Traffic goes on through each reset, so a beat is
+    // offered from before the release.
     fractions = '{0.3, 0.9, 0.1};
     foreach (fractions[i]) begin
       ready_percent = 0;
@@ -2395,9 +2501,8 @@ module rxc_tb;
       check_counters(1'b0);
     end
 
-    // Counter read waiting for its acknowledge when the reset is asserted. It
-    // was carried out before the core domain entered reset, so it may end
-    // with OKAY.
+    // A counter read waiting for its acknowledge was carried out before the
+    // core domain entered reset, so it may end with OKAY.
     id = ahb_push(op_make(1'b0, ADDR_RESULTS), ERROR_OR_OKAY, "counter read waiting for its acknowledge at a core reset");
     wait (bfm_data_id == id);
     repeat (3)
@@ -2415,9 +2520,9 @@ module rxc_tb;
     wait_cycles(rng_test.range(100, 300));
     check_counters(1'b0);
 
-    // Two counter reads back to back, with core_rst_n falling as the first
-    // completes. The second waits for the first handshake to close when the
-    // reset meets it.
+    // With core_rst_n falling as the first of two back-to-back counter reads
+    // completes, the second still waits for the first handshake to close and
+    // ends with ERROR.
     void'(ahb_push(op_make(1'b0, ADDR_HEADERS), OKAY, "counter read before a core reset"));
     id = ahb_push(op_make(1'b0, ADDR_RESULTS), ERROR, "counter read behind another at a core reset");
     wait (ahb_done_id >= id - 1);
@@ -2431,10 +2536,10 @@ module rxc_tb;
     wait_cycles(rng_test.range(100, 300));
     check_counters(1'b0);
 
+    // Reset between table words
     reset_between_words(set);
 
-    // STATUS read on every cycle across a fall of core_rst_n. CORE_READY may
-    // stay set for three hclk cycles and must then read clear.
+    // STATUS on every cycle
     traffic_left = 0;
     wait_sent();
     op = op_make(1'b0, ADDR_STATUS);
@@ -2483,8 +2588,7 @@ module rxc_tb;
     wait_quiet("headers after a reset inside a header");
     check_counters(1'b1);
 
-    // A header offered while the core domain is in reset waits for
-    // s_axis_tready after the release and is not lost.
+    // Header offered during reset
     wait_cycles(rng_test.range(5, 20));
     #(core_period_ns * 0.7);
     drive_core_reset(1'b0);
@@ -2510,7 +2614,7 @@ module rxc_tb;
   // ---------------------------------------------------------------------------
   // Resets in scan mode
   // ---------------------------------------------------------------------------
-  // scan_mode changes away from the edges of both clocks.
+  // scan_mode away from clock edges
   task automatic drive_scan_mode(bit value);
     while ($realtime - core_edge_at < 0.1 || core_edge_at + core_period_ns - $realtime < 0.1 ||
            $realtime - hclk_edge_at < 0.1 || hclk_edge_at + hclk_period_ns - $realtime < 0.1)
@@ -2538,7 +2642,7 @@ module rxc_tb;
 
     wait_quiet("traffic before scan mode");
 
-    // One result is held back by m_axis_tready, and the reset drops it.
+    // One result held back
     ready_percent = 0;
     wait_cycles(2);
     traffic_left = 1;
@@ -2550,7 +2654,7 @@ module rxc_tb;
     drive_scan_mode(1'b1);
     wait_tready("scan mode entered with every engine enabled");
 
-    // core_rst_n closes both stream ports before the next core_clk edge.
+    // Stream ports close at once
     @(posedge core_clk);
     #(core_period_ns * 0.3);
     drive_core_reset(1'b0);
@@ -2558,6 +2662,8 @@ module rxc_tb;
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
       fail($sformatf("scan mode: s_axis_tready %b m_axis_tvalid %b before the first core_clk edge after core_rst_n fell",
                      s_axis_tready, m_axis_tvalid));
+
+    // Register port in core reset
     ready_percent = 85;
     repeat (3)
       @(posedge hclk);
@@ -2566,7 +2672,7 @@ module rxc_tb;
     void'(read_error_step(ADDR_HEADERS, "counter read during a core reset in scan mode"));
     ahb_sync();
 
-    // The input opens again and the core domain answers on the register port.
+    // Core release in scan mode
     @(posedge core_clk);
     #(core_period_ns * 0.3);
     drive_core_reset(1'b1);
@@ -2574,8 +2680,8 @@ module rxc_tb;
     wait_status(CORE_READY, 8, "CORE_READY after a core reset in scan mode");
     check_counters(1'b1);
 
-    // hrst_n: a read sampled at the first hclk edge after the fall is not
-    // carried out, so the outputs are idle at the next edge, and the port
+    // In scan mode a read sampled at the first hclk edge after hrst_n falls is
+    // not carried out, so the outputs are idle at the next edge. The port
     // answers in the first cycle after the release.
     id = ahb_push(op_make(1'b0, ADDR_ID), DISCARDED, "ID read sampled at the first hclk edge after hrst_n fell in scan mode");
     wait (bfm_address_busy && bfm_address.id == id);
@@ -2607,7 +2713,7 @@ module rxc_tb;
     release_hclk(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after scan mode");
     wait_status(CORE_READY, 8, "CORE_READY after scan mode");
 
-    // Normal traffic on the tables loaded before scan mode
+    // Traffic after scan mode
     control_write(ALL_ENGINES);
     traffic_left = 60;
     wait_quiet("traffic after scan mode");
@@ -2633,6 +2739,7 @@ module rxc_tb;
     bit [33:0]  later_action;
     ahb_op_t    op;
 
+    // Rule set and steady traffic
     set = new();
     set.build(rng_test, 40, 60, 25, 0, 400, 2);
     start_rules(set);
@@ -2643,8 +2750,7 @@ module rxc_tb;
     traffic_left      = 1000000;
     wait_cycles(rng_test.range(200, 400));
 
-    // Table write waiting for the core domain when hrst_n is asserted. The
-    // low word is given time to finish, so that the high word is passed to
+    // The low word is given time to finish, so that the high word is passed to
     // the core domain at the end of its first data-phase cycle. Its response
     // may still come before the port enters reset.
     spare  = 410 + rng_test.below(40);
@@ -2665,6 +2771,8 @@ module rxc_tb;
     ahb_sync();
     repeat (6)
       @(posedge hclk);
+
+    // Release with a STATUS read
     op         = op_make(1'b0, ADDR_STATUS);
     op.compare = 1'b1;
     release_hclk(op, OKAY, "STATUS in the first hclk cycle after an hclk reset");
@@ -2672,7 +2780,7 @@ module rxc_tb;
     ahb_sync();
     wait_status(CORE_READY, 8, "CORE_READY after an hclk reset");
 
-    // Dispatched windows finish, then the input stays closed.
+    // Engines drain, input stays closed
     wait_cycles(400);
     accepted = counts.headers;
     void'(read_step(ADDR_STATUS, CORE_READY | ALL_ENGINES, "STATUS once every engine has drained"));
@@ -2685,9 +2793,9 @@ module rxc_tb;
     control_write(ALL_ENGINES);
     wait_cycles(rng_test.range(300, 600));
 
-    // hrst_n just after the first data-phase cycle of a write: it was passed
-    // to the core domain and lands in full. CONTROL is written in the first
-    // hclk cycle after the reset, and traffic flows again.
+    // hrst_n falls just after the first data-phase cycle of a write, which was
+    // passed to the core domain and lands in full. CONTROL is written in the
+    // first hclk cycle after the reset, and traffic flows again.
     spare  = spare + 1;
     action = 34'(rng_test.next());
     void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
@@ -2740,7 +2848,7 @@ module rxc_tb;
     control_write(ALL_ENGINES);
     wait_cycles(rng_test.range(200, 400));
 
-    // Counter read waiting for the core domain when hrst_n is asserted
+    // Counter read at hclk reset
     id = ahb_push(op_make(1'b0, ADDR_RESULTS), OKAY_OR_DISCARDED, "counter read in flight at an hclk reset");
     wait (bfm_data_id == id);
     #0.4;
@@ -2767,6 +2875,8 @@ module rxc_tb;
     action_write_steps(spare + 1, old_action, OKAY, "action entry before the write after an hclk reset");
     void'(write_step(action_addr(spare, 1'b0), action[31:0], OKAY, "action low word"));
     ahb_sync();
+
+    // Results queue behind m_axis_tready
     ready_percent = 0;
     waiting       = 0;
     while (expected_q.size() < 32 && waiting < 4000) begin
@@ -2775,6 +2885,8 @@ module rxc_tb;
     end
     if (expected_q.size() < 32)
       fail($sformatf("hclk reset: only %0d results waiting behind m_axis_tready", expected_q.size()));
+
+    // Write as the results drain
     wait_cycles(150);
     waiting       = expected_q.size();
     ready_percent = 100;
@@ -2812,6 +2924,8 @@ module rxc_tb;
     end while (ahb_status_of[write_id] != OKAY && tries < 10);
     $display("hclk reset: %0d results waited, and %0d left in the %0d cycles from the waiting write to the next one",
              waiting, counts.results - results_at, cycle - cycle_at);
+
+    // High word and read back
     void'(write_step(action_addr(spare + 1, 1'b1), {30'd0, later_action[33:32]}, OKAY,
                      "action high word after an hclk reset, behind a waiting write"));
     action_read_steps(spare + 1, later_action, "action write after an hclk reset, behind a waiting write");
@@ -2819,6 +2933,7 @@ module rxc_tb;
     ahb_sync();
     control_write(ALL_ENGINES);
 
+    // Traffic to the end
     ready_percent = 90;
     traffic_left  = 200;
     wait_cycles(300);
@@ -2837,6 +2952,7 @@ module rxc_tb;
     bit [31:0] value;
     int        status;
 
+    // Offset errors, bit 16 set
     control_write(ALL_ENGINES | OFFSET_SET);
     knob_offset_error = 100;
     knob_length_low   = 1;
@@ -2847,7 +2963,7 @@ module rxc_tb;
     traffic_left      = 1000000;
     wait_cycles(100);
 
-    // hrst_n alone, with CONTROL read in the first hclk cycle after it
+    // hrst_n alone
     assert_hclk_reset();
     repeat (RESET_CYCLES + 1)
       @(posedge hclk);
@@ -2857,7 +2973,7 @@ module rxc_tb;
     release_hclk(op, OKAY, "CONTROL in the first hclk cycle after an hclk reset with bit 16 set", 1'b0);
     wait_status(CORE_READY, 8, "CORE_READY after an hclk reset with bit 16 set");
 
-    // Software enables the engines again and keeps bit 16 as it reads it.
+    // Re-enable, keeping bit 16
     wait_cycles(100);
     ahb_read(ADDR_CONTROL, value, status, "CONTROL before the engines are enabled again");
     control_write(value | ALL_ENGINES);
@@ -2900,6 +3016,7 @@ module rxc_tb;
     bit        filled;
     int        tries;
 
+    // Poisoned root entry
     group    = rng_test.below(GROUPS);
     original = set.model.state_table[group];
     poison   = make_entry(set.alphabet[1], 9'(group), set.alphabet[2], 9'(group), 2'd2, 9'(group), 1'b1, 1'b1,
@@ -2908,6 +3025,7 @@ module rxc_tb;
     hold     = port.holding;
     filled   = port.holding_valid;
 
+    // Disable and write at once
     void'(write_step(ADDR_CONTROL, control_shadow & ~(32'd1 << engine), OKAY, "CONTROL disabling a busy engine"));
     void'(write_step(engine_addr(engine, group, 1'b0), poison[31:0], ERROR, "table write to a busy engine in the next cycle"));
     void'(write_step(engine_addr(engine, group, 1'b1), poison[63:32], ERROR, "table write to a busy engine"));
@@ -2947,6 +3065,7 @@ module rxc_tb;
     if (!drained)
       fail($sformatf("engine %0d never drained", engine));
 
+    // Check and restore the root
     engine_read_steps(engine, group, expected, "entry written while draining");
     engine_read_steps(engine, MIRROR + group, expected, "mirror written while draining");
     engine_write_steps(engine, group, original, OKAY, "restore of a root entry");
@@ -2967,6 +3086,7 @@ module rxc_tb;
     knob_length_high = 128;
     traffic_left     = 1000000;
 
+    // Each engine in turn
     engines = '{3, 0, 7, 5, 1, 6, 2, 4};
     foreach (engines[i]) begin
       wait_cycles(rng_test.range(100, 200));
@@ -3043,6 +3163,7 @@ module rxc_tb;
       fail("RETIRED still set in the cycle after a CONTROL write that changed bit 16");
   endtask
 
+  // New set takes over
   function automatic void finish_roll(rxc_ruleset new_set);
     use_rules(new_set);
     model_next   = null;
@@ -3050,8 +3171,7 @@ module rxc_tb;
     roll_done    = 1'b0;
   endfunction
 
-  // Polls STATUS and returns the sampling time of the first read that shows
-  // RETIRED, or NEVER.
+  // Poll STATUS for RETIRED
   task automatic poll_retired(int limit, string what, output realtime seen_at);
     int id;
     seen_at = NEVER;
@@ -3063,6 +3183,7 @@ module rxc_tb;
     end
   endtask
 
+  // Watched headers
   function automatic int queue_header(rxc_packet packet);
     int number;
     number = header_number + send_q.size();
@@ -3071,6 +3192,7 @@ module rxc_tb;
     return number;
   endfunction
 
+  // Verdict of a watched header
   function automatic void check_verdict(int number, bit [1:0] kind, string what);
     if (!watched.exists(number))
       fail($sformatf("%s: header %0d has no result", what, number));
@@ -3099,7 +3221,7 @@ module rxc_tb;
     bit [63:0]  expected_h;
     header_t    header;
 
-    // Set A: IDs 0 to 239, no-match set 0
+    // Set A, dropping ID 7
     set_a = new();
     set_a.build(rng_test, 32, 70, 30, 0, HALF_IDS - 1, 0);
     set_a.add_two_rules(rng_test, 1, 7, 8);
@@ -3133,7 +3255,7 @@ module rxc_tb;
       fail("update: no result waiting on m_axis_tready");
     control_write(ALL_ENGINES);
 
-    // First update, A to B: IDs 240 to 479 and no-match set 1
+    // First update, A to B
     wait_status(RETIRED, 40, "first update, step 1");
     set_b = new();
     set_b.build(rng_test, 32, 70, 30, HALF_IDS, MATCH_IDS - 1, 1);
@@ -3146,9 +3268,8 @@ module rxc_tb;
     offset_b = queue_header(make_packet(rng_traffic, rules, 40, 90, 6, header_number + send_q.size(), 0));
     wait_sent();
 
-    // Second update, B to C, step 1. RETIRED stays clear while H waits, and
-    // the update goes on at the first read that shows it set, as software
-    // would.
+    // RETIRED stays clear while H waits, and the second update goes on at the
+    // first read that shows it set, as software would.
     poll_retired(20, "second update, step 1, with m_axis_tready low", retired_at);
     if (retired_at != NEVER) begin
       fail("update: RETIRED set while the result of H from set A still waits on m_axis_tready");
@@ -3166,7 +3287,7 @@ module rxc_tb;
                  (retired_at - port.gone_at[offset_a]) / hclk_period_ns);
     end
 
-    // Steps 2 and 3: C's actions, ID 7 among them, then its engines
+    // C's actions, then its engines
     set_c = new();
     set_c.build(rng_test, 32, 70, 30, 0, HALF_IDS - 1, 0);
     set_c.add_two_rules(rng_test, 1, 101, 102);
@@ -3183,7 +3304,7 @@ module rxc_tb;
     finish_roll(set_c);
     wait_cycles(2 * CONTROL_SETTLE);
 
-    // ID 7 now forwards, and offset errors take C's no-match actions.
+    // Verdicts under set C
     packet = make_packet(rng_traffic, rules, HEADER_BYTES, 10, 3, header_number, 0);
     foreach (packet.data[i])
       packet.data[i] = "x";
@@ -3199,13 +3320,14 @@ module rxc_tb;
       fail("update: offset-error result after the first update did not take B's no-match action");
   endtask
 
-  // Group 1 turns from a deny list into an allow list while traffic runs.
+  // Deny list becomes allow list
   task automatic test_update();
     rxc_ruleset old_set;
     rxc_ruleset new_set;
 
     update_under_backpressure(old_set);
 
+    // Traffic before the update
     knob_letter_groups = 1;
     knob_gap_percent   = 10;
     knob_gap_longest   = 4;
@@ -3214,8 +3336,7 @@ module rxc_tb;
     traffic_left       = 1000000;
     wait_cycles(800);
 
-    // New set: IDs 240 to 479, no-match set 1, group 1 passes "abc" and "bcd"
-    // and drops the rest
+    // Allow list on group 1
     wait_status(RETIRED, 400, "rolling update, step 1");
     new_set = new();
     new_set.build(rng_test, 32, 70, 30, HALF_IDS, MATCH_IDS - 1, 1);
@@ -3229,6 +3350,7 @@ module rxc_tb;
     roll_engines(new_set, 1'b1);
     roll_done = 1'b1;
 
+    // Both sets seen
     wait_cycles(1500);
     traffic_left = 0;
     wait_quiet("update");
@@ -3254,6 +3376,7 @@ module rxc_tb;
     set.build(rng_test, rng_test.range(16, 64), rng_test.range(30, 90), rng_test.range(10, 50), 0, 479, 2);
     start_rules(set);
 
+    // Random traffic settings
     knob_offset_error = 8;
     knob_overlong     = 5;
     knob_orphan       = 3;
@@ -3266,12 +3389,13 @@ module rxc_tb;
     stall_longest     = 200;
     traffic_left      = 1500;
 
+    // Random register activity
     while (traffic_left > 0) begin
       repeat (rng_test.range(20, 200))
         @(posedge hclk);
       case (rng_test.below(5))
         0: begin
-          // Now and then every engine is disabled for a while under traffic.
+          // Random mask, sometimes all off
           if (rng_test.chance(20)) begin
             control_write(32'd0);
             wait_cycles(rng_test.range(20, 300));
@@ -3283,6 +3407,7 @@ module rxc_tb;
         end
         1: check_counter(rng_test.below(5), 1'b0);
         2: begin
+          // STATUS under traffic
           ahb_read(ADDR_STATUS, value, status, "STATUS under traffic");
           if (status != OKAY || !value[31])
             fail($sformatf("STATUS under traffic: %s %08h", status_text(status), value));
@@ -3290,6 +3415,7 @@ module rxc_tb;
             fail($sformatf("STATUS %08h shows an enabled engine drained (CONTROL %02h)", value, control_shadow));
         end
         3: begin
+          // Refused accesses among reads
           entry = set.action_entries[rng_test.below(set.action_entries.size())];
           action_read_steps(entry, set.model.action_table[entry], "action read under traffic");
           void'(ahb_push(op_make(1'b1, ADDR_CONTROL, 32'h0, 3'(rng_test.range(3, 7))), ERROR, "CONTROL write of a wrong size"));
@@ -3300,6 +3426,7 @@ module rxc_tb;
           ahb_sync();
         end
         default: begin
+          // Engine table read by state
           engine = rng_test.below(ENGINES);
           entry  = set.entries[rng_test.below(set.entries.size())];
           ahb_read(ADDR_STATUS, value, status, "STATUS before an engine table read");
