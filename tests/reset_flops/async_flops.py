@@ -28,6 +28,7 @@ for match in instance.finditer(text):
     if re.search(r"\.(SETN|RESETN|SET|RESET|CLR|PRE)\s*\(", pins) or "ASR" in cell:
         found.append(f"{name} ({cell})")
 
+# Report and verdict
 if flops == 0:
     sys.exit(f"async-flops: no flip-flop found in {path}")
 

@@ -25,6 +25,7 @@ if len(matches) != 1:
 match = matches[0]
 cell, name, pins = match.group(1), match.group(2), match.group(3)
 
+# QN and D pins
 qn = re.search(r"\.QN\((\S+?)\)", pins)
 d = re.search(r"\.D\((\S+?)\)", pins)
 if not qn or not d:
@@ -42,5 +43,6 @@ new_flop = (f"wire {hold_net};\n"
             f"  {cell} \\{name} ({new_pins});")
 text = text[:match.start()] + new_flop + text[match.end():]
 
+# Write the copy
 open(output_path, "w").write(text)
 print(f"drop_reset: {name} ({cell}) now holds its start value; D was {d.group(1)}")

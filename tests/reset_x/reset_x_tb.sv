@@ -106,12 +106,14 @@ module reset_x_tb;
   bit  core_watch   = 1'b0;
   bit  hclk_watch   = 1'b0;
 
+  // Error report
   function automatic void report_x(string name, logic [63:0] value);
     failures++;
     if (failures <= 20)
       $error("X CHECK: %s is %0h at %0.3f ns", name, value, $realtime);
   endfunction
 
+  // Core domain outputs
   always @(posedge core_clk or negedge core_clk) begin
     if (core_rst_n !== 1'b1) begin
       core_edge = 0;
@@ -131,6 +133,7 @@ module reset_x_tb;
     end
   end
 
+  // Register port outputs
   always @(posedge hclk or negedge hclk) begin
     if (hrst_n !== 1'b1) begin
       hclk_edge = 0;
@@ -154,6 +157,7 @@ module reset_x_tb;
   task automatic read_id(string when);
     int waited;
 
+    // Address phase of ID read
     @(posedge hclk);
     #0.1;
     ahb_hsel   = 1'b1;
@@ -164,6 +168,8 @@ module reset_x_tb;
     do
       @(posedge hclk);
     while (ahb_hreadyout !== 1'b1);
+
+    // Idle bus, then response
     #0.1;
     ahb_hsel   = 1'b0;
     ahb_htrans = 2'b00;
@@ -175,6 +181,8 @@ module reset_x_tb;
       @(posedge hclk);
       waited++;
     end while (ahb_hreadyout !== 1'b1 && waited < 20);
+
+    // Response check
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== ID_VALUE) begin
       failures++;
       $error("ID read %s: hreadyout %b hresp %b hrdata %h, expected OKAY %h", when, ahb_hreadyout, ahb_hresp,
@@ -188,14 +196,14 @@ module reset_x_tb;
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
-    // Both resets from an unknown start
+    // Both resets, unknown start
     #3.0;
     core_rst_n = 1'b0;
     hrst_n     = 1'b0;
     #(8 * HCLK_PERIOD);
     core_rst_n = 1'b1;
 
-    // hrst_n is released just after an hclk edge, as AHB-Lite requires
+    // hrst_n is released just after an hclk edge, as AHB-Lite requires.
     @(posedge hclk);
     #0.1;
     hrst_n = 1'b1;
@@ -229,6 +237,7 @@ module reset_x_tb;
     repeat (20)
       @(posedge core_clk);
 
+    // Samples and verdict
     if (core_checked == 0 || hclk_checked == 0) begin
       failures++;
       $error("no cycle was checked");
@@ -241,6 +250,7 @@ module reset_x_tb;
     $finish;
   end
 
+  // Run time limit
   initial begin
     #5000;
     $error("RESET-X FAIL: watchdog");

@@ -7,6 +7,7 @@ import sys
 
 CHAINS = 16
 
+# Command-line arguments
 if len(sys.argv) != 3:
     sys.exit("usage: chain_lengths.py SCAN_CHAINS_TXT OUTPUT_SVH")
 chain_path, output_path = sys.argv[1:]
@@ -27,6 +28,7 @@ for number, line in enumerate(open(chain_path), 1):
         sys.exit(f"{chain_path}:{number}: chain {chain} position {position} out of order")
     lengths[chain] += 1
 
+# Empty chains
 if min(lengths) == 0:
     sys.exit(f"{chain_path}: empty chains {[c for c in range(CHAINS) if lengths[c] == 0]}")
 

@@ -6,11 +6,12 @@
 import re
 import sys
 
+# Command-line arguments
 if len(sys.argv) != 3:
     sys.exit("usage: exit_flops.py SCAN_CHAINS_TXT OUTPUT_SVH")
 chain_path, output_path = sys.argv[1:]
 
-# Register names as the synthesized netlist keeps them, without the cell suffix
+# Bridge table write controls
 WANTED = re.compile(r"^u_bridge\.(table_valid|table_write|action_request|table_engine\[\d+\])$")
 REQUIRED = ["u_bridge.table_valid", "u_bridge.table_write", "u_bridge.action_request"]
 
@@ -30,6 +31,7 @@ for number, line in enumerate(open(chain_path), 1):
     if WANTED.match(register):
         flops.append((int(fields[0]), int(fields[1]), register, instance))
 
+# Required controls present
 found = {register for _, _, register, _ in flops}
 missing = [name for name in REQUIRED if name not in found]
 if not any(register.startswith("u_bridge.table_engine[") for register in found):

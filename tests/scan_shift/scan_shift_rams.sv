@@ -15,13 +15,14 @@ module fakeram_256x64 (
 
   assign rd_out = 'x;
 
+  // Enables during shift
   always @(ce_in or we_in or posedge clk)
     if (scan_shift_tb.shifting && (ce_in !== 1'b0 || we_in !== 1'b0)) begin
       scan_shift_tb.failures++;
       $error("MACRO CHECK: %m has ce_in %b we_in %b during shift", ce_in, we_in);
     end
 
-  // Once scan_mode has fallen, reported once per macro
+  // Writes after scan exit
   bit write_seen = 1'b0;
 
   always @(we_in or posedge clk)
@@ -45,13 +46,14 @@ module fakeram7_256x34 (
 
   assign rd_out = 'x;
 
+  // Enables during shift
   always @(ce_in or we_in or posedge clk)
     if (scan_shift_tb.shifting && (ce_in !== 1'b0 || we_in !== 1'b0)) begin
       scan_shift_tb.failures++;
       $error("MACRO CHECK: %m has ce_in %b we_in %b during shift", ce_in, we_in);
     end
 
-  // Once scan_mode has fallen, reported once per macro
+  // Writes after scan exit
   bit write_seen = 1'b0;
 
   always @(we_in or posedge clk)

@@ -78,7 +78,7 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Shift clocks
   // ---------------------------------------------------------------------------
-  // Both clocks pulse together at the shift rate.
+  // Both clocks at shift rate
   bit shifting = 1'b0;
   bit exited   = 1'b0;
   int failures = 0;
@@ -105,6 +105,7 @@ module scan_shift_tb;
   int        checked [CHAINS];
   int        longest;
 
+  // LFSR per chain
   function automatic bit next_bit(int chain);
     lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
     return lfsr[chain][0];
@@ -122,6 +123,7 @@ module scan_shift_tb;
     end
   endfunction
 
+  // Exit flop load check
   function automatic void check_exit_load();
     logic [EXIT_FLOPS-1:0] qn;
     qn = exit_flops_qn();
@@ -136,13 +138,14 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Scan exit
   // ---------------------------------------------------------------------------
-  // Inputs change away from the rising edges of both clocks.
+  // Inputs away from rising edges
   task automatic to_falling_edge();
     @(negedge core_clk);
     #(PERIOD / 10.0);
   endtask
 
   task automatic exit_scan(bit with_reset);
+    // Functional inputs to idle
     to_falling_edge();
     scan_en       = 1'b0;
     s_axis_tvalid = 1'b0;
@@ -159,6 +162,7 @@ module scan_shift_tb;
     ahb_hwdata    = '0;
     ahb_hready    = 1'b1;
 
+    // Optional resets before exit
     if (with_reset) begin
       core_rst_n = 1'b0;
       hrst_n     = 1'b0;
@@ -166,9 +170,12 @@ module scan_shift_tb;
         @(posedge core_clk);
       to_falling_edge();
     end
+
+    // Leave scan mode
     scan_mode = 1'b0;
     exited    = 1'b1;
 
+    // Reset after the exit
     core_rst_n = 1'b0;
     hrst_n     = 1'b0;
     repeat (4)
@@ -189,8 +196,10 @@ module scan_shift_tb;
     int  total;
     bit  with_reset;
 
+    // Exit with or without resets
     with_reset = !$test$plusargs("scan_exit_without_reset");
 
+    // Chain seeds and longest
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       lfsr[c]    = 32'h1234_5678 + 32'(c) * 32'h0101_0F0F;
@@ -199,13 +208,16 @@ module scan_shift_tb;
         longest = CHAIN_LENGTH[c];
     end
 
+    // Shift length and exit load
     total = longest + 200;
     load_exit_flops(total);
 
+    // Shift and compare
     #1.0;
     shifting = 1'b1;
     edges    = 0;
     repeat (total) begin
+      // Drive scan_in
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = forced[c].exists(edges) ? forced[c][edges] : next_bit(c);
         sent[c].push_back(scan_in[c]);
@@ -213,6 +225,8 @@ module scan_shift_tb;
       @(posedge core_clk);
       edges++;
       #(PERIOD / 4.0);
+
+      // Compare scan_out
       for (int c = 0; c < CHAINS; c++)
         if (edges >= CHAIN_LENGTH[c]) begin
           bit expected;
@@ -227,15 +241,20 @@ module scan_shift_tb;
         end
       #(PERIOD / 4.0 - 0.5);
     end
+
+    // Exit after the shift
     shifting = 1'b0;
     check_exit_load();
     exit_scan(with_reset);
 
+    // Bits checked per chain
     for (int c = 0; c < CHAINS; c++)
       if (checked[c] < 100) begin
         failures++;
         $error("SHIFT CHECK: only %0d bits of chain %0d checked", checked[c], c);
       end
+
+    // Run verdict
     if (failures == 0)
       $display("SCAN-SHIFT PASS: %0d chains, %0d shift edges, every bit out as expected, no macro enable rose, no macro write after scan exit",
                CHAINS, edges);

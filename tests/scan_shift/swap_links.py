@@ -6,6 +6,7 @@
 import re
 import sys
 
+# Command-line arguments
 if len(sys.argv) != 6:
     sys.exit("usage: swap_links.py NETLIST CHAIN_LIST OUTPUT CHAIN 'POSITION,POSITION'")
 netlist_path, chain_path, output_path, chain = sys.argv[1:5]
@@ -25,6 +26,7 @@ if len(names) != 2:
 text = open(netlist_path).read()
 
 
+# SI pin of one flop
 def find_si(name):
     pattern = re.compile(r"SDF\w*_ASAP7_75t_\w+\s+\\" + re.escape(name) + r"\s*\((.*?)\);", re.S)
     found = list(pattern.finditer(text))
