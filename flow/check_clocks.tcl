@@ -56,8 +56,8 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # ---- clock pins --------------------------------------------------------------
-# Registers and SRAMs are kept apart, because the SRAMs hang on the tree
-# at their own depth.
+# Registers and SRAMs are reported apart, because each SRAM hangs on a buffer
+# of its own beside a register leaf buffer.
 set block    [ord::get_db_block]
 set expected {}
 set macros   {}
