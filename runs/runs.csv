@@ -27,3 +27,4 @@ signoff-03,build/synth/rxc.v sha256 e2eb24ab (39537 cells) from a clean tree,8,G
 signoff-04,build/synth/rxc.v sha256 e2eb24ab (39537 cells) from a clean tree,8,GDS and whole sign-off (record and pending row fail),+87.8 (sign-off),0.00,+25.9 (sign-off),+450.2 (sign-off),0.00,+10.0 (sign-off),17 gcell edges over adjusted capacity with free tracks,0,7818,52.5,16.8 (sign-off) and 15.4 (placement estimate),16.8 (sign-off) and 14.9 (placement estimate),signoff-04.rst
 signoff-05,build/synth/rxc.v (39677 cells) from a clean tree at 16e2344,8,GDS and whole sign-off (pass),+190.6 (sign-off),0.00,+29.3 (sign-off),+431.4 (sign-off),0.00,+10.9 (sign-off),21 gcell edges over adjusted capacity with free tracks,0,7945,52.8,16.5 (sign-off) and 15.2 (placement estimate),17.0 (sign-off) and 14.7 (placement estimate),signoff-05.rst
 signoff-06,build/synth/rxc.v (39677 cells) from a clean tree at d1ca2aa,8,GDS and whole sign-off (pass) and release run,+190.6 (sign-off),0.00,+29.3 (sign-off),+431.4 (sign-off),0.00,+10.9 (sign-off),21 gcell edges over adjusted capacity with free tracks,0,7945,52.8,16.5 (sign-off) and 15.2 (placement estimate),17.0 (sign-off) and 14.7 (placement estimate),signoff-06.rst
+signoff-07,build/synth/rxc.v (39677 cells) from a clean tree at 96d58a7,8,GDS and whole sign-off (pass),+190.6 (sign-off),0.00,+29.3 (sign-off),+431.4 (sign-off),0.00,+10.9 (sign-off),21 gcell edges over adjusted capacity with free tracks,0,7945,52.8,16.5 (sign-off) and 15.2 (placement estimate),17.0 (sign-off) and 14.7 (placement estimate),signoff-07.rst
