@@ -2,6 +2,8 @@
 # check_lef.tcl : abstract pins and layers on the trimmed stack
 # ==============================================================================
 
+source [file join [file dirname [info script]] pin_plan.tcl]
+
 # Abstract and removed layers
 set abstract $::env(LEF_ABSTRACT)
 set removed  {M8 M9 V7 V8}
@@ -99,6 +101,7 @@ foreach {label patterns edge layer count} $interfaces {
 set counts   [dict create]
 set supplies {}
 set east     0
+set along    [dict create north {} south {} west {}]
 foreach term [$master getMTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND}} {
@@ -134,6 +137,12 @@ foreach term [$master getMTerms] {
     continue
   }
   dict incr counts $interface
+
+  # Centre along the edge, x on the north and south edges, y on the west
+  set box    [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+  set edge   [lindex [dict get $expected $interface] 0]
+  set centre [expr {$edge eq "west" ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
+  dict lappend along $edge [list $name [expr {$centre / $micron}]]
 }
 
 # Pin counts
@@ -144,6 +153,41 @@ foreach {label patterns edge layer count} $interfaces {
 
 # East edge empty
 verdict [expr {$east == 0}] "$east signal pins on the east edge"
+
+# ---- pin order ---------------------------------------------------------------
+# North and south pins run from west to east in bus order. West pins run from
+# south to north in the planned order, each at its planned height.
+set names [lmap item [dict get $along west] {lindex $item 0}]
+set plan  [rxc_west_plan $names]
+foreach edge {north south west} {
+  set placed [lmap item [lsort -real -index 1 [dict get $along $edge]] {lindex $item 0}]
+  if {$edge eq "west"} {
+    set wanted [lmap item $plan {lindex $item 0}]
+  } else {
+    set wanted [lsort -command rxc_bit_order $placed]
+  }
+  set first -1
+  for {set index 0} {$index < max([llength $placed], [llength $wanted])} {incr index} {
+    if {[lindex $placed $index] ne [lindex $wanted $index]} {
+      set first $index
+      break
+    }
+  }
+  verdict [expr {$first < 0}] [expr {$first < 0 ? "$edge order: [llength $placed] pins in the planned order" \
+    : "$edge order: [lindex $placed $first] is pin [expr {$first + 1}], expected [lindex $wanted $first]"}]
+}
+
+# Planned heights
+set moved {}
+foreach item $plan {
+  lassign $item name group y
+  set found [lindex [lsearch -exact -inline -index 0 [dict get $along west] $name] 1]
+  if {abs($found - $y) > 0.0005} {
+    lappend moved [format "%s at %.3f um, planned %.3f um" $name $found $y]
+  }
+}
+verdict [expr {![llength $moved]}] [expr {[llength $moved] ? "west heights: [llength $moved] pins off the plan, such as [lindex $moved 0]" \
+  : "west heights: [llength $plan] pins at their planned heights"}]
 
 # ---- supply pins -------------------------------------------------------------
 # The M7 straps run the full height, so each shape reaches both the north

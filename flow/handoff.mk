@@ -172,6 +172,7 @@ check-lef:
 # Each bad copy must be refused, and for the fault it holds: case script and
 # the text of the line that must fail.
 LEF_BAD_CASES = lef_pin_east:ahb_hsel+on+east+M4 \
+                lef_west_swap:west+order \
                 lef_m8_shape:no+shape+on+M8
 
 # Bad copies refused

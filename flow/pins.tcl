@@ -2,6 +2,8 @@
 # pins.tcl : ports by edge, centred over their logic
 # ==============================================================================
 
+source [file join [file dirname [info script]] pin_plan.tcl]
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
@@ -23,16 +25,6 @@ proc rxc_ports {pattern} {
   return $names
 }
 
-# Bus order, bit 0 first
-proc rxc_bit_order {a b} {
-  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $a -> base_a bit_a
-  regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $b -> base_b bit_b
-  if {$base_a ne $base_b} {
-    return [string compare $base_a $base_b]
-  }
-  return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
-}
-
 # The pins of each stream lie in a fixed order from west to east, each bus
 # from bit 0 up, so that the parser and the traffic manager can route to
 # every instance alike.
@@ -44,9 +36,13 @@ foreach {edge pattern} {top s_axis_* bottom m_axis_*} {
   set_io_pin_constraint -pin_names $names -group -order
 }
 
-# West edge ports
-set west {}
-foreach pattern {ahb_* scan_* core_clk core_rst_n hclk hrst_n} {
-  set west [concat $west [rxc_ports $pattern]]
+# West pins are fixed in the order of flow/pin_plan.tcl, so every rebuild
+# gives the chip the same positions. The scan ports take the south band, the
+# AHB-Lite inputs and outputs lie over the bridge at the west end of the
+# macro row, and the clocks and resets sit between them at the strip's
+# half height, where the trees leave for the row's centre.
+set ports [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]
+foreach item [rxc_west_plan $ports] {
+  lassign $item name group y
+  place_pin -pin_name $name -layer $::rxc_west_layer -location [list 0 $y] -force_to_die_boundary
 }
-set_io_pin_constraint -pin_names $west -region left:*
