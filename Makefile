@@ -130,6 +130,32 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_STAMP) $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	@$(call equiv_run,$(EQUIV_DIR)/placed,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,-scan)
 	touch $@
 
+# The routed netlist of the hand-off views adds the clock trees and the
+# repair buffers to the placed one. It is taken as make views left it.
+ROUTED_NETLIST ?= build/handoff/views/rxc.v
+
+.PHONY: equiv-routed
+equiv-routed: $(EQUIV_STAMP)
+	@test -f $(ROUTED_NETLIST) || { echo "equiv-routed: no netlist $(ROUTED_NETLIST) (make views)"; exit 1; }
+	@echo "equivalence of $(ROUTED_NETLIST) to the RTL"
+	@$(call equiv_run,$(EQUIV_DIR)/routed,$(ROUTED_NETLIST),$(SYNTH_DIR)/stages,-scan)
+
+# A copy of the routed netlist with one AND gate made an OR must be refused,
+# with the difference found rather than the proof left open.
+EQUIV_BAD := $(EQUIV_DIR)/routed_bad
+
+.PHONY: equiv-routed-fails
+equiv-routed-fails: $(EQUIV_STAMP)
+	@test -f $(ROUTED_NETLIST) || { echo "equiv-routed-fails: no netlist $(ROUTED_NETLIST) (make views)"; exit 1; }
+	@mkdir -p $(EQUIV_BAD)-netlist
+	@python3 tests/cases/netlist_gate_swapped.py $(ROUTED_NETLIST) $(EQUIV_BAD)-netlist/rxc.v
+	@if ($(call equiv_run,$(EQUIV_BAD),$(EQUIV_BAD)-netlist/rxc.v,$(SYNTH_DIR)/stages,-scan)) > $(EQUIV_BAD).log 2>&1; then \
+		echo "equiv-routed-fails: the proof passed on the changed netlist"; exit 1; \
+	fi
+	@grep -q '"differences_found": *[1-9]' $(EQUIV_BAD)/report.json \
+		|| { echo "equiv-routed-fails: the proof failed without a difference found"; tail -5 $(EQUIV_BAD).log; exit 1; }
+	@echo "equiv-routed-fails: pass, differences found in the changed netlist: $$(grep -o '"differences_found": *[0-9]*' $(EQUIV_BAD)/report.json | grep -o '[0-9]*$$')"
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -177,6 +203,7 @@ help:
 	@echo "  place            global and detailed placement, placed DEF"
 	@echo "  check-floorplan  placed design against the floorplan and scan targets"
 	@echo "  equiv            equivalence of the placed netlist to the RTL"
+	@echo "  equiv-routed     equivalence of the routed netlist view to the RTL"
 	@echo "  early            sign-off constraint and tap checks on the placed DEF"
 	@echo "  cts route gds    later layout stages; eco runs one round on the routed database"
 	@echo "  views            hand-off views: GDS, LEF, netlist, SPEF by corner, Liberty and SDC by mode"

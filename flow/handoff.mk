@@ -12,14 +12,16 @@ HANDOFF_PLATFORM = $(FLOW_PLATFORM)
 HANDOFF_RUN  = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }
 
-.PHONY: views check-views check-views-fails check-model check-model-fails check-lef check-lef-fails \
+.PHONY: views check-views check-views-fails compare-views compare-views-fails check-model check-model-fails check-lef check-lef-fails \
         check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-run
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 # Like the flow's checks, the views take the final database as it stands and
-# name no prerequisite, so that make never starts the layout again here.
+# name no prerequisite, so that make never starts the layout again here. The
+# GDS view is the flow's stream with its write dates cleared, so that a
+# rebuild of one commit repeats it byte for byte.
 VIEWS_DIR     = $(HANDOFF_DIR)/views
 VIEWS_WORK    = $(HANDOFF_DIR)/work
 VIEWS_CORNERS = SS FF
@@ -44,7 +46,7 @@ views:
 	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.gds)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	cp $(HANDOFF_FINAL)/6_final.gds $(VIEWS_DIR)/rxc.gds
+	python3 flow/gds_dates.py $(HANDOFF_FINAL)/6_final.gds $(VIEWS_DIR)/rxc.gds
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_WORK)/rxc_model.sdc
 	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/rxc_model.sdc \
 	  || { echo "views: a set_driving_cell line is left in the model constraints"; exit 1; }
@@ -96,6 +98,24 @@ check-views-fails:
 	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
 	  fi; \
 	done; exit $$missed
+
+# Views of another build of the same commit, compared once a release
+VIEWS_OTHER ?=
+VIEWS_COMPARE = python3 -u flow/compare_manifests.py
+
+compare-views:
+	@test -n "$(VIEWS_OTHER)" || { echo "compare-views: name the other build's views as VIEWS_OTHER"; exit 1; }
+	@$(VIEWS_COMPARE) $(VIEWS_DIR)/manifest.txt $(VIEWS_OTHER)/manifest.txt
+
+# A copy of the manifest with one sha256 changed must be refused.
+compare-views-fails:
+	$(call HANDOFF_NEED,$(VIEWS_DIR)/manifest.txt)
+	@mkdir -p $(HANDOFF_DIR)/compare_bad
+	@sed '1s/^./0/; 1s/^00/11/' $(VIEWS_DIR)/manifest.txt > $(HANDOFF_DIR)/compare_bad/manifest.txt
+	@log=$$($(VIEWS_COMPARE) $(VIEWS_DIR)/manifest.txt $(HANDOFF_DIR)/compare_bad/manifest.txt 2>&1); status=$$?; \
+	line=$$(grep '^FAIL  .* differs' <<< "$$log"); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "refused   changed sha256: $$line"; \
+	else echo "ACCEPTED  changed sha256 (exit $$status)"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Timing models against the block
@@ -290,10 +310,10 @@ signoff-run:
 # Build steps stop the run at their first failure, because every later step
 # would judge stale files. Checks all run, and any failure fails the target.
 SIGNOFF_BUILD  = platform synth gds views
-SIGNOFF_CHECKS = signoff-run check-floorplan check-floorplan-fails check-gds check-gds-fails \
+SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails check-floorplan check-floorplan-fails check-gds check-gds-fails \
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
                  ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt \
-                 check-vt-fails check-clocks check-clocks-fails check-views check-views-fails \
+                 check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
                  check-lef check-lef-fails check-model check-model-fails
 
 # Build, then every check
