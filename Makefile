@@ -165,7 +165,7 @@ CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
 CI_STEPS        := bench synth check-resets check-resets-fails reset-x reset-x-fails \
                    place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-                   scan-shift-exit-fails equiv early
+                   scan-shift-exit-fails scan-trace-fails equiv early
 
 # Sign-off groups in CI
 .PHONY: ci ci-bench
@@ -214,7 +214,7 @@ help:
 	@echo "  check-clocks     clock skew and insertion delay at SS and FF"
 	@echo "  check-resets     no flip-flop with an asynchronous set or reset"
 	@echo "  reset-x          four-state reset check of the netlist and the RTL"
-	@echo "  scan-shift       shift through every scan chain of the placed netlist"
+	@echo "  scan-shift       shift through every scan chain, placed or with SCAN_STAGE=routed the views"
 	@echo "  signoff          rebuild to GDS, then sign-off and the project's own checks"
 	@echo "  ci               $(CI_STEPS), stopping at the first failure"
 	@echo "Tool versions: $(TOOL_VERSIONS)"
@@ -317,22 +317,55 @@ reset-x-fails: $(CELL_MODELS)
 # ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
-# The chain list is written by the scan stitch into the flow's results.
-SCAN_DIR     := $(CHECK_DIR)/scan_shift
-SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
-SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
-SCAN_TB      := tests/scan_shift/scan_shift_tb.sv tests/scan_shift/scan_shift_rams.sv
+# The bench reads its chains from a chain view. By default the view is traced
+# from the placed database and shifted through the placed netlist, as in CI.
+# make signoff shifts through the hand-off netlist with the hand-off chain
+# view instead, so every sign-off run checks that view against that netlist.
+SCAN_STAGE    ?= placed
+SCAN_DIR      := $(CHECK_DIR)/scan_shift
+SCAN_TB       := tests/scan_shift/scan_shift_tb.sv tests/scan_shift/scan_shift_rams.sv
 SCAN_PLUSARGS ?=
 
-# $(call scan_shift_run,NAME,NETLIST) passes only on a clean exit with the
-# pass line and no failed check.
+signoff: export SCAN_STAGE := routed
+
+# Netlist, view and traced database by stage
+ifeq ($(SCAN_STAGE),routed)
+SCAN_NETLIST  ?= $(VIEWS_DIR)/rxc.v
+SCAN_VIEW     ?= $(VIEWS_DIR)/rxc_scan.txt
+SCAN_ODB      ?=
+SCAN_BUILD    := views
+else
+SCAN_NETLIST  ?= $(FLOW_RESULTS)/3_place.v
+SCAN_VIEW     ?= $(CHECK_DIR)/scan_trace/rxc_scan.txt
+SCAN_ODB      ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_BUILD    := place
+endif
+
+# $(call scan_trace_run,DATABASE,VIEW,EDITS,LOG) writes the chain view of a
+# database, or no view and the faults found. The log is always written anew.
+scan_trace_run = mkdir -p $(dir $(2)) $(dir $(4)); \
+	if [ -f $(1) ]; then \
+		SCAN_TRACE_ODB=$(1) SCAN_TRACE_VIEW=$(2) SCAN_TRACE_EDITS=$(3) $(HANDOFF_RUN) flow/scan_trace.tcl > $(4) 2>&1; \
+	else \
+		echo "scan-trace: $(1) is missing; build the layout first" | tee $(4); false; \
+	fi
+
+# The placed view is traced again by each target that reads it, so it never
+# lags its database. A routed view must already exist.
+scan_view = $(if $(SCAN_ODB), \
+	$(call scan_trace_run,$(SCAN_ODB),$(SCAN_VIEW),,$(SCAN_VIEW:.txt=.log)) \
+		|| { grep -v '$(PNR_LOG_NOISE)' $(SCAN_VIEW:.txt=.log) | tail -20; exit 1; }; \
+	tail -1 $(SCAN_VIEW:.txt=.log), \
+	test -f $(SCAN_VIEW) || { echo "scan-shift: missing $(SCAN_VIEW) (make views)"; exit 1; })
+
+# $(call scan_shift_run,NAME,NETLIST,VIEW) passes only on a clean exit with
+# the pass line and no failed check.
 scan_shift_run = set -e; \
-	for file in $(2) $(SCAN_CHAINS) $(SCAN_TB); do \
-		test -f $$file || { echo "scan-shift $(1): missing $$file (make place)"; exit 1; }; \
+	for file in $(2) $(3) $(SCAN_TB); do \
+		test -f $$file || { echo "scan-shift $(1): missing $$file (make $(SCAN_BUILD))"; exit 1; }; \
 	done; \
 	mkdir -p $(SCAN_DIR)/$(1); \
-	python3 tests/scan_shift/chain_lengths.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1)/chain_lengths.svh; \
-	python3 tests/scan_shift/exit_flops.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1)/exit_flops.svh; \
+	python3 tests/scan_shift/chain_view.py $(3) $(SCAN_DIR)/$(1); \
 	printf '%s\n' +incdir+$(abspath $(SCAN_DIR)/$(1)) $(abspath $(CELL_MODELS) $(SCAN_TB) $(2)) $(SCAN_PLUSARGS) \
 		> $(SCAN_DIR)/$(1)/files.f; \
 	status=0; \
@@ -344,43 +377,83 @@ scan_shift_run = set -e; \
 	fi; \
 	echo "scan-shift $(1): pass"
 
-# Placed netlist run
-.PHONY: scan-shift scan-shift-fails
+# Shift run
+.PHONY: scan-shift scan-shift-fails scan-shift-exit-fails scan-trace-fails
 scan-shift: $(CELL_MODELS)
-	@$(call scan_shift_run,placed,$(SCAN_NETLIST))
+	@$(scan_view)
+	@$(call scan_shift_run,$(SCAN_STAGE),$(SCAN_NETLIST),$(SCAN_VIEW))
 
-# Two links of chain 3 swapped shorten the chain, so its scan_out must fail,
-# and the flops that the exit test loads on chain 3 may miss their values.
-SCAN_BAD := $(SCAN_DIR)/bad/rxc_swapped.v
+# Two links of chain 3 swapped in a copy of the netlist shorten the chain, so
+# its scan_out must fail, and its flops and the exit loads may miss their
+# values. Two neighbouring flops of chain 5 swapped in a copy of the view
+# must fail on those two flops alone.
+SCAN_BAD      := $(SCAN_DIR)/bad/rxc_swapped.v
+SCAN_VIEW_BAD := $(SCAN_DIR)/bad_view
 
 scan-shift-fails: $(CELL_MODELS)
-	@test -f $(SCAN_NETLIST) || { echo "scan-shift-fails: no netlist $(SCAN_NETLIST) (make place)"; exit 1; }
-	mkdir -p $(dir $(SCAN_BAD))
-	python3 tests/scan_shift/swap_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD) 3 100,400
-	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_BAD) SCAN_DIR=$(SCAN_DIR)/bad \
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-fails: no netlist $(SCAN_NETLIST) (make $(SCAN_BUILD))"; exit 1; }
+	@$(scan_view)
+	rm -rf $(dir $(SCAN_BAD)) $(SCAN_VIEW_BAD)
+	mkdir -p $(dir $(SCAN_BAD)) $(SCAN_VIEW_BAD)
+	python3 tests/scan_shift/swap_links.py $(SCAN_NETLIST) $(SCAN_VIEW) $(SCAN_BAD) 3 100,400
+	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_BAD) SCAN_ODB= SCAN_DIR=$(SCAN_DIR)/bad \
 		> $(SCAN_DIR)/bad/make.log 2>&1; then \
 		echo "scan-shift-fails: the check passed on $(SCAN_BAD)"; exit 1; \
 	fi
-	@grep -q "SHIFT CHECK: scan_out\[3\]" $(SCAN_DIR)/bad/placed/sim.log \
+	@grep -q "SHIFT CHECK: scan_out\[3\]" $(SCAN_DIR)/bad/$(SCAN_STAGE)/sim.log \
 		|| { echo "scan-shift-fails: the check failed, but not on scan_out[3]"; tail -5 $(SCAN_DIR)/bad/make.log; exit 1; }
-	@! grep "CHECK:" $(SCAN_DIR)/bad/placed/sim.log | grep -v "at chain 3 position" | grep -qv "scan_out\[3\]" \
+	@! grep "CHECK:" $(SCAN_DIR)/bad/$(SCAN_STAGE)/sim.log | grep -v "at chain 3 position" | grep -qv "scan_out\[3\]" \
 		|| { echo "scan-shift-fails: other chains failed too"; exit 1; }
 	@echo "scan-shift-fails: pass, the check fails on scan_out[3] for $(SCAN_BAD)"
+	python3 tests/cases/scan_view_swapped.py $(SCAN_VIEW) $(SCAN_VIEW_BAD)/rxc_scan.txt 5 200,201
+	@if $(MAKE) --no-print-directory scan-shift SCAN_VIEW=$(SCAN_VIEW_BAD)/rxc_scan.txt SCAN_ODB= SCAN_DIR=$(SCAN_VIEW_BAD) \
+		> $(SCAN_VIEW_BAD)/make.log 2>&1; then \
+		echo "scan-shift-fails: the check passed on $(SCAN_VIEW_BAD)/rxc_scan.txt"; exit 1; \
+	fi
+	@log=$(SCAN_VIEW_BAD)/$(SCAN_STAGE)/sim.log; grep -h "CHECK:" $$log; \
+	grep -q "FLOP CHECK: .* at chain 5 position 200 " $$log && grep -q "FLOP CHECK: .* at chain 5 position 201 " $$log \
+		|| { echo "scan-shift-fails: the check failed, but not on the swapped flops"; tail -5 $(SCAN_VIEW_BAD)/make.log; exit 1; }; \
+	! grep "CHECK:" $$log | grep -qv "FLOP CHECK: .* at chain 5 position 20[01] " \
+		|| { echo "scan-shift-fails: other checks failed too"; exit 1; }
+	@echo "scan-shift-fails: pass, the check fails on the two swapped flops of $(SCAN_VIEW_BAD)/rxc_scan.txt"
 
 # scan_mode lowered straight after the unload, before both resets, releases
 # the shifted table write, so the exit check must fail on a write enable.
 SCAN_EXIT_DIR := $(SCAN_DIR)/exit
 
-.PHONY: scan-shift-exit-fails
 scan-shift-exit-fails: $(CELL_MODELS)
-	@test -f $(SCAN_NETLIST) || { echo "scan-shift-exit-fails: no netlist $(SCAN_NETLIST) (make place)"; exit 1; }
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-exit-fails: no netlist $(SCAN_NETLIST) (make $(SCAN_BUILD))"; exit 1; }
+	@$(scan_view)
+	rm -rf $(SCAN_EXIT_DIR)
 	mkdir -p $(SCAN_EXIT_DIR)
-	@if $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_EXIT_DIR) SCAN_PLUSARGS=+scan_exit_without_reset \
+	@if $(MAKE) --no-print-directory scan-shift SCAN_ODB= SCAN_DIR=$(SCAN_EXIT_DIR) SCAN_PLUSARGS=+scan_exit_without_reset \
 		> $(SCAN_EXIT_DIR)/make.log 2>&1; then \
 		echo "scan-shift-exit-fails: the check passed with scan_mode lowered before the resets"; exit 1; \
 	fi
-	@grep -q "EXIT CHECK: .* write enable we_in" $(SCAN_EXIT_DIR)/placed/sim.log \
+	@grep -q "EXIT CHECK: .* write enable we_in" $(SCAN_EXIT_DIR)/$(SCAN_STAGE)/sim.log \
 		|| { echo "scan-shift-exit-fails: the check failed, but not on a write enable"; tail -5 $(SCAN_EXIT_DIR)/make.log; exit 1; }
-	@! grep "CHECK:" $(SCAN_EXIT_DIR)/placed/sim.log | grep -qv "EXIT CHECK: .* write enable we_in" \
+	@! grep "CHECK:" $(SCAN_EXIT_DIR)/$(SCAN_STAGE)/sim.log | grep -qv "EXIT CHECK: .* write enable we_in" \
 		|| { echo "scan-shift-exit-fails: other checks failed too"; exit 1; }
-	@echo "scan-shift-exit-fails: pass, the exit check fails on $$(grep -c 'EXIT CHECK:' $(SCAN_EXIT_DIR)/placed/sim.log) macro write enables with scan_mode lowered before the resets"
+	@echo "scan-shift-exit-fails: pass, the exit check fails on $$(grep -c 'EXIT CHECK:' $(SCAN_EXIT_DIR)/$(SCAN_STAGE)/sim.log) macro write enables with scan_mode lowered before the resets"
+
+# ------------------------------------------------------------------------------
+# Chain tracer
+# ------------------------------------------------------------------------------
+# Each edited copy of the traced database must be refused, and for the fault
+# it holds: edit script and the kind of the line that must fail.
+SCAN_TRACE_CASES = scan_trace_open:dangling scan_trace_loop:loop scan_trace_branch:branch \
+                   scan_trace_twice:reached+twice scan_trace_extra_flop:off+chain
+SCAN_TRACE_BAD   := $(CHECK_DIR)/scan_trace/bad
+SCAN_TRACE_ODB    = $(if $(SCAN_ODB),$(SCAN_ODB),$(HANDOFF_FINAL)/6_final.odb)
+
+scan-trace-fails:
+	@missed=0; for item in $(SCAN_TRACE_CASES); do \
+	  case=$${item%%:*}; label=$$(echo $${item#*:} | tr + ' '); log=$(SCAN_TRACE_BAD)/$$case.log; \
+	  ($(call scan_trace_run,$(SCAN_TRACE_ODB),$(SCAN_TRACE_BAD)/$$case.txt,tests/cases/$$case.tcl,$(SCAN_TRACE_BAD)/$$case.log)); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$label: " $$log && [ ! -e $(SCAN_TRACE_BAD)/$$case.txt ]; then \
+	    echo "refused   $$case: $$(grep -m1 "^FAIL  $$label: " $$log | cut -c1-160)"; \
+	  else \
+	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
+	  fi; \
+	done; exit $$missed

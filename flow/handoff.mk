@@ -26,7 +26,7 @@ VIEWS_DIR     = $(HANDOFF_DIR)/views
 VIEWS_WORK    = $(HANDOFF_DIR)/work
 VIEWS_CORNERS = SS FF
 VIEWS_MODES   = func shift
-VIEWS_FILES   = rxc.gds rxc.lef rxc.v $(foreach mode,$(VIEWS_MODES),rxc_$(mode).sdc) \
+VIEWS_FILES   = rxc.gds rxc.lef rxc.v rxc_scan.txt $(foreach mode,$(VIEWS_MODES),rxc_$(mode).sdc) \
                 $(foreach corner,$(VIEWS_CORNERS),rxc_$(corner).spef \
                   $(foreach mode,$(VIEWS_MODES),rxc_$(mode)_$(corner).lib))
 VIEWS_CHECK   = python3 flow/check_views.py
@@ -61,6 +61,9 @@ views:
 	done
 	@echo "views: abstract and netlist"
 	@$(call views_session,flow/views.tcl,views,)
+	@echo "views: scan chains"
+	@$(call views_session,flow/scan_trace.tcl,scan_trace,SCAN_TRACE_ODB=$(HANDOFF_FINAL)/6_final.odb \
+	  SCAN_TRACE_VIEW=$(VIEWS_DIR)/rxc_scan.txt)
 	@for mode in $(VIEWS_MODES); do \
 	  echo "views: $$mode constraints"; \
 	  $(call views_session,flow/views_sdc.tcl,views_$$mode,VIEWS_MODE=$$mode \
@@ -312,6 +315,7 @@ signoff-run:
 SIGNOFF_BUILD  = platform synth gds views
 SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails check-floorplan check-floorplan-fails check-gds check-gds-fails \
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
+                 scan-trace-fails \
                  ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt \
                  check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
                  check-lef check-lef-fails check-model check-model-fails

@@ -10,7 +10,7 @@ module scan_shift_tb;
   localparam real PERIOD     = 10.0;
   localparam int  EXIT_EDGES = 40;
 
-  `include "chain_lengths.svh"
+  `include "chains.svh"
   `include "exit_flops.svh"
 
   // ---------------------------------------------------------------------------
@@ -98,12 +98,13 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Patterns and checks
   // ---------------------------------------------------------------------------
-  // Bit k of a chain enters at shift edge k. Every flop has only QN, so after
-  // a chain of N flops the bit leaves inverted when N is odd.
+  // Bit k of a chain enters at shift edge k. Every flop has only QN, so the
+  // chain view gives the polarity of each flop and scan_out against scan_in.
   bit [31:0] lfsr [CHAINS];
   bit        sent [CHAINS][$];
   int        checked [CHAINS];
   int        longest;
+  int        shift_misses = 0;
 
   // LFSR per chain
   function automatic bit next_bit(int chain);
@@ -116,10 +117,38 @@ module scan_shift_tb;
   bit forced [CHAINS][int];
 
   function automatic void load_exit_flops(int total_edges);
-    int position;
-    for (int i = 0; i < EXIT_FLOPS; i++) begin
-      position = EXIT_POSITION[i];
-      forced[EXIT_CHAIN[i]][total_edges - 1 - position] = 1'b1 ^ position[0];
+    for (int i = 0; i < EXIT_FLOPS; i++)
+      forced[EXIT_CHAIN[i]][total_edges - 1 - EXIT_POSITION[i]] = 1'b1 ^ EXIT_INV[i];
+  endfunction
+
+  // Every flop that a bit has reached holds it, or its complement where the
+  // view says inv, so the flop order and polarity of the view are checked
+  // against the netlist. The first miss of up to 20 flops is reported.
+  bit flop_missed [FLOPS];
+  int flops_missed = 0;
+
+  function automatic void check_flops(int edges);
+    logic [FLOPS-1:0] qn;
+    int               chain;
+    int               position;
+    logic             expected;
+    qn = flops_qn();
+    for (int i = 0; i < FLOPS; i++) begin
+      chain    = FLOP_CHAIN[i];
+      position = FLOP_POSITION[i];
+      if (position < edges) begin
+        expected = !(sent[chain][edges - 1 - position] ^ FLOP_INV[i]);
+        if (qn[i] !== expected) begin
+          failures++;
+          if (!flop_missed[i]) begin
+            flop_missed[i] = 1'b1;
+            flops_missed++;
+            if (flops_missed <= 20)
+              $error("FLOP CHECK: %s at chain %0d position %0d has QN %b after shift edge %0d, expected %b",
+                     FLOP_NAME[i], chain, position, qn[i], edges, expected);
+          end
+        end
+      end
     end
   endfunction
 
@@ -230,15 +259,17 @@ module scan_shift_tb;
       for (int c = 0; c < CHAINS; c++)
         if (edges >= CHAIN_LENGTH[c]) begin
           bit expected;
-          expected = sent[c][edges - CHAIN_LENGTH[c]] ^ CHAIN_LENGTH[c][0];
+          expected = sent[c][edges - CHAIN_LENGTH[c]] ^ CHAIN_OUT_INV[c];
           checked[c]++;
           if (scan_out[c] !== expected) begin
             failures++;
-            if (failures <= 20)
+            shift_misses++;
+            if (shift_misses <= 20)
               $error("SHIFT CHECK: scan_out[%0d] is %b after shift edge %0d, expected %b (chain of %0d flops)", c,
                      scan_out[c], edges, expected, CHAIN_LENGTH[c]);
           end
         end
+      check_flops(edges);
       #(PERIOD / 4.0 - 0.5);
     end
 
@@ -256,7 +287,7 @@ module scan_shift_tb;
 
     // Run verdict
     if (failures == 0)
-      $display("SCAN-SHIFT PASS: %0d chains, %0d shift edges, every bit out as expected, no macro enable rose, no macro write after scan exit",
+      $display("SCAN-SHIFT PASS: %0d chains, %0d shift edges, every bit out and every flop as the view gives, no macro enable rose, no macro write after scan exit",
                CHAINS, edges);
     else
       $error("SCAN-SHIFT FAIL: %0d findings", failures);

@@ -8,18 +8,18 @@ import sys
 
 # Command-line arguments
 if len(sys.argv) != 6:
-    sys.exit("usage: swap_links.py NETLIST CHAIN_LIST OUTPUT CHAIN 'POSITION,POSITION'")
-netlist_path, chain_path, output_path, chain = sys.argv[1:5]
+    sys.exit("usage: swap_links.py NETLIST SCAN_VIEW OUTPUT CHAIN 'POSITION,POSITION'")
+netlist_path, view_path, output_path, chain = sys.argv[1:5]
 positions = [int(p) for p in sys.argv[5].split(",")]
 
 # ------------------------------------------------------------------------------
 # Flops at the two positions
 # ------------------------------------------------------------------------------
 names = {}
-for line in open(chain_path):
+for line in open(view_path):
     fields = line.split()
-    if len(fields) == 4 and fields[0] == chain and int(fields[1]) in positions:
-        names[int(fields[1])] = fields[3].replace("\\", "")
+    if len(fields) == 5 and fields[0] == "flop" and fields[1] == chain and int(fields[2]) in positions:
+        names[int(fields[2])] = fields[4]
 if len(names) != 2:
     sys.exit(f"swap_links: chain {chain} has no flops at positions {positions}")
 
