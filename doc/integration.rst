@@ -92,19 +92,21 @@ Interface                     Pins  Edge   Layer Span (um)
 ============================= ===== ====== ===== ========================
 Header input (``s_axis_*``)   315   north  M5    x 180.060 to 240.348
 Result output (``m_axis_*``)  66    south  M5    x 203.868 to 216.348
-Clocks and resets             4     west   M4    y 3.228 to 43.548
-AHB-Lite (``ahb_*``)          90    west   M4    y 0.732 to 92.316
-Scan (``scan_*``)             34    west   M4    y 3.804 to 90.588
+Scan (``scan_*``)             34    west   M4    y 2.028 to 14.700
+AHB-Lite inputs               56    west   M4    y 23.244 to 44.364
+Clocks and resets             4     west   M4    y 45.516 to 47.820
+AHB-Lite outputs              34    west   M4    y 48.972 to 61.644
 None                          0     east
 ============================= ===== ====== ===== ========================
 
-Positions are pin centres, measured from the block's origin (Outline), in the
-layout of run signoff-06. Each pin is a 0.024 um wide rectangle that reaches
-0.084 um into the block from its edge. The pin script (``flow/pins.tcl``)
-centres the north and south interfaces on the die's centre line (x = 210 um),
-each in a span that holds its pins four M5 tracks (0.192 um) apart, and fixes
-their order. The west edge is left to the pin placer, so its order can change
-from build to build, and the abstract of each build gives its own positions.
+Positions are pin centres, measured from the block's origin (Outline). Each
+pin is a 0.024 um wide rectangle that reaches 0.084 um into the block from its
+edge. The pin script (``flow/pins.tcl``) centres the north and south
+interfaces on the die's centre line (x = 210 um), each in a span that holds
+its pins four M5 tracks (0.192 um) apart, and fixes their order. The west pins
+are placed at the fixed heights of ``flow/pin_plan.tcl``. Every position
+therefore repeats from build to build, and ``make check-lef`` holds the order
+on all three edges and every west height.
 
 North edge
 ----------
@@ -140,21 +142,37 @@ Pins, west to east       x (um)
 West edge
 ---------
 
-The west pins are at least 0.192 um apart. The AHB-Lite pins lie between
-y = 0.732 and 77.148 um in no bit order, except ``ahb_htrans[0]``, which the
-block does not read, at y = 92.316 um. The clock, reset and scan control pins
-lie among them as listed below, and the scan data pins are listed in Scan.
+The west pins form four groups, which run from south to north in the order
+below, each bus from bit 0 up. The scan ports take the south band, away from
+the bus. The AHB-Lite pins lie over the register port and bridge at the west
+end of the macro row, with the inputs below and the outputs above the clocks.
+The clocks and resets sit at half the strip's height, level with the
+middle of the macro row, along which the core clock tree runs east. The
+nearest bus pin is 1.152 um (24 M4 tracks) from them. Within a group the pins are eight M4 tracks (0.384 um) apart, and the
+clock and reset pins sixteen tracks (0.768 um).
 
-=============== ========
-Pin             y (um)
-=============== ========
-``hrst_n``      3.228
-``core_rst_n``  7.836
-``scan_mode``   15.708
-``hclk``        17.052
-``core_clk``    43.548
-``scan_en``     47.964
-=============== ========
+============================= ================== ================
+Pins, south to north          y (um)             Pitch (um)
+============================= ================== ================
+``scan_en``                   2.028              0.384
+``scan_mode``                 2.412
+``scan_in[0:15]``             2.796 to 8.556
+``scan_out[0:15]``            8.940 to 14.700
+``ahb_hsel``                  23.244             0.384
+``ahb_htrans[0:1]``           23.628 to 24.012
+``ahb_hwrite``                24.396
+``ahb_hsize[0:2]``            24.780 to 25.548
+``ahb_hready``                25.932
+``ahb_haddr[0:15]``           26.316 to 32.076
+``ahb_hwdata[0:31]``          32.460 to 44.364
+``hrst_n``                    45.516             0.768
+``hclk``                      46.284
+``core_clk``                  47.052
+``core_rst_n``                47.820
+``ahb_hreadyout``             48.972             0.384
+``ahb_hresp``                 49.356
+``ahb_hrdata[0:31]``          49.740 to 61.644
+============================= ================== ================
 
 Outline and Power
 =================
@@ -320,31 +338,68 @@ Chains
 
 The block has 16 scan chains, stitched by location after placement. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
-``core_clk`` flops and chain 15 holds the ``hclk`` flops, so no chain mixes
-clocks. Each build reports its own chains, with the order of their flops, in
-``scan_chains.txt`` beside its placed design. The lengths and pin positions of
-run signoff-06 are listed below.
+``core_clk`` flops in bands from south to north, and chain 15 holds the
+``hclk`` flops, so no chain mixes clocks. The chains are listed below, and
+their ports lie at the west edge in the Scan group (West edge).
 
-===== ============ ====== ================== ===================
-Chain Clock        Flops  ``scan_in`` y (um) ``scan_out`` y (um)
-===== ============ ====== ================== ===================
-0     ``core_clk`` 702    3.804              9.180
-1     ``core_clk`` 703    11.484             14.748
-2     ``core_clk`` 703    15.132             15.324
-3     ``core_clk`` 702    15.516             16.860
-4     ``core_clk`` 703    17.628             18.972
-5     ``core_clk`` 703    20.700             35.484
-6     ``core_clk`` 702    59.676             65.052
-7     ``core_clk`` 703    67.164             68.316
-8     ``core_clk`` 703    69.276             71.772
-9     ``core_clk`` 702    72.348             74.268
-10    ``core_clk`` 703    75.804             77.724
-11    ``core_clk`` 703    78.684             80.412
-12    ``core_clk`` 702    81.564             83.868
-13    ``core_clk`` 703    85.212             86.172
-14    ``core_clk`` 703    88.476             90.588
-15    ``hclk``     138    12.252             13.788
-===== ============ ====== ================== ===================
+===== ============ ====== =========================
+Chain Clock        Flops  ``scan_out`` polarity
+===== ============ ====== =========================
+0     ``core_clk`` 702    true
+1     ``core_clk`` 703    inverted
+2     ``core_clk`` 703    inverted
+3     ``core_clk`` 702    true
+4     ``core_clk`` 703    inverted
+5     ``core_clk`` 703    inverted
+6     ``core_clk`` 702    true
+7     ``core_clk`` 703    inverted
+8     ``core_clk`` 703    inverted
+9     ``core_clk`` 702    true
+10    ``core_clk`` 703    inverted
+11    ``core_clk`` 703    inverted
+12    ``core_clk`` 702    true
+13    ``core_clk`` 703    inverted
+14    ``core_clk`` 703    inverted
+15    ``hclk``     138    true
+===== ============ ====== =========================
+
+Chain view
+----------
+
+The hand-off carries the chains in ``rxc_scan.txt``, which ``make views``
+traces from the final database through the buffers and inverters that repair
+placed on the chains. The tracer fails on a branch, a loop, an open link, a
+scan input with two drivers, a flop on no chain, a chain that mixes clocks,
+or a scan enable not driven from ``scan_en``. A chain shifts with
+``scan_mode`` and ``scan_en`` at 1, one bit on each rising edge of its clock.
+Lines that begin with ``#`` are comments. Each chain has one ``chain``
+record, and the ``flop`` records after the chain records list its flops in
+shift order, with the fields below separated by spaces.
+
+========= ========= ============================================================
+Record    Field     Content
+========= ========= ============================================================
+``chain`` chain     Chain number, 0 to 15
+\         scan_in   Scan input port (``scan_in[k]``)
+\         scan_out  Scan output port (``scan_out[k]``)
+\         clock     Clock port of every flop of the chain
+\         length    Number of flops, and of shift edges from ``scan_in`` to
+                    ``scan_out``
+\         out_inv   1 where ``scan_out`` shows the complement of the bit entered
+                    at ``scan_in``
+``flop``  chain     Chain number
+\         position  Shift position, 0 for the flop next to ``scan_in``
+\         inv       1 where the flop holds the complement of the bit entered at
+                    ``scan_in``
+\         instance  Instance name in ``rxc.v``, without the Verilog escape
+========= ========= ============================================================
+
+ASAP7's scan flops have only a QN output, so the polarity alternates along a
+chain. The inverters that repair placed on the chains come in pairs, so
+``inv`` equals the position modulo 2 and ``out_inv`` the length modulo 2. The
+scan shift simulation of ``make signoff`` reads the view, shifts through the
+routed netlist ``rxc.v``, and checks ``scan_out`` and every flop after every
+shift edge against it.
 
 Test procedure
 --------------
@@ -471,12 +526,16 @@ Power and IR drop               Measured in ``func`` with one workload only.
                                 measured
 At-speed capture                Sign-off timed capture only at the 10 ns
                                 period of shift
-Scan chain order                Not among the views. It stands only in
-                                ``scan_chains.txt`` of the build
-Equivalence of the RTL          Sign-off's proof of the netlist against the RTL
-                                rests for 5 of 33,432 compare points (the
-                                aligner's ``limit`` register) on 20,000 random
-                                cycles
+Equivalence of the RTL          Sign-off's proof of the synthesized netlist
+                                against the RTL rests for 5 of 33,432 compare
+                                points (the aligner's ``limit`` register) on
+                                20,000 random cycles. The project's own proofs
+                                of the placed and routed netlists
+                                (``make equiv``, ``make equiv-routed``) leave
+                                the registers unpaired, compare the 100
+                                outputs and 1,314 macro and register inputs
+                                that they reach, and find no difference, with
+                                no random cycles
 RETIRED count width             The 6-bit counts behind ``RETIRED`` rest on a
                                 bound of 39 headers in flight, which is argued
                                 in the design and not asserted
