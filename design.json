@@ -63,7 +63,7 @@
       "+test=drain +seed=9",
       "+test=update +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=in_flight +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

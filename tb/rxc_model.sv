@@ -247,13 +247,36 @@ package rxc_model_pkg;
     bit        holding_known = 1'b1;
 
     // Headers are numbered in first-beat order, in which their results
-    // leave. A header dropped by a core reset counts as gone at the reset.
+    // leave. A header dropped by a core reset counts as gone at the reset, so
+    // headers 0 to left - 1 are gone.
     realtime   first_at [int];
     realtime   gone_at [int];
+    int        set_taken [int];
     int        headers        = 0;
+    int        left           = 0;
+
+    // Last change of CONTROL bit 16, at the edge that completed its write
     realtime   change_at      = -1.0e15;
     int        change_headers = 0;
     bit        change_known   = 1'b1;
+    bit        change_value   = 1'b0;
+
+    // Headers after a change still taken as of the set before it. Only a
+    // bad-input run sets this, to see the RETIRED check fail.
+    int        extra_headers  = 0;
+
+    // STATUS reads that showed RETIRED, kept while a header from before
+    // them is still to leave
+    typedef struct {
+      realtime sampled_at;
+      realtime change_at;
+      bit      value;
+    } retired_read_t;
+
+    retired_read_t retired_reads [$];
+    int            reads_total   = 0;
+    int            reads_set     = 0;
+    int            reads_waiting = 0;
 
     // -------------------------------------------------------------------------
     // Holding register
@@ -288,29 +311,11 @@ package rxc_model_pkg;
     endfunction
 
     // -------------------------------------------------------------------------
-    // Results and RETIRED
+    // Headers and results
     // -------------------------------------------------------------------------
     function int first_beat(realtime at);
       first_at[headers] = at;
       return headers++;
-    endfunction
-
-    function void result_left(int number, realtime at);
-      gone_at[number] = at;
-    endfunction
-
-    // Core reset drops pending results
-    function void core_reset(realtime at);
-      holding_empty();
-      for (int n = headers - 1; n >= 0 && !gone_at.exists(n); n--)
-        gone_at[n] = at;
-    endfunction
-
-    // CONTROL bit 16 change
-    function void offset_set_changed(realtime at, bit known);
-      change_at      = at;
-      change_headers = headers;
-      change_known   = known;
     endfunction
 
     // Result gone by a time
@@ -318,10 +323,119 @@ package rxc_model_pkg;
       return gone_at.exists(number) && gone_at[number] <= at;
     endfunction
 
-    // RETIRED for a STATUS read whose address phase was sampled at sampled_at.
-    // Headers whose first beat came before the write are certainly of the
-    // previous value, and those up to take_ns after it may be. settled_at is
-    // the last release of a reset.
+    // Core reset drops pending results
+    function void core_reset(realtime at);
+      holding_empty();
+      for (int n = headers - 1; n >= 0 && !gone_at.exists(n); n--) begin
+        gone_at[n]   = at;
+        set_taken[n] = -1;
+      end
+      left = headers;
+      retired_reads.delete();
+    endfunction
+
+    // CONTROL bit 16 change. A header counts as of the set before it when its
+    // first beat was accepted before the edge that completed the write, since
+    // the core domain cannot take the new value earlier.
+    function void offset_set_changed(realtime at, bit known, bit value);
+      change_at      = at;
+      change_known   = known;
+      change_value   = value;
+      change_headers = headers;
+      while (change_headers > 0 && first_at[change_headers - 1] >= at)
+        change_headers--;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // RETIRED
+    // -------------------------------------------------------------------------
+    // Last header of the set before the change among those whose first beat
+    // came before a read, or -1
+    function int previous_last(realtime sampled_at);
+      int last;
+      last = change_headers - 1 + extra_headers;
+      if (last > headers - 1)
+        last = headers - 1;
+      while (last >= 0 && first_at[last] >= sampled_at)
+        last--;
+      return last;
+    endfunction
+
+    // An offset-error result that took the no-match set in force before a
+    // change was allocated before the core domain took the change, and its
+    // first beat came earlier still, so it belongs to the set before the
+    // change even if its first beat followed the write.
+    function bit took_previous(int number, realtime at, bit value);
+      return set_taken.exists(number) && set_taken[number] == int'(!value) && first_at[number] >= at;
+    endfunction
+
+    function string early_text(realtime sampled_at, int number, realtime at, bit by_set);
+      return $sformatf("RETIRED early: STATUS sampled at %0.3f ns shows RETIRED while header %0d (first beat at %0.3f ns) of the no-match set before the change of CONTROL bit 16 at %0.3f ns had not left%s",
+                       sampled_at, number, first_at[number], at,
+                       by_set ? ", as its offset-error result with that set shows" : "");
+    endfunction
+
+    // Every STATUS read with CORE_READY set. Counts reads made while results
+    // of the set before the change were still to leave.
+    function void status_read(realtime sampled_at);
+      int last;
+      reads_total++;
+      last = previous_last(sampled_at);
+      if (change_known && last >= 0 && !gone_by(last, sampled_at + 0.01))
+        reads_waiting++;
+    endfunction
+
+    // A STATUS read that showed RETIRED with CORE_READY. RETIRED is clear in
+    // the cycle after a write that changes bit 16, and while a result of the
+    // set before the change is still to leave. Returns the fault, or "".
+    function string retired_read(realtime sampled_at, real hclk_ns);
+      int last;
+      reads_set++;
+      if (!change_known)
+        return "";
+
+      // Cycle after the change
+      if (sampled_at >= change_at - 0.01 && sampled_at < change_at + hclk_ns - 0.01)
+        return $sformatf("RETIRED early: STATUS sampled at %0.3f ns shows RETIRED in the cycle after the change of CONTROL bit 16 at %0.3f ns",
+                         sampled_at, change_at);
+
+      // Results of the set before the change
+      last = previous_last(sampled_at);
+      if (last >= 0 && !gone_by(last, sampled_at + 0.01))
+        return early_text(sampled_at, last, change_at, 1'b0);
+
+      // Offset-error results that left after the read was sampled
+      for (int n = left - 1; n >= 0 && gone_at[n] > sampled_at + 0.01; n--)
+        if (first_at[n] < sampled_at && took_previous(n, change_at, change_value))
+          return early_text(sampled_at, n, change_at, 1'b1);
+
+      retired_reads.push_back('{sampled_at, change_at, change_value});
+      return "";
+    endfunction
+
+    // A result leaves. taken is the no-match set that an offset-error result
+    // shows, or -1. Returns a RETIRED fault that only this result reveals,
+    // or "".
+    function string result_left(int number, realtime at, int taken);
+      gone_at[number]   = at;
+      set_taken[number] = taken;
+      left              = number + 1;
+
+      // Reads from before its first beat
+      while (retired_reads.size() > 0 && retired_reads[0].sampled_at <= first_at[number])
+        void'(retired_reads.pop_front());
+
+      foreach (retired_reads[i])
+        if (took_previous(number, retired_reads[i].change_at, retired_reads[i].value))
+          return early_text(retired_reads[i].sampled_at, number, retired_reads[i].change_at, 1'b1);
+      return "";
+    endfunction
+
+    // Whether a STATUS read sampled at sampled_at must show RETIRED: set once
+    // eight hclk cycles have passed since the last result that may be of the
+    // set before the change left, and since the change and the last reset.
+    // Headers whose first beat came up to take_ns after the change may be of
+    // either set.
     function int retired_expected(realtime sampled_at, bit core_ready, real hclk_ns, real take_ns,
                                   realtime settled_at);
       int      last;
@@ -330,14 +444,6 @@ package rxc_model_pkg;
       // No RETIRED without CORE_READY
       if (!core_ready)
         return RETIRED_CLEAR;
-
-      // Clear right after the change
-      if (sampled_at >= change_at - 0.01) begin
-        if (change_known && sampled_at < change_at + hclk_ns - 0.01)
-          return RETIRED_CLEAR;
-        if (change_known && change_headers > 0 && !gone_by(change_headers - 1, sampled_at + 0.01))
-          return RETIRED_CLEAR;
-      end
 
       // Last possibly old header
       last = change_headers - 1;

@@ -70,6 +70,11 @@ module rxc_tb;
   // result before it. The retire path takes three.
   localparam int FOLLOW_CYCLES  = 8;
 
+  // The bound on headers in flight is 32 reorder slots, two results in the
+  // output buffer and five headers ahead of dispatch, held in a 6-bit count.
+  localparam int IN_FLIGHT_BOUND = 39;
+  localparam int COUNT_BITS      = 6;
+
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
@@ -143,6 +148,13 @@ module rxc_tb;
   bit        run_over       = 1'b0;
   longint    cycle          = 0;
 
+  // Largest count of headers in flight. Bad-input runs lower the bound or
+  // the count width.
+  int        in_flight_most  = 0;
+  longint    in_flight_cycle = 0;
+  int        in_flight_bound = IN_FLIGHT_BOUND;
+  int        count_bits      = COUNT_BITS;
+
   // Random streams by purpose
   rxc_random rng_test       = new(1);
   rxc_random rng_traffic    = new(1001);
@@ -186,6 +198,10 @@ module rxc_tb;
   always @(errors or run_finish)
     if (!run_over && (run_finish || errors >= max_errors)) begin
       run_over = 1'b1;
+      $display("in-flight headers: largest %0d at cycle %0d, bound %0d", in_flight_most, in_flight_cycle,
+               in_flight_bound);
+      $display("RETIRED: %0d STATUS reads with CORE_READY, %0d showing RETIRED, %0d while results of the set before the last change of CONTROL bit 16 were still to leave",
+               port.reads_total, port.reads_set, port.reads_waiting);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -684,6 +700,8 @@ module rxc_tb;
     expected_t expected;
     bit [63:0] seen;
     bit        good;
+    int        taken;
+    string     early;
 
     // Next expected result
     seen = m_axis_tdata;
@@ -735,11 +753,22 @@ module rxc_tb;
                        result_text(seen)));
     end
 
+    // No-match set of an offset-error result
+    taken = -1;
+    if (expected.offset_error && offset_set_known && expected.old_result != expected.other_set_result) begin
+      if (seen == expected.old_result)
+        taken = int'(expected.offset_set);
+      else if (seen == expected.other_set_result)
+        taken = int'(!expected.offset_set);
+    end
+    early = port.result_left(expected.number, $realtime, taken);
+    if (early != "")
+      fail(early);
+
     // Latency, watch list and counts
     check_latency(expected);
     if (watch_list.exists(expected.number))
       watched[expected.number] = seen;
-    port.result_left(expected.number, $realtime);
     prior_gone = cycle;
     counts.results++;
     if (seen[36])
@@ -797,6 +826,34 @@ module rxc_tb;
       out_waiting    = m_axis_tvalid === 1'b1 && !m_axis_tready;
       out_held       = m_axis_tdata;
       out_valid_seen = m_axis_tvalid === 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Headers in flight
+  // ---------------------------------------------------------------------------
+  // A header is in flight from its accepted first beat to the transfer of its
+  // result, so the count is the length of the expected-result queue.
+  bit bound_failed = 1'b0;
+  bit width_failed = 1'b0;
+
+  // Sampled between edges, after both port monitors have run
+  always @(negedge core_clk) begin
+    int count;
+    count = expected_q.size();
+    if (count > in_flight_most) begin
+      in_flight_most  = count;
+      in_flight_cycle = cycle;
+    end
+    if (count > in_flight_bound && !bound_failed) begin
+      bound_failed = 1'b1;
+      fail($sformatf("in-flight bound: %0d headers in flight at cycle %0d, above the bound of %0d", count, cycle,
+                     in_flight_bound));
+    end
+    if (count > (1 << count_bits) - 1 && !width_failed) begin
+      width_failed = 1'b1;
+      fail($sformatf("in-flight count width: %0d headers in flight at cycle %0d, more than a %0d-bit count holds",
+                     count, cycle, count_bits));
     end
   end
 
@@ -902,21 +959,36 @@ module rxc_tb;
                      op.what, op.sampled_at, both_out));
   endfunction
 
-  // RETIRED against the port model
+  // RETIRED against the port model. It must read clear with CORE_READY
+  // clear, in the cycle after a change of CONTROL bit 16, and while a result
+  // of the set before the change is still to leave. It must read set eight
+  // hclk cycles after the last such result has left.
   function automatic void check_retired(ahb_op_t op, bit [31:0] rdata);
     realtime core_out;
     realtime hclk_out;
     int      expected;
     string   change;
+    string   early;
 
+    // Reads that can test the flag
+    if (rdata[31] && offset_set_known)
+      port.status_read(op.sampled_at);
+
+    // Never set too early
+    if (rdata[30] && !rdata[31])
+      fail($sformatf("%s: STATUS sampled at %0.3f ns shows RETIRED with CORE_READY clear", op.what, op.sampled_at));
+    else if (rdata[30] && offset_set_known) begin
+      early = port.retired_read(op.sampled_at, hclk_period_ns);
+      if (early != "")
+        fail($sformatf("%s: %s", op.what, early));
+    end
+
+    // Set in time
     core_out = (op.sampled_at < core_fall_at) ? core_out_prior : core_out_at;
     hclk_out = (op.sampled_at < hrst_fall_at) ? hclk_out_prior : hclk_out_at;
     expected = port.retired_expected(op.sampled_at, rdata[31], hclk_period_ns, 8.0 * core_period_ns,
                                      (core_out > hclk_out) ? core_out : hclk_out);
     change   = (port.change_at < 0) ? "none since power-up" : $sformatf("at %0.3f ns", port.change_at);
-    if (expected == RETIRED_CLEAR && rdata[30])
-      fail($sformatf("%s: STATUS sampled at %0.3f ns shows RETIRED with CORE_READY %0d, in the cycle after a change of CONTROL bit 16 or while a result from before it is still to leave (change %s)",
-                     op.what, op.sampled_at, rdata[31], change));
     if (expected == RETIRED_SET && !rdata[30])
       fail($sformatf("%s: STATUS sampled at %0.3f ns shows RETIRED clear more than eight hclk cycles after every result from before the last change of CONTROL bit 16 left (change %s)",
                      op.what, op.sampled_at, change));
@@ -981,7 +1053,7 @@ module rxc_tb;
       control_shadow     = op.wdata & ALL_ENGINES;
       control_written_at = $realtime;
       if (op.wdata[16] != offset_set_shadow || !offset_set_known) begin
-        port.offset_set_changed($realtime - DRIVE_SKEW, offset_set_known);
+        port.offset_set_changed($realtime - DRIVE_SKEW, offset_set_known, op.wdata[16]);
         offset_set_shadow = op.wdata[16];
         offset_set_known  = 1'b1;
         offset_set_at     = $realtime - DRIVE_SKEW;
@@ -1533,6 +1605,7 @@ module rxc_tb;
   function automatic void clear_offset_set();
     both_low_cleared = 1'b1;
     if (offset_set_shadow || !offset_set_known) begin
+      port.offset_set_changed($realtime, offset_set_known, 1'b0);
       offset_set_shadow = 1'b0;
       offset_set_known  = 1'b1;
       offset_set_at     = $realtime;
@@ -1612,6 +1685,9 @@ module rxc_tb;
   initial begin : settings
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("in_flight_bound=%d", in_flight_bound));
+    void'($value$plusargs("count_bits=%d", count_bits));
+    void'($value$plusargs("retired_extra_headers=%d", port.extra_headers));
     trace_ahb = $test$plusargs("trace_ahb");
     rng_test.seed_with(seed);
     rng_traffic.seed_with(seed + 1000);
@@ -1625,7 +1701,7 @@ module rxc_tb;
     #1;
     $display("test %s seed %0d core_clk %0.3f ns hclk %0.3f ns", test_name, seed, core_period_ns, hclk_period_ns);
     if (!(test_name inside {"workload", "latency", "tables", "hops", "lengths", "stalls", "core_reset", "hclk_reset",
-                            "drain", "update", "random"})) begin
+                            "drain", "update", "random", "in_flight"})) begin
       fail($sformatf("no test named %s", test_name));
       run_finish = 1'b1;
     end
@@ -3444,6 +3520,127 @@ module rxc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: most headers in flight
+  // ---------------------------------------------------------------------------
+  // One-beat header outside group 3, scanned with no default hop or with an
+  // offset error
+  function automatic rxc_packet short_packet(bit offset_error);
+    int group;
+    group = rng_test.below(GROUPS - 1);
+    if (group >= 3)
+      group++;
+    return make_packet(rng_traffic, rules, rng_test.range(1, 32),
+                       offset_error ? rng_test.range(MAX_OFFSET + 1, 127) : rng_test.range(0, MAX_OFFSET), group,
+                       header_number + send_q.size(), 0);
+  endfunction
+
+  // Four-beat header of "h" bytes on the hop chain of group 3. Every byte
+  // but the first takes two default hops, so its window holds an engine for
+  // about three times as long as a plain one.
+  function automatic rxc_packet chain_window();
+    rxc_packet packet;
+    packet = make_packet(rng_traffic, rules, HEADER_BYTES, 0, 3, header_number + send_q.size(), 0);
+    foreach (packet.data[i])
+      packet.data[i] = "h";
+    return packet;
+  endfunction
+
+  // CONTROL write that changes bit 16, with STATUS read in the cycle after
+  // it and then back to back
+  task automatic change_offset_set(bit [31:0] value, int reads, string what);
+    void'(write_step(ADDR_CONTROL, value, OKAY, what));
+    for (int i = 0; i < reads; i++)
+      void'(ahb_push(op_make(1'b0, ADDR_STATUS), OKAY, $sformatf("STATUS after %s", what)));
+    ahb_sync();
+  endtask
+
+  // With m_axis_tready low, 18 short headers fill the output buffer and 16
+  // reorder slots, 16 hop chains take both windows of every engine and the
+  // rest of the reorder buffer, and offset-error headers fill the five places
+  // ahead of dispatch, since each takes no engine and leaves the aligner as a
+  // single token. Input is offered on every cycle throughout. CONTROL bit 16
+  // then changes three times, the second change right after the first, and
+  // one engine is drained and loaded, while RETIRED is polled.
+  task automatic test_in_flight();
+    rxc_ruleset set;
+    int         engine;
+    int         waited;
+    int         last_old;
+    realtime    retired_at;
+
+    // Rule set with a hop chain
+    set = new();
+    set.build(rng_test, 24, 100, 20, 0, HALF_IDS - 1, 0);
+    set.add_hop_chain(rng_test, 3);
+    start_rules(set);
+    wait_status(RETIRED | CORE_READY, 40, "RETIRED after the table load");
+
+    // Output closed
+    ready_percent   = 0;
+    stall_per_mille = 0;
+    wait_cycles(4);
+
+    // Headers in order of arrival. The hop chain behind the five
+    // offset-error headers is offered but not taken, so it is the first
+    // header after the changes of bit 16, and it is still being scanned when
+    // the earlier results have left.
+    for (int i = 0; i < 18; i++)
+      send_q.push_back(short_packet(i % 2 == 0));
+    for (int i = 0; i < 2 * ENGINES; i++)
+      send_q.push_back(chain_window());
+    for (int i = 0; i < 5; i++)
+      send_q.push_back(short_packet(1'b1));
+    send_q.push_back(chain_window());
+    for (int i = 0; i < 8; i++)
+      send_q.push_back(short_packet(i % 2 == 0));
+
+    // Pipeline full
+    waited = 0;
+    while (expected_q.size() < IN_FLIGHT_BOUND && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("in-flight test: %0d headers in flight after %0d cycles, s_axis_tvalid %b s_axis_tready %b",
+             expected_q.size(), waited, s_axis_tvalid, s_axis_tready);
+    if (expected_q.size() < IN_FLIGHT_BOUND)
+      fail($sformatf("in-flight test: only %0d headers in flight with m_axis_tready low, not %0d", expected_q.size(),
+                     IN_FLIGHT_BOUND));
+
+    // Bit 16 set, then cleared at once, which the hold of RETIRED after a
+    // change covers
+    change_offset_set(ALL_ENGINES | OFFSET_SET, 10, "CONTROL write setting bit 16 with the pipeline full");
+    change_offset_set(ALL_ENGINES, 16, "CONTROL write clearing bit 16 right after it was set");
+
+    // One engine drained and loaded
+    engine = rng_test.below(ENGINES);
+    control_write(ALL_ENGINES & ~(32'd1 << engine));
+    wait_status(32'd1 << engine, 400, "engine drained with the pipeline full");
+    load_engine_steps(engine, set);
+    void'(read_step(ADDR_STATUS, CORE_READY | (32'd1 << engine), "STATUS after an engine load with the pipeline full"));
+    ahb_sync();
+
+    // The write that enables it sets bit 16, as the last step of an update
+    change_offset_set(ALL_ENGINES | OFFSET_SET, 10, "CONTROL write enabling the loaded engine and setting bit 16");
+    $display("in-flight test: %0d headers still in flight after the engine load, s_axis_tvalid %b", expected_q.size(),
+             s_axis_tvalid);
+    if (expected_q.size() != IN_FLIGHT_BOUND)
+      fail($sformatf("in-flight test: %0d headers in flight with m_axis_tready still low, not %0d", expected_q.size(),
+                     IN_FLIGHT_BOUND));
+
+    // RETIRED returns after the output opens
+    last_old      = port.change_headers - 1;
+    ready_percent = 100;
+    poll_retired(200, "STATUS polled as the pipeline drains", retired_at);
+    if (retired_at == NEVER)
+      fail("in-flight test: RETIRED never read set after the output opened");
+    else if (last_old >= 0 && port.gone_at.exists(last_old))
+      $display("in-flight test: RETIRED read set %0.1f hclk cycles after header %0d, the last from before the change, left, with %0d headers in flight",
+               (retired_at - port.gone_at[last_old]) / hclk_period_ns, last_old, expected_q.size());
+    wait_quiet("in-flight test");
+    check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
   initial begin : run_workload
@@ -3530,6 +3727,14 @@ module rxc_tb;
     wait (powered_up);
     if (test_name == "random") begin
       test_random();
+      run_finish = 1'b1;
+    end
+  end
+
+  initial begin : run_in_flight
+    wait (powered_up);
+    if (test_name == "in_flight") begin
+      test_in_flight();
       run_finish = 1'b1;
     end
   end
