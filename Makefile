@@ -163,7 +163,7 @@ equiv-routed-fails: $(EQUIV_STAMP)
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
-CI_STEPS        := bench synth check-resets check-resets-fails reset-x reset-x-fails \
+CI_STEPS        := bench retired-assert-fails synth check-resets check-resets-fails reset-x reset-x-fails \
                    place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
                    scan-shift-exit-fails scan-trace-fails equiv early
 
@@ -215,6 +215,7 @@ help:
 	@echo "  check-resets     no flip-flop with an asynchronous set or reset"
 	@echo "  reset-x          four-state reset check of the netlist and the RTL"
 	@echo "  scan-shift       shift through every scan chain, placed or with SCAN_STAGE=routed the views"
+	@echo "  retired-assert-fails  in-flight and RETIRED assertions of the bench, each on a bad input"
 	@echo "  signoff          rebuild to GDS, then sign-off and the project's own checks"
 	@echo "  ci               $(CI_STEPS), stopping at the first failure"
 	@echo "Tool versions: $(TOOL_VERSIONS)"
@@ -457,3 +458,68 @@ scan-trace-fails:
 	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
 	  fi; \
 	done; exit $$missed
+
+# ------------------------------------------------------------------------------
+# In-flight and RETIRED assertions
+# ------------------------------------------------------------------------------
+# The directed run fills the pipeline to 39 headers and changes CONTROL bit 16
+# while it is full. It must pass as it stands and fail, each time with the
+# message of one assertion only, with the bound lowered to 38, with a 5-bit
+# count, with one header after a change expected as of the set before it, and
+# on a copy of the RTL whose RETIRED hold after a change is cut to two cycles.
+ASSERT_DIR      := $(CHECK_DIR)/asserts
+ASSERT_BENCH    := tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
+ASSERT_PLUSARGS := +test=in_flight +seed=12 +period_ns=1.25
+ASSERT_RTL      := $(shell cat $(RTL_FILELIST))
+ASSERT_SETTLE   := $(ASSERT_DIR)/settle/rxc_ahb.sv
+
+# File lists
+$(ASSERT_DIR)/rtl.f: $(CELL_MODELS) $(MACRO_MODELS) $(ASSERT_RTL) $(ASSERT_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(ASSERT_RTL) $(ASSERT_BENCH)) > $@
+
+$(ASSERT_DIR)/settle.f: $(ASSERT_DIR)/rtl.f rtl/rxc_ahb.sv
+	mkdir -p $(dir $(ASSERT_SETTLE))
+	sed "s/SETTLE_CYCLES = 3'd6;/SETTLE_CYCLES = 3'd2;/" rtl/rxc_ahb.sv > $(ASSERT_SETTLE)
+	@grep -q "SETTLE_CYCLES = 3'd2;" $(ASSERT_SETTLE) \
+		|| { echo "retired-assert-fails: the RETIRED hold in rtl/rxc_ahb.sv was not found"; exit 1; }
+	sed "s#$(abspath rtl/rxc_ahb.sv)#$(abspath $(ASSERT_SETTLE))#" $(ASSERT_DIR)/rtl.f > $@.new
+	@grep -q "$(abspath $(ASSERT_SETTLE))" $@.new \
+		|| { echo "retired-assert-fails: the RTL copy is not in the file list"; exit 1; }
+	mv $@.new $@
+
+# $(call assert_fails_run,NAME,FILELIST,PLUSARGS,MESSAGE) passes only when the
+# run fails and every bench error carries MESSAGE.
+assert_fails_run = mkdir -p $(ASSERT_DIR)/$(1); \
+	status=0; \
+	$(call sim_run,$(2),rxc_tb,$(ASSERT_PLUSARGS) $(3),$(ASSERT_DIR)/$(1)/sim.log) || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "^BENCH FAIL" $(ASSERT_DIR)/$(1)/sim.log; then \
+		echo "retired-assert-fails $(1): the run passed (exit $$status)"; exit 1; \
+	fi; \
+	if ! grep -q "^ERROR at .*: $(4)" $(ASSERT_DIR)/$(1)/sim.log; then \
+		echo "retired-assert-fails $(1): the run failed, but not on '$(4)'"; \
+		grep -m3 "^ERROR" $(ASSERT_DIR)/$(1)/sim.log; exit 1; \
+	fi; \
+	if grep "^ERROR at " $(ASSERT_DIR)/$(1)/sim.log | grep -qv ": $(4)"; then \
+		echo "retired-assert-fails $(1): other checks failed too"; \
+		grep "^ERROR at " $(ASSERT_DIR)/$(1)/sim.log | grep -v ": $(4)" | head -3; exit 1; \
+	fi; \
+	grep -m1 "^ERROR at " $(ASSERT_DIR)/$(1)/sim.log; \
+	echo "retired-assert-fails $(1): pass"
+
+# Directed run, then the bad inputs
+.PHONY: retired-assert-fails
+retired-assert-fails: $(ASSERT_DIR)/rtl.f $(ASSERT_DIR)/settle.f
+	@mkdir -p $(ASSERT_DIR)/plain; \
+	$(call sim_run,$(ASSERT_DIR)/rtl.f,rxc_tb,$(ASSERT_PLUSARGS),$(ASSERT_DIR)/plain/sim.log) \
+		|| { echo "retired-assert-fails: the directed run failed"; grep -m3 "^ERROR" $(ASSERT_DIR)/plain/sim.log; exit 1; }; \
+	grep -q "^BENCH PASS" $(ASSERT_DIR)/plain/sim.log \
+		|| { echo "retired-assert-fails: the directed run did not pass"; exit 1; }; \
+	grep -q "^in-flight headers: largest 39 " $(ASSERT_DIR)/plain/sim.log \
+		|| { echo "retired-assert-fails: the directed run did not reach 39 headers in flight"; exit 1; }; \
+	grep "^in-flight headers\|^RETIRED:" $(ASSERT_DIR)/plain/sim.log
+	@$(call assert_fails_run,bound,$(ASSERT_DIR)/rtl.f,+in_flight_bound=38,in-flight bound:)
+	@$(call assert_fails_run,width,$(ASSERT_DIR)/rtl.f,+count_bits=5,in-flight count width:)
+	@$(call assert_fails_run,expectation,$(ASSERT_DIR)/rtl.f,+retired_extra_headers=1,.*RETIRED early:)
+	@$(call assert_fails_run,settle,$(ASSERT_DIR)/settle.f,,.*RETIRED early:)
+	@echo "retired-assert-fails: pass, each assertion fails on its bad input"

@@ -318,7 +318,7 @@ SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails check-floorplan che
                  scan-trace-fails \
                  ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt \
                  check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
-                 check-lef check-lef-fails check-model check-model-fails
+                 check-lef check-lef-fails check-model check-model-fails retired-assert-fails
 
 # Build, then every check
 signoff:
