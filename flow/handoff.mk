@@ -32,7 +32,7 @@ VIEWS_FILES   = rxc.gds rxc.lef rxc.v rxc_scan.txt $(foreach mode,$(VIEWS_MODES)
 VIEWS_CHECK   = python3 flow/check_views.py
 
 # Session settings
-VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) \
+VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
             VIEWS_ODB=$(HANDOFF_FINAL)/6_final.odb
 
 # $(call views_session,SCRIPT,LOG,SETTINGS) runs one script in a process of
@@ -40,7 +40,8 @@ VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) \
 views_session = $(VIEWS_ENV) $(3) $(HANDOFF_RUN) $(1) > $(VIEWS_WORK)/$(2).log 2>&1 \
 	|| { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
 
-# Views from the final database
+# Views from the final database. Each timing model is the writer's with its
+# setup, hold and pulse width arcs timed again at the block (model_checks.py).
 views:
 	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.odb)
 	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.gds)
@@ -56,6 +57,8 @@ views:
 	    echo "views: timing model of $$mode at $$corner"; \
 	    $(call views_session,flow/views_corner.tcl,views_$${mode}_$$corner,VIEWS_CORNER=$$corner \
 	      VIEWS_MODE=$$mode VIEWS_EXTRACT=$$extract VIEWS_MODEL_SDC=$(VIEWS_WORK)/rxc_model.sdc); \
+	    python3 flow/model_checks.py $(VIEWS_WORK)/rxc_$${mode}_$$corner.written.lib \
+	      $(VIEWS_WORK)/checks_$${mode}_$$corner.txt $(VIEWS_DIR)/rxc_$${mode}_$$corner.lib || exit 1; \
 	    extract=0; \
 	  done; \
 	done
