@@ -8,28 +8,11 @@ set corner    $::env(MODEL_CORNER)
 set mode      $::env(MODEL_MODE)
 set views     $::env(MODEL_VIEWS)
 set work      $::env(MODEL_WORK)
-set slew      $::env(MODEL_SLEW_PS)
-set load      $::env(MODEL_LOAD_FF)
+set slews     $::env(MODEL_SLEWS_PS)
+set loads     $::env(MODEL_LOADS_FF)
 set tolerance $::env(MODEL_TOLERANCE_PS)
 set figures   $work/block_${mode}_$corner.txt
-
-# ---- compared arcs -----------------------------------------------------------
-# Sampled ports per interface
-set arcs(func) {
-  s_axis_tdata[0]   core_clk  s_axis_tdata[255] core_clk  s_axis_tkeep[31]  core_clk
-  s_axis_tuser[22]  core_clk  s_axis_tvalid     core_clk  s_axis_tlast      core_clk
-  s_axis_tready     core_clk
-  m_axis_tready     core_clk  m_axis_tvalid     core_clk  m_axis_tdata[0]   core_clk
-  m_axis_tdata[63]  core_clk
-  ahb_hsel          hclk      ahb_haddr[2]      hclk      ahb_htrans[1]     hclk
-  ahb_hwdata[31]    hclk      ahb_hready        hclk      ahb_hreadyout     hclk
-  ahb_hrdata[0]     hclk      ahb_hresp         hclk      hrst_n            hclk
-}
-set arcs(shift) {
-  scan_in[3]        core_clk  scan_out[3]       core_clk  scan_in[15]       hclk
-  scan_out[15]      hclk      scan_en           core_clk  scan_en           hclk
-  core_rst_n        core_clk  hrst_n            hclk
-}
+source [file join [file dirname [info script]] pulse_widths.tcl]
 
 # ---- design ------------------------------------------------------------------
 if {$step eq "block"} {
@@ -58,7 +41,7 @@ if {$step eq "block"} {
 # ---- comparison constraints --------------------------------------------------
 # The same in the block and model runs: the mode's clocks and case analysis,
 # the block's derates, one slew at every input and one load at every output,
-# no uncertainty and no port delay but the one that each measurement sets.
+# no uncertainty and no port delay but those that each measurement sets.
 # The model carries the clock tree, so its clocks need no latency.
 set shift [expr {$mode eq "shift"}]
 create_clock -name core_clk -period [expr {$shift ? 10000 : 1250}] [get_ports core_clk]
@@ -71,6 +54,93 @@ if {$shift} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Ports by kind
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_full_name [get_property $clock sources]]
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs [get_full_name $port]
+  }
+}
+set outputs [lmap port [all_outputs] {get_full_name $port}]
+set input_ports [get_ports $inputs]
+
+# ---- figures -----------------------------------------------------------------
+# Each figure is kept by port, clock (or the input of a combinational arc),
+# arc, edge, input slew and output load.
+set found [dict create]
+proc keep {port clock arc edge slew load value} {
+  if {$value ne "none"} {
+    dict set ::found [list $port $clock $arc $edge] [list $slew $load] $value
+  }
+}
+
+# input_figure PORT CLOCK KIND EDGE gives in ps the setup or hold that an
+# input needs against the clock edge at the clock pin, for data that changes
+# with EDGE (rise or fall), or none where no check is timed. The port's input
+# delay must be 0 against the clock. A setup figure is the period less the
+# slack, so that a bound of other than one period counts as a setup time
+# that gives the same slack.
+proc input_figure {port clock kind edge} {
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set ends [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay $delay]
+  if {![llength $ends]} {
+    return none
+  }
+  set slack [get_property $ends slack]
+  expr {$kind eq "setup" ? [get_property [get_clocks $clock] period] - $slack : -$slack}
+}
+
+# output_figure PORT CLOCK KIND EDGE gives in ps the latest (max) or earliest
+# (min) arrival of EDGE at an output, launched by the clock, or none. The
+# port's output delay must be set against the clock.
+proc output_figure {port clock kind edge} {
+  set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $kind]
+  if {![llength $ends]} {
+    return none
+  }
+  get_property $ends arrival
+}
+
+# Clock tree delay: earliest and latest arrival at the clock pins of
+# registers and macros, with the insertion delay that a model states
+proc tree_delays {slew} {
+  foreach line [split [report_text report_clock_latency -include_internal_latency] \n] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} continue
+    if {[regexp {^(rise|fall) -> } $line -> edge]} continue
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $line -> early late]} {
+      keep $clock $clock tree_min $edge $slew - $early
+      keep $clock $clock tree_max $edge $slew - $late
+    }
+  }
+}
+
+# Least period that the period checks of each clock's pins allow
+proc least_periods {} {
+  set periods [dict create]
+  foreach line [split [report_text report_check_types -min_period -max_count 1000000] \n] {
+    if {![regexp {^(\S+)\s+-?[\d.]+\s+(-?[\d.]+)\s+-?[\d.]+ \(} $line -> pin least]} continue
+    foreach clock [get_property [get_pins $pin] clocks] {
+      set name [get_name $clock]
+      if {![dict exists $periods $name] || $least > [dict get $periods $name]} {
+        dict set periods $name $least
+      }
+    }
+  }
+  return $periods
+}
+
+# ---- clock tree delays -------------------------------------------------------
+# A model states the insertion delay without derates, so it is compared first.
+foreach slew $slews {
+  set_input_transition $slew [all_inputs]
+  tree_delays $slew
+}
+
+# ---- derates -----------------------------------------------------------------
 # Derates as in constraints/rxc.sdc. The model's checks already carry them,
 # and its delay arcs take them as any cell's do.
 set_timing_derate -early 0.95 -cell_delay
@@ -85,58 +155,128 @@ foreach macro {fakeram_256x64 fakeram7_256x34} {
   }
 }
 
-# Port slew and load
-set_input_transition $slew [all_inputs]
-set_load $load [all_outputs]
+# ---- delay arcs --------------------------------------------------------------
+# Clock to output, output slew and combinational arcs are delays, which no
+# exception changes, so they are timed before the exceptions are applied.
+foreach slew $slews {
+  set_input_transition $slew [all_inputs]
+  foreach load $loads {
+    set_load $load [all_outputs]
 
-# measure PORT CLOCK KIND ?TO? gives the setup or hold of an input, or the
-# latest (max) or earliest (min) clock-to-output of an output, in ps, or
-# none where no path is timed.
-proc measure {port clock kind {to ""}} {
-  set pin   [get_ports $port]
-  set clk   [get_clocks $clock]
-  set delay [expr {$kind in {setup max} ? "max" : "min"}]
-  if {[get_property $pin direction] eq "input"} {
-    set_input_delay 0 -clock $clk $pin
-    if {$to eq ""} {
-      set ends [find_timing_paths -from $pin -to $clk -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    } else {
-      set ends {}
-      foreach end [find_timing_paths -from $pin -to $to -path_delay $delay -group_path_count 1000 \
-                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if {[get_name [get_property $end endpoint_clock]] eq $clock} {
-          lappend ends $end
+    # Clock to output and output slew
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set_output_delay 0 -clock $clock [all_outputs]
+      foreach port $outputs {
+        foreach edge {rise fall} {
+          set latest [output_figure $port $name max $edge]
+          keep $port $name max $edge $slew $load $latest
+          keep $port $name min $edge $slew $load [output_figure $port $name min $edge]
+          if {$latest ne "none"} {
+            keep $port $name slew $edge $slew $load [get_property [get_ports $port] slew_max_$edge]
+          }
+        }
+      }
+      unset_output_delay -clock $clock [all_outputs]
+    }
+
+    # Combinational arcs from inputs to outputs
+    set clock [lindex [all_clocks] 0]
+    set_input_delay  0 -clock $clock $input_ports
+    set_output_delay 0 -clock $clock [all_outputs]
+    set pairs {}
+    foreach end [find_timing_paths -from $input_ports -to [all_outputs] -path_delay min_max \
+                   -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+      lappend pairs [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    foreach pair [lsort -unique $pairs] {
+      lassign $pair from to
+      foreach kind {max min} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -from [get_ports $from] -${edge}_to [get_ports $to] -path_delay $kind]
+          if {[llength $ends]} {
+            keep $to $from through_$kind $edge $slew $load [get_property $ends arrival]
+          }
         }
       }
     }
-    unset_input_delay -clock $clk $pin
-  } else {
-    set_output_delay 0 -clock $clk $pin
-    set ends [find_timing_paths -from [expr {$to eq "" ? $clk : $to}] -to $pin -path_delay $delay \
-                -group_path_count 1 -endpoint_path_count 1]
-    unset_output_delay -clock $clk $pin
-  }
-  if {![llength $ends]} {
-    return none
-  }
-  set slacks   [lmap end $ends {get_property $end slack}]
-  set arrivals [lmap end $ends {get_property $end arrival}]
-  switch $kind {
-    setup { return [expr {[get_property $clk period] - [tcl::mathfunc::min {*}$slacks]}] }
-    hold  { return [expr {-[tcl::mathfunc::min {*}$slacks]}] }
-    max   { return [tcl::mathfunc::max {*}$arrivals] }
-    min   { return [tcl::mathfunc::min {*}$arrivals] }
+    unset_input_delay  -clock $clock $input_ports
+    unset_output_delay -clock $clock [all_outputs]
   }
 }
 
-# Arc kinds of a port
-proc kinds {port} {
-  expr {[get_property [get_ports $port] direction] eq "input" ? {setup hold} : {max min}}
+# ---- check arcs --------------------------------------------------------------
+# The block takes every path exception of its constraints view, and the
+# model must give the same checks from its arcs alone.
+if {$step eq "block"} {
+  set names {set_max_delay set_min_delay set_false_path set_multicycle_path}
+  set handle [open $views/rxc_$mode.sdc]
+  set command ""
+  set applied 0
+  foreach line [split [read $handle] \n] {
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[lindex [regexp -inline {^\s*(\S+)} $command] 1] in $names} {
+      uplevel #0 $command
+      incr applied
+    }
+    set command ""
+  }
+  close $handle
+  puts "$applied exceptions of rxc_$mode.sdc applied to the block"
+
+  # Setup uncertainty of the view, for the least period
+  set handle [open $views/rxc_$mode.sdc]
+  set uncertainty [dict create]
+  foreach {- value clock} [regexp -all -inline -line {^set_clock_uncertainty -setup (\S+) (\S+)$} [read $handle]] {
+    dict set uncertainty $clock $value
+  }
+  close $handle
 }
 
-# Figure format
-proc show {value} {
-  expr {$value eq "none" ? "none" : [format %.1f $value]}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs]
+
+  # Setup and hold of every input against every clock
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set_input_delay 0 -clock $clock $input_ports
+    foreach port $inputs {
+      foreach arc {setup hold} {
+        foreach edge {rise fall} {
+          keep $port $name $arc $edge $slew - [input_figure $port $name $arc $edge]
+        }
+      }
+    }
+    unset_input_delay -clock $clock $input_ports
+  }
+
+  # Pulse widths
+  dict for {clock levels} [pulse_widths] {
+    dict for {level width} $levels {
+      keep $clock $clock pulse $level $slew - $width
+    }
+  }
+
+  # Least period. The model's holds the block's setup uncertainty, because
+  # the chip cannot add its own to the paths inside the block.
+  set periods [least_periods]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$step eq "block"} {
+      set_clock_uncertainty -setup [dict get $uncertainty $name] $clock
+      if {![regexp "$name period_min = (\\S+)" [report_text report_clock_min_period -clocks $clock] -> least]} {
+        error "no least period of $name"
+      }
+      set_clock_uncertainty -setup 0 $clock
+      if {![dict exists $periods $name] || $least > [dict get $periods $name]} {
+        dict set periods $name $least
+      }
+    }
+    if {[dict exists $periods $name]} {
+      keep $name $name period - $slew - [dict get $periods $name]
+    }
+  }
 }
 
 # ---- block -------------------------------------------------------------------
@@ -164,256 +304,161 @@ if {$step eq "block"} {
   puts $handle "endmodule"
   close $handle
 
-  # Exceptions of the mode's constraints view, split into those that the
-  # model writer keeps and those with -to or -through, which it leaves out.
-  # Each command runs once with its objects found, and is only recorded.
-  set exception_commands {set_max_delay set_min_delay set_false_path set_multicycle_path}
-  namespace eval ::recorded {}
-  foreach name $exception_commands {
-    proc ::recorded::$name {args} "lappend ::exceptions \[list $name \$args\]"
-  }
-  set ::exceptions {}
-  set handle [open $views/rxc_$mode.sdc]
-  set command ""
-  foreach line [split [read $handle] \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[lindex [regexp -inline {^\s*(\S+)} $command] 1] in $exception_commands} {
-      namespace eval ::recorded $command
-    }
-    set command ""
-  }
+  set handle [open $figures w]
+  puts $handle $found
   close $handle
-  set kept {}
-  set leftout {}
-  foreach exception $::exceptions {
-    lassign $exception name options
-    if {"-to" in $options || "-through" in $options} {
-      lappend leftout $exception
-    } else {
-      lappend kept $exception
-    }
-  }
-  puts "exceptions in rxc_$mode.sdc: [llength $kept] kept by the model writer, [llength $leftout] left out"
-
-  # A compared arc may go untimed in both views only where a kept exception
-  # from its port removes the check.
-  # The writer keeps a bound given with -ignore_clock_latency, but its arcs
-  # count the clock's insertion delay, so those arcs are reported apart.
-  set excepted {}
-  set latency  {}
-  foreach exception $kept {
-    lassign $exception name options
-    $name {*}$options
-    set from [lsearch -exact $options -from]
-    if {$from >= 0} {
-      foreach object [lindex $options [incr from]] {
-        if {![catch {get_full_name $object} port_name]} {
-          lappend excepted $port_name
-          if {"-ignore_clock_latency" in $options} {
-            lappend latency $port_name
-          }
-        }
-      }
-    }
-  }
-
-  # Compared arcs
-  set out [open $figures w]
-  foreach {port clock} $arcs($mode) {
-    foreach kind [kinds $port] {
-      set ignored [expr {$kind eq "setup" && $port in $latency}]
-      puts $out [list arc $port $clock $kind [measure $port $clock $kind] [expr {$port in $excepted}] $ignored]
-    }
-  }
-
-  # Port arcs that each left-out exception reaches. Every data input is
-  # launched by both clocks and every output captured by both, so that an
-  # exception given by clock finds its ports too. An input arc is one from a
-  # port to the exception's endpoints, and an output arc one from its
-  # startpoints to a port.
-  set data_inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {core_clk hclk}} {
-      lappend data_inputs $port
-    }
-  }
-  foreach clock {core_clk hclk} {
-    set_input_delay 0 -clock $clock -add_delay $data_inputs
-    set_output_delay 0 -clock $clock -add_delay [all_outputs]
-  }
-  proc names {objects} {
-    lmap object $objects {expr {[catch {get_full_name $object} name] ? [get_name $object] : $name}}
-  }
-
-  # Synchronizer or register group
-  proc group {name} {
-    regsub {/[^/]*$} $name "" name
-    regsub {\.[^.]*$} $name "" parent
-    expr {$parent eq "" ? $name : $parent}
-  }
-  proc objects_of {objects kind} {
-    set found {}
-    foreach object $objects {
-      set name [lindex [names [list $object]] 0]
-      switch $kind {
-        port  { set match [get_ports -quiet $name] }
-        clock { set match [get_clocks -quiet $name] }
-      }
-      if {$match ne ""} {
-        lappend found $object
-      }
-    }
-    return $found
-  }
-
-  # Left-out exception reach
-  set reached [dict create]
-  foreach exception $leftout {
-    lassign $exception name options
-    set from {}
-    set to {}
-    set checks {setup hold}
-    for {set i 0} {$i < [llength $options]} {incr i} {
-      switch -- [lindex $options $i] {
-        -from    { set from [lindex $options [incr i]] }
-        -to      { set to [lindex $options [incr i]] }
-        -through { incr i }
-        -setup   { set checks setup }
-        -hold    { set checks hold }
-      }
-    }
-    if {$name in {set_max_delay set_multicycle_path} && "-hold" ni $options} {
-      set checks setup
-    }
-    set delay [expr {$checks eq "setup" ? "max" : ($checks eq "hold" ? "min" : "min_max")}]
-    set source [expr {[llength $from] ? [join [lsort -unique [lmap object_name [names $from] {group $object_name}]] ", "] : "any start"}]
-    set from_ports  [objects_of $from port]
-    set from_clocks [objects_of $from clock]
-    set to_ports    [objects_of $to port]
-    set to_clocks   [objects_of $to clock]
-    set from_cells  [expr {[llength $from] > [llength $from_ports] + [llength $from_clocks]}]
-    set to_cells    [expr {[llength $to] > [llength $to_ports] + [llength $to_clocks]}]
-
-    # Input arcs
-    if {!$from_cells && [llength $to]} {
-      foreach end [find_timing_paths -from [expr {[llength $from] ? $from : $data_inputs}] -to $to \
-                     -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000 \
-                     -unique_paths_to_endpoint] {
-        set start [get_full_name [get_property $end startpoint]]
-        if {[get_ports -quiet $start] eq ""} continue
-        set clock [get_name [get_property $end endpoint_clock]]
-        set summary "$name from $source to [group [get_full_name [get_property $end endpoint]]]"
-        foreach kind $checks {
-          dict lappend reached [list $start $clock $kind] [list $summary $to]
-        }
-      }
-    }
-
-    # Output arcs
-    if {!$to_cells && [llength $from] && ![llength $from_ports]} {
-      foreach end [find_timing_paths -from $from -to [expr {[llength $to_ports] ? $to_ports : [all_outputs]}] \
-                     -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000 \
-                     -unique_paths_to_endpoint] {
-        set stop [get_full_name [get_property $end endpoint]]
-        if {[get_ports -quiet $stop] eq ""} continue
-        set clock [get_name [get_property $end endpoint_clock]]
-        if {[llength $to_clocks] && $clock ni [names $to_clocks]} continue
-        set summary "$name from [group [get_full_name [get_property $end startpoint]]] to $stop"
-        foreach kind [expr {$checks eq "setup" ? "max" : ($checks eq "hold" ? "min" : {max min})}] {
-          dict lappend reached [list $stop $clock $kind] [list $summary {}]
-        }
-      }
-    }
-  }
-
-  # Port delays removed
-  foreach clock {core_clk hclk} {
-    unset_input_delay -clock $clock $data_inputs
-    unset_output_delay -clock $clock [all_outputs]
-  }
-
-  # Figures of those arcs into the exceptions' endpoints, from the port's
-  # own clock, without and with the left-out exceptions
-  set whole [dict create]
-  set plain [dict create]
-  dict for {arc found} $reached {
-    lassign $arc port clock kind
-    set endpoints [concat {*}[lmap item $found {lindex $item 1}]]
-    dict set whole $arc [measure $port $clock $kind]
-    dict set plain $arc [measure $port $clock $kind $endpoints]
-  }
-
-  # Left-out exceptions applied
-  foreach exception $leftout {
-    lassign $exception name options
-    $name {*}$options
-  }
-  dict for {arc found} $reached {
-    lassign $arc port clock kind
-    set endpoints [concat {*}[lmap item $found {lindex $item 1}]]
-    set summary [join [lsort -unique [lmap item $found {lindex $item 0}]] "; "]
-    puts $out [list exception $port $clock $kind [dict get $whole $arc] [dict get $plain $arc] \
-                 [measure $port $clock $kind $endpoints] $summary]
-  }
-  close $out
-  puts "block figures written to $figures"
+  puts "block figures of [dict size $found] arcs written to $figures"
   exit 0
 }
 
 # ---- model -------------------------------------------------------------------
-# Block figures
-set handle [open $figures]
-set rows [split [string trim [read $handle]] \n]
-close $handle
-
-set failures 0
-set compared 0
-set latency_rows {}
-puts [format "%-8s %-5s %-18s %-9s %-6s %10s %10s %8s" "" mode port clock arc block model diff]
-
-# Compared arcs
-foreach row $rows {
-  if {[lindex $row 0] ne "arc"} continue
-  lassign $row - port clock kind block excepted ignored
-  set model [measure $port $clock $kind]
-  if {$ignored} {
-    lappend latency_rows [list $port $clock $kind $block $model]
+# Arcs that the model file holds, by the groups of each pin
+set held [dict create]
+set handle [open $model]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {^      timing\(\) \{} $line]} {
+    set related $pin
+    set type ""
+    set early 0
+    set tables {}
     continue
   }
-  incr compared
-  if {$block eq "none" && $model eq "none"} {
-    set status [expr {$excepted ? "PASS" : "FAIL"}]
-    set diff ""
-  } elseif {$block eq "none" || $model eq "none"} {
-    set status FAIL
-    set diff ""
-  } else {
-    set diff [format %+.1f [expr {$model - $block}]]
-    set status [expr {abs($model - $block) <= $tolerance ? "PASS" : "FAIL"}]
+  regexp {^        related_pin : "([^"]+)";} $line -> related
+  regexp {^        timing_type : (\w+);} $line -> type
+  if {[regexp {^        sdf_cond } $line]} {
+    set early 1
   }
-  if {$status eq "FAIL"} {
-    incr failures
+  if {[regexp {^        (\w+)\(} $line -> table]} {
+    lappend tables $table
   }
-  puts [format "%-8s %-5s %-18s %-9s %-6s %10s %10s %8s" $status $mode $port $clock $kind \
-          [show $block] [show $model] $diff]
+  if {![regexp {^      \}$} $line]} continue
+
+  # Group closed
+  switch $type {
+    setup_rising        { set arcs {setup {rise_constraint rise fall_constraint fall}} }
+    hold_rising         { set arcs {hold {rise_constraint rise fall_constraint fall}} }
+    min_clock_tree_path { set arcs {tree_min {cell_rise rise cell_fall fall}} }
+    max_clock_tree_path { set arcs {tree_max {cell_rise rise cell_fall fall}} }
+    min_pulse_width     { set arcs {pulse {rise_constraint high fall_constraint low}} }
+    minimum_period      { set arcs {period {rise_constraint -}} }
+    rising_edge {
+      set arcs [expr {$early ? {min {cell_rise rise cell_fall fall}}
+                             : {max {cell_rise rise cell_fall fall} slew {rise_transition rise fall_transition fall}}}]
+    }
+    combinational {
+      set arcs [list through_[expr {$early ? "min" : "max"}] {cell_rise rise cell_fall fall}]
+    }
+    default             { set arcs [list $type {- -}] }
+  }
+  foreach {arc edges} $arcs {
+    foreach {table edge} $edges {
+      if {$table eq "-" || $table in $tables} {
+        dict set held [list $pin $related $arc $edge] 1
+      }
+    }
+  }
+  set type ""
+}
+close $handle
+
+# Block figures
+set handle [open $figures]
+set block [read $handle]
+close $handle
+
+# Every arc that either side holds, at every slew and load that either timed
+set keys [lsort -unique [concat [dict keys $block] [dict keys $found] [dict keys $held]]]
+set rows {}
+set failures 0
+set compared 0
+foreach key $keys {
+  set conditions {}
+  foreach side [list $block $found] {
+    if {[dict exists $side $key]} {
+      lappend conditions {*}[dict keys [dict get $side $key]]
+    }
+  }
+  if {![llength $conditions]} {
+    set conditions {{- -}}
+  }
+  foreach condition [lsort -unique $conditions] {
+    set values {}
+    foreach side [list $block $found] {
+      lappend values [expr {[dict exists $side $key $condition] ? [dict get $side $key $condition] : "none"}]
+    }
+    lassign $values block_value model_value
+    if {$block_value eq "none" && $model_value eq "none"} {
+      set status FAIL
+      set diff "timed on neither side"
+    } elseif {$block_value eq "none"} {
+      set status FAIL
+      set diff "held by the model only"
+    } elseif {$model_value eq "none"} {
+      set status FAIL
+      set diff [expr {[dict exists $held $key] ? "not timed from the model" : "missing from the model"}]
+    } else {
+      set diff [format %+.1f [expr {$model_value - $block_value}]]
+      set status [expr {abs($model_value - $block_value) <= $tolerance ? "PASS" : "FAIL"}]
+    }
+    incr compared
+    if {$status eq "FAIL"} {
+      incr failures
+    }
+    lassign $key port clock arc edge
+    lassign $condition slew load
+    lappend rows [list $status $port $clock $arc $edge $slew $load $block_value $model_value $diff]
+  }
 }
 
-# Left-out exceptions, reported only
+# Full table
+proc show {value} {
+  expr {[string is double -strict $value] ? [format %.1f $value] : $value}
+}
+set format "%-8s %-5s %-18s %-10s %-10s %-4s %5s %5s %10s %10s  %s"
+set handle [open $work/model_${mode}_$corner.rpt w]
+puts $handle [format $format "" mode port clock arc edge slew load block model diff]
 foreach row $rows {
-  if {[lindex $row 0] ne "exception"} continue
-  lassign $row - port clock kind whole plain with summary
-  set model [measure $port $clock $kind]
-  puts [format "LEFTOUT  %-5s %-18s %-9s %-6s %10s %10s   into the exception's endpoints %s, with it %s (%s)" \
-          $mode $port $clock $kind [show $whole] [show $model] [show $plain] [show $with] $summary]
+  lassign $row status port clock arc edge slew load block_value model_value diff
+  puts $handle [format $format $status $mode $port $clock $arc $edge $slew $load [show $block_value] [show $model_value] $diff]
+}
+close $handle
+
+# Failing rows, the first 40
+puts [format $format "" mode port clock arc edge slew load block model diff]
+set shown 0
+foreach row $rows {
+  lassign $row status port clock arc edge slew load block_value model_value diff
+  if {$status eq "FAIL" && [incr shown] <= 40} {
+    puts [format $format $status $mode $port $clock $arc $edge $slew $load [show $block_value] [show $model_value] $diff]
+  }
+}
+if {$shown > 40} {
+  puts "... [expr {$shown - 40}] more FAIL rows in $work/model_${mode}_$corner.rpt"
 }
 
-# Bounds without clock latency
-foreach row $latency_rows {
-  lassign $row port clock kind block model
-  set diff [expr {$block ne "none" && $model ne "none" ? [format %+.1f [expr {$model - $block}]] : ""}]
-  puts [format "LATENCY  %-5s %-18s %-9s %-6s %10s %10s %8s   bound without clock latency, kept with it" \
-          $mode $port $clock $kind [show $block] [show $model] $diff]
+# Summary by arc, with the largest difference
+set summary [dict create]
+foreach row $rows {
+  lassign $row status port clock arc edge slew load block_value model_value diff
+  dict lappend summary $arc $row
+}
+dict for {arc arc_rows} $summary {
+  set worst ""
+  set failed 0
+  foreach row $arc_rows {
+    lassign $row status port clock - edge slew load - - diff
+    if {$status eq "FAIL"} {
+      incr failed
+    }
+    if {[string is double -strict $diff] && ($worst eq "" || abs($diff) > abs([lindex $worst 0]))} {
+      set worst [list $diff "$port $clock $edge, $slew ps, $load fF"]
+    }
+  }
+  set arc_count [llength [lsort -unique [lmap row $arc_rows {lrange $row 1 2}]]]
+  puts [format "%-8s %-5s %-10s %4d arcs %5d figures, %4d failed, largest difference %s" \
+          [expr {$failed ? "FAIL" : "PASS"}] $mode $arc $arc_count [llength $arc_rows] $failed \
+          [expr {$worst eq "" ? "none" : "[lindex $worst 0] ps ([lindex $worst 1])"}]]
 }
 
 # Overall verdict
@@ -422,7 +467,7 @@ if {!$compared} {
   exit 1
 }
 if {$failures} {
-  puts "check_model: $failures of $compared arcs differ by more than $tolerance ps at $corner in $mode"
+  puts "check_model: $failures of $compared figures differ by more than $tolerance ps or are held on one side only, at $corner in $mode"
   exit 1
 }
-puts "check_model: $compared arcs within $tolerance ps at $corner in $mode"
+puts "check_model: $compared figures within $tolerance ps at $corner in $mode, slews $slews ps, loads $loads fF"

@@ -127,19 +127,27 @@ compare-views-fails:
 # Timing models against the block
 # ------------------------------------------------------------------------------
 # Each model is timed as a cell in a wrapper and the block from its netlist
-# and SPEF, with the same constraints, slew and load, at its own corner.
-# Compared arcs must agree within the tolerance. The arcs under exceptions
-# that the model writer leaves out are reported beside them, not judged.
+# and SPEF, with the exceptions of its constraints view, at its own corner.
+# Every arc that either side holds must agree within the tolerance, at each
+# input slew and output load. The specification's driver (BUFx4 with 5 fF)
+# gives 12 ps at FF into the lightest input port and 105 ps at SS into the
+# heaviest (28.6 fF), which the slews bracket. The loads bracket a single
+# gate at the edge and 5 fF of wire into a port as heavy as that one. The
+# upper slew and both loads fall between the points of the model's tables,
+# so the comparison covers their interpolation too.
 MODEL_DIR          = $(HANDOFF_DIR)/model
-MODEL_SLEW_PS     ?= 20
-MODEL_LOAD_FF     ?= 5
+MODEL_SLEWS_PS    ?= 10 110
+MODEL_LOADS_FF    ?= 2 35
 MODEL_TOLERANCE_PS ?= 5
 
 # $(call model_run,STEP,CORNER,MODE,WORK,MODEL)
 model_run = mkdir -p $(4) && MODEL_STEP=$(1) MODEL_CORNER=$(2) MODEL_MODE=$(3) MODEL_WORK=$(4) MODEL_LIB=$(5) \
-	MODEL_VIEWS=$(VIEWS_DIR) MODEL_PLATFORM=$(HANDOFF_PLATFORM) MODEL_SLEW_PS=$(MODEL_SLEW_PS) \
-	MODEL_LOAD_FF=$(MODEL_LOAD_FF) MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+	MODEL_VIEWS=$(VIEWS_DIR) MODEL_PLATFORM=$(HANDOFF_PLATFORM) MODEL_SLEWS_PS="$(MODEL_SLEWS_PS)" \
+	MODEL_LOADS_FF="$(MODEL_LOADS_FF)" MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
 	$(HANDOFF_RUN) flow/check_model.tcl > $(4)/$(1)_$(3)_$(2).log 2>&1
+
+# Verdict lines of a model run
+MODEL_VERDICT = '^ \|^PASS\|^FAIL\|^\.\.\.\|^check_model\|rror'
 
 # Block and model runs
 check-model:
@@ -149,33 +157,43 @@ check-model:
 	    $(call model_run,block,$${corner},$${mode},$(MODEL_DIR),) \
 	      || { tail -5 $(MODEL_DIR)/block_$${mode}_$$corner.log; failed=1; continue; }; \
 	    $(call model_run,model,$${corner},$${mode},$(MODEL_DIR),$(VIEWS_DIR)/rxc_$${mode}_$$corner.lib) || failed=1; \
-	    grep '^ \|^PASS\|^FAIL\|^LEFTOUT\|^LATENCY\|^check_model\|rror' $(MODEL_DIR)/model_$${mode}_$$corner.log \
+	    grep $(MODEL_VERDICT) $(MODEL_DIR)/model_$${mode}_$$corner.log \
 	      || { echo "no verdict for $$mode at $$corner"; failed=1; }; \
 	  done; \
 	done; exit $$failed
 
-# A copy of the slow functional model with the setup of s_axis_tvalid moved
-# by 30 ps must fail on that arc, and a missing model must stop the check.
+# Each bad model must be refused on the arc it spoils, and a missing model
+# must stop the check: case, how the copy of the slow functional model is
+# made, and the start of the line that must fail.
 MODEL_BAD = $(MODEL_DIR)/bad
+MODEL_BAD_CASES = setup_moved:model_setup_moved.py+s_axis_tvalid+30:s_axis_tvalid+core_clk+setup \
+                  reset_bound_moved:model_setup_moved.py+core_rst_n+30:core_rst_n+core_clk+setup \
+                  reset_hold_back:model_reset_hold.py+core_rst_n+core_clk+97.7:core_rst_n+core_clk+hold
 
 check-model-fails:
 	$(call HANDOFF_NEED,$(VIEWS_DIR)/rxc_func_SS.lib)
 	@$(call model_run,block,SS,func,$(MODEL_BAD),) || { tail -5 $(MODEL_BAD)/block_func_SS.log; exit 1; }
-	@python3 tests/cases/model_setup_moved.py $(VIEWS_DIR)/rxc_func_SS.lib $(MODEL_BAD)/rxc_func_SS.lib s_axis_tvalid 30
-	@$(call model_run,model,SS,func,$(MODEL_BAD),$(MODEL_BAD)/rxc_func_SS.lib); status=$$?; \
-	line=$$(grep -E '^FAIL +func +s_axis_tvalid +core_clk +setup' $(MODEL_BAD)/model_func_SS.log); \
-	if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
-	  echo "refused   moved setup: $$line"; \
-	else \
-	  echo "ACCEPTED  moved setup (exit $$status)"; exit 1; \
-	fi
-	@$(call model_run,model,SS,func,$(MODEL_BAD),$(MODEL_BAD)/none.lib); status=$$?; \
+	@missed=0; for item in $(MODEL_BAD_CASES); do \
+	  case=$${item%%:*}; rest=$${item#*:}; maker=($$(echo $${rest%%:*} | tr + ' ')); \
+	  label=$$(echo $${rest#*:} | tr + ' '); pattern=$$(echo $$label | sed 's/ / \+/g'); \
+	  python3 tests/cases/$${maker[0]} $(VIEWS_DIR)/rxc_func_SS.lib $(MODEL_BAD)/$$case.lib $${maker[@]:1} || exit 1; \
+	  $(call model_run,model,SS,func,$(MODEL_BAD),$(MODEL_BAD)/$$case.lib); status=$$?; \
+	  cp $(MODEL_BAD)/model_func_SS.log $(MODEL_BAD)/$$case.log; \
+	  line=$$(grep -m1 -E "^FAIL +func +$$pattern " $(MODEL_BAD)/$$case.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	    echo "refused   $$case: $$line"; \
+	  else \
+	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
+	  fi; \
+	done; \
+	$(call model_run,model,SS,func,$(MODEL_BAD),$(MODEL_BAD)/none.lib); status=$$?; \
 	line=$$(grep '^FAIL  model .*none.lib' $(MODEL_BAD)/model_func_SS.log); \
 	if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
 	  echo "refused   missing model: $$line"; \
 	else \
-	  echo "ACCEPTED  missing model (exit $$status)"; exit 1; \
-	fi
+	  echo "ACCEPTED  missing model (exit $$status)"; missed=1; \
+	fi; \
+	exit $$missed
 
 # ------------------------------------------------------------------------------
 # Abstract pins and layers
