@@ -30,14 +30,16 @@ MODE is ``func`` or ``shift`` and CORNER is SS or FF.
 ====================== ========================================================
 File                   Contents
 ====================== ========================================================
-``rxc.gds``            Full layout with the standard cells merged. The SRAM
-                       macros are empty cells (``fakeram_256x64`` and
-                       ``fakeram7_256x34``), because the kit ships no layout
-                       for them. No shape on M8, M9, V7 or V8
+``rxc.gds``            Full layout with the standard cells merged, its write
+                       dates set to zero. The SRAM macros are empty cells
+                       (``fakeram_256x64`` and ``fakeram7_256x34``), because
+                       the kit ships no layout for them. No shape on M8, M9,
+                       V7 or V8
 ``rxc.lef``            Outline, signal pins, the M7 supply straps as VDD and
                        VSS pins, and obstructions on M1 to M7 over the whole
                        outline
 ``rxc.v``              Gate-level Verilog, with the SRAM macros as instances
+``rxc_scan.txt``       Scan chains, traced from the routed layout (Chain view)
 ``rxc_MODE_SS.lib``    Timing model of the mode at SS (0.63 V, 100 C), for
                        setup
 ``rxc_MODE_FF.lib``    Timing model of the mode at FF (0.77 V, 0 C), for hold
@@ -48,11 +50,16 @@ File                   Contents
                        reference pins chosen on this layout
 ====================== ========================================================
 
-Each model is written by a run of the timer that holds one corner, from the
-constraints without ``set_driving_cell``, so that no driver delay enters its
-arcs. The setup and hold arcs of the models carry the block's 5% derates, and
-their delay arcs carry none, so the chip's cell derate applies to them as to
-any cell.
+Each model is written by a run of the timer that holds one corner and one
+mode, from the constraints without ``set_driving_cell``, so that no driver
+delay enters its arcs. Its clock-to-output, combinational, clock tree and
+least-period arcs are the model writer's. Its setup, hold and pulse width
+arcs are timed again in the same run under the block's own constraints, at
+eight clock slews and eight data slews from 0 to 320 ps, and
+``flow/model_checks.py`` puts them in place of the writer's (Timing Model
+Exceptions). The chip therefore reads the models without edits. The setup
+and hold arcs carry the block's 5% derates, and the delay arcs carry none, so
+the chip's cell derate applies to them as to any cell.
 
 The views are checked by the targets below. Each check has a target with
 ``-fails`` appended, which runs it on the bad inputs in ``tests/cases`` and
@@ -65,12 +72,24 @@ Target                 Check
                        sha256 to the manifest
 ``make check-lef``     The abstract, read with the trimmed technology LEF alone,
                        has each interface's pins on the edge and layer given in
-                       Pins, no pin on the east edge, its supplies on M7, and
-                       no layer above M7
+                       Pins, in the order given there and, on the west edge,
+                       at the planned heights, no pin on the east edge, its
+                       supplies on M7, and no layer above M7
 ``make check-model``   Each model, timed as a cell, agrees within 5 ps with the
-                       block timed from its netlist and SPEF, on a few arcs of
-                       every interface, at a 20 ps input slew and a 5 fF load
+                       block timed from its netlist and SPEF under the
+                       exceptions of its constraints view, on every arc and
+                       edge, at input slews of 10 and 110 ps and loads of 2
+                       and 35 fF. An arc held on one side only fails
+``make scan-shift``    The scan shift simulation of the routed netlist follows
+                       the chain view through every chain and flop
+``make compare-views`` The manifests of two builds agree view by view
+                       (``VIEWS_OTHER`` names the other build's views)
 ====================== ========================================================
+
+The slews bracket the specification's port driver (BUFx4 with 5 fF), which
+gives 12 ps at FF into the lightest input and 105 ps at SS into the heaviest
+(28.6 fF). The loads are one gate at the edge and 5 fF of wire into a pin as
+heavy as that one.
 
 In run signoff-06 the views and the abstract passed, and 108 of the 112
 compared model figures agreed within 5 ps. The other four are the setup arcs
@@ -536,7 +555,11 @@ Equivalence of the RTL          Sign-off's proof of the synthesized netlist
                                 outputs and 1,314 macro and register inputs
                                 that they reach, and find no difference, with
                                 no random cycles
-RETIRED count width             The 6-bit counts behind ``RETIRED`` rest on a
-                                bound of 39 headers in flight, which is argued
-                                in the design and not asserted
+RETIRED hold                    The testbench asserts the bound of 39 headers
+                                in flight and that ``RETIRED`` never reads 1
+                                early. Its six-cycle hold after a change of
+                                ``CONTROL`` bit 16 is caught in simulation only
+                                when cut to two cycles or fewer, so the rest of
+                                its margin rests on the crossings' maximum
+                                delays
 =============================== ===============================================

@@ -326,7 +326,12 @@ before the core domain took the current value of ``CONTROL`` bit 16 has been
 transferred on ``m_axis``. A ``CONTROL`` write that changes bit 16 clears it
 from the cycle after the write, and it is set again at most eight hclk cycles
 after the last such result has been transferred. It reads as 0 while
-``CORE_READY`` is clear.
+``CORE_READY`` is clear. The core domain takes a new value of bit 16 no
+earlier than the edge that completes the write and within eight core_clk
+cycles after it. A header whose first beat is accepted before that edge is
+therefore always counted, and one accepted within the eight cycles after it
+may be counted. An offset-error header whose result carries the earlier
+no-match set is always counted.
 
 ``CORE_READY`` is cleared within three hclk cycles after ``core_rst_n`` falls,
 and by an hclk reset. It is set two to four hclk cycles after both domains are

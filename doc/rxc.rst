@@ -364,6 +364,18 @@ With nothing outstanding, RETIRED returns seven hclk cycles after the write's
 data phase, and after the last earlier result is transferred it returns within
 five hclk cycles.
 
+The testbench holds both arguments in every run. It counts headers in flight
+at the ports and fails above 39, and it fails any ``STATUS`` read that shows
+RETIRED while a result of the set before the last change of bit 16 has still
+to leave. ``test=in_flight`` fills the pipeline to exactly 39 headers with
+``m_axis_tready`` low and input offered every cycle, changes bit 16 three
+times and reloads one engine's table while it is full, and polls RETIRED
+throughout. ``make retired-assert-fails`` shows each assertion failing once,
+with the bound lowered to 38, with a 5-bit count, with a wrong expectation of
+the bench, and on a copy of the RTL whose hold is cut to two cycles. In
+simulation without wire delays a hold of two cycles or fewer is caught, so the
+margin up to six cycles rests on the crossings' maximum delays alone.
+
 Clock-Domain Crossings
 ======================
 
