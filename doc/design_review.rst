@@ -25,8 +25,11 @@ them fails on a copy of the fixed RTL with the fault planted again, and
 third check, of the architecture as the second one left it, made by reading
 the documents and the RTL. Each test named with them failed on the RTL before
 its fix, and the scan exit check fails when ``scan_mode`` falls before the
-resets are asserted. Test names refer to the runs of the top-level testbench
-(``test=NAME``).
+resets are asserted. DR-27 to DR-31 are the review of release 1.0, made by
+reading its views, scripts and integration notes as chip integration would
+take them. None of them changes the function, and the RTL is unchanged. Each
+check named with them has a bad-input twin that it refuses. Test names refer
+to the runs of the top-level testbench (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +331,60 @@ resets are asserted. Test names refer to the runs of the top-level testbench
        resets are asserted together for four hclk cycles, as at power-up.
      - ``test=hclk_reset``, with bit 16 set, offset-error headers before and
        after the reset, and both resets together at the end
+   * - DR-27
+     - The pin script leaves the 128 west pins (clocks, resets, AHB-Lite and
+       scan) to the pin placer, so a rebuild can move them. The chip routes
+       32 instances to them, and one moved pin breaks every route.
+     - moderate
+     - The west pins are placed at fixed heights on M4 in four groups: scan
+       in the south band, the AHB-Lite inputs and outputs over the bridge,
+       and the clocks and resets between them at half height, 24 tracks from
+       the nearest bus pin. Each bus runs from bit 0 up.
+     - ``make check-lef``, which holds the order on all three edges and every
+       west height, ``make check-lef-fails`` with ``ahb_haddr[3]`` and
+       ``[4]`` swapped, and ``make compare-views`` of two builds
+   * - DR-28
+     - The scan chain order stands only in the build's ``scan_chains.txt``,
+       so test integration has no view to generate patterns from.
+     - moderate
+     - ``make views`` traces the chains from the routed database into
+       ``rxc_scan.txt``, with each chain's ports, clock, length and its flops
+       in shift order and polarity, and the manifest lists it.
+     - ``make scan-shift`` on the routed netlist with the view, which checks
+       every flop after every shift edge, ``make scan-shift-fails`` with two
+       flops of the view swapped, and ``make scan-trace-fails``
+   * - DR-29
+     - ``RETIRED`` rests on at most 39 headers in flight, which its 6-bit
+       counts assume, and on a six-cycle hold that assumes the crossings'
+       maximum delays. Neither is asserted.
+     - minor
+     - The testbench asserts both in every run. ``test=in_flight`` reaches 39
+       headers and polls ``RETIRED`` while the pipeline is full. The count
+       never exceeded 39, so the design is unchanged. A hold cut to two
+       cycles fails, and the margin above that rests on the maximum delays.
+     - ``test=in_flight`` and ``make retired-assert-fails``, in which each
+       assertion fails on its bad input
+   * - DR-30
+     - The timing models leave out the ``-to`` bounds on ``core_rst_n``, and
+       the ``shift`` models count clock latency on the reset setup arcs, so
+       the chip must set arcs false by hand. The writer's setup also rises
+       too little with the data slew on 46 long-net inputs (10.3 ps
+       optimistic at 110 ps).
+     - moderate
+     - The setup, hold and pulse width arcs are timed at the block under its
+       own constraints and replace the writer's, so the reset arcs equal the
+       block's bounds and the reset hold arcs are absent.
+     - ``make check-model`` on every arc at two slews and two loads per
+       corner and mode, and ``make check-model-fails`` with a reset bound
+       moved and a reset hold arc put back
+   * - DR-31
+     - The GDS view carries its write dates, so no rebuild repeats its
+       sha256. The notes cite sign-off's equivalence resting on random cycles
+       for the aligner's ``limit`` register, and the project's own proof did
+       not cover the routed netlist view.
+     - minor
+     - The GDS view is written with its dates set to zero. The project's
+       proof now also covers ``rxc.v``, and finds no difference with the
+       registers left unpaired and no random cycles.
+     - ``make compare-views`` and ``make compare-views-fails``, ``make
+       equiv-routed`` and ``make equiv-routed-fails``
