@@ -591,12 +591,17 @@ The pins are placed as follows:
   the aligner
 - south edge, on M5: the result output (``m_axis_*``, 66 pins), centred over
   the action lookup
-- west edge, on M4: clocks and resets, AHB-Lite and scan (128 pins)
+- west edge, on M4: scan, AHB-Lite inputs, clocks and resets, and AHB-Lite
+  outputs, from south to north (128 pins)
 - east edge: no pins
 
 The north and south pins run from west to east in a fixed order, each bus from
 bit 0 up, so that every instance presents the same order to the parser and
-the traffic manager. The west pins are left to the pin placer.
+the traffic manager. The west pins stand at fixed heights, 0.384 um apart
+within a group. The scan ports take the south band, the AHB-Lite pins lie over
+the bridge at the west end of the macro row, and the clocks and resets sit
+between the bus's inputs and outputs at half height, 0.768 um apart and
+1.152 um from the nearest bus pin. The integration notes list every height.
 
 Signals route on M2 to M7. M1 to M4 are blocked over the macros, so the
 broadcast stays in the north band and never crosses the row on M6 alone.
