@@ -10,12 +10,12 @@ Block
 Wroxham-RXC (``rxc``) is a hard block that classifies the packet headers of one
 50GbE port. The chip holds 32 instances, one per port, each with its port's
 header parser along its north edge and its traffic manager along its south
-edge. The block holds 8 DFA engines, 18 SRAM macros and 53,048 standard cells
-(run signoff-06). The outline is 420 x 93.333 um,
+edge. The block holds 8 DFA engines, 18 SRAM macros and 52,730 standard cells
+(run signoff-08). The outline is 420 x 93.333 um,
 derived from the routed area at RTL freeze (run route-10).
 
-Most figures below come from run signoff-06, the sign-off of release 1.0 at
-commit d1ca2aa, and from the views that it built (GDS sha256 2f4d844c).
+Most figures below come from run signoff-08, the sign-off of release 1.1 at
+commit e169fc7, and from the views that it built (GDS sha256 a0b60dad).
 
 Views
 =====
@@ -91,10 +91,11 @@ gives 12 ps at FF into the lightest input and 105 ps at SS into the heaviest
 (28.6 fF). The loads are one gate at the edge and 5 fF of wire into a pin as
 heavy as that one.
 
-In run signoff-06 the views and the abstract passed, and 108 of the 112
-compared model figures agreed within 5 ps. The other four are the setup arcs
-of the resets in the ``shift`` models, which the check reports apart and does
-not judge (Timing Model Exceptions).
+In run signoff-08 the views, the abstract and the chain view passed, and
+every figure of the four models agreed with the block within 5 ps (5,916 in
+each ``func`` model and 5,960 in each ``shift`` model, at most 2.0 ps apart).
+A second build of the same commit from a clean checkout (run handoff-04) gave
+every view byte for byte, the GDS included.
 
 Pins
 ====
@@ -217,7 +218,7 @@ are counted from the die's west edge, and 420 um is 35 pitches, so the pattern
 continues unbroken across instances that abut east and west, and the straps of
 instances that abut north and south line up end to end. The pattern is set by
 ``RXC_M7_PITCH``, ``RXC_M7_VDD_X`` and ``RXC_M7_VSS_X`` in the layout
-settings, and the layout of run signoff-06 draws the wire centres as follows.
+settings, and the layout of run signoff-08 draws the wire centres as follows.
 
 ====== ================== =================== ===========================
 Net    First wire x (um)  Second wire x (um)  Groups
@@ -235,19 +236,19 @@ The chip feeds VDD and VSS at both ends of every M7 wire, on the north and
 south edges, which gives 140 feed points for each net. Sign-off fed the same
 ends, 0.5 um inside the edge, so its drop holds only when every end is fed.
 Nearly all of the block's current crosses half its height on M7. The power of
-run signoff-06, measured with the sustained workload (``test=workload``,
+run signoff-08, measured with the sustained workload (``test=workload``,
 seed 1), gives the following currents at 0.70 V.
 
 =================================== ===========================================
 Figure                              Value
 =================================== ===========================================
-Power of one instance               74.4 mW
+Power of one instance               73.7 mW
 SRAM macros, 18 at 3 mW             54.1 mW
-Standard cells                      20.4 mW
-Current per rail, one instance      106.3 mA
+Standard cells                      19.6 mW
+Current per rail, one instance      105.3 mA
 Current per strap group             3.0 mA, about 1.5 mA from each end
-Power of 32 instances               2.38 W
-Current per rail, 32 instances      3.40 A
+Power of 32 instances               2.36 W
+Current per rail, 32 instances      3.37 A
 =================================== ===========================================
 
 IR-drop share
@@ -256,15 +257,16 @@ IR-drop share
 The drops of the chip's grid and of the block's grid add, so the static
 IR-drop limit is shared between the two levels. The block's share is 3% of
 0.70 V, 21 mV on each rail, measured from the strap ends on its north and
-south edges. In run signoff-06 the worst points lay near mid-height, as far as
-the outline allows from the feeds, and the M7 straps carried about four fifths
-of the drop. The block's own drop in that run is listed below.
+south edges. In run signoff-08 the worst points lay near mid-height, as far as
+the outline allows from the feeds. In run signoff-04 the M7 straps carried
+about four fifths of the drop. The block's own drop in run signoff-08 is
+listed below.
 
 ====== ============ ====== ====================== ==========================
 Rail   Drop         Share  Margin                 Worst point x, y (um)
 ====== ============ ====== ====================== ==========================
-VDD    16.5 mV      21 mV  4.5 mV                 130.7, 41.9
-VSS    17.0 mV      21 mV  4.0 mV                 291.3, 34.0
+VDD    16.4 mV      21 mV  4.6 mV                 174.5, 41.3
+VSS    17.3 mV      21 mV  3.7 mV                 291.0, 32.9
 ====== ============ ====== ====================== ==========================
 
 The chip's own drop from its supply to those strap ends adds to the block's,
@@ -431,7 +433,7 @@ as follows:
    bypassed, so each domain's reset follows its port, and the SRAM macros are
    neither read nor written.
 2. ``scan_en`` is set to 1 to shift, with both clocks at 100 MHz. The longest
-   chain takes 703 shift cycles (7.03 us) in run signoff-06.
+   chain takes 703 shift cycles (7.03 us) in run signoff-08.
 3. ``scan_en`` is set to 0 for capture. Sign-off timed capture only at the
    10 ns period of shift.
 4. The resets change only between clock pulses, because in scan mode they
@@ -463,8 +465,8 @@ SRAM Models
 The SRAM macros have only a typical Liberty view (0.70 V, 25 C), which the
 block's timing uses at both SS and FF with a 10% derate in place of the 5% of
 every other cell. Every timing figure on a path through a macro is therefore
-an estimate, and so are the block's worst slacks in run signoff-06 (+190.6 ps
-setup at SS and +10.9 ps hold at FF), which cover those paths. The 3 mW of
+an estimate, and so are the block's worst slacks in run signoff-08 (+197.9 ps
+setup at SS and +11.5 ps hold at FF), which cover those paths. The 3 mW of
 each macro (Supply feed) is the specification's figure at the full read rate,
 not a characterized one.
 
@@ -474,52 +476,57 @@ Parasitics
 The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
-at SS and FF differ in their cell delays only. In the views of run signoff-06
-the two files differ in 84 values, each in its fifth significant digit,
-because each corner's file comes from an extraction of its own.
+at SS and FF differ in their cell delays only. In the views of run signoff-08
+the two files differ in 25 capacitance values, by at most 0.8%, because each
+corner's file comes from an extraction of its own.
 
 Timing Model Exceptions
 =======================
 
 The model writer leaves out every path exception given with ``-to`` or
-``-through``. In ``func`` these are all of the block's exceptions: the
-crossings between ``core_clk`` and ``hclk``, which reach no port, and the
-bounds on ``core_rst_n`` into its synchronizers. The block bounds each path
-from ``core_rst_n`` to a synchronizer to one period of the capturing clock
-without clock latency, and checks no hold there, where the models hold plain
-setup and hold arcs. The block's setup figure below is the one that its bound
-amounts to. The arcs are listed at SS, with a 20 ps slew, from run signoff-06.
+``-through``. In ``func`` these are the crossings between ``core_clk`` and
+``hclk``, which reach no port, and the bounds on ``core_rst_n`` into its
+synchronizers. The block bounds each path from ``core_rst_n`` to a
+synchronizer to one period of the capturing clock without clock latency, and
+checks no hold there. In ``shift`` the bound of 10 ns without clock latency on
+both resets names no ``-to``, but the writer counts the clock insertion delay
+that the bound leaves out. The writer's reset arcs were therefore looser than
+the block by 75 to 250 ps, and its ``func`` models held hold arcs on
+``core_rst_n`` that the block does not have (run handoff-03).
 
-========================================== ========= ====================
-Arc of ``rxc_func_SS.lib``                 Model     Block
-========================================== ========= ====================
-``core_rst_n`` setup to ``core_clk``       13.3 ps   264.9 ps
-``core_rst_n`` hold to ``core_clk``        97.7 ps   no check
-``core_rst_n`` setup to ``hclk``           144.1 ps  258.9 ps
-``core_rst_n`` hold to ``hclk``            -63.3 ps  no check
-========================================== ========= ====================
+The models therefore carry the block's own setup, hold and pulse width arcs
+(Views). A setup arc counts from the clock edge at the block's clock pin, and
+the reset bounds run from the pin without clock latency, so the reset arcs
+equal those bounds and the reset hold arcs are absent. The reset arcs of run
+signoff-08 at SS with a 10 ps slew are listed below (rise and fall of the
+reset).
 
-The hold arcs of ``core_rst_n`` are the ones in which the models are tighter
-than the block. For example, the ``func`` model at SS asks ``core_rst_n`` to
-stay 97.7 ps after a rising edge of ``core_clk`` at the block's pin, where
-the block has no hold check on ``core_rst_n`` at all. The setup arcs are
-looser than the block by the clock's insertion delay, which the block's bound
-leaves out (251.6 ps against ``core_clk`` at SS). Because ``core_rst_n`` is
-asynchronous and the block's bound runs from its pin, the chip must not time
-``core_rst_n`` against either clock through the models, and should set their
-arcs on ``core_rst_n`` false.
+======= ================================== ============== =============================
+Model   Arc                                Figure (ps)    Block's constraint
+======= ================================== ============== =============================
+func    ``core_rst_n`` setup to core_clk   169.3 / 161.8  One core_clk period, without
+                                                          clock latency
+func    ``core_rst_n`` setup to hclk       166.5 / 167.6  One hclk period, without
+                                                          clock latency
+func    ``core_rst_n`` hold                no arc         No hold check
+shift   ``core_rst_n`` setup to core_clk   778.3 / 762.7  10 ns, without clock latency
+shift   ``core_rst_n`` setup to hclk       470.5 / 467.3  10 ns, without clock latency
+shift   ``hrst_n`` setup to hclk           453.7 / 455.7  10 ns, without clock latency
+shift   ``core_rst_n``, ``hrst_n`` hold    no arc         No hold check
+======= ================================== ============== =============================
 
-In ``shift`` the bound of 10 ns without clock latency on ``core_rst_n`` and
-``hrst_n`` names no ``-to``, but the models' setup arcs on the two resets
-count the clock's insertion delay, which the bound leaves out. They are
-therefore looser than the block by 189.9 ps and 115.6 ps at SS (run
-signoff-06). The chip's test constraints must hold the resets to the block's
-own bound in ``rxc_shift.sdc`` instead.
+Where the chip bounds ``core_rst_n`` with ``set_max_delay
+-ignore_clock_latency`` of one period, the arc is subtracted as a setup time
+and gives the block's bound. In ``shift``, ``core_rst_n`` also reaches
+``s_axis_tready`` and ``m_axis_tvalid`` through combinational arcs of about
+370 ps at SS. ``rxc_shift.sdc`` takes hold off every path from the resets,
+and a Liberty delay arc cannot carry that, so the chip's test constraints must
+cut hold from its reset in the same way.
 
 Not Checked
 ===========
 
-Run signoff-06 gave SIGNOFF PASS, and every check of the project in
+Run signoff-08 gave SIGNOFF PASS, and every check of the project in
 ``make signoff`` passed. The items below were not checked, or were checked
 only in part.
 
@@ -532,12 +539,9 @@ Abstract against the GDS        The abstract's pins were not compared with the
                                 GDS
 SPEF                            Checked only against the manifest
 Constraint views                Read back only for their exceptions
-Timing models                   Compared at one slew (20 ps) and one load
-                                (5 fF), on 28 pairs of port and clock. The four
-                                setup arcs of the resets in the ``shift``
-                                models count the clock insertion delay and
-                                are reported apart, not judged (Timing Model
-                                Exceptions)
+Timing models                   Every arc compared at two slews and two
+                                loads. Pin capacitances and transition and
+                                capacitance limits were not compared
 SRAM layout                     The macros are empty cells in the GDS, so no
                                 layout check of the block covered them
 Power and IR drop               Measured in ``func`` with one workload only.
