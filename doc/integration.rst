@@ -477,7 +477,7 @@ The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
 at SS and FF differ in their cell delays only. In the views of run signoff-08
-the two files differ in 25 capacitance values, by at most 0.8%, because each
+the two files differ in 25 values, by at most 0.8%, because each
 corner's file comes from an extraction of its own.
 
 Timing Model Exceptions
