@@ -30,3 +30,4 @@ signoff-06,build/synth/rxc.v (39677 cells) from a clean tree at d1ca2aa,8,GDS an
 signoff-07,build/synth/rxc.v (39677 cells) from a clean tree at 96d58a7,8,GDS and whole sign-off (pass),+190.6 (sign-off),0.00,+29.3 (sign-off),+431.4 (sign-off),0.00,+10.9 (sign-off),21 gcell edges over adjusted capacity with free tracks,0,7945,52.8,16.5 (sign-off) and 15.2 (placement estimate),17.0 (sign-off) and 14.7 (placement estimate),signoff-07.rst
 signoff-08,build/synth/rxc.v (39677 cells) from a clean tree at e169fc7,8,GDS and whole sign-off (pass) and release run,+197.9 (sign-off),0.00,+24.8 (sign-off),+426.2 (sign-off),0.00,+11.5 (sign-off),10 gcell edges over adjusted capacity with free tracks,0,7897,52.7,16.4 (sign-off) and 15.2 (placement estimate),17.3 (sign-off) and 14.7 (placement estimate),signoff-08.rst
 handoff-04,build/synth/rxc.v (39677 cells) from a second clean tree at e169fc7,8,GDS and views (all 12 views equal to signoff-08's),,,,,,,,,,,,,handoff-04.rst
+signoff-09,build/synth/rxc.v (39677 cells) from a clean tree at 158a6b4,8,GDS and whole sign-off (pass),+197.9 (sign-off),0.00,+24.8 (sign-off),+426.2 (sign-off),0.00,+11.5 (sign-off),10 gcell edges over adjusted capacity with free tracks,0,7897,52.7,16.4 (sign-off) and 15.2 (placement estimate),17.3 (sign-off) and 14.7 (placement estimate),signoff-09.rst
