@@ -17,13 +17,19 @@ set dbu      [$block getDbUnitsPerMicron]
 set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
 # ---- core grid ---------------------------------------------------------------
-# M7 carries each net as a pair of 0.544 um wires every 12 um, counted from
+# M7 carries each net as a pair of 0.608 um wires every 12 um, counted from
 # the die's west edge so that the pattern continues across abutting blocks.
 # Offsets give the centre of a wire, counted from the core's west edge.
 # A single wire per net drops about 36 mV at the macro row, over the 21 mV
 # limit. The wires run to the die edge, where the supply is fed.
+#
+# Nearly all of the drop is along these wires, so both grades widen them
+# from 0.544 um (releases 1.0 and 1.1) on the same centre lines, for the
+# 1000 MHz grade's current (SG-1). The kit's deck allows M7 up to 0.640 um
+# (M7.W.2) and no even multiple of 32 nm (M7.W.3), which makes 0.608 um
+# the widest wire. The grid then takes 22.4% of the M7 tracks.
 set strap_pitch $::env(RXC_M7_PITCH)
-set strap_width 0.544
+set strap_width 0.608
 set pair_pitch  0.80
 set vdd_x       $::env(RXC_M7_VDD_X)
 set vss_x       $::env(RXC_M7_VSS_X)
@@ -109,7 +115,8 @@ set row_urx    [[lindex $macro_boxes end] xMax]
 set row_lly    [[lindex $macro_boxes 0] yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set m6         [$tech findLayer M6]
-set half       [expr {round($strap_width * $dbu / 2)}]
+set m6_width   0.544
+set half       [expr {round($m6_width * $dbu / 2)}]
 foreach {net offset} {VSS 1.5 VDD 4.5} {
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   for {set strap 0} {$strap < 7} {incr strap} {
