@@ -8,16 +8,52 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -o pipefail -c
 
 # ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+# Both grades are built from the same RTL, outline, pins and grid. LEVEL
+# names the grade that a call builds and checks: rxc at 800 MHz or rxc_1000
+# at 1000 MHz. Each has its own sign-off configuration, design file,
+# constraint file and build folder.
+LEVELS         := rxc rxc_1000
+LEVEL          ?= rxc
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is '$(LEVEL)', not one of $(LEVELS))
+endif
+
+# Grade files
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+DESIGN_FILE    := $(if $(filter rxc,$(LEVEL)),design.json,design_$(LEVEL).json)
+GRADE_SDC      := constraints/grade_$(LEVEL).sdc
+BUILD_DIR      := build/$(LEVEL)
+include flow/grade_$(LEVEL).mk
+
+# The bench's core_clk period, from the design file that sign-off reads
+CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"][0])' $(DESIGN_FILE))
+ifeq ($(CORE_PERIOD_NS),)
+$(error no core_clk period in $(DESIGN_FILE))
+endif
+CORE_PERIOD_PS := $(shell python3 -c 'import sys; print(round(float(sys.argv[1]) * 1000))' $(CORE_PERIOD_NS))
+
+# ------------------------------------------------------------------------------
 # Design and build paths
 # ------------------------------------------------------------------------------
 ENGINES        ?= 8
 RTL_FILELIST   ?= rtl/rxc.f
-SDC            ?= constraints/rxc.sdc
-SIGNOFF_CONFIG ?= signoff/rxc.toml
 
-# Build folders
+# The flow and synthesis read one constraint file: the grade's, then the
+# modes'. It is written anew only when its content changes. Sign-off reads
+# the same two files in the same order.
+SDC_SOURCES    := $(GRADE_SDC) constraints/rxc.sdc
+SDC            := $(strip $(shell mkdir -p $(BUILD_DIR)/constraints; \
+	cat $(SDC_SOURCES) > $(BUILD_DIR)/constraints/$(LEVEL).sdc.new || exit; \
+	if cmp -s $(BUILD_DIR)/constraints/$(LEVEL).sdc.new $(BUILD_DIR)/constraints/$(LEVEL).sdc; \
+	then rm -f $(BUILD_DIR)/constraints/$(LEVEL).sdc.new; \
+	else mv $(BUILD_DIR)/constraints/$(LEVEL).sdc.new $(BUILD_DIR)/constraints/$(LEVEL).sdc; fi; \
+	echo $(BUILD_DIR)/constraints/$(LEVEL).sdc))
+
+# Build folders. The platform is shared by both grades.
 PLATFORM_DIR   := build/platform/asap7_m7
-SYNTH_DIR      := build/synth
+SYNTH_DIR      := $(BUILD_DIR)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/rxc.v
 PLACED_NETLIST ?=
 
@@ -132,7 +168,7 @@ $(EQUIV_DIR)/placed/pass: $(EQUIV_STAMP) $(PLACED_NETLIST) $(SYNTH_NETLIST)
 
 # The routed netlist of the hand-off views adds the clock trees and the
 # repair buffers to the placed one. It is taken as make views left it.
-ROUTED_NETLIST ?= build/handoff/views/rxc.v
+ROUTED_NETLIST ?= $(VIEWS_DIR)/$(LEVEL).v
 
 .PHONY: equiv-routed
 equiv-routed: $(EQUIV_STAMP)
@@ -159,13 +195,19 @@ equiv-routed-fails: $(EQUIV_STAMP)
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# CI settings and steps
-CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+# CI settings and steps. A step written STEP@LEVEL runs for that grade; the
+# others run for the 800 MHz grade. Coverage and mutants judge the RTL, which
+# both grades share, so they run once.
+CI_ONLY.rxc      := lock,design,bench,coverage,mutants
+CI_ONLY.rxc_1000 := lock,design,bench
+CI_SIGNOFF_ONLY ?= $(CI_ONLY.$(LEVEL))
 CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
-CI_STEPS        := bench retired-assert-fails synth check-resets check-resets-fails reset-x reset-x-fails \
+CI_STEPS        := bench@rxc bench@rxc_1000 retired-assert-fails retired-assert-fails@rxc_1000 \
+                   synth check-resets check-resets-fails reset-x reset-x-fails \
                    place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-                   scan-shift-exit-fails scan-trace-fails equiv early
+                   scan-shift-exit-fails scan-trace-fails equiv early \
+                   synth@rxc_1000 place@rxc_1000 check-floorplan@rxc_1000 early@rxc_1000
 
 # Sign-off groups in CI
 .PHONY: ci ci-bench
@@ -176,10 +218,11 @@ ci-bench:
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		target=$$step; [ $$step = bench ] && target=ci-bench; \
+		target=$${step%@*}; level=rxc; [ "$$step" != "$$target" ] && level=$${step#*@}; \
+		[ $$target = bench ] && target=ci-bench; \
 		start=$$SECONDS; \
 		echo "==== $$step"; \
-		if $(MAKE) --no-print-directory $$target; then \
+		if $(MAKE) --no-print-directory $$target LEVEL=$$level; then \
 			passed=$$((passed + 1)); echo "==== $$step passed in $$((SECONDS - start)) s"; \
 		else \
 			failed=$$((failed + 1)); echo "==== $$step FAILED after $$((SECONDS - start)) s"; \
@@ -232,7 +275,7 @@ include tools/sim.mk
 # The kit's cell models name the RVT cells, so copies renamed to the LVT and
 # SLVT cells of the netlists are made in the build folder. Their primitives
 # are guarded, so both copies can be read together.
-CHECK_DIR       := build/checks
+CHECK_DIR       := $(BUILD_DIR)/checks
 KIT_CELL_MODELS := $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 CELL_MODELS     := $(CHECK_DIR)/cells/cells_lvt.v $(CHECK_DIR)/cells/cells_slvt.v
 MACRO_MODELS    := models/fakeram_256x64.sv models/fakeram7_256x34.sv
@@ -328,12 +371,12 @@ SCAN_DIR      := $(CHECK_DIR)/scan_shift
 SCAN_TB       := tests/scan_shift/scan_shift_tb.sv tests/scan_shift/scan_shift_rams.sv
 SCAN_PLUSARGS ?=
 
-signoff: export SCAN_STAGE := routed
+signoff signoff-level: export SCAN_STAGE := routed
 
 # Netlist, view and traced database by stage
 ifeq ($(SCAN_STAGE),routed)
-SCAN_NETLIST  ?= $(VIEWS_DIR)/rxc.v
-SCAN_VIEW     ?= $(VIEWS_DIR)/rxc_scan.txt
+SCAN_NETLIST  ?= $(VIEWS_DIR)/$(LEVEL).v
+SCAN_VIEW     ?= $(VIEWS_DIR)/$(LEVEL)_scan.txt
 SCAN_ODB      ?=
 SCAN_BUILD    := views
 else
@@ -470,7 +513,7 @@ scan-trace-fails:
 # on a copy of the RTL whose RETIRED hold after a change is cut to two cycles.
 ASSERT_DIR      := $(CHECK_DIR)/asserts
 ASSERT_BENCH    := tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
-ASSERT_PLUSARGS := +test=in_flight +seed=12 +period_ns=1.25
+ASSERT_PLUSARGS := +test=in_flight +seed=12 +period_ns=$(CORE_PERIOD_NS)
 ASSERT_RTL      := $(shell cat $(RTL_FILELIST))
 ASSERT_SETTLE   := $(ASSERT_DIR)/settle/rxc_ahb.sv
 

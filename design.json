@@ -76,6 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_rxc.sdc",
       "constraints/rxc.sdc"
     ]
   },

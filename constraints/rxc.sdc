@@ -1,6 +1,9 @@
 # ==============================================================================
-# rxc.sdc : timing constraints by mode
+# rxc.sdc : timing constraints by mode, for both speed grades
 # ==============================================================================
+# A grade's file (grade_rxc.sdc or grade_rxc_1000.sdc) is read first and sets
+# the functional core_clk period, which is given nowhere else. Everything
+# else here is the same in both grades.
 
 # ------------------------------------------------------------------------------
 # Mode
@@ -24,8 +27,11 @@ set rxc_shift [expr {$rxc_mode eq "shift"}]
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-# Periods by mode
-set core_period [expr {$rxc_shift ? 10000 : 1250}]
+# Periods by mode. The functional core_clk period comes from the grade.
+if {![info exists ::rxc_core_period_ps]} {
+  error "rxc.sdc: no speed grade read before it (::rxc_core_period_ps)"
+}
+set core_period [expr {$rxc_shift ? 10000 : $::rxc_core_period_ps}]
 set hclk_period [expr {$rxc_shift ? 10000 : 2500}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -11,6 +11,8 @@ set work      $::env(MODEL_WORK)
 set slews     $::env(MODEL_SLEWS_PS)
 set loads     $::env(MODEL_LOADS_FF)
 set tolerance $::env(MODEL_TOLERANCE_PS)
+set level     $::env(MODEL_NAME)
+set period    $::env(MODEL_CORE_PERIOD_PS)
 set figures   $work/block_${mode}_$corner.txt
 source [file join [file dirname [info script]] pulse_widths.tcl]
 
@@ -24,9 +26,9 @@ if {$step eq "block"} {
   }
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
-  read_verilog $views/rxc.v
+  read_verilog $views/$level.v
   link_design rxc
-  read_spef $views/rxc_$corner.spef
+  read_spef $views/${level}_$corner.spef
 } else {
   set model $::env(MODEL_LIB)
   if {![file isfile $model] || ![file isfile $figures]} {
@@ -44,7 +46,7 @@ if {$step eq "block"} {
 # no uncertainty and no port delay but those that each measurement sets.
 # The model carries the clock tree, so its clocks need no latency.
 set shift [expr {$mode eq "shift"}]
-create_clock -name core_clk -period [expr {$shift ? 10000 : 1250}] [get_ports core_clk]
+create_clock -name core_clk -period [expr {$shift ? 10000 : $period}] [get_ports core_clk]
 create_clock -name hclk     -period [expr {$shift ? 10000 : 2500}] [get_ports hclk]
 set_propagated_clock [all_clocks]
 if {$shift} {
@@ -210,7 +212,7 @@ foreach slew $slews {
 # model must give the same checks from its arcs alone.
 if {$step eq "block"} {
   set names {set_max_delay set_min_delay set_false_path set_multicycle_path}
-  set handle [open $views/rxc_$mode.sdc]
+  set handle [open $views/${level}_$mode.sdc]
   set command ""
   set applied 0
   foreach line [split [read $handle] \n] {
@@ -223,10 +225,10 @@ if {$step eq "block"} {
     set command ""
   }
   close $handle
-  puts "$applied exceptions of rxc_$mode.sdc applied to the block"
+  puts "$applied exceptions of ${level}_$mode.sdc applied to the block"
 
   # Setup uncertainty of the view, for the least period
-  set handle [open $views/rxc_$mode.sdc]
+  set handle [open $views/${level}_$mode.sdc]
   set uncertainty [dict create]
   foreach {- value clock} [regexp -all -inline -line {^set_clock_uncertainty -setup (\S+) (\S+)$} [read $handle]] {
     dict set uncertainty $clock $value

@@ -1,10 +1,17 @@
 # ==============================================================================
-# config.mk : layout flow settings for rxc
+# config.mk : layout flow settings for rxc, both speed grades
 # ==============================================================================
 
 # Project paths
 RXC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RXC_FLOW := $(RXC_ROOT)/flow
+
+# The grade (rxc or rxc_1000) comes from the Makefile. Its own settings are
+# in grade_$(RXC_LEVEL).mk, and all others are the same in both grades.
+ifeq ($(RXC_LEVEL),)
+$(error RXC_LEVEL is not set; run the flow through the project's Makefile)
+endif
+include $(RXC_FLOW)/grade_$(RXC_LEVEL).mk
 
 # ------------------------------------------------------------------------------
 # Design and kit
@@ -13,8 +20,8 @@ export DESIGN_NAME         = rxc
 export DESIGN_NICKNAME     = rxc
 export PLATFORM            = asap7
 export PLATFORM_DIR        = $(RXC_ROOT)/build/platform/asap7_m7
-export SYNTH_NETLIST_FILES = $(RXC_ROOT)/build/synth/rxc.v
-export SDC_FILE            = $(RXC_ROOT)/constraints/rxc.sdc
+export SYNTH_NETLIST_FILES = $(RXC_ROOT)/build/$(RXC_LEVEL)/synth/rxc.v
+export SDC_FILE            = $(RXC_ROOT)/build/$(RXC_LEVEL)/constraints/$(RXC_LEVEL).sdc
 export RXC_SDC_FILE        = $(SDC_FILE)
 
 # LVT first, so flops, ties and clock buffers are LVT. SLVT comes from repair.

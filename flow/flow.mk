@@ -4,10 +4,10 @@
 
 # Folders and inputs
 FLOW_HOME     ?= /opt/orfs/flow
-FLOW_WORK     ?= build/flow
+FLOW_WORK     ?= $(BUILD_DIR)/flow
 FLOW_THREADS  ?= 8
-FLOW_NETLIST  ?= build/synth/rxc.v
-FLOW_SDC      ?= constraints/rxc.sdc
+FLOW_NETLIST  ?= $(SYNTH_NETLIST)
+FLOW_SDC      ?= $(SDC)
 FLOW_PLATFORM ?= build/platform/asap7_m7
 
 # Flow output folders
@@ -17,6 +17,7 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/rxc/base
 # Executable from tools include
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            RXC_LEVEL=$(LEVEL) \
             WORK_HOME=$(abspath $(FLOW_WORK)) \
             PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
             SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
@@ -29,7 +30,7 @@ FLOW_SYNTH = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
              -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 # Scripts read by each stage
-FLOW_FLOORPLAN_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
+FLOW_FLOORPLAN_SCRIPTS = flow/config.mk flow/grade_$(LEVEL).mk flow/floorplan.tcl flow/scan_swap.tcl \
                          flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/pins.tcl flow/pin_plan.tcl flow/report_place.tcl
 FLOW_CTS_SCRIPTS       = flow/cts.tcl flow/cts_post.tcl
@@ -159,13 +160,13 @@ check-floorplan-fails:
 # macro draws 3 mW in all.
 IR_DIR       = $(FLOW_REPORTS)/ir_estimate
 IR_ACTIVITY  = $(IR_DIR)/workload.saif
-IR_PLUSARGS  = +test=workload +seed=1 +period_ns=1.25
+IR_PLUSARGS  = +test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS)
 IR_BENCH     = tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
 IR_SCOPE     = rxc_tb/dut
-IR_POWER_TABLE ?= build/signoff/rxc/power/instances.tsv
+IR_POWER_TABLE ?= build/signoff/$(LEVEL)/power/instances.tsv
 
 # Estimate settings
-FLOW_IR = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) \
+FLOW_IR = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) FLOW_MACRO_MW=$(RXC_MACRO_MW) \
           FLOW_ACTIVITY=$(IR_ACTIVITY) FLOW_ACTIVITY_SCOPE=$(IR_SCOPE)
 
 # The cell models are defined after this file is read, so they are made here.
@@ -227,7 +228,7 @@ ir-layers:
 
 # Early sign-off
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/rxc.toml --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/early
 
 # Pictures are drawn by the open tool from the DEF, since it can't read the
 # flow's database.

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Folders and threads
-HANDOFF_DIR     ?= build/handoff
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_FINAL   ?= $(FLOW_RESULTS)
 HANDOFF_THREADS ?= 4
 HANDOFF_PLATFORM = $(FLOW_PLATFORM)
@@ -13,7 +13,8 @@ HANDOFF_RUN  = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_NEED = @test -f $(1) || { echo "$(1) is missing; build the layout first"; exit 1; }
 
 .PHONY: views check-views check-views-fails compare-views compare-views-fails check-model check-model-fails check-lef check-lef-fails \
-        check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-run
+        check-vt check-vt-fails check-clocks check-clocks-fails signoff signoff-level signoff-run \
+        compare-lef compare-lef-fails
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -26,13 +27,15 @@ VIEWS_DIR     = $(HANDOFF_DIR)/views
 VIEWS_WORK    = $(HANDOFF_DIR)/work
 VIEWS_CORNERS = SS FF
 VIEWS_MODES   = func shift
-VIEWS_FILES   = rxc.gds rxc.lef rxc.v rxc_scan.txt $(foreach mode,$(VIEWS_MODES),rxc_$(mode).sdc) \
-                $(foreach corner,$(VIEWS_CORNERS),rxc_$(corner).spef \
-                  $(foreach mode,$(VIEWS_MODES),rxc_$(mode)_$(corner).lib))
+VIEWS_NAME    = $(LEVEL)
+VIEWS_FILES   = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_scan.txt \
+                $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).spef \
+                  $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode)_$(corner).lib))
 VIEWS_CHECK   = python3 flow/check_views.py
 
 # Session settings
-VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+VIEWS_ENV = VIEWS_PLATFORM=$(HANDOFF_PLATFORM) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_NAME=$(VIEWS_NAME) \
             VIEWS_ODB=$(HANDOFF_FINAL)/6_final.odb
 
 # $(call views_session,SCRIPT,LOG,SETTINGS) runs one script in a process of
@@ -47,18 +50,18 @@ views:
 	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.gds)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	python3 flow/gds_dates.py $(HANDOFF_FINAL)/6_final.gds $(VIEWS_DIR)/rxc.gds
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_WORK)/rxc_model.sdc
-	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/rxc_model.sdc \
+	python3 flow/gds_dates.py $(HANDOFF_FINAL)/6_final.gds $(VIEWS_DIR)/$(VIEWS_NAME).gds
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS_WORK)/model.sdc
+	@! grep -n 'set_driving_cell' $(VIEWS_WORK)/model.sdc \
 	  || { echo "views: a set_driving_cell line is left in the model constraints"; exit 1; }
 	@for corner in $(VIEWS_CORNERS); do \
 	  extract=1; \
 	  for mode in $(VIEWS_MODES); do \
 	    echo "views: timing model of $$mode at $$corner"; \
 	    $(call views_session,flow/views_corner.tcl,views_$${mode}_$$corner,VIEWS_CORNER=$$corner \
-	      VIEWS_MODE=$$mode VIEWS_EXTRACT=$$extract VIEWS_MODEL_SDC=$(VIEWS_WORK)/rxc_model.sdc); \
-	    python3 flow/model_checks.py $(VIEWS_WORK)/rxc_$${mode}_$$corner.written.lib \
-	      $(VIEWS_WORK)/checks_$${mode}_$$corner.txt $(VIEWS_DIR)/rxc_$${mode}_$$corner.lib || exit 1; \
+	      VIEWS_MODE=$$mode VIEWS_EXTRACT=$$extract VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc); \
+	    python3 flow/model_checks.py $(VIEWS_WORK)/$(VIEWS_NAME)_$${mode}_$$corner.written.lib \
+	      $(VIEWS_WORK)/checks_$${mode}_$$corner.txt $(VIEWS_DIR)/$(VIEWS_NAME)_$${mode}_$$corner.lib || exit 1; \
 	    extract=0; \
 	  done; \
 	done
@@ -66,13 +69,13 @@ views:
 	@$(call views_session,flow/views.tcl,views,)
 	@echo "views: scan chains"
 	@$(call views_session,flow/scan_trace.tcl,scan_trace,SCAN_TRACE_ODB=$(HANDOFF_FINAL)/6_final.odb \
-	  SCAN_TRACE_VIEW=$(VIEWS_DIR)/rxc_scan.txt)
+	  SCAN_TRACE_VIEW=$(VIEWS_DIR)/$(VIEWS_NAME)_scan.txt)
 	@for mode in $(VIEWS_MODES); do \
 	  echo "views: $$mode constraints"; \
 	  $(call views_session,flow/views_sdc.tcl,views_$$mode,VIEWS_MODE=$$mode \
-	    VIEWS_SPEF=$(VIEWS_DIR)/rxc_SS.spef VIEWS_SDC=$(FLOW_SDC)); \
+	    VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_SS.spef VIEWS_SDC=$(FLOW_SDC)); \
 	done
-	@! grep -nE 'LAYER (M8|M9|V7|V8) ' $(VIEWS_DIR)/rxc.lef \
+	@! grep -nE 'LAYER (M8|M9|V7|V8) ' $(VIEWS_DIR)/$(VIEWS_NAME).lef \
 	  || { echo "views: the abstract holds shapes above M7"; exit 1; }
 	@cd $(VIEWS_DIR) && for view in $(VIEWS_FILES); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
@@ -142,6 +145,7 @@ MODEL_TOLERANCE_PS ?= 5
 
 # $(call model_run,STEP,CORNER,MODE,WORK,MODEL)
 model_run = mkdir -p $(4) && MODEL_STEP=$(1) MODEL_CORNER=$(2) MODEL_MODE=$(3) MODEL_WORK=$(4) MODEL_LIB=$(5) \
+	MODEL_NAME=$(VIEWS_NAME) MODEL_CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
 	MODEL_VIEWS=$(VIEWS_DIR) MODEL_PLATFORM=$(HANDOFF_PLATFORM) MODEL_SLEWS_PS="$(MODEL_SLEWS_PS)" \
 	MODEL_LOADS_FF="$(MODEL_LOADS_FF)" MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
 	$(HANDOFF_RUN) flow/check_model.tcl > $(4)/$(1)_$(3)_$(2).log 2>&1
@@ -156,7 +160,7 @@ check-model:
 	  for mode in $(VIEWS_MODES); do \
 	    $(call model_run,block,$${corner},$${mode},$(MODEL_DIR),) \
 	      || { tail -5 $(MODEL_DIR)/block_$${mode}_$$corner.log; failed=1; continue; }; \
-	    $(call model_run,model,$${corner},$${mode},$(MODEL_DIR),$(VIEWS_DIR)/rxc_$${mode}_$$corner.lib) || failed=1; \
+	    $(call model_run,model,$${corner},$${mode},$(MODEL_DIR),$(VIEWS_DIR)/$(VIEWS_NAME)_$${mode}_$$corner.lib) || failed=1; \
 	    grep $(MODEL_VERDICT) $(MODEL_DIR)/model_$${mode}_$$corner.log \
 	      || { echo "no verdict for $$mode at $$corner"; failed=1; }; \
 	  done; \
@@ -171,12 +175,12 @@ MODEL_BAD_CASES = setup_moved:model_setup_moved.py+s_axis_tvalid+30:s_axis_tvali
                   reset_hold_back:model_reset_hold.py+core_rst_n+core_clk+97.7:core_rst_n+core_clk+hold
 
 check-model-fails:
-	$(call HANDOFF_NEED,$(VIEWS_DIR)/rxc_func_SS.lib)
+	$(call HANDOFF_NEED,$(VIEWS_DIR)/$(VIEWS_NAME)_func_SS.lib)
 	@$(call model_run,block,SS,func,$(MODEL_BAD),) || { tail -5 $(MODEL_BAD)/block_func_SS.log; exit 1; }
 	@missed=0; for item in $(MODEL_BAD_CASES); do \
 	  case=$${item%%:*}; rest=$${item#*:}; maker=($$(echo $${rest%%:*} | tr + ' ')); \
 	  label=$$(echo $${rest#*:} | tr + ' '); pattern=$$(echo $$label | sed 's/ / \+/g'); \
-	  python3 tests/cases/$${maker[0]} $(VIEWS_DIR)/rxc_func_SS.lib $(MODEL_BAD)/$$case.lib $${maker[@]:1} || exit 1; \
+	  python3 tests/cases/$${maker[0]} $(VIEWS_DIR)/$(VIEWS_NAME)_func_SS.lib $(MODEL_BAD)/$$case.lib $${maker[@]:1} || exit 1; \
 	  $(call model_run,model,SS,func,$(MODEL_BAD),$(MODEL_BAD)/$$case.lib); status=$$?; \
 	  cp $(MODEL_BAD)/model_func_SS.log $(MODEL_BAD)/$$case.log; \
 	  line=$$(grep -m1 -E "^FAIL +func +$$pattern " $(MODEL_BAD)/$$case.log); \
@@ -201,7 +205,7 @@ check-model-fails:
 # The abstract is read into an empty database beside the trimmed technology
 # alone, as the chip reads it.
 LEF_TECH     = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
-LEF_ABSTRACT = $(VIEWS_DIR)/rxc.lef
+LEF_ABSTRACT = $(VIEWS_DIR)/$(VIEWS_NAME).lef
 LEF_BAD      = $(HANDOFF_DIR)/lef_bad
 
 # $(call lef_run,ABSTRACT)
@@ -233,6 +237,30 @@ check-lef-fails:
 	    echo "ACCEPTED  $$case (exit $$status, no FAIL line for '$$label')"; missed=1; \
 	  fi; \
 	done; exit $$missed
+
+# ------------------------------------------------------------------------------
+# Abstracts of the two grades
+# ------------------------------------------------------------------------------
+# Both grades fit one slot of the chip, so their abstracts must have the same
+# outline, pins and M7 straps. Each is taken from its grade's views.
+LEF_GRADES     = $(foreach level,$(LEVELS),build/$(level)/handoff/views/$(level).lef)
+LEF_GRADES_BAD = build/lef_grades_bad
+
+# Abstract comparison
+compare-lef:
+	@for lef in $(LEF_GRADES); do test -f $$lef || { echo "$$lef is missing; build both grades first"; exit 1; }; done
+	@python3 flow/compare_lef.py $(LEF_GRADES)
+
+# The second abstract with s_axis_tvalid one track higher must be refused on
+# the signal pins.
+compare-lef-fails:
+	@for lef in $(LEF_GRADES); do test -f $$lef || { echo "$$lef is missing; build both grades first"; exit 1; }; done
+	@mkdir -p $(LEF_GRADES_BAD)
+	@python3 tests/cases/lef_pin_moved.py $(lastword $(LEF_GRADES)) $(LEF_GRADES_BAD)/moved.lef
+	@log=$$(python3 flow/compare_lef.py $(firstword $(LEF_GRADES)) $(LEF_GRADES_BAD)/moved.lef 2>&1); status=$$?; \
+	line=$$(grep '^FAIL  signal pins alike .*differ: s_axis_tvalid' <<< "$$log"); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "refused   lef_pin_moved: $$line"; \
+	else echo "ACCEPTED  lef_pin_moved (exit $$status)"; echo "$$log"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -341,13 +369,13 @@ SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails check-floorplan che
                  check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
                  check-lef check-lef-fails check-model check-model-fails retired-assert-fails
 
-# Build, then every check
-signoff:
+# Build, then every check, for one grade
+signoff-level:
 	@mkdir -p $(HANDOFF_DIR)/signoff
 	@summary=$(HANDOFF_DIR)/signoff/summary.txt; : > $$summary; failed=0; \
 	for step in $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
-	  start=$$SECONDS; echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step 2>&1 | tee $(HANDOFF_DIR)/signoff/$$step.log; then \
+	  start=$$SECONDS; echo "==== $(LEVEL) $$step"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step LEVEL=$(LEVEL) 2>&1 | tee $(HANDOFF_DIR)/signoff/$$step.log; then \
 	    result=pass; \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
@@ -357,5 +385,26 @@ signoff:
 	    echo "the build stopped at $$step" >> $$summary; break; \
 	  fi; \
 	done; \
-	echo "==== summary"; cat $$summary; \
-	if [ $$failed -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: $$failed failed, listed in $$summary"; exit 1; fi
+	echo "==== $(LEVEL) summary"; cat $$summary; \
+	if [ $$failed -eq 0 ]; then echo "signoff $(LEVEL): every step passed"; else echo "signoff $(LEVEL): $$failed failed, listed in $$summary"; exit 1; fi
+
+# Both grades one after the other, then the checks that compare them. A
+# grade that fails does not stop the other.
+SIGNOFF_BOTH = compare-lef compare-lef-fails
+
+signoff:
+	@mkdir -p build/signoff-both
+	@summary=build/signoff-both/summary.txt; : > $$summary; failed=0; \
+	for level in $(LEVELS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level LEVEL=$$level; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-24s %-5s\n' "signoff $$level" $$result >> $$summary; \
+	done; \
+	for step in $(SIGNOFF_BOTH); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step 2>&1 | tee build/signoff-both/$$step.log; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-24s %-5s\n' $$step $$result >> $$summary; \
+	done; \
+	echo "==== summary of both grades"; cat $$summary; \
+	if [ $$failed -eq 0 ]; then echo "signoff: both grades and every step passed"; else echo "signoff: $$failed failed, listed in $$summary"; exit 1; fi

@@ -18,7 +18,7 @@ read_db $::env(VIEWS_ODB)
 # ---- LEF abstract ------------------------------------------------------------
 # Each layer that the block uses is blocked over the whole die outside its
 # pins, so the chip routes nothing through the block below M8.
-write_abstract_lef -bloat_occupied_layers $views/rxc.lef
+write_abstract_lef -bloat_occupied_layers $views/$::env(VIEWS_NAME).lef
 
 # ---- netlist -----------------------------------------------------------------
 # Physical-only cells left out
@@ -30,4 +30,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $views/rxc.v
+write_verilog -remove_cells $physical $views/$::env(VIEWS_NAME).v

@@ -8,6 +8,7 @@ set mode     $::env(VIEWS_MODE)
 set platform $::env(VIEWS_PLATFORM)
 set views    $::env(VIEWS_DIR)
 set work     $::env(VIEWS_WORK)
+set level    $::env(VIEWS_NAME)
 
 # Each run holds one corner, because with two loaded the fast model takes
 # the slow clock-to-output.
@@ -26,9 +27,9 @@ read_db $::env(VIEWS_ODB)
 if {$::env(VIEWS_EXTRACT)} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/rxc_$corner.spef
+  write_spef $views/${level}_$corner.spef
 }
-read_spef $views/rxc_$corner.spef
+read_spef $views/${level}_$corner.spef
 
 # ---- timing model ------------------------------------------------------------
 # The constraints come without set_driving_cell, which the model would
@@ -36,7 +37,7 @@ read_spef $views/rxc_$corner.spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(VIEWS_MODEL_SDC)
-write_timing_model -library_name rxc_${mode}_$corner -cell_name rxc $work/rxc_${mode}_$corner.written.lib
+write_timing_model -library_name ${level}_${mode}_$corner -cell_name rxc $work/${level}_${mode}_$corner.written.lib
 
 # ---- input checks ------------------------------------------------------------
 # The model writer leaves out exceptions given with -to or -through, counts

@@ -23,4 +23,4 @@ read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(VIEWS_SDC)
-write_sdc $::env(VIEWS_DIR)/rxc_$mode.sdc
+write_sdc $::env(VIEWS_DIR)/$::env(VIEWS_NAME)_$mode.sdc

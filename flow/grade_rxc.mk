@@ -1,0 +1,8 @@
+# ==============================================================================
+# grade_rxc.mk : layout settings of the 800 MHz grade
+# ==============================================================================
+# Read by the Makefile and by the layout flow's configuration. Settings that
+# both grades share stay in config.mk.
+
+# Each SRAM draws 3 mW at the full read rate of 800 MHz (the IR estimate).
+export RXC_MACRO_MW = 3.0
