@@ -38,7 +38,7 @@ FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
-        early picture layout-picture ir-activity ir-estimate ir-estimate-cts \
+        early picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts \
         ir-estimate-fails ir-layers check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
@@ -157,7 +157,7 @@ check-floorplan-fails:
 # workload run of sign-off's power check ([power] in the sign-off
 # configuration), simulated on the placed netlist and counted from the start
 # of the traffic window, which is read from the cycle-exact RTL run. Every
-# macro draws 3 mW in all.
+# macro draws the grade's full-rate power (RXC_MACRO_MW in its settings).
 IR_DIR       = $(FLOW_REPORTS)/ir_estimate
 IR_ACTIVITY  = $(IR_DIR)/workload.saif
 IR_PLUSARGS  = +test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS)
@@ -194,6 +194,12 @@ ir-estimate:
 	$(call FLOW_NEED,$(IR_ACTIVITY))
 	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT=$(IR_DIR)/place/ir_estimate.rpt \
 	  $(FLOW_CHECK) flow/ir_estimate.tcl
+
+# At the floorplan, before any cell is placed, with the logic's power budget
+ir-estimate-floorplan:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/2_floorplan.odb)
+	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_FLOORPLAN=1 FLOW_LOGIC_MW=$(RXC_LOGIC_MW) \
+	  FLOW_REPORT=$(IR_DIR)/floorplan/ir_estimate.rpt $(FLOW_CHECK) flow/ir_estimate.tcl
 
 # Clock gates drive only buffers
 ir-estimate-cts:

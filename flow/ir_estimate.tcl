@@ -47,6 +47,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# At the floorplan no cell is placed yet. The logic's power, a figure of the
+# grade's budget, is then drawn evenly through the well taps, which stand in
+# every row at a fixed spacing, and the unplaced cells draw nothing.
+set floorplan [expr {[info exists ::env(FLOW_FLOORPLAN)] && $::env(FLOW_FLOORPLAN)}]
+if {$floorplan} {
+  set taps {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      continue
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+      lappend taps $inst
+    } else {
+      set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    }
+  }
+  if {[llength $taps] == 0} {
+    utl::error FLW 985 "no well taps to carry the logic's power"
+  }
+  set logic_mw $::env(FLOW_LOGIC_MW)
+  foreach tap $taps {
+    set_pdnsim_inst_power -inst [$tap getName] -power [expr {$logic_mw / 1000.0 / [llength $taps]}]
+  }
+  set activity "a logic budget of $logic_mw mW over [llength $taps] well taps"
+  set gone ""
+  set spread 0
+} else {
+
 # The simulator writes the activity of nets, while the timer's SAIF reader
 # matches only pins, so each net's toggle count and time high are given to
 # every pin on the net here. Nets of the macros' own models are skipped.
@@ -153,6 +182,8 @@ if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
   }
 }
 
+}
+
 # Power report
 report_power > $work/ir_power.rpt
 
@@ -195,7 +226,7 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
 # Report and verdict
 set handle [open $report w]
 puts $handle "static IR estimate, typical corner, $macros macros at $macro_mw mW,\
-  logic at the workload's activity from [file tail $activity]$gone,\
+  logic at [expr {$floorplan ? $activity : "the workload's activity from [file tail $activity]"}]$gone,\
   $spread clock gates' nets shared out"
 foreach line $lines {
   puts $handle $line
