@@ -5,9 +5,9 @@
 # Options and defaults
 set options [dict merge {
     -filelist rtl/rxc.f
-    -sdc      constraints/rxc.sdc
+    -sdc      build/rxc/constraints/rxc.sdc
     -engines  8
-    -out      build/synth
+    -out      build/rxc/synth
     -platform build/platform/asap7_m7
     -threads  4
 } $argv]
