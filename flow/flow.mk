@@ -38,7 +38,7 @@ FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
-        early picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts \
+        early paths picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts \
         ir-estimate-fails ir-layers check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
@@ -231,6 +231,25 @@ ir-layers:
 	FLOW_REPORT_DIR=$(IR_DIR)/layers $(FLOW_CHECK) flow/ir_layers.tcl > $(IR_DIR)/layers.log 2>&1 \
 	  || { tail -5 $(IR_DIR)/layers.log; exit 1; }
 	cat $(IR_DIR)/layers/ir_layers.rpt
+
+# Setup slack at SS by class of path, and the state loop of every engine,
+# read from one stage: place (placement estimates), cts (estimates with the
+# tree) or final (the flow's extracted parasitics).
+PATHS_STAGE ?= final
+PATHS_DIR    = $(FLOW_REPORTS)/paths/$(PATHS_STAGE)
+PATHS_ODB.place = $(FLOW_RESULTS)/3_place.odb
+PATHS_ODB.cts   = $(FLOW_RESULTS)/4_cts.odb
+PATHS_ODB.final = $(FLOW_RESULTS)/6_final.odb
+
+paths:
+	$(call FLOW_NEED,$(PATHS_ODB.$(PATHS_STAGE)))
+	@mkdir -p $(PATHS_DIR)
+	@PATHS_PLATFORM=$(FLOW_PLATFORM) PATHS_CORNER=SS PATHS_REPORT=$(PATHS_DIR)/classes.rpt \
+	  PATHS_ODB=$(PATHS_ODB.$(PATHS_STAGE)) PATHS_SDC=$(FLOW_SDC) \
+	  $(if $(filter final,$(PATHS_STAGE)),PATHS_SPEF=$(FLOW_RESULTS)/6_final.spef) \
+	  $(if $(filter cts,$(PATHS_STAGE)),PATHS_TREE=1) \
+	  $(FLOW_CHECK) flow/path_classes.tcl > $(PATHS_DIR).log 2>&1 || { tail -5 $(PATHS_DIR).log; exit 1; }
+	@cat $(PATHS_DIR)/classes.rpt
 
 # Early sign-off
 early: $(FLOW_RESULTS)/3_place.def
