@@ -144,19 +144,44 @@ set_input_delay  {*}$hclk_outside -min 0          [get_ports {scan_in[15]}]
 set_output_delay {*}$hclk_outside -max $hclk_half [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_outside -min 0          [get_ports {scan_out[15]}]
 
+# Nearest edges of the two clocks, the least setup relationship between them
+set clock_step $core_period
+set other_step $hclk_period
+while {$other_step > 0} {
+  set rest       [expr {$clock_step % $other_step}]
+  set clock_step $other_step
+  set other_step $rest
+}
+
+# In the layout flow's merged mode, with scan_en and scan_mode free, both
+# clocks keep their func periods. Where the core period does not divide
+# hclk's (1.0 and 2.5 ns), their nearest edges are 0.5 ns apart, and a scan
+# budget set against one clock would leave the other clock's registers
+# nothing. There the scan ports count from the edge that keeps the budget.
+# Sign-off's func and shift modes take the plain budgets.
+set flow_mode [expr {$rxc_mode eq ""}]
+
 # scan_en and scan_mode reach both domains, so each carries the core_clk
 # budget against both clocks. Timed against hclk with the longer budget, a
 # path into a core_clk register would lose half an hclk period.
-set_input_delay {*}$core_outside -max $core_half            [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0                     [get_ports scan_en]
-set_input_delay {*}$hclk_outside -max $core_half -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_outside -min 0          -add_delay [get_ports scan_en]
+set scan_budget [expr {$flow_mode ? max(0, $clock_step - $core_half) : $core_half}]
+set_input_delay {*}$core_outside -max $scan_budget            [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0                       [get_ports scan_en]
+set_input_delay {*}$hclk_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0            -add_delay [get_ports scan_en]
 
 # scan_mode is set before a test and never switches while the clocks run, so
 # outside shift it takes no external delay. It is timed against hclk alone,
-# whose edges are all core_clk edges, so that a path to a port of either
-# clock keeps that port's whole budget.
-set mode_budget [expr {$rxc_shift ? $hclk_half : 0}]
+# whose edges are all core_clk edges at 800 MHz, so that a path to a port of
+# either clock keeps that port's whole budget. At 1000 MHz the layout flow
+# counts it from the core_clk edge before each hclk edge for the same reason.
+if {$rxc_shift} {
+  set mode_budget $hclk_half
+} elseif {$flow_mode} {
+  set mode_budget [expr {$clock_step - $core_period}]
+} else {
+  set mode_budget 0
+}
 set_input_delay {*}$hclk_outside -max $mode_budget [get_ports scan_mode]
 set_input_delay {*}$hclk_outside -min 0            [get_ports scan_mode]
 

@@ -266,12 +266,12 @@ FLOW_SHRINK  = convert -resize 1100x -colors 64
 picture:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.def)
 	FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_VIEW=place FLOW_IMAGE=$(FLOW_REPORTS)/place_full.png $(FLOW_PICTURE)
-	$(FLOW_SHRINK) $(FLOW_REPORTS)/place_full.png runs/place.png
+	$(FLOW_SHRINK) $(FLOW_REPORTS)/place_full.png runs/place_$(LEVEL).png
 
 layout-picture:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.def)
 	FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_VIEW=route FLOW_IMAGE=$(FLOW_REPORTS)/layout_full.png $(FLOW_PICTURE)
-	$(FLOW_SHRINK) $(FLOW_REPORTS)/layout_full.png runs/layout.png
+	$(FLOW_SHRINK) $(FLOW_REPORTS)/layout_full.png runs/layout_$(LEVEL).png
 
 # ------------------------------------------------------------------------------
 # Checks on the final layout
