@@ -27,7 +27,9 @@ set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 # from 0.544 um (releases 1.0 and 1.1) on the same centre lines, for the
 # 1000 MHz grade's current (SG-1). The kit's deck allows M7 up to 0.640 um
 # (M7.W.2) and no even multiple of 32 nm (M7.W.3), which makes 0.608 um
-# the widest wire. The grid then takes 22.4% of the M7 tracks.
+# the widest wire. The grid takes 22.4% of the M7 tracks by width and
+# minimum spacing, and 25.6% counted on the track grid with the wide-wire
+# spacing (ir-03).
 set strap_pitch $::env(RXC_M7_PITCH)
 set strap_width 0.608
 set pair_pitch  0.80
