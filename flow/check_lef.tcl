@@ -189,6 +189,21 @@ foreach item $plan {
 verdict [expr {![llength $moved]}] [expr {[llength $moved] ? "west heights: [llength $moved] pins off the plan, such as [lindex $moved 0]" \
   : "west heights: [llength $plan] pins at their planned heights"}]
 
+# Planned positions on the north and south edges
+set edge_names [concat [lmap item [dict get $along north] {lindex $item 0}] [lmap item [dict get $along south] {lindex $item 0}]]
+set edge_plan  [rxc_edge_plan $edge_names]
+set moved {}
+foreach item $edge_plan {
+  lassign $item name edge x
+  set found [lindex [lsearch -exact -inline -index 0 [dict get $along $edge] $name] 1]
+  if {$found eq "" || abs($found - $x) > 0.0005} {
+    lappend moved [format "%s at %s um, planned %.3f um" $name [expr {$found eq "" ? "none" : [format %.3f $found]}] $x]
+  }
+}
+verdict [expr {[llength $edge_plan] == [llength $edge_names] && ![llength $moved]}] \
+  [expr {[llength $moved] ? "north and south positions: [llength $moved] pins off the plan, such as [lindex $moved 0]" \
+  : "north and south positions: [llength $edge_plan] pins at their planned positions"}]
+
 # ---- supply pins -------------------------------------------------------------
 # The M7 straps run the full height, so each shape reaches both the north
 # and the south edge, or ends on one of them.

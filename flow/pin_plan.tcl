@@ -1,5 +1,5 @@
 # ==============================================================================
-# pin_plan.tcl : west edge pin groups and their order
+# pin_plan.tcl : pin groups on every edge and their order
 # ==============================================================================
 
 # West pins are M4 shapes at fixed heights. Each group runs from south to
@@ -13,6 +13,16 @@ set ::rxc_west_groups {
   ahb_in  23.244 0.384 {ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_haddr[*] ahb_hwdata[*]}
   clocks  45.516 0.768 {hrst_n hclk core_clk core_rst_n}
   ahb_out 48.972 0.384 {ahb_hreadyout ahb_hresp ahb_hrdata[*]}
+}
+
+# North and south pins are M5 shapes at fixed positions, each bus from bit 0
+# up and west to east, four M5 tracks apart. The first centres are those that
+# the pin placer gave releases 1.0 and 1.1 in the centred regions, so both
+# speed grades keep the pins of release 1.1.
+set ::rxc_edge_layer M5
+set ::rxc_edge_groups {
+  north 180.060 0.192 {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tready s_axis_tuser[*] s_axis_tvalid}
+  south 203.868 0.192 {m_axis_tdata[*] m_axis_tready m_axis_tvalid}
 }
 
 # Bus order, bit 0 first
@@ -55,6 +65,19 @@ proc rxc_west_plan {ports} {
     foreach port [rxc_plan_ports $patterns $ports] {
       lappend plan [list $port $label [format %.3f $y]]
       set y [expr {$y + $pitch}]
+    }
+  }
+  return $plan
+}
+
+# Planned north and south pins: name, edge and centre x (um), west to east
+proc rxc_edge_plan {ports} {
+  set plan {}
+  foreach {edge first pitch patterns} $::rxc_edge_groups {
+    set x $first
+    foreach port [rxc_plan_ports $patterns $ports] {
+      lappend plan [list $port $edge [format %.3f $x]]
+      set x [expr {$x + $pitch}]
     }
   }
   return $plan
