@@ -237,6 +237,7 @@ ci:
 # ------------------------------------------------------------------------------
 .PHONY: help
 help:
+	@echo "Targets act on the grade LEVEL ($(LEVELS); now $(LEVEL)) and build in build/LEVEL."
 	@echo "Targets:"
 	@echo "  platform         M7-topped ASAP7 platform in $(PLATFORM_DIR)"
 	@echo "  synth            netlist $(SYNTH_NETLIST) (ENGINES=$(ENGINES))"
@@ -252,7 +253,10 @@ help:
 	@echo "  views            hand-off views: GDS, LEF, netlist, scan chains, SPEF by corner, Liberty and SDC by mode"
 	@echo "  check-views      every view present, not empty and as its manifest lists it"
 	@echo "  compare-views    views against another build's manifest (VIEWS_OTHER)"
-	@echo "  check-lef        abstract pins by edge, layer and order, no shape above M7"
+	@echo "  check-lef        abstract pins by edge, layer, order and position, no shape above M7"
+	@echo "  compare-lef      both grades' abstracts with the same outline, pins and M7 straps"
+	@echo "  paths            setup slack by class of path and the state loop (PATHS_STAGE=place, cts or final)"
+	@echo "  ir-estimate-floorplan  static drop at the floorplan with the grade's power budget"
 	@echo "  check-model      Liberty models against the block's own timing"
 	@echo "  check-vt         SLVT share of the final database"
 	@echo "  check-clocks     clock skew and insertion delay at SS and FF"
@@ -260,7 +264,8 @@ help:
 	@echo "  reset-x          four-state reset check of the netlist and the RTL"
 	@echo "  scan-shift       shift through every scan chain, placed or with SCAN_STAGE=routed the views"
 	@echo "  retired-assert-fails  in-flight and RETIRED assertions of the bench, each on a bad input"
-	@echo "  signoff          rebuild to GDS, then sign-off and the project's own checks"
+	@echo "  signoff          both grades: rebuild to GDS, sign-off and the project's own checks, then compare-lef"
+	@echo "  signoff-level    the same for the grade LEVEL alone"
 	@echo "  ci               $(CI_STEPS), stopping at the first failure"
 	@echo "Tool versions: $(TOOL_VERSIONS)"
 
