@@ -28,8 +28,10 @@ its fix, and the scan exit check fails when ``scan_mode`` falls before the
 resets are asserted. DR-27 to DR-31 are the review of release 1.0, made by
 reading its views, scripts and integration notes as chip integration would
 take them. None of them changes the function, and the RTL is unchanged. Each
-check named with them has a bad-input twin that it refuses. Test names refer
-to the runs of the top-level testbench (``test=NAME``).
+check named with them has a bad-input twin that it refuses. SG-1 to SG-3 are
+the check of the 1000 MHz grade's plan before its work began, and each is
+covered by a run of that grade. Test names refer to the runs of the
+top-level testbench (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +390,44 @@ to the runs of the top-level testbench (``test=NAME``).
        registers left unpaired and no random cycles.
      - ``make compare-views`` and ``make compare-views-fails``, ``make
        equiv-routed`` and ``make equiv-routed-fails``
+   * - SG-1
+     - The supplies are fed at the ends of the M7 wires, and 73% of the
+       current is drawn in the macro row at mid-height. At 1000 MHz (about
+       92 mW) release 1.1's wires drop about 20.4 mV on their own, so M6
+       straps and more vias, which act on the last 1 mV, leave the grid at
+       about 21.5 mV against 21 mV.
+     - serious
+     - Both grades widen every M7 wire from 0.544 to 0.608 um on the same
+       12 um pitch and centre lines, the widest that the kit's deck allows
+       (M7.W.2, M7.W.3), for 22.4% of the M7 tracks. The drop is estimated
+       at the floorplan and at placement before any other work, and stated
+       with less margin than planned (ir-03).
+     - ``make ir-estimate-floorplan`` and ``make ir-estimate`` at each
+       grade's power (ir-03), the track share in ``make check-floorplan``,
+       and sign-off's ``ir`` in both grades (signoff-11)
+   * - SG-2
+     - At 6 cycles a window the 1000 MHz grade accepts 166.7 Mpps, which is
+       12% over a 100GbE port at minimum frames. Six default hops in a
+       48-byte window cost 54 cycles, 6.75 cycles a packet with 8 engines
+       and 148.1 Mpps. The sustained run has no default hops, so it cannot
+       show the shortfall.
+     - serious
+     - The specification and the integration notes state the packet rate
+       with no default hops and claim no port speed beyond the 50GbE port of
+       the requirements.
+     - The rate and its condition in the specification's speed grade section
+       and the integration notes' grade table, and ``test=hops`` at both
+       periods (signoff-11)
+   * - SG-3
+     - With a 5% late derate on the bank's clock-to-output and the logic, and
+       about 15 ps of skew between the two banks' clock pins, the state loop
+       has about 610 ps for logic at 1.0 ns, not 670 ps. It closes only with
+       at least about 250 ps of slack at 1.25 ns, while release 1.1's worst
+       path had +197.9 ps.
+     - moderate
+     - The budget is restated. The loop's slack in release 1.1's layout was
+       read before the first 1.0 ns run: +280.9 ps at 1.25 ns in the worst
+       engine, so the loop was not redesigned, and it read +30.9 ps at
+       1.0 ns in the same layout.
+     - The state loop report of each engine (``make paths``, grade-01) and
+       sign-off's ``slack`` at 1.0 ns (signoff-11)

@@ -10,22 +10,66 @@ Block
 Wroxham-RXC (``rxc``) is a hard block that classifies the packet headers of one
 50GbE port. The chip holds 32 instances, one per port, each with its port's
 header parser along its north edge and its traffic manager along its south
-edge. The block holds 8 DFA engines, 18 SRAM macros and 52,730 standard cells
-(run signoff-08). The outline is 420 x 93.333 um,
-derived from the routed area at RTL freeze (run route-10).
+edge. The block holds 8 DFA engines, 18 SRAM macros and 52,736 standard
+cells in the 800 MHz grade (57,372 in the 1000 MHz grade). The outline
+is 420 x 93.333 um, derived from the routed area at RTL freeze (run route-10).
 
-Most figures below come from run signoff-08, the sign-off of release 1.1 at
-commit e169fc7, and from the views that it built (GDS sha256 a0b60dad).
+Most figures below come from run signoff-11, the sign-off of release 1.2 at
+commit 5b7fc33, and from the views that it built. Where a figure is given
+once, it is the 800 MHz grade's. Section "Speed Grades" gives the figures
+that differ between the grades.
+
+Speed Grades
+============
+
+The block comes in two speed grades, built from the same RTL and signed off
+in the same run: ``rxc`` with core_clk at 800 MHz and ``rxc_1000`` at
+1000 MHz, both at SS (0.63 V, 100 C). They are pin- and outline-compatible,
+so the chip can place either grade in the same slot without other changes.
+Both abstracts name the cell ``rxc``, so a chip netlist takes either grade by
+the views it reads. ``make compare-lef`` checks that the two abstracts have
+the same outline, pins and M7 straps, and fails on a copy with one pin moved
+by a track. What is the same and what differs is listed below.
+
+============================ ====================== ======================
+Item                         ``rxc``                ``rxc_1000``
+============================ ====================== ======================
+core_clk in ``func``         1.25 ns (800 MHz)      1.0 ns (1000 MHz)
+hclk, scan shift             400 MHz, 100 MHz       the same
+Outline                      420 x 93.333 um        the same
+Pins, layers and positions   Pins                   the same
+M7 straps                    M7 strap pattern       the same
+Port budgets (ps)            Clocks and Resets      the same
+Scan chains                  16 chains (Scan)       the same ports; flops
+                                                    in the grade's own
+                                                    chain view
+RTL and function             release 1.1            the same
+Liberty models and SPEF      ``rxc_*``              ``rxc_1000_*``, timed
+                                                    at 1.0 ns
+Power (sustained workload)   73.8 mW           92.7 mW
+Static drop, VDD / VSS       15.3 / 15.0 mV            19.8 / 19.0 mV
+Packet rate, no default hops 133.3 Mpps             166.7 Mpps
+============================ ====================== ======================
+
+The packet rates hold at 6 cycles a packet with 8 engines and no default
+hops. Each default hop costs a cycle, so a rule set that takes six hops in
+every 48-byte window needs 6.75 cycles a packet, 148.1 Mpps at 1000 MHz.
+Either grade keeps up with the 50GbE port at minimum frames (74.4 Mpps), and
+no faster port is claimed for the 1000 MHz grade. The figures of this
+section are from run signoff-11 (commit 5b7fc33).
 
 Views
 =====
 
-The views are written from the final routed database by ``make views`` into
-``build/handoff/views``, beside a manifest (``manifest.txt``) that gives each
-file's size and sha256. ``make gds`` builds that database from a clean
+The views of each grade are written from its final routed database by ``make
+views LEVEL=rxc`` or ``LEVEL=rxc_1000`` into ``build/LEVEL/handoff/views``,
+and their file names begin with the grade's name (``rxc_1000.gds`` and the
+rest for the 1000 MHz grade). A manifest beside them (``manifest.txt``)
+gives each file's size and sha256. ``make gds`` builds that database from a clean
 checkout, and ``HANDOFF_FINAL`` points ``make views`` at a copy of it in
-another folder. The views handed to chip integration are listed below, where
-MODE is ``func`` or ``shift`` and CORNER is SS or FF.
+another folder. The views handed to chip integration are listed below for
+the 800 MHz grade, where MODE is ``func`` or ``shift`` and CORNER is SS or
+FF.
 
 ====================== ========================================================
 File                   Contents
@@ -91,11 +135,13 @@ gives 12 ps at FF into the lightest input and 105 ps at SS into the heaviest
 (28.6 fF). The loads are one gate at the edge and 5 fF of wire into a pin as
 heavy as that one.
 
-In run signoff-08 the views, the abstract and the chain view passed, and
-every figure of the four models agreed with the block within 5 ps (5,916 in
-each ``func`` model and 5,960 in each ``shift`` model, at most 2.0 ps apart).
-A second build of the same commit from a clean checkout (run handoff-04) gave
-every view byte for byte, the GDS included.
+In run signoff-11 the views, the abstracts and the chain views of both
+grades passed, and every figure of the eight models agreed with its block
+within 5 ps (23,752 figures in each grade, at most 1.6 ps apart in the 800 MHz grade and 2.4 ps in the 1000 MHz grade). A second build of release 1.1's commit from a
+clean checkout (run handoff-04) gave every view byte for byte, the GDS
+included, and the 800 MHz grade's views of run signoff-11 equal those of run
+signoff-10, which was built from an earlier commit with the same layout
+settings.
 
 Pins
 ====
@@ -212,13 +258,14 @@ M7 strap pattern
 
 The block's supply reaches it on M7 only. Each net has a group of two
 vertical M7 wires every 12 um, and every wire runs the full height of the
-block, from y = 0 to y = 93.333 um. The wires are 0.544 um wide and 0.80 um
-apart from centre to centre, which leaves 0.256 um between them. The positions
+block, from y = 0 to y = 93.333 um. The wires are 0.608 um wide (0.544 um in
+releases 1.0 and 1.1) and 0.80 um apart from centre to centre, which leaves
+0.192 um between them. Both grades have the same wires. The positions
 are counted from the die's west edge, and 420 um is 35 pitches, so the pattern
 continues unbroken across instances that abut east and west, and the straps of
 instances that abut north and south line up end to end. The pattern is set by
 ``RXC_M7_PITCH``, ``RXC_M7_VDD_X`` and ``RXC_M7_VSS_X`` in the layout
-settings, and the layout of run signoff-08 draws the wire centres as follows.
+settings, and the layouts of run signoff-11 draw the wire centres as follows.
 
 ====== ================== =================== ===========================
 Net    First wire x (um)  Second wire x (um)  Groups
@@ -236,20 +283,24 @@ The chip feeds VDD and VSS at both ends of every M7 wire, on the north and
 south edges, which gives 140 feed points for each net. Sign-off fed the same
 ends, 0.5 um inside the edge, so its drop holds only when every end is fed.
 Nearly all of the block's current crosses half its height on M7. The power of
-run signoff-08, measured with the sustained workload (``test=workload``,
+run signoff-11, measured with the sustained workload (``test=workload``,
 seed 1), gives the following currents at 0.70 V.
 
-=================================== ===========================================
-Figure                              Value
-=================================== ===========================================
-Power of one instance               73.7 mW
-SRAM macros, 18 at 3 mW             54.1 mW
-Standard cells                      19.6 mW
-Current per rail, one instance      105.3 mA
-Current per strap group             3.0 mA, about 1.5 mA from each end
-Power of 32 instances               2.36 W
-Current per rail, 32 instances      3.37 A
-=================================== ===========================================
+=================================== ==================== ====================
+Figure                              ``rxc``              ``rxc_1000``
+=================================== ==================== ====================
+Power of one instance               73.8 mW              92.7 mW
+SRAM macros, 18                     54.1 mW              67.0 mW
+Standard cells                      19.7 mW              25.6 mW
+Current per rail, one instance      105.4 mA             132.4 mA
+Current per strap group             3.0 mA               3.8 mA
+Power of 32 instances               2.36 W               2.97 W
+Current per rail, 32 instances      3.37 A               4.24 A
+=================================== ==================== ====================
+
+Each SRAM draws 3 mW at the full read rate of 800 MHz and 3.72 mW at
+1000 MHz, the specification's figures. A strap group takes about half of its
+current from each end.
 
 IR-drop share
 -------------
@@ -257,17 +308,19 @@ IR-drop share
 The drops of the chip's grid and of the block's grid add, so the static
 IR-drop limit is shared between the two levels. The block's share is 3% of
 0.70 V, 21 mV on each rail, measured from the strap ends on its north and
-south edges. In run signoff-08 the worst points lay near mid-height, as far as
+south edges. In run signoff-11 the worst points lay near mid-height, as far as
 the outline allows from the feeds. In run signoff-04 the M7 straps carried
-about four fifths of the drop. The block's own drop in run signoff-08 is
+about four fifths of the drop. The block's own drop in run signoff-11 is
 listed below.
 
-====== ============ ====== ====================== ==========================
-Rail   Drop         Share  Margin                 Worst point x, y (um)
-====== ============ ====== ====================== ==========================
-VDD    16.4 mV      21 mV  4.6 mV                 174.5, 41.3
-VSS    17.3 mV      21 mV  3.7 mV                 291.0, 32.9
-====== ============ ====== ====================== ==========================
+============ ====== ============ ====== ============ ==========================
+Grade        Rail   Drop         Share  Margin       Worst point x, y (um)
+============ ====== ============ ====== ============ ==========================
+``rxc``      VDD    15.3 mV      21 mV  5.7 mV       252.1, 59.7
+``rxc``      VSS    15.0 mV      21 mV  6.0 mV       291.2, 32.4
+``rxc_1000`` VDD    19.8 mV      21 mV  1.2 mV       252.2, 50.5
+``rxc_1000`` VSS    19.0 mV      21 mV  2.0 mV       247.7, 37.3
+============ ====== ============ ====== ============ ==========================
 
 The chip's own drop from its supply to those strap ends adds to the block's,
 and must fit in what the chip's overall limit leaves after the block's 21 mV.
@@ -278,8 +331,8 @@ Clocks and Resets
 Clocks
 ------
 
-``core_clk`` (800 MHz) and ``hclk`` (400 MHz) enter on the west edge and are
-asynchronous to each other. The block assumes no phase relation between them,
+``core_clk`` (800 MHz in ``rxc``, 1000 MHz in ``rxc_1000``) and ``hclk``
+(400 MHz in both) enter on the west edge and are asynchronous to each other. The block assumes no phase relation between them,
 even where the chip derives both from one source, and each must reach the
 boundary as a clock in its own right. The block was timed with the clock
 uncertainties and port budgets given in "Wroxham-RXC Design Specification"
@@ -361,7 +414,9 @@ The block has 16 scan chains, stitched by location after placement. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the
 ``core_clk`` flops in bands from south to north, and chain 15 holds the
 ``hclk`` flops, so no chain mixes clocks. The chains are listed below, and
-their ports lie at the west edge in the Scan group (West edge).
+their ports lie at the west edge in the Scan group (West edge). Both grades
+have the same chain lengths and polarities, while the order of the flops
+along a chain follows each grade's own placement.
 
 ===== ============ ====== =========================
 Chain Clock        Flops  ``scan_out`` polarity
@@ -387,15 +442,16 @@ Chain Clock        Flops  ``scan_out`` polarity
 Chain view
 ----------
 
-The hand-off carries the chains in ``rxc_scan.txt``, which ``make views``
-traces from the final database through the buffers and inverters that repair
-placed on the chains. The tracer fails on a branch, a loop, an open link, a
-scan input with two drivers, a flop on no chain, a chain that mixes clocks,
-or a scan enable not driven from ``scan_en``. A chain shifts with
-``scan_mode`` and ``scan_en`` at 1, one bit on each rising edge of its clock.
-Lines that begin with ``#`` are comments. Each chain has one ``chain``
-record, and the ``flop`` records after the chain records list its flops in
-shift order, with the fields below separated by spaces.
+The hand-off carries the chains in ``rxc_scan.txt`` (``rxc_1000_scan.txt`` in
+the 1000 MHz grade), which ``make views`` traces from the final database
+through the buffers and inverters that repair placed on the chains. The tracer
+fails on a branch, a loop, an open link, a scan input with two drivers, a flop
+on no chain, a chain that mixes clocks, or a scan enable not driven from
+``scan_en``. A chain shifts with ``scan_mode`` and ``scan_en`` at 1, one bit
+on each rising edge of its clock. Lines that begin with ``#`` are comments.
+Each chain has one ``chain`` record, and the ``flop`` records after the chain
+records list its flops in shift order, with the fields below separated by
+spaces.
 
 ========= ========= ============================================================
 Record    Field     Content
@@ -433,7 +489,7 @@ as follows:
    bypassed, so each domain's reset follows its port, and the SRAM macros are
    neither read nor written.
 2. ``scan_en`` is set to 1 to shift, with both clocks at 100 MHz. The longest
-   chain takes 703 shift cycles (7.03 us) in run signoff-08.
+   chain takes 703 shift cycles (7.03 us) in run signoff-11, in both grades.
 3. ``scan_en`` is set to 0 for capture. Sign-off timed capture only at the
    10 ns period of shift.
 4. The resets change only between clock pulses, because in scan mode they
@@ -465,10 +521,10 @@ SRAM Models
 The SRAM macros have only a typical Liberty view (0.70 V, 25 C), which the
 block's timing uses at both SS and FF with a 10% derate in place of the 5% of
 every other cell. Every timing figure on a path through a macro is therefore
-an estimate, and so are the block's worst slacks in run signoff-08 (+197.9 ps
-setup at SS and +11.5 ps hold at FF), which cover those paths. The 3 mW of
-each macro (Supply feed) is the specification's figure at the full read rate,
-not a characterized one.
+an estimate, and so are the block's worst slacks in run signoff-11 (+175.7 ps setup at SS and +7.5 ps hold at FF
+in the 800 MHz grade, +40.0 ps and +9.5 ps in the 1000 MHz grade), which cover those
+paths. The power of each macro (Supply feed) is the specification's figure at
+the full read rate, not a characterized one.
 
 Parasitics
 ==========
@@ -476,9 +532,9 @@ Parasitics
 The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
-at SS and FF differ in their cell delays only. In the views of run signoff-08
-the two files differ in 25 values, by at most 0.8%, because each
-corner's file comes from an extraction of its own.
+at SS and FF differ in their cell delays only. In the views of run signoff-11
+the two files of a grade differ in 41 values, by at most 0.42%, in the 800 MHz grade, and in 1,834 of about three million lines in the 1000 MHz grade, where the two extractions split some coupling capacitances between different nodes, because each corner's file
+comes from an extraction of its own.
 
 Timing Model Exceptions
 =======================
@@ -498,37 +554,36 @@ The models therefore carry the block's own setup, hold and pulse width arcs
 (Views). A setup arc counts from the clock edge at the block's clock pin, and
 the reset bounds run from the pin without clock latency, so the reset arcs
 equal those bounds and the reset hold arcs are absent. The reset arcs of run
-signoff-08 at SS with a 10 ps slew are listed below (rise and fall of the
-reset).
+signoff-11 at SS with a 10 ps slew are listed below (rise and fall of the
+reset). The ``func`` bounds into core_clk follow each grade's period.
 
-======= ================================== ============== =============================
-Model   Arc                                Figure (ps)    Block's constraint
-======= ================================== ============== =============================
-func    ``core_rst_n`` setup to core_clk   169.3 / 161.8  One core_clk period, without
-                                                          clock latency
-func    ``core_rst_n`` setup to hclk       166.5 / 167.6  One hclk period, without
-                                                          clock latency
-func    ``core_rst_n`` hold                no arc         No hold check
-shift   ``core_rst_n`` setup to core_clk   778.3 / 762.7  10 ns, without clock latency
-shift   ``core_rst_n`` setup to hclk       470.5 / 467.3  10 ns, without clock latency
-shift   ``hrst_n`` setup to hclk           453.7 / 455.7  10 ns, without clock latency
-shift   ``core_rst_n``, ``hrst_n`` hold    no arc         No hold check
-======= ================================== ============== =============================
+======= ================================== ================ ================= =============================
+Model   Arc                                ``rxc`` (ps)     ``rxc_1000`` (ps) Block's constraint
+======= ================================== ================ ================= =============================
+func    ``core_rst_n`` setup to core_clk   277.3 / 258.8    282.6 / 277.3     One core_clk period, without
+                                                                              clock latency
+func    ``core_rst_n`` setup to hclk       274.3 / 264.1    284.3 / 280.0     One hclk period, without
+                                                                              clock latency
+func    ``core_rst_n`` hold                no arc           no arc            No hold check
+shift   ``core_rst_n`` setup to core_clk   887.3 / 860.9    594.0 / 589.2     10 ns, without clock latency
+shift   ``core_rst_n`` setup to hclk       574.5 / 555.8    759.8 / 733.2     10 ns, without clock latency
+shift   ``hrst_n`` setup to hclk           460.6 / 463.1    715.3 / 686.6     10 ns, without clock latency
+shift   ``core_rst_n``, ``hrst_n`` hold    no arc           no arc            No hold check
+======= ================================== ================ ================= =============================
 
 Where the chip bounds ``core_rst_n`` with ``set_max_delay
 -ignore_clock_latency`` of one period, the arc is subtracted as a setup time
 and gives the block's bound. In ``shift``, ``core_rst_n`` also reaches
 ``s_axis_tready`` and ``m_axis_tvalid`` through combinational arcs of about
-370 ps at SS. ``rxc_shift.sdc`` takes hold off every path from the resets,
-and a Liberty delay arc cannot carry that, so the chip's test constraints must
-cut hold from its reset in the same way.
+370 ps at SS. The ``shift`` constraints view takes hold off every path from
+the resets, and a Liberty delay arc cannot carry that, so the chip's test
+constraints must cut hold from its reset in the same way.
 
 Not Checked
 ===========
 
-Run signoff-08 gave SIGNOFF PASS, and every check of the project in
-``make signoff`` passed. The items below were not checked, or were checked
-only in part.
+Run signoff-11 gave SIGNOFF PASS for both grades. Every check of the project in ``make signoff`` passed for the 800 MHz grade, and all but the drop estimate after the clock tree for the 1000 MHz grade (Drop estimate after the tree below). The items
+below were not checked, or were checked only in part.
 
 =============================== ===============================================
 Item                            State
@@ -563,7 +618,17 @@ RETIRED hold                    The testbench asserts the bound of 39 headers
                                 in flight and that ``RETIRED`` never reads 1
                                 early. Its six-cycle hold after a change of
                                 ``CONTROL`` bit 16 is caught in simulation only
-                                when cut to two cycles or fewer, so the rest of
-                                its margin rests on the crossings' maximum
-                                delays
+                                when cut to two cycles (800 MHz) or one cycle
+                                (1000 MHz), so the rest of its margin rests on
+                                the crossings' maximum delays
+M7 track share                  22.4% by width and minimum spacing. Counted on
+                                the track grid with the wide-wire spacing, the
+                                0.608 um wires take 25.6%, over the 25% limit
+Drop estimate after the tree    For the 1000 MHz grade the estimate after the
+                                clock tree reads 21.8 mV, over the 21 mV limit,
+                                where sign-off measured 19.8 mV. The cause of
+                                its pessimism was not found
+Packet rate at 1000 MHz         166.7 Mpps holds only without default hops.
+                                The bench's sustained run has none, and
+                                ``test=hops`` checks function, not rate
 =============================== ===============================================

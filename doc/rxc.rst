@@ -12,8 +12,10 @@ first 128 bytes of each packet from the header parser, cuts a 48-byte window at
 a per-packet offset, scans it against the DFA of the packet's rule group in one
 of ``ENGINES`` parallel engines, and returns a 64-bit result per packet, in
 arrival order, to the traffic manager. Tables and counters are reached over
-AHB-Lite. The block is one flat sign-off level (``rxc``) in ASAP7, built for
-800 MHz at the slow corner on a metal stack trimmed to M7. Everything seen at
+AHB-Lite. The block is one flat design in ASAP7 on a metal stack trimmed to
+M7, built and signed off as two speed grades from the same RTL: ``rxc`` at
+800 MHz and ``rxc_1000`` at 1000 MHz at the slow corner (section "Speed
+Grades"). Everything seen at
 the ports is specified in "Wroxham-RXC Ports and Registers". This document
 gives the design behind them, its sizes and its budgets. Figures are
 derivations or estimates from the kit's data, with their arithmetic, unless
@@ -255,7 +257,8 @@ The clocks are defined as follows.
 Clock      ``func``                    ``shift``        Setup       Hold
                                                         uncertainty uncertainty
 ========== =========================== ================ =========== ===========
-core_clk   1.25 ns (800 MHz)           10 ns (100 MHz)  35 ps       10 ps
+core_clk   1.25 ns (800 MHz) or        10 ns (100 MHz)  35 ps       10 ps
+           1.0 ns (1000 MHz)
 hclk       2.5 ns (400 MHz)            10 ns (100 MHz)  75 ps       10 ps
 ========== =========================== ================ =========== ===========
 
@@ -397,7 +400,7 @@ path that a synchronizer or a qualifier already protects.
    * - Bridge request
      - hclk to core
      - Two flops
-     - 1.25 ns
+     - one core_clk period
    * - Bridge acknowledge
      - core to hclk
      - Two flops
@@ -406,7 +409,7 @@ path that a synchronizer or a qualifier already protects.
      - hclk to core
      - None. Held from before the request rises until the acknowledge, and
        read only after the synchronized request
-     - 1.25 ns
+     - one core_clk period
    * - Read data and response
      - core to hclk
      - None. Held until the request falls, and read only after the
@@ -415,11 +418,11 @@ path that a synchronizer or a qualifier already protects.
    * - Engine enables
      - hclk to core
      - Two flops per bit
-     - 1.25 ns
+     - one core_clk period
    * - No-match set (``CONTROL`` bit 16)
      - hclk to core
      - Two flops
-     - 1.25 ns
+     - one core_clk period
    * - Drained flags
      - core to hclk
      - Two flops per bit
@@ -431,7 +434,7 @@ path that a synchronizer or a qualifier already protects.
    * - ``core_rst_n``
      - port to core
      - Two flops, in the core and the port copies
-     - 1.25 ns
+     - one core_clk period
    * - ``core_rst_n``
      - port to hclk
      - Two flops (core-alive), which clear the request and the core-ready
@@ -614,7 +617,8 @@ Structure
 
 The grid uses M1 rails along the standard-cell rows, doubled by M2 rails over
 them, horizontal M6 straps and vertical M7 straps. On M7 each net (VDD and
-VSS) has a group of two 0.544 um wires every 12 um. The M7 straps join the
+VSS) has a group of two 0.608 um wires every 12 um, widened from 0.544 um in
+releases 1.0 and 1.1 for the 1000 MHz grade (SG-1). The M7 straps join the
 rails through stacked vias where they cross them. The macros' M4 supply pins
 are joined to M6 straps by M5 stripes over each macro, and seven M6 straps of
 each net run across the whole macro row, so that every engine channel and
@@ -631,12 +635,17 @@ M7 track share
 
 The kit's technology LEF gives M7 a pitch of 0.064 um, a minimum width of
 0.032 um, and a spacing of 0.072 um next to any wire wider than 0.033 um. A
-0.544 um strap therefore blocks every track whose centre lies within
-0.272 + 0.072 + 0.016 = 0.360 um of the strap's centre, which is 11 tracks
-(the strap's own and 5 on either side, since 5 x 0.064 = 0.320 um). A 12 um
-pitch holds 12 / 0.064 = 187.5 tracks, and its four wires block 44 of them,
-23.5%, against the 25% limit. The project's track-share check measures the
-figure on the routed database.
+12 um pitch holds 12 / 0.064 = 187.5 tracks. Counted on the router's track
+grid, a 0.608 um wire blocks every track whose centre lies within
+0.304 + 0.072 + 0.016 = 0.392 um of its own, which is 12 tracks on the
+strap pattern's centre lines, so the four wires of a pitch take 48 tracks,
+25.6%. The project's track-share check counts each wire's width and the
+layer's minimum spacing on both sides, (0.608 + 2 x 0.032) / 0.064 = 10.5
+tracks a wire, which gives 22.4% on the routed database. The widest wire that
+stays within 25% by the first count is 0.572 um, and its drop at 1000 MHz is
+over the limit (ir-03), so the grid's share of M7 by the stricter count is an
+open item. The kit's deck allows no M7 wider than 0.640 um and no width that
+is an even multiple of 32 nm, so 0.608 um is also the widest wire it takes.
 
 Static IR drop
 --------------
@@ -674,6 +683,13 @@ would raise the M7 figure to about 21 mV. The drop is therefore estimated on
 the placed design, with the workload's activity and the macros at 3 mW, and
 checked by sign-off on the routed database.
 
+The figures above are those of the 0.544 um wires. Both grades now have
+0.608 um wires on the same centre lines, which take the M7 resistance down by
+a tenth, to 0.331 ohm/um a group. At 1000 MHz the SRAMs draw 3.72 mW each and
+the logic about 1.25 times its 800 MHz power, about 92 mW in all, so the same
+derivation gives about 18 mV on M7. The estimates and the sign-off figures of
+both grades are given in section "Speed Grades".
+
 Timing
 ======
 
@@ -705,6 +721,115 @@ Threshold voltage
 
 LVT is the default. SLVT is used only where repair needs it, on at most 25% of
 the cells.
+
+Speed Grades
+============
+
+Grades
+------
+
+The same RTL is built and signed off at two core clock rates. Both grades
+have the 420 x 93.333 um outline, the same pins at the same positions and the
+same power grid, so the chip can place either one in the same slot. Each
+grade is a sign-off level of its own, with its own configuration, locked
+limits and design file, and is built in its own folder
+(``build/LEVEL``). Only the constraint file that sets the core_clk period
+differs between the grades' sources.
+
+============ ========= ========= ========================= ==================================
+Level        Grade     core_clk  Sign-off configuration    Constraint file with the period
+============ ========= ========= ========================= ==================================
+``rxc``      800 MHz   1.25 ns   ``signoff/rxc.toml``      ``constraints/grade_rxc.sdc``
+``rxc_1000`` 1000 MHz  1.0 ns    ``signoff/rxc_1000.toml`` ``constraints/grade_rxc_1000.sdc``
+============ ========= ========= ========================= ==================================
+
+Everything else is the same in both: hclk at 400 MHz, scan shift at 100 MHz,
+the uncertainties, hold at SS and FF, the port budgets in picoseconds, the
+drivers and loads, the 3% drop limit, at most 25% SLVT, the M7 stack, 64
+cycles of latency and 6.0 cycles a packet.
+
+Budgets at 1.0 ns
+-----------------
+
+The budgets of the 1000 MHz grade are derived as in section "Timing" and are
+given below against those of the 800 MHz grade. The state loop is charged the
+5% late derate on the bank's clock-to-output and on its logic, and about
+15 ps of skew between the two banks' clock pins.
+
+============================================ ========== ==========
+Item                                         1.25 ns    1.0 ns
+============================================ ========== ==========
+State loop, logic and wires                  865 ps     610 ps
+Header input to its first register           765 ps     515 ps
+Last register to a result output             715 ps     465 ps
+Every other core_clk path                    1,215 ps   965 ps
+============================================ ========== ==========
+
+The state loop cannot be pipelined, so it closes at 1.0 ns only with at
+least about 250 ps of slack at 1.25 ns. In release 1.1's layout its worst
+engine had +280.9 ps at 1.25 ns and +30.9 ps at 1.0 ns (run grade-01), so the
+loop was not redesigned.
+
+RTL
+---
+
+The RTL is that of release 1.1 in both grades. Timed at 1.0 ns, release
+1.1's layout failed in the bridge's counters, the header input, the engine's
+bank enable and the aligner's rotator, by up to 52 ps. Synthesized and
+repaired at 1.0 ns, the same RTL passed every class of path, with the state
+loop as the limit at about +31 ps after routing (grade-01). Changes at the
+cause of the four paths were tried and measured (grade-02). They added margin
+only on paths that were not the limit, lost margin on the state loop at
+placement and left two mutants that the testbench cannot catch, so they were
+not taken.
+
+Crossings
+---------
+
+The crossings keep their structure. The maximum delays into the core domain
+become one core_clk period, 1.0 ns. The round trip that ``RETIRED`` waits for
+after a change of ``CONTROL`` bit 16 is shorter at 1000 MHz (at most 4 ns to
+the core register, then 2.5 ns and two hclk edges back), so the six-hclk hold
+still covers it. Each synchronizer keeps two flip-flops, which leaves about
+0.85 ns of resolution time at 1000 MHz.
+
+Power and drop
+--------------
+
+The SRAMs' power scales with their read rate. At 800 MHz each draws 3 mW, of
+which 0.13 mW is leakage, so at 1000 MHz each draws
+2.87 x 1.25 + 0.13 = 3.72 mW. Both grades have 0.608 um M7 wires (section
+"Power Grid"). The drop was estimated before any other work for the
+1000 MHz grade, at the floorplan with a logic budget drawn through the well
+taps and at placement with the workload's activity (ir-03). Sign-off's
+figures are given below.
+
+================================== ============== ==============
+Figure                             ``rxc``        ``rxc_1000``
+================================== ============== ==============
+Estimate at the floorplan          16.9 mV        21.0 mV
+Estimate at placement              14.0 mV        18.3 mV
+Power at sign-off                  73.8 mW        92.7 mW
+Static drop at sign-off, VDD       15.3 mV        19.8 mV
+Static drop at sign-off, VSS       15.0 mV        19.0 mV
+================================== ============== ==============
+
+The estimates are those of run ir-03, made on the widened grid before the
+1000 MHz grade's other work, and the sign-off figures are from run signoff-11
+(commit 5b7fc33). In signoff-11 the estimates at placement read 14.0 and
+18.1 mV. The drop of the 1000 MHz grade keeps 1.2 mV (6%) of the limit in
+hand, less than the 10% planned, because the deck allows no wider M7 wire.
+
+Packet rate
+-----------
+
+At 6 cycles a packet with 8 engines, the 1000 MHz grade accepts
+1000 MHz / 6 = 166.7 Mpps when no window takes a default hop. Each default
+hop costs a cycle, as at 800 MHz, so the rate of real rule sets falls with
+their hops: six hops in every 48-byte window give 54 cycles a window, 6.75
+cycles a packet and 148.1 Mpps. The grade is stated for the 50GbE port of
+the requirements, with more headroom for default hops (about 59 a window at
+74.4 Mpps), and no faster port is claimed for it.
 
 Metal Stack Trim
 ================
