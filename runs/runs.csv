@@ -31,3 +31,11 @@ signoff-07,build/synth/rxc.v (39677 cells) from a clean tree at 96d58a7,8,GDS an
 signoff-08,build/synth/rxc.v (39677 cells) from a clean tree at e169fc7,8,GDS and whole sign-off (pass) and release run,+197.9 (sign-off),0.00,+24.8 (sign-off),+426.2 (sign-off),0.00,+11.5 (sign-off),10 gcell edges over adjusted capacity with free tracks,0,7897,52.7,16.4 (sign-off) and 15.2 (placement estimate),17.3 (sign-off) and 14.7 (placement estimate),signoff-08.rst
 handoff-04,build/synth/rxc.v (39677 cells) from a second clean tree at e169fc7,8,GDS and views (all 12 views equal to signoff-08's),,,,,,,,,,,,,handoff-04.rst
 signoff-09,build/synth/rxc.v (39677 cells) from a clean tree at 158a6b4,8,GDS and whole sign-off (pass),+197.9 (sign-off),0.00,+24.8 (sign-off),+426.2 (sign-off),0.00,+11.5 (sign-off),10 gcell edges over adjusted capacity with free tracks,0,7897,52.7,16.4 (sign-off) and 15.2 (placement estimate),17.3 (sign-off) and 14.7 (placement estimate),signoff-09.rst
+grade-01,released RTL synthesized at core_clk 1.0 ns (commit 56358cf with the period set to 1.0 ns),8,GDS (flow timing by class only),+31.2 (flow; state loop),not read,not read,not read,not read,not read,not read,0,,,,,grade-01.rst
+ir-03,build/rxc_1000/synth/rxc.v (released RTL) on the 0.608 um M7 wires at 0554662,8,floorplan and detailed placement (drop estimates),,,,,,,,,,,18.3 (placement) and 21.0 (floorplan),17.7 (placement) and 21.0 (floorplan),ir-03.rst
+grade-03a,build/rxc_1000/synth/rxc.v (39609 cells) at 8234562,8,GDS and whole sign-off (record row missing),+47.6 (sign-off),0.00,+32.2 (sign-off),,0.00,+11.2 (sign-off),,0,8319,53.5 (placement),19.3 (sign-off),20.5 (sign-off),grade-03.rst
+grade-03b,as grade-03a with placement not timing-driven,6,GDS and sign-off slack and ir,+14.0 (flow),,,,,,,,,50.4 (placement),20.6 (sign-off),22.2 (sign-off; over the limit),grade-03.rst
+grade-03c,as grade-03a with no sizing kept by timed placement,8,GDS and sign-off slack,+101.8 (flow),,,,,-6.4 (sign-off; shift hold on scan_en),,,,50.5 (placement),,,grade-03.rst
+grade-03d,build/rxc_1000/synth/rxc.v with the flow-mode scan budgets at 87ce90b,8,GDS and sign-off slack and ir,+49.6 (sign-off),0.00,+33.7 (sign-off),,0.00,+11.5 (sign-off),,0,,51.0 (placement),19.3 (sign-off),20.3 (sign-off),grade-03.rst
+signoff-10,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at f9e53cc,8,GDS and whole sign-off of both grades (sign-off passed; compare-lef and two own checks of rxc_1000 failed),+175.7 (rxc) and +49.6 (rxc_1000) (sign-off),0.00,+28.1 and +33.7 (sign-off),,0.00,+7.5 and +11.5 (sign-off),,0,7855 and 8220,52.6 and 53.6,15.3 and 19.3 (sign-off),15.0 and 20.3 (sign-off),signoff-10.rst
+signoff-11,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 5b7fc33,8,GDS and whole sign-off of both grades (pass) and release runs,+175.7 (rxc) and +40.0 (rxc_1000) (sign-off),0.00,+28.1 and +30.9 (sign-off),,0.00,+7.5 and +9.5 (sign-off),,0,7855 and 8245,52.6 and 53.6,15.3 and 19.8 (sign-off),15.0 and 19.0 (sign-off),signoff-11.rst
