@@ -75,8 +75,13 @@ After the clock tree     16.65 mV           21.80 mV           15.3 / 19.8 mV
 ======================== ================== ================== ================
 
 The estimate after the clock tree reads about 1.4 mV over sign-off at
-800 MHz and 2.0 mV over at 1000 MHz, where it crosses the limit. Its cause
-was not found (signoff-10, section 2), and the step stays failed.
+800 MHz and 2.0 mV over at 1000 MHz, where it crosses the limit, and the step
+stays failed. Its cell powers on the 1000 MHz layout were compared with
+sign-off's power table cell by cell after the run: the 60,725 cells that both
+hold draw 25.55 mW in the estimate and 25.43 mW at sign-off, and no 40 x 20 um
+area differs by more than 0.03 mW. The SRAMs draw 3.72 mW each in both. The
+difference therefore lies in how the estimate models the grid or the feeds,
+which was not found.
 
 3. Pictures
 ===========
