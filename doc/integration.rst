@@ -29,7 +29,8 @@ so the chip can place either grade in the same slot without other changes.
 Both abstracts name the cell ``rxc``, so a chip netlist takes either grade by
 the views it reads. ``make compare-lef`` checks that the two abstracts have
 the same outline, pins and M7 straps, and fails on a copy with one pin moved
-by a track. What is the same and what differs is listed below.
+by a track. In run signoff-11 the two abstracts are byte for byte the same.
+What is the same and what differs is listed below.
 
 ============================ ====================== ======================
 Item                         ``rxc``                ``rxc_1000``
