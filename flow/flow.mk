@@ -38,7 +38,7 @@ FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
-        early paths picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts \
+        early paths picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts ir-estimate-routed \
         ir-estimate-fails ir-layers check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
@@ -169,6 +169,16 @@ IR_POWER_TABLE ?= build/signoff/$(LEVEL)/power/instances.tsv
 FLOW_IR = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_SDC=$(FLOW_SDC) FLOW_MACRO_MW=$(RXC_MACRO_MW) \
           FLOW_ACTIVITY=$(IR_ACTIVITY) FLOW_ACTIVITY_SCOPE=$(IR_SCOPE)
 
+# The estimate's power comes from the layout tool, and its grid is solved in
+# OpenROAD (flow/ir_solve.tcl says why).
+FLOW_GRID = openroad -exit -no_init -threads $(FLOW_THREADS)
+
+# $(call ir_run,ODB,REPORT,SETTINGS) writes the power of each instance of a
+# layout and then solves its grid; the second session gives the verdict.
+ir_run = rm -f $(2) && mkdir -p $(dir $(2)) && \
+	$(FLOW_IR) FLOW_ODB=$(1) FLOW_REPORT=$(2) $(3) $(FLOW_CHECK) flow/ir_estimate.tcl && \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_REPORT=$(2) $(FLOW_GRID) flow/ir_solve.tcl && test -s $(2)
+
 # The cell models are defined after this file is read, so they are made here.
 ir-activity:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.v)
@@ -192,29 +202,33 @@ ir-activity:
 ir-estimate:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	$(call FLOW_NEED,$(IR_ACTIVITY))
-	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_REPORT=$(IR_DIR)/place/ir_estimate.rpt \
-	  $(FLOW_CHECK) flow/ir_estimate.tcl
+	$(call ir_run,$(FLOW_RESULTS)/3_place.odb,$(IR_DIR)/place/ir_estimate.rpt,)
 
 # At the floorplan, before any cell is placed, with the logic's power budget
 ir-estimate-floorplan:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/2_floorplan.odb)
-	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_FLOORPLAN=1 FLOW_LOGIC_MW=$(RXC_LOGIC_MW) \
-	  FLOW_REPORT=$(IR_DIR)/floorplan/ir_estimate.rpt $(FLOW_CHECK) flow/ir_estimate.tcl
+	$(call ir_run,$(FLOW_RESULTS)/2_floorplan.odb,$(IR_DIR)/floorplan/ir_estimate.rpt,FLOW_FLOORPLAN=1 FLOW_LOGIC_MW=$(RXC_LOGIC_MW))
 
 # Clock gates drive only buffers
 ir-estimate-cts:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/4_cts.odb)
 	$(call FLOW_NEED,$(IR_ACTIVITY))
-	$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/4_cts.odb FLOW_TREE=1 FLOW_REPORT=$(IR_DIR)/cts/ir_estimate.rpt \
-	  $(FLOW_CHECK) flow/ir_estimate.tcl
+	$(call ir_run,$(FLOW_RESULTS)/4_cts.odb,$(IR_DIR)/cts/ir_estimate.rpt,FLOW_TREE=1)
+
+# On the routed layout, to set the estimate beside sign-off's figure for the
+# same layout. An analysis for the run records, and no check.
+ir-estimate-routed:
+	$(call FLOW_NEED,$(FLOW_RESULTS)/6_final.odb)
+	$(call FLOW_NEED,$(IR_ACTIVITY))
+	$(call ir_run,$(FLOW_RESULTS)/6_final.odb,$(IR_DIR)/routed/ir_estimate.rpt,FLOW_TREE=1)
 
 # Macros at 12 mW, four times the specification's figure, must fail.
 ir-estimate-fails:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
 	$(call FLOW_NEED,$(IR_ACTIVITY))
 	@mkdir -p $(IR_DIR)/bad
-	@$(FLOW_IR) FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_MACRO_MW=12.0 FLOW_REPORT=$(IR_DIR)/bad/ir_estimate.rpt \
-	  $(FLOW_CHECK) flow/ir_estimate.tcl > $(IR_DIR)/bad/ir_estimate.log 2>&1; status=$$?; \
+	@($(call ir_run,$(FLOW_RESULTS)/3_place.odb,$(IR_DIR)/bad/ir_estimate.rpt,FLOW_MACRO_MW=12.0)) \
+	  > $(IR_DIR)/bad/ir_estimate.log 2>&1; status=$$?; \
 	cat $(IR_DIR)/bad/ir_estimate.rpt; \
 	if [ $$status -ne 0 ] && grep -q "^worst .* over the 3% limit" $(IR_DIR)/bad/ir_estimate.rpt; then \
 	  echo "the IR estimate refuses macros at 12 mW, as it must"; \

@@ -365,7 +365,7 @@ SIGNOFF_BUILD  = platform synth gds views
 SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails check-floorplan check-floorplan-fails check-gds check-gds-fails \
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
                  scan-trace-fails \
-                 ir-activity ir-estimate ir-estimate-cts ir-estimate-fails check-vt \
+                 ir-activity ir-estimate-floorplan ir-estimate ir-estimate-cts ir-estimate-routed ir-estimate-fails check-vt \
                  check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
                  check-lef check-lef-fails check-model check-model-fails retired-assert-fails
 

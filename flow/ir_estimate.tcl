@@ -1,6 +1,14 @@
 # ==============================================================================
-# ir_estimate.tcl : static IR drop of the placed or routed grid
+# ir_estimate.tcl : power of each instance for the static IR estimate
 # ==============================================================================
+
+# The estimate runs in two sessions. This one reads the layout and the
+# workload's activity and writes the layout as DEF with the power of each
+# instance; flow/ir_solve.tcl then solves the grid and gives the verdict. The
+# grid is solved in OpenROAD, whose solver sign-off also uses, because the
+# place-and-route tool's own solver reads up to 1.8 mV higher than it at the
+# rail ends beside the macros with the same layout, power, resistances and
+# feeds (tools/README.rst, runs/ir-04.rst).
 
 # Inputs and work folder
 set platform $::env(FLOW_PLATFORM)
@@ -39,10 +47,25 @@ estimate_parasitics -placement
 # activity file does not name, such as the clock tree's, take the activity
 # that the timer propagates from the clocks and the annotated nets.
 set block [ord::get_db_block]
+set ::rxc_corner [sta::cmd_corner]
+
+# inst_watts INST gives the timer's power of one instance at the workload's
+# activity, in watts.
+proc inst_watts {inst} {
+  set cell [sta::find_instance [$inst getName]]
+  if {$cell eq "" || $cell eq "NULL"} {
+    utl::error FLW 986 "the timer has no instance [$inst getName]"
+  }
+  lindex [sta::instance_power $cell $::rxc_corner] 3
+}
+
+# Power of each instance in watts, by database instance; macros draw the
+# grade's full-rate figure.
+array unset watts
 set macros 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_mw / 1000.0}]
+    set watts($inst) [expr {$macro_mw / 1000.0}]
     incr macros
   }
 }
@@ -60,8 +83,6 @@ if {$floorplan} {
     }
     if {[string match TAPCELL* [$master getName]]} {
       lappend taps $inst
-    } else {
-      set_pdnsim_inst_power -inst [$inst getName] -power 0.0
     }
   }
   if {[llength $taps] == 0} {
@@ -69,7 +90,7 @@ if {$floorplan} {
   }
   set logic_mw $::env(FLOW_LOGIC_MW)
   foreach tap $taps {
-    set_pdnsim_inst_power -inst [$tap getName] -power [expr {$logic_mw / 1000.0 / [llength $taps]}]
+    set watts($tap) [expr {$logic_mw / 1000.0 / [llength $taps]}]
   }
   set activity "a logic budget of $logic_mw mW over [llength $taps] well taps"
   set gone ""
@@ -158,11 +179,17 @@ puts "activity of $nets nets over [expr {$duration / 1000.0}] ns from $activity"
 # the switching power of that whole net would be drawn from one cell. The tree
 # puts it into leaf buffers beside the registers, so here it is shared out
 # evenly over the gate's sinks.
+# Every other instance draws the timer's power.
+foreach inst [$block getInsts] {
+  if {![info exists watts($inst)]} {
+    set watts($inst) [inst_watts $inst]
+  }
+}
+
 set spread 0
 if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
-  set corner [sta::cmd_corner]
   foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
-    lassign [sta::instance_power $gate $corner] internal switching leakage total
+    lassign [sta::instance_power $gate $::rxc_corner] internal switching leakage total
     set sinks {}
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]] {
       if {[get_property $pin direction] eq "input"} {
@@ -172,11 +199,11 @@ if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set_pdnsim_inst_power -inst [get_full_name $gate] -power [expr {$internal + $leakage}]
+    set watts([sta::sta_to_db_inst $gate]) [expr {$internal + $leakage}]
     set share [expr {$switching / [llength $sinks]}]
     foreach sink $sinks {
-      set_pdnsim_inst_power -inst [get_full_name $sink] \
-        -power [expr {[lindex [sta::instance_power $sink $corner] 3] + $share}]
+      set sink_inst [sta::sta_to_db_inst $sink]
+      set watts($sink_inst) [expr {$watts($sink_inst) + $share}]
     }
     incr spread
   }
@@ -187,55 +214,28 @@ if {!([info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE))} {
 # Power report
 report_power > $work/ir_power.rpt
 
-# ---- sources -----------------------------------------------------------------
-source [file join [file dirname [info script]] supply_sources.tcl]
-
-# ---- analysis ----------------------------------------------------------------
-set lines {}
-set worst 0.0
-foreach {net volts} [list VDD $supply VSS 0.0] {
-  set sources [rxc_sources $net $volts $work/ir_$net.vsrc]
-  analyze_power_grid -net $net -vsrc $work/ir_$net.vsrc \
-    -voltage_file $work/ir_$net.csv -error_file $work/ir_$net.err
-
-  # Worst node voltage
-  set extreme [expr {$net eq "VDD" ? $supply : 0.0}]
-  set points  0
-  set handle [open $work/ir_$net.csv]
-  gets $handle
-  while {[gets $handle line] >= 0} {
-    set volts_at [lindex [split $line ,] end]
-    if {![string is double -strict $volts_at]} {
-      utl::error FLW 981 "unread line in $work/ir_$net.csv: $line"
-    }
-    incr points
-    set extreme [expr {$net eq "VDD" ? min($extreme, $volts_at) : max($extreme, $volts_at)}]
+# ---- hand-over to the grid solve ------------------------------------------------
+# The layout as DEF, one line of power for each instance that draws any, with
+# the name as the database holds it less its escapes, and the report's first
+# line.
+write_def $work/ir_layout.def
+set handle [open $work/ir_power.txt w]
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[info exists watts($inst)] && $watts($inst) > 0} {
+    puts $handle "[string map {\\ {}} [$inst getName]] $watts($inst)"
+    set total [expr {$total + $watts($inst)}]
+    incr count
   }
-  close $handle
-  if {$points == 0} {
-    utl::error FLW 982 "no node voltages in $work/ir_$net.csv"
-  }
-
-  # Drop against the supply
-  set drop [expr {abs($extreme - ($net eq "VDD" ? $supply : 0.0))}]
-  set worst [expr {max($worst, $drop)}]
-  lappend lines [format "%-4s sources %3d  worst drop %6.2f mV  %5.2f%% of %.2f V" \
-    $net $sources [expr {$drop * 1000}] [expr {100 * $drop / $supply}] $supply]
 }
-
-# Report and verdict
-set handle [open $report w]
+close $handle
+if {$count == 0} {
+  utl::error FLW 987 "no instance draws power"
+}
+set handle [open $work/ir_header.txt w]
 puts $handle "static IR estimate, typical corner, $macros macros at $macro_mw mW,\
   logic at [expr {$floorplan ? $activity : "the workload's activity from [file tail $activity]"}]$gone,\
-  $spread clock gates' nets shared out"
-foreach line $lines {
-  puts $handle $line
-}
-set verdict [expr {100 * $worst / $supply <= $limit_pct ? "within" : "over"}]
-puts $handle [format "worst %.2f mV, %s the %.0f%% limit (%.1f mV)" \
-  [expr {$worst * 1000}] $verdict $limit_pct [expr {$limit_pct * $supply * 10}]]
+  $spread clock gates' nets shared out, [format %.2f [expr {$total * 1000}]] mW over $count instances"
 close $handle
-puts [exec cat $report]
-if {$verdict eq "over"} {
-  exit 1
-}
+puts "power of $count instances, [format %.2f [expr {$total * 1000}]] mW, written to $work/ir_power.txt"
