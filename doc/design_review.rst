@@ -403,8 +403,10 @@ top-level testbench (``test=NAME``).
        at the floorplan and at placement before any other work, and stated
        with less margin than planned (ir-03).
      - ``make ir-estimate-floorplan`` and ``make ir-estimate`` at each
-       grade's power (ir-03), the track share in ``make check-floorplan``,
-       and sign-off's ``ir`` in both grades (signoff-11)
+       grade's power (ir-03), the same with ``ir-estimate-cts`` and
+       ``ir-estimate-routed`` in ``make signoff`` (ir-04, signoff-12), the
+       track share in ``make check-floorplan``, and sign-off's ``ir`` in
+       both grades (signoff-11, signoff-12)
    * - SG-2
      - At 6 cycles a window the 1000 MHz grade accepts 166.7 Mpps, which is
        12% over a 100GbE port at minimum frames. Six default hops in a

@@ -807,17 +807,25 @@ figures are given below.
 ================================== ============== ==============
 Figure                             ``rxc``        ``rxc_1000``
 ================================== ============== ==============
-Estimate at the floorplan          16.9 mV        21.0 mV
-Estimate at placement              14.0 mV        18.3 mV
+Estimate at the floorplan, ir-03   16.9 mV        21.0 mV
+Estimate at placement, ir-03       14.0 mV        18.3 mV
+Estimate at the floorplan          15.9 mV        19.8 mV
+Estimate at placement              14.4 mV        18.6 mV
+Estimate after the clock tree      15.4 mV        20.8 mV
+Estimate on the routed layout      15.5 mV        20.0 mV
 Power at sign-off                  73.8 mW        92.7 mW
 Static drop at sign-off, VDD       15.3 mV        19.8 mV
 Static drop at sign-off, VSS       15.0 mV        19.0 mV
 ================================== ============== ==============
 
-The estimates are those of run ir-03, made on the widened grid before the
-1000 MHz grade's other work, and the sign-off figures are from run signoff-11
-(commit 5b7fc33). In signoff-11 the estimates at placement read 14.0 and
-18.1 mV. The drop of the 1000 MHz grade keeps 1.2 mV (6%) of the limit in
+The first two estimates are those of run ir-03, made on the widened grid
+before the 1000 MHz grade's other work with the layout tool's own grid
+solver. The other estimates and the sign-off figures are from run signoff-12
+(commit 6084e2e), whose layouts are those of signoff-11. From that commit the
+estimate solves the grid with OpenROAD, the solver that sign-off uses,
+because the layout tool's solver read up to 1.8 mV more at the rail ends
+beside the macros with the same inputs, and 21.8 mV after the clock tree of
+the 1000 MHz grade, over the limit (run ir-04). The drop of the 1000 MHz grade keeps 1.2 mV (6%) of the limit in
 hand, less than the 10% planned, because the deck allows no wider M7 wire.
 
 Packet rate

@@ -39,3 +39,5 @@ grade-03c,as grade-03a with no sizing kept by timed placement,8,GDS and sign-off
 grade-03d,build/rxc_1000/synth/rxc.v with the flow-mode scan budgets at 87ce90b,8,GDS and sign-off slack and ir,+49.6 (sign-off),0.00,+33.7 (sign-off),,0.00,+11.5 (sign-off),,0,,51.0 (placement),19.3 (sign-off),20.3 (sign-off),grade-03.rst
 signoff-10,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at f9e53cc,8,GDS and whole sign-off of both grades (sign-off passed; compare-lef and two own checks of rxc_1000 failed),+175.7 (rxc) and +49.6 (rxc_1000) (sign-off),0.00,+28.1 and +33.7 (sign-off),,0.00,+7.5 and +11.5 (sign-off),,0,7855 and 8220,52.6 and 53.6,15.3 and 19.3 (sign-off),15.0 and 20.3 (sign-off),signoff-10.rst
 signoff-11,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 5b7fc33,8,GDS and whole sign-off of both grades (pass) and release runs,+175.7 (rxc) and +40.0 (rxc_1000) (sign-off),0.00,+28.1 and +30.9 (sign-off),,0.00,+7.5 and +9.5 (sign-off),,0,7855 and 8245,52.6 and 53.6,15.3 and 19.8 (sign-off),15.0 and 19.0 (sign-off),signoff-11.rst
+ir-04,signoff-11 layouts (commit 5b7fc33) with the estimate split at 6084e2e,4,drop estimates by stage with both grid solvers,,,,,,,,,,,20.77 (estimate after the tree; 21.80 with the layout tool's solver),19.25 (estimate after the tree),ir-04.rst
+signoff-12,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 6084e2e,8,GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+175.7 (rxc) and +40.0 (rxc_1000) (sign-off),0.00,+28.1 and +30.9 (sign-off),,0.00,+7.5 and +9.5 (sign-off),,0,7855 and 8245,52.6 and 53.6,15.3 and 19.8 (sign-off),15.0 and 19.0 (sign-off),signoff-12.rst
