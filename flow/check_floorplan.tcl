@@ -375,6 +375,64 @@ foreach {layer_name vertical} {M6 0 M7 1} {
   rxc_result "$layer_name grid under 25% of tracks" [expr {$share < 25.0}] [format "%.1f%%" $share]
 }
 
+# The same share as the router sees it: a track is taken along a strap
+# wherever a wire of the layer's minimum width on that track would come
+# closer to the strap than the spacing table asks beside a wire of the
+# strap's width (0.072 um on M6 and M7 beside any wire wider than 0.033 um).
+# Spans taken on one track by several straps are merged.
+foreach {layer_name vertical} {M6 0 M7 1} {
+  set layer [$tech findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  set label "$layer_name tracks taken on the track grid"
+  if {$grid eq "NULL"} {
+    rxc_result $label 0 "no track grid on $layer_name"
+    continue
+  }
+  set tracks [lsort -integer [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]
+  set minimum [$layer getWidth]
+  set along   [expr {$vertical ? [$die dy] : [$die dx]}]
+  array unset track_spans
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set long [expr {$vertical ? [$box dy] : [$box dx]}]
+        if {$long < 5 * $dbu} {
+          continue
+        }
+        set low   [expr {$vertical ? [$box xMin] : [$box yMin]}]
+        set high  [expr {$vertical ? [$box xMax] : [$box yMax]}]
+        set start [expr {$vertical ? [$box yMin] : [$box xMin]}]
+        set space [$layer getSpacing [expr {$high - $low}] $long]
+        foreach track $tracks {
+          if {$track + $minimum / 2.0 + $space > $low && $track - $minimum / 2.0 - $space < $high} {
+            lappend track_spans($track) [list $start [expr {$start + $long}]]
+          }
+        }
+      }
+    }
+  }
+  set taken 0
+  foreach track [array names track_spans] {
+    set end -1
+    foreach piece [lsort -integer -index 0 $track_spans($track)] {
+      lassign $piece from to
+      if {$from > $end} {
+        set taken [expr {$taken + $to - $from}]
+        set end $to
+      } elseif {$to > $end} {
+        set taken [expr {$taken + $to - $end}]
+        set end $to
+      }
+    }
+  }
+  set share [expr {100.0 * $taken / ([llength $tracks] * double($along))}]
+  rxc_result $label [expr {$share <= 25.0}] \
+    [format "%.1f%% (%d of %d tracks touched)" $share [array size track_spans] [llength $tracks]]
+}
+
 # ---- scan chains -------------------------------------------------------------
 # Clock root of a net
 proc rxc_clock_root {net} {

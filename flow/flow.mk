@@ -132,7 +132,8 @@ FLOW_FLOORPLAN_CASES = floorplan_rotated_macro:macro_orientation \
                        floorplan_macro_outside:macros_inside_the_core \
                        floorplan_supply_pin_open:supply_pins_on_VDD_and_VSS \
                        floorplan_grid_open:supply_pins_under_the_grid \
-                       floorplan_grid_island:VSS_grid_connected
+                       floorplan_grid_island:VSS_grid_connected \
+                       floorplan_m7_wide:M7_tracks_taken_on_the_track_grid
 
 check-floorplan-fails:
 	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)

@@ -17,7 +17,7 @@ set dbu      [$block getDbUnitsPerMicron]
 set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
 # ---- core grid ---------------------------------------------------------------
-# M7 carries each net as a pair of 0.608 um wires every 12 um, counted from
+# M7 carries each net as a pair of 0.572 um wires every 12 um, counted from
 # the die's west edge so that the pattern continues across abutting blocks.
 # Offsets give the centre of a wire, counted from the core's west edge.
 # A single wire per net drops about 36 mV at the macro row, over the 21 mV
@@ -25,13 +25,14 @@ set core_llx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 #
 # Nearly all of the drop is along these wires, so both grades widen them
 # from 0.544 um (releases 1.0 and 1.1) on the same centre lines, for the
-# 1000 MHz grade's current (SG-1). The kit's deck allows M7 up to 0.640 um
-# (M7.W.2) and no even multiple of 32 nm (M7.W.3), which makes 0.608 um
-# the widest wire. The grid takes 22.4% of the M7 tracks by width and
-# minimum spacing, and 25.6% counted on the track grid with the wide-wire
-# spacing (ir-03).
+# 1000 MHz grade's current (SG-1), as far as the 25% share of the M7 tracks
+# allows. Counted on the track grid, where a track within the spacing table's
+# 0.072 um of a wide wire is lost, 0.572 um is the widest wire on these centre
+# lines within 25% (ir-03): it takes 24.5% of the tracks, where the 0.608 um
+# wires of the first 1.2 build took 25.6% (ir-05). By width and minimum
+# spacing the grid takes 21.2%.
 set strap_pitch $::env(RXC_M7_PITCH)
-set strap_width 0.608
+set strap_width 0.572
 set pair_pitch  0.80
 set vdd_x       $::env(RXC_M7_VDD_X)
 set vss_x       $::env(RXC_M7_VSS_X)
