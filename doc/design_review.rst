@@ -397,16 +397,19 @@ top-level testbench (``test=NAME``).
        straps and more vias, which act on the last 1 mV, leave the grid at
        about 21.5 mV against 21 mV.
      - serious
-     - Both grades widen every M7 wire from 0.544 to 0.608 um on the same
-       12 um pitch and centre lines, the widest that the kit's deck allows
-       (M7.W.2, M7.W.3), for 22.4% of the M7 tracks. The drop is estimated
-       at the floorplan and at placement before any other work, and stated
-       with less margin than planned (ir-03).
+     - Both grades widen every M7 wire from 0.544 to 0.572 um on the same
+       12 um pitch and centre lines, the widest within 25% of the M7 tracks
+       counted on the track grid (24.5%; 21.2% by width and minimum
+       spacing). The drop is estimated at the floorplan and at placement
+       before any other work, and stated with less margin than planned
+       (ir-03, ir-05). A first build with 0.608 um wires, the widest that
+       the deck takes, kept 6% of the drop limit in hand but took 25.6% of
+       the tracks (signoff-11, signoff-12).
      - ``make ir-estimate-floorplan`` and ``make ir-estimate`` at each
        grade's power (ir-03), the same with ``ir-estimate-cts`` and
-       ``ir-estimate-routed`` in ``make signoff`` (ir-04, signoff-12), the
-       track share in ``make check-floorplan``, and sign-off's ``ir`` in
-       both grades (signoff-11, signoff-12)
+       ``ir-estimate-routed`` in ``make signoff`` (ir-04, signoff-13), both
+       track-share counts in ``make check-floorplan`` with a bad case
+       (ir-05), and sign-off's ``ir`` in both grades (signoff-13)
    * - SG-2
      - At 6 cycles a window the 1000 MHz grade accepts 166.7 Mpps, which is
        12% over a 100GbE port at minimum frames. Six default hops in a
@@ -419,7 +422,7 @@ top-level testbench (``test=NAME``).
        the requirements.
      - The rate and its condition in the specification's speed grade section
        and the integration notes' grade table, and ``test=hops`` at both
-       periods (signoff-11)
+       periods (signoff-11, signoff-13)
    * - SG-3
      - With a 5% late derate on the bank's clock-to-output and the logic, and
        about 15 ps of skew between the two banks' clock pins, the state loop
@@ -432,4 +435,4 @@ top-level testbench (``test=NAME``).
        engine, so the loop was not redesigned, and it read +30.9 ps at
        1.0 ns in the same layout.
      - The state loop report of each engine (``make paths``, grade-01) and
-       sign-off's ``slack`` at 1.0 ns (signoff-11)
+       sign-off's ``slack`` at 1.0 ns (signoff-11, signoff-13)

@@ -14,10 +14,11 @@ edge. The block holds 8 DFA engines, 18 SRAM macros and 52,736 standard
 cells in the 800 MHz grade (57,372 in the 1000 MHz grade). The outline
 is 420 x 93.333 um, derived from the routed area at RTL freeze (run route-10).
 
-Most figures below come from run signoff-11, the first sign-off of release
-1.2's layouts at commit 5b7fc33, and from the views that it built. Run
-signoff-12, the sign-off of release 1.2 at commit 6084e2e, built the same
-views byte for byte and printed the same sign-off figures. Where a figure is given
+Most figures below come from run signoff-13, the sign-off of release 1.2 at
+commit 95a1e8f, and from the views that it built. Where a figure is named as
+signoff-11's, it comes from the first build of release 1.2 (commit 5b7fc33),
+whose M7 supply wires were 0.608 um wide, and was not read again from the
+release views. Where a figure is given
 once, it is the 800 MHz grade's. Section "Speed Grades" gives the figures
 that differ between the grades.
 
@@ -31,7 +32,7 @@ so the chip can place either grade in the same slot without other changes.
 Both abstracts name the cell ``rxc``, so a chip netlist takes either grade by
 the views it reads. ``make compare-lef`` checks that the two abstracts have
 the same outline, pins and M7 straps, and fails on a copy with one pin moved
-by a track. In run signoff-11 the two abstracts are byte for byte the same.
+by a track. In run signoff-13 the two abstracts are byte for byte the same.
 What is the same and what differs is listed below.
 
 ============================ ====================== ======================
@@ -49,8 +50,8 @@ Scan chains                  16 chains (Scan)       the same ports; flops
 RTL and function             release 1.1            the same
 Liberty models and SPEF      ``rxc_*``              ``rxc_1000_*``, timed
                                                     at 1.0 ns
-Power (sustained workload)   73.8 mW           92.7 mW
-Static drop, VDD / VSS       15.3 / 15.0 mV            19.8 / 19.0 mV
+Power (sustained workload)   73.7 mW                92.7 mW
+Static drop, VDD / VSS       16.0 / 15.8 mV         20.75 / 20.6 mV
 Packet rate, no default hops 133.3 Mpps             166.7 Mpps
 ============================ ====================== ======================
 
@@ -59,7 +60,7 @@ hops. Each default hop costs a cycle, so a rule set that takes six hops in
 every 48-byte window needs 6.75 cycles a packet, 148.1 Mpps at 1000 MHz.
 Either grade keeps up with the 50GbE port at minimum frames (74.4 Mpps), and
 no faster port is claimed for the 1000 MHz grade. The figures of this
-section are from run signoff-11 (commit 5b7fc33).
+section are from run signoff-13 (commit 95a1e8f).
 
 Views
 =====
@@ -138,13 +139,12 @@ gives 12 ps at FF into the lightest input and 105 ps at SS into the heaviest
 (28.6 fF). The loads are one gate at the edge and 5 fF of wire into a pin as
 heavy as that one.
 
-In run signoff-11 the views, the abstracts and the chain views of both
+In run signoff-13 the views, the abstracts and the chain views of both
 grades passed, and every figure of the eight models agreed with its block
-within 5 ps (23,752 figures in each grade, at most 1.6 ps apart in the 800 MHz grade and 2.4 ps in the 1000 MHz grade). A second build of release 1.1's commit from a
+within 5 ps (23,752 figures in each grade, at most 1.0 ps apart in the 800 MHz grade and 3.5 ps in the 1000 MHz grade). A second build of release 1.1's commit from a
 clean checkout (run handoff-04) gave every view byte for byte, the GDS
-included, and the 800 MHz grade's views of run signoff-11 equal those of run
-signoff-10, which was built from an earlier commit with the same layout
-settings.
+included, and run signoff-12 gave every view of run signoff-11 byte for byte
+from a later commit with the same layout settings.
 
 Pins
 ====
@@ -261,14 +261,14 @@ M7 strap pattern
 
 The block's supply reaches it on M7 only. Each net has a group of two
 vertical M7 wires every 12 um, and every wire runs the full height of the
-block, from y = 0 to y = 93.333 um. The wires are 0.608 um wide (0.544 um in
+block, from y = 0 to y = 93.333 um. The wires are 0.572 um wide (0.544 um in
 releases 1.0 and 1.1) and 0.80 um apart from centre to centre, which leaves
-0.192 um between them. Both grades have the same wires. The positions
+0.228 um between them. Both grades have the same wires. The positions
 are counted from the die's west edge, and 420 um is 35 pitches, so the pattern
 continues unbroken across instances that abut east and west, and the straps of
 instances that abut north and south line up end to end. The pattern is set by
 ``RXC_M7_PITCH``, ``RXC_M7_VDD_X`` and ``RXC_M7_VSS_X`` in the layout
-settings, and the layouts of run signoff-11 draw the wire centres as follows.
+settings, and the layouts of run signoff-13 draw the wire centres as follows.
 
 ====== ================== =================== ===========================
 Net    First wire x (um)  Second wire x (um)  Groups
@@ -286,16 +286,16 @@ The chip feeds VDD and VSS at both ends of every M7 wire, on the north and
 south edges, which gives 140 feed points for each net. Sign-off fed the same
 ends, 0.5 um inside the edge, so its drop holds only when every end is fed.
 Nearly all of the block's current crosses half its height on M7. The power of
-run signoff-11, measured with the sustained workload (``test=workload``,
+run signoff-13, measured with the sustained workload (``test=workload``,
 seed 1), gives the following currents at 0.70 V.
 
 =================================== ==================== ====================
 Figure                              ``rxc``              ``rxc_1000``
 =================================== ==================== ====================
-Power of one instance               73.8 mW              92.7 mW
+Power of one instance               73.7 mW              92.7 mW
 SRAM macros, 18                     54.1 mW              67.0 mW
-Standard cells                      19.7 mW              25.6 mW
-Current per rail, one instance      105.4 mA             132.4 mA
+Standard cells                      19.7 mW              25.7 mW
+Current per rail, one instance      105.3 mA             132.5 mA
 Current per strap group             3.0 mA               3.8 mA
 Power of 32 instances               2.36 W               2.97 W
 Current per rail, 32 instances      3.37 A               4.24 A
@@ -311,18 +311,18 @@ IR-drop share
 The drops of the chip's grid and of the block's grid add, so the static
 IR-drop limit is shared between the two levels. The block's share is 3% of
 0.70 V, 21 mV on each rail, measured from the strap ends on its north and
-south edges. In run signoff-11 the worst points lay near mid-height, as far as
+south edges. In run signoff-13 the worst points lay near mid-height, as far as
 the outline allows from the feeds. In run signoff-04 the M7 straps carried
-about four fifths of the drop. The block's own drop in run signoff-11 is
+about four fifths of the drop. The block's own drop in run signoff-13 is
 listed below.
 
 ============ ====== ============ ====== ============ ==========================
 Grade        Rail   Drop         Share  Margin       Worst point x, y (um)
 ============ ====== ============ ====== ============ ==========================
-``rxc``      VDD    15.3 mV      21 mV  5.7 mV       252.1, 59.7
-``rxc``      VSS    15.0 mV      21 mV  6.0 mV       291.2, 32.4
-``rxc_1000`` VDD    19.8 mV      21 mV  1.2 mV       252.2, 50.5
-``rxc_1000`` VSS    19.0 mV      21 mV  2.0 mV       247.7, 37.3
+``rxc``      VDD    16.0 mV      21 mV  5.0 mV       252.2, 57.5
+``rxc``      VSS    15.8 mV      21 mV  5.2 mV       247.7, 47.5
+``rxc_1000`` VDD    20.75 mV     21 mV  0.25 mV      252.5, 37.5
+``rxc_1000`` VSS    20.6 mV      21 mV  0.4 mV       247.6, 49.1
 ============ ====== ============ ====== ============ ==========================
 
 The chip's own drop from its supply to those strap ends adds to the block's,
@@ -492,7 +492,7 @@ as follows:
    bypassed, so each domain's reset follows its port, and the SRAM macros are
    neither read nor written.
 2. ``scan_en`` is set to 1 to shift, with both clocks at 100 MHz. The longest
-   chain takes 703 shift cycles (7.03 us) in run signoff-11, in both grades.
+   chain takes 703 shift cycles (7.03 us) in run signoff-13, in both grades.
 3. ``scan_en`` is set to 0 for capture. Sign-off timed capture only at the
    10 ns period of shift.
 4. The resets change only between clock pulses, because in scan mode they
@@ -524,8 +524,8 @@ SRAM Models
 The SRAM macros have only a typical Liberty view (0.70 V, 25 C), which the
 block's timing uses at both SS and FF with a 10% derate in place of the 5% of
 every other cell. Every timing figure on a path through a macro is therefore
-an estimate, and so are the block's worst slacks in run signoff-11 (+175.7 ps setup at SS and +7.5 ps hold at FF
-in the 800 MHz grade, +40.0 ps and +9.5 ps in the 1000 MHz grade), which cover those
+an estimate, and so are the block's worst slacks in run signoff-13 (+196.1 ps setup at SS and +8.0 ps hold at FF
+in the 800 MHz grade, +48.1 ps and +8.2 ps in the 1000 MHz grade), which cover those
 paths. The power of each macro (Supply feed) is the specification's figure at
 the full read rate, not a characterized one.
 
@@ -536,7 +536,7 @@ The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
 at SS and FF differ in their cell delays only. In the views of run signoff-11
-the two files of a grade differ in 41 values, by at most 0.42%, in the 800 MHz grade, and in 1,834 of about three million lines in the 1000 MHz grade, where the two extractions split some coupling capacitances between different nodes, because each corner's file
+(not read again in signoff-13's) the two files of a grade differ in 41 values, by at most 0.42%, in the 800 MHz grade, and in 1,834 of about three million lines in the 1000 MHz grade, where the two extractions split some coupling capacitances between different nodes, because each corner's file
 comes from an extraction of its own.
 
 Timing Model Exceptions
@@ -558,7 +558,8 @@ The models therefore carry the block's own setup, hold and pulse width arcs
 the reset bounds run from the pin without clock latency, so the reset arcs
 equal those bounds and the reset hold arcs are absent. The reset arcs of run
 signoff-11 at SS with a 10 ps slew are listed below (rise and fall of the
-reset). The ``func`` bounds into core_clk follow each grade's period.
+reset); they were not read again from signoff-13's views, whose arcs
+``make check-model`` compared with the block. The ``func`` bounds into core_clk follow each grade's period.
 
 ======= ================================== ================ ================= =============================
 Model   Arc                                ``rxc`` (ps)     ``rxc_1000`` (ps) Block's constraint
@@ -585,7 +586,7 @@ constraints must cut hold from its reset in the same way.
 Not Checked
 ===========
 
-Run signoff-12 gave SIGNOFF PASS for both grades, and every check of the project in ``make signoff`` passed for both grades. Its layouts and views are those of run signoff-11. The items
+Run signoff-13 gave SIGNOFF PASS for both grades, and every check of the project in ``make signoff`` passed for both grades. The items
 below were not checked, or were checked only in part.
 
 =============================== ===============================================
@@ -624,14 +625,15 @@ RETIRED hold                    The testbench asserts the bound of 39 headers
                                 when cut to two cycles (800 MHz) or one cycle
                                 (1000 MHz), so the rest of its margin rests on
                                 the crossings' maximum delays
-M7 track share                  22.4% by width and minimum spacing. Counted on
-                                the track grid with the wide-wire spacing, the
-                                0.608 um wires take 25.6%, over the 25% limit
+Drop margin at 1000 MHz         Sign-off measured 20.75 mV against 21 mV, so
+                                0.25 mV (1.2%) is left, not the 10% planned.
+                                The 0.572 um M7 wires are the widest within
+                                25% of the tracks on the track grid (24.5%)
 Drop estimate after the tree    For the 1000 MHz grade the estimate after the
-                                clock tree reads 20.8 mV, 0.2 mV under the
-                                21 mV limit, where sign-off measured 19.8 mV.
+                                clock tree reads 20.93 mV, 0.07 mV under the
+                                21 mV limit, where sign-off measured 20.75 mV.
                                 It is solved with OpenROAD; the layout tool's
-                                own solver read 21.8 mV (run ir-04)
+                                own solver reads about 1 mV more (run ir-04)
 Packet rate at 1000 MHz         166.7 Mpps holds only without default hops.
                                 The bench's sustained run has none, and
                                 ``test=hops`` checks function, not rate

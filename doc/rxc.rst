@@ -617,7 +617,7 @@ Structure
 
 The grid uses M1 rails along the standard-cell rows, doubled by M2 rails over
 them, horizontal M6 straps and vertical M7 straps. On M7 each net (VDD and
-VSS) has a group of two 0.608 um wires every 12 um, widened from 0.544 um in
+VSS) has a group of two 0.572 um wires every 12 um, widened from 0.544 um in
 releases 1.0 and 1.1 for the 1000 MHz grade (SG-1). The M7 straps join the
 rails through stacked vias where they cross them. The macros' M4 supply pins
 are joined to M6 straps by M5 stripes over each macro, and seven M6 straps of
@@ -636,16 +636,17 @@ M7 track share
 The kit's technology LEF gives M7 a pitch of 0.064 um, a minimum width of
 0.032 um, and a spacing of 0.072 um next to any wire wider than 0.033 um. A
 12 um pitch holds 12 / 0.064 = 187.5 tracks. Counted on the router's track
-grid, a 0.608 um wire blocks every track whose centre lies within
-0.304 + 0.072 + 0.016 = 0.392 um of its own, which is 12 tracks on the
-strap pattern's centre lines, so the four wires of a pitch take 48 tracks,
-25.6%. The project's track-share check counts each wire's width and the
-layer's minimum spacing on both sides, (0.608 + 2 x 0.032) / 0.064 = 10.5
-tracks a wire, which gives 22.4% on the routed database. The widest wire that
-stays within 25% by the first count is 0.572 um, and its drop at 1000 MHz is
-over the limit (ir-03), so the grid's share of M7 by the stricter count is an
-open item. The kit's deck allows no M7 wider than 0.640 um and no width that
-is an even multiple of 32 nm, so 0.608 um is also the widest wire it takes.
+grid, a 0.572 um wire blocks every track whose centre lies within
+0.286 + 0.072 + 0.016 = 0.374 um of its own, which is 11 or 12 tracks on the
+strap pattern's centre lines, so the four wires of a pitch take 46 tracks,
+24.5%. Counted by each wire's width and the layer's minimum spacing on both
+sides, (0.572 + 2 x 0.032) / 0.064 = 9.9 tracks a wire, the grid takes
+21.2%. ``make check-floorplan`` gives both counts and holds each to 25%
+(run ir-05). 0.572 um is the widest wire on these centre lines within 25% on
+the track grid (ir-03). The first build of release 1.2 had 0.608 um wires,
+the widest that the kit's deck takes (no M7 wider than 0.640 um and no width
+that is an even multiple of 32 nm), which took 22.4% by the second count but
+25.6% on the track grid, over the limit.
 
 Static IR drop
 --------------
@@ -684,10 +685,10 @@ the placed design, with the workload's activity and the macros at 3 mW, and
 checked by sign-off on the routed database.
 
 The figures above are those of the 0.544 um wires. Both grades now have
-0.608 um wires on the same centre lines, which take the M7 resistance down by
-a tenth, to 0.331 ohm/um a group. At 1000 MHz the SRAMs draw 3.72 mW each and
-the logic about 1.25 times its 800 MHz power, about 92 mW in all, so the same
-derivation gives about 18 mV on M7. The estimates and the sign-off figures of
+0.572 um wires on the same centre lines, which take the M7 resistance down by
+a twentieth, to 0.351 ohm/um a group. At 1000 MHz the SRAMs draw 3.72 mW each
+and the logic about 1.25 times its 800 MHz power, about 92 mW in all, so the
+same derivation gives about 19.4 mV on M7. The estimates and the sign-off figures of
 both grades are given in section "Speed Grades".
 
 Timing
@@ -798,7 +799,7 @@ Power and drop
 
 The SRAMs' power scales with their read rate. At 800 MHz each draws 3 mW, of
 which 0.13 mW is leakage, so at 1000 MHz each draws
-2.87 x 1.25 + 0.13 = 3.72 mW. Both grades have 0.608 um M7 wires (section
+2.87 x 1.25 + 0.13 = 3.72 mW. Both grades have 0.572 um M7 wires (section
 "Power Grid"). The drop was estimated before any other work for the
 1000 MHz grade, at the floorplan with a logic budget drawn through the well
 taps and at placement with the workload's activity (ir-03). Sign-off's
@@ -807,26 +808,29 @@ figures are given below.
 ================================== ============== ==============
 Figure                             ``rxc``        ``rxc_1000``
 ================================== ============== ==============
-Estimate at the floorplan, ir-03   16.9 mV        21.0 mV
-Estimate at placement, ir-03       14.0 mV        18.3 mV
-Estimate at the floorplan          15.9 mV        19.8 mV
-Estimate at placement              14.4 mV        18.6 mV
-Estimate after the clock tree      15.4 mV        20.8 mV
-Estimate on the routed layout      15.5 mV        20.0 mV
-Power at sign-off                  73.8 mW        92.7 mW
-Static drop at sign-off, VDD       15.3 mV        19.8 mV
-Static drop at sign-off, VSS       15.0 mV        19.0 mV
+Estimate at the floorplan          16.68 mV       20.73 mV
+Estimate at placement              15.14 mV       19.55 mV
+Estimate after the clock tree      16.05 mV       20.93 mV
+Estimate on the routed layout      16.16 mV       20.95 mV
+Power at sign-off                  73.7 mW        92.7 mW
+Static drop at sign-off, VDD       16.0 mV        20.75 mV
+Static drop at sign-off, VSS       15.8 mV        20.6 mV
 ================================== ============== ==============
 
-The first two estimates are those of run ir-03, made on the widened grid
-before the 1000 MHz grade's other work with the layout tool's own grid
-solver. The other estimates and the sign-off figures are from run signoff-12
-(commit 6084e2e), whose layouts are those of signoff-11. From that commit the
-estimate solves the grid with OpenROAD, the solver that sign-off uses,
-because the layout tool's solver read up to 1.8 mV more at the rail ends
-beside the macros with the same inputs, and 21.8 mV after the clock tree of
-the 1000 MHz grade, over the limit (run ir-04). The drop of the 1000 MHz grade keeps 1.2 mV (6%) of the limit in
-hand, less than the 10% planned, because the deck allows no wider M7 wire.
+The figures are from run signoff-13 (commit 95a1e8f). The estimates solve the
+grid with OpenROAD, the solver that sign-off uses, because the layout tool's
+own solver read up to 1.8 mV more at the rail ends beside the macros with the
+same inputs (run ir-04). The estimate of the 1000 MHz grade on the routed
+layout reads 20.95 mV and after the clock tree 20.93 mV, under the limit by
+less than 0.1 mV. Run ir-03 first estimated the widened grid before the
+1000 MHz grade's other work, with the layout tool's solver, and ruled out
+0.572 um wires at 22.0 mV, 1.25 mV over what sign-off then measured
+(ir-05). The first
+build of release 1.2 had 0.608 um wires and dropped 19.8 mV at 1000 MHz
+(signoff-11), but took 25.6% of the M7 tracks on the track grid. The drop of
+the 1000 MHz grade now keeps 0.25 mV (1.2%) of the limit in hand, far less
+than the 10% planned, because no wider wire on these centre lines stays
+within 25% of the tracks.
 
 Packet rate
 -----------

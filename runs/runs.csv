@@ -41,3 +41,5 @@ signoff-10,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 
 signoff-11,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 5b7fc33,8,GDS and whole sign-off of both grades (pass) and release runs,+175.7 (rxc) and +40.0 (rxc_1000) (sign-off),0.00,+28.1 and +30.9 (sign-off),,0.00,+7.5 and +9.5 (sign-off),,0,7855 and 8245,52.6 and 53.6,15.3 and 19.8 (sign-off),15.0 and 19.0 (sign-off),signoff-11.rst
 ir-04,signoff-11 layouts (commit 5b7fc33) with the estimate split at 6084e2e,4,drop estimates by stage with both grid solvers,,,,,,,,,,,20.77 (estimate after the tree; 21.80 with the layout tool's solver),19.25 (estimate after the tree),ir-04.rst
 signoff-12,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 6084e2e,8,GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+175.7 (rxc) and +40.0 (rxc_1000) (sign-off),0.00,+28.1 and +30.9 (sign-off),,0.00,+7.5 and +9.5 (sign-off),,0,7855 and 8245,52.6 and 53.6,15.3 and 19.8 (sign-off),15.0 and 19.0 (sign-off),signoff-12.rst
+ir-05,build/rxc_1000/synth/rxc.v (39197 cells) at 3d70f28 with 0.572 um M7 wires,8,GDS and sign-off power and ir (rxc_1000 only),,,,,,,,,,,20.75 (sign-off),20.6 (sign-off),ir-05.rst
+signoff-13,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 95a1e8f,8,GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+196.1 (rxc) and +48.1 (rxc_1000) (sign-off),0.00,+26.0 and +22.5 (sign-off),,0.00,+8.0 and +8.2 (sign-off),,0,7843 and 8293,52.6 and 53.8,16.0 and 20.75 (sign-off),15.8 and 20.6 (sign-off),signoff-13.rst

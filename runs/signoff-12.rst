@@ -26,8 +26,8 @@ with every step of both grades passed:
 The figures that sign-off printed are the same as signoff-11's, character
 for character, and ``runs/signoff.csv`` as written by ``--record`` is the
 same file. Every view of both grades has the sha256 of signoff-11 (the two
-``manifest.txt`` files compared equal), so the views listed for release 1.2
-in the README are this run's too. The figures of ``runs/signoff-11.rst``,
+``manifest.txt`` files compared equal). Release 1.2 was later rebuilt with
+0.572 um M7 wires, whose views are those of signoff-13 (ir-05). The figures of ``runs/signoff-11.rst``,
 section 1, therefore stand for this run.
 
 The release runs are in section 4.
