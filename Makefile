@@ -11,21 +11,27 @@ SHELL         := /bin/bash
 # Speed grades
 # ------------------------------------------------------------------------------
 # Both grades are built from the same RTL, outline, pins and grid. LEVEL
-# names the grade that a call builds and checks: rxc at 800 MHz or rxc_1000
-# at 1000 MHz. Each has its own sign-off configuration, design file,
-# constraint file and build folder.
-LEVELS         := rxc rxc_1000
+# names the level that a call builds and checks: the grade rxc at 800 MHz or
+# rxc_1000 at 1000 MHz, or the ECO level of either (rxc_eco1, rxc_1000_eco1),
+# which patches its grade's routed database. Each level has its own sign-off
+# configuration, design file and build folder, and takes its grade's
+# constraint file and layout settings.
+GRADES         := rxc rxc_1000
+ECO_LEVELS     := rxc_eco1 rxc_1000_eco1
+LEVELS         := $(GRADES) $(ECO_LEVELS)
 LEVEL          ?= rxc
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)', not one of $(LEVELS))
 endif
+GRADE          := $(patsubst %_eco1,%,$(LEVEL))
+ECO_LEVEL      := $(filter $(LEVEL),$(ECO_LEVELS))
 
-# Grade files
+# Level files
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 DESIGN_FILE    := $(if $(filter rxc,$(LEVEL)),design.json,design_$(LEVEL).json)
-GRADE_SDC      := constraints/grade_$(LEVEL).sdc
+GRADE_SDC      := constraints/grade_$(GRADE).sdc
 BUILD_DIR      := build/$(LEVEL)
-include flow/grade_$(LEVEL).mk
+include flow/grade_$(GRADE).mk
 
 # The bench's core_clk period, from the design file that sign-off reads
 CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"][0])' $(DESIGN_FILE))
@@ -38,7 +44,24 @@ CORE_PERIOD_PS := $(shell python3 -c 'import sys; print(round(float(sys.argv[1])
 # Design and build paths
 # ------------------------------------------------------------------------------
 ENGINES        ?= 8
+
+# An ECO level reads a copy of the RTL and the testbench with the patches of
+# eco/ applied. The copy is made anew only when a source or a patch changes.
+ECO_PATCHES    := eco/rtl.patch eco/tb.patch
+ECO_SOURCE     := build/eco/src
+ifneq ($(ECO_LEVEL),)
+ECO_COPY       := $(shell ./eco/apply.sh $(ECO_SOURCE) $(ECO_PATCHES))
+ifneq ($(ECO_COPY),$(ECO_SOURCE))
+$(error the patches of eco/ do not apply)
+endif
+RTL_FILELIST   ?= $(ECO_SOURCE)/rtl/rxc.f
+RTL_DIR        := $(ECO_SOURCE)/rtl
+BENCH_DIR      := $(ECO_SOURCE)/tb
+else
 RTL_FILELIST   ?= rtl/rxc.f
+RTL_DIR        := rtl
+BENCH_DIR      := tb
+endif
 
 # The flow and synthesis read one constraint file: the grade's, then the
 # modes'. It is written anew only when its content changes. Sign-off reads
@@ -80,7 +103,7 @@ PLATFORM_INPUTS := flow/setup_stack.tcl \
 PLATFORM_STAMP  := $(call content_stamp,build/platform/inputs.sha256,$(PLATFORM_INPUTS),$(KIT_DIR))
 
 # Synthesis inputs
-RTL_INPUTS      := $(RTL_FILELIST) $(shell find rtl -type f 2>/dev/null)
+RTL_INPUTS      := $(RTL_FILELIST) $(shell find $(RTL_DIR) -type f 2>/dev/null)
 SYNTH_STAMP     := $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,\
 	$(RTL_INPUTS) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP),ENGINES=$(ENGINES) $(TOOL_VERSIONS))
 
@@ -131,6 +154,11 @@ $(SYNTH_DIR)/engines-%/rxc.v: $(SIZING_STAMP) | $(PLATFORM_DIR)/trim_record.txt
 	@$(call synth_area_run,rxc_ahb,$*,$(@D)/rxc_ahb.stat)
 	@$(call synth_area_run,rxc_bridge,$*,$(@D)/rxc_bridge.stat)
 
+# Patched copy of the RTL and testbench, for the ECO levels
+.PHONY: eco-source
+eco-source:
+	./eco/apply.sh $(ECO_SOURCE) $(ECO_PATCHES)
+
 # ------------------------------------------------------------------------------
 # Layout flow
 # ------------------------------------------------------------------------------
@@ -177,14 +205,19 @@ equiv-routed: $(EQUIV_STAMP)
 	@$(call equiv_run,$(EQUIV_DIR)/routed,$(ROUTED_NETLIST),$(SYNTH_DIR)/stages,-scan)
 
 # A copy of the routed netlist with one AND gate made an OR must be refused,
-# with the difference found rather than the proof left open.
-EQUIV_BAD := $(EQUIV_DIR)/routed_bad
+# with the difference found rather than the proof left open. The gate is the
+# AND nearest to the D pin of a named register whose swap changes that pin,
+# so the bad input is alike in every build. hrdata_q[5] is in every build of
+# every level, and its cone lies outside the logic that the ECO changes.
+EQUIV_BAD          := $(EQUIV_DIR)/routed_bad
+EQUIV_BAD_REGISTER := u_ahb.hrdata_q[5]
 
 .PHONY: equiv-routed-fails
 equiv-routed-fails: $(EQUIV_STAMP)
 	@test -f $(ROUTED_NETLIST) || { echo "equiv-routed-fails: no netlist $(ROUTED_NETLIST) (make views)"; exit 1; }
 	@mkdir -p $(EQUIV_BAD)-netlist
-	@python3 tests/cases/netlist_gate_swapped.py $(ROUTED_NETLIST) $(EQUIV_BAD)-netlist/rxc.v
+	@python3 tests/cases/netlist_gate_swapped.py $(ROUTED_NETLIST) $(EQUIV_BAD)-netlist/rxc.v \
+		'$(EQUIV_BAD_REGISTER)' $(EQUIV_LIBS)
 	@if ($(call equiv_run,$(EQUIV_BAD),$(EQUIV_BAD)-netlist/rxc.v,$(SYNTH_DIR)/stages,-scan)) > $(EQUIV_BAD).log 2>&1; then \
 		echo "equiv-routed-fails: the proof passed on the changed netlist"; exit 1; \
 	fi
@@ -195,11 +228,14 @@ equiv-routed-fails: $(EQUIV_STAMP)
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# CI settings and steps. A step written STEP@LEVEL runs for that grade; the
+# CI settings and steps. A step written STEP@LEVEL runs for that level; the
 # others run for the 800 MHz grade. Coverage and mutants judge the RTL, which
-# both grades share, so they run once.
-CI_ONLY.rxc      := lock,design,bench,coverage,mutants
-CI_ONLY.rxc_1000 := lock,design,bench
+# both grades share, so they run once. CI builds no routed database, so the
+# ECO levels get their bench and the early check of their netlist.
+CI_ONLY.rxc           := lock,design,bench,coverage,mutants
+CI_ONLY.rxc_1000      := lock,design,bench
+CI_ONLY.rxc_eco1      := lock,design,bench
+CI_ONLY.rxc_1000_eco1 := lock,design,bench
 CI_SIGNOFF_ONLY ?= $(CI_ONLY.$(LEVEL))
 CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
@@ -207,7 +243,9 @@ CI_STEPS        := bench@rxc bench@rxc_1000 retired-assert-fails retired-assert-
                    synth check-resets check-resets-fails reset-x reset-x-fails \
                    place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
                    scan-shift-exit-fails scan-trace-fails equiv early \
-                   synth@rxc_1000 place@rxc_1000 check-floorplan@rxc_1000 early@rxc_1000
+                   synth@rxc_1000 place@rxc_1000 check-floorplan@rxc_1000 early@rxc_1000 \
+                   bench@rxc_eco1 bench@rxc_1000_eco1 synth@rxc_eco1 early@rxc_eco1 \
+                   synth@rxc_1000_eco1 early@rxc_1000_eco1
 
 # Sign-off groups in CI
 .PHONY: ci ci-bench
@@ -518,7 +556,7 @@ scan-trace-fails:
 # count, with one header after a change expected as of the set before it, and
 # on a copy of the RTL whose RETIRED hold after a change is cut short.
 ASSERT_DIR      := $(CHECK_DIR)/asserts
-ASSERT_BENCH    := tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
+ASSERT_BENCH    := $(BENCH_DIR)/rxc_model.sv $(BENCH_DIR)/rxc_rules.sv $(BENCH_DIR)/rxc_tb.sv
 ASSERT_PLUSARGS := +test=in_flight +seed=12 +period_ns=$(CORE_PERIOD_NS)
 ASSERT_RTL      := $(shell cat $(RTL_FILELIST))
 
@@ -526,7 +564,7 @@ ASSERT_RTL      := $(shell cat $(RTL_FILELIST))
 # cut to two cycles still passes the directed run and one cycle does not.
 ASSERT_SETTLE_CYCLES.rxc      := 2
 ASSERT_SETTLE_CYCLES.rxc_1000 := 1
-ASSERT_SETTLE_CYCLES          := $(ASSERT_SETTLE_CYCLES.$(LEVEL))
+ASSERT_SETTLE_CYCLES          := $(ASSERT_SETTLE_CYCLES.$(GRADE))
 ASSERT_SETTLE   := $(ASSERT_DIR)/settle_$(ASSERT_SETTLE_CYCLES)/rxc_ahb.sv
 ASSERT_SETTLE_F := $(ASSERT_DIR)/settle_$(ASSERT_SETTLE_CYCLES).f
 
@@ -535,12 +573,12 @@ $(ASSERT_DIR)/rtl.f: $(CELL_MODELS) $(MACRO_MODELS) $(ASSERT_RTL) $(ASSERT_BENCH
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(ASSERT_RTL) $(ASSERT_BENCH)) > $@
 
-$(ASSERT_SETTLE_F): $(ASSERT_DIR)/rtl.f rtl/rxc_ahb.sv
+$(ASSERT_SETTLE_F): $(ASSERT_DIR)/rtl.f $(RTL_DIR)/rxc_ahb.sv
 	mkdir -p $(dir $(ASSERT_SETTLE))
-	sed "s/SETTLE_CYCLES = 3'd6;/SETTLE_CYCLES = 3'd$(ASSERT_SETTLE_CYCLES);/" rtl/rxc_ahb.sv > $(ASSERT_SETTLE)
+	sed "s/SETTLE_CYCLES = 3'd6;/SETTLE_CYCLES = 3'd$(ASSERT_SETTLE_CYCLES);/" $(RTL_DIR)/rxc_ahb.sv > $(ASSERT_SETTLE)
 	@grep -q "SETTLE_CYCLES = 3'd$(ASSERT_SETTLE_CYCLES);" $(ASSERT_SETTLE) \
-		|| { echo "retired-assert-fails: the RETIRED hold in rtl/rxc_ahb.sv was not found"; exit 1; }
-	sed "s#$(abspath rtl/rxc_ahb.sv)#$(abspath $(ASSERT_SETTLE))#" $(ASSERT_DIR)/rtl.f > $@.new
+		|| { echo "retired-assert-fails: the RETIRED hold in $(RTL_DIR)/rxc_ahb.sv was not found"; exit 1; }
+	sed "s#$(abspath $(RTL_DIR)/rxc_ahb.sv)#$(abspath $(ASSERT_SETTLE))#" $(ASSERT_DIR)/rtl.f > $@.new
 	@grep -q "$(abspath $(ASSERT_SETTLE))" $@.new \
 		|| { echo "retired-assert-fails: the RTL copy is not in the file list"; exit 1; }
 	mv $@.new $@

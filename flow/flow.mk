@@ -89,10 +89,13 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-route
 
-# Final views for sign-off
+# Final views for sign-off. An ECO level's final database is its grade's,
+# patched (below).
+ifeq ($(ECO_LEVEL),)
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+endif
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-gds
@@ -117,10 +120,12 @@ FLOW_NEED = @test -f $(1) || { echo "$(1) is missing; run its stage first"; exit
 # Check runner
 FLOW_CHECK = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
-# Floorplan and scan targets
+# Floorplan and scan targets, on an ECO level's final database
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final.odb,3_place.odb)
+
 check-floorplan:
-	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
-	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	$(call FLOW_NEED,$(FLOORPLAN_ODB))
+	FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
 	FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_REPORT_DIR=$(FLOW_REPORTS) \
 	$(FLOW_CHECK) flow/check_floorplan.tcl
 
@@ -136,11 +141,11 @@ FLOW_FLOORPLAN_CASES = floorplan_rotated_macro:macro_orientation \
                        floorplan_m7_wide:M7_tracks_taken_on_the_track_grid
 
 check-floorplan-fails:
-	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
+	$(call FLOW_NEED,$(FLOORPLAN_ODB))
 	@missed=0; for item in $(FLOW_FLOORPLAN_CASES); do \
 	  case=$${item%%:*}; label=$$(echo $${item#*:} | tr _ ' '); \
 	  log=$(FLOW_REPORTS)/check_floorplan_$$case.log; \
-	  FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	  FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
 	    FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EDITS=tests/cases/$$case.tcl \
 	    FLOW_REPORT_DIR=$(FLOW_REPORTS) $(FLOW_CHECK) flow/check_floorplan.tcl > $$log 2>&1; \
 	  status=$$?; \
@@ -162,7 +167,9 @@ check-floorplan-fails:
 IR_DIR       = $(FLOW_REPORTS)/ir_estimate
 IR_ACTIVITY  = $(IR_DIR)/workload.saif
 IR_PLUSARGS  = +test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS)
-IR_BENCH     = tb/rxc_model.sv tb/rxc_rules.sv tb/rxc_tb.sv
+IR_BENCH     = $(BENCH_DIR)/rxc_model.sv $(BENCH_DIR)/rxc_rules.sv $(BENCH_DIR)/rxc_tb.sv
+IR_NETLIST  ?= $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final.v,3_place.v)
+IR_BAD_ODB  ?= $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final.odb,3_place.odb)
 IR_SCOPE     = rxc_tb/dut
 IR_POWER_TABLE ?= build/signoff/$(LEVEL)/power/instances.tsv
 
@@ -182,7 +189,7 @@ ir_run = rm -f $(2) && mkdir -p $(dir $(2)) && \
 
 # The cell models are defined after this file is read, so they are made here.
 ir-activity:
-	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.v)
+	$(call FLOW_NEED,$(IR_NETLIST))
 	@$(MAKE) --no-print-directory $(CELL_MODELS)
 	mkdir -p $(IR_DIR)
 	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(shell cat $(RTL_FILELIST)) $(IR_BENCH)) > $(IR_DIR)/rtl.f
@@ -192,7 +199,7 @@ ir-activity:
 	test -n "$$start_ns" || { echo "ir-activity: no workload_start_ns in $(IR_DIR)/rtl.log"; exit 1; }; \
 	start_ps=$$(awk -v ns=$$start_ns 'BEGIN{printf "%d", ns * 1000 + 0.5}'); \
 	echo "ir-activity: traffic window from $$start_ns ns"; \
-	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(FLOW_RESULTS)/3_place.v $(IR_BENCH)) > $(IR_DIR)/netlist.f; \
+	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(IR_NETLIST) $(IR_BENCH)) > $(IR_DIR)/netlist.f; \
 	$(call sim_activity,$(IR_DIR)/netlist.f,rxc_tb,$(IR_PLUSARGS),$(IR_ACTIVITY).new,rxc_tb.dut,$$start_ps,$(IR_DIR)/netlist.log) \
 	  || { tail -5 $(IR_DIR)/netlist.log; exit 1; }; \
 	grep -q '^BENCH PASS' $(IR_DIR)/netlist.log || { echo "ir-activity: the netlist run did not pass"; exit 1; }; \
@@ -225,10 +232,10 @@ ir-estimate-routed:
 
 # Macros at 12 mW, four times the specification's figure, must fail.
 ir-estimate-fails:
-	$(call FLOW_NEED,$(FLOW_RESULTS)/3_place.odb)
+	$(call FLOW_NEED,$(IR_BAD_ODB))
 	$(call FLOW_NEED,$(IR_ACTIVITY))
 	@mkdir -p $(IR_DIR)/bad
-	@($(call ir_run,$(FLOW_RESULTS)/3_place.odb,$(IR_DIR)/bad/ir_estimate.rpt,FLOW_MACRO_MW=12.0)) \
+	@($(call ir_run,$(IR_BAD_ODB),$(IR_DIR)/bad/ir_estimate.rpt,FLOW_MACRO_MW=12.0 $(if $(ECO_LEVEL),FLOW_TREE=1))) \
 	  > $(IR_DIR)/bad/ir_estimate.log 2>&1; status=$$?; \
 	cat $(IR_DIR)/bad/ir_estimate.rpt; \
 	if [ $$status -ne 0 ] && grep -q "^worst .* over the 3% limit" $(IR_DIR)/bad/ir_estimate.rpt; then \
@@ -266,9 +273,12 @@ paths:
 	  $(FLOW_CHECK) flow/path_classes.tcl > $(PATHS_DIR).log 2>&1 || { tail -5 $(PATHS_DIR).log; exit 1; }
 	@cat $(PATHS_DIR)/classes.rpt
 
-# Early sign-off
-early: $(FLOW_RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_WORK)/early
+# Early sign-off, of an ECO level on its synthesized netlist, since CI does
+# not build the routed database that the ECO patches
+EARLY_INPUT = $(if $(ECO_LEVEL),$(SYNTH_NETLIST),$(FLOW_RESULTS)/3_place.def)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(FLOW_WORK)/early
 
 # Pictures are drawn by the open tool from the DEF, since it can't read the
 # flow's database.
@@ -334,3 +344,43 @@ eco:
 	$(FLOW_ORFS) $(FLOW_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
 	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+# An ECO level starts from its grade's routed database and sign-off's
+# parasitics of it. The registers that the patch changes are named here, and
+# every other register's logic is left as routed. The stage runs again only
+# when the content of its inputs changes.
+ifneq ($(ECO_LEVEL),)
+ECO_BASE_RESULTS = build/$(GRADE)/flow/results/asap7/rxc/base
+ECO_BASE_NETLIST = build/$(GRADE)/synth/rxc.v
+ECO_SPEF_DIR     = build/signoff/$(GRADE)/parasitics
+ECO_SINKS        = g_engine[[]*[]].u_engine.first_id[[]*[]] \
+                   g_engine[[]*[]].u_engine.result_first[[]*[]] \
+                   g_engine[[]*[]].u_engine.result_valid \
+                   g_engine[[]*[]].u_engine.accept_hit_late \
+                   g_engine[[]*[]].u_engine.accept_id_late[[]*[]] \
+                   u_ahb.hrdata_q[[]8[]] u_ahb.hrdata_q[[]9[]] u_ahb.hrdata_q[[]10[]]
+ECO_LEFS         = $(addprefix $(abspath $(FLOW_PLATFORM))/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x34.lef)
+ECO_SCRIPTS      = flow/eco_functional.tcl flow/eco_cones.py
+ECO_STAMP       := $(call content_stamp,$(FLOW_RESULTS)/eco_inputs.sha256,\
+	$(ECO_SCRIPTS) $(SYNTH_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_RESULTS)/6_final.odb \
+	$(ECO_BASE_RESULTS)/6_final.sdc $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef,$(ECO_SINKS))
+
+$(FLOW_RESULTS)/6_final.odb: $(ECO_STAMP)
+	$(call FLOW_NEED,$(ECO_BASE_RESULTS)/6_final.odb)
+	$(call FLOW_NEED,$(ECO_SPEF_DIR)/SS.spef)
+	$(call FLOW_NEED,$(SYNTH_NETLIST))
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS)/eco
+	mkdir -p $(FLOW_RESULTS)
+	cp $(ECO_BASE_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_base.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_base.sdc
+	cp $(ECO_BASE_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt
+	$(FLOW_ORFS) $(FLOW_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_RELEASED_NETLIST=$(abspath $(ECO_BASE_NETLIST)) \
+	  ECO_PATCHED_NETLIST=$(abspath $(SYNTH_NETLIST)) ECO_CONES=$(CURDIR)/flow/eco_cones.py \
+	  ECO_LEFS="$(ECO_LEFS)" ECO_SINKS="$(ECO_SINKS)" ECO_PREFIX=$(LEVEL)
+	test -f $@
+endif

@@ -5,6 +5,7 @@
 include = ["signoff/rxc.limits.toml", "signoff/rxc_common.toml"]
 design  = "design.json"
 
-# Grade name, which names the build folder and the grade's constraint file
+# Level and grade names, which name the build folder and the constraint file
 [vars]
 level = "rxc"
+grade = "rxc"

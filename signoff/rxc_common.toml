@@ -1,10 +1,10 @@
 # ==============================================================================
 # rxc_common.toml : sign-off configuration shared by both speed grades
 # ==============================================================================
-# Included by rxc.toml (800 MHz) and rxc_1000.toml (1000 MHz), each of which
-# sets the grade's name as the variable level, its locked limits and its
-# design file. Both grades have the same RTL, outline, pins, grid, modes,
-# crossings, scan and supply sources.
+# Included by rxc.toml (800 MHz), rxc_1000.toml (1000 MHz) and their ECO
+# levels, each of which sets the level's name as the variable level, its
+# grade's name as grade, its locked limits and its design file. Every level
+# has the same outline, pins, grid, modes, crossings, scan and supply sources.
 
 # ------------------------------------------------------------------------------
 # Built views
@@ -21,12 +21,12 @@ gds   = "build/$level/flow/results/asap7/rxc/base/6_final.gds"
 # The grade's file sets the functional core_clk period, and rxc.sdc the rest.
 [[mode]]
 name = "func"
-sdc  = ["constraints/grade_$level.sdc", "constraints/rxc.sdc"]
+sdc  = ["constraints/grade_$grade.sdc", "constraints/rxc.sdc"]
 vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/grade_$level.sdc", "constraints/rxc.sdc"]
+sdc  = ["constraints/grade_$grade.sdc", "constraints/rxc.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # ------------------------------------------------------------------------------
