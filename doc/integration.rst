@@ -62,6 +62,46 @@ Either grade keeps up with the 50GbE port at minimum frames (74.4 Mpps), and
 no faster port is claimed for the 1000 MHz grade. The figures of this
 section are from run signoff-13 (commit 95a1e8f).
 
+Revisions
+=========
+
+Release 1.3 adds two ECO levels, ``rxc_eco1`` and ``rxc_1000_eco1``, one for
+each grade. They carry revision 4 of the function, in which the result's
+``first`` field is the lowest match ID entered in the window, so that a rule
+set numbered in policy order returns its first matching rule. The grades
+``rxc`` and ``rxc_1000`` are release 1.2's, revision 3, rebuilt from the same
+commit. The ``ID`` register tells them apart.
+
+=================== ============ ========= ============ =========================
+Level               Revision     ``ID``    core_clk     Start of its layout
+=================== ============ ========= ============ =========================
+``rxc``             3            0x52580308 800 MHz     Own flow
+``rxc_1000``        3            0x52580308 1000 MHz    Own flow
+``rxc_eco1``        4            0x52580408 800 MHz     ``rxc``'s routed layout
+``rxc_1000_eco1``   4            0x52580408 1000 MHz    ``rxc_1000``'s routed layout
+=================== ============ ========= ============ =========================
+
+An ECO level keeps its grade's outline, pins, pin order, power grid, clock
+tree and the place of every released cell, and its abstract is the same as
+its grade's (``make compare-lef``). To take an ECO level, the chip changes
+the following:
+
+- Views. Every view is the ECO level's own and is named after it
+  (``rxc_eco1.gds`` and the rest). Its timing models, SPEF and constraints
+  views replace the grade's, and the chip times the block again with them.
+- Masks. New cells are placed in free sites, so every base layer of the
+  block changes, as well as M1 to M7 and V1 to V6 where wires were routed
+  again. The change list (``LEVEL_changes.txt``) names the cells added and
+  removed, the nets whose wiring differs and those layers.
+- Latency. A result leaves one core_clk cycle later than in revision 3 (59
+  cycles in the testbench's latency run, against a bound of 64). The packet
+  rate is unchanged.
+- Test. The 80 flip-flops that the ECO adds are off the scan chains, so the
+  chains and their view keep the grade's order, and those flip-flops are not
+  tested by scan. Each view of the chains is the level's own.
+- Software. Rule compilers can rely on the lowest match ID when the ``ID``
+  register reads version 4.
+
 Views
 =====
 

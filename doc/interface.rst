@@ -14,6 +14,13 @@ a testbench can be written from it alone.
 ``ENGINES`` is the number of DFA engines (6 to 10). Figures that depend on it
 are given at the built value of 8.
 
+This document describes revision 4, in which the result's first match ID is
+the lowest match ID entered in the window. The levels of release 1.2 (``rxc``
+and ``rxc_1000``) are revision 3, in which it is the match ID of the first
+accept state entered, in byte order. The two revisions differ only in that
+field, in the action that follows from it, in the ``ID`` register and in the
+latency (Revisions).
+
 Ports
 =====
 
@@ -185,8 +192,11 @@ current state ``s``:
 
 When a byte is consumed, ``hops`` returns to 0, and the entry of the next state
 is examined. If its ``accept`` bit is set, ``matches`` is incremented, and if
-this is the first such state of the window, ``first`` takes its ``match_id``.
-A state reached by a default hop is never counted, nor is the root before the
+this is the first such state of the window, or its ``match_id`` is below
+``first``, ``first`` takes its ``match_id``. So ``first`` ends as the lowest
+match ID entered in the window, wherever in the window it was entered, and
+two accept states of equal ID count twice and leave ``first`` at that ID. A
+state reached by a default hop is never counted, nor is the root before the
 first byte.
 
 A legal chain of two default hops that ends on a terminal entry sets no status
@@ -250,7 +260,8 @@ header's result for any time. The latency bound therefore covers only a header
 whose earlier headers' results have all been transferred by the edge at which
 its own last beat is accepted. For such a header, if its window has no default
 hop, it finds an idle enabled engine and ``m_axis_tready`` is high,
-``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles after that edge. This
+``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles after that edge (59 in
+the testbench's latency run). This
 holds while another engine is held up by a long chain of default hops. Each
 default hop adds one cycle to its window's scan.
 
@@ -297,7 +308,7 @@ event, wraps at 2^32, is cleared by a core reset and ignores writes.
 ======= =============== ==== ========== ==============================================
 Offset  Name            Type Reset      Contents
 ======= =============== ==== ========== ==============================================
-0x0000  ID              RO   0x52580308 31:16 0x5258, 15:8 version 3, 7:0 ``ENGINES``
+0x0000  ID              RO   0x52580408 31:16 0x5258, 15:8 version 4, 7:0 ``ENGINES``
 0x0004  CONTROL         RW   0          Bit k enables engine k, for k < ``ENGINES``.
                                         Bit 16: no-match set of offset-error results
 0x0008  STATUS          RO   0          Bit k: engine k drained. Bit 30: RETIRED.
@@ -512,3 +523,26 @@ wholly with the new one, its no-match action included. A header whose result
 leaves before the first engine is disabled uses the old set, and one whose
 first beat is accepted after the last engine is enabled again uses the new
 set.
+
+Revisions
+=========
+
+The version field of the ``ID`` register tells the revisions apart. Each
+level of the block carries one revision, as the table below gives.
+
+======== ============ ====================== ============================== ==================
+Revision ``ID``       Levels                 Result ``first``               Latency (testbench)
+======== ============ ====================== ============================== ==================
+3        0x52580308   ``rxc``, ``rxc_1000``  Match ID of the first accept   58 cycles
+                      (release 1.2)          state entered, in byte order
+4        0x52580408   ``rxc_eco1``,          Lowest match ID entered        59 cycles
+                      ``rxc_1000_eco1``
+                      (release 1.3)
+======== ============ ====================== ============================== ==================
+
+In both revisions ``first`` is 0 when the count is 0, and the action is action
+entry ``first`` when the count is above 0. Every other field, status bit,
+counter, register, table and port, and the packet rate, are the same. Rule
+compilers that number a group's rules in policy order, ID 0 first, get the
+first rule that matches from revision 4, wherever in the window it matches.
+

@@ -843,6 +843,116 @@ cycles a packet and 148.1 Mpps. The grade is stated for the 50GbE port of
 the requirements, with more headroom for default hops (about 59 a window at
 74.4 Mpps), and no faster port is claimed for it.
 
+Functional ECO: Lowest Match ID
+================================
+
+Change and reason
+-----------------
+
+Release 1.2 returns as ``first`` the match ID of the first accept state
+entered in the window, in byte order. The rule compiler numbers a group's
+rules in policy order, ID 0 first, and in a packet filter the first match is
+the first rule of that order that matches, wherever it matches in the
+window. No numbering of the rules can give that, because which rule is
+reached first in byte order depends on the packet. Revision 4 therefore
+returns the lowest match ID entered, with the action that follows from it as
+before, and reads version 4 in the ``ID`` register ("Wroxham-RXC Ports and
+Registers", section Revisions). It is made as a functional ECO on the routed
+layouts of both grades, which have no spare cells.
+
+============== ================= ================================================
+Level          Start             Sign-off configuration
+============== ================= ================================================
+``rxc_eco1``   ``rxc``           ``signoff/rxc_eco1.toml`` and its frozen table
+``rxc_1000_eco1`` ``rxc_1000``   ``signoff/rxc_1000_eco1.toml`` and its frozen table
+============== ================= ================================================
+
+Structure
+---------
+
+The compare of the accept ID with the lowest ID so far lies on the path from
+the bank read data to ``first_id`` and ``result_first``. Compared ahead of the
+accept select, it cost up to 206 ps on that path in synthesis at 1.0 ns,
+which leaves the 1000 MHz grade up to 138 ps short and the 800 MHz grade
+6.5 ps short against signoff-13's slack less 30 ps for the ECO's routing
+(run eco-01). The accept read is therefore registered (``accept_hit_late``
+and ``accept_id_late``, ten flip-flops an engine), and the lowest ID is kept
+one cycle behind the count. It closes on ``credit_return``, the cycle after
+``final_pending``, so ``result_first`` and ``result_valid`` follow a cycle
+later. The latency grows from 58 to 59 cycles and the packet rate stays at
+5.996 cycles a packet. ``first_id`` holds the lowest ID inverted, so that it
+clears to zero like the released register and synthesis gives it the same
+register as before. The 80 new flip-flops are left off the scan chains, whose
+order and view the ECO keeps, so their faults are not tested by the chains.
+
+Steps
+-----
+
+The released RTL, testbench, constraints and layout scripts are unchanged,
+so ``make`` rebuilds the routed databases of release 1.2. The ECO of each
+grade is the stage ``flow/eco_functional.tcl`` on that grade's final
+database, and its build starts again only when the content of its inputs
+changes:
+
+1. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of the RTL and
+   the testbench in ``build/eco/src``, and the patched RTL is synthesized at
+   the grade's period with the flow's synthesis script.
+2. ``flow/eco_cones.py`` finds the inputs of the named registers
+   (``first_id``, ``result_first`` and ``result_valid`` of each engine, the two
+   new registers, and ``hrdata_q`` bits 8 to 10 for the version) that differ
+   between the released and the patched netlist, and takes their fan-in cones
+   from the patched netlist back to nets that the routed layout already
+   carries with the same logic in front of them. Nets behind hold buffers are
+   never reused.
+3. The cones are added to the database, the changed registers take their new
+   inputs, and released cells left without loads are removed, back through
+   their inputs.
+4. Each new cell starts beside the register it feeds or at the mean of its
+   neighbours, filler cells give way, and the new cells are legalized into
+   free sites with every released cell fixed. The macro row's band is
+   closed to new cells, because the drop is worst on the rails of the
+   channels between the macros (Power and drop). Each new register takes the
+   nearest leaf of its engine's gated clock tree, at most two to a leaf, and
+   is placed beside that leaf's buffer.
+5. Repair sizes new cells and adds buffers with every released cell kept as
+   it is, and a short hold is mended with one delay cell before the pin.
+6. The nets of new cells and the nets that lost a load are routed again on
+   incremental routes. The new cells are sized once more on the extracted
+   wires, antenna rules are checked, then fill and the supply connections.
+7. ``make eco-changes`` lists the cells added and removed by name, the nets
+   whose wiring differs and the layers of those wires, against the grade's
+   routed layout. ``flow/eco_frozen.py`` writes the frozen table's
+   exceptions from it. ``make eco-endpoints`` compares every endpoint's setup
+   at SS and hold at FF in both modes, before and after, with sign-off's
+   parasitics of each layout, and fails on any endpoint that the ECO made
+   negative.
+
+The new cells go into free sites, so the base layers change as well as the
+metal. Every cell layer, M1 to M7 and V1 to V6 change (ECO_MASKS).
+
+Frozen table
+------------
+
+Each ECO configuration includes its grade's locked limits unchanged and adds
+a frozen table and its own goals, given below.
+
+=========================== ===================================================
+Item                        Setting
+=========================== ===================================================
+Start                       The grade's routed layout
+                            (``build/GRADE/flow/results/asap7/rxc/base/6_final.def``)
+Kept                        Ports, pins, pin order, outline, placement and clock
+                            tree
+Excepted                    The released cells that the patched cones replace,
+                            by name, and the 80 new registers as added sinks
+Goals                       At most 800 cells added, no released cell moved
+=========================== ===================================================
+
+Cell counts
+-----------
+
+ECO_COUNTS
+
 Metal Stack Trim
 ================
 

@@ -11,12 +11,13 @@
    // Crossings from the core domain
 --- a/rtl/rxc_engine.sv
 +++ b/rtl/rxc_engine.sv
-@@ -391,37 +391,65 @@
+@@ -391,37 +391,68 @@
    logic [8:0] first_id;
    logic       cut_seen;
    logic [5:0] count_now;
 +  logic       accept_hit_late;
 +  logic [8:0] accept_id_late;
++  logic       lower_late;
    logic [8:0] first_now;
  
 -  // Match count and first ID
@@ -51,9 +52,10 @@
  
 +  // The lowest ID is kept one cycle behind the count, from a registered copy
 +  // of the accept read, because the compare does not fit behind the bank
-+  // read. It closes on credit_return, the cycle after final_pending, and
-+  // holds 9'h1FF while no accept has been seen. Applying a held accept again
-+  // at a later enabled edge leaves the minimum unchanged.
++  // read. It closes on credit_return, the cycle after final_pending.
++  // Applying a held accept again at a later enabled edge leaves the minimum
++  // unchanged. first_id holds the lowest ID inverted, so that it clears to
++  // zero, which reads as 9'h1FF while no accept has been seen.
 +  always_ff @(posedge gated_clk) begin
 +    if (!rst_n) begin
 +      accept_hit_late <= 1'b0;
@@ -66,23 +68,24 @@
 +    accept_id_late <= accept_id;
 +  end
 +
-+  // Lowest match ID
-+  assign first_now = (accept_hit_late && accept_id_late < first_id) ? accept_id_late : first_id;
++  // Lowest match ID, inverted
++  assign lower_late = accept_hit_late && accept_id_late < ~first_id;
++  assign first_now  = lower_late ? ~accept_id_late : first_id;
 +
 +  always_ff @(posedge gated_clk) begin
 +    if (!rst_n) begin
-+      first_id <= 9'h1FF;
++      first_id <= 9'd0;
 +    end else if (credit_return) begin
-+      first_id <= 9'h1FF;
-+    end else begin
-+      first_id <= first_now;
++      first_id <= 9'd0;
++    end else if (lower_late) begin
++      first_id <= ~accept_id_late;
 +    end
 +  end
 +
    // Bank of the accept read
    always_ff @(posedge gated_clk) begin
      if (pop) begin
-@@ -438,7 +466,7 @@
+@@ -438,7 +469,7 @@
        credit_return <= 1'b0;
      end else begin
        credit_return <= final_pending;
@@ -91,7 +94,7 @@
          result_valid <= 1'b1;
        end else if (result_grant) begin
          result_valid <= 1'b0;
-@@ -452,12 +480,18 @@
+@@ -452,12 +483,18 @@
        result_slot    <= window_slot[~scan_buffer];
        result_short   <= window_short[~scan_buffer];
        result_count   <= count_now;
@@ -104,7 +107,7 @@
 +  // First field, a cycle after the others
 +  always_ff @(posedge gated_clk) begin
 +    if (credit_return) begin
-+      result_first <= (result_count == 6'd0) ? 9'd0 : first_now;
++      result_first <= (result_count == 6'd0) ? 9'd0 : ~first_now;
 +    end
 +  end
 +

@@ -68,9 +68,16 @@ foreach inst [$block getInsts] {
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target      [setting RXC_UTILIZATION]
-rxc_result "utilization at most $target%" [expr {$utilization <= $target}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area $core_area]
+set figure      [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization $cell_area $macro_area $core_area]
+
+# The target holds at placement. An ECO level's final layout, with its tree
+# and repair, has no placement of its own, so its figure is only shown.
+if {[info exists ::env(FLOW_FINAL)] && $::env(FLOW_FINAL)} {
+  puts [format "%-4s  %-28s %s" INFO "utilization, final layout" "$figure, not judged against the $target% placement target"]
+} else {
+  rxc_result "utilization at most $target%" [expr {$utilization <= $target}] $figure
+}
 
 # ---- macros ------------------------------------------------------------------
 # Expected macro names

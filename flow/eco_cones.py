@@ -359,12 +359,57 @@ def main():
             if direction == "OUTPUT":
                 layout_driver[net] = name
 
-    # Released nets by signature, kept where the layout has the same net
-    # driven by the same instance
+    # Layout nets by signature. Repair in the released flow sized, buffered
+    # and rebuilt some logic, so a net is reused only where the layout's own
+    # logic in front of it has the patched net's structure.
+    routed = Graph(layout, directions, blocks)
+
+    # Nets behind hold buffers carry their delay, and nets of the smallest
+    # drivers carry little load, so of the nets with one function the one
+    # with neither is taken, and a net behind a hold buffer never.
+    delayed = {}
+
+    def is_delayed(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in delayed:
+                stack.pop()
+                continue
+            if current not in routed.driver or routed.is_sequential(routed.driver[current][0]):
+                delayed[current] = False
+                stack.pop()
+                continue
+            name, _ = routed.driver[current]
+            kind = family(routed.netlist.cells[name][0])
+            if name.startswith("hold") or kind.startswith("HB"):
+                delayed[current] = True
+                stack.pop()
+                continue
+            if kind not in BUFFERS and kind not in INVERTERS:
+                delayed[current] = False
+                stack.pop()
+                continue
+            child = routed.inputs(name)[0][1]
+            if child not in delayed:
+                stack.append(child)
+                continue
+            delayed[current] = delayed[child]
+            stack.pop()
+        return delayed[net]
+
     reusable = {}
-    for net, (name, pin) in released.driver.items():
-        if net in layout_driver and layout_driver[net] == name:
-            reusable.setdefault(released.signature(net), net)
+    ranks = {}
+    for net in sorted(routed.driver):
+        name, pin = routed.driver[net]
+        if routed.is_sequential(name) or is_delayed(net):
+            continue
+        master = routed.netlist.cells[name][0]
+        rank = 1 if re.search(r"x(p[0-9]+)_", master) else 0
+        signature = routed.signature(net)
+        if signature not in ranks or rank < ranks[signature]:
+            reusable[signature] = net
+            ranks[signature] = rank
 
     def layout_net(net):
         """Layout net with the patched net's function, or None."""
@@ -389,6 +434,14 @@ def main():
         if signature in reusable:
             return ("net", reusable[signature])
         return None
+
+    def complement(net):
+        """Layout net that carries the patched net inverted, or None."""
+        if net.startswith("1'b") or net not in patched.driver or patched.is_sequential(patched.driver[net][0]):
+            return None
+        signature = patched.signature(net)
+        other = signature[1:] if signature.startswith("~") else "~" + signature
+        return reusable.get(other)
 
     # Changed sinks: the named registers whose inputs differ. Synthesis maps
     # the rest of the design differently in places, so other differences are
@@ -443,6 +496,7 @@ def main():
         if net:
             new_nets[net] = None
     seen = set()
+    inverters = {}
     while work:
         net = work.pop()
         if net in seen:
@@ -457,6 +511,16 @@ def main():
             continue
         name, pin = patched.driver[net]
         if patched.is_sequential(name):
+            continue
+
+        # A layout net of the opposite polarity takes one new inverter in
+        # place of the cone behind it.
+        inverted = complement(net)
+        if inverted is not None and len(patched.inputs(name)) > 1:
+            inverter = f"{arguments.prefix}_inverter_{len(inverters)}"
+            inverters[inverter] = (inverted, net)
+            cone[inverter] = ("INVx2_ASAP7_75t_L", {"A": f"layout:{inverted}", "Y": net})
+            new_nets[net] = None
             continue
         cone[name] = patched.netlist.cells[name]
         for output_pin, output_net in cone[name][1].items():
@@ -473,12 +537,19 @@ def main():
 
     cell_names = {}
     for index, name in enumerate(sorted(cone)):
-        cell_names[name] = spelled(name) if name in new_registers else f"{arguments.prefix}_cell_{index}"
+        if name in new_registers:
+            cell_names[name] = spelled(name)
+        elif name in inverters:
+            cell_names[name] = name
+        else:
+            cell_names[name] = f"{arguments.prefix}_cell_{index}"
     net_names = {net: f"{arguments.prefix}_net_{index}" for index, net in enumerate(sorted(new_nets))}
 
     def reference(net):
         if net in net_names:
             return ["new", net_names[net]]
+        if net.startswith("layout:"):
+            return ["net", spelled(net[len("layout:"):])]
         found = layout_net(net)
         if found is None:
             sys.exit(f"eco_cones: net {net} is neither new nor in the layout")

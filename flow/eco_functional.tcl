@@ -105,13 +105,20 @@ foreach inst $fillers {
 }
 global_route -start_incremental
 
-# New cells and nets
+# New cells and nets. Synthesis left the cones at the smallest drive, for
+# short wires, while the new cells fit in the gaps between released cells
+# and drive longer wires, so each logic cell of drive 1 starts at drive 2
+# where the library has it. Repair then adds fewer buffers.
 set added {}
 foreach item $eco_cells {
   lassign $item name master_name
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     utl::error FLW 982 "no master $master_name"
+  }
+  if {![regexp {^DFF} $master_name] && [regsub {x1_ASAP7} $master_name {x2_ASAP7} stronger] \
+      && [$db findMaster $stronger] ne "NULL"} {
+    set master [$db findMaster $stronger]
   }
   lappend added [odb::dbInst_create $block $master $name]
 }
@@ -213,6 +220,18 @@ proc cell_neighbours {inst} {
 
 set position [dict create]
 set new_names [lmap inst $added {$inst getName}]
+
+# A new cell that drives a changed register's input sits beside it.
+set anchors [dict create]
+foreach item $eco_sinks {
+  lassign $item inst pin
+  set net [[[$block findInst $inst] findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set anchors [[$iterm getInst] getName] [[$block findInst $inst] getLocation]
+    }
+  }
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $added {
     set sum_x 0
@@ -235,7 +254,9 @@ for {set round 0} {$round < 6} {incr round} {
       incr sum_y $y
       incr count
     }
-    if {$count > 0} {
+    if {[dict exists $anchors [$inst getName]]} {
+      dict set position [$inst getName] [dict get $anchors [$inst getName]]
+    } elseif {$count > 0} {
       dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
   }
@@ -249,19 +270,70 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Released cells are fixed while the new ones are legalized into free sites.
-set fixed {}
+# The drop is worst in the channels between the macros, whose rails are
+# farthest from the supply feeds at the north and south edges, and the
+# 1000 MHz grade keeps little of its limit in hand. New cells are therefore
+# kept out of the macro row's band while they are placed and repaired.
+set dbu [$block getDbUnitsPerMicron]
+set macro_low  1e12
+set macro_high -1e12
 foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend fixed $inst
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_low  [expr {min($macro_low, [$box yMin])}]
+    set macro_high [expr {max($macro_high, [$box yMax])}]
   }
 }
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+set core [$block getCoreArea]
+set band [odb::dbBlockage_create $block [$core xMin] $macro_low [$core xMax] $macro_high]
+
+# Released cells, and the named new ones, are fixed while the other new
+# cells are legalized into free sites.
+proc legalize_new {keep} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {([dict exists $::released $name] || [lsearch -exact $keep $name] >= 0) \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
 }
-check_placement -verbose
+legalize_new {}
+
+# New cells on the macros' read data stay beside the macro pins, in the band,
+# because a long wire from a macro pin would need buffers. They are small
+# and few, and are legalized alone with every other cell fixed.
+set macro_side {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+        lappend macro_side [$inst getName]
+      }
+    }
+  }
+}
+set macro_side [lsort -unique $macro_side]
+odb::dbBlockage_destroy $band
+foreach name $macro_side {
+  lassign [dict get $position $name] x y
+  [$block findInst $name] setLocation $x $y
+}
+set others [lmap inst $added {expr {[lsearch -exact -sorted $macro_side [$inst getName]] < 0 ? [$inst getName] : [continue]}}]
+legalize_new $others
+utl::info FLW 991 "[llength $macro_side] new cells beside the macro pins"
+set band [odb::dbBlockage_create $block [$core xMin] $macro_low [$core xMax] $macro_high]
 
 # Each new register takes the clock leaf of its gated tree whose buffer is
 # nearest, with at most two new sinks a leaf, so that no leaf net grows
@@ -326,6 +398,9 @@ foreach item $eco_clocks {
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [[$iterm getInst] getLocation] bx by
+        if {$by >= $macro_low && $by <= $macro_high} {
+          continue
+        }
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
         if {$distance < $best_distance} {
           set best $leaf
@@ -343,14 +418,26 @@ foreach item $eco_clocks {
     $clock_iterm disconnect
     $clock_iterm connect $best
   }
+
+  # The register moves beside its leaf buffer, so that the leaf's wire and
+  # slew stay as the tree built them.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] bx by
+      $inst setLocation $bx $by
+    }
+  }
 }
 utl::info FLW 988 "new registers on [dict size $leaf_sinks] clock leaves"
+
+# New registers legalized again beside their leaf buffers
+legalize_new $macro_side
 
 # ---- repair ------------------------------------------------------------------
 # Released cells keep their masters, so repair sizes new cells and adds
 # buffers only. Then the new cells are legalized again.
 foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
+  if {[dict exists $released [$inst getName]] || [lsearch -exact -sorted $macro_side [$inst getName]] >= 0} {
     $inst setDoNotTouch 1
   }
 }
@@ -388,17 +475,8 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend fixed $inst
-  }
-}
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
+legalize_new $macro_side
+odb::dbBlockage_destroy $band
 check_placement -verbose
 
 # No released cell moved
@@ -438,6 +516,52 @@ dict for {name net} $nets {
   }
 }
 
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# ---- repair on the routed wires -----------------------------------------------
+# The estimates before routing miss some of the wires' delay and slew, so
+# the new cells are repaired once more on the extracted wires, by sizing for
+# timing, and the nets of every changed cell are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/routed.spef
+}
+report_worst_slack -max
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [concat [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $released [$inst getName]] || [lsearch -exact -sorted $macro_side [$inst getName]] >= 0} {
+    $inst setDoNotTouch 1
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_pin_swap
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+set band [odb::dbBlockage_create $block [$core xMin] $macro_low [$core xMax] $macro_high]
+legalize_new $macro_side
+odb::dbBlockage_destroy $band
+
+set resized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] \
+      && [dict get $masters [$inst getName]] ne [concat [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr resized
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+utl::info FLW 990 "$resized new cells resized or moved on the routed wires"
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 

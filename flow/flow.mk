@@ -125,7 +125,7 @@ FLOORPLAN_ODB ?= $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final.odb,3_place.odb)
 
 check-floorplan:
 	$(call FLOW_NEED,$(FLOORPLAN_ODB))
-	FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt FLOW_FINAL=$(if $(ECO_LEVEL),1,0) \
 	FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_REPORT_DIR=$(FLOW_REPORTS) \
 	$(FLOW_CHECK) flow/check_floorplan.tcl
 
@@ -145,7 +145,7 @@ check-floorplan-fails:
 	@missed=0; for item in $(FLOW_FLOORPLAN_CASES); do \
 	  case=$${item%%:*}; label=$$(echo $${item#*:} | tr _ ' '); \
 	  log=$(FLOW_REPORTS)/check_floorplan_$$case.log; \
-	  FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	  FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt FLOW_FINAL=$(if $(ECO_LEVEL),1,0) \
 	    FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EDITS=tests/cases/$$case.tcl \
 	    FLOW_REPORT_DIR=$(FLOW_REPORTS) $(FLOW_CHECK) flow/check_floorplan.tcl > $$log 2>&1; \
 	  status=$$?; \

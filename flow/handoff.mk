@@ -360,10 +360,15 @@ SIGNOFF_LOG = $(HANDOFF_DIR)/signoff/signoff_run.log
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-# Sign-off verdict
+# Sign-off verdict. Sign-off runs of two levels never overlap, because each
+# may renew the shared record (runs/signoff.csv).
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOCK  = build/signoff.lock
+
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	@status=0; flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(SIGNOFF_LOG) || status=$$?; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOG) | tail -1); \
 	echo "sign-off verdict: $${verdict:-none} (exit $$status)"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ $$status -eq 0 ]
@@ -409,19 +414,27 @@ signoff-level:
 	echo "==== $(LEVEL) summary"; cat $$summary; \
 	if [ $$failed -eq 0 ]; then echo "signoff $(LEVEL): every step passed"; else echo "signoff $(LEVEL): $$failed failed, listed in $$summary"; exit 1; fi
 
-# Every level one after the other, the grades first, since each ECO starts
-# from its grade's database and sign-off's parasitics of it, then the checks
+# The two grades side by side, each followed by its ECO level, which starts
+# from the grade's database and sign-off's parasitics of it. Then the checks
 # that compare the levels. A level that fails does not stop the others.
-SIGNOFF_BOTH = compare-lef compare-lef-fails
+SIGNOFF_BOTH    = compare-lef compare-lef-fails
+SIGNOFF_CHAINS  = rxc:rxc_eco1 rxc_1000:rxc_1000_eco1
+SIGNOFF_THREADS = FLOW_THREADS=7 SIGNOFF_JOBS=7 HANDOFF_THREADS=3 EQUIV_THREADS=3 SYNTH_THREADS=3 SIM_THREADS=3
 
 signoff:
 	@mkdir -p build/signoff-both
-	@summary=build/signoff-both/summary.txt; : > $$summary; failed=0; \
-	for level in $(LEVELS); do \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level LEVEL=$$level; then result=pass; \
-	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-24s %-5s\n' "signoff $$level" $$result >> $$summary; \
-	done; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) platform eco-source > build/signoff-both/shared.log 2>&1 \
+	  || { tail -5 build/signoff-both/shared.log; exit 1; }
+	@summary=build/signoff-both/summary.txt; : > $$summary; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	  ( for level in $$(echo $$chain | tr : ' '); do \
+	      if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level LEVEL=$$level $(SIGNOFF_THREADS) \
+	        > build/signoff-both/$$level.log 2>&1; then result=pass; else result=FAIL; fi; \
+	      printf '%-24s %-5s\n' "signoff $$level" $$result >> $$summary; \
+	      tail -3 build/signoff-both/$$level.log; \
+	    done ) & \
+	done; wait; \
+	failed=$$(grep -c FAIL $$summary); \
 	for step in $(SIGNOFF_BOTH); do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step 2>&1 | tee build/signoff-both/$$step.log; then result=pass; \

@@ -7,10 +7,10 @@
 [frozen]
 start  = "build/rxc_1000/flow/results/asap7/rxc/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The patched cones replace each engine's accept select and the next-state logic of first_id, result_first and result_valid, and of hrdata_q[8] to [10], so the 598 released cells that drove only those are removed. The 80 registers accept_hit_late and accept_id_late are added as sinks of the engines' gated clock trees, off the scan chains."
+reason = "The patched cones replace each engine's accept select and the next-state logic of first_id, result_first and result_valid, and of hrdata_q[8] to [10], so the 608 released cells that drove only those are removed. The 80 registers accept_hit_late and accept_id_late are added as sinks of the engines' gated clock trees, off the scan chains."
 except = [
-  "g_engine[*].u_engine.accept_hit_late*",
-  "g_engine[*].u_engine.accept_id_late*",
+  "g_engine*.u_engine.accept_hit_late*",
+  "g_engine*.u_engine.accept_id_late*",
   "_42491_",
   "_42493_",
   "_42495_",
@@ -277,13 +277,16 @@ except = [
   "_47576_",
   "_47577_",
   "_47578_",
+  "_47579_",
   "_47581_",
   "_47582_",
   "_47583_",
   "_47584_",
   "_47585_",
+  "_47588_",
   "_47589_",
   "_47590_",
+  "_47592_",
   "_47593_",
   "_47594_",
   "_47595_",
@@ -417,6 +420,8 @@ except = [
   "hold20733",
   "hold20761",
   "hold20776",
+  "hold21086",
+  "hold21087",
   "hold21154",
   "hold21155",
   "hold21166",
@@ -461,8 +466,14 @@ except = [
   "hold21693",
   "hold21722",
   "hold21723",
+  "hold9422",
+  "hold9423",
   "hold9454",
   "hold9455",
+  "hold9505",
+  "hold9506",
+  "hold9559",
+  "hold9560",
   "hold9643",
   "hold9644",
   "hold9799",
@@ -510,7 +521,6 @@ except = [
   "rebuffer3215",
   "rebuffer3227",
   "rebuffer3235",
-  "rebuffer3255",
   "rebuffer4054",
   "rebuffer4055",
   "rebuffer4056",
