@@ -416,6 +416,10 @@ def main():
         if net.startswith("1'b"):
             return None
         if net in patched.netlist.inputs and net not in patched.driver:
+            # Logic meets an input port only behind the port's buffer.
+            signature = patched.signature(net)
+            if signature in reusable:
+                return ("net", reusable[signature])
             return ("port", net)
         if net not in patched.driver:
             sys.exit(f"eco_cones: patched net {net} has no driver")
