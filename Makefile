@@ -357,6 +357,9 @@ RESET_X_DIR     := $(CHECK_DIR)/reset_x
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 RESET_X_TB      := tests/reset_x/reset_x_tb.sv
 
+# An ECO level reads version 4 in the ID register.
+RESET_X_DEFINES := $(if $(ECO_LEVEL),+define+RESET_X_ID_VALUE=32\'h52580408)
+
 # $(call reset_x_run,NAME,DESIGN_FILES) runs the check on one view and
 # passes only on a clean exit with the pass line and no X report.
 reset_x_run = set -e; \
@@ -364,7 +367,7 @@ reset_x_run = set -e; \
 		test -f $$file || { echo "reset-x $(1): missing $$file"; exit 1; }; \
 	done; \
 	mkdir -p $(RESET_X_DIR)/$(1); \
-	printf '%s\n' $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(2) $(RESET_X_TB)) > $(RESET_X_DIR)/$(1)/files.f; \
+	printf '%s\n' $(RESET_X_DEFINES) $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(2) $(RESET_X_TB)) > $(RESET_X_DIR)/$(1)/files.f; \
 	status=0; \
 	$(call sim_four_state,$(RESET_X_DIR)/$(1)/files.f,reset_x_tb,$(RESET_X_DIR)/$(1)/sim.log) || status=$$?; \
 	grep -h "X CHECK\|ID read\|RESET-X" $(RESET_X_DIR)/$(1)/sim.log || true; \

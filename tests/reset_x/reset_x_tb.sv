@@ -10,7 +10,11 @@ module reset_x_tb;
   localparam real       HCLK_PERIOD   = 2.5;
   localparam int        CORE_RELEASE  = 2;
   localparam int        HCLK_RELEASE  = 1;
+`ifdef RESET_X_ID_VALUE
+  localparam bit [31:0] ID_VALUE      = `RESET_X_ID_VALUE;
+`else
   localparam bit [31:0] ID_VALUE      = 32'h5258_0308;
+`endif
 
   // ---------------------------------------------------------------------------
   // Ports
