@@ -1,3 +1,12 @@
+Revision 4 of the engines and the register port (levels rxc_eco1 and
+rxc_1000_eco1). A rule compiler numbers a group's rules in policy order, and
+a packet filter's first match is the first rule of that order that matches,
+wherever in the window, so the result's first field becomes the lowest match
+ID entered instead of the first in byte order. The compare does not fit
+behind the bank read at 1000 MHz (run eco-01), so the accept read is
+registered and the lowest ID closes a cycle after the count. The ID register
+reads version 4.
+
 --- a/rtl/rxc_ahb.sv
 +++ b/rtl/rxc_ahb.sv
 @@ -39,7 +39,7 @@

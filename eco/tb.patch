@@ -1,3 +1,10 @@
+Testbench of revision 4: the reference model's first field is the lowest
+match ID entered, every ID read expects version 4 (0x52580408), and the
+directed test lowest_id (also run at the end of the tables run, since
+sign-off allows twelve runs) enters accept states in falling ID order, with
+equal IDs, with no accept and on offset-error headers, each checked against
+the model and against the value written in the test.
+
 --- a/tb/rxc_model.sv
 +++ b/tb/rxc_model.sv
 @@ -169,10 +169,10 @@
