@@ -15,12 +15,13 @@ cells in the 800 MHz grade (57,372 in the 1000 MHz grade). The outline
 is 420 x 93.333 um, derived from the routed area at RTL freeze (run route-10).
 
 Most figures below come from run signoff-13, the sign-off of release 1.2 at
-commit 95a1e8f, and from the views that it built. Where a figure is named as
-signoff-11's, it comes from the first build of release 1.2 (commit 5b7fc33),
-whose M7 supply wires were 0.608 um wide, and was not read again from the
-release views. Where a figure is given
-once, it is the 800 MHz grade's. Section "Speed Grades" gives the figures
-that differ between the grades.
+commit 95a1e8f, and from the views that it built. Run signoff-14 rebuilt the
+grades' views byte for byte and built the ECO levels' views (section
+Revisions), and the figures of sections Parasitics and Timing Model
+Exceptions are read from signoff-14's views of all four levels by
+``flow/views_figures.py``. Where a figure is given once, it is the 800 MHz
+grade's. Section "Speed Grades" gives the figures that differ between the
+grades.
 
 Speed Grades
 ============
@@ -72,14 +73,14 @@ set numbered in policy order returns its first matching rule. The grades
 ``rxc`` and ``rxc_1000`` are release 1.2's, revision 3, rebuilt from the same
 commit. The ``ID`` register tells them apart.
 
-=================== ============ ========= ============ =========================
-Level               Revision     ``ID``    core_clk     Start of its layout
-=================== ============ ========= ============ =========================
-``rxc``             3            0x52580308 800 MHz     Own flow
-``rxc_1000``        3            0x52580308 1000 MHz    Own flow
-``rxc_eco1``        4            0x52580408 800 MHz     ``rxc``'s routed layout
-``rxc_1000_eco1``   4            0x52580408 1000 MHz    ``rxc_1000``'s routed layout
-=================== ============ ========= ============ =========================
+================= ======== ========== ======== ============================
+Level             Revision ``ID``     core_clk Start of its layout
+================= ======== ========== ======== ============================
+``rxc``           3        0x52580308 800 MHz  Own flow
+``rxc_1000``      3        0x52580308 1000 MHz Own flow
+``rxc_eco1``      4        0x52580408 800 MHz  ``rxc``'s routed layout
+``rxc_1000_eco1`` 4        0x52580408 1000 MHz ``rxc_1000``'s routed layout
+================= ======== ========== ======== ============================
 
 An ECO level keeps its grade's outline, pins, pin order, power grid, clock
 tree and the place of every released cell, and its abstract is the same as
@@ -105,10 +106,10 @@ the following:
 Views
 =====
 
-The views of each grade are written from its final routed database by ``make
-views LEVEL=rxc`` or ``LEVEL=rxc_1000`` into ``build/LEVEL/handoff/views``,
-and their file names begin with the grade's name (``rxc_1000.gds`` and the
-rest for the 1000 MHz grade). A manifest beside them (``manifest.txt``)
+The views of each level are written from its final routed database by ``make
+views LEVEL=LEVEL`` (``rxc``, ``rxc_1000``, ``rxc_eco1`` or ``rxc_1000_eco1``)
+into ``build/LEVEL/handoff/views``, and their file names begin with the
+level's name (``rxc_1000.gds`` and the rest for the 1000 MHz grade). A manifest beside them (``manifest.txt``)
 gives each file's size and sha256. ``make gds`` builds that database from a clean
 checkout, and ``HANDOFF_FINAL`` points ``make views`` at a copy of it in
 another folder. The views handed to chip integration are listed below for
@@ -136,6 +137,9 @@ File                   Contents
 ``rxc_MODE.sdc``       Constraints of the mode as the timer writes them from
                        the routed block, with the port delays counted from the
                        reference pins chosen on this layout
+``LEVEL_changes.txt``  ECO levels only: the change list against the grade's
+                       routed layout (cells added and removed by name, nets
+                       whose wiring differs, the layers of those wires)
 ====================== ========================================================
 
 Each model is written by a run of the timer that holds one corner and one
@@ -575,9 +579,25 @@ Parasitics
 The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
-at SS and FF differ in their cell delays only. In the views of run signoff-11
-(not read again in signoff-13's) the two files of a grade differ in 41 values, by at most 0.42%, in the 800 MHz grade, and in 1,834 of about three million lines in the 1000 MHz grade, where the two extractions split some coupling capacitances between different nodes, because each corner's file
-comes from an extraction of its own.
+at SS and FF differ in their cell delays only. The two files of a level are
+compared below, in the views of run signoff-14 (``flow/views_figures.py``),
+where each extraction splits some coupling capacitances between different
+nodes of a net.
+
+================= ================ ================== ========================= =====================
+Level             Values differing Largest difference Lines differing (SS + FF) Nets with other nodes
+================= ================ ================== ========================= =====================
+``rxc``           78               0.63%              156 (78 + 78)             0
+``rxc_1000``      26               0.14%              926 (461 + 465)           11
+``rxc_eco1``      79               0.63%              158 (79 + 79)             0
+``rxc_1000_eco1`` 95               64.84%             2,172 (1,083 + 1,089)     29
+================= ================ ================== ========================= =====================
+
+Values are compared only on lines whose names and nodes match, and the
+largest difference is relative to the larger value. The one value of
+``rxc_1000_eco1`` that differs by 64.84% is a coupling capacitance that the
+two extractions place differently. The files hold about 2.7 to 3.1 million
+lines each.
 
 Timing Model Exceptions
 =======================
@@ -596,24 +616,26 @@ the block by 75 to 250 ps, and its ``func`` models held hold arcs on
 The models therefore carry the block's own setup, hold and pulse width arcs
 (Views). A setup arc counts from the clock edge at the block's clock pin, and
 the reset bounds run from the pin without clock latency, so the reset arcs
-equal those bounds and the reset hold arcs are absent. The reset arcs of run
-signoff-11 at SS with a 10 ps slew are listed below (rise and fall of the
-reset); they were not read again from signoff-13's views, whose arcs
-``make check-model`` compared with the block. The ``func`` bounds into core_clk follow each grade's period.
+equal those bounds and the reset hold arcs of ``core_rst_n`` are absent. The
+reset arcs of run signoff-14's views at SS with a 10 ps slew are listed below
+(rise and fall of the reset), read by ``flow/views_figures.py``, and
+``make check-model`` compared them with the block. In ``func`` ``hrst_n`` is an
+ordinary input of the hclk domain, so it has a setup and a hold arc. The
+``func`` bounds into core_clk follow each grade's period.
 
-======= ================================== ================ ================= =============================
-Model   Arc                                ``rxc`` (ps)     ``rxc_1000`` (ps) Block's constraint
-======= ================================== ================ ================= =============================
-func    ``core_rst_n`` setup to core_clk   277.3 / 258.8    282.6 / 277.3     One core_clk period, without
-                                                                              clock latency
-func    ``core_rst_n`` setup to hclk       274.3 / 264.1    284.3 / 280.0     One hclk period, without
-                                                                              clock latency
-func    ``core_rst_n`` hold                no arc           no arc            No hold check
-shift   ``core_rst_n`` setup to core_clk   887.3 / 860.9    594.0 / 589.2     10 ns, without clock latency
-shift   ``core_rst_n`` setup to hclk       574.5 / 555.8    759.8 / 733.2     10 ns, without clock latency
-shift   ``hrst_n`` setup to hclk           460.6 / 463.1    715.3 / 686.6     10 ns, without clock latency
-shift   ``core_rst_n``, ``hrst_n`` hold    no arc           no arc            No hold check
-======= ================================== ================ ================= =============================
+===== ================================ ============= ================= ================= ======================
+Model Arc                              ``rxc`` (ps)  ``rxc_1000`` (ps) ``rxc_eco1`` (ps) ``rxc_1000_eco1`` (ps)
+===== ================================ ============= ================= ================= ======================
+func  ``core_rst_n`` setup to core_clk 175.2 / 166.3 267.7 / 268.3     176.9 / 168.1     269.8 / 270.1
+func  ``core_rst_n`` setup to hclk     172.0 / 173.4 268.9 / 270.7     173.6 / 175.2     270.8 / 272.6
+func  ``hrst_n`` setup to hclk         306.6 / 306.9 850.5 / 948.4     366.4 / 366.9     883.7 / 976.9
+shift ``core_rst_n`` setup to core_clk 817.3 / 800.3 536.7 / 539.5     796.6 / 795.7     596.6 / 594.8
+shift ``core_rst_n`` setup to hclk     481.5 / 489.2 1005.1 / 1126.7   509.3 / 517.8     1007.2 / 1128.7
+shift ``hrst_n`` setup to hclk         435.5 / 446.3 1029.7 / 1132.5   496.4 / 507.5     1064.2 / 1162.0
+func  ``core_rst_n`` hold              no arc        no arc            no arc            no arc
+func  ``hrst_n`` hold                  arc to hclk   arc to hclk       arc to hclk       arc to hclk
+shift both resets, hold                no arc        no arc            no arc            no arc
+===== ================================ ============= ================= ================= ======================
 
 Where the chip bounds ``core_rst_n`` with ``set_max_delay
 -ignore_clock_latency`` of one period, the arc is subtracted as a setup time
@@ -626,8 +648,13 @@ constraints must cut hold from its reset in the same way.
 Not Checked
 ===========
 
-Run signoff-13 gave SIGNOFF PASS for both grades, and every check of the project in ``make signoff`` passed for both grades. The items
-below were not checked, or were checked only in part.
+Run signoff-14 gave SIGNOFF PASS for all four levels. Every check of the
+project in ``make signoff`` passed for both grades. At the ECO levels every
+check passed but three: the two items of ``signoff/pending`` (the routed drop
+estimate of ``rxc_1000_eco1`` and the hclk least-period arc of
+``rxc_eco1``'s models), and the four-state check of ``rxc_eco1``, which
+passed on the same build once its bench read the version of its level. The
+items below were not checked, or were checked only in part.
 
 =============================== ===============================================
 Item                            State
@@ -665,8 +692,11 @@ RETIRED hold                    The testbench asserts the bound of 39 headers
                                 when cut to two cycles (800 MHz) or one cycle
                                 (1000 MHz), so the rest of its margin rests on
                                 the crossings' maximum delays
+New flip-flops of the ECO       The 80 flip-flops of each ECO level are off
+                                the scan chains and are not tested by scan
 Drop margin at 1000 MHz         Sign-off measured 20.75 mV against 21 mV, so
                                 0.25 mV (1.2%) is left, not the 10% planned.
+                                The ECO level measures 20.82 mV (0.18 mV left)
                                 The 0.572 um M7 wires are the widest within
                                 25% of the tracks on the track grid (24.5%)
 Drop estimate after the tree    For the 1000 MHz grade the estimate after the

@@ -15,7 +15,8 @@ arrival order, to the traffic manager. Tables and counters are reached over
 AHB-Lite. The block is one flat design in ASAP7 on a metal stack trimmed to
 M7, built and signed off as two speed grades from the same RTL: ``rxc`` at
 800 MHz and ``rxc_1000`` at 1000 MHz at the slow corner (section "Speed
-Grades"). Everything seen at
+Grades"), and as an ECO level of each grade that carries revision 4 of the
+function (section "Functional ECO: Lowest Match ID"). Everything seen at
 the ports is specified in "Wroxham-RXC Ports and Registers". This document
 gives the design behind them, its sizes and its budgets. Figures are
 derivations or estimates from the kit's data, with their arithmetic, unless
@@ -860,12 +861,12 @@ before, and reads version 4 in the ``ID`` register ("Wroxham-RXC Ports and
 Registers", section Revisions). It is made as a functional ECO on the routed
 layouts of both grades, which have no spare cells.
 
-============== ================= ================================================
-Level          Start             Sign-off configuration
-============== ================= ================================================
-``rxc_eco1``   ``rxc``           ``signoff/rxc_eco1.toml`` and its frozen table
-``rxc_1000_eco1`` ``rxc_1000``   ``signoff/rxc_1000_eco1.toml`` and its frozen table
-============== ================= ================================================
+================= ============ ===================================================
+Level             Start        Sign-off configuration
+================= ============ ===================================================
+``rxc_eco1``      ``rxc``      ``signoff/rxc_eco1.toml`` and its frozen table
+``rxc_1000_eco1`` ``rxc_1000`` ``signoff/rxc_1000_eco1.toml`` and its frozen table
+================= ============ ===================================================
 
 Structure
 ---------
@@ -907,13 +908,15 @@ changes:
 3. The cones are added to the database, the changed registers take their new
    inputs, and released cells left without loads are removed, back through
    their inputs.
-4. Each new cell starts beside the register it feeds or at the mean of its
-   neighbours, filler cells give way, and the new cells are legalized into
-   free sites with every released cell fixed. The macro row's band is
-   closed to new cells, because the drop is worst on the rails of the
-   channels between the macros (Power and drop). Each new register takes the
-   nearest leaf of its engine's gated clock tree, at most two to a leaf, and
-   is placed beside that leaf's buffer.
+4. Each logic cell of drive 1 starts at drive 2. Each new cell starts
+   beside the register it feeds or at the mean of its neighbours, filler
+   cells give way, and the new cells are legalized into free sites with
+   every released cell fixed. The macro row's band is closed to new cells,
+   because the drop is worst on the rails of the channels between the
+   macros (section Power and drop), except for the cells on the macros' read
+   data, which stay beside the macro pins. Each new register takes the
+   nearest leaf of its engine's gated clock tree outside the macro row, at
+   most two to a leaf, and is placed beside that leaf's buffer.
 5. Repair sizes new cells and adds buffers with every released cell kept as
    it is, and a short hold is mended with one delay cell before the pin.
 6. The nets of new cells and the nets that lost a load are routed again on
@@ -928,7 +931,10 @@ changes:
    negative.
 
 The new cells go into free sites, so the base layers change as well as the
-metal. Every cell layer, M1 to M7 and V1 to V6 change (ECO_MASKS).
+metal. In run signoff-14 the change lists of both ECO levels name every
+layer of the added cells, M1 to M7 and V1 to V6, since the router also moved
+wires of nets that the ECO did not change (1,819 nets with other wiring at
+800 MHz and 2,645 at 1000 MHz).
 
 Frozen table
 ------------
@@ -951,7 +957,24 @@ Goals                       At most 800 cells added, no released cell moved
 Cell counts
 -----------
 
-ECO_COUNTS
+The cells of each ECO in run signoff-14 are listed below.
+
+=============================== ============== ================
+Cells                           ``rxc_eco1``   ``rxc_1000_eco1``
+=============================== ============== ================
+New registers                   80             80
+Copied cone cells               525            605
+Repair buffers                  39             108
+Added in all (goal 800)         644            793
+Released cells removed          422            608
+Released cells moved            0              0
+=============================== ============== ================
+
+The 1000 MHz grade's layout was repaired harder in release 1.2, so fewer of
+its nets keep the logic of the patched netlist in front of them, and more of
+the cones are copied. Its drop rose from 20.75 to 20.82 mV and its setup
+slack from +48.1 to +50.5 ps, and its hold slack at FF fell from +8.2 to
++7.8 ps (run signoff-14).
 
 Metal Stack Trim
 ================

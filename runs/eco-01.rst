@@ -34,18 +34,17 @@ grows by one cycle (``eco/rtl.patch``).
 The worst setup slack of each group of 72 endpoints (eight engines, nine
 bits), in ps at SS:
 
-================================== ============ ============ ============
-Endpoint group                     Release 1.2  Structure 1  Structure 2
-================================== ============ ============ ============
-``first_id``, synthesis at 1.0 ns  +440.4       +270.0       +385.8
-``result_first``, same             +433.8       +263.8       +538.9
-Largest loss of one endpoint       --           205.8        none on the
-                                                             read path
-``first_id``, signoff-13, rxc_1000 +147.2       -64.5 (est.)
-``result_first``, same             +97.7        -138.1 (est.)
-``first_id``, signoff-13, rxc      +391.6       +179.9 (est.)
-``result_first``, same             +229.3       -6.5 (est.)
-================================== ============ ============ ============
+================================== =========== ============= =====================
+Endpoint group                     Release 1.2 Structure 1   Structure 2
+================================== =========== ============= =====================
+``first_id``, synthesis at 1.0 ns  +440.4      +270.0        +385.8
+``result_first``, same             +433.8      +263.8        +538.9
+Largest loss of one endpoint       --          205.8         none on the read path
+``first_id``, signoff-13, rxc_1000 +147.2      -64.5 (est.)
+``result_first``, same             +97.7       -138.1 (est.)
+``first_id``, signoff-13, rxc      +391.6      +179.9 (est.)
+``result_first``, same             +229.3      -6.5 (est.)
+================================== =========== ============= =====================
 
 Each estimate is the signoff-13 slack less the largest loss of one endpoint
 and less 30 ps. In the first structure the compare is a ripple of seven

@@ -43,3 +43,6 @@ ir-04,signoff-11 layouts (commit 5b7fc33) with the estimate split at 6084e2e,4,d
 signoff-12,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 6084e2e,8,GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+175.7 (rxc) and +40.0 (rxc_1000) (sign-off),0.00,+28.1 and +30.9 (sign-off),,0.00,+7.5 and +9.5 (sign-off),,0,7855 and 8245,52.6 and 53.6,15.3 and 19.8 (sign-off),15.0 and 19.0 (sign-off),signoff-12.rst
 ir-05,build/rxc_1000/synth/rxc.v (39197 cells) at 3d70f28 with 0.572 um M7 wires,8,GDS and sign-off power and ir (rxc_1000 only),,,,,,,,,,,20.75 (sign-off),20.6 (sign-off),ir-05.rst
 signoff-13,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 95a1e8f,8,GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+196.1 (rxc) and +48.1 (rxc_1000) (sign-off),0.00,+26.0 and +22.5 (sign-off),,0.00,+8.0 and +8.2 (sign-off),,0,7843 and 8293,52.6 and 53.8,16.0 and 20.75 (sign-off),15.8 and 20.6 (sign-off),signoff-13.rst
+eco-01,build/LEVEL/synth/rxc.v of the patched RTL at 1.0 ns (two structures) against signoff-13's layouts,4,synthesis and timing of the lowest-ID compare,-138.1 (rxc_1000 estimate of the first structure),,,,,,,,,,,,eco-01.rst
+eco-02,signoff-13's routed databases with the patched cones (five versions of the ECO stage),8,ECO stage to GDS and sign-off of rxc_1000_eco1,+50.7 (version B; sign-off),0.00,,,0.00,+7.8 (version B; sign-off),,0,,,21.01 (version B; sign-off),,eco-02.rst
+signoff-14,build/LEVEL/synth/rxc.v of four levels (39677 39197 39568 39874 cells) from a clean tree at e6d1e5e with the ECO levels rebuilt at 609921b,7 and 7 (two chains),GDS and whole sign-off of four levels (pass) and release runs; own checks: 2 open at the ECO levels,+196.1 / +48.1 / +194.5 / +50.5 (sign-off),0.00,+26.0 / +22.5 / +24.4 / +22.1 (sign-off),,0.00,+8.0 / +8.2 / +7.5 / +7.8 (sign-off),,0,,52.6 / 53.8 / 52.7 / 53.9,16.0 / 20.75 / 16.04 / 20.82 (sign-off),,signoff-14.rst
