@@ -94,7 +94,18 @@ their manifest, and the abstracts.
 3. Release Runs
 ===============
 
-RELEASE_RUNS
+All four release runs on this build passed, each with its ``record`` check
+matching ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxc_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxc_1000_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They ran with ``--out`` folders of their own, two at a time, so that the
+parasitics of the grades stayed in place for the ECO levels' checks.
 
 4. Pictures
 ===========
