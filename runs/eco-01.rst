@@ -69,5 +69,20 @@ about 10,760 flip-flops). The latency goes from 58 to 59 cycles against the
 limit of 64, and the packet rate stays at 5.996 cycles a packet, both from
 the patched testbench's ``latency`` and ``workload`` runs at 1.25 and 1.0 ns.
 
+4. Testbench
+============
+
+``eco/tb.patch`` was written from the specification apart from the RTL
+patch. With both patches applied, the twelve runs of the design file and
+``test=lowest_id`` passed at 1.25 and 1.0 ns in the simulator and in
+Verilator. With the bench patch on the released RTL every run failed: the
+``ID`` reads gave 52580308 where 52580408 was expected (EC-1), and
+``lowest_id`` reported ``first 479, expected 17`` on a window that enters
+IDs 479, 300, 256, 255 and 17 in that order. Hand-made faults of the patched
+RTL were caught (``<`` made ``>``, the count-zero term dropped, the clear
+removed, the late hit ignored, an 8-bit compare), except ``<`` made ``<=``,
+which gives the same minimum on equal IDs. Sign-off's drawn mutants did not
+land in the new logic.
+
 Not run: a layout of the first structure. Its estimate rests on ideal-wire
 synthesis timing.
