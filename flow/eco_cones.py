@@ -145,6 +145,7 @@ def read_dump(path):
     layout's own spelling is kept beside them."""
     netlist = Netlist()
     netlist.raw = {}
+    netlist.port_nets = set()
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         for index in range(1, len(fields)):
@@ -162,7 +163,11 @@ def read_dump(path):
         elif fields[0] == "pin":
             netlist.cells[fields[1]][1][fields[2]] = fields[3]
         elif fields[0] == "port":
+            if len(fields) != 4:
+                sys.exit(f"eco_cones: {path}: a port line without its net: {line.rstrip()}")
             (netlist.inputs if fields[2] == "INPUT" else netlist.outputs).add(fields[1])
+            if fields[3]:
+                netlist.port_nets.add(fields[3])
     return netlist
 
 
@@ -398,11 +403,16 @@ def main():
             stack.pop()
         return delayed[net]
 
+    # A net that reaches a block port is never reused either: its delay
+    # depends on the chip's load on that port, and a cone behind it would
+    # make a path inside the block depend on that load (and run its wire to
+    # the edge and back). An output port's net after its buffer had been
+    # taken for the hold feedback of u_ahb.hrdata_q[8] to [10].
     reusable = {}
     ranks = {}
     for net in sorted(routed.driver):
         name, pin = routed.driver[net]
-        if routed.is_sequential(name) or is_delayed(net):
+        if routed.is_sequential(name) or is_delayed(net) or net in layout.port_nets:
             continue
         master = routed.netlist.cells[name][0]
         rank = 1 if re.search(r"x(p[0-9]+)_", master) else 0

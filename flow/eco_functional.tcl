@@ -42,7 +42,8 @@ report_worst_slack -min
 # Connectivity of the released layout, for the patch writer
 set dump [open $reports/layout.tsv w]
 foreach bterm [$block getBTerms] {
-  puts $dump "port\t[$bterm getName]\t[$bterm getIoType]"
+  set net [$bterm getNet]
+  puts $dump "port\t[$bterm getName]\t[$bterm getIoType]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
