@@ -296,6 +296,7 @@ help:
 	@echo "  paths            setup slack by class of path and the state loop (PATHS_STAGE=place, cts or final)"
 	@echo "  ir-estimate-floorplan  static drop at the floorplan with the grade's power budget"
 	@echo "  ir-estimate      static drop at placement (ir-estimate-cts after the tree, ir-estimate-routed routed)"
+	@echo "  ir-eco-share     share of an ECO level's routed drop estimate that its added cells give, by distance"
 	@echo "  check-model      Liberty models against the block's own timing"
 	@echo "  check-vt         SLVT share of the final database"
 	@echo "  check-clocks     clock skew and insertion delay at SS and FF"

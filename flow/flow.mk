@@ -38,7 +38,7 @@ FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
-        early paths picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts ir-estimate-routed \
+        early paths picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts ir-estimate-routed ir-eco-share \
         ir-estimate-fails ir-layers check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
@@ -253,6 +253,31 @@ ir-layers:
 	FLOW_REPORT_DIR=$(IR_DIR)/layers $(FLOW_CHECK) flow/ir_layers.tcl > $(IR_DIR)/layers.log 2>&1 \
 	  || { tail -5 $(IR_DIR)/layers.log; exit 1; }
 	cat $(IR_DIR)/layers/ir_layers.rpt
+
+# Share of an ECO level's routed drop estimate that its added cells give:
+# the estimate solved again with those within each radius of the worst VDD
+# node at no power. An analysis for the run records, and no check.
+IR_SHARE_RADII ?= all 80 40
+
+ir-eco-share:
+	$(if $(ECO_LEVEL),,$(error ir-eco-share: $(LEVEL) is not an ECO level))
+	$(call FLOW_NEED,$(IR_DIR)/routed/ir_VDD.csv)
+	$(call FLOW_NEED,$(VIEWS_DIR)/$(VIEWS_NAME)_changes.txt)
+	@for radius in $(IR_SHARE_RADII); do \
+	  work=$(IR_DIR)/share_$$radius; rm -rf $$work; \
+	  python3 flow/ir_share.py $(IR_DIR)/routed $(VIEWS_DIR)/$(VIEWS_NAME)_changes.txt $$radius $$work || exit 1; \
+	done
+	@for radius in $(IR_SHARE_RADII); do \
+	  work=$(IR_DIR)/share_$$radius; \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_REPORT=$$work/ir_estimate.rpt openroad -exit -no_init -threads 1 \
+	    flow/ir_solve.tcl > $$work/ir_solve.log 2>&1 & \
+	done; wait
+	@for radius in $(IR_SHARE_RADII); do \
+	  work=$(IR_DIR)/share_$$radius; \
+	  test -s $$work/ir_estimate.rpt || { tail -5 $$work/ir_solve.log; exit 1; }; \
+	  label=$$([ $$radius = all ] && echo "every added cell" || echo "added cells within $$radius um"); \
+	  echo "$$label at no power: $$(grep '^VDD' $$work/ir_estimate.rpt)"; \
+	done
 
 # Setup slack at SS by class of path, and the state loop of every engine,
 # read from one stage: place (placement estimates), cts (estimates with the

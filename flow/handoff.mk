@@ -385,7 +385,7 @@ SIGNOFF_CHECKS.grade = signoff-run equiv-routed equiv-routed-fails check-floorpl
                        ir-activity ir-estimate-floorplan ir-estimate ir-estimate-cts ir-estimate-routed ir-estimate-fails check-vt \
                        check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
                        check-lef check-lef-fails check-model check-model-fails retired-assert-fails
-SIGNOFF_CHECKS.eco   = ir-activity ir-estimate-routed ir-estimate-fails \
+SIGNOFF_CHECKS.eco   = ir-activity ir-estimate-routed ir-eco-share ir-estimate-fails \
                        signoff-run eco-endpoints eco-endpoints-fails equiv-routed equiv-routed-fails check-floorplan \
                        check-floorplan-fails check-gds check-gds-fails \
                        check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
