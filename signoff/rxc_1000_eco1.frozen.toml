@@ -1,7 +1,7 @@
 # ==============================================================================
 # rxc_1000_eco1.frozen.toml : what the ECO of rxc_1000 keeps
 # ==============================================================================
-# Written by flow/eco_frozen.py from the change list of run eco-02
+# Written by flow/eco_frozen.py from the change list of run signoff-15
 # (build/rxc_1000_eco1/handoff/changes.txt).
 
 [frozen]

@@ -1,18 +1,16 @@
 # ==============================================================================
 # rxc_eco1.frozen.toml : what the ECO of rxc keeps
 # ==============================================================================
-# Written by flow/eco_frozen.py from the change list of run eco-02
+# Written by flow/eco_frozen.py from the change list of run signoff-15
 # (build/rxc_eco1/handoff/changes.txt).
 
 [frozen]
 start  = "build/rxc/flow/results/asap7/rxc/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The patched cones replace each engine's accept select and the next-state logic of first_id, result_first and result_valid, and of hrdata_q[8] to [10], so the 422 released cells that drove only those are removed. The 80 registers accept_hit_late and accept_id_late are added as sinks of the engines' gated clock trees, off the scan chains."
+reason = "The patched cones replace each engine's accept select and the next-state logic of first_id, result_first and result_valid, and of hrdata_q[8] to [10], so the 420 released cells that drove only those are removed. The 80 registers accept_hit_late and accept_id_late are added as sinks of the engines' gated clock trees, off the scan chains."
 except = [
   "g_engine*.u_engine.accept_hit_late*",
   "g_engine*.u_engine.accept_id_late*",
-  "_40722_",
-  "_40723_",
   "_42898_",
   "_42900_",
   "_42902_",
