@@ -78,3 +78,60 @@ buffers. Version E is the stage that signoff-14 builds.
 Not run: a version that places new cells at the north and south edges of the
 die, far from the engines, which would cost buffers and the 1000 MHz level's
 setup margin.
+
+4. Nets at the Block's Ports
+============================
+
+In signoff-14 ``make check-model`` failed at ``rxc_eco1`` alone: the hclk
+least-period arc of its models read 808.7 ps where the block's own timing
+gave 778.1 ps. The following was run by hand in OpenROAD sessions on
+signoff-14's layout of ``rxc_eco1``, its SS extraction and its model
+constraints, and is not repeated by a make target:
+
+- The writer's least period fell to 778.4 ps with a false path through the
+  outputs of the ECO's cells, and also with a false path from
+  ``u_ahb.hrdata_q``, while false paths from the other hclk registers, from
+  the input ports or to the output ports left it at 808.7 ps.
+- The cone writer had taken the hold feedback of ``u_ahb.hrdata_q[8]`` to
+  ``[10]`` (the bits of the ``ID`` version) from the nets of the output ports
+  ``ahb_hrdata[8]`` to ``[10]``, after the ports' output buffers, because
+  those nets carry the same logic and their names sort first. One of them
+  ran 159 um back from the west edge through a slew buffer.
+- With the chip's load on the outputs raised, the block's own least period
+  of hclk read 778.1 ps from 0 to 60 fF and 847.6 ps at 100 fF: a path
+  inside the block depended on the load on three output ports.
+
+The cone writer now never reuses a net that reaches a block port (commit
+7c01193). The ECO stage of ``rxc_eco1`` then added 642 cells and removed
+420, and its models agreed with the block within 0.4 ps on the hclk least
+period, at every corner and mode (signoff-15). ``rxc_1000_eco1`` had the same three taps;
+its models had agreed because another hclk path, of 1,113 ps, was longer.
+
+5. Share of the Drop Estimate
+=============================
+
+``make ir-eco-share`` solves the routed estimate again with the power of the
+cells that the ECO added set to zero within 40 um and 80 um of the worst
+VDD node and everywhere. On ``rxc_1000_eco1`` after the port-net fix (791
+cells added) it gave the figures below in signoff-15. The worst node is the rail end
+beside the clock buffer of engine 4's bank 1 at (252.45, 37.53) um, as in
+versions B to E.
+
+=============================== ============ ==================== ===============
+Added cells at no power         Cells        Power of those cells Estimate, VDD
+=============================== ============ ==================== ===============
+None                            0            --                   21.07 mV
+Within 40 um of the worst node  148          0.103 mW             21.01 mV
+Within 80 um of the worst node  423          0.322 mW             20.97 mV
+Every added cell                791          0.635 mW             20.96 mV
+=============================== ============ ==================== ===============
+
+The released layout reads 20.95 mV on the same estimate, so the ECO may add
+0.05 mV, and its cells add 0.11 mV, 0.10 mV of it from the cells within
+80 um of the node. Those are engine 3 to 5's cones, new registers and slew
+buffers, which must lie near their engines' accept logic and registers.
+Clearing the estimate by placement would move about four fifths of the
+added power out of that circle, which versions B to E show costs buffers
+and the level's setup margin. The estimate reads 0.25 mV above sign-off on
+every version, and sign-off reads 20.82 mV. After the four placements B to
+E the estimate stays open in ``signoff/pending`` with its figure.
