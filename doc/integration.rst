@@ -15,10 +15,10 @@ cells in the 800 MHz grade (57,372 in the 1000 MHz grade). The outline
 is 420 x 93.333 um, derived from the routed area at RTL freeze (run route-10).
 
 Most figures below come from run signoff-13, the sign-off of release 1.2 at
-commit 95a1e8f, and from the views that it built. Run signoff-14 rebuilt the
+commit 95a1e8f, and from the views that it built. Run signoff-16 rebuilt the
 grades' views byte for byte and built the ECO levels' views (section
 Revisions), and the figures of sections Parasitics and Timing Model
-Exceptions are read from signoff-14's views of all four levels by
+Exceptions are read from signoff-16's views of all four levels by
 ``flow/views_figures.py``. Where a figure is given once, it is the 800 MHz
 grade's. Section "Speed Grades" gives the figures that differ between the
 grades.
@@ -580,7 +580,7 @@ The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
 at SS and FF differ in their cell delays only. The two files of a level are
-compared below, in the views of run signoff-14 (``flow/views_figures.py``),
+compared below, in the views of run signoff-16 (``flow/views_figures.py``),
 where each extraction splits some coupling capacitances between different
 nodes of a net.
 
@@ -589,8 +589,8 @@ Level             Values differing Largest difference Lines differing (SS + FF) 
 ================= ================ ================== ========================= =====================
 ``rxc``           78               0.63%              156 (78 + 78)             0
 ``rxc_1000``      26               0.14%              926 (461 + 465)           11
-``rxc_eco1``      79               0.63%              158 (79 + 79)             0
-``rxc_1000_eco1`` 95               64.84%             2,172 (1,083 + 1,089)     29
+``rxc_eco1``      80               0.63%              160 (80 + 80)             0
+``rxc_1000_eco1`` 73               64.84%             2,144 (1,069 + 1,075)     30
 ================= ================ ================== ========================= =====================
 
 Values are compared only on lines whose names and nodes match, and the
@@ -617,7 +617,7 @@ The models therefore carry the block's own setup, hold and pulse width arcs
 (Views). A setup arc counts from the clock edge at the block's clock pin, and
 the reset bounds run from the pin without clock latency, so the reset arcs
 equal those bounds and the reset hold arcs of ``core_rst_n`` are absent. The
-reset arcs of run signoff-14's views at SS with a 10 ps slew are listed below
+reset arcs of run signoff-16's views at SS with a 10 ps slew are listed below
 (rise and fall of the reset), read by ``flow/views_figures.py``, and
 ``make check-model`` compared them with the block. In ``func`` ``hrst_n`` is an
 ordinary input of the hclk domain, so it has a setup and a hold arc. The
@@ -626,12 +626,12 @@ ordinary input of the hclk domain, so it has a setup and a hold arc. The
 ===== ================================ ============= ================= ================= ======================
 Model Arc                              ``rxc`` (ps)  ``rxc_1000`` (ps) ``rxc_eco1`` (ps) ``rxc_1000_eco1`` (ps)
 ===== ================================ ============= ================= ================= ======================
-func  ``core_rst_n`` setup to core_clk 175.2 / 166.3 267.7 / 268.3     176.9 / 168.1     269.8 / 270.1
-func  ``core_rst_n`` setup to hclk     172.0 / 173.4 268.9 / 270.7     173.6 / 175.2     270.8 / 272.6
-func  ``hrst_n`` setup to hclk         306.6 / 306.9 850.5 / 948.4     366.4 / 366.9     883.7 / 976.9
-shift ``core_rst_n`` setup to core_clk 817.3 / 800.3 536.7 / 539.5     796.6 / 795.7     596.6 / 594.8
-shift ``core_rst_n`` setup to hclk     481.5 / 489.2 1005.1 / 1126.7   509.3 / 517.8     1007.2 / 1128.7
-shift ``hrst_n`` setup to hclk         435.5 / 446.3 1029.7 / 1132.5   496.4 / 507.5     1064.2 / 1162.0
+func  ``core_rst_n`` setup to core_clk 175.2 / 166.3 267.7 / 268.3     176.0 / 167.1     269.0 / 269.4
+func  ``core_rst_n`` setup to hclk     172.0 / 173.4 268.9 / 270.7     172.7 / 174.1     270.1 / 271.9
+func  ``hrst_n`` setup to hclk         306.6 / 306.9 850.5 / 948.4     362.3 / 362.9     883.5 / 976.9
+shift ``core_rst_n`` setup to core_clk 817.3 / 800.3 536.7 / 539.5     799.2 / 797.9     594.3 / 592.6
+shift ``core_rst_n`` setup to hclk     481.5 / 489.2 1005.1 / 1126.7   507.7 / 516.2     1006.5 / 1127.9
+shift ``hrst_n`` setup to hclk         435.5 / 446.3 1029.7 / 1132.5   492.3 / 503.4     1063.7 / 1161.7
 func  ``core_rst_n`` hold              no arc        no arc            no arc            no arc
 func  ``hrst_n`` hold                  arc to hclk   arc to hclk       arc to hclk       arc to hclk
 shift both resets, hold                no arc        no arc            no arc            no arc
@@ -648,13 +648,11 @@ constraints must cut hold from its reset in the same way.
 Not Checked
 ===========
 
-Run signoff-14 gave SIGNOFF PASS for all four levels. Every check of the
-project in ``make signoff`` passed for both grades. At the ECO levels every
-check passed but three: the two items of ``signoff/pending`` (the routed drop
-estimate of ``rxc_1000_eco1`` and the hclk least-period arc of
-``rxc_eco1``'s models), and the four-state check of ``rxc_eco1``, which
-passed on the same build once its bench read the version of its level. The
-items below were not checked, or were checked only in part.
+Run signoff-16 gave SIGNOFF PASS for all four levels. Every check of the
+project in ``make signoff`` passed at all four levels but one, the item of
+``signoff/pending``: the routed drop estimate of ``rxc_1000_eco1`` reads
+21.07 mV against 21.0 mV, where sign-off reads 20.82 mV. The items below
+were not checked, or were checked only in part.
 
 =============================== ===============================================
 Item                            State

@@ -904,7 +904,8 @@ changes:
    between the released and the patched netlist, and takes their fan-in cones
    from the patched netlist back to nets that the routed layout already
    carries with the same logic in front of them. Nets behind hold buffers are
-   never reused.
+   never reused, nor are nets that reach a block port, whose delay would
+   then depend on the chip's load on that port.
 3. The cones are added to the database, the changed registers take their new
    inputs, and released cells left without loads are removed, back through
    their inputs.
@@ -931,10 +932,10 @@ changes:
    negative.
 
 The new cells go into free sites, so the base layers change as well as the
-metal. In run signoff-14 the change lists of both ECO levels name every
+metal. In run signoff-16 the change lists of both ECO levels name every
 layer of the added cells, M1 to M7 and V1 to V6, since the router also moved
-wires of nets that the ECO did not change (1,819 nets with other wiring at
-800 MHz and 2,645 at 1000 MHz).
+wires of nets that the ECO did not change (1,817 nets with other wiring at
+800 MHz and 2,624 at 1000 MHz).
 
 Frozen table
 ------------
@@ -957,24 +958,24 @@ Goals                       At most 800 cells added, no released cell moved
 Cell counts
 -----------
 
-The cells of each ECO in run signoff-14 are listed below.
+The cells of each ECO in run signoff-16 are listed below.
 
 =============================== ============== ================
 Cells                           ``rxc_eco1``   ``rxc_1000_eco1``
 =============================== ============== ================
 New registers                   80             80
 Copied cone cells               525            605
-Repair buffers                  39             108
-Added in all (goal 800)         644            793
-Released cells removed          422            608
+Repair buffers and inverters    37             106
+Added in all (goal 800)         642            791
+Released cells removed          420            608
 Released cells moved            0              0
 =============================== ============== ================
 
 The 1000 MHz grade's layout was repaired harder in release 1.2, so fewer of
 its nets keep the logic of the patched netlist in front of them, and more of
-the cones are copied. Its drop rose from 20.75 to 20.82 mV and its setup
-slack from +48.1 to +50.5 ps, and its hold slack at FF fell from +8.2 to
-+7.8 ps (run signoff-14).
+the cones are copied. Its drop rose from 20.75 to 20.82 mV, its setup
+slack from +48.1 to +50.8 ps and its hold slack at FF from +8.2 to +8.3 ps
+(run signoff-16).
 
 Metal Stack Trim
 ================

@@ -46,3 +46,5 @@ signoff-13,build/LEVEL/synth/rxc.v (39677 and 39197 cells) from a clean tree at 
 eco-01,build/LEVEL/synth/rxc.v of the patched RTL at 1.0 ns (two structures) against signoff-13's layouts,4,synthesis and timing of the lowest-ID compare,-138.1 (rxc_1000 estimate of the first structure),,,,,,,,,,,,eco-01.rst
 eco-02,signoff-13's routed databases with the patched cones (five versions of the ECO stage),8,ECO stage to GDS and sign-off of rxc_1000_eco1,+50.7 (version B; sign-off),0.00,,,0.00,+7.8 (version B; sign-off),,0,,,21.01 (version B; sign-off),,eco-02.rst
 signoff-14,build/LEVEL/synth/rxc.v of four levels (39677 39197 39568 39874 cells) from a clean tree at e6d1e5e with the ECO levels rebuilt at 609921b,7 and 7 (two chains),GDS and whole sign-off of four levels (pass) and release runs; own checks: 2 open at the ECO levels,+196.1 / +48.1 / +194.5 / +50.5 (sign-off),0.00,+26.0 / +22.5 / +24.4 / +22.1 (sign-off),,0.00,+8.0 / +8.2 / +7.5 / +7.8 (sign-off),,0,,52.6 / 53.8 / 52.7 / 53.9,16.0 / 20.75 / 16.04 / 20.82 (sign-off),,signoff-14.rst
+signoff-15,build/LEVEL/synth/rxc.v of three levels (39677 39197 39568 cells) from a clean tree at 55fb8e0,7 and 7 (two chains),GDS and whole sign-off of both grades (pass) and of rxc_eco1 (fail: frozen); stopped,+196.1 / +48.1 (sign-off),0.00,+26.0 / +22.5 (sign-off),,0.00,+8.0 / +8.2 (sign-off),,0,,52.6 / 53.8,16.0 / 20.75 (sign-off),,signoff-15.rst
+signoff-16,build/LEVEL/synth/rxc.v of four levels (39677 39197 39568 39874 cells) from a clean tree at 9b62180,7 and 7 (two chains),GDS and whole sign-off of four levels (pass) and release runs; own checks: 1 open (rxc_1000_eco1 ir-estimate-routed),+196.1 / +48.1 / +194.6 / +50.8 (sign-off),0.00,+26.0 / +22.5 / +24.7 / +22.6 (sign-off),,0.00,+8.0 / +8.2 / +7.4 / +8.3 (sign-off),,0,7843 / 8293 / 7897 / 8340,52.6 / 53.8 / 52.7 / 53.9,16.02 / 20.75 / 16.04 / 20.82 (sign-off),,signoff-16.rst

@@ -37,33 +37,33 @@ rxc_1000_eco1,bench_cycles_per_packet,5.996
 rxc_1000_eco1,bench_latency_cycles,59
 rxc_1000_eco1,bench_workload_end_ns,21510.5
 rxc_1000_eco1,bench_workload_start_ns,11957.8
-rxc_1000_eco1,cell_area_um2,8340.15
+rxc_1000_eco1,cell_area_um2,8340.01
 rxc_1000_eco1,core_area_um2,38015.4
 rxc_1000_eco1,die_area_um2,39199.9
 rxc_1000_eco1,excepted_endpoints,2292
 rxc_1000_eco1,exceptions,27
-rxc_1000_eco1,hold_slack_ns,0.007817
+rxc_1000_eco1,hold_slack_ns,0.008329
 rxc_1000_eco1,max_delays_ns,13.5
 rxc_1000_eco1,period_ns,1
-rxc_1000_eco1,power_mw,93.1321
-rxc_1000_eco1,setup_slack_ns,0.050543
+rxc_1000_eco1,power_mw,93.1283
+rxc_1000_eco1,setup_slack_ns,0.05083
 rxc_1000_eco1,synth_cells,39874
 rxc_1000_eco1,timed_endpoints,56314
-rxc_1000_eco1,wire_length_um,547997
+rxc_1000_eco1,wire_length_um,547667
 rxc_eco1,bench_cycles_per_packet,5.996
 rxc_eco1,bench_latency_cycles,59
 rxc_eco1,bench_workload_end_ns,25409.4
 rxc_eco1,bench_workload_start_ns,13468.4
-rxc_eco1,cell_area_um2,7896.7
+rxc_eco1,cell_area_um2,7896.64
 rxc_eco1,core_area_um2,38015.4
 rxc_eco1,die_area_um2,39199.9
 rxc_eco1,excepted_endpoints,2292
 rxc_eco1,exceptions,27
-rxc_eco1,hold_slack_ns,0.007473
+rxc_eco1,hold_slack_ns,0.007404
 rxc_eco1,max_delays_ns,13.75
 rxc_eco1,period_ns,1.25
-rxc_eco1,power_mw,73.9817
-rxc_eco1,setup_slack_ns,0.19454
+rxc_eco1,power_mw,73.9819
+rxc_eco1,setup_slack_ns,0.194564
 rxc_eco1,synth_cells,39568
 rxc_eco1,timed_endpoints,56314
-rxc_eco1,wire_length_um,492369
+rxc_eco1,wire_length_um,491976
