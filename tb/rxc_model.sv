@@ -169,10 +169,10 @@ package rxc_model_pkg;
           end
         end
 
-        // Accept on the new state
+        // Accept on the new state, lowest match ID
         state = next;
         if (entry_accept(state_table[state])) begin
-          if (hits == 0)
+          if (hits == 0 || int'(entry_match_id(state_table[state])) < first)
             first = entry_match_id(state_table[state]);
           hits++;
         end
