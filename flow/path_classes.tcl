@@ -153,7 +153,28 @@ for {set engine 0} {$engine < 8} {incr engine} {
   }
 }
 puts $out [format "state loop worst %+.1f ps" $loop_worst]
+
+# ---- lowest match ID ---------------------------------------------------------
+# The compare of revision 4 ends at first_id and result_first of each engine.
+puts $out ""
+puts $out [format "%-8s %-13s %10s  %s" engine register slack_ps "worst path"]
+set lowest_ends {}
+for {set engine 0} {$engine < 8} {incr engine} {
+  foreach register {first_id result_first} {
+    set ends [get_pins -quiet "g_engine\[$engine\].u_engine.${register}\[*\]*/D"]
+    if {$ends eq ""} {
+      puts "FAIL  path_classes: no $register registers in engine $engine"
+      exit 1
+    }
+    lappend lowest_ends {*}$ends
+    set path [find_timing_paths -path_delay max -to $ends -group_path_count 1]
+    puts $out [format "%-8d %-13s %+10.1f  %s -> %s" $engine $register [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 close $out
+report_checks -to $lowest_ends -path_delay max -group_path_count 2 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > [file rootname $report]_lowest.rpt
 
 # Worst state-loop path in full
 set worst_loop [find_timing_paths -path_delay max -from [get_pins -quiet g_engine*.u_engine.u_bank*.u_macro/clk] \

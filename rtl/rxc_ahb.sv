@@ -39,7 +39,7 @@ module rxc_ahb #(
   input  logic               core_retired
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5258, 8'h03, 8'(ENGINES)};
+  localparam logic [31:0] ID_VALUE = {16'h5258, 8'h04, 8'(ENGINES)};
 
   // ---------------------------------------------------------------------------
   // Crossings from the core domain

@@ -391,14 +391,25 @@ module rxc_engine (
   logic [8:0] first_id;
   logic       cut_seen;
   logic [5:0] count_now;
-  logic [8:0] first_now;
+  logic [1:0] bank_take;
+  logic       take;
+  logic [8:0] lowest_now;
 
-  // Match count and first ID
-  assign accept_bit = accept_bank ? bank_read[1][46] : bank_read[0][46];
-  assign accept_id  = accept_bank ? bank_read[1][55:47] : bank_read[0][55:47];
-  assign accept_hit = accept_pending & accept_bit;
-  assign count_now  = match_count + {5'd0, accept_hit};
-  assign first_now  = (accept_hit && match_count == 6'd0) ? accept_id : first_id;
+  // Match count and lowest ID. The lowest match ID entered decides the first
+  // field (revision 4). Each bank's read data is compared with the lowest ID
+  // so far in parallel, and accept_bank selects the result, so the select is
+  // not ahead of the compare. first_id holds the lowest ID inverted, so that
+  // it clears to zero, which reads as 9'h1FF while no accept has been seen:
+  // an accept with ID 9'h1FF is then not taken, and the field reads 9'h1FF
+  // all the same.
+  assign accept_bit   = accept_bank ? bank_read[1][46] : bank_read[0][46];
+  assign accept_id    = accept_bank ? bank_read[1][55:47] : bank_read[0][55:47];
+  assign accept_hit   = accept_pending & accept_bit;
+  assign count_now    = match_count + {5'd0, accept_hit};
+  assign bank_take[0] = bank_read[0][46] && bank_read[0][55:47] < ~first_id;
+  assign bank_take[1] = bank_read[1][46] && bank_read[1][55:47] < ~first_id;
+  assign take         = accept_pending & (accept_bank ? bank_take[1] : bank_take[0]);
+  assign lowest_now   = take ? accept_id : ~first_id;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -416,7 +427,7 @@ module rxc_engine (
         cut_seen    <= cut_event;
       end else begin
         match_count <= count_now;
-        first_id    <= first_now;
+        first_id    <= ~lowest_now;
         cut_seen    <= cut_seen | cut_event;
       end
     end
@@ -452,7 +463,7 @@ module rxc_engine (
       result_slot    <= window_slot[~scan_buffer];
       result_short   <= window_short[~scan_buffer];
       result_count   <= count_now;
-      result_first   <= first_now;
+      result_first   <= (count_now == 6'd0) ? 9'd0 : lowest_now;
       result_cut     <= cut_seen;
       result_nomatch <= scan_nomatch;
     end

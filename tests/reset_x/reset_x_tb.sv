@@ -13,7 +13,7 @@ module reset_x_tb;
 `ifdef RESET_X_ID_VALUE
   localparam bit [31:0] ID_VALUE      = `RESET_X_ID_VALUE;
 `else
-  localparam bit [31:0] ID_VALUE      = 32'h5258_0308;
+  localparam bit [31:0] ID_VALUE      = 32'h5258_0408;
 `endif
 
   // ---------------------------------------------------------------------------
