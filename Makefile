@@ -11,20 +11,16 @@ SHELL         := /bin/bash
 # Speed grades
 # ------------------------------------------------------------------------------
 # Both grades are built from the same RTL, outline, pins and grid. LEVEL
-# names the level that a call builds and checks: the grade rxc at 800 MHz or
-# rxc_1000 at 1000 MHz, or the ECO level of either (rxc_eco1, rxc_1000_eco1),
-# which patches its grade's routed database. Each level has its own sign-off
-# configuration, design file and build folder, and takes its grade's
-# constraint file and layout settings.
+# names the grade that a call builds and checks: rxc at 800 MHz or rxc_1000
+# at 1000 MHz. Each has its own sign-off configuration, design file, build
+# folder, constraint file and layout settings.
 GRADES         := rxc rxc_1000
-ECO_LEVELS     := rxc_eco1 rxc_1000_eco1
-LEVELS         := $(GRADES) $(ECO_LEVELS)
+LEVELS         := $(GRADES)
 LEVEL          ?= rxc
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is '$(LEVEL)', not one of $(LEVELS))
 endif
-GRADE          := $(patsubst %_eco1,%,$(LEVEL))
-ECO_LEVEL      := $(filter $(LEVEL),$(ECO_LEVELS))
+GRADE          := $(LEVEL)
 
 # Level files
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
@@ -45,23 +41,9 @@ CORE_PERIOD_PS := $(shell python3 -c 'import sys; print(round(float(sys.argv[1])
 # ------------------------------------------------------------------------------
 ENGINES        ?= 8
 
-# An ECO level reads a copy of the RTL and the testbench with the patches of
-# eco/ applied. The copy is made anew only when a source or a patch changes.
-ECO_PATCHES    := eco/rtl.patch eco/tb.patch
-ECO_SOURCE     := build/eco/src
-ifneq ($(ECO_LEVEL),)
-ECO_COPY       := $(shell ./eco/apply.sh $(ECO_SOURCE) $(ECO_PATCHES))
-ifneq ($(ECO_COPY),$(ECO_SOURCE))
-$(error the patches of eco/ do not apply)
-endif
-RTL_FILELIST   ?= $(ECO_SOURCE)/rtl/rxc.f
-RTL_DIR        := $(ECO_SOURCE)/rtl
-BENCH_DIR      := $(ECO_SOURCE)/tb
-else
 RTL_FILELIST   ?= rtl/rxc.f
 RTL_DIR        := rtl
 BENCH_DIR      := tb
-endif
 
 # The flow and synthesis read one constraint file: the grade's, then the
 # modes'. It is written anew only when its content changes. Sign-off reads
@@ -154,11 +136,6 @@ $(SYNTH_DIR)/engines-%/rxc.v: $(SIZING_STAMP) | $(PLATFORM_DIR)/trim_record.txt
 	@$(call synth_area_run,rxc_ahb,$*,$(@D)/rxc_ahb.stat)
 	@$(call synth_area_run,rxc_bridge,$*,$(@D)/rxc_bridge.stat)
 
-# Patched copy of the RTL and testbench, for the ECO levels
-.PHONY: eco-source
-eco-source:
-	./eco/apply.sh $(ECO_SOURCE) $(ECO_PATCHES)
-
 # ------------------------------------------------------------------------------
 # Layout flow
 # ------------------------------------------------------------------------------
@@ -208,7 +185,7 @@ equiv-routed: $(EQUIV_STAMP)
 # with the difference found rather than the proof left open. The gate is the
 # AND nearest to the D pin of a named register whose swap changes that pin,
 # so the bad input is alike in every build. hrdata_q[5] is in every build of
-# every level, and its cone lies outside the logic that the ECO changes.
+# both grades.
 EQUIV_BAD          := $(EQUIV_DIR)/routed_bad
 EQUIV_BAD_REGISTER := u_ahb.hrdata_q[5]
 
@@ -230,12 +207,9 @@ equiv-routed-fails: $(EQUIV_STAMP)
 # ------------------------------------------------------------------------------
 # CI settings and steps. A step written STEP@LEVEL runs for that level; the
 # others run for the 800 MHz grade. Coverage and mutants judge the RTL, which
-# both grades share, so they run once. CI builds no routed database, so the
-# ECO levels get their bench and the early check of their netlist.
+# both grades share, so they run once.
 CI_ONLY.rxc           := lock,design,bench,coverage,mutants
 CI_ONLY.rxc_1000      := lock,design,bench
-CI_ONLY.rxc_eco1      := lock,design,bench
-CI_ONLY.rxc_1000_eco1 := lock,design,bench
 CI_SIGNOFF_ONLY ?= $(CI_ONLY.$(LEVEL))
 CI_SIGNOFF_OUT  ?=
 CI_SIGNOFF_JOBS ?= 8
@@ -243,9 +217,7 @@ CI_STEPS        := bench@rxc bench@rxc_1000 retired-assert-fails retired-assert-
                    synth check-resets check-resets-fails reset-x reset-x-fails \
                    place check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
                    scan-shift-exit-fails scan-trace-fails equiv early \
-                   synth@rxc_1000 place@rxc_1000 check-floorplan@rxc_1000 early@rxc_1000 \
-                   bench@rxc_eco1 bench@rxc_1000_eco1 synth@rxc_eco1 early@rxc_eco1 \
-                   synth@rxc_1000_eco1 early@rxc_1000_eco1
+                   synth@rxc_1000 place@rxc_1000 check-floorplan@rxc_1000 early@rxc_1000
 
 # Sign-off groups in CI
 .PHONY: ci ci-bench
@@ -296,7 +268,6 @@ help:
 	@echo "  paths            setup slack by class of path and the state loop (PATHS_STAGE=place, cts or final)"
 	@echo "  ir-estimate-floorplan  static drop at the floorplan with the grade's power budget"
 	@echo "  ir-estimate      static drop at placement (ir-estimate-cts after the tree, ir-estimate-routed routed)"
-	@echo "  ir-eco-share     share of an ECO level's routed drop estimate that its added cells give, by distance"
 	@echo "  check-model      Liberty models against the block's own timing"
 	@echo "  check-vt         SLVT share of the final database"
 	@echo "  check-clocks     clock skew and insertion delay at SS and FF"
@@ -357,9 +328,7 @@ check-resets-fails:
 RESET_X_DIR     := $(CHECK_DIR)/reset_x
 RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 RESET_X_TB      := tests/reset_x/reset_x_tb.sv
-
-# An ECO level reads version 4 in the ID register.
-RESET_X_DEFINES := $(if $(ECO_LEVEL),+define+RESET_X_ID_VALUE=32\'h52580408)
+RESET_X_DEFINES :=
 
 # $(call reset_x_run,NAME,DESIGN_FILES) runs the check on one view and
 # passes only on a clean exit with the pass line and no X report.

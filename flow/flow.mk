@@ -38,7 +38,7 @@ FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
-        early paths picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts ir-estimate-routed ir-eco-share \
+        early paths picture layout-picture ir-activity ir-estimate ir-estimate-floorplan ir-estimate-cts ir-estimate-routed \
         ir-estimate-fails ir-layers check-gds check-gds-fails
 
 # ------------------------------------------------------------------------------
@@ -89,13 +89,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-route
 
-# Final views for sign-off. An ECO level's final database is its grade's,
-# patched (below).
-ifeq ($(ECO_LEVEL),)
+# Final views for sign-off
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-endif
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) $(FLOW_SYNTH) do-gds
@@ -120,12 +117,12 @@ FLOW_NEED = @test -f $(1) || { echo "$(1) is missing; run its stage first"; exit
 # Check runner
 FLOW_CHECK = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
-# Floorplan and scan targets, on an ECO level's final database
-FLOORPLAN_ODB ?= $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final.odb,3_place.odb)
+# Floorplan and scan targets
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan:
 	$(call FLOW_NEED,$(FLOORPLAN_ODB))
-	FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt FLOW_FINAL=$(if $(ECO_LEVEL),1,0) \
+	FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt FLOW_FINAL=0 \
 	FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_REPORT_DIR=$(FLOW_REPORTS) \
 	$(FLOW_CHECK) flow/check_floorplan.tcl
 
@@ -145,7 +142,7 @@ check-floorplan-fails:
 	@missed=0; for item in $(FLOW_FLOORPLAN_CASES); do \
 	  case=$${item%%:*}; label=$$(echo $${item#*:} | tr _ ' '); \
 	  log=$(FLOW_REPORTS)/check_floorplan_$$case.log; \
-	  FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt FLOW_FINAL=$(if $(ECO_LEVEL),1,0) \
+	  FLOW_ODB=$(FLOORPLAN_ODB) FLOW_CHAINS=$(FLOW_RESULTS)/scan_chains.txt FLOW_FINAL=0 \
 	    FLOW_CONFIG=flow/config.mk FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_EDITS=tests/cases/$$case.tcl \
 	    FLOW_REPORT_DIR=$(FLOW_REPORTS) $(FLOW_CHECK) flow/check_floorplan.tcl > $$log 2>&1; \
 	  status=$$?; \
@@ -168,8 +165,8 @@ IR_DIR       = $(FLOW_REPORTS)/ir_estimate
 IR_ACTIVITY  = $(IR_DIR)/workload.saif
 IR_PLUSARGS  = +test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS)
 IR_BENCH     = $(BENCH_DIR)/rxc_model.sv $(BENCH_DIR)/rxc_rules.sv $(BENCH_DIR)/rxc_tb.sv
-IR_NETLIST  ?= $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final.v,3_place.v)
-IR_BAD_ODB  ?= $(FLOW_RESULTS)/$(if $(ECO_LEVEL),6_final.odb,3_place.odb)
+IR_NETLIST  ?= $(FLOW_RESULTS)/3_place.v
+IR_BAD_ODB  ?= $(FLOW_RESULTS)/3_place.odb
 IR_SCOPE     = rxc_tb/dut
 IR_POWER_TABLE ?= build/signoff/$(LEVEL)/power/instances.tsv
 
@@ -235,7 +232,7 @@ ir-estimate-fails:
 	$(call FLOW_NEED,$(IR_BAD_ODB))
 	$(call FLOW_NEED,$(IR_ACTIVITY))
 	@mkdir -p $(IR_DIR)/bad
-	@($(call ir_run,$(IR_BAD_ODB),$(IR_DIR)/bad/ir_estimate.rpt,FLOW_MACRO_MW=12.0 $(if $(ECO_LEVEL),FLOW_TREE=1))) \
+	@($(call ir_run,$(IR_BAD_ODB),$(IR_DIR)/bad/ir_estimate.rpt,FLOW_MACRO_MW=12.0)) \
 	  > $(IR_DIR)/bad/ir_estimate.log 2>&1; status=$$?; \
 	cat $(IR_DIR)/bad/ir_estimate.rpt; \
 	if [ $$status -ne 0 ] && grep -q "^worst .* over the 3% limit" $(IR_DIR)/bad/ir_estimate.rpt; then \
@@ -253,31 +250,6 @@ ir-layers:
 	FLOW_REPORT_DIR=$(IR_DIR)/layers $(FLOW_CHECK) flow/ir_layers.tcl > $(IR_DIR)/layers.log 2>&1 \
 	  || { tail -5 $(IR_DIR)/layers.log; exit 1; }
 	cat $(IR_DIR)/layers/ir_layers.rpt
-
-# Share of an ECO level's routed drop estimate that its added cells give:
-# the estimate solved again with those within each radius of the worst VDD
-# node at no power. An analysis for the run records, and no check.
-IR_SHARE_RADII ?= all 80 40
-
-ir-eco-share:
-	$(if $(ECO_LEVEL),,$(error ir-eco-share: $(LEVEL) is not an ECO level))
-	$(call FLOW_NEED,$(IR_DIR)/routed/ir_VDD.csv)
-	$(call FLOW_NEED,$(VIEWS_DIR)/$(VIEWS_NAME)_changes.txt)
-	@for radius in $(IR_SHARE_RADII); do \
-	  work=$(IR_DIR)/share_$$radius; rm -rf $$work; \
-	  python3 flow/ir_share.py $(IR_DIR)/routed $(VIEWS_DIR)/$(VIEWS_NAME)_changes.txt $$radius $$work || exit 1; \
-	done
-	@for radius in $(IR_SHARE_RADII); do \
-	  work=$(IR_DIR)/share_$$radius; \
-	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_REPORT=$$work/ir_estimate.rpt openroad -exit -no_init -threads 1 \
-	    flow/ir_solve.tcl > $$work/ir_solve.log 2>&1 & \
-	done; wait
-	@for radius in $(IR_SHARE_RADII); do \
-	  work=$(IR_DIR)/share_$$radius; \
-	  test -s $$work/ir_estimate.rpt || { tail -5 $$work/ir_solve.log; exit 1; }; \
-	  label=$$([ $$radius = all ] && echo "every added cell" || echo "added cells within $$radius um"); \
-	  echo "$$label at no power: $$(grep '^VDD' $$work/ir_estimate.rpt)"; \
-	done
 
 # Setup slack at SS by class of path, and the state loop of every engine,
 # read from one stage: place (placement estimates), cts (estimates with the
@@ -298,9 +270,8 @@ paths:
 	  $(FLOW_CHECK) flow/path_classes.tcl > $(PATHS_DIR).log 2>&1 || { tail -5 $(PATHS_DIR).log; exit 1; }
 	@cat $(PATHS_DIR)/classes.rpt
 
-# Early sign-off, of an ECO level on its synthesized netlist, since CI does
-# not build the routed database that the ECO patches
-EARLY_INPUT = $(if $(ECO_LEVEL),$(SYNTH_NETLIST),$(FLOW_RESULTS)/3_place.def)
+# Early sign-off on the placed DEF
+EARLY_INPUT = $(FLOW_RESULTS)/3_place.def
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(FLOW_WORK)/early
@@ -369,43 +340,3 @@ eco:
 	$(FLOW_ORFS) $(FLOW_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_OUTPUT) \
 	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
-
-# ------------------------------------------------------------------------------
-# Functional ECO
-# ------------------------------------------------------------------------------
-# An ECO level starts from its grade's routed database and sign-off's
-# parasitics of it. The registers that the patch changes are named here, and
-# every other register's logic is left as routed. The stage runs again only
-# when the content of its inputs changes.
-ifneq ($(ECO_LEVEL),)
-ECO_BASE_RESULTS = build/$(GRADE)/flow/results/asap7/rxc/base
-ECO_BASE_NETLIST = build/$(GRADE)/synth/rxc.v
-ECO_SPEF_DIR     = build/signoff/$(GRADE)/parasitics
-ECO_SINKS        = g_engine[[]*[]].u_engine.first_id[[]*[]] \
-                   g_engine[[]*[]].u_engine.result_first[[]*[]] \
-                   g_engine[[]*[]].u_engine.result_valid \
-                   g_engine[[]*[]].u_engine.accept_hit_late \
-                   g_engine[[]*[]].u_engine.accept_id_late[[]*[]] \
-                   u_ahb.hrdata_q[[]8[]] u_ahb.hrdata_q[[]9[]] u_ahb.hrdata_q[[]10[]]
-ECO_LEFS         = $(addprefix $(abspath $(FLOW_PLATFORM))/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x34.lef)
-ECO_SCRIPTS      = flow/eco_functional.tcl flow/eco_cones.py
-ECO_STAMP       := $(call content_stamp,$(FLOW_RESULTS)/eco_inputs.sha256,\
-	$(ECO_SCRIPTS) $(SYNTH_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_RESULTS)/6_final.odb \
-	$(ECO_BASE_RESULTS)/6_final.sdc $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef,$(ECO_SINKS))
-
-$(FLOW_RESULTS)/6_final.odb: $(ECO_STAMP)
-	$(call FLOW_NEED,$(ECO_BASE_RESULTS)/6_final.odb)
-	$(call FLOW_NEED,$(ECO_SPEF_DIR)/SS.spef)
-	$(call FLOW_NEED,$(SYNTH_NETLIST))
-	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS)/eco
-	mkdir -p $(FLOW_RESULTS)
-	cp $(ECO_BASE_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_base.odb
-	cp $(ECO_BASE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_base.sdc
-	cp $(ECO_BASE_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/scan_chains.txt
-	$(FLOW_ORFS) $(FLOW_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_RELEASED_NETLIST=$(abspath $(ECO_BASE_NETLIST)) \
-	  ECO_PATCHED_NETLIST=$(abspath $(SYNTH_NETLIST)) ECO_CONES=$(CURDIR)/flow/eco_cones.py \
-	  ECO_LEFS="$(ECO_LEFS)" ECO_SINKS="$(ECO_SINKS)" ECO_PREFIX=$(LEVEL)
-	test -f $@
-endif

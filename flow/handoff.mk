@@ -31,8 +31,7 @@ VIEWS_NAME    = $(LEVEL)
 VIEWS_FILES   = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_scan.txt \
                 $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).spef \
-                  $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode)_$(corner).lib)) \
-                $(if $(ECO_LEVEL),$(VIEWS_NAME)_changes.txt)
+                  $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode)_$(corner).lib))
 VIEWS_CHECK   = python3 flow/check_views.py
 
 # Session settings
@@ -78,7 +77,6 @@ views:
 	done
 	@! grep -nE 'LAYER (M8|M9|V7|V8) ' $(VIEWS_DIR)/$(VIEWS_NAME).lef \
 	  || { echo "views: the abstract holds shapes above M7"; exit 1; }
-	$(if $(ECO_LEVEL),cp $(HANDOFF_DIR)/changes.txt $(VIEWS_DIR)/$(VIEWS_NAME)_changes.txt)
 	@cd $(VIEWS_DIR) && for view in $(VIEWS_FILES); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	  printf '%s %12d  %s\n' $$(sha256sum < $$view | cut -c1-64) $$(stat -c %s $$view) $$view; \
@@ -243,14 +241,19 @@ check-lef-fails:
 # ------------------------------------------------------------------------------
 # Abstracts of the levels
 # ------------------------------------------------------------------------------
-# Both grades fit one slot of the chip, and each ECO level replaces its
-# grade, so every abstract must have the same outline, pins and M7 straps.
-# Each is taken from its level's views, and compared with the 800 MHz grade's
-# and with its own grade's.
+# Both grades fit one slot of the chip, so their abstracts must have the same
+# outline, pins and M7 straps. Every release since 1.2 places either grade in
+# that slot, so each abstract must also be release 1.2's byte for byte (the
+# sha256 of its manifests).
 LEF_GRADES     = $(foreach level,$(LEVELS),build/$(level)/handoff/views/$(level).lef)
 LEF_GRADES_BAD = build/lef_grades_bad
-LEF_PAIRS      = rxc:rxc_1000 rxc:rxc_eco1 rxc_1000:rxc_1000_eco1
-lef_of         = build/$(1)/handoff/views/$(1).lef
+LEF_PAIRS      = rxc:rxc_1000
+LEF_RELEASED   = 2b5417258049abac83532f74925a917c318b7c490521f8ebcd6a3a955579a594
+
+# $(call lef_released,LEF) fails unless the abstract is release 1.2's
+lef_released = sum=$$(sha256sum < $(1) | cut -c1-64); \
+	if [ "$$sum" = "$(LEF_RELEASED)" ]; then echo "PASS  abstract of release 1.2  $(notdir $(1)) $$sum"; \
+	else echo "FAIL  abstract of release 1.2  $(notdir $(1)) $$sum, not $(LEF_RELEASED)"; false; fi
 
 # Abstract comparison
 compare-lef:
@@ -258,7 +261,9 @@ compare-lef:
 	@failed=0; for pair in $(LEF_PAIRS); do \
 	  first=$${pair%%:*}; second=$${pair#*:}; echo "==== $$first and $$second"; \
 	  python3 flow/compare_lef.py build/$$first/handoff/views/$$first.lef build/$$second/handoff/views/$$second.lef || failed=1; \
-	done; exit $$failed
+	done; \
+	for lef in $(LEF_GRADES); do ( $(call lef_released,$$lef) ) || failed=1; done; \
+	exit $$failed
 
 # The second abstract with s_axis_tvalid one track higher must be refused on
 # the signal pins.
@@ -270,6 +275,8 @@ compare-lef-fails:
 	line=$$(grep '^FAIL  signal pins alike .*differ: s_axis_tvalid' <<< "$$log"); \
 	if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "refused   lef_pin_moved: $$line"; \
 	else echo "ACCEPTED  lef_pin_moved (exit $$status)"; echo "$$log"; exit 1; fi
+	@if ( $(call lef_released,$(LEF_GRADES_BAD)/moved.lef) ); then echo "ACCEPTED  lef_pin_moved as release 1.2's abstract"; exit 1; \
+	else echo "refused   lef_pin_moved as release 1.2's abstract"; fi
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -375,25 +382,13 @@ signoff-run:
 
 # Build steps stop the run at their first failure, because every later step
 # would judge stale files. Checks all run, and any failure fails the target.
-# An ECO level has no floorplan, placement or tree of its own, so its drop is
-# estimated on its final layout alone, and it adds the endpoint comparison.
-SIGNOFF_BUILD.grade  = platform synth gds views
-SIGNOFF_BUILD.eco    = platform synth gds eco-changes views
-SIGNOFF_CHECKS.grade = signoff-run equiv-routed equiv-routed-fails check-floorplan check-floorplan-fails check-gds check-gds-fails \
-                       check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
-                       scan-trace-fails \
-                       ir-activity ir-estimate-floorplan ir-estimate ir-estimate-cts ir-estimate-routed ir-estimate-fails check-vt \
-                       check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
-                       check-lef check-lef-fails check-model check-model-fails retired-assert-fails
-SIGNOFF_CHECKS.eco   = ir-activity ir-estimate-routed ir-eco-share ir-estimate-fails \
-                       signoff-run eco-endpoints eco-endpoints-fails equiv-routed equiv-routed-fails check-floorplan \
-                       check-floorplan-fails check-gds check-gds-fails \
-                       check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
-                       scan-trace-fails check-vt \
-                       check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
-                       check-lef check-lef-fails check-model check-model-fails retired-assert-fails
-SIGNOFF_BUILD  = $(SIGNOFF_BUILD.$(if $(ECO_LEVEL),eco,grade))
-SIGNOFF_CHECKS = $(SIGNOFF_CHECKS.$(if $(ECO_LEVEL),eco,grade))
+SIGNOFF_BUILD  = platform synth gds views
+SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails check-floorplan check-floorplan-fails check-gds check-gds-fails \
+                 check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
+                 scan-trace-fails \
+                 ir-activity ir-estimate-floorplan ir-estimate ir-estimate-cts ir-estimate-routed ir-estimate-fails check-vt \
+                 check-vt-fails check-clocks check-clocks-fails check-views check-views-fails compare-views-fails \
+                 check-lef check-lef-fails check-model check-model-fails retired-assert-fails
 
 # Build, then every check, for one grade
 signoff-level:
@@ -414,16 +409,15 @@ signoff-level:
 	echo "==== $(LEVEL) summary"; cat $$summary; \
 	if [ $$failed -eq 0 ]; then echo "signoff $(LEVEL): every step passed"; else echo "signoff $(LEVEL): $$failed failed, listed in $$summary"; exit 1; fi
 
-# The two grades side by side, each followed by its ECO level, which starts
-# from the grade's database and sign-off's parasitics of it. Then the checks
-# that compare the levels. A level that fails does not stop the others.
+# The two grades side by side, then the checks that compare them. A grade
+# that fails does not stop the other.
 SIGNOFF_BOTH    = compare-lef compare-lef-fails
-SIGNOFF_CHAINS  = rxc:rxc_eco1 rxc_1000:rxc_1000_eco1
+SIGNOFF_CHAINS  = rxc rxc_1000
 SIGNOFF_THREADS = FLOW_THREADS=7 SIGNOFF_JOBS=7 HANDOFF_THREADS=3 EQUIV_THREADS=3 SYNTH_THREADS=3 SIM_THREADS=3
 
 signoff:
 	@mkdir -p build/signoff-both
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) platform eco-source > build/signoff-both/shared.log 2>&1 \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) platform > build/signoff-both/shared.log 2>&1 \
 	  || { tail -5 build/signoff-both/shared.log; exit 1; }
 	@summary=build/signoff-both/summary.txt; : > $$summary; \
 	for chain in $(SIGNOFF_CHAINS); do \
@@ -443,57 +437,3 @@ signoff:
 	done; \
 	echo "==== summary of every level"; cat $$summary; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every level and every step passed"; else echo "signoff: $$failed failed, listed in $$summary"; exit 1; fi
-
-# ------------------------------------------------------------------------------
-# ECO levels
-# ------------------------------------------------------------------------------
-# Every endpoint's slack in both modes, setup at SS and hold at FF, on the
-# grade's routed database and on the ECO's, each with sign-off's parasitics.
-# The ECO must make no endpoint negative.
-ECO_START_DEF  = build/$(GRADE)/flow/results/asap7/rxc/base/6_final.def
-ECO_START_ODB  = build/$(GRADE)/flow/results/asap7/rxc/base/6_final.odb
-ECO_START_SPEF = build/signoff/$(GRADE)/parasitics
-ECO_FINAL_SPEF = build/signoff/$(LEVEL)/parasitics
-ENDPOINTS_DIR  = $(HANDOFF_DIR)/endpoints
-
-# $(call endpoints_run,ODB,SPEF_DIR,SIDE)
-endpoints_run = for mode in func shift; do for corner in SS FF; do \
-	  ENDPOINTS_CORNER=$$corner ENDPOINTS_PLATFORM=$(HANDOFF_PLATFORM) ENDPOINTS_ODB=$(1) \
-	  ENDPOINTS_SPEF=$(2)/$$corner.spef ENDPOINTS_MODE=$$mode ENDPOINTS_SDC=$(FLOW_SDC) \
-	  ENDPOINTS_TABLE=$(ENDPOINTS_DIR)/$(3)_$${mode}_$$corner.tsv \
-	  $(HANDOFF_RUN) flow/eco_endpoints.tcl > $(ENDPOINTS_DIR)/$(3)_$${mode}_$$corner.log 2>&1 \
-	  || { tail -5 $(ENDPOINTS_DIR)/$(3)_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-
-ENDPOINTS_RUNS = $(foreach mode,func shift,$(mode):setup:$(ENDPOINTS_DIR)/start_$(mode)_SS.tsv:$(ENDPOINTS_DIR)/final_$(mode)_SS.tsv \
-                 $(mode):hold:$(ENDPOINTS_DIR)/start_$(mode)_FF.tsv:$(ENDPOINTS_DIR)/final_$(mode)_FF.tsv)
-
-.PHONY: eco-endpoints eco-endpoints-fails eco-changes
-eco-endpoints:
-	@test -n "$(ECO_LEVEL)" || { echo "eco-endpoints: $(LEVEL) is no ECO level"; exit 1; }
-	$(call HANDOFF_NEED,$(ECO_START_SPEF)/SS.spef)
-	$(call HANDOFF_NEED,$(ECO_FINAL_SPEF)/SS.spef)
-	@rm -rf $(ENDPOINTS_DIR) && mkdir -p $(ENDPOINTS_DIR)
-	@$(call endpoints_run,$(ECO_START_ODB),$(ECO_START_SPEF),start)
-	@$(call endpoints_run,$(HANDOFF_FINAL)/6_final.odb,$(ECO_FINAL_SPEF),final)
-	@python3 flow/eco_compare.py $(ENDPOINTS_DIR)/compare.txt $(ENDPOINTS_RUNS)
-
-# A copy of the final hold table at FF in func with one endpoint set 1 ps
-# negative must be refused on that endpoint.
-eco-endpoints-fails:
-	$(call HANDOFF_NEED,$(ENDPOINTS_DIR)/final_func_FF.tsv)
-	@mkdir -p $(ENDPOINTS_DIR)/bad
-	@python3 tests/cases/endpoint_made_negative.py $(ENDPOINTS_DIR)/final_func_FF.tsv $(ENDPOINTS_DIR)/bad/final_func_FF.tsv
-	@log=$$(python3 flow/eco_compare.py $(ENDPOINTS_DIR)/bad/compare.txt \
-	  func:hold:$(ENDPOINTS_DIR)/start_func_FF.tsv:$(ENDPOINTS_DIR)/bad/final_func_FF.tsv 2>&1); status=$$?; \
-	line=$$(grep -m1 '^  negative func hold' <<< "$$log"); \
-	if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "refused   endpoint made negative:$$line"; \
-	else echo "ACCEPTED  endpoint made negative (exit $$status)"; exit 1; fi
-
-# Change list of the ECO, against the grade's routed layout
-eco-changes:
-	@test -n "$(ECO_LEVEL)" || { echo "eco-changes: $(LEVEL) is no ECO level"; exit 1; }
-	$(call HANDOFF_NEED,$(ECO_START_DEF))
-	$(call HANDOFF_NEED,$(HANDOFF_FINAL)/6_final.def)
-	@mkdir -p $(HANDOFF_DIR)
-	@python3 flow/eco_layers.py $(ECO_START_DEF) $(HANDOFF_FINAL)/6_final.def $(HANDOFF_DIR)/changes.txt
