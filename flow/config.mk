@@ -128,6 +128,10 @@ export MAX_ROUTING_LAYER     = M7
 # the tools include as PNR_CTS_ARGS. The trunk rule is set by cts_post.tcl.
 export PRE_CTS_TCL            = $(RXC_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(RXC_FLOW)/cts_post.tcl
+
+# The SRAM clock buffers stand just outside the macro row's halo, which the
+# flow withholds from this stage.
+export RXC_MACRO_HALO_Y       = $(MACRO_ROWS_HALO_Y)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(PNR_CTS_ARGS)
 
 # Repair runs in cts_post.tcl

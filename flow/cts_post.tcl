@@ -51,13 +51,32 @@ proc rxc_clock_nets {root through_gates} {
 }
 
 # ---- macro clock pins --------------------------------------------------------
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer of the tree
-# on its former net, driven from that buffer's input, so its clock arrives with
-# the registers' clock. The SRAM clock pin is 25 fF, and two of them hung
-# straight on a leaf net gave its small driver a 380 ps edge (route-05). Only a
-# leaf buffer that drives registers alone serves, because a buffer higher up
-# that also drove a few registers clocked an action macro 128 ps early
-# (signoff-02).
+# Each SRAM gets a buffer of its own, driven from the input of the nearest leaf
+# buffer of the tree on its former net, so its clock arrives with the
+# registers' clock. The SRAM clock pin is 25 fF, and two of them hung straight
+# on a leaf net gave its small driver a 380 ps edge (route-05). Only a leaf
+# buffer that drives registers alone serves, because a buffer higher up that
+# also drove a few registers clocked an action macro 128 ps early (signoff-02).
+# The buffer stands in the first row above the macro row, beside the clock
+# pin on the macro's north edge. Placed halfway to the leaf, in the channel
+# between an engine's banks at mid-height, it was the worst node of the
+# 1000 MHz grade's drop (20.8 mV at engine 4, signoff-13), since that channel
+# draws its supply from its ends.
+set macro_top 0
+foreach {name net_name} $::rxc_macro_clocks {
+  set macro_top [expr {max($macro_top, [[[$block findInst $name] getBBox] yMax])}]
+}
+set halo_y   [expr {round($::env(RXC_MACRO_HALO_Y) * [$block getDbUnitsPerMicron])}]
+set buffer_y ""
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y >= $macro_top + $halo_y && ($buffer_y eq "" || $row_y < $buffer_y)} {
+    set buffer_y $row_y
+  }
+}
+if {$buffer_y eq ""} {
+  utl::error FLW 965 "no row above the macro row for the SRAM clock buffers"
+}
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set hung 0
 foreach {name net_name} $::rxc_macro_clocks {
@@ -92,13 +111,13 @@ foreach {name net_name} $::rxc_macro_clocks {
     utl::error FLW 962 "no register leaf buffer below $net_name for $name"
   }
 
-  # Own buffer beside it
+  # Own buffer by the clock pin
   set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buf"]
   set net    [odb::dbNet_create $block "${name}_clock"]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {($pin_x + [lindex [$best getLocation] 0]) / 2}] [lindex [$best getLocation] 1]
+  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth] / 2}] $buffer_y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   incr hung
