@@ -114,6 +114,12 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(RXC_FLOW)/report_place.tcl
 
+# Spare cells go in after the chains are stitched, so none is on a chain.
+# The flow clears the halo settings before placement, so the spares get
+# their own copy.
+export POST_GLOBAL_PLACE_TCL = $(RXC_FLOW)/spares.tcl
+export RXC_SPARE_HALO      = $(MACRO_ROWS_HALO_Y)
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
