@@ -440,6 +440,309 @@ foreach {layer_name vertical} {M6 0 M7 1} {
     [format "%.1f%% (%d of %d tracks touched)" $share [array size track_spans] [llength $tracks]]
 }
 
+# ---- spare cells -------------------------------------------------------------
+# Groups and mix. Names are spare_<group>_<kind>_<index>.
+set spare_mix {
+  dff   DFFHQNx1_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L  4
+  nor2  NOR2x1_ASAP7_75t_L   4
+  aoi22 AOI22x1_ASAP7_75t_L  2
+  oai22 OAI22x1_ASAP7_75t_L  2
+  xor2  XOR2x1_ASAP7_75t_L   2
+  inv   INVx1_ASAP7_75t_L    4
+  buf   BUFx2_ASAP7_75t_L    2
+  tiehi TIEHIx1_ASAP7_75t_L  1
+  tielo TIELOx1_ASAP7_75t_L  1
+}
+set spare_kinds [dict create]
+foreach {kind cell count} $spare_mix {
+  dict set spare_kinds $kind $cell
+}
+array set read_pins {}
+foreach inst $macros {
+  if {[regexp $bank_pattern [$inst getName] -> engine half]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend read_pins($engine) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set bank_box($engine,$half) $inst
+  }
+}
+set spare_units [dict create dispatch u_dispatch aligner u_aligner rob u_rob lookup u_lookup \
+                             bridge u_bridge ahb u_ahb]
+set spare_groups [concat [lmap engine [lsort -integer [array names read_pins]] {string cat engine $engine}] \
+                         [dict keys $spare_units]]
+
+# Spares by group and kind
+array set spare_count {}
+set spares      {}
+set spare_area  0.0
+set mix_faults  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  lappend spares $inst
+  set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_([0-9]+)$} $name -> group kind index] || \
+      $group ni $spare_groups || ![dict exists $spare_kinds $kind]} {
+    lappend mix_faults "$name unknown"
+    continue
+  }
+  lappend spare_count($group,$kind) $inst
+  set want_cell [dict get $spare_kinds $kind]
+  if {[[$inst getMaster] getName] ne $want_cell} {
+    lappend mix_faults "$name is [[$inst getMaster] getName]"
+  }
+
+  # The tree builder stops at a dont_touch flop, so only the flops are free.
+  if {[$inst isDoNotTouch] != ($kind ne "dff")} {
+    lappend mix_faults "$name dont_touch [$inst isDoNotTouch]"
+  }
+}
+foreach group $spare_groups {
+  foreach {kind cell count} $spare_mix {
+    set found [expr {[info exists spare_count($group,$kind)] ? [llength $spare_count($group,$kind)] : 0}]
+    if {$found != $count} {
+      lappend mix_faults "$group has $found $kind"
+    }
+  }
+}
+rxc_result "spare groups and mix" [expr {[llength $mix_faults] == 0 && [llength $spare_groups] == 14}] \
+  [expr {[llength $mix_faults] ? "[llength $mix_faults] faults, such as [lindex $mix_faults 0]" : \
+    [format "%d groups, %d cells, %.2f um2" [llength $spare_groups] [llength $spares] $spare_area]}]
+
+# Inputs on the group's own tie cells, outputs on no net
+set tie_faults {}
+foreach inst $spares {
+  if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_} [$inst getName] -> group kind]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $kind in {tiehi tielo}} {
+      if {$net eq "NULL"} {
+        lappend tie_faults "[$inst getName]/$pin drives nothing"
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![string match "spare_${group}_*" [[$load getInst] getName]]} {
+          lappend tie_faults "[$inst getName] drives [[$load getInst] getName]"
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        lappend tie_faults "[$inst getName] drives a port"
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        lappend tie_faults "[$inst getName]/$pin on [$net getName]"
+      }
+    } elseif {[$iterm isInputSignal] && !($kind eq "dff" && $pin eq "CLK")} {
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]
+          }
+        }
+      }
+      if {$driver ni [list spare_${group}_tiehi_0 spare_${group}_tielo_0]} {
+        lappend tie_faults "[$inst getName]/$pin from '$driver'"
+      }
+    }
+  }
+}
+rxc_result "spare inputs tied and outputs open" [expr {[llength $spares] > 0 && [llength $tie_faults] == 0}] \
+  [expr {[llength $tie_faults] ? "[llength $tie_faults] faults, such as [lindex $tie_faults 0]" : "every input on its group's tie cells, every output on no net"}]
+
+# Flop clocks traced through buffers and inverters only, so a clock gate
+# or any other cell on the way is a fault.
+proc rxc_ungated_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|HB[0-9]|INV|CKINV)} $master]} {
+        return "$master [[$iterm getInst] getName]"
+      }
+      set next [[[$iterm getInst] findITerm A] getNet]
+    }
+    set net $next
+  }
+  return "no port"
+}
+set clock_faults {}
+set spare_flops  {}
+foreach inst $spares {
+  if {![regexp {^spare_([a-z0-9]+)_dff_} [$inst getName] -> group]} {
+    continue
+  }
+  lappend spare_flops $inst
+  set want [expr {$group eq "ahb" ? "hclk" : "core_clk"}]
+  set clock [$inst findITerm CLK]
+  set root  [expr {$clock eq "NULL" ? "no CLK pin" : [rxc_ungated_root [$clock getNet]]}]
+  if {$root ne $want} {
+    lappend clock_faults "[$inst getName] from $root, not $want"
+  }
+}
+rxc_result "spare flop clocks" [expr {[llength $spare_flops] > 0 && [llength $clock_faults] == 0}] \
+  [expr {[llength $clock_faults] ? "[llength $clock_faults] faults, such as [lindex $clock_faults 0]" : "[llength $spare_flops] flops on ungated core_clk, ahb on hclk"}]
+
+# Off the chains in the chain file, and without scan pins
+set chain_faults {}
+set handle [open $::env(FLOW_CHAINS)]
+foreach line [split [read $handle] \n] {
+  set name [lindex [split [string trim $line] " "] 3]
+  if {![string match {#*} $line] && [string match spare_* $name]} {
+    lappend chain_faults "$name on chain [lindex [split [string trim $line] " "] 0]"
+  }
+}
+close $handle
+foreach inst $spare_flops {
+  foreach pin {SI SE} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      lappend chain_faults "[$inst getName] has $pin"
+    }
+  }
+}
+rxc_result "spares off the scan chains" [expr {[llength $chain_faults] == 0}] \
+  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "no spare in the chain file, no scan pins"}]
+
+# ---- spare distances ---------------------------------------------------------
+# Wire delay of a distance d is the distributed line's Elmore delay
+# 0.5 r c d^2, with r and c of the placement's signal wire model. The model
+# has one RC for all corners, so the same figure holds at SS.
+set wire_r ""
+set wire_c ""
+set rc_file [file join $::env(FLOW_PLATFORM) setRC.tcl]
+if {[file readable $rc_file]} {
+  set handle [open $rc_file]
+  regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} [read $handle] -> wire_r wire_c
+  close $handle
+}
+set have_rc [expr {[string is double -strict $wire_r] && [string is double -strict $wire_c]}]
+rxc_result "spare wire model" $have_rc \
+  [expr {$have_rc ? "r $wire_r kohm/um, c $wire_c fF/um from $rc_file, delay 0.5 r c d^2" : "no set_wire_rc -signal line in $rc_file"}]
+proc rxc_wire_ps {distance} {
+  upvar #0 wire_r r wire_c c
+  return [expr {[string is double -strict $r] ? 0.5 * $r * $c * $distance * $distance : -1}]
+}
+
+# Manhattan distance from a cell's centre to the nearest of a list of points
+proc rxc_nearest {inst points} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach point $points {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [um $best]
+}
+
+# Bounds in um, from the first placed layout with spares (rxc_1000) and
+# about half as much again in hand: engine gates lay within 4.1 um of a read
+# pin and engine flops within 14.8 um. Unit groups lay within 8.6 um of their
+# register centre, except the lookup group at 20.4 um, whose centre falls on
+# a bank and moves to the band edge.
+set gate_bound 10.0
+set flop_bound 25.0
+set unit_bound 30.0
+set band_low  [expr {[um [lindex [lsort -integer $row_bases] 0]] - [um $halo_y]}]
+set band_high [expr {$band_low + [um $halo_y] + [um [[[lindex $macros 0] getMaster] getHeight]] + [um $halo_y]}]
+
+# Worst group of each rule
+array set worst {}
+foreach rule {gates flops units band} {
+  set worst($rule) [list 0.0 none]
+}
+proc rxc_worst {rule distance group} {
+  upvar worst worst
+  if {$distance > [lindex $worst($rule) 0]} {
+    set worst($rule) [list $distance $group]
+  }
+}
+
+# Engine groups: gates to the banks' read-data pins, flops in a band
+foreach group $spare_groups {
+  set members {}
+  foreach inst $spares {
+    if {[string match "spare_${group}_*" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[regexp {^engine([0-9]+)$} $group -> engine]} {
+    set gate_distance 0.0
+    set flop_distance 0.0
+    foreach inst $members {
+      set distance [rxc_nearest $inst $read_pins($engine)]
+      if {[string match *_dff_* [$inst getName]]} {
+        set flop_distance [expr {max($flop_distance, $distance)}]
+      } else {
+        set gate_distance [expr {max($gate_distance, $distance)}]
+      }
+    }
+    rxc_worst gates $gate_distance $group
+    rxc_worst flops $flop_distance $group
+    puts [format "INFO  spare %-8s gates %5.1f um from read pins (%5.1f ps), flops %5.1f um (%5.1f ps)" \
+      $group $gate_distance [rxc_wire_ps $gate_distance] $flop_distance [rxc_wire_ps $flop_distance]]
+  } else {
+    set unit [dict get $spare_units $group]
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst [$block getInsts] {
+      if {[string match "$unit.*" [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        incr count
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set distance 1e9
+    if {$count > 0} {
+      set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set distance 0.0
+      foreach inst $members {
+        set distance [expr {max($distance, [rxc_nearest $inst [list $centre]])}]
+      }
+    }
+    rxc_worst units $distance $group
+    puts [format "INFO  spare %-8s cells %5.1f um from the centre of %d %s registers (%5.1f ps)" \
+      $group $distance $count $unit [rxc_wire_ps $distance]]
+  }
+
+  # Flops in the north or south band
+  foreach inst $members {
+    set box [$inst getBBox]
+    if {[string match *_dff_* [$inst getName]] && [um [$box yMax]] > $band_low && [um [$box yMin]] < $band_high} {
+      rxc_worst band [expr {min([um [$box yMax]] - $band_low, $band_high - [um [$box yMin]])}] $group
+    }
+  }
+}
+rxc_result "spare engine gates at read pins" [expr {[lindex $worst(gates) 0] <= $gate_bound}] \
+  [format "worst %s %.1f um, bound %.1f um" [lindex $worst(gates) 1] [lindex $worst(gates) 0] $gate_bound]
+rxc_result "spare engine flops near read pins" [expr {[lindex $worst(flops) 0] <= $flop_bound}] \
+  [format "worst %s %.1f um from a read pin, bound %.1f um" [lindex $worst(flops) 1] [lindex $worst(flops) 0] $flop_bound]
+rxc_result "spare flops in the bands" [expr {[lindex $worst(band) 1] eq "none"}] \
+  [expr {[lindex $worst(band) 1] eq "none" ? [format "every flop outside %.2f to %.2f um" $band_low $band_high] : \
+    [format "%s has a flop %.2f um into the macro row" [lindex $worst(band) 1] [lindex $worst(band) 0]]}]
+rxc_result "spare unit groups at their registers" [expr {[lindex $worst(units) 0] <= $unit_bound}] \
+  [format "worst %s %.1f um, bound %.1f um" [lindex $worst(units) 1] [lindex $worst(units) 0] $unit_bound]
+
 # ---- scan chains -------------------------------------------------------------
 # Clock root of a net
 proc rxc_clock_root {net} {
@@ -512,6 +815,10 @@ foreach line [split [read $handle] \n] {
   incr length($chain)
   set root [rxc_clock_root [[$inst findITerm CLK] getNet]]
   set clocks($chain,$root) 1
+  if {[$inst findITerm SI] eq "NULL"} {
+    lappend order_faults "$name has no scan pins"
+    continue
+  }
   set si [[$inst findITerm SI] getNet]
   if {$chain != $previous_chain} {
     if {$previous_chain >= 0} {
@@ -541,9 +848,13 @@ if {$previous_chain >= 0} {
   }
 }
 
-# Unchained flops, lengths, clocks
+# Unchained flops, lengths, clocks. Spare flops (spare_*) drive nothing and
+# stay off the chains, so they are never counted here.
 set unchained 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getName]]} {
     incr unchained
   }

@@ -135,7 +135,12 @@ FLOW_FLOORPLAN_CASES = floorplan_rotated_macro:macro_orientation \
                        floorplan_supply_pin_open:supply_pins_on_VDD_and_VSS \
                        floorplan_grid_open:supply_pins_under_the_grid \
                        floorplan_grid_island:VSS_grid_connected \
-                       floorplan_m7_wide:M7_tracks_taken_on_the_track_grid
+                       floorplan_m7_wide:M7_tracks_taken_on_the_track_grid \
+                       floorplan_spare_far:spare_unit_groups_at_their_registers \
+                       floorplan_spare_on_chain:spares_off_the_scan_chains \
+                       floorplan_spare_wrong_mix:spare_groups_and_mix \
+                       floorplan_spare_gated_clock:spare_flop_clocks \
+                       floorplan_spare_output_used:spare_inputs_tied_and_outputs_open
 
 check-floorplan-fails:
 	$(call FLOW_NEED,$(FLOORPLAN_ODB))
