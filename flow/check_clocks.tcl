@@ -73,7 +73,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Arrivals by clock and kind
+# Arrivals by clock and kind. Spare flops (spare_*) are sinks of the tree and
+# count with the registers.
 array set arrivals {}
 set unclocked {}
 set found     {}

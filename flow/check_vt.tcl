@@ -12,6 +12,7 @@ read_db $::env(VT_ODB)
 
 # ---- cells by threshold voltage ----------------------------------------------
 # Tie cells count as standard cells. Fill, decap, taps and macros do not.
+# Spare cells (spare_*) count too, since they are placed LVT cells.
 set counts  [dict create LVT 0 SLVT 0 RVT 0]
 set unknown {}
 foreach inst [[ord::get_db_block] getInsts] {

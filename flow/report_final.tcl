@@ -39,6 +39,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # ---- cells -------------------------------------------------------------------
 # Utilization counts cells, taps and macros over the core, without fill and
 # decap, as the floorplan check does. Cell figures leave the taps out too.
+# Spare cells (spare_*) are counted, since they take area and sites.
 set dbu        [$block getDbUnitsPerMicron]
 set area       0.0
 set tap_area   0.0

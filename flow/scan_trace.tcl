@@ -88,6 +88,7 @@ proc rxc_describe {kind object} {
 }
 
 # ---- scan flops and ports ----------------------------------------------------
+# Spare flops (spare_*) are plain flops off the chains, so SDF* leaves them out.
 set flops {}
 set inst_of [dict create]
 foreach inst [$block getInsts] {
