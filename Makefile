@@ -202,6 +202,31 @@ equiv-routed-fails: $(EQUIV_STAMP)
 		|| { echo "equiv-routed-fails: the proof failed without a difference found"; tail -5 $(EQUIV_BAD).log; exit 1; }
 	@echo "equiv-routed-fails: pass, differences found in the changed netlist: $$(grep -o '"differences_found": *[0-9]*' $(EQUIV_BAD)/report.json | grep -o '[0-9]*$$')"
 
+# Spare cells drive nothing, so a copy of the routed netlist with the AHB-Lite
+# and bridge groups must still be proved, where the netlist lacks them. The
+# same copy with hrdata_q[5] loading the AHB-Lite group's flip-flop 0 holds a
+# spare that is no longer spare, and must be refused with the difference
+# found.
+EQUIV_SPARE        := $(EQUIV_DIR)/spare
+EQUIV_SPARE_GROUPS := ahb,bridge
+
+.PHONY: equiv-spare-fails
+equiv-spare-fails: $(EQUIV_STAMP)
+	@test -f $(ROUTED_NETLIST) || { echo "equiv-spare-fails: no netlist $(ROUTED_NETLIST) (make views)"; exit 1; }
+	@mkdir -p $(EQUIV_SPARE)-netlist
+	@python3 tests/cases/netlist_spares.py $(ROUTED_NETLIST) $(EQUIV_SPARE)-netlist/open.v --groups $(EQUIV_SPARE_GROUPS)
+	@python3 tests/cases/netlist_spares.py $(ROUTED_NETLIST) $(EQUIV_SPARE)-netlist/read.v --groups $(EQUIV_SPARE_GROUPS) \
+		--read-by '$(EQUIV_BAD_REGISTER)'
+	@($(call equiv_run,$(EQUIV_SPARE)/open,$(EQUIV_SPARE)-netlist/open.v,$(SYNTH_DIR)/stages,-scan)) > $(EQUIV_SPARE)-open.log 2>&1 \
+		|| { echo "equiv-spare-fails: the netlist with open spares was not proved"; tail -3 $(EQUIV_SPARE)-open.log; exit 1; }
+	@echo "equiv-spare-fails: the netlist with open spares is proved"
+	@if ($(call equiv_run,$(EQUIV_SPARE)/read,$(EQUIV_SPARE)-netlist/read.v,$(SYNTH_DIR)/stages,-scan)) > $(EQUIV_SPARE)-read.log 2>&1; then \
+		echo "equiv-spare-fails: the proof passed with a spare read by the logic"; exit 1; \
+	fi
+	@grep -q '"differences_found": *[1-9]' $(EQUIV_SPARE)/read/report.json \
+		|| { echo "equiv-spare-fails: the proof failed without a difference found"; tail -5 $(EQUIV_SPARE)-read.log; exit 1; }
+	@echo "equiv-spare-fails: pass, differences found with a spare read by the logic: $$(grep -o '"differences_found": *[0-9]*' $(EQUIV_SPARE)/read/report.json | grep -o '[0-9]*$$')"
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -258,6 +283,7 @@ help:
 	@echo "  check-floorplan  placed design against the floorplan and scan targets"
 	@echo "  equiv            equivalence of the placed netlist to the RTL"
 	@echo "  equiv-routed     equivalence of the routed netlist view to the RTL"
+	@echo "  equiv-spare-fails  routed netlist with spare groups proved, and refused once a spare is read"
 	@echo "  early            sign-off constraint and tap checks on the placed DEF"
 	@echo "  cts route gds    later layout stages; eco runs one round on the routed database"
 	@echo "  views            hand-off views: GDS, LEF, netlist, scan chains, SPEF by corner, Liberty and SDC by mode"

@@ -383,7 +383,7 @@ signoff-run:
 # Build steps stop the run at their first failure, because every later step
 # would judge stale files. Checks all run, and any failure fails the target.
 SIGNOFF_BUILD  = platform synth gds views
-SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails check-floorplan check-floorplan-fails check-gds check-gds-fails \
+SIGNOFF_CHECKS = signoff-run equiv-routed equiv-routed-fails equiv-spare-fails check-floorplan check-floorplan-fails check-gds check-gds-fails \
                  check-resets check-resets-fails reset-x reset-x-fails scan-shift scan-shift-fails scan-shift-exit-fails \
                  scan-trace-fails \
                  ir-activity ir-estimate-floorplan ir-estimate ir-estimate-cts ir-estimate-routed ir-estimate-fails check-vt \
