@@ -28,7 +28,7 @@ VIEWS_WORK    = $(HANDOFF_DIR)/work
 VIEWS_CORNERS = SS FF
 VIEWS_MODES   = func shift
 VIEWS_NAME    = $(LEVEL)
-VIEWS_FILES   = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_scan.txt \
+VIEWS_FILES   = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_scan.txt $(VIEWS_NAME)_spares.txt \
                 $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).spef \
                   $(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode)_$(corner).lib))
@@ -70,6 +70,8 @@ views:
 	@echo "views: scan chains"
 	@$(call views_session,flow/scan_trace.tcl,scan_trace,SCAN_TRACE_ODB=$(HANDOFF_FINAL)/6_final.odb \
 	  SCAN_TRACE_VIEW=$(VIEWS_DIR)/$(VIEWS_NAME)_scan.txt)
+	@echo "views: spare cells"
+	@$(call views_session,flow/views_spares.tcl,views_spares,)
 	@for mode in $(VIEWS_MODES); do \
 	  echo "views: $$mode constraints"; \
 	  $(call views_session,flow/views_sdc.tcl,views_$$mode,VIEWS_MODE=$$mode \
@@ -91,16 +93,23 @@ check-views:
 	@$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_FILES)
 
 # Each bad folder must be refused, and for the fault it holds: folder, the
-# views it is checked for, and the text of the line that must fail.
+# views it is checked for, and the text of the line that must fail. A folder
+# that tests/cases does not hold is written by the script of its name.
 VIEWS_BAD_CASES = views_empty_view:rxc.lef:rxc.lef+is+empty \
                   views_wrong_hash:rxc_shift.sdc:rxc_shift.sdc+does+not+match \
-                  views_missing_view:rxc.v:rxc.v+is+missing
+                  views_missing_view:rxc.v:rxc.v+is+missing \
+                  views_spares_mix:rxc_spares.txt:rxc_spares.txt+group+engine3+holds
+VIEWS_BAD = $(HANDOFF_DIR)/views_bad
 
 # Bad folders refused
 check-views-fails:
 	@missed=0; for item in $(VIEWS_BAD_CASES); do \
 	  case=$${item%%:*}; rest=$${item#*:}; views=$${rest%%:*}; label=$$(echo $${rest#*:} | tr + ' '); \
-	  log=$$($(VIEWS_CHECK) tests/cases/$$case $$views 2>&1); status=$$?; \
+	  folder=tests/cases/$$case; \
+	  if [ ! -d $$folder ]; then \
+	    folder=$(VIEWS_BAD)/$$case; rm -rf $$folder; python3 tests/cases/$$case.py $$folder || exit 1; \
+	  fi; \
+	  log=$$($(VIEWS_CHECK) $$folder $$views 2>&1); status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "^FAIL  $$label" <<< "$$log"; then \
 	    echo "refused   $$case: $$(grep "^FAIL  $$label" <<< "$$log")"; \
 	  else \
