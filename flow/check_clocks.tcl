@@ -57,7 +57,9 @@ close $handle
 
 # ---- clock pins --------------------------------------------------------------
 # Registers and SRAMs are reported apart, because each SRAM hangs on a buffer
-# of its own beside a register leaf buffer.
+# of its own beside a register leaf buffer. Spare flip-flops (spare_*) are
+# reported apart too, because they drive nothing and sit away from the
+# registers whose skew the chip reads. They still need an arrival.
 set block    [ord::get_db_block]
 set expected {}
 set macros   {}
@@ -73,8 +75,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Arrivals by clock and kind. Spare flops (spare_*) are sinks of the tree and
-# count with the registers.
+# Arrivals by clock and kind
 array set arrivals {}
 set unclocked {}
 set found     {}
@@ -82,6 +83,9 @@ foreach pin [all_registers -clock_pins] {
   set name   [get_full_name $pin]
   set cell   [get_property [get_cells -of_objects $pin] ref_name]
   set kind   [expr {$cell in $macros ? "SRAM" : "registers"}]
+  if {[string match spare_* [string map {\\ {}} $name]]} {
+    set kind spares
+  }
   if {$kind eq "SRAM"} {
     lappend found [string map {\\ {}} $name]
   }
@@ -104,7 +108,7 @@ foreach name $expected {
 # ---- table -------------------------------------------------------------------
 set rows {}
 foreach clock {core_clk hclk} {
-  foreach kind {registers SRAM} {
+  foreach kind {registers SRAM spares} {
     if {![info exists arrivals($clock,$kind)]} {
       if {$kind eq "registers"} {
         lappend unclocked "every $clock register"

@@ -12,8 +12,10 @@ read_db $::env(VT_ODB)
 
 # ---- cells by threshold voltage ----------------------------------------------
 # Tie cells count as standard cells. Fill, decap, taps and macros do not.
-# Spare cells (spare_*) count too, since they are placed LVT cells.
+# Spare cells (spare_*) are counted apart and left out of the share, because
+# they are all LVT and serve no function, so they would only lower it.
 set counts  [dict create LVT 0 SLVT 0 RVT 0]
+set spares  0
 set unknown {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -22,6 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
+  if {[string match spare_* [string map {\\ ""} [$inst getName]]]} {
+    incr spares
     continue
   }
 
@@ -41,6 +47,7 @@ dict for {vt count} $counts {
   puts [format "%-6s %8d %7.1f%%" $vt $count [expr {$total ? 100.0 * $count / $total : 0.0}]]
 }
 puts [format "%-6s %8d" total $total]
+puts [format "%-6s %8d  not in the share" spares $spares]
 
 # ---- verdict -----------------------------------------------------------------
 # Unknown flavours fail
