@@ -78,6 +78,10 @@ export MACRO_PLACEMENT_TCL = $(RXC_FLOW)/macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+
+# The flow clears the halo settings after the floorplan, and the spare cells
+# and the SRAM clock buffers are placed just outside the halo.
+export RXC_MACRO_HALO_Y    = $(MACRO_ROWS_HALO_Y)
 export RXC_ENGINE_CHANNEL  = 8.0
 export RXC_ACTION_CHANNEL  = 6.0
 
@@ -115,10 +119,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(RXC_FLOW)/report_place.tcl
 
 # Spare cells go in after the chains are stitched, so none is on a chain.
-# The flow clears the halo settings before placement, so the spares get
-# their own copy.
 export POST_GLOBAL_PLACE_TCL = $(RXC_FLOW)/spares.tcl
-export RXC_SPARE_HALO      = $(MACRO_ROWS_HALO_Y)
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -134,10 +135,6 @@ export MAX_ROUTING_LAYER     = M7
 # the tools include as PNR_CTS_ARGS. The trunk rule is set by cts_post.tcl.
 export PRE_CTS_TCL            = $(RXC_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(RXC_FLOW)/cts_post.tcl
-
-# The SRAM clock buffers stand just outside the macro row's halo, which the
-# flow withholds from this stage.
-export RXC_MACRO_HALO_Y       = $(MACRO_ROWS_HALO_Y)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(PNR_CTS_ARGS)
 
 # Repair runs in cts_post.tcl

@@ -48,7 +48,7 @@ if {$engines == 0 || [array size bank] != 2 * $engines} {
 }
 
 # Row and band edges with the halo
-set halo_y   [expr {round([lindex $::env(RXC_SPARE_HALO) 0] * $dbu)}]
+set halo_y   [expr {round($::env(RXC_MACRO_HALO_Y) * $dbu)}]
 set halo_x   $halo_y
 set row_low  [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
 set row_high [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
