@@ -118,8 +118,9 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(RXC_FLOW)/report_place.tcl
 
-# Spare cells go in after the chains are stitched, so none is on a chain.
-export POST_GLOBAL_PLACE_TCL = $(RXC_FLOW)/spares.tcl
+# Port buffers are kept from repair, and the spare cells go in after the
+# chains are stitched, so none is on a chain.
+export POST_GLOBAL_PLACE_TCL = $(RXC_FLOW)/global_place_post.tcl
 
 # ------------------------------------------------------------------------------
 # Routing layers
