@@ -50,6 +50,65 @@ proc rxc_clock_nets {root through_gates} {
   return $found
 }
 
+# ---- tree buffers out of the channels ----------------------------------------
+# An engine's registers lie in the bands north and south of its banks and in
+# the channel between them, so the tree builder sets the branch buffers of its
+# clock in that channel at mid-height. The channel draws its supply from its
+# ends, and in rxc_1000 of run signoff-17 such buffers were the worst nodes of
+# the drop estimate after the tree (21.11 mV at the core_clk leaf in engine
+# 3's channel). Every buffer and inverter of both trees that stands in a gap
+# of the macro row therefore moves to the first row outside the row's halo on
+# the nearer side, at the same x, and repair and legalization follow below.
+set row_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend row_boxes [$inst getBBox]
+  }
+}
+set row_low  [tcl::mathfunc::min {*}[lmap box $row_boxes {$box yMin}]]
+set row_high [tcl::mathfunc::max {*}[lmap box $row_boxes {$box yMax}]]
+set row_west [tcl::mathfunc::min {*}[lmap box $row_boxes {$box xMin}]]
+set row_east [tcl::mathfunc::max {*}[lmap box $row_boxes {$box xMax}]]
+set halo_y   [expr {round($::env(RXC_MACRO_HALO_Y) * [$block getDbUnitsPerMicron])}]
+set south_y  ""
+set north_y  ""
+foreach row [$block getRows] {
+  set row_y   [lindex [$row getOrigin] 1]
+  set row_top [expr {$row_y + [[$row getSite] getHeight]}]
+  if {$row_top <= $row_low - $halo_y && ($south_y eq "" || $row_y > $south_y)} {
+    set south_y $row_y
+  }
+  if {$row_y >= $row_high + $halo_y && ($north_y eq "" || $row_y < $north_y)} {
+    set north_y $row_y
+  }
+}
+if {$south_y eq "" || $north_y eq ""} {
+  utl::error FLW 966 "no row beside the macro row for the tree buffers"
+}
+
+set moved 0
+foreach clock_port {core_clk hclk} {
+  foreach entry [rxc_clock_nets [[$block findBTerm $clock_port] getNet] 1] {
+    set net [lindex $entry 0]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x <= $row_west || $x >= $row_east || $y <= $row_low || $y >= $row_high} {
+        continue
+      }
+      $inst setLocation [$box xMin] [expr {$y - $row_low < $row_high - $y ? $south_y : $north_y}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+utl::info FLW 967 "$moved tree buffers moved out of the macro row's gaps"
+
 # ---- macro clock pins --------------------------------------------------------
 # Each SRAM gets a buffer of its own, driven from the input of the nearest leaf
 # buffer of the tree on its former net, so its clock arrives with the
@@ -62,21 +121,6 @@ proc rxc_clock_nets {root through_gates} {
 # between an engine's banks at mid-height, it was the worst node of the
 # 1000 MHz grade's drop (20.8 mV at engine 4, signoff-13), since that channel
 # draws its supply from its ends.
-set macro_top 0
-foreach {name net_name} $::rxc_macro_clocks {
-  set macro_top [expr {max($macro_top, [[[$block findInst $name] getBBox] yMax])}]
-}
-set halo_y   [expr {round($::env(RXC_MACRO_HALO_Y) * [$block getDbUnitsPerMicron])}]
-set buffer_y ""
-foreach row [$block getRows] {
-  set row_y [lindex [$row getOrigin] 1]
-  if {$row_y >= $macro_top + $halo_y && ($buffer_y eq "" || $row_y < $buffer_y)} {
-    set buffer_y $row_y
-  }
-}
-if {$buffer_y eq ""} {
-  utl::error FLW 965 "no row above the macro row for the SRAM clock buffers"
-}
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set hung 0
 foreach {name net_name} $::rxc_macro_clocks {
@@ -117,7 +161,7 @@ foreach {name net_name} $::rxc_macro_clocks {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth] / 2}] $buffer_y
+  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth] / 2}] $north_y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   incr hung
