@@ -125,11 +125,16 @@ compare-views:
 	@test -n "$(VIEWS_OTHER)" || { echo "compare-views: name the other build's views as VIEWS_OTHER"; exit 1; }
 	@$(VIEWS_COMPARE) $(VIEWS_DIR)/manifest.txt $(VIEWS_OTHER)/manifest.txt
 
-# A copy of the manifest with one sha256 changed must be refused.
+# A copy of the manifest with one sha256 changed must be refused. The first
+# digit of the first line becomes 1 if it was 0 and 0 otherwise, so the copy
+# always differs (a digit 0 followed by another digit once slipped through).
 compare-views-fails:
 	$(call HANDOFF_NEED,$(VIEWS_DIR)/manifest.txt)
 	@mkdir -p $(HANDOFF_DIR)/compare_bad
-	@sed '1s/^./0/; 1s/^00/11/' $(VIEWS_DIR)/manifest.txt > $(HANDOFF_DIR)/compare_bad/manifest.txt
+	@awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
+	  $(VIEWS_DIR)/manifest.txt > $(HANDOFF_DIR)/compare_bad/manifest.txt
+	@! cmp -s $(VIEWS_DIR)/manifest.txt $(HANDOFF_DIR)/compare_bad/manifest.txt \
+	  || { echo "compare-views-fails: the changed manifest equals the manifest"; exit 1; }
 	@log=$$($(VIEWS_COMPARE) $(VIEWS_DIR)/manifest.txt $(HANDOFF_DIR)/compare_bad/manifest.txt 2>&1); status=$$?; \
 	line=$$(grep '^FAIL  .* differs' <<< "$$log"); \
 	if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "refused   changed sha256: $$line"; \
