@@ -48,3 +48,7 @@ eco-02,signoff-13's routed databases with the patched cones (five versions of th
 signoff-14,build/LEVEL/synth/rxc.v of four levels (39677 39197 39568 39874 cells) from a clean tree at e6d1e5e with the ECO levels rebuilt at 609921b,7 and 7 (two chains),GDS and whole sign-off of four levels (pass) and release runs; own checks: 2 open at the ECO levels,+196.1 / +48.1 / +194.5 / +50.5 (sign-off),0.00,+26.0 / +22.5 / +24.4 / +22.1 (sign-off),,0.00,+8.0 / +8.2 / +7.5 / +7.8 (sign-off),,0,,52.6 / 53.8 / 52.7 / 53.9,16.0 / 20.75 / 16.04 / 20.82 (sign-off),,signoff-14.rst
 signoff-15,build/LEVEL/synth/rxc.v of three levels (39677 39197 39568 cells) from a clean tree at 55fb8e0,7 and 7 (two chains),GDS and whole sign-off of both grades (pass) and of rxc_eco1 (fail: frozen); stopped,+196.1 / +48.1 (sign-off),0.00,+26.0 / +22.5 (sign-off),,0.00,+8.0 / +8.2 (sign-off),,0,,52.6 / 53.8,16.0 / 20.75 (sign-off),,signoff-15.rst
 signoff-16,build/LEVEL/synth/rxc.v of four levels (39677 39197 39568 39874 cells) from a clean tree at 9b62180,7 and 7 (two chains),GDS and whole sign-off of four levels (pass) and release runs; own checks: 1 open (rxc_1000_eco1 ir-estimate-routed),+196.1 / +48.1 / +194.6 / +50.8 (sign-off),0.00,+26.0 / +22.5 / +24.7 / +22.6 (sign-off),,0.00,+8.0 / +8.2 / +7.4 / +8.3 (sign-off),,0,7843 / 8293 / 7897 / 8340,52.6 / 53.8 / 52.7 / 53.9,16.02 / 20.75 / 16.04 / 20.82 (sign-off),,signoff-16.rst
+base-01,build/rxc_1000/synth/rxc.v of each lowest-ID structure (39607 and 39892 cells) at 0abb8ed and e69d89a with release 1.3's engine patch,4,clock tree with placed timing (two structures),+177.1 / +289.6 (lowest-ID paths; placed with the tree),,,,,,,,,51.2 (per-bank),20.41 / 20.89 (after the tree),20.02 / 21.96 (after the tree),base-01.rst
+base-02,build/rxc_1000/synth/rxc.v (39607 cells) with the flow of 0abb8ed to 6da1e87,4 to 12,clock tree (four trials),,,,,,,,,,,20.41 / 20.39 / 20.44 / 19.90 (after the tree),20.02 / 20.02 / 20.14 / 19.37 (after the tree),base-02.rst
+signoff-17,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at cba9317,7 and 7 (two chains),GDS and whole sign-off of both grades (rxc pass; rxc_1000 fail: electrical),+190.9 / +49.3 (sign-off),0.00,,,0.00,+10.3 / +12.8 (sign-off),,0,8061.8 / 8241.2,51.1 / 51.3 (placement),17.03 / 20.97 (sign-off),,signoff-17.rst
+signoff-18,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at 6da1e87,7 and 7 (two chains),GDS and whole sign-off of both grades (pass); own checks: 1 failed (rxc_1000 compare-views-fails),+140.2 / +59.9 (sign-off),0.00,+19.5 / +19.6 (sign-off),,0.00,+7.8 / +1.3 (sign-off),,0,8165.6 / 8211.5,51.1 / 51.3 (placement),16.11 / 19.83 (sign-off),15.7 / 19.3 (sign-off),signoff-18.rst
