@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 signoff-18: Second Build of Release 2.0 (One Own Check)
-=====================================================
+=======================================================
 
 signoff-18 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit 6da1e87, with nothing built beforehand: the flow of signoff-17 with
