@@ -32,8 +32,14 @@ check named with them has a bad-input twin that it refuses. SG-1 to SG-3 are
 the check of the 1000 MHz grade's plan before its work began, and each is
 covered by a run of that grade. EC-1 to EC-4 are the check of the plan of the
 functional ECO (revision 4, the lowest match ID) before its patch was
-written, and R12-1 and R12-2 the review of release 1.2. Test names refer to
-the runs of the top-level testbench (``test=NAME``).
+written, and R12-1 and R12-2 the review of release 1.2. NB-1 to NB-4 are
+the check of the plan of release 2.0, which writes revision 4 into the RTL
+and adds spare cells, before its layout scripts were settled. R13-1 to
+R13-3 are the review of release 1.3, read from its commit, records and
+scripts without running a flow, and release 2.0 carries their fixes. Runs
+base-01 and base-02 hold the structure and drop trials of release 2.0, and
+run signoff-19 its sign-off. Test names refer to the runs of the top-level
+testbench (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +504,119 @@ the runs of the top-level testbench (``test=NAME``).
        the netlist, so the bad input is alike in every build.
      - ``make equiv-routed-fails`` at every level (signoff-16)
 
+   * - NB-1
+     - The project's routed drop estimate of ``rxc_1000`` in signoff-13 read
+       20.95 mV, 0.05 mV under the limit where sign-off left 0.25 mV. In
+       release 1.3 revision 4's cells beside the same engines raised it by
+       0.11 mV to 21.07 mV, so the new base starts at about 21.06 mV before
+       its spares. The spares bring 28 free-running clock sinks, six of them
+       beside the worst node at engine 4. The estimate at placement reads
+       about 1.2 mV under sign-off and cannot show this, and five attempts in
+       release 1.3 to place the new cells alone again got no lower than
+       21.07 mV.
+     - serious
+     - A trial of the new base is estimated after the clock tree before the
+       layout scripts are settled. Margin comes from placement and the tree.
+       The SRAM clock buffers stand in the first row above the macro row, by
+       each macro's clock pin, instead of in the channels at mid-height, the
+       spare flip-flops and their clock leaves are in the north and south
+       bands, and the compare per bank, which placed timing at 1.0 ns allows,
+       removes the registered read's 80 flip-flops. The first build
+       (signoff-17) still read 21.11 mV after the tree, at a branch buffer
+       of the clock tree in an engine's channel, so every tree buffer in a
+       gap of the macro row moves to the first row outside it. The grid and
+       the limit are unchanged.
+     - The trial's estimate after the tree in base-01 (20.41 mV on VDD and
+       20.02 mV on VSS with the compare per bank, 21.96 mV on VSS with the
+       registered read), the trials of base-02 (19.90 mV with the tree
+       buffers moved), and the routed estimate and sign-off's ``ir`` at
+       1000 MHz in signoff-19 (20.05 mV routed estimate, 19.83 mV at
+       sign-off)
+   * - NB-2
+     - The outline is fixed. The core is 38,015 um2, and ``rxc_1000`` is
+       placed at 51.8% in signoff-13. The spares (about 38 um2), revision 4's
+       logic (about 24 um2) and the registered read's 80 scan flip-flops
+       (about 29 um2) would take it to about 52.03%, over the placed
+       utilization check.
+     - moderate
+     - The area budget counts the spares and revision 4 before the first
+       layout. Room is made by less upsizing where timing allows and by
+       plain flip-flops for the spares, and the compare per bank adds no
+       register. Its trial is placed at 51.2% (base-01). Placed utilization
+       stays at 52% at most.
+     - The placed utilization of the floorplan check in CI for both grades
+       (51.1% in ``rxc`` and 51.3% in ``rxc_1000`` in signoff-19)
+   * - NB-3
+     - The placer spreads an engine's registers along the strip. Engine 0's
+       ``first_id`` registers lay between x = 64 and 324 um in release 1.3,
+       so the centre of its registers falls near the action macros, about
+       150 um from its banks. A missing term in engine 0's control, made with
+       spares there, would take about 124 ps of wire out and back at SS,
+       more than the state loop's +90 ps at 1.0 ns.
+     - moderate
+     - Each engine group's gates are placed in its state-loop channel at the
+       centre of its banks' read-data pins, and its flip-flops in the south
+       band below the channel. The floorplan check gives every group's
+       distance to the pins or registers that it serves and the wire delay
+       of that distance at SS.
+     - ``make check-floorplan`` in CI (engine gates within 10 um of a
+       read-data pin, engine flip-flops within 25 um, unit groups within
+       30 um of their register centre), ``make check-floorplan-fails`` with
+       a group 150 um from its unit, and the distances of release 2.0's
+       layouts in signoff-19 (engine gates 3.9 to 4.1 um, engine flip-flops
+       13.7 to 14.8 um, unit groups 3.0 to 23.6 um, at most 1.6 ps of wire
+       at SS)
+   * - NB-4
+     - The register bridge runs on core_clk and holds the handshake, the
+       holding register, the table-write path, the counters and
+       ``RETIRED``, where most faults of earlier reviews lay. The plan's only
+       group at the west end was the AHB-Lite slave's, on hclk. An hclk
+       flip-flop used in a core_clk fix makes a crossing that the constraints
+       do not list, which sign-off's ``crossings`` check fails, and the
+       nearest core_clk spares were about 190 um away.
+     - moderate
+     - A core_clk group (``bridge``) stands at the centre of the bridge's
+       registers, counted in the area budget (14 groups, 336 cells). The
+       placer spreads those registers, so their centre lies at about
+       x = 113 um in signoff-19, 3.0 to 3.3 um from the group, about 20 um
+       from the AHB-Lite slave's group.
+     - ``make check-floorplan`` in CI, which traces every spare flip-flop's
+       clock to core_clk (hclk in the ``ahb`` group) and holds each unit
+       group within 30 um of its register centre, and ``make
+       check-floorplan-fails`` with a spare flip-flop behind an engine's
+       clock gate
+   * - R13-1
+     - The project's routed drop estimate of ``rxc_1000_eco1`` reads
+       21.07 mV against 21.0 mV, while sign-off reads 20.82 mV on the same
+       layout (signoff-16). On release 1.2's ``rxc_1000`` it read 20.95 mV,
+       0.05 mV in hand.
+     - moderate
+     - Release 2.0 recovers margin by placement and the tree (NB-1).
+       Release 1.3's miss stays in its record (signoff-16).
+     - The routed estimate and sign-off's ``ir`` of release 2.0 at 1000 MHz
+       in signoff-19 (20.05 mV routed estimate, 19.83 mV at sign-off)
+   * - R13-2
+     - The 80 flip-flops that register the accept read in the ECO levels are
+       off the scan chains, so scan tests the registered read of no engine in
+       either ECO level.
+     - moderate
+     - Revision 4 is written into the RTL of release 2.0 with every
+       flip-flop on the chains. The compare per bank adds no register, and
+       the chains are balanced and their view written again. The spare
+       flip-flops drive nothing and stay off the chains.
+     - ``make scan-shift`` through every chain and the chain view of release
+       2.0, in signoff-19 (16 chains, 10,678 flip-flops, none off the
+       chains)
+   * - R13-3
+     - Run eco-01 estimated the compare per bank 138 ps short at 1.0 ns from
+       signoff-13's slacks on the released wiring, and that structure was
+       never placed.
+     - minor
+     - Both structures are laid out to the clock tree at 1.0 ns and timed
+       placed, and the one that closes with fewer flip-flops is preferred.
+       The compare per bank closes with +177.1 ps to ``first_id`` and
+       ``result_first`` and +61.0 ps in the whole design, against +289.6 ps
+       and +7.9 ps for the registered read with 80 more flip-flops, so it is
+       taken.
+     - The trial records of base-01 (``make paths PATHS_STAGE=cts`` on each
+       structure) and sign-off's ``slack`` at both grades in signoff-19

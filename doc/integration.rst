@@ -10,16 +10,19 @@ Block
 Wroxham-RXC (``rxc``) is a hard block that classifies the packet headers of one
 50GbE port. The chip holds 32 instances, one per port, each with its port's
 header parser along its north edge and its traffic manager along its south
-edge. The block holds 8 DFA engines, 18 SRAM macros and 52,736 standard
-cells in the 800 MHz grade (57,372 in the 1000 MHz grade). The outline
-is 420 x 93.333 um, derived from the routed area at RTL freeze (run route-10).
+edge. The block holds 8 DFA engines and 18 SRAM macros. In release 1.2 it
+held 52,736 standard cells in the 800 MHz grade (57,372 in the 1000 MHz
+grade). The outline is 420 x 93.333 um, derived from the routed area at RTL
+freeze (run route-10).
 
-Most figures below come from run signoff-13, the sign-off of release 1.2 at
-commit 95a1e8f, and from the views that it built. Run signoff-16 rebuilt the
-grades' views byte for byte and built the ECO levels' views (section
-Revisions), and the figures of sections Parasitics and Timing Model
-Exceptions are read from signoff-16's views of all four levels by
-``flow/views_figures.py``. Where a figure is given once, it is the 800 MHz
+These notes describe release 2.0, which carries revision 4 of the function
+and spare cells in both grades (sections Revisions and Spare Cells). Its
+sign-off is run signoff-19, and in release 2.0 the block holds 54,962
+placed standard cells in the 800 MHz grade and 56,816 in the 1000 MHz
+grade. Figures that name run signoff-13 are those of release 1.2 at commit
+95a1e8f and of the views that it built. The figures of sections Parasitics
+and Timing Model Exceptions are read from signoff-19's views of both grades
+by ``flow/views_figures.py``. Where a figure is given once, it is the 800 MHz
 grade's. Section "Speed Grades" gives the figures that differ between the
 grades.
 
@@ -32,8 +35,11 @@ in the same run: ``rxc`` with core_clk at 800 MHz and ``rxc_1000`` at
 so the chip can place either grade in the same slot without other changes.
 Both abstracts name the cell ``rxc``, so a chip netlist takes either grade by
 the views it reads. ``make compare-lef`` checks that the two abstracts have
-the same outline, pins and M7 straps, and fails on a copy with one pin moved
-by a track. In run signoff-13 the two abstracts are byte for byte the same.
+the same outline, pins and M7 straps, and that each is byte for byte release
+1.2's abstract (sha256
+``2b5417258049abac83532f74925a917c318b7c490521f8ebcd6a3a955579a594``). It
+fails on a copy with one pin moved by a track. In run signoff-19 the two
+abstracts are byte for byte the same and equal release 1.2's.
 What is the same and what differs is listed below.
 
 ============================ ====================== ======================
@@ -48,11 +54,11 @@ Port budgets (ps)            Clocks and Resets      the same
 Scan chains                  16 chains (Scan)       the same ports; flops
                                                     in the grade's own
                                                     chain view
-RTL and function             release 1.1            the same
+RTL and function             revision 4 (Revisions) the same
 Liberty models and SPEF      ``rxc_*``              ``rxc_1000_*``, timed
                                                     at 1.0 ns
-Power (sustained workload)   73.7 mW                92.7 mW
-Static drop, VDD / VSS       16.0 / 15.8 mV         20.75 / 20.6 mV
+Power (sustained workload)   73.9 mW                91.9 mW
+Static drop, VDD / VSS       16.1 / 15.7 mV         19.8 / 19.3 mV
 Packet rate, no default hops 133.3 Mpps             166.7 Mpps
 ============================ ====================== ======================
 
@@ -60,59 +66,83 @@ The packet rates hold at 6 cycles a packet with 8 engines and no default
 hops. Each default hop costs a cycle, so a rule set that takes six hops in
 every 48-byte window needs 6.75 cycles a packet, 148.1 Mpps at 1000 MHz.
 Either grade keeps up with the 50GbE port at minimum frames (74.4 Mpps), and
-no faster port is claimed for the 1000 MHz grade. The figures of this
-section are from run signoff-13 (commit 95a1e8f).
+no faster port is claimed for the 1000 MHz grade. The power and drop
+figures of this section are release 2.0's (run signoff-19). Release 1.2's
+were 73.7 and 92.7 mW, with 16.0 and 20.75 mV on VDD (run signoff-13).
 
 Revisions
 =========
 
-Release 1.3 adds two ECO levels, ``rxc_eco1`` and ``rxc_1000_eco1``, one for
-each grade. They carry revision 4 of the function, in which the result's
+Levels
+------
+
+Release 2.0 carries revision 4 of the function in both grades. The result's
 ``first`` field is the lowest match ID entered in the window, so that a rule
-set numbered in policy order returns its first matching rule. The grades
-``rxc`` and ``rxc_1000`` are release 1.2's, revision 3, rebuilt from the same
-commit. The ``ID`` register tells them apart.
+set numbered in policy order returns its first matching rule. Release 1.3
+carried revision 4 as two ECO levels, ``rxc_eco1`` and ``rxc_1000_eco1``, on
+the routed layouts of release 1.2, beside the grades of release 1.2 at
+revision 3. The ECO levels belong to release 1.3 only. The levels of the
+last three releases are listed below, and the ``ID`` register gives the
+revision.
 
-================= ======== ========== ======== ============================
-Level             Revision ``ID``     core_clk Start of its layout
-================= ======== ========== ======== ============================
-``rxc``           3        0x52580308 800 MHz  Own flow
-``rxc_1000``      3        0x52580308 1000 MHz Own flow
-``rxc_eco1``      4        0x52580408 800 MHz  ``rxc``'s routed layout
-``rxc_1000_eco1`` 4        0x52580408 1000 MHz ``rxc_1000``'s routed layout
-================= ======== ========== ======== ============================
+======= ================= ======== ========== ======== ===========================
+Release Level             Revision ``ID``     core_clk Start of its layout
+======= ================= ======== ========== ======== ===========================
+1.2     ``rxc``           3        0x52580308 800 MHz  Own flow
+1.2     ``rxc_1000``      3        0x52580308 1000 MHz Own flow
+1.3     ``rxc``           3        0x52580308 800 MHz  Release 1.2's, rebuilt
+1.3     ``rxc_1000``      3        0x52580308 1000 MHz Release 1.2's, rebuilt
+1.3     ``rxc_eco1``      4        0x52580408 800 MHz  ``rxc``'s routed layout
+1.3     ``rxc_1000_eco1`` 4        0x52580408 1000 MHz ``rxc_1000``'s routed layout
+2.0     ``rxc``           4        0x52580408 800 MHz  Own flow, with spare cells
+2.0     ``rxc_1000``      4        0x52580408 1000 MHz Own flow, with spare cells
+======= ================= ======== ========== ======== ===========================
 
-An ECO level keeps its grade's outline, pins, pin order, power grid, clock
-tree and the place of every released cell, and its abstract is the same as
-its grade's (``make compare-lef``). To take an ECO level, the chip changes
-the following:
+Changes from release 1.2
+------------------------
 
-- Views. Every view is the ECO level's own and is named after it
-  (``rxc_eco1.gds`` and the rest). Its timing models, SPEF and constraints
-  views replace the grade's, and the chip times the block again with them.
-- Masks. New cells are placed in free sites, so every base layer of the
-  block changes, as well as M1 to M7 and V1 to V6 where wires were routed
-  again. The change list (``LEVEL_changes.txt``) names the cells added and
-  removed, the nets whose wiring differs and those layers.
-- Latency. A result leaves one core_clk cycle later than in revision 3 (59
-  cycles in the testbench's latency run, against a bound of 64). The packet
-  rate is unchanged.
-- Test. The 80 flip-flops that the ECO adds are off the scan chains, so the
-  chains and their view keep the grade's order, and those flip-flops are not
-  tested by scan. Each view of the chains is the level's own.
-- Software. Rule compilers can rely on the lowest match ID when the ``ID``
-  register reads version 4.
+A chip that takes release 2.0 in place of release 1.2 sees the following
+changes:
+
+- ``ID``. The register reads 0x52580408 (version 4) instead of 0x52580308.
+  Rule compilers can rely on the lowest match ID when it reads version 4.
+- Latency. Unchanged at 58 cycles in the testbench's latency run, against a
+  bound of 64, and the packet rate is unchanged.
+- Pins. Nothing changes. Each abstract is release 1.2's byte for byte, with
+  the same outline, pins, pin order, M7 straps and obstructions, so the
+  block takes the same slot.
+- Views. The block is laid out again, so the GDS, the netlist, the timing
+  models, the SPEF, the constraint views and the chain view are new, and the
+  chip times the block again with them. The views gain the spare-cell list
+  (Spare Cells).
+- Masks. Every mask of the block changes against release 1.2, because its
+  cells are placed and routed again.
+- Test. Every flip-flop of revision 4 is on the scan chains, and the chain
+  view is written from the new layout. In run signoff-19 the 15 core_clk
+  chains hold 702 or 703 flip-flops each and the hclk chain 138, 10,678 in
+  all, with none off the chains. The spare flip-flops drive nothing and are
+  on no chain.
+
+The ``ID`` value of release 2.0 is the same as at the ECO levels of release
+1.3, which returned each result one cycle later (59 cycles) and held 80
+flip-flops off the scan chains. An ECO level kept its grade's outline, pins,
+grid, clock tree and the place of every released cell, and its abstract was
+its grade's. Its new cells took free sites, so every base layer changed, as
+well as M1 to M7 and V1 to V6 where wires were routed again, and its change
+list (``LEVEL_changes.txt``) named the cells added and removed, the nets
+whose wiring differed and those layers. These views are part of release
+1.3's hand-off only.
 
 Views
 =====
 
 The views of each level are written from its final routed database by ``make
-views LEVEL=LEVEL`` (``rxc``, ``rxc_1000``, ``rxc_eco1`` or ``rxc_1000_eco1``)
-into ``build/LEVEL/handoff/views``, and their file names begin with the
-level's name (``rxc_1000.gds`` and the rest for the 1000 MHz grade). A manifest beside them (``manifest.txt``)
-gives each file's size and sha256. ``make gds`` builds that database from a clean
-checkout, and ``HANDOFF_FINAL`` points ``make views`` at a copy of it in
-another folder. The views handed to chip integration are listed below for
+views LEVEL=LEVEL`` (``rxc`` or ``rxc_1000``) into
+``build/LEVEL/handoff/views``, and their file names begin with the level's
+name (``rxc_1000.gds`` and the rest for the 1000 MHz grade). A manifest
+beside them (``manifest.txt``) gives each file's size and sha256. ``make
+gds`` builds that database from a clean checkout, and ``HANDOFF_FINAL``
+points ``make views`` at a copy of it in another folder. The views handed to chip integration are listed below for
 the 800 MHz grade, where MODE is ``func`` or ``shift`` and CORNER is SS or
 FF.
 
@@ -137,9 +167,8 @@ File                   Contents
 ``rxc_MODE.sdc``       Constraints of the mode as the timer writes them from
                        the routed block, with the port delays counted from the
                        reference pins chosen on this layout
-``LEVEL_changes.txt``  ECO levels only: the change list against the grade's
-                       routed layout (cells added and removed by name, nets
-                       whose wiring differs, the layers of those wires)
+``rxc_spares.txt``     Spare cells with their names, cells, groups and
+                       positions (Spare Cells)
 ====================== ========================================================
 
 Each model is written by a run of the timer that holds one corner and one
@@ -161,7 +190,8 @@ passes only when the check refuses every one of them.
 Target                 Check
 ====================== ========================================================
 ``make check-views``   Every view is present, not empty, and equal in size and
-                       sha256 to the manifest
+                       sha256 to the manifest, and the spare-cell list holds
+                       the 14 groups, each with its mix
 ``make check-lef``     The abstract, read with the trimmed technology LEF alone,
                        has each interface's pins on the edge and layer given in
                        Pins, in the order given there and, on the west edge,
@@ -550,6 +580,72 @@ under Resets. Lowering ``scan_mode`` first can write a table with the values of
 the last unload. The block has no memory test, and scan neither tests nor
 disturbs the tables.
 
+Spare Cells
+===========
+
+Groups
+------
+
+Each grade holds 14 groups of spare cells, so that a later fix can be made
+in the metal layers alone. A group lies where the logic that a fix would
+touch lies, and its flip-flops run on that logic's clock. The groups are
+listed below.
+
+============================= ================================== ========
+Group                         Placed at                          Clock
+============================= ================================== ========
+``engine0`` to ``engine7``    Gates in the engine's state-loop   core_clk
+                              channel by its banks' read pins,
+                              flip-flops in the south band
+                              below the channel
+``dispatch``, ``aligner``,    The centre of the unit's           core_clk
+``rob``, ``lookup``           registers, flip-flops in the
+                              nearer band
+``bridge``                    The centre of the register         core_clk
+                              bridge's registers (about
+                              x = 113 um)
+``ahb``                       The centre of the AHB-Lite         hclk
+                              slave's registers
+============================= ================================== ========
+
+The ``lookup`` group serves the action lookup and the result output. Each
+group holds 24 LVT cells: 2 plain flip-flops (``DFFHQNx1``, not scan),
+4 NAND2, 4 NOR2, 2 AOI22, 2 OAI22, 2 XOR2, 4 inverters, 2 buffers and
+2 tie cells (TIEHI and TIELO). The 14 groups hold 336 cells. Every logic
+input of a spare is tied through its group's own tie cells and every output
+is open, so the spares carry no function. The flip-flops' data inputs are
+tied, their clocks come from the domain's ungated clock tree, and they are
+on no scan chain. The names start with ``spare_`` and give the group, the
+function and an index from 0 (``spare_engine4_nand2_1``, for example).
+
+Spare-cell list
+---------------
+
+The spare-cell list (``rxc_spares.txt``, ``rxc_1000_spares.txt`` in the
+1000 MHz grade) is written by ``make views`` from the final database, and
+an unplaced spare stops it. Lines that begin with ``#`` are comments. Every
+other line gives one spare cell, sorted by name, with the fields below
+separated by spaces.
+
+========= ==============================================================
+Field     Content
+========= ==============================================================
+name      Instance name in the netlist view
+cell      Cell name in the kit's library
+group     Group, as in the table above
+x_um      x of the cell's lower-left corner, in um from the block's origin
+y_um      y of the cell's lower-left corner, in um from the block's origin
+========= ==============================================================
+
+Metal-only fixes
+----------------
+
+A fix made with the spares is planned to change only the vias from V1 up
+and the metals from M2 up, and to keep the base layers and M1 of the block.
+This is the plan until the first such fix confirms it, by comparing each
+layer of the block's GDS before and after the fix. Until then the chip must
+not count on any mask below V1 staying as it is.
+
 Software
 ========
 
@@ -580,23 +676,21 @@ The two SPEF files are extracted from the routed layout with the trimmed
 stack's extraction rules, which hold one RC model, so both files carry the
 same RC. The block's wires therefore have no RC corners, and its timing models
 at SS and FF differ in their cell delays only. The two files of a level are
-compared below, in the views of run signoff-16 (``flow/views_figures.py``),
+compared below, in the views of run signoff-19 (``flow/views_figures.py``),
 where each extraction splits some coupling capacitances between different
 nodes of a net.
 
-================= ================ ================== ========================= =====================
-Level             Values differing Largest difference Lines differing (SS + FF) Nets with other nodes
-================= ================ ================== ========================= =====================
-``rxc``           78               0.63%              156 (78 + 78)             0
-``rxc_1000``      26               0.14%              926 (461 + 465)           11
-``rxc_eco1``      80               0.63%              160 (80 + 80)             0
-``rxc_1000_eco1`` 73               64.84%             2,144 (1,069 + 1,075)     30
-================= ================ ================== ========================= =====================
+============ ================ ================== ========================= =====================
+Level        Values differing Largest difference Lines differing (SS + FF) Nets with other nodes
+============ ================ ================== ========================= =====================
+``rxc``      26               83.34%             476 (237 + 239)           5
+``rxc_1000`` 54               0.46%              1,410 (702 + 708)         23
+============ ================ ================== ========================= =====================
 
 Values are compared only on lines whose names and nodes match, and the
 largest difference is relative to the larger value. The one value of
-``rxc_1000_eco1`` that differs by 64.84% is a coupling capacitance that the
-two extractions place differently. The files hold about 2.7 to 3.1 million
+``rxc`` that differs by 83.34% is a coupling capacitance that the two
+extractions place differently. The files hold about 2.7 to 2.8 million
 lines each.
 
 Timing Model Exceptions
@@ -617,25 +711,25 @@ The models therefore carry the block's own setup, hold and pulse width arcs
 (Views). A setup arc counts from the clock edge at the block's clock pin, and
 the reset bounds run from the pin without clock latency, so the reset arcs
 equal those bounds and the reset hold arcs of ``core_rst_n`` are absent. The
-reset arcs of run signoff-16's views at SS with a 10 ps slew are listed below
+reset arcs of run signoff-19's views at SS with a 10 ps slew are listed below
 (rise and fall of the reset), read by ``flow/views_figures.py``, and
 ``make check-model`` compared them with the block. In ``func`` ``hrst_n`` is an
 ordinary input of the hclk domain, so it has a setup and a hold arc. The
 ``func`` bounds into core_clk follow each grade's period.
 
-===== ================================ ============= ================= ================= ======================
-Model Arc                              ``rxc`` (ps)  ``rxc_1000`` (ps) ``rxc_eco1`` (ps) ``rxc_1000_eco1`` (ps)
-===== ================================ ============= ================= ================= ======================
-func  ``core_rst_n`` setup to core_clk 175.2 / 166.3 267.7 / 268.3     176.0 / 167.1     269.0 / 269.4
-func  ``core_rst_n`` setup to hclk     172.0 / 173.4 268.9 / 270.7     172.7 / 174.1     270.1 / 271.9
-func  ``hrst_n`` setup to hclk         306.6 / 306.9 850.5 / 948.4     362.3 / 362.9     883.5 / 976.9
-shift ``core_rst_n`` setup to core_clk 817.3 / 800.3 536.7 / 539.5     799.2 / 797.9     594.3 / 592.6
-shift ``core_rst_n`` setup to hclk     481.5 / 489.2 1005.1 / 1126.7   507.7 / 516.2     1006.5 / 1127.9
-shift ``hrst_n`` setup to hclk         435.5 / 446.3 1029.7 / 1132.5   492.3 / 503.4     1063.7 / 1161.7
-func  ``core_rst_n`` hold              no arc        no arc            no arc            no arc
-func  ``hrst_n`` hold                  arc to hclk   arc to hclk       arc to hclk       arc to hclk
-shift both resets, hold                no arc        no arc            no arc            no arc
-===== ================================ ============= ================= ================= ======================
+===== ================================ ============= =================
+Model Arc                              ``rxc`` (ps)  ``rxc_1000`` (ps)
+===== ================================ ============= =================
+func  ``core_rst_n`` setup to core_clk 155.4 / 142.1 101.8 / 95.6
+func  ``core_rst_n`` setup to hclk     149.5 / 144.9 72.4 / 70.6
+func  ``hrst_n`` setup to hclk         250.8 / 255.1 1093.0 / 1118.9
+shift ``core_rst_n`` setup to core_clk 884.9 / 881.8 468.3 / 465.9
+shift ``core_rst_n`` setup to hclk     398.2 / 405.0 1088.4 / 1176.6
+shift ``hrst_n`` setup to hclk         358.2 / 369.7 1207.9 / 1236.8
+func  ``core_rst_n`` hold              no arc        no arc
+func  ``hrst_n`` hold                  arc to hclk   arc to hclk
+shift both resets, hold                no arc        no arc
+===== ================================ ============= =================
 
 Where the chip bounds ``core_rst_n`` with ``set_max_delay
 -ignore_clock_latency`` of one period, the arc is subtracted as a setup time
@@ -648,11 +742,11 @@ constraints must cut hold from its reset in the same way.
 Not Checked
 ===========
 
-Run signoff-16 gave SIGNOFF PASS for all four levels. Every check of the
-project in ``make signoff`` passed at all four levels but one, the item of
-``signoff/pending``: the routed drop estimate of ``rxc_1000_eco1`` reads
-21.07 mV against 21.0 mV, where sign-off reads 20.82 mV. The items below
-were not checked, or were checked only in part.
+The sign-off of release 2.0 is run signoff-19, which gave SIGNOFF PASS for
+``rxc`` and ``rxc_1000`` with every check of the project in ``make signoff``
+passed at both grades. One item stands in ``signoff/pending``: a mutant of
+``first_id``'s reset value that the locked testbench does not catch. The
+items below were not checked, or were checked only in part.
 
 =============================== ===============================================
 Item                            State
@@ -690,8 +784,19 @@ RETIRED hold                    The testbench asserts the bound of 39 headers
                                 when cut to two cycles (800 MHz) or one cycle
                                 (1000 MHz), so the rest of its margin rests on
                                 the crossings' maximum delays
-New flip-flops of the ECO       The 80 flip-flops of each ECO level are off
-                                the scan chains and are not tested by scan
+New flip-flops of the ECO       Release 1.3 only. The 80 flip-flops of each
+                                ECO level are off the scan chains and are not
+                                tested by scan
+Metal-only fix                  No fix has been made with the spares, so the
+                                masks that such a fix changes rest on the
+                                plan (Spare Cells)
+Spare cells in the proofs       ``make equiv-spare-fails`` adds the AHB-Lite
+                                and bridge groups to a copy of the routed
+                                netlist, expects the proof against the RTL to
+                                pass, and expects it to fail once a
+                                register's data input is moved to a spare
+                                flip-flop's output. Only those two groups are
+                                tried in this way
 Drop margin at 1000 MHz         Sign-off measured 20.75 mV against 21 mV, so
                                 0.25 mV (1.2%) is left, not the 10% planned.
                                 The ECO level measures 20.82 mV (0.18 mV left)

@@ -14,12 +14,12 @@ a testbench can be written from it alone.
 ``ENGINES`` is the number of DFA engines (6 to 10). Figures that depend on it
 are given at the built value of 8.
 
-This document describes revision 4, in which the result's first match ID is
-the lowest match ID entered in the window. The levels of release 1.2 (``rxc``
-and ``rxc_1000``) are revision 3, in which it is the match ID of the first
-accept state entered, in byte order. The two revisions differ only in that
-field, in the action that follows from it, in the ``ID`` register and in the
-latency (Revisions).
+This document describes revision 4, which both grades of release 2.0
+(``rxc`` and ``rxc_1000``) carry. In revision 4 the result's first match ID
+is the lowest match ID entered in the window. Releases 1.0 to 1.2 are
+revision 3, in which it is the match ID of the first accept state entered,
+in byte order. The two revisions differ only in that field, in the action
+that follows from it and in the ``ID`` register (Revisions).
 
 Ports
 =====
@@ -260,10 +260,10 @@ header's result for any time. The latency bound therefore covers only a header
 whose earlier headers' results have all been transferred by the edge at which
 its own last beat is accepted. For such a header, if its window has no default
 hop, it finds an idle enabled engine and ``m_axis_tready`` is high,
-``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles after that edge (59 in
-the testbench's latency run). This
-holds while another engine is held up by a long chain of default hops. Each
-default hop adds one cycle to its window's scan.
+``m_axis_tvalid`` rises at most 64 ``core_clk`` cycles after that edge (58 in
+the testbench's latency run). This holds while another engine is held up by
+a long chain of default hops. Each default hop adds one cycle to its window's
+scan.
 
 Register Port
 =============
@@ -308,7 +308,8 @@ event, wraps at 2^32, is cleared by a core reset and ignores writes.
 ======= =============== ==== ========== ==============================================
 Offset  Name            Type Reset      Contents
 ======= =============== ==== ========== ==============================================
-0x0000  ID              RO   0x52580408 31:16 0x5258, 15:8 version 4, 7:0 ``ENGINES``
+0x0000  ID              RO   0x52580408 31:16 0x5258, 15:8 version 4 (Revisions),
+                                        7:0 ``ENGINES``
 0x0004  CONTROL         RW   0          Bit k enables engine k, for k < ``ENGINES``.
                                         Bit 16: no-match set of offset-error results
 0x0008  STATUS          RO   0          Bit k: engine k drained. Bit 30: RETIRED.
@@ -527,18 +528,30 @@ set.
 Revisions
 =========
 
-The version field of the ``ID`` register tells the revisions apart. Each
-level of the block carries one revision, as the table below gives.
+The version field of the ``ID`` register tells the revisions apart. The
+revision, ``ID`` value and latency of every release are listed below. The
+latency is the testbench's isolated-header figure, against the bound of 64
+cycles.
 
-======== ============ ====================== ============================== ==================
-Revision ``ID``       Levels                 Result ``first``               Latency (testbench)
-======== ============ ====================== ============================== ==================
-3        0x52580308   ``rxc``, ``rxc_1000``  Match ID of the first accept   58 cycles
-                      (release 1.2)          state entered, in byte order
-4        0x52580408   ``rxc_eco1``,          Lowest match ID entered        59 cycles
-                      ``rxc_1000_eco1``
-                      (release 1.3)
-======== ============ ====================== ============================== ==================
+======= ===================== ======== ========== ======================= =======
+Release Levels                Revision ``ID``     Result ``first``        Latency
+======= ===================== ======== ========== ======================= =======
+1.0     ``rxc``               3        0x52580308 Match ID of the first   58
+                                                  accept state entered,
+                                                  in byte order
+1.1     ``rxc``               3        0x52580308 As in release 1.0       58
+1.2     ``rxc``, ``rxc_1000`` 3        0x52580308 As in release 1.0       58
+1.3     ``rxc_eco1``,         4        0x52580408 Lowest match ID entered 59
+        ``rxc_1000_eco1``
+2.0     ``rxc``, ``rxc_1000`` 4        0x52580408 Lowest match ID entered 58
+======= ===================== ======== ========== ======================= =======
+
+Release 1.3 also carries the levels ``rxc`` and ``rxc_1000`` of release 1.2
+unchanged, at revision 3. Its ECO levels registered the accept read, which
+cost one cycle of latency, while release 2.0 compares ahead of the bank
+select and keeps 58 cycles. Note that ``ID`` reads the same value at the ECO
+levels of release 1.3 and at the grades of release 2.0, so no register tells
+them apart, and they differ at the ports only in that cycle of latency.
 
 In both revisions ``first`` is 0 when the count is 0, and the action is action
 entry ``first`` when the count is above 0. Every other field, status bit,

@@ -15,8 +15,11 @@ arrival order, to the traffic manager. Tables and counters are reached over
 AHB-Lite. The block is one flat design in ASAP7 on a metal stack trimmed to
 M7, built and signed off as two speed grades from the same RTL: ``rxc`` at
 800 MHz and ``rxc_1000`` at 1000 MHz at the slow corner (section "Speed
-Grades"), and as an ECO level of each grade that carries revision 4 of the
-function (section "Functional ECO: Lowest Match ID"). Everything seen at
+Grades"). This document describes release 2.0, in which both grades carry
+revision 4 of the function and spare cells for metal-only fixes (section
+"Release 2.0: Revision 4 and Spare Cells"). Release 1.3 carried revision 4
+as an ECO level of each grade, which section "Functional ECO: Lowest Match
+ID" records. Everything seen at
 the ports is specified in "Wroxham-RXC Ports and Registers". This document
 gives the design behind them, its sizes and its budgets. Figures are
 derivations or estimates from the kit's data, with their arithmetic, unless
@@ -487,6 +490,9 @@ In ``scan_mode``, the following holds:
 - the SRAM wrappers hold chip enable and write enable low, so shifting never
   writes a table or reads an unknown address
 
+The spare flip-flops (section "Release 2.0: Revision 4 and Spare Cells") are
+plain flip-flops that drive nothing, and they stay off the chains.
+
 Shifting leaves arbitrary values in ``CONTROL``, the engines and the bridge,
 which can hold a table write request with its engine select. Scan mode is
 therefore left with both resets asserted and clocked for two edges while
@@ -775,15 +781,16 @@ loop was not redesigned.
 RTL
 ---
 
-The RTL is that of release 1.1 in both grades. Timed at 1.0 ns, release
-1.1's layout failed in the bridge's counters, the header input, the engine's
-bank enable and the aligner's rotator, by up to 52 ps. Synthesized and
-repaired at 1.0 ns, the same RTL passed every class of path, with the state
-loop as the limit at about +31 ps after routing (grade-01). Changes at the
-cause of the four paths were tried and measured (grade-02). They added margin
-only on paths that were not the limit, lost margin on the state loop at
+Release 1.2 built both grades from the RTL of release 1.1. Timed at 1.0 ns,
+release 1.1's layout failed in the bridge's counters, the header input, the
+engine's bank enable and the aligner's rotator, by up to 52 ps. Synthesized
+and repaired at 1.0 ns, the same RTL passed every class of path, with the
+state loop as the limit at about +31 ps after routing (grade-01). Changes at
+the cause of the four paths were tried and measured (grade-02). They added
+margin only on paths that were not the limit, lost margin on the state loop at
 placement and left two mutants that the testbench cannot catch, so they were
-not taken.
+not taken. Release 2.0 builds both grades from the RTL of revision 4 (section
+"Release 2.0: Revision 4 and Spare Cells").
 
 Crossings
 ---------
@@ -803,8 +810,8 @@ which 0.13 mW is leakage, so at 1000 MHz each draws
 2.87 x 1.25 + 0.13 = 3.72 mW. Both grades have 0.572 um M7 wires (section
 "Power Grid"). The drop was estimated before any other work for the
 1000 MHz grade, at the floorplan with a logic budget drawn through the well
-taps and at placement with the workload's activity (ir-03). Sign-off's
-figures are given below.
+taps and at placement with the workload's activity (ir-03). The figures of
+release 1.2 are given below.
 
 ================================== ============== ==============
 Figure                             ``rxc``        ``rxc_1000``
@@ -828,10 +835,11 @@ less than 0.1 mV. Run ir-03 first estimated the widened grid before the
 0.572 um wires at 22.0 mV, 1.25 mV over what sign-off then measured
 (ir-05). The first
 build of release 1.2 had 0.608 um wires and dropped 19.8 mV at 1000 MHz
-(signoff-11), but took 25.6% of the M7 tracks on the track grid. The drop of
-the 1000 MHz grade now keeps 0.25 mV (1.2%) of the limit in hand, far less
-than the 10% planned, because no wider wire on these centre lines stays
-within 25% of the tracks.
+(signoff-11), but took 25.6% of the M7 tracks on the track grid. In release
+1.2 the drop of the 1000 MHz grade kept 0.25 mV (1.2%) of the limit in hand,
+far less than the 10% planned, because no wider wire on these centre lines
+stays within 25% of the tracks. Release 2.0 recovers margin by placement and
+the clock tree (section "Release 2.0: Revision 4 and Spare Cells").
 
 Packet rate
 -----------
@@ -858,8 +866,14 @@ window. No numbering of the rules can give that, because which rule is
 reached first in byte order depends on the packet. Revision 4 therefore
 returns the lowest match ID entered, with the action that follows from it as
 before, and reads version 4 in the ``ID`` register ("Wroxham-RXC Ports and
-Registers", section Revisions). It is made as a functional ECO on the routed
-layouts of both grades, which have no spare cells.
+Registers", section Revisions). Release 1.3 made the change as a functional
+ECO on the routed layouts of both grades, which had no spare cells. Release
+2.0 writes it into the RTL instead (section "Release 2.0: Revision 4 and
+Spare Cells"), and the ECO levels, their patches and the scripts that served
+only them are not part of it. Commit 477eafd of release 1.3 keeps them
+buildable, and this section records how they were made.
+
+The ECO levels of release 1.3 are listed below.
 
 ================= ============ ===================================================
 Level             Start        Sign-off configuration
@@ -876,24 +890,26 @@ the bank read data to ``first_id`` and ``result_first``. Compared ahead of the
 accept select, it cost up to 206 ps on that path in synthesis at 1.0 ns,
 which leaves the 1000 MHz grade up to 138 ps short and the 800 MHz grade
 6.5 ps short against signoff-13's slack less 30 ps for the ECO's routing
-(run eco-01). The accept read is therefore registered (``accept_hit_late``
-and ``accept_id_late``, ten flip-flops an engine), and the lowest ID is kept
-one cycle behind the count. It closes on ``credit_return``, the cycle after
-``final_pending``, so ``result_first`` and ``result_valid`` follow a cycle
-later. The latency grows from 58 to 59 cycles and the packet rate stays at
-5.996 cycles a packet. ``first_id`` holds the lowest ID inverted, so that it
-clears to zero like the released register and synthesis gives it the same
-register as before. The 80 new flip-flops are left off the scan chains, whose
-order and view the ECO keeps, so their faults are not tested by the chains.
+(run eco-01). The ECO therefore registered the accept read
+(``accept_hit_late`` and ``accept_id_late``, ten flip-flops an engine) and
+kept the lowest ID one cycle behind the count. It closed on
+``credit_return``, the cycle after ``final_pending``, so ``result_first`` and
+``result_valid`` followed a cycle later. The latency grew from 58 to 59
+cycles and the packet rate stayed at 5.996 cycles a packet. ``first_id``
+held the lowest ID inverted, so that it cleared to zero like the released
+register and synthesis gave it the same register as before. The 80 new
+flip-flops were left off the scan chains, whose order and view the ECO kept,
+so their faults were not tested by the chains. Release 2.0 timed the compare
+again on a fresh layout and took the other structure.
 
 Steps
 -----
 
-The released RTL, testbench, constraints and layout scripts are unchanged,
-so ``make`` rebuilds the routed databases of release 1.2. The ECO of each
-grade is the stage ``flow/eco_functional.tcl`` on that grade's final
-database, and its build starts again only when the content of its inputs
-changes:
+In release 1.3 the released RTL, testbench, constraints and layout scripts
+were unchanged, so ``make`` rebuilt the routed databases of release 1.2. The
+ECO of each grade was the stage ``flow/eco_functional.tcl`` of commit 477eafd
+on that grade's final database, and its build started again only when the
+content of its inputs changed. Its steps were as follows:
 
 1. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of the RTL and
    the testbench in ``build/eco/src``, and the patched RTL is synthesized at
@@ -931,8 +947,8 @@ changes:
    parasitics of each layout, and fails on any endpoint that the ECO made
    negative.
 
-The new cells go into free sites, so the base layers change as well as the
-metal. In run signoff-16 the change lists of both ECO levels name every
+The new cells went into free sites, so the base layers changed as well as
+the metal. In run signoff-16 the change lists of both ECO levels name every
 layer of the added cells, M1 to M7 and V1 to V6, since the router also moved
 wires of nets that the ECO did not change (1,817 nets with other wiring at
 800 MHz and 2,624 at 1000 MHz).
@@ -940,8 +956,8 @@ wires of nets that the ECO did not change (1,817 nets with other wiring at
 Frozen table
 ------------
 
-Each ECO configuration includes its grade's locked limits unchanged and adds
-a frozen table and its own goals, given below.
+Each ECO configuration included its grade's locked limits unchanged and
+added a frozen table and its own goals, given below.
 
 =========================== ===================================================
 Item                        Setting
@@ -976,6 +992,320 @@ its nets keep the logic of the patched netlist in front of them, and more of
 the cones are copied. Its drop rose from 20.75 to 20.82 mV, its setup
 slack from +48.1 to +50.8 ps and its hold slack at FF from +8.2 to +8.3 ps
 (run signoff-16).
+
+Release 2.0: Revision 4 and Spare Cells
+=======================================
+
+Base
+----
+
+Release 2.0 is the next base of both grades. It writes revision 4 of the
+function into the RTL (``rtl/rxc_engine.sv`` and ``rtl/rxc_ahb.sv``), with
+every flip-flop on the scan chains, and adds 14 groups of spare cells, so
+that a later fix can be made in the metal layers alone. The level names, the
+locked limits, the outline, the pins and the power grid are those of release
+1.2, so the chip places release 2.0 in the same slot. Both abstracts must
+equal release 1.2's byte for byte and each other, and ``make compare-lef``
+checks both. Release 1.2's abstract has the sha256
+``2b5417258049abac83532f74925a917c318b7c490521f8ebcd6a3a955579a594``.
+
+The ECO levels of release 1.3 are not part of release 2.0 (section
+"Functional ECO: Lowest Match ID"). Their records stay in ``runs/``
+(eco-01, eco-02 and signoff-14 to signoff-16).
+
+Lowest match ID
+---------------
+
+The accept field of the state that a byte enters is read in the following
+cycle, while ``accept_pending`` is set, from the bank that ``accept_bank``
+names. In revision 4 the compare with the lowest ID so far stands ahead of
+that select. Each bank's read data is compared in parallel, its match ID
+(bits 55:47) against ``first_id`` and qualified by its accept bit (bit 46),
+and ``accept_bank`` selects the result of the compare together with
+``accept_pending``. The 9-bit compare therefore starts as soon as the read
+data arrives and does not wait for the select.
+
+``first_id`` holds the lowest ID inverted, so that it clears to zero. While
+no accept has been seen it reads as 9'h1FF. An accept with ID 0x1FF is then
+not taken, and the field reads 0x1FF all the same. ``result_first`` is 0 when
+the count is 0. The change adds no register, so the latency stays at 58
+cycles and the packet rate at 5.996 cycles a packet. ``ID`` reads
+0x52580408. On the RTL of commit 7fca89a the locked testbench at 1.0 ns
+passed sign-off's ``lock``, ``design`` and ``bench`` groups (16 of 16 items)
+with a latency of 58 cycles.
+
+Choice of structure
+-------------------
+
+Release 1.3 judged the compare on the released wiring only (R13-3), so the
+structure was chosen again from placed timing at 1.0 ns in run base-01.
+``rxc_1000`` was laid out to the clock tree at 1.0 ns once for each
+structure, and each layout was timed at SS in ``func`` with the tree, the
+scan flops, the clock gates, OCV and the uncertainty of the flow's
+constraints (``make paths PATHS_STAGE=cts``). The two trials are compared
+below. Their slacks are placed figures that rest on the SRAMs' typical-only
+view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Compare per bank
+     - Registered accept read
+   * - Worst slack to ``first_id`` and ``result_first``
+     - +177.1 ps (engine 7, ``result_first[6]`` from ``u_bank0``
+       ``rd_out[50]``)
+     - +289.6 ps (engine 7, from ``accept_id_late``)
+   * - Worst class of the whole design
+     - ``engine_in``, +61.0 ps
+     - ``dispatch``, +7.9 ps
+   * - Synthesized cells
+     - 39,607
+     - 39,892
+   * - Registers
+     - 10,678
+     - 10,758
+   * - Latency
+     - 58 cycles
+     - 59 cycles
+   * - Drop estimate after the tree, VDD / VSS
+     - 20.41 / 20.02 mV
+     - 20.89 / 21.96 mV
+
+Run eco-01 had estimated the compare per bank 138 ps short at 1.0 ns from
+signoff-13's slacks on the released wiring. Laid out afresh, it closes with
++177.1 ps. The registered read leaves more slack on its own path, but it
+brings the whole design's worst class down to +7.9 ps, adds 80 flip-flops
+and drops 21.96 mV on VSS, over the 21.0 mV limit. The compare per bank is
+therefore taken. Its trial, built before the spares were added, is placed
+at 51.2% utilization (7,473 um2 of cells and 11,986 um2 of macros in the
+38,015 um2 core). The 800 MHz grade,
+with 250 ps more period, was not laid out in the trial, and neither trial
+was routed.
+
+Spare groups
+------------
+
+The spares are grouped by unit and placed where the logic that a fix would
+touch lies. The placer spreads an engine's registers along the strip, so each
+engine's group is placed by its banks, where a fix to the engine's control
+would join its logic (NB-3). The register bridge has a core_clk group of its
+own, because an hclk flip-flop used in a core_clk fix would make a crossing
+that the constraints do not list (NB-4). The groups are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 40 16
+
+   * - Group
+     - Unit
+     - Placed at
+     - Clock
+   * - ``engine0`` to ``engine7``
+     - DFA engine, one group each
+     - Gates in the state-loop channel at the centre of both banks'
+       read-data pins, flip-flops in the middle of the south band below
+       the channel
+     - core_clk
+   * - ``dispatch``
+     - Dispatcher
+     - Centre of the unit's registers
+     - core_clk
+   * - ``aligner``
+     - Window aligner
+     - Centre of the unit's registers
+     - core_clk
+   * - ``rob``
+     - Reorder buffer
+     - Centre of the unit's registers
+     - core_clk
+   * - ``lookup``
+     - Action lookup and result output
+     - Centre of the unit's registers
+     - core_clk
+   * - ``bridge``
+     - Register bridge
+     - Centre of the bridge's registers
+     - core_clk
+   * - ``ahb``
+     - AHB-Lite slave
+     - Centre of the slave's registers
+     - hclk
+
+A unit group's gates that would fall on a macro, and its flip-flops that
+would fall in the height of the macro row, move to the nearer band. Every
+spare flip-flop therefore stands in the north or south band, which keeps its
+clock leaf away from the drop at mid-height.
+
+Every spare cell's name starts with ``spare_`` and gives its group, its
+function and its index from 0 (``spare_engine4_nand2_1``, for example).
+Each group holds the cells below, which cover a missing term in a select or an
+enable, a wrong polarity, a wrong constant, a compare bit and a missing
+register stage.
+
+====================================== =============
+Cell                                   In each group
+====================================== =============
+Flip-flop (``DFFHQNx1``)               2
+NAND2 (``NAND2x1``)                    4
+NOR2 (``NOR2x1``)                      4
+AOI22 (``AOI22x1``)                    2
+OAI22 (``OAI22x1``)                    2
+XOR2 (``XOR2x1``)                      2
+Inverter (``INVx1``)                   4
+Buffer (``BUFx2``)                     2
+Tie cells (``TIEHIx1``, ``TIELOx1``)   2
+Total                                  24
+====================================== =============
+
+The cells are the kit's LVT cells. The 14 groups hold 336 cells, about
+0.85% of the 39,607 cells that synthesis gave in base-01, planned at about
+38 um2. Their area is 36.74 um2 (``make check-floorplan``).
+
+The logic cells' inputs are tied through their group's own tie cells, the
+inputs of NAND2 and AOI22 high and all others low, so that every output rests
+at a known level. Their outputs are left open. The gates and the tie nets
+are set dont_touch, so that repair does not buffer a tie net that a later
+fix reuses. The flip-flops are plain cells, not scan flops, because the
+chains are stitched before the spares are added, and they are on no chain.
+Their data inputs are tied low, and each is clocked by its domain's ungated
+clock, so that a later fix does not change the tree. They are left free for
+the tree builder, which stops at a dont_touch flip-flop. The project's own
+checks name the spares by their prefix. The threshold-voltage share leaves
+them out and counts them apart, the cell report counts them as placed LVT
+cells, the chain tracer leaves them out, and the clock check reports the
+spare flip-flops in a row of their own, apart from the registers whose skew
+the chip reads.
+
+``flow/spares.tcl`` creates the spares in a stage after global placement. It
+finds each unit's registers and each engine's bank read pins by query, sets
+each group in rows around its place, and detailed placement legalizes them.
+``make check-floorplan`` holds every group to its place, with the bounds
+below, and prints each group's distance and the wire delay of that distance
+(0.5 r c d^2 with the placement's wire model, which has one RC for every
+corner and so holds at SS).
+
+============================================ ===================================
+Rule                                         Bound
+============================================ ===================================
+Engine group's gates to a read-data pin      10 um
+Engine group's flip-flops to a read-data pin 25 um
+Unit group's cells to its register centre    30 um
+Spare flip-flops                             In the north or south band
+============================================ ===================================
+
+The distances and wire delays of the layouts of release 2.0 (run
+signoff-19, ``rxc`` and ``rxc_1000``) are listed below. A unit group is
+measured from the centre of its unit's registers, and an engine group from
+the nearest read-data pin of its banks.
+
+=================== ======================= ======================= ============
+Group               ``rxc``                 ``rxc_1000``            Delay at SS
+=================== ======================= ======================= ============
+Engine gates        4.0 to 4.1 um           3.9 to 4.1 um           0.0 ps
+Engine flip-flops   13.9 to 14.7 um         13.7 to 14.8 um         0.5-0.6 ps
+``dispatch``        9.6 um                  8.8 um                  0.2-0.3 ps
+``aligner``         3.6 um                  3.7 um                  0.0 ps
+``rob``             3.6 um                  3.0 um                  0.0 ps
+``lookup``          23.6 um                 20.4 um                 1.2-1.6 ps
+``bridge``          3.0 um                  3.3 um                  0.0 ps
+``ahb``             3.1 um                  3.5 um                  0.0 ps
+=================== ======================= ======================= ============
+
+The centre of the bridge's registers lies at about x = 113 um, not at the
+west end that the plan gave, because the placer spreads them along the
+south band, and the group stands there. The lookup's register centre falls
+on a macro, so its group stands at the edge of the south band. The view
+set gains a spare-cell list (``LEVEL_spares.txt``), which gives each
+cell's name, cell, group and position.
+
+Metal-only fixes
+----------------
+
+A fix made with the spares changes the vias from V1 up and the metals from
+M2 up. The base layers and M1 stay as they are. This is the plan until the
+first metal-only fix confirms it, by comparing each layer of the GDS before
+and after the fix.
+
+Area
+----
+
+The outline is fixed, and the 1000 MHz grade stood at 51.8% at placement in
+release 1.2 (signoff-13) against 52%. The spares and revision 4's logic are
+therefore counted in the area budget before the first layout (NB-2). Room is
+made at placement by less upsizing where timing allows and by plain
+flip-flops for the spares, and the compare per bank adds no register.
+Placed utilization stays at 52% at most. Release 2.0 is placed at 51.1%
+in ``rxc`` and 51.3% in ``rxc_1000`` (signoff-19), spares included.
+
+Drop recovery
+-------------
+
+The routed drop estimate of the 1000 MHz grade read 20.95 mV in release 1.2
+(signoff-13), and revision 4's cells beside the same engines raised it to
+21.07 mV at ``rxc_1000_eco1`` (signoff-16). The spares add 28 clock sinks,
+and the estimate at placement reads about 1.2 mV under sign-off, so it
+cannot show a miss of this size. The new base was therefore estimated after
+the clock tree before its layout scripts were settled (base-01). That trial,
+without spares and with the SRAM clock buffers still in the channels, read
+20.41 mV on VDD with the compare per bank, and its worst nodes were clock
+buffers in the channels beside the macro row at mid-height. Margin is
+recovered by placement and the tree as follows:
+
+- Each SRAM clock buffer stands in the first row above the macro row, beside
+  the macro's clock pin on its north edge (``flow/cts_post.tcl``). It stood
+  halfway to its leaf buffer before, in the channel between an engine's
+  banks at mid-height. That channel draws its supply from its ends, and it
+  held the worst node of the 1000 MHz grade at engine 4 (signoff-13).
+- Every buffer and inverter of both clock trees that the tree builder sets
+  in a gap of the macro row moves to the first row outside the row's halo
+  on the nearer side, at the same x, before repair (``flow/cts_post.tcl``).
+  An engine's registers lie north of its banks, south of them and in the
+  channel between them, so the tree builder set the branch buffers of its
+  gated clock at mid-height in the channel. Such a buffer was the worst node
+  of the first build of release 2.0 (21.11 mV after the tree, run
+  signoff-17), and the move took a trial from 20.44 to 19.90 mV (run
+  base-02).
+- The spare flip-flops and their clock leaves are placed in the middle of
+  the south band.
+- The compare per bank removes the 80 flip-flops of the registered read.
+
+The grid and the drop limit are unchanged. Sign-off and the project's routed
+estimate must both read within 21 mV, and a miss goes back to placement and
+the tree. The figures of release 2.0 (signoff-19) are given below beside
+those of release 1.2 (signoff-13), each on the worse rail where one figure
+is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``rxc``, release 1.2
+     - ``rxc``, release 2.0
+     - ``rxc_1000``, release 1.2
+     - ``rxc_1000``, release 2.0
+   * - Estimate after the clock tree
+     - 16.05 mV
+     - 16.12 mV
+     - 20.93 mV
+     - 19.90 mV
+   * - Estimate on the routed layout
+     - 16.16 mV
+     - 16.14 mV
+     - 20.95 mV
+     - 20.05 mV
+   * - Static drop at sign-off, VDD / VSS
+     - 16.0 / 15.8 mV
+     - 16.1 / 15.7 mV
+     - 20.75 / 20.6 mV
+     - 19.8 / 19.3 mV
+   * - Power at sign-off
+     - 73.7 mW
+     - 73.9 mW
+     - 92.7 mW
+     - 91.9 mW
 
 Metal Stack Trim
 ================
