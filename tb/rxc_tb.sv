@@ -2615,6 +2615,28 @@ module rxc_tb;
     // Reset between table words
     reset_between_words(set);
 
+    // A high word that finds the holding register empty is refused, and it
+    // keeps its ERROR when a core reset meets its acknowledge. The fall is
+    // swept across the access in eighths of an hclk cycle.
+    spare  = 410 + rng_test.below(40);
+    action = 34'(rng_test.next());
+    action_write_steps(spare, action, OKAY, "action entry before refused high words");
+    for (int step = 0; step < 48; step++) begin
+      id = write_step(action_addr(spare, 1'b1), {30'd0, ~action[33:32]}, ERROR,
+                      "refused action high word at a core reset");
+      wait (bfm_data_id == id);
+      #(step * hclk_period_ns / 8.0);
+      drive_core_reset(1'b0);
+      ahb_sync();
+      repeat (5)
+        @(posedge hclk);
+      #0.3;
+      release_core(op_make(1'b0, ADDR_HEADERS), ERROR, "counter read in the first hclk cycle after a core reset");
+      wait_status(CORE_READY, 8, "CORE_READY after a core reset at a refused high word");
+    end
+    action_read_steps(spare, action, "action entry after refused high words");
+    ahb_sync();
+
     // STATUS on every cycle
     traffic_left = 0;
     wait_sent();
