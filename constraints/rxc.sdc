@@ -247,7 +247,8 @@ set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_ahb.u_ack_sync.stage1*]
 
 # Error flag and read data are written at least a cycle before the
-# acknowledge rises and are used only after the synchronized acknowledge
+# acknowledge rises, are not changed by a core reset, and are used only after
+# the synchronized acknowledge
 set_max_delay -ignore_clock_latency $hclk_period -from [get_cells {u_bridge.ack_error* u_bridge.ack_read_data*}] -to [get_clocks hclk]
 # No hold check on response data, which is held until the next request
 set_false_path -hold -from [get_cells {u_bridge.ack_error* u_bridge.ack_read_data*}] -to [get_clocks hclk]

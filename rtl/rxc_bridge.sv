@@ -243,11 +243,16 @@ module rxc_bridge #(
   // ---------------------------------------------------------------------------
   // Access sequence
   // ---------------------------------------------------------------------------
+  // The register port reads ack_error, like ack_read_data, on its synchronized
+  // acknowledge, which goes on reading 1 for two hclk edges after ack falls.
+  // The reset therefore holds ack_error rather than clearing it: the flag
+  // changes only at the start of an access and in EXECUTE, while the
+  // synchronized acknowledge is low, and a refused access keeps its ERROR
+  // when a core reset meets its acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= IDLE;
       ack            <= 1'b0;
-      ack_error      <= 1'b0;
       holding        <= 32'd0;
       holding_valid  <= 1'b0;
       table_valid    <= 1'b0;

@@ -92,7 +92,7 @@ reason = "Address, direction and write data change only on the edge that raises 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge.ack_error", "u_bridge.ack_read_data"]
-reason = "Error flag and read data are written before the acknowledge rises and are used only on the synchronized acknowledge"
+reason = "Error flag and read data are written before the acknowledge rises, are not changed by a core reset, and are used only on the synchronized acknowledge"
 
 # Control and status bits
 [[crossing]]
