@@ -57,7 +57,8 @@ testbench (``test=NAME``).
        write lands near byte 4 of that window.
      - serious
      - An engine is drained only when its synchronized enable is 0, both
-       credits are home and no result is pending. The check is made in the
+       credits are home and it has handed its last result to the reorder
+       buffer. The check is made in the
        core domain when the access executes, and the drained flags read as not
        drained after either reset.
      - ``test=drain``, which disables an engine under full traffic and writes

@@ -429,7 +429,9 @@ also released asynchronously. ``hrst_n`` must be released synchronously to
 of 1,100 ps, as AHB-Lite requires of its reset, because the hclk domain leaves
 reset as soon as ``hrst_n`` rises. Every assertion of either reset must last at
 least four cycles of both clocks, which is four ``hclk`` cycles (10 ns) in
-functional mode.
+functional mode. After each release, ``hrst_n`` must stay high for at least two
+``hclk`` cycles (5 ns) before it is asserted again, so that every assertion
+passes the two flip-flops of the hclk domain.
 
 At power-up both resets are asserted together, and they may be released in
 either order. ``CORE_READY`` (``STATUS`` bit 31) is set two to four ``hclk``
@@ -469,12 +471,13 @@ Holding register            Emptied, so a high-word write after the Kept
 =========================== ======================================= =======================================
 
 Both resets clear ``CORE_READY``, and neither changes the tables. An access
-that is waiting for the core domain when ``core_rst_n`` falls ends with ERROR,
-or with OKAY if it was carried out before the core domain entered reset. A
+that is waiting for the core domain when ``core_rst_n`` falls ends with ERROR.
+An access carried out before the core domain entered reset may instead end with
+the response that the core domain gave it, and a refused one keeps its ERROR. A
 core-domain access passed before an hclk reset completes in the core domain,
-and its response is discarded. ``CONTROL`` bit 16 is cleared only when both
-resets are asserted together for at least four ``hclk`` cycles, as at
-power-up.
+and its response is discarded. One that has not been passed when the hclk
+domain enters reset has no effect. ``CONTROL`` bit 16 is cleared only when both
+resets are asserted together for at least four ``hclk`` cycles, as at power-up.
 
 The header parser must set ``s_axis_tuser[23]`` on the first beat of every
 header and clear it on the others. The block drops beats that arrive with no

@@ -227,9 +227,11 @@ Bits     Field            Meaning
 The no-match action of a scanned header is action entry ``496 + group`` when
 ``nomatch_set`` of its group's root entry, in the engine that scanned it, is 0,
 and entry ``480 + group`` when it is 1. The engine reads this bit at the start
-of the scan. An offset-error result uses ``CONTROL`` bit 16 in the same way. A
-write that changes bit 16 applies to every offset-error header whose first beat
-is accepted more than eight ``core_clk`` cycles after the write completes.
+of the scan. An offset-error result uses ``CONTROL`` bit 16 in the same way. It
+takes bit 16 as the core domain holds it at some cycle between the acceptance
+of its first beat and the transfer of its result. A write that changes bit 16
+applies to every offset-error header whose first beat is accepted more than
+eight ``core_clk`` cycles after the write completes.
 
 Transfer
 --------
@@ -237,9 +239,9 @@ Transfer
 A result is transferred on a rising ``core_clk`` edge at which
 ``m_axis_tvalid`` and ``m_axis_tready`` are both high. While ``m_axis_tvalid``
 is high and ``m_axis_tready`` is low, ``m_axis_tdata`` holds its value.
-``m_axis_tvalid`` is low while ``core_rst_n`` is low. A result can leave
-before the last beat of its header is accepted, once its window has been
-received. An offset-error result can leave after the first beat.
+``m_axis_tvalid`` is low while the core domain is in reset (Resets). A result
+can leave before the last beat of its header is accepted, once its window has
+been received. An offset-error result can leave after the first beat.
 
 Performance
 -----------
@@ -250,10 +252,11 @@ returns a result every 6 cycles (48 / ``ENGINES`` in general), measured as the
 mean interval between results after the first 2 x ``ENGINES`` results (16 at 8
 engines).
 
-Each engine holds up to two windows, the one it scans and the next. A window
-is given to an enabled engine that holds no window, in round-robin order among
+Each engine holds up to two windows, the one it scans and the next. A window is
+given to an enabled engine that holds no window, in round-robin order among
 such engines. An engine that already holds one window gets a second only when
-no enabled engine is idle.
+no enabled engine is idle. Both choices go in ascending engine order, starting
+after the engine chosen last (engine 0 after a core reset) and wrapping.
 
 Results leave in arrival order, so a result can wait behind an earlier
 header's result for any time. The latency bound therefore covers only a header
@@ -288,7 +291,7 @@ Address map
 
 The 64 KB address space is divided as follows. Addresses that fall in no region
 below, and unused words of the register region, read as 0 and ignore writes,
-with OKAY.
+with OKAY and no wait state.
 
 ============================= ========================================== =========
 Address                       Region                                     Domain
@@ -323,15 +326,17 @@ Offset  Name            Type Reset      Contents
 ======= =============== ==== ========== ==============================================
 
 Bits of ``CONTROL`` from ``ENGINES`` to 15 and from 17 to 31, and bits of
-``STATUS`` from ``ENGINES`` to 29, read as 0 and ignore writes. A
+``STATUS`` from ``ENGINES`` to 29, read as 0 and ignore writes. A register read
+returns the register as it stands at the edge that samples its address phase. A
 counter read returns the count before any event in the cycle in which the read
 is carried out.
 
 ``STATUS`` bit k is engine k's drained flag, synchronized into hclk. The core
 domain reports engine k as drained when its enable, as seen in the core domain,
-is 0, it holds no window and no result of it is pending. After either reset the
-flags read as 0 until they have been synchronized again, at most eight hclk
-cycles after both resets have been released.
+is 0, it holds no window and has handed on its last result, which may still be
+waiting to leave on ``m_axis``. After either reset the flags read as 0 until
+they have been synchronized again, at most eight hclk cycles after both resets
+have been released.
 
 ``RETIRED`` is 1 when every result whose header's first beat was accepted
 before the core domain took the current value of ``CONTROL`` bit 16 has been
@@ -349,9 +354,10 @@ no-match set is always counted.
 and by an hclk reset. It is set two to four hclk cycles after both domains are
 out of reset. While it is clear, every access to the counters or the tables
 ends with an ERROR response. An access that is waiting for the core domain when
-``core_rst_n`` falls ends with ERROR, unless it was carried out before the core
-domain entered reset, in which case it may instead end with OKAY. A counter or
-table access in the first hclk cycle after either reset ends with ERROR.
+``core_rst_n`` falls ends with ERROR. An access carried out before the core
+domain entered reset may instead end with the response that the core domain
+gave it, and a refused one keeps its ERROR. A counter or table access in the
+first hclk cycle after either reset ends with ERROR.
 
 Tables
 ------
@@ -384,9 +390,10 @@ moment the access is carried out. Any other engine-table access ends with an
 ERROR response and has no effect. A refused write, of either word, leaves the
 holding register as it was.
 
-Action-table accesses always complete with OKAY while ``CORE_READY`` is set.
-They are carried out in a cycle in which the result path does not read the
-action table.
+While ``CORE_READY`` is set, an action-table access is never refused because of
+traffic, and it ends with OKAY unless it is a high-word write that finds the
+holding register empty. Action-table accesses are carried out in a cycle in
+which the result path does not read the action table.
 
 Resets
 ======
@@ -408,11 +415,12 @@ carried out. The first cycle after a reset is the cycle that ends with the
 first normal edge of its domain.
 
 Every assertion of either reset must last at least four cycles of both clocks,
-so that the two flip-flops of every domain see it. At power-up both resets are
-asserted together. The two resets may be released in either order, and
-``CORE_READY`` is set once both domains are out of reset. Table contents are
-kept through either reset, and the tables hold no defined values after
-power-up until they are written.
+so that the two flip-flops of every domain see it. After each release,
+``hrst_n`` must stay high for at least two ``hclk`` cycles before it is
+asserted again. At power-up both resets are asserted together. The two resets
+may be released in either order, and ``CORE_READY`` is set once both domains
+are out of reset. Table contents are kept through either reset, and the tables
+hold no defined values after power-up until they are written.
 
 Core reset alone
 ----------------
@@ -432,29 +440,31 @@ Register port reset alone
 -------------------------
 
 While the hclk domain is in reset, from the second ``hclk`` edge after
-``hrst_n`` falls until ``hrst_n`` rises, no transfer is accepted. From the
-next edge on (the third after the fall) ``ahb_hreadyout`` is high,
-``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, until a transfer after the release
-changes them. A transfer whose address phase was sampled at an earlier edge
-runs as usual until the reset cuts it. The engine enables in ``CONTROL`` are
-cleared, so every engine is disabled. ``CONTROL`` bit 16 keeps its value, so
-that offset-error headers still arriving keep the running no-match set. Bit 16
-is cleared when both resets are asserted together for at least four hclk
-cycles, as at power-up. For a shorter overlap it is either kept or cleared.
-Windows already handed to an engine are scanned and their results leave in
-order, after which ``s_axis_tready`` stays low until an engine is enabled
-again. A window whose bytes have not all arrived waits, with ``s_axis_tready``
-low, until an engine is enabled again, and its result then leaves in order.
+``hrst_n`` falls until ``hrst_n`` rises, no transfer is accepted. From the next
+edge on (the third after the fall) ``ahb_hreadyout`` is high, ``ahb_hresp`` is
+0 and ``ahb_hrdata`` is 0, until a transfer after the release changes them. A
+transfer whose address phase was sampled at an earlier edge runs as usual until
+the reset cuts it. The engine enables in ``CONTROL`` are cleared, so every
+engine is disabled. ``CONTROL`` bit 16 keeps its value, so that offset-error
+headers still arriving keep the running no-match set. Bit 16 is cleared when
+both resets are asserted together for at least four hclk cycles, as at
+power-up. For a shorter overlap it is either kept or cleared. Windows already
+handed to an engine are scanned and their results leave in order, after which
+``s_axis_tready`` stays low until an engine is enabled again. A window whose
+bytes have not all arrived waits, with ``s_axis_tready`` low, until an engine
+is enabled again, and its result then leaves in order. The engine that holds it
+is not drained until then, so an engine must be enabled before software waits
+for a drained flag.
 
 A core-domain access is passed to the core domain at the end of the first cycle
 of its data phase, when the write data is sampled, or later if the previous
 access is still finishing there. Its address and write data are held there
 until the core domain has finished it, and the reset does not clear them. One
 that was passed before the hclk domain enters reset completes in the core
-domain, a write landing in full, but its response is discarded. One whose first
-data-phase cycle is cut short by the reset has no effect. No new core-domain
-access starts until the core domain has finished the previous one, so an access
-made after the reset waits for one still finishing from before it.
+domain, a write landing in full, but its response is discarded. One that has
+not been passed when the hclk domain enters reset has no effect. No new
+core-domain access starts until the core domain has finished the previous one,
+so an access made after the reset waits for one still finishing from before it.
 
 Concurrent Requests
 ===================
@@ -474,11 +484,13 @@ Counter read and an increment in   The read returns the count before the increme
 the same cycle
 Counter or table access while      ERROR
 ``CORE_READY`` is clear
-Table write waiting for the core   ERROR, or OKAY if the write was carried out
-domain when ``core_rst_n`` is      before the core domain entered reset. After
-asserted                           ERROR the entry holds its old or its new value,
-                                   a root and its mirror alike, and must be written
-                                   again after the reset
+Table write waiting for the core   ERROR. A write carried out before the core
+domain when ``core_rst_n`` is      domain entered reset may instead end with the
+asserted                           response that the core domain gave it, and a
+                                   refused one keeps its ERROR. After ERROR the
+                                   entry holds its old or its new value, a root
+                                   and its mirror alike, and must be written again
+                                   after the reset
 Access in the first hclk cycle     Registers: normal. Counters and tables: ERROR
 after either reset
 Core-domain access after an hclk   It waits until the access passed before the

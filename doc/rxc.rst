@@ -340,6 +340,14 @@ ends with ERROR and writes no macro. A core reset clears the flag, so a high
 word written after it can never commit a cleared low word. A write refused
 because its engine is enabled or not drained changes neither.
 
+The error flag and read data that the bridge returns with its acknowledge are
+set while the access is carried out, before the acknowledge rises, and a core
+reset changes neither. The register port reads them on the synchronized
+acknowledge, which goes on reading 1 for two hclk edges after the acknowledge
+has fallen, so an access that a core reset meets after it was carried out
+ends with the response that the core domain gave it, and a refused one keeps
+its ERROR.
+
 Retired flag
 ------------
 
@@ -416,8 +424,8 @@ path that a synchronizer or a qualifier already protects.
      - one core_clk period
    * - Read data and response
      - core to hclk
-     - None. Held until the request falls, and read only after the
-       synchronized acknowledge
+     - None. Held until the request falls, kept through a core reset, and
+       read only after the synchronized acknowledge
      - 2.5 ns
    * - Engine enables
      - hclk to core
