@@ -732,6 +732,18 @@ wires of the 8 um channel, so logic depth, not the loop, sets the other
 critical paths. The broadcast is registered at the dispatcher and again in
 each engine, and each of its two stages crosses at most about 200 um.
 
+Hold repair
+-----------
+
+Hold is repaired after the tree and at global routing, on estimated wires,
+with a margin of 15 ps. The routed wires can take more than that from the
+scan-enable paths into the engines' gated registers, whose capture clock
+passes the engine's clock gate. After detailed routing the flow therefore
+extracts the routed wires, and where hold at either corner is under 5 ps it
+repairs hold alone with setup kept, legalizes the new cells around fixed
+neighbours and routes their nets again (``flow/route_eco.tcl``). A layout
+with no such miss leaves the stage unchanged.
+
 Threshold voltage
 -----------------
 

@@ -154,6 +154,12 @@ export HOLD_SLACK_MARGIN      = 15
 export PRE_DETAIL_ROUTE_TCL   = $(RXC_FLOW)/decap.tcl
 export RXC_DECAP_UNITS        = 4000
 
+# Hold on the routed wires. The flow's extraction read the worst hold of
+# rxc 1.1 ps better than sign-off's in signoff-20 (-1.09 against -2.25 ps at
+# FF), so hold under 5 ps is repaired after detailed routing.
+export POST_DETAIL_ROUTE_TCL  = $(RXC_FLOW)/route_eco.tcl
+export RXC_ROUTE_HOLD_MARGIN  = 5
+
 # Decap goes in before detailed routing. After it only plain fill, which has
 # no metal but the rails, in both threshold voltages of the rows.
 override export FILL_CELLS    = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \

@@ -34,7 +34,7 @@ FLOW_FLOORPLAN_SCRIPTS = flow/config.mk flow/grade_$(LEVEL).mk flow/floorplan.tc
                          flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/pins.tcl flow/pin_plan.tcl flow/global_place_post.tcl flow/spares.tcl flow/report_place.tcl
 FLOW_CTS_SCRIPTS       = flow/cts.tcl flow/cts_post.tcl
-FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl
+FLOW_ROUTE_SCRIPTS     = flow/decap.tcl flow/supply_sources.tcl flow/route_eco.tcl
 FLOW_FINAL_SCRIPTS     = flow/report_final.tcl
 
 .PHONY: floorplan place cts route final gds eco check-floorplan check-floorplan-fails \
