@@ -24,6 +24,14 @@ set ::clock_tree_built 1
 source $::env(RXC_SDC_FILE)
 define_process_corner -ext_model_index 0 X
 
+# scan_mode is static: it is set before a test and never switches while the
+# clocks run, and sign-off holds it by case analysis in both modes, so no
+# hold path starts at it there. The flow's merged mode leaves it free, and at
+# 1000 MHz counts its delay from the core_clk edge before each hclk edge,
+# which puts its paths about 0.5 ns under hold in no real mode. This stage
+# leaves them out, so that it repairs only misses that a mode has.
+set_false_path -hold -from [get_ports scan_mode]
+
 # An extraction reaches the timer through a SPEF file, read for each corner.
 proc rxc_route_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
