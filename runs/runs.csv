@@ -53,3 +53,4 @@ base-02,build/rxc_1000/synth/rxc.v (39607 cells) with the flow of 0abb8ed to 6da
 signoff-17,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at cba9317,7 and 7 (two chains),GDS and whole sign-off of both grades (rxc pass; rxc_1000 fail: electrical),+190.9 / +49.3 (sign-off),0.00,,,0.00,+10.3 / +12.8 (sign-off),,0,8061.8 / 8241.2,51.1 / 51.3 (placement),17.03 / 20.97 (sign-off),,signoff-17.rst
 signoff-18,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at 6da1e87,7 and 7 (two chains),GDS and whole sign-off of both grades (pass); own checks: 1 failed (rxc_1000 compare-views-fails),+140.2 / +59.9 (sign-off),0.00,+19.5 / +19.6 (sign-off),,0.00,+7.8 / +1.3 (sign-off),,0,8165.6 / 8211.5,51.1 / 51.3 (placement),16.11 / 19.83 (sign-off),15.7 / 19.3 (sign-off),signoff-18.rst
 signoff-19,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at 17874d0,7 and 7 (two chains),GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+140.2 / +59.9 (sign-off),0.00,+19.5 / +19.6 (sign-off),,0.00,+7.8 / +1.3 (sign-off),,0,8165.6 / 8211.5,51.1 / 51.3 (placement),16.11 / 19.83 (sign-off),15.7 / 19.3 (sign-off),signoff-19.rst
+signoff-20,build/LEVEL/synth/rxc.v (39928 and 39628 cells) from a clean tree at da5fb54,7 and 7 (two chains),GDS and whole sign-off of both grades (rxc fail: slack; rxc_1000 pass); own checks: every other step passed,+141.4 / +18.4 (sign-off),0.00,+18.3 / +20.7 (sign-off),,0.00,-2.2 / +7.5 (sign-off),,0,7991.7 / 8275.9,51.1 / 51.1 (placement),15.5 / 19.8 (sign-off),15.2 / 19.3 (sign-off),signoff-20.rst
