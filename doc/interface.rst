@@ -556,6 +556,7 @@ Release Levels                Revision ``ID``     Result ``first``        Latenc
 1.3     ``rxc_eco1``,         4        0x52580408 Lowest match ID entered 59
         ``rxc_1000_eco1``
 2.0     ``rxc``, ``rxc_1000`` 4        0x52580408 Lowest match ID entered 58
+2.1     ``rxc``, ``rxc_1000`` 4        0x52580408 Lowest match ID entered 58
 ======= ===================== ======== ========== ======================= =======
 
 Release 1.3 also carries the levels ``rxc`` and ``rxc_1000`` of release 1.2
@@ -564,6 +565,10 @@ cost one cycle of latency, while release 2.0 compares ahead of the bank
 select and keeps 58 cycles. Note that ``ID`` reads the same value at the ECO
 levels of release 1.3 and at the grades of release 2.0, so no register tells
 them apart, and they differ at the ports only in that cycle of latency.
+
+Release 2.1 differs from release 2.0 only in the register port's response
+to a refused table write that a core reset meets, which keeps its ERROR
+(Registers), so ``ID`` does not tell them apart.
 
 In both revisions ``first`` is 0 when the count is 0, and the action is action
 entry ``first`` when the count is above 0. Every other field, status bit,

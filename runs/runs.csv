@@ -54,3 +54,4 @@ signoff-17,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at 
 signoff-18,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at 6da1e87,7 and 7 (two chains),GDS and whole sign-off of both grades (pass); own checks: 1 failed (rxc_1000 compare-views-fails),+140.2 / +59.9 (sign-off),0.00,+19.5 / +19.6 (sign-off),,0.00,+7.8 / +1.3 (sign-off),,0,8165.6 / 8211.5,51.1 / 51.3 (placement),16.11 / 19.83 (sign-off),15.7 / 19.3 (sign-off),signoff-18.rst
 signoff-19,build/LEVEL/synth/rxc.v (39706 and 39589 cells) from a clean tree at 17874d0,7 and 7 (two chains),GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+140.2 / +59.9 (sign-off),0.00,+19.5 / +19.6 (sign-off),,0.00,+7.8 / +1.3 (sign-off),,0,8165.6 / 8211.5,51.1 / 51.3 (placement),16.11 / 19.83 (sign-off),15.7 / 19.3 (sign-off),signoff-19.rst
 signoff-20,build/LEVEL/synth/rxc.v (39928 and 39628 cells) from a clean tree at da5fb54,7 and 7 (two chains),GDS and whole sign-off of both grades (rxc fail: slack; rxc_1000 pass); own checks: every other step passed,+141.4 / +18.4 (sign-off),0.00,+18.3 / +20.7 (sign-off),,0.00,-2.2 / +7.5 (sign-off),,0,7991.7 / 8275.9,51.1 / 51.1 (placement),15.5 / 19.8 (sign-off),15.2 / 19.3 (sign-off),signoff-20.rst
+signoff-21,build/LEVEL/synth/rxc.v (39928 and 39628 cells) from a clean tree at 4053a80,7 and 7 (two chains),GDS and whole sign-off of both grades (pass; every own check passed) and release runs,+141.4 / +18.4 (sign-off),0.00,+28.6 / +31.6 (sign-off),,0.00,+12.5 / +13.2 (sign-off),,0,7995.2 / 8281.7,51.1 / 51.1 (placement),15.5 / 19.8 (sign-off),15.2 / 19.3 (sign-off),signoff-21.rst

@@ -23,9 +23,10 @@ was refused by sign-off's slack check.
 The four endpoints are scan-enable pins of engine 4's window registers,
 whose capture clock passes the engine's clock gate (scan_en arrives at
 261.5 ps, the gated clock at 248.4 ps). Hold repair at global routing had
-stopped short of its 15 ps margin on these paths (RSZ-0064, -21.7 ps against
-the margin on global-route wires), and the flow's own extraction of the
-final database read -1.09 ps on the same endpoint. The bench passed all 16
+stopped short of its 15 ps margin on these paths (it reported hold checks
+left unrepaired, -21.7 ps against the margin on global-route wires), and
+the flow's own extraction of the final database read -1.09 ps on the same
+endpoint. The bench passed all 16
 runs at both grades, ``core_reset`` included, and sign-off's mutant 22
 survives as before (29 of 30).
 
@@ -38,6 +39,10 @@ routing checks passed on the result (hold +12.5 ps, setup +141.4 ps).
 Commit 042af8c leaves hold paths from ``scan_mode`` out of that stage: the
 flow's merged mode reads them about 560 ps under hold at 1000 MHz, where no
 mode has such a path, since sign-off holds ``scan_mode`` constant in both.
+Tried on this run's ``rxc_1000`` flow, the stage then read -3.82 ps on the
+ingress registers' inputs, changed 195 cells, routed 372 nets again, and
+left +12.00 ps; sign-off's same six checks passed with hold +13.2 ps and
+setup +18.4 ps.
 
 2. Figures
 ==========

@@ -3,36 +3,36 @@ rxc,bench_cycles_per_packet,5.996
 rxc,bench_latency_cycles,58
 rxc,bench_workload_end_ns,25409.4
 rxc,bench_workload_start_ns,13468.4
-rxc,cell_area_um2,8165.59
+rxc,cell_area_um2,7995.19
 rxc,core_area_um2,38015.4
 rxc,die_area_um2,39199.9
 rxc,excepted_endpoints,2276
 rxc,exceptions,27
-rxc,hold_slack_ns,0.007791
+rxc,hold_slack_ns,0.012507
 rxc,max_delays_ns,13.75
 rxc,period_ns,1.25
-rxc,power_mw,73.9436
-rxc,setup_slack_ns,0.140194
-rxc,synth_cells,39706
+rxc,power_mw,73.9968
+rxc,setup_slack_ns,0.141386
+rxc,synth_cells,39928
 rxc,timed_endpoints,56154
-rxc,wire_length_um,461662
+rxc,wire_length_um,483906
 rxc_1000,bench_cycles_per_packet,5.996
 rxc_1000,bench_latency_cycles,58
 rxc_1000,bench_workload_end_ns,21510.5
 rxc_1000,bench_workload_start_ns,11957.8
-rxc_1000,cell_area_um2,8211.46
+rxc_1000,cell_area_um2,8281.66
 rxc_1000,core_area_um2,38015.4
 rxc_1000,die_area_um2,39199.9
 rxc_1000,excepted_endpoints,2276
 rxc_1000,exceptions,27
-rxc_1000,hold_slack_ns,0.001339
+rxc_1000,hold_slack_ns,0.013208
 rxc_1000,max_delays_ns,13.5
 rxc_1000,period_ns,1
-rxc_1000,power_mw,91.8619
-rxc_1000,setup_slack_ns,0.059852
-rxc_1000,synth_cells,39589
+rxc_1000,power_mw,92.2183
+rxc_1000,setup_slack_ns,0.018374
+rxc_1000,synth_cells,39628
 rxc_1000,timed_endpoints,56154
-rxc_1000,wire_length_um,475965
+rxc_1000,wire_length_um,479049
 rxc_1000_eco1,bench_cycles_per_packet,5.996
 rxc_1000_eco1,bench_latency_cycles,59
 rxc_1000_eco1,bench_workload_end_ns,21510.5
